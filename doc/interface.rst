@@ -1,0 +1,601 @@
+Ugento-TS interface
+===================
+
+Ugento-TS scores gradient-boosted tree ensembles on batches of binned
+documents. It has one clock (``core_clk``), one reset (``core_rst_n``) and
+four interfaces at the top level: the model stream, the feature stream, the
+score stream and the register port. This manual gives what is seen at the
+ports of ``tree_scorer`` and of the hardened cluster ``score_cluster``. The
+design itself is described in the specification.
+
+Every port of ``tree_scorer`` is sampled and driven on the rising edge of
+``core_clk``. The streams follow the AXI4-Stream handshake: a beat is
+transferred in a cycle in which both ``tvalid`` and ``tready`` are high, and
+a source must hold ``tvalid`` and its data until that cycle.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 10 58
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock, 1.0 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - reset, active low, asserted asynchronously and released synchronously inside
+   * - ``s_model_tdata``
+     - in
+     - 128
+     - four records of the model, record ``4k+b`` of a tree in bits ``32b+31:32b`` of beat ``k``
+   * - ``s_model_tvalid``
+     - in
+     - 1
+     - model beat valid
+   * - ``s_model_tlast``
+     - in
+     - 1
+     - last beat of the model
+   * - ``s_model_tready``
+     - out
+     - 1
+     - model beat accepted
+   * - ``s_feat_tdata``
+     - in
+     - 128
+     - two 64-bit entries of a document, entry ``2j`` in bits 63:0 and entry ``2j+1`` in bits 127:64 of beat ``j``
+   * - ``s_feat_tvalid``
+     - in
+     - 1
+     - feature beat valid
+   * - ``s_feat_tlast``
+     - in
+     - 1
+     - last beat of a document (beat 15)
+   * - ``s_feat_tuser[0]``
+     - in
+     - 1
+     - on the last beat of a document: the document ends its job
+   * - ``s_feat_tready``
+     - out
+     - 1
+     - feature beat accepted
+   * - ``m_score_tdata``
+     - out
+     - 64
+     - tag in bits 63:32, score in bits 31:0
+   * - ``m_score_tvalid``
+     - out
+     - 1
+     - score valid
+   * - ``m_score_tlast``
+     - out
+     - 1
+     - the score of the last document of a job
+   * - ``m_score_tuser[0]``
+     - out
+     - 1
+     - error mark: the score's pass met a double-bit error or a walk ended by the step bound
+   * - ``m_score_tready``
+     - in
+     - 1
+     - score accepted
+   * - ``reg_req``
+     - in
+     - 1
+     - register request, high for one cycle
+   * - ``reg_we``
+     - in
+     - 1
+     - with ``reg_req``: 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 12
+     - with ``reg_req``: byte address; bits 1:0 are ignored
+   * - ``reg_wdata``
+     - in
+     - 32
+     - with ``reg_req``: write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - high for one cycle when a request is done
+   * - ``reg_rdata``
+     - out
+     - 32
+     - read data, valid while ``reg_ack`` is high, 0 otherwise
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable; 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 20
+     - scan chain inputs; chain ``4c+i`` runs through chain ``i`` of cluster ``c``, chains 16 to 19 through the top logic
+   * - ``scan_out``
+     - out
+     - 20
+     - scan chain outputs
+
+Data formats
+------------
+
+Tree records
+~~~~~~~~~~~~
+
+A tree has 128 record slots, and record 0 is its root. Every slot is
+loaded from the model stream, so a child link that names a slot that the
+tree does not use reads whatever the model put there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - bits
+     - internal record
+     - leaf record
+   * - 31
+     - 0
+     - 1
+   * - 30
+     - default direction of a missing value, 1 for right
+     - 0
+   * - 29:22
+     - feature index
+     - 0
+   * - 21:14
+     - threshold bin
+     - 0
+   * - 13:7
+     - left child slot
+     - 0
+   * - 6:0
+     - right child slot
+     - 0
+   * - 15:0
+     -
+     - leaf value, signed
+
+Bits that the table gives as 0 are not checked and have no effect.
+
+Documents
+~~~~~~~~~
+
+A document has 256 features of 8 bits, sent as 32 entries of 64 bits in
+16 beats. Feature ``8e+i`` is byte ``i`` (bits ``8i+7:8i``) of entry ``e``.
+Bin 255 marks a missing value.
+
+Walk and score
+~~~~~~~~~~~~~~
+
+A document walks each tree from the root. At an internal record it goes to
+the left child when its bin is not missing and is at most the threshold, to
+the right child when the bin is not missing and above the threshold, and in
+the default direction when the bin is missing. At a leaf, the leaf value is
+sign-extended to 32 bits and added into the document's score. The score of
+a document is ``BASE_SCORE`` plus the leaf values of every tree of the
+model, modulo 2^32.
+
+A walk that has read 128 internal records in one tree without reaching a
+leaf is ended. It adds nothing to the score for that tree, and its pass is
+marked with an error (see `Errors`_).
+
+Model stream
+------------
+
+A model is a sequence of trees, 32 beats a tree, with ``s_model_tlast`` on
+its last beat. The number of trees is the number of beats divided by 32 and
+rounded up, at most 64. A model of 1 to 64 whole trees is well formed.
+
+* When ``s_model_tlast`` comes on a beat other than the last of a tree, the
+  model ends there. The tree count is rounded up, the missing records of the
+  last tree are undefined, and ``STATUS.MODEL_FORMAT`` is set.
+* Beats after the 2048th of a model are accepted and dropped until
+  ``s_model_tlast``, the tree count is 64, and ``STATUS.MODEL_FORMAT`` is
+  set.
+
+The first beat of a model is accepted only when no document is held in the
+block (every accepted document has left the score stream, and no document is
+partly received) and no tree broadcast is in progress. From the first beat
+to ``s_model_tlast`` no document that starts a job is accepted, and no
+score of the old model can be pending. A model that has started loading is
+no longer usable: ``STATUS.MODEL_VALID`` falls with the first beat and rises
+after the last. The beats after the first are accepted at up to one a cycle.
+
+Once a model beat is waiting (``s_model_tvalid`` high), the block accepts
+no further document that starts a job. Documents of a job that has already
+started are still accepted, so the model is loaded after that job's last
+score has left. Where the first beat of a model and the first beat of a
+document that starts a job wait together in an idle block, the model goes
+first.
+
+Feature stream
+--------------
+
+A document is 16 beats. The block counts the beats, and ``s_feat_tlast`` is
+expected on the 16th. A document whose ``s_feat_tlast`` is missing on beat
+15, or present on another beat, is still taken as 16 beats, and
+``STATUS.FEAT_FORMAT`` is set. ``s_feat_tuser[0]`` is read on beat 15 only.
+
+A job is the sequence of documents up to and including one that carries
+``s_feat_tuser[0]``, or up to a flush (``CONTROL.FLUSH``). Every document of
+a job is scored with one model.
+
+* The first beat of a document that starts a job is accepted only when a
+  model is loaded (``STATUS.MODEL_VALID``), no model beat waits, and the
+  pass that holds the previous job's last document has started.
+* Other beats are accepted as buffer space allows.
+
+The sustained rate is one beat every two cycles, since each beat takes two
+cycles of writes into a lane memory. Each document gets a tag, its arrival
+number modulo 2^32 counted from ``NEXT_TAG``.
+
+Score stream
+------------
+
+Each accepted document gives exactly one score beat, ``{tag, score}``.
+Scores leave in arrival order: each tag is one more than the tag before,
+modulo 2^32, so tag 0 follows tag 0xFFFFFFFF. ``m_score_tlast`` is set on
+the score of a job's last document. ``m_score_tuser[0]`` is set on every
+score of a pass with an error.
+
+A stalled score stream never drops a score. It stops scoring once every
+cluster holds an unsent pass, and then stops feature loading when the
+loading batches are full.
+
+Register port
+-------------
+
+A request is a cycle with ``reg_req`` high. ``reg_ack`` comes 2 to 8 cycles
+later, for one cycle, with ``reg_rdata`` valid for a read. The host must not
+raise ``reg_req`` again before it has seen ``reg_ack``: a request that
+arrives before the acknowledge of the one before is ignored and gets no
+acknowledge. Every request to an address is acknowledged, mapped or not. An
+unmapped address reads 0, and a write to it, or to a read-only field, has no
+effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 62
+
+   * - address
+     - name
+     - access
+     - meaning
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x55475453
+   * - 0x004
+     - ``CONFIG``
+     - RO
+     - bits 3:0 lanes per cluster (``LANES``), 7:4 clusters (4), 14:8 largest tree count (64)
+   * - 0x008
+     - ``STATUS``
+     - RO, W1C
+     - see below
+   * - 0x00C
+     - ``CONTROL``
+     - WO
+     - bit 0 ``FLUSH``: end the current job; reads 0
+   * - 0x010
+     - ``TREES``
+     - RO
+     - bits 6:0 tree count of the loaded model, 0 after reset
+   * - 0x014
+     - ``BASE_SCORE``
+     - RW
+     - added to every score; 0 after reset; written only while idle
+   * - 0x018
+     - ``NEXT_TAG``
+     - RW
+     - tag of the next accepted document; 0 after reset; written only while idle
+   * - 0x01C
+     - ``ECC_INJECT``
+     - RW
+     - bit flips for the next stored record, see below; 0 after reset
+   * - 0x020
+     - ``ECC_CORRECTED``
+     - RO, clear on write
+     - bits 15:0 single-bit errors corrected, saturating
+   * - 0x024
+     - ``ECC_DETECTED``
+     - RO, clear on write
+     - bits 15:0 double-bit errors detected, saturating
+   * - 0x028
+     - ``BOUND_COUNT``
+     - RO, clear on write
+     - bits 15:0 walks ended by the step bound, saturating
+   * - 0x02C
+     - ``PASS_COUNT``
+     - RO
+     - bits 31:0 passes started, modulo 2^32
+
+``STATUS`` fields:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 12 58
+
+   * - bit
+     - name
+     - access
+     - meaning
+   * - 0
+     - ``IDLE``
+     - RO
+     - no document is held and no model load is in progress
+   * - 1
+     - ``MODEL_VALID``
+     - RO
+     - a model is completely loaded
+   * - 2
+     - ``LOADING``
+     - RO
+     - a model load is in progress (from its first beat to ``s_model_tlast``)
+   * - 8
+     - ``ECC_DOUBLE``
+     - W1C
+     - a double-bit error has been detected
+   * - 9
+     - ``STEP_BOUND``
+     - W1C
+     - a walk has been ended by the step bound
+   * - 10
+     - ``MODEL_FORMAT``
+     - W1C
+     - a model did not end on a tree boundary, or had over 64 trees
+   * - 11
+     - ``FEAT_FORMAT``
+     - W1C
+     - a document's ``s_feat_tlast`` was not on its 16th beat
+
+``IDLE`` rises at most 8 cycles after the last score leaves, when no beat
+has been accepted since. A write to ``BASE_SCORE`` or ``NEXT_TAG`` takes
+effect only where ``IDLE`` is 1 in the cycle that the write is done, and is
+otherwise dropped. Where a feature beat arrives while such a write is
+pending, the order is free: read the register back to see which won.
+
+``ECC_INJECT`` flips up to two bits of one record of the next model beat
+accepted after the write. Bits 5:0 give the first bit position (0 to 38,
+where 0 to 31 are data and 32 to 38 the check bits), bit 6 enables it, bits
+13:8 give the second position, bit 14 enables it, and bits 17:16 choose the
+record ``b`` of the beat. The register clears itself when the beat is stored.
+Positions above 38 flip nothing.
+
+A flush (``CONTROL.FLUSH``) ends the current job at the last document whose
+beats have all been accepted, as if that document had carried
+``s_feat_tuser[0]``. Where a document is partly received, the flush takes
+effect at its end. Where no document has been accepted since the last job
+ended, a flush has no effect.
+
+Errors
+------
+
+Every stored record carries a (39,32) SEC-DED code. A single-bit error is
+corrected when the record is broadcast and counted in ``ECC_CORRECTED``. A
+double-bit error is counted in ``ECC_DETECTED``, sets
+``STATUS.ECC_DOUBLE``, and marks every score of the pass that uses the tree.
+Tree 0 of the next pass is broadcast ahead of that pass, and its error
+belongs to that pass. A broadcast that is discarded by a new model marks no
+score. A record with a double-bit error is used as read.
+
+A walk ended by the step bound counts in ``BOUND_COUNT``, sets
+``STATUS.STEP_BOUND`` and marks every score of its pass. No score of a
+pass leaves before every cluster in the pass has finished its last tree, so
+a late error marks scores of every cluster.
+
+Passes and batches
+------------------
+
+Documents are loaded into one cluster's loading batch of ``2 x LANES``
+documents at a time, in cluster order 0, 1, 2, 3. A pass starts when a
+model is loaded and tree 0 has reached every cluster, no pass is running,
+and either all four loading batches are full or a job has ended. Every
+cluster with documents joins the pass. After the pass starts, loading
+begins again at cluster 0. Scores drain from the clusters of a pass in
+order 0, 1, 2, 3, each in document order, so they leave in arrival order.
+
+The order of requests that meet on one resource:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - outcome
+   * - model beat and a job's first document, idle block
+     - the model is loaded first
+   * - model beat while a job is open
+     - the job's documents go on; the model waits until the job's last score has left
+   * - model beat during a tree broadcast
+     - waits until the broadcast ends
+   * - document of a new job before the previous job's pass started
+     - waits until that pass starts
+   * - document before any model, or during a load
+     - waits until the model is loaded
+   * - register write to ``BASE_SCORE`` or ``NEXT_TAG`` while not idle
+     - dropped
+   * - register read during a pass
+     - served; counters and ``STATUS`` read as of that cycle
+   * - ``ECC_INJECT`` write during a model load
+     - applies to the next beat accepted after the write
+   * - reset during a transfer
+     - the transfer is lost; every ready and acknowledge output falls with the reset
+
+Reset
+-----
+
+``core_rst_n`` must stay low for at least 8 cycles of ``core_clk``. Its
+assertion is seen at once: ``s_model_tready``, ``s_feat_tready``,
+``reg_ack`` and ``m_score_tvalid`` fall without waiting for a clock edge
+and stay low until the reset has passed through the synchronizer and the
+cluster copies. Counting the first rising edge of ``core_clk`` at which
+``core_rst_n`` is high as cycle 1, no beat is accepted and every register
+request is ignored, with no acknowledge, in cycles 1 to 8. From cycle 9 on,
+beats and requests are taken as in normal operation. A reset clears the model (``MODEL_VALID`` is 0), every
+held document and score, the counters and ``STATUS``, and sets
+``BASE_SCORE``, ``NEXT_TAG`` and ``ECC_INJECT`` to 0. Stored records are
+not cleared.
+
+Cluster ports
+-------------
+
+``score_cluster`` is driven only by the top level. All its ports sit on the
+spine-facing edge, and every port but the scan ports is registered inside
+the cluster next to its pin. Times below count at the cluster's pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from the top's reset copy
+   * - ``bc_valid``
+     - in
+     - 1
+     - broadcast beat valid
+   * - ``bc_slot``
+     - in
+     - 1
+     - node window slot written
+   * - ``bc_group``
+     - in
+     - 5
+     - beat number ``k`` within the tree
+   * - ``bc_record``
+     - in
+     - 128
+     - records ``4k`` to ``4k+3``, record ``4k+b`` in bits ``32b+31:32b``
+   * - ``bc_last``
+     - in
+     - 1
+     - beat 31, which completes the slot
+   * - ``ctl_pass_start``
+     - in
+     - 1
+     - one-cycle pulse that starts a pass
+   * - ``ctl_join``
+     - in
+     - 1
+     - with ``ctl_pass_start``: this cluster joins the pass
+   * - ``ctl_trees``
+     - in
+     - 7
+     - with ``ctl_pass_start``: trees in the pass, 1 to 64
+   * - ``st_tree_done``
+     - out
+     - 1
+     - one-cycle pulse: a tree is finished and its slot released
+   * - ``st_pass_done``
+     - out
+     - 1
+     - one-cycle pulse with the last tree's ``st_tree_done``
+   * - ``fw_valid``
+     - in
+     - 1
+     - feature entry write
+   * - ``fw_doc``
+     - in
+     - 5
+     - document ``p`` of the loading batch, 0 to ``2 x LANES - 1``
+   * - ``fw_entry``
+     - in
+     - 5
+     - entry 0 to 31
+   * - ``fw_data``
+     - in
+     - 64
+     - entry data
+   * - ``sc_valid``
+     - out
+     - 1
+     - one-cycle pulse with a score
+   * - ``sc_ready``
+     - in
+     - 1
+     - one-cycle pulse that grants one score
+   * - ``sc_doc``
+     - out
+     - 5
+     - with ``sc_valid``: document number ``p``
+   * - ``sc_score``
+     - out
+     - 32
+     - with ``sc_valid``: sum of the leaf values
+   * - ``sc_error``
+     - out
+     - 1
+     - the pass's step-bound flag, valid from ``st_pass_done`` to the end of the drain
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 4
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 4
+     - scan chain outputs
+
+Broadcast
+~~~~~~~~~
+
+A beat with ``bc_valid`` writes records ``4k`` to ``4k+3`` into slot
+``bc_slot``. A tree is always sent as 32 beats in order, ``bc_last`` on the
+last. The cluster marks a slot empty on a beat with group 0 and complete on
+the beat with ``bc_last``. The top writes a slot only after every joined
+cluster has released it, so a broadcast never meets a read of the same slot.
+
+Pass
+~~~~
+
+On ``ctl_pass_start`` every cluster marks slot 1 empty. A joined cluster
+also swaps its loading and active documents, then scores trees 0 to
+``ctl_trees - 1`` in turn, tree ``t`` from slot ``t mod 2`` once that slot
+is complete. When every active document has finished tree ``t``, it marks
+the slot empty and pulses ``st_tree_done``; after the last tree it pulses
+``st_pass_done`` with it. The top starts a pass only when slot 0 holds tree
+0 and no cluster has a pass or drain in progress.
+
+Feature write
+~~~~~~~~~~~~~
+
+A cycle with ``fw_valid`` writes one entry of a loading document. A
+document counts as loaded once its entry 31 is written. The top writes
+documents in order from 0 and the entries of each in order, so the loaded
+documents of a batch are 0 to ``n - 1``. Document ``p`` lives in lane
+``p mod LANES``, half ``p div LANES``. Loading documents are never read, so
+feature writes are allowed at any time, during a pass and during a drain.
+
+Score drain
+~~~~~~~~~~~
+
+After ``st_pass_done`` the cluster sends the scores of its ``n`` documents
+in order 0 to ``n - 1``. Each ``sc_ready`` pulse gives the cluster one
+credit, and the cluster sends one score (``sc_valid`` for one cycle) in a
+cycle in which it has a credit, at most one a cycle. The top gives exactly
+``n`` credits, the first not before ``st_pass_done``. The cluster is ready
+for the next ``ctl_pass_start`` one cycle after its last ``sc_valid``.
+``sc_error`` holds the pass's step-bound flag from ``st_pass_done`` until the
+last score is sent.
