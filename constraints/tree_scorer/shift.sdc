@@ -1,0 +1,62 @@
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the model store ships a typical view only, so its own delays take 10% each way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_2048x39]
+
+# shift mode holds the scan enable high
+set_case_analysis 1 [get_ports scan_en]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# The reset is asserted asynchronously: it clears the synchronizer and drops
+# the ready and acknowledge outputs without a clock edge. It is bounded to one
+# period, and its hold check goes because the synchronizer owns the release.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+
+# model stream
+set model_in [get_ports {s_model_tdata[*] s_model_tvalid s_model_tlast}]
+set_input_delay {*}$outside -max 450 $model_in
+set_input_delay {*}$outside -min 0 $model_in
+set_output_delay {*}$outside -max 450 [get_ports s_model_tready]
+set_output_delay {*}$outside -min 0 [get_ports s_model_tready]
+
+# feature stream
+set feature_in [get_ports {s_feat_tdata[*] s_feat_tvalid s_feat_tlast s_feat_tuser[*]}]
+set_input_delay {*}$outside -max 400 $feature_in
+set_input_delay {*}$outside -min 0 $feature_in
+set_output_delay {*}$outside -max 400 [get_ports s_feat_tready]
+set_output_delay {*}$outside -min 0 [get_ports s_feat_tready]
+
+# score stream
+set score_out [get_ports {m_score_tdata[*] m_score_tvalid m_score_tlast m_score_tuser[*]}]
+set_input_delay {*}$outside -max 500 [get_ports m_score_tready]
+set_input_delay {*}$outside -min 0 [get_ports m_score_tready]
+set_output_delay {*}$outside -max 500 $score_out
+set_output_delay {*}$outside -min 0 $score_out
+
+# register port
+set register_in [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set register_out [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$outside -max 550 $register_in
+set_input_delay {*}$outside -min 0 $register_in
+set_output_delay {*}$outside -max 550 $register_out
+set_output_delay {*}$outside -min 0 $register_out
+
+# scan chains, timed to the score stream budget beside them
+set_input_delay {*}$outside -max 500 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
