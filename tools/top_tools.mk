@@ -1,0 +1,7 @@
+# top synthesis, with the cluster as a black box
+top_synth_run = SYNTH_DIR=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_MACROS="$(4)" \
+	CLUSTER_LIB="$(5)" CLUSTER_LEF="$(6)" THREADS=$(TOP_THREADS) \
+	taskset -c $(TOP_CPUS) $(SYNTH) --run-record $(1)/synth.record tools/top_synth.tcl > $(1)/synth.log 2>&1
+
+# one top layout stage: script, log, then extra environment words
+top_pnr_run = env $(3) THREADS=$(TOP_THREADS) taskset -c $(TOP_CPUS) $(PNR) -exit $(1) > $(2) 2>&1
