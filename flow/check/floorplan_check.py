@@ -1,0 +1,505 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import re
+import sys
+from pathlib import Path
+
+LAYER_ORDER = {f"M{n}": n for n in range(1, 10)}
+BUFFER_MASTERS = ("BUF*", "INV*", "HB*")
+CLUSTERS = ("sw", "nw", "se", "ne")
+STORE_MASTER = "fakeram7_2048x39"
+
+# targets of the specification
+START_UTILIZATION = 0.53
+CLUSTER_ASPECT = (1.0, 1.3)
+PLAIN_CHANNEL = 12.0
+CLUSTER_LAYER = "M6"
+TOP_LAYER = "M7"
+CLUSTER_CHAINS = 4
+TOP_CHAINS = 4
+
+
+class CheckError(Exception):
+    pass
+
+
+def read_settings(path):
+    values = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        match = re.fullmatch(r"set\s+(\w+(?:\(\w+\))?)\s+(\{[^}]*\}|\S+)", line)
+        if not match:
+            raise CheckError(f"{path}:{number}: cannot read '{line}'")
+        name, value = match.groups()
+        if value.startswith("{"):
+            values[name] = value[1:-1].split()
+        else:
+            try:
+                values[name] = float(value)
+            except ValueError:
+                values[name] = value
+    return values
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                sizes[macro] = (float(words[1]), float(words[3].rstrip(";")))
+            elif macro and words[:1] == ["END"] and words[1:2] == [macro]:
+                macro = None
+    if not sizes:
+        raise CheckError("no macro sizes in the LEF files")
+    return sizes
+
+
+class Def:
+    def __init__(self, path):
+        self.path = path
+        self.units = None
+        self.die = None
+        self.rows = []
+        self.components = {}
+        self.pins = {}
+        self.nets = {}
+        self.wire_layers = {}
+        self.parse(Path(path).read_text())
+
+    def parse(self, text):
+        statements = text.replace("\n", " ").split(";")
+        section = None
+        for statement in statements:
+            words = statement.split()
+            if not words:
+                continue
+            if words[0] == "END" and len(words) >= 2:
+                section = None
+                words = words[2:]
+                if not words:
+                    continue
+            if words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "VIAS", "BLOCKAGES") and len(words) == 2:
+                section = words[0]
+                continue
+            if section is None:
+                self.header(words)
+            elif section == "COMPONENTS":
+                self.component(words)
+            elif section == "PINS":
+                self.pin(words)
+            elif section == "NETS":
+                self.net(words)
+        if self.units is None or self.die is None:
+            raise CheckError(f"{self.path}: no UNITS or DIEAREA")
+
+    def header(self, words):
+        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            self.units = float(words[3])
+        elif words[0] == "DIEAREA":
+            numbers = [float(word) / self.units for word in words if re.fullmatch(r"-?\d+", word)]
+            xs, ys = numbers[0::2], numbers[1::2]
+            self.die = (min(xs), min(ys), max(xs), max(ys))
+        elif words[0] == "ROW":
+            x, y = float(words[3]) / self.units, float(words[4]) / self.units
+            count_x = int(words[7]) if len(words) > 7 and words[6] == "DO" else 1
+            step_x = float(words[11]) / self.units if len(words) > 11 and words[10] == "STEP" else 0.0
+            self.rows.append((words[1], x, y, count_x, step_x))
+
+    def component(self, words):
+        if words[0] != "-":
+            return
+        name, master = words[1], words[2]
+        place = None
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "COVER"):
+                place = (float(words[index + 2]) / self.units, float(words[index + 3]) / self.units, words[index + 5])
+        self.components[name] = (master, place)
+
+    def pin(self, words):
+        if words[0] != "-":
+            return
+        name = words[1]
+        layer = None
+        place = None
+        direction = None
+        for index, word in enumerate(words):
+            if word == "LAYER":
+                layer = words[index + 1]
+            elif word in ("PLACED", "FIXED"):
+                place = (float(words[index + 2]) / self.units, float(words[index + 3]) / self.units)
+            elif word == "DIRECTION":
+                direction = words[index + 1]
+        self.pins[name] = (layer, place, direction)
+
+    def net(self, words):
+        if words[0] != "-":
+            return
+        name = words[1]
+        connections = []
+        index = 2
+        while index < len(words) and words[index] == "(":
+            connections.append((words[index + 1], words[index + 2]))
+            index += 4
+        self.nets[name] = connections
+        layers = set()
+        for position, word in enumerate(words):
+            if word in ("ROUTED", "NEW", "FIXED") and position + 1 < len(words) and words[position + 1] in LAYER_ORDER:
+                layers.add(words[position + 1])
+        if layers:
+            self.wire_layers[name] = layers
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def item(self, ok, name, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def box_of(design, sizes, name):
+    master, place = design.components[name]
+    if place is None:
+        raise CheckError(f"{design.path}: {name} is not placed")
+    if master not in sizes:
+        raise CheckError(f"{design.path}: no LEF size for {master}")
+    width, height = sizes[master]
+    if place[2] in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return (place[0], place[1], place[0] + width, place[1] + height)
+
+
+def overlaps(first, second):
+    return first[0] < second[2] - 1e-6 and second[0] < first[2] - 1e-6 and \
+        first[1] < second[3] - 1e-6 and second[1] < first[3] - 1e-6
+
+
+def grow(box, margin):
+    return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+
+
+def is_macro(master, sizes):
+    return master in sizes and (sizes[master][1] > 2.0)
+
+
+def check_halos(report, label, design, sizes, halos, row_halo):
+    macros = {name: box_of(design, sizes, name) for name, (master, place) in design.components.items()
+              if is_macro(master, sizes)}
+    intruders = []
+    for name, (master, place) in design.components.items():
+        if name in macros or place is None or master not in sizes:
+            continue
+        box = box_of(design, sizes, name)
+        for macro, macro_box in macros.items():
+            if overlaps(box, grow(macro_box, halos(design.components[macro][0]))):
+                intruders.append(f"{name} in the halo of {macro}")
+                break
+    report.item(not intruders, f"{label} halos", "no cell inside a macro halo" if not intruders
+                else f"{len(intruders)} cells, first {intruders[0]}")
+    row_hits = []
+    for row_name, x, y, count_x, step_x in design.rows:
+        row_box = (x, y, x + count_x * step_x, y + 0.27)
+        for macro, macro_box in macros.items():
+            if overlaps(row_box, grow(macro_box, row_halo - 0.001)):
+                row_hits.append(f"{row_name} by {macro}")
+                break
+    report.item(not row_hits, f"{label} keep-outs", f"rows keep {row_halo:.2f} um from every macro" if not row_hits
+                else f"{len(row_hits)} rows, first {row_hits[0]}")
+
+
+def check_orientation(report, label, design, sizes):
+    wrong = [f"{name} {place[2]}" for name, (master, place) in design.components.items()
+             if is_macro(master, sizes) and place and place[2] not in ("N", "FN")]
+    report.item(not wrong, f"{label} macro orientation", "every macro R0 or MY" if not wrong
+                else f"{len(wrong)} others, first {wrong[0]}")
+
+
+def port_side(design, name, tolerance=0.5):
+    layer, place, _ = design.pins[name]
+    if place is None:
+        return "unplaced"
+    x, y = place
+    x0, y0, x1, y1 = design.die
+    if abs(x - x0) < tolerance:
+        return "west"
+    if abs(x - x1) < tolerance:
+        return "east"
+    if abs(y - y0) < tolerance:
+        return "south"
+    if abs(y - y1) < tolerance:
+        return "north"
+    return "inside"
+
+
+def base_name(pin):
+    return pin.split("[")[0]
+
+
+def check_pin_layers(report, label, design, top_layer):
+    limit = LAYER_ORDER[top_layer]
+    high = [f"{name} on {layer}" for name, (layer, _, _) in design.pins.items()
+            if layer in LAYER_ORDER and LAYER_ORDER[layer] > limit and name not in ("VDD", "VSS")]
+    high += [f"net {name} on {'/'.join(sorted(layers))}" for name, layers in design.wire_layers.items()
+             if max(LAYER_ORDER[layer] for layer in layers) > limit]
+    report.item(not high, f"{label} routing layers", f"signal pins and wires up to {top_layer}" if not high
+                else f"{len(high)} above {top_layer}, first {high[0]}")
+
+
+def pin_map(design):
+    pins = {}
+    for net, connections in design.nets.items():
+        for inst, pin in connections:
+            pins[(inst, pin)] = net
+    return pins
+
+
+def next_link(design, pins, net, stop, depth=6):
+    """The next scan flop or the end port, seen through buffers and inverters."""
+    frontier = [net]
+    for _ in range(depth):
+        following = []
+        for current in frontier:
+            connections = design.nets.get(current, [])
+            if any(stop(inst, pin) for inst, pin in connections):
+                return "end", None
+            for inst, pin in connections:
+                master = design.components.get(inst, ("", None))[0]
+                if pin == "SI" and master.startswith("SDF"):
+                    return "flop", inst
+            for inst, pin in connections:
+                master = design.components.get(inst, ("", None))[0]
+                if pin == "A" and any(fnmatch.fnmatch(master, pattern) for pattern in BUFFER_MASTERS):
+                    output = pins.get((inst, "Y"))
+                    if output:
+                        following.append(output)
+        frontier = following
+    return None, None
+
+
+def trace_chain(design, pins, start_net, stop):
+    flops = 0
+    net = start_net
+    seen = set()
+    while True:
+        kind, inst = next_link(design, pins, net, stop)
+        if kind == "end":
+            return flops, None
+        if kind is None:
+            return flops, f"stops at net {net}"
+        if inst in seen:
+            return flops, f"loops at {inst}"
+        seen.add(inst)
+        flops += 1
+        net = pins.get((inst, "QN")) or pins.get((inst, "Q"))
+
+
+def check_chains(report, label, design, chains):
+    pins = pin_map(design)
+    lengths = []
+    for start, end in chains:
+        start_net = pins.get(("PIN", start))
+        if start_net is None:
+            report.item(False, f"{label} chain {start}", "port has no net")
+            lengths.append(None)
+            continue
+        flops, problem = trace_chain(design, pins, start_net, lambda inst, pin, end=end: inst == "PIN" and pin == end)
+        report.item(problem is None and flops > 0, f"{label} chain {start}",
+                    f"{flops} flops to {end}" if problem is None else f"{problem} after {flops} flops")
+        lengths.append(flops if problem is None else None)
+    known = [length for length in lengths if length is not None]
+    if len(known) == len(chains):
+        report.item(max(known) - min(known) <= 1, f"{label} chain balance", f"lengths {known}")
+    scan_flops = {name for name, (master, place) in design.components.items() if master.startswith("SDF")}
+    return sum(known), len(scan_flops)
+
+
+def check_passthrough(report, design, clusters, chains_each):
+    pins = pin_map(design)
+    for number, instance in enumerate(clusters):
+        for chain in range(chains_each):
+            port = number * chains_each + chain
+            start_net = pins.get(("PIN", f"scan_in[{port}]"))
+            ok = start_net is not None and trace_chain(
+                design, pins, start_net, lambda inst, pin, i=instance, c=chain: inst == i and pin == f"scan_in[{c}]")[1] is None
+            out_net = pins.get((instance, f"scan_out[{chain}]"))
+            ok = ok and out_net is not None and trace_chain(
+                design, pins, out_net, lambda inst, pin, p=port: inst == "PIN" and pin == f"scan_out[{p}]")[1] is None
+            report.item(ok, f"top chain scan_in[{port}]", f"passes through {instance} chain {chain}" if ok
+                        else f"does not reach scan_out[{port}] through {instance} chain {chain}")
+
+
+def check_cluster(report, args, sizes):
+    design = Def(args.cluster_def)
+    settings = read_settings(args.cluster_settings)
+    floorplan = {}
+    for line in Path(args.cluster_report).read_text().splitlines():
+        words = line.split()
+        if len(words) >= 2:
+            floorplan[words[0]] = words[1:]
+    if "utilization" not in floorplan:
+        raise CheckError(f"{args.cluster_report}: no utilization line")
+    start = float(floorplan["utilization"][0])
+    report.item(abs(start - START_UTILIZATION) <= 0.01, "cluster utilization",
+                f"starting {100 * start:.1f}% (target {100 * START_UTILIZATION:.0f}%)")
+    x0, y0, x1, y1 = design.die
+    aspect = (y1 - y0) / (x1 - x0)
+    report.item(CLUSTER_ASPECT[0] <= aspect <= CLUSTER_ASPECT[1], "cluster outline",
+                f"{x1 - x0:.3f} x {y1 - y0:.3f} um, height to width {aspect:.2f}")
+    check_halos(report, "cluster", design, sizes, lambda master: settings["macro_halo"], settings["macro_halo"])
+    check_orientation(report, "cluster", design, sizes)
+    ports = [name for name in design.pins if name not in ("VDD", "VSS")]
+    off_edge = [name for name in ports if port_side(design, name) != "east"]
+    report.item(not off_edge, "cluster pin side", f"all {len(ports)} ports on the east edge" if not off_edge
+                else f"{len(off_edge)} elsewhere, first {off_edge[0]} on the {port_side(design, off_edge[0])}")
+    check_pin_layers(report, "cluster", design, CLUSTER_LAYER)
+    chains = [(f"scan_in[{i}]", f"scan_out[{i}]") for i in range(CLUSTER_CHAINS)]
+    chained, total = check_chains(report, "cluster", design, chains)
+    report.item(chained == total, "cluster chain coverage", f"{chained} of {total} scan flops on a chain")
+    return (x1 - x0, y1 - y0)
+
+
+def check_top(report, args, sizes):
+    design = Def(args.top_def)
+    settings = read_settings(args.top_settings)
+    masters = {name: master for name, (master, _) in design.components.items()}
+    clusters = {}
+    for name, master in masters.items():
+        if master == settings["cluster_master"]:
+            corner = re.search(r"(sw|nw|se|ne)$", name)
+            if not corner:
+                raise CheckError(f"cannot tell the position of cluster {name}")
+            clusters[corner.group(1)] = name
+    if sorted(clusters) != sorted(CLUSTERS):
+        raise CheckError(f"expected four clusters, found {sorted(clusters)}")
+    stores = sorted((name for name, master in masters.items() if master == STORE_MASTER),
+                    key=lambda name: design.components[name][1][0])
+    if len(stores) != 4:
+        raise CheckError(f"expected four store SRAMs, found {len(stores)}")
+    box = {corner: box_of(design, sizes, name) for corner, name in clusters.items()}
+    width, height = sizes[settings["cluster_master"]]
+    x0, y0, x1, y1 = design.die
+    die_width, die_height = x1 - x0, y1 - y0
+
+    # outline
+    want_width = 2 * (settings["side_margin"] + width) + settings["spine"]
+    want_height = settings["south_channel"] + 2 * height + settings["west_band"] + settings["north_margin"]
+    report.item(abs(die_width - want_width) < 0.2 and abs(die_height - want_height) < 0.3, "top outline",
+                f"die {die_width:.3f} x {die_height:.3f} um for clusters of {width:.3f} x {height:.3f} um")
+    stack = box["nw"][3] - y0
+    report.item(stack <= die_height, "top west column", f"stacks {stack:.3f} um in {die_height:.3f} um")
+
+    # columns and channels
+    west = [box["sw"], box["nw"]]
+    east = [box["se"], box["ne"]]
+    report.item(box["sw"][2] <= box["se"][0] and box["nw"][2] <= box["ne"][0] and box["sw"][3] <= box["nw"][1]
+                and box["se"][3] <= box["ne"][1], "top cluster array", "SW below NW, SE below NE, west column left of east")
+    south = box["sw"][1] - y0
+    band = box["nw"][1] - box["sw"][3]
+    plain = box["ne"][1] - box["se"][3]
+    spine = box["se"][0] - box["sw"][2]
+    report.item(south <= PLAIN_CHANNEL, "top south channel", f"{south:.3f} um (at most {PLAIN_CHANNEL:.0f})")
+    report.item(plain <= PLAIN_CHANNEL, "top east channel",
+                f"{plain:.3f} um between SE and NE (at most {PLAIN_CHANNEL:.0f})")
+    report.item(abs(band - settings["west_band"]) <= 1.0, "top west band", f"{band:.3f} um")
+    report.item(abs(spine - settings["spine"]) <= 1.0, "top spine", f"{spine:.3f} um")
+    for corner, name in clusters.items():
+        orient = design.components[name][1][2]
+        want = "N" if corner.endswith("w") else "FN"
+        report.item(orient == want, f"top {name} orientation", f"{orient} (DEF), wanted {want}")
+
+    # store SRAMs in the spine
+    store_boxes = [box_of(design, sizes, name) for name in stores]
+    orients = [design.components[name][1][2] for name in stores]
+    inside = all(box["sw"][2] <= b[0] and b[2] <= box["se"][0] for b in store_boxes)
+    middle = (y0 + y1) / 2
+    centred = all(abs((b[1] + b[3]) / 2 - middle) <= 0.3 for b in store_boxes)
+    report.item(inside and centred and orients == ["FN", "N", "FN", "N"], "top store SRAMs",
+                f"orientations {' '.join(orients)}, centred {centred}, in the spine {inside}")
+    check_orientation(report, "top", design, sizes)
+
+    # keep-outs
+    check_halos(report, "top", design, sizes, lambda master: settings["macro_halo"], settings["macro_halo"])
+
+    # pins
+    sides = {}
+    for name in design.pins:
+        if name in ("VDD", "VSS"):
+            continue
+        sides.setdefault(name, port_side(design, name))
+    groups = (("model, feature and register", ("s_model_", "s_feat_", "reg_"), "west"),
+              ("score and scan", ("m_score_", "scan_"), "south"))
+    for label, prefixes, side in groups:
+        members = [name for name in sides if name.startswith(prefixes)]
+        wrong = [name for name in members if sides[name] != side]
+        report.item(members and not wrong, f"top {label} pins",
+                    f"{len(members)} on the {side} edge" if not wrong
+                    else f"{len(wrong)} elsewhere, first {wrong[0]} on the {sides[wrong[0]]}")
+    spine_ports = [name for name in sides if name.startswith(("m_score_", "scan_"))]
+    off_spine = [name for name in spine_ports if not box["sw"][2] <= design.pins[name][1][0] <= box["se"][0]]
+    report.item(not off_spine, "top spine foot pins", "score and scan pins under the spine" if not off_spine
+                else f"{len(off_spine)} outside, first {off_spine[0]}")
+    band_ports = [name for name in sides if name.startswith(("s_model_", "s_feat_", "reg_"))]
+    reach = settings["west_pin_reach"]
+    off_band = [name for name in band_ports
+                if not box["sw"][3] - reach - 0.1 <= design.pins[name][1][1] <= box["nw"][1] + reach + 0.1]
+    report.item(not off_band, "top west band pins", "next to the west band" if not off_band
+                else f"{len(off_band)} away from it, first {off_band[0]}")
+    corner_reach = settings["side_margin"]
+    far = [name for name in ("core_clk", "core_rst_n")
+           if name not in design.pins or design.pins[name][1] is None
+           or design.pins[name][1][0] - x0 > corner_reach or design.pins[name][1][1] - y0 > corner_reach]
+    report.item(not far, "top clock pins", f"core_clk and core_rst_n within {corner_reach} um of the south-west corner"
+                if not far else f"{' '.join(far)} away from the corner")
+    report.item(LAYER_ORDER[settings["top_signal_layer"]] <= LAYER_ORDER[TOP_LAYER], "top layer setting",
+                f"signals up to {settings['top_signal_layer']}")
+    check_pin_layers(report, "top", design, TOP_LAYER)
+
+    # scan
+    order = [clusters[corner] for corner in CLUSTERS]
+    check_passthrough(report, design, order, CLUSTER_CHAINS)
+    first = len(order) * CLUSTER_CHAINS
+    chains = [(f"scan_in[{first + i}]", f"scan_out[{first + i}]") for i in range(TOP_CHAINS)]
+    chained, total = check_chains(report, "top", design, chains)
+    report.item(chained == total, "top chain coverage", f"{chained} of {total} scan flops on a chain")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="floorplan and scan targets of the placed design")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--top-def")
+    parser.add_argument("--top-settings", default="flow/top/settings.tcl")
+    parser.add_argument("--cluster-def")
+    parser.add_argument("--cluster-settings", default="flow/cluster/settings.tcl")
+    parser.add_argument("--cluster-report")
+    args = parser.parse_args()
+    if not args.top_def and not args.cluster_def:
+        parser.error("give --top-def, --cluster-def or both")
+    report = Report()
+    try:
+        sizes = read_lef_sizes(args.lef)
+        if args.cluster_def:
+            if not args.cluster_report:
+                parser.error("--cluster-def needs --cluster-report")
+            check_cluster(report, args, sizes)
+        if args.top_def:
+            check_top(report, args, sizes)
+    except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
+        report.item(False, "floorplan check", f"cannot run: {error!r}")
+    print(f"{report.passed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

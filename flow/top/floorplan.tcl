@@ -1,0 +1,106 @@
+source flow/top/load.tcl
+source flow/top/settings.tcl
+
+read_netlist $build_dir/synth.v
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# macros by master
+set clusters {}
+set stores {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $cluster_master} {
+    lappend clusters $inst
+  } elseif {$master eq $store_master} {
+    lappend stores $inst
+  }
+}
+if {[llength $clusters] != 4 || [llength $stores] != 4} {
+  error "expected 4 $cluster_master and 4 $store_master, found [llength $clusters] and [llength $stores]"
+}
+set cluster_width [expr {double([[[lindex $clusters 0] getMaster] getWidth]) / $dbu}]
+set cluster_height [expr {double([[[lindex $clusters 0] getMaster] getHeight]) / $dbu}]
+set store_width [expr {double([[[lindex $stores 0] getMaster] getWidth]) / $dbu}]
+set store_height [expr {double([[[lindex $stores 0] getMaster] getHeight]) / $dbu}]
+
+# die from the cluster outline
+set die_width [snap [expr {2 * ($side_margin + $cluster_width) + $spine}] 0.054]
+set die_height [snap [expr {$south_channel + 2 * $cluster_height + $west_band + $north_margin}] 0.27]
+set core_box [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_box -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+puts [format "die %.3f x %.3f um, cluster %.3f x %.3f um" $die_width $die_height $cluster_width $cluster_height]
+
+# cluster columns
+set middle [expr {$die_height / 2.0}]
+set west_x $side_margin
+set east_x [expr {$side_margin + $cluster_width + $spine}]
+set column_y(sw) $south_channel
+set column_y(nw) [expr {$south_channel + $cluster_height + $west_band}]
+set column_y(se) [expr {$middle - $east_channel / 2.0 - $cluster_height}]
+set column_y(ne) [expr {$middle + $east_channel / 2.0}]
+foreach inst $clusters {
+  set name [$inst getName]
+  if {![regexp {(sw|nw|se|ne)$} $name -> corner]} {
+    error "cannot tell the position of cluster $name"
+  }
+  if {[string index $corner 1] eq "w"} {
+    set x $west_x
+    set orient R0
+  } else {
+    set x $east_x
+    set orient MY
+  }
+  place_macro -macro_name $name -location [list [snap $x 0.054] [snap $column_y($corner) 0.27]] -orientation $orient
+}
+
+# store pairs in the spine, pins facing inwards
+set spine_left [expr {$side_margin + $cluster_width}]
+set spine_right [expr {$spine_left + $spine}]
+set store_y [snap [expr {$middle - $store_height / 2.0}] 0.27]
+set store_x [list \
+  [expr {$spine_left + $store_side_gap}] \
+  [expr {$spine_left + $store_side_gap + $store_width + $store_pair_channel}] \
+  [expr {$spine_right - $store_side_gap - 2 * $store_width - $store_pair_channel}] \
+  [expr {$spine_right - $store_side_gap - $store_width}]]
+set store_orient {MY R0 MY R0}
+set index 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $stores] {
+  place_macro -macro_name [$inst getName] -location [list [snap [lindex $store_x $index] 0.054] $store_y] \
+    -orientation [lindex $store_orient $index]
+  incr index
+}
+
+# rows and taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+set_routing_layers -signal M2-$top_signal_layer
+
+source flow/top/power.tcl
+
+# pins by interface
+foreach inst $clusters {
+  regexp {(sw|nw|se|ne)$} [$inst getName] -> corner
+  set edge($corner) [$inst getBBox]
+}
+set band_low [expr {double([$edge(sw) yMax]) / $dbu - $west_pin_reach}]
+set band_high [expr {double([$edge(nw) yMin]) / $dbu + $west_pin_reach}]
+set spine_left [expr {double([$edge(sw) xMax]) / $dbu}]
+set spine_right [expr {double([$edge(se) xMin]) / $dbu}]
+set west_ports [get_ports {s_model_* s_feat_* reg_*}]
+set south_ports [get_ports {m_score_* scan_*}]
+set corner_ports [get_ports {core_clk core_rst_n}]
+proc port_names {ports} {
+  set names {}
+  foreach port $ports {
+    lappend names [get_full_name $port]
+  }
+  return $names
+}
+set_io_pin_constraint -pin_names [port_names $west_ports] -region left:$band_low-$band_high
+set_io_pin_constraint -pin_names [port_names $south_ports] -region bottom:$spine_left-$spine_right
+set_io_pin_constraint -pin_names [port_names $corner_ports] -region bottom:1.0-[expr {1.0 + $clock_pin_span}]
+place_pins -hor_layers $west_pin_layers -ver_layers $south_pin_layers -corner_avoidance 0.5
+
+write_stage floorplan

@@ -1,0 +1,9 @@
+source flow/common/platform.tcl
+
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+read_lef [macro_lef fakeram7_2048x39]
+read_lef $::env(CLUSTER_LEF)
+read_def $::env(IMAGE_DEF)
+
+save_image -width 900 $::env(IMAGE_FILE)
