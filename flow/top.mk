@@ -85,3 +85,8 @@ floorplan-check-bad:
 	else \
 		grep '^FAIL' $(TOP_DIR)/floorplan_bad.log; echo "floorplan check failed the bad floorplan, as expected"; \
 	fi
+
+# the cluster's netlist after global placement, scan flops in, against its RTL
+.PHONY: eqcheck-cluster
+eqcheck-cluster: cluster-place
+	$(call eqcheck_cluster_run,$(CLUSTER_DIR)/place.odb,$(CLUSTER_DIR)/stages,$(CLUSTER_RTL))
