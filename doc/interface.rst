@@ -202,9 +202,10 @@ rounded up, at most 64. A model of 1 to 64 whole trees is well formed.
   ``s_model_tlast``, the tree count is 64, and ``STATUS.MODEL_FORMAT`` is
   set.
 
-The first beat of a model is accepted only when no document is held in the
-block (every accepted document has left the score stream, and no document is
-partly received) and no tree broadcast is in progress. From the first beat
+The first beat of a model is accepted only when no job is open (the last
+accepted document ended its job, or no document has been accepted since
+reset), no document is held in the block (every accepted document has left
+the score stream) and no tree broadcast is in progress. From the first beat
 to ``s_model_tlast`` no document that starts a job is accepted, and no
 score of the old model can be pending. A model that has started loading is
 no longer usable: ``STATUS.MODEL_VALID`` falls with the first beat and rises
@@ -313,7 +314,7 @@ effect.
    * - 0x028
      - ``BOUND_COUNT``
      - RO, clear on write
-     - bits 15:0 walks ended by the step bound, saturating
+     - bits 15:0 cluster passes with a walk ended by the step bound (one count for each cluster whose pass had one), saturating
    * - 0x02C
      - ``PASS_COUNT``
      - RO
@@ -388,7 +389,8 @@ Tree 0 of the next pass is broadcast ahead of that pass, and its error
 belongs to that pass. A broadcast that is discarded by a new model marks no
 score. A record with a double-bit error is used as read.
 
-A walk ended by the step bound counts in ``BOUND_COUNT``, sets
+A walk ended by the step bound sets the cluster's error flag for the pass.
+Each cluster that reports the flag adds one to ``BOUND_COUNT``, and the flag sets
 ``STATUS.STEP_BOUND`` and marks every score of its pass. No score of a
 pass leaves before every cluster in the pass has finished its last tree, so
 a late error marks scores of every cluster.
