@@ -9,7 +9,7 @@ for log in "$@"; do
         status=1
         continue
     fi
-    if grep -nE '\[WARNING STA-[0-9]+\] .* not found\.|there is no clock|unconstrained endpoints|^\[ERROR|^Error' "$log"; then
+    if grep -nE '\[SDC-002\]|\[WARNING STA-[0-9]+\] .* not found\.|there is no clock|unconstrained endpoints|^\[ERROR|^Error' "$log"; then
         echo "$log: failed"
         status=1
     fi
