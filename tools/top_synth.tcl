@@ -14,6 +14,9 @@ foreach master $::env(SYNTH_MACROS) { read_lef [macro_lef $master] }
 if {$::env(CLUSTER_LEF) ne ""} { read_lef $::env(CLUSTER_LEF) }
 
 set_dont_use $dont_use_cells
+# the reset synchronizer asserts asynchronously, so its two flops need a clear;
+# they have no scan twin and stay off the chains
+unset_dont_use DFFASRHQNx1_ASAP7_75t_R
 
 # registers keep their names and polarity, as in the cluster
 set_register_policy keep
