@@ -1,11 +1,9 @@
-proc kept_flop {name} {
-  foreach pattern $::scan_keep {
-    if {[string match $pattern $name]} { return 1 }
-  }
-  return 0
+# only the reset synchronizer has flops with a clear, and they stay off the chains
+proc kept_flop {inst} {
+  return [string match $::synchronizer_flop [[$inst getMaster] getName]]
 }
 
-# the same swap as the cluster's, less the reset synchronizer, which must stay off the chains
+# the same swap as the cluster's, less the synchronizer
 proc swap_top_flops {twins scan_enable} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -13,7 +11,7 @@ proc swap_top_flops {twins scan_enable} {
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
-    if {![dict exists $twins $master] || [kept_flop $name]} continue
+    if {![dict exists $twins $master] || [kept_flop $inst]} continue
     set nets {}
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL"} { dict set nets [[$iterm getMTerm] getName] [$iterm getNet] }

@@ -14,6 +14,9 @@ set lengths [stitch_top_chains [expr {4 * $cluster_chains}] $top_chains $scan_ba
 
 detailed_placement
 check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 set report [open $build_dir/place.rpt w]
 puts $report "chain_lengths $lengths"

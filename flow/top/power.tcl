@@ -30,3 +30,6 @@ define_pdn_grid -name store_grid -macro -cells $store_master -voltage_domains CO
 add_pdn_connect -grid store_grid -layers {M4 M5}
 
 pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS

@@ -16,7 +16,7 @@ set kept 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set plain [expr {[string match DFF* $master] || [string match DHL* $master] || [string match DLL* $master]}]
-  if {$plain && [kept_flop [$inst getName]]} {
+  if {$plain && [kept_flop $inst]} {
     incr kept
   } elseif {$plain} {
     puts "no scan twin for [$inst getName] ($master)"
@@ -26,6 +26,10 @@ foreach inst [$block getInsts] {
     puts "clock gate [$inst getName] has SE off scan_en"
     incr problems
   }
+}
+if {$kept != $synchronizer_flops} {
+  puts "$kept flops with a clear, where the synchronizer has $synchronizer_flops"
+  incr problems
 }
 if {$problems} { error "$problems registers or clock gates are not ready for scan" }
 

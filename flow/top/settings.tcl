@@ -37,5 +37,6 @@ set top_signal_layer M7
 # scan
 set top_chains 4
 set cluster_chains 4
-set scan_keep {*reset_sync*}
+set synchronizer_flop DFFASRHQN*
+set synchronizer_flops 2
 set scan_band 5.4
