@@ -1,0 +1,29 @@
+include = "signoff/score_cluster.limits.toml"
+design = "designs/score_cluster.json"
+
+[files]
+synth = "build/score_cluster/synth.v"
+def = "build/score_cluster/final.def"
+gds = "build/score_cluster/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/score_cluster/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/score_cluster/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement"

@@ -1,0 +1,46 @@
+include = "signoff/tree_scorer.limits.toml"
+design = "designs/tree_scorer.json"
+patience = 2
+
+[files]
+synth = "build/tree_scorer/synth.v"
+def = "build/tree_scorer/final.def"
+gds = "build/tree_scorer/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tree_scorer/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tree_scorer/shift.sdc"]
+
+[[macro]]
+name = "score_cluster"
+lef = "build/score_cluster/views/score_cluster.lef"
+gds = "build/score_cluster/final.gds"
+lib = { slow = "build/score_cluster/views/score_cluster_SS.lib", typical = "build/score_cluster/views/score_cluster_TT.lib", fast = "build/score_cluster/views/score_cluster_FF.lib" }
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["rtl/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the outside reset is asserted asynchronously and released through the two-flop reset synchronizer"
