@@ -1,0 +1,93 @@
+include tools/tools.mk
+-include flow/top.mk
+
+THREADS := 8
+export THREADS
+
+CLUSTER := score_cluster
+CLUSTER_DIR := build/$(CLUSTER)
+CLUSTER_RTL ?= $(sort $(wildcard rtl/cluster/*.sv)) rtl/lib/node_bank.sv rtl/lib/lane_memory.sv rtl/lib/clock_gate.sv
+CLUSTER_MACROS := fakeregfile_128x64 fakeregfile_64x64
+CLUSTER_SDC := constraints/$(CLUSTER)/func.sdc constraints/$(CLUSTER)/shift.sdc
+COMMON_TCL := $(sort $(wildcard flow/common/*.tcl))
+CLUSTER_SETTINGS := flow/cluster/settings.tcl
+
+# A stage reruns only when the content of its inputs changes. Each stamp holds
+# one hash over the inputs' contents; outputs that vanished also force a run.
+# $(call stage,name,inputs,outputs,command)
+define stage
+	@mkdir -p $(CLUSTER_DIR)
+	@sum=$$(cat $(2) | sha256sum | cut -c1-64); \
+	if [ "$$sum" = "$$(cat $(CLUSTER_DIR)/$(1).stamp 2>/dev/null)" ] && ls $(3) >/dev/null 2>&1; then \
+		echo "$(1): up to date"; \
+	else \
+		rm -f $(CLUSTER_DIR)/$(1).stamp; echo "$(1): running"; \
+		$(4) || { echo "$(1): failed, see $(CLUSTER_DIR)/$(1).log"; exit 1; }; \
+		echo $$sum > $(CLUSTER_DIR)/$(1).stamp; echo "$(1): done"; \
+	fi
+endef
+
+cluster_env = BUILD_DIR=$(CLUSTER_DIR) DESIGN=$(CLUSTER) MACROS="$(CLUSTER_MACROS)"
+cluster_stage = $(call pnr_run,flow/cluster/$(1).tcl,$(CLUSTER_DIR)/$(1).log,$(cluster_env) $(2)) \
+	&& $(call log_check,$(CLUSTER_DIR)/$(1).log)
+cluster_timing = $(call pnr_run,flow/common/timing.tcl,$(CLUSTER_DIR)/$(1)_$(2).log,$(cluster_env) STAGE=$(1) MODE=$(2)) \
+	&& $(call log_check,$(CLUSTER_DIR)/$(1)_$(2).log)
+
+.PHONY: cluster cluster-synth cluster-floorplan cluster-macros cluster-pins cluster-pdn cluster-scan \
+	cluster-place cluster-detail cluster-abstract cluster-picture ci-cluster
+
+cluster: cluster-detail
+
+cluster-synth:
+	$(call stage,synth,$(CLUSTER_RTL) $(CLUSTER_SDC) tools/synth.tcl flow/common/platform.tcl, \
+		$(CLUSTER_DIR)/synth.v, \
+		rm -f $(CLUSTER_DIR)/synth.record && $(call synth_run,$(CLUSTER),$(CLUSTER_DIR),$(CLUSTER_RTL),constraints/$(CLUSTER)/func.sdc,$(CLUSTER_MACROS)) \
+		&& $(call log_check,$(CLUSTER_DIR)/synth.log))
+
+cluster-floorplan: cluster-synth
+	$(call stage,floorplan,$(CLUSTER_DIR)/synth.v $(COMMON_TCL) $(CLUSTER_SETTINGS) flow/cluster/floorplan.tcl, \
+		$(CLUSTER_DIR)/floorplan.odb,$(call cluster_stage,floorplan))
+
+cluster-macros: cluster-floorplan
+	$(call stage,macros,$(CLUSTER_DIR)/floorplan.odb $(COMMON_TCL) $(CLUSTER_SETTINGS) flow/cluster/macros.tcl, \
+		$(CLUSTER_DIR)/macros.odb,$(call cluster_stage,macros))
+
+cluster-pins: cluster-macros
+	$(call stage,pins,$(CLUSTER_DIR)/macros.odb $(COMMON_TCL) $(CLUSTER_SETTINGS) flow/cluster/pins.tcl, \
+		$(CLUSTER_DIR)/pins.odb,$(call cluster_stage,pins))
+
+cluster-pdn: cluster-pins
+	$(call stage,pdn,$(CLUSTER_DIR)/pins.odb $(COMMON_TCL) $(CLUSTER_SETTINGS) flow/cluster/pdn.tcl, \
+		$(CLUSTER_DIR)/pdn.odb,$(call cluster_stage,pdn))
+
+cluster-scan: cluster-pdn
+	$(call stage,scan,$(CLUSTER_DIR)/pdn.odb $(COMMON_TCL) $(CLUSTER_SETTINGS) flow/cluster/scan.tcl, \
+		$(CLUSTER_DIR)/scan.odb,$(call cluster_stage,scan))
+
+cluster-place: cluster-scan
+	$(call stage,place,$(CLUSTER_DIR)/scan.odb $(COMMON_TCL) $(CLUSTER_SETTINGS) flow/cluster/place.tcl $(CLUSTER_SDC), \
+		$(CLUSTER_DIR)/place.odb,$(call cluster_stage,place))
+
+cluster-detail: cluster-place
+	$(call stage,detail,$(CLUSTER_DIR)/place.odb $(COMMON_TCL) $(CLUSTER_SETTINGS) flow/cluster/detail.tcl $(CLUSTER_SDC), \
+		$(CLUSTER_DIR)/detail.odb $(CLUSTER_DIR)/detail_func.rpt $(CLUSTER_DIR)/detail_shift.rpt, \
+		$(call cluster_stage,detail) && $(call cluster_timing,detail,func) && $(call cluster_timing,detail,shift))
+
+# views for the top: LEF, and Liberty at each corner in a session of its own,
+# from constraints without the driving cells
+CLUSTER_VIEWS := $(CLUSTER_DIR)/views
+cluster-abstract: cluster-detail
+	$(call stage,abstract,$(CLUSTER_DIR)/detail.odb $(COMMON_TCL) flow/cluster/abstract.tcl constraints/$(CLUSTER)/func.sdc, \
+		$(CLUSTER_VIEWS)/$(CLUSTER).lef $(foreach corner,SS TT FF,$(CLUSTER_VIEWS)/$(CLUSTER)_$(corner).lib), \
+		mkdir -p $(CLUSTER_VIEWS) && grep -v '^set_driving_cell' constraints/$(CLUSTER)/func.sdc > $(CLUSTER_VIEWS)/$(CLUSTER).sdc \
+		$(foreach corner,SS TT FF, && $(call pnr_run,flow/cluster/abstract.tcl,$(CLUSTER_DIR)/abstract_$(corner).log,$(cluster_env) CORNER=$(corner)) \
+		&& $(call log_check,$(CLUSTER_DIR)/abstract_$(corner).log)))
+
+cluster-picture: cluster-detail
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CLUSTER_DIR)/detail.def PICTURE_PNG=$(CLUSTER_DIR)/detail.png \
+		PICTURE_RESOLUTION=0.12 MACROS="$(CLUSTER_MACROS)" openroad -exit -no_init flow/common/picture.tcl > $(CLUSTER_DIR)/picture.log 2>&1
+
+# the cluster through global placement, with every constraint check in both modes
+ci-cluster: cluster-place
+	$(call cluster_timing,place,func)
+	$(call cluster_timing,place,shift)

@@ -1,0 +1,37 @@
+# floorplan
+set start_utilization 0.53
+set aspect 1.2
+set core_margin 1.08
+set grid_x 0.432
+set grid_y 0.048
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# macros
+set macro_halo 2.16
+set macro_space 1.08
+set lane_channel 8.64
+set bank_channel 6.48
+set bank_gap 4.32
+set bank_port_margin 12.96
+set channel_density 40
+
+# pins
+set pin_layers {M4 M6}
+set middle_span 40.0
+
+# power grid
+set rail_width 0.018
+set strap_width(M5) 0.12
+set strap_pitch(M5) 5.4
+set strap_width(M6) 0.288
+set strap_pitch(M6) 5.4
+set macro_strap_pitch 2.16
+
+# placement and scan
+set place_density 0.62
+set scan_chains 4
+set scan_band 5.4
+
+# detailed placement
+set setup_margin 0
