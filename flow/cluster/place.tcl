@@ -1,0 +1,21 @@
+source flow/common/load.tcl
+source flow/common/scan.tcl
+source flow/cluster/settings.tcl
+
+read_stage scan
+read_mode func
+set_dont_use $dont_use_cells
+
+global_placement -timing_driven -density $place_density
+
+set lengths [stitch_chains $scan_chains $scan_band]
+set report [open $build_dir/place.rpt w]
+puts $report "chain_lengths $lengths"
+close $report
+
+estimate_parasitics -placement
+report_wns
+report_tns
+check_setup -unconstrained_endpoints
+
+write_stage place
