@@ -31,7 +31,7 @@ def table(header, rows):
 def throughput(args):
     trees, bins = reference(args.seed, args.passes * 4 * 2 * max(args.lanes))
     paths, lengths = workload.paths(trees, bins)
-    timing = cycles.Timing(turnaround=args.turnaround)
+    timing = cycles.Timing(turnaround=args.turnaround, broadcast_tail=args.broadcast_tail)
 
     def run(lanes, mapping, phase, policy):
         settings = cycles.Settings(lanes, mapping, phase, policy, timing)
@@ -112,6 +112,7 @@ def main(argv=None):
     run.add_argument("--phase", type=int, default=1)
     run.add_argument("--policy", default="retry", choices=cycles.POLICIES)
     run.add_argument("--turnaround", type=int, default=cycles.Timing.turnaround)
+    run.add_argument("--broadcast-tail", type=int, default=cycles.Timing.broadcast_tail)
     run.add_argument("--sweep-phases", action="store_true")
     run.add_argument("--limit", type=float)
     run.set_defaults(handler=throughput)

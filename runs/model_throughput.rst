@@ -1,0 +1,333 @@
+Throughput model run
+====================
+
+The cycle model in ``model/cycles.py`` was run on the reference workload
+before the cluster RTL existed, to fix the bank mapping of the node window
+and the issue phases of the two interleaved batches, and to show the 52
+cycles per tree that the specification asks of the model at ``LANES`` = 8.
+
+Run
+---
+
+The run takes about two minutes on one thread::
+
+   OMP_NUM_THREADS=1 python3 -m model throughput --seed 1 --passes 32 --sweep-phases --limit 52
+
+Seed 1 builds the 64 trees (full depth 6, breadth-first slots) and
+32 passes of 4 x 2 x ``LANES`` documents, 1 bin in 16 missing. Every setting
+sees the same documents in the same order. The run ended with::
+
+   PASS: 48.64 cycles per tree at LANES 8, limit 52.0
+
+What the model holds
+--------------------
+
+Each active document goes through the six-cycle loop, and a granted request
+reaches the step stage 5 cycles after its issue. Each bank grants one node a
+cycle and serves every request for that node. A lane issues for one of its
+two documents a cycle, and a document that loses arbitration asks again in
+the next cycle. A cluster starts its next tree once all its documents have
+finished and the slot is complete. The slot of tree t+2 is refilled only
+after all four clusters have released tree t, and tree 0 of the next pass is
+refilled during the last tree. The pass gap is the drain of 4 x 2 x
+``LANES`` scores at one a cycle. The score stream is taken as always ready
+and the feature stream as running at its full rate, which fills the four
+batches in 2,048 cycles at ``LANES`` = 8, well inside a pass.
+
+The cycle counts around the loop are not yet fixed by RTL, so the model takes
+the following values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15
+
+   * - interval
+     - cycles
+   * - last step of a tree to the first issue of the next
+     - 2
+   * - ``ctl_pass_start`` to the first issue of tree 0
+     - 2
+   * - last step of the slowest cluster to the first store read
+     - 3
+   * - last store read of a broadcast to the first issue from its slot
+     - 6
+   * - last step of a pass to the next ``ctl_pass_start``, beyond one cycle a score
+     - 5
+
+Results
+-------
+
+``tree`` is the sustained figure, the cycles from one ``ctl_pass_start`` to
+the next divided by the 64 trees, so it contains the pass gap. ``slowest`` is
+the mean tree time of the slowest cluster and ``mean`` that of an average
+cluster, both inside a pass. ``retry`` is the share of requests that lost
+arbitration, and ``lane wait`` the share held back because the lane's other
+document was issuing. ``gap`` runs from the last step of a pass to the next
+``ctl_pass_start``. The phase is 1 and arbitration gives priority to a
+retried request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - mapping
+     - tree
+     - slowest
+     - mean
+     - retry %
+     - lane wait %
+     - gap
+   * - 6
+     - modulo
+     - 47.61
+     - 47.53
+     - 46.68
+     - 10.1
+     - 3.4
+     - 53
+   * - 6
+     - xor
+     - 47.97
+     - 47.93
+     - 47.01
+     - 11.8
+     - 3.7
+     - 53
+   * - 6
+     - rotate
+     - 47.99
+     - 47.94
+     - 47.04
+     - 12.2
+     - 3.9
+     - 53
+   * - 7
+     - modulo
+     - 48.15
+     - 48.02
+     - 47.07
+     - 11.4
+     - 3.6
+     - 61
+   * - 7
+     - xor
+     - 48.52
+     - 48.42
+     - 47.42
+     - 13.3
+     - 4.0
+     - 61
+   * - 7
+     - rotate
+     - 48.53
+     - 48.41
+     - 47.44
+     - 13.6
+     - 4.2
+     - 61
+   * - 8
+     - modulo
+     - 48.64
+     - 48.42
+     - 47.42
+     - 12.6
+     - 3.8
+     - 69
+   * - 8
+     - xor
+     - 49.04
+     - 48.90
+     - 47.80
+     - 14.5
+     - 4.2
+     - 69
+   * - 8
+     - rotate
+     - 49.08
+     - 48.89
+     - 47.83
+     - 14.8
+     - 4.3
+     - 69
+   * - 9
+     - modulo
+     - 49.15
+     - 48.93
+     - 47.79
+     - 13.8
+     - 4.0
+     - 77
+   * - 9
+     - xor
+     - 49.62
+     - 49.41
+     - 48.20
+     - 15.7
+     - 4.3
+     - 77
+   * - 9
+     - rotate
+     - 49.53
+     - 49.34
+     - 48.17
+     - 15.9
+     - 4.5
+     - 77
+   * - 10
+     - modulo
+     - 49.69
+     - 49.40
+     - 48.16
+     - 14.9
+     - 4.2
+     - 85
+   * - 10
+     - xor
+     - 50.10
+     - 49.91
+     - 48.56
+     - 16.8
+     - 4.6
+     - 85
+   * - 10
+     - rotate
+     - 50.02
+     - 49.76
+     - 48.52
+     - 17.0
+     - 4.7
+     - 85
+
+The mappings are ``modulo`` (bank ``r mod 4``), ``xor`` (bank
+``(r xor r div 4 xor r div 16) mod 4``) and ``rotate`` (bank
+``(r + r div 4) mod 4``). All three keep the address ``{slot, r div 4}``.
+
+Sustained cycles per tree at ``LANES`` = 8 with the modulo mapping, by
+arbitration and by the delay of half 1 behind half 0 at the start of a tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arbitration
+     - phase 1
+     - phase 2
+     - phase 3
+     - phase 4
+     - phase 5
+   * - lowest lane
+     - 49.07
+     - 49.03
+     - 49.45
+     - 50.81
+     - 52.47
+   * - round robin per bank
+     - 48.68
+     - 48.75
+     - 49.27
+     - 50.32
+     - 51.71
+   * - retried request first
+     - 48.64
+     - 48.73
+     - 49.26
+     - 50.26
+     - 51.55
+   * - most requesters
+     - 48.98
+     - 49.00
+     - 49.44
+     - 50.78
+     - 52.38
+
+Seeds 2 and 3 give 48.74 and 48.79 at ``LANES`` = 8. The figure moves by
+one cycle for each cycle of turnaround between trees (``--turnaround``), as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - turnaround
+     - LANES 8
+     - LANES 10
+   * - 2
+     - 48.64
+     - 49.69
+   * - 3
+     - 49.61
+     - 50.66
+   * - 4
+     - 50.59
+     - 51.63
+   * - 5
+     - 51.57
+     - 52.61
+
+The broadcast costs little until its refill is later than the tree beside
+it. Beyond about 16 cycles from the last store read to the first issue from
+the slot (``--broadcast-tail``), the refill of tree t+2 waits on the release
+of tree t and sets the pace.
+
+.. list-table::
+   :header-rows: 1
+
+   * - last store read to first issue
+     - LANES 8
+   * - 6
+     - 48.64
+   * - 10
+     - 48.74
+   * - 14
+     - 48.98
+   * - 16
+     - 49.54
+   * - 18
+     - 50.41
+   * - 20
+     - 51.36
+   * - 22
+     - 52.33
+
+Choice
+------
+
+Record ``r`` of a tree is placed in bank ``r mod 4`` at address
+``{slot, r div 4}``. The four grandchildren of a node are consecutive slots,
+so they sit in four different banks, and documents that split recently
+never meet in a bank. Both folded indices break this and cost 0.4 cycles a
+tree at every ``LANES``.
+
+Both documents of a lane are ready at the start of a tree, and the lane's
+single issue port takes half 0 first, so half 1 issues one cycle later.
+After that each document asks again 6 cycles after its own grant, and a lane
+with both documents waiting issues the one that has waited longer (half 0 on
+a tie). A wider phase of 3 keeps the two halves apart in the lane, but half
+1 then finishes 2 cycles later in every tree, which costs more than the
+extra lane waits of phase 1.
+
+Each bank gives priority to a request that lost in the cycle before, then to
+the lowest lane. A round robin per bank is as good. Fixed lane priority
+costs 0.4 cycles a tree but still passes.
+
+The margin at ``LANES`` = 8 is 3.4 cycles under 52 and 7.4 under the 56 of
+the specification. It holds while the cluster starts its next tree within 5
+cycles of the last step and the broadcast path adds no more than about 16
+cycles after the last store read. Both are the cluster's and the top's to
+keep.
+
+Check of the limit
+------------------
+
+The limit fails when it should. A deliberately slow setting exits with
+status 1::
+
+   python3 -m model throughput --seed 1 --passes 4 --lanes 8 --mappings modulo --phase 5 --policy lane --turnaround 6 --limit 52
+   FAIL: 56.41 cycles per tree at LANES 8, limit 52.0
+
+Not covered
+-----------
+
+The interval values above are estimates until the cluster and the top are
+built, and the testbench's ``FIGURE tree_cycles`` on the RTL replaces the
+model's figure. The model has no back-pressure on the score stream, no
+gaps in the feature stream and no step bound on the reference workload,
+whose trees have no cycles.
