@@ -43,7 +43,7 @@ class Timing:
 class Settings:
     lanes: int = 8
     mapping: str = "modulo"
-    phase: int = 3
+    phase: int = 1
     policy: str = "retry"
     timing: Timing = field(default_factory=Timing)
 
@@ -55,13 +55,6 @@ class Counts:
     lane_waits: int = 0
     grants: int = 0
     merged: int = 0
-
-    def add(self, other):
-        self.requests += other.requests
-        self.retries += other.retries
-        self.lane_waits += other.lane_waits
-        self.grants += other.grants
-        self.merged += other.merged
 
 
 def score_tree(walks, settings, counts):
@@ -184,6 +177,8 @@ def run_pass(scoring, start, loaded, settings):
         complete[1] = engine_free + tail
         engine_free += timing.broadcast
 
+    # tree 0 of the next pass waits for the last tree held in slot 0
+    last_in_slot0 = (trees - 1) // 2 * 2
     done = [start + timing.pass_start - timing.turnaround] * clusters
     prefetch = start
     for t in range(trees):
@@ -191,16 +186,13 @@ def run_pass(scoring, start, loaded, settings):
             first_issue = max(done[c] + timing.turnaround, complete[t])
             done[c] = first_issue + scoring[c][t]
         released = max(done) + timing.release
-        if t + 2 <= trees:
+        if t + 2 < trees or t == last_in_slot0:
             read = max(released, engine_free)
             engine_free = read + timing.broadcast
             if t + 2 < trees:
                 complete[t + 2] = read + tail
             else:
                 prefetch = read + tail
-        if trees == 1:
-            read = max(released, engine_free)
-            prefetch = read + tail
 
     last = max(done)
     documents = 2 * settings.lanes * clusters

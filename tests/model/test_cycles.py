@@ -69,3 +69,13 @@ def test_reference_workload_meets_52_at_8_lanes():
     assert summary.tree_cycles <= 52
     assert 0.05 < summary.retry_rate < 0.25
     assert summary.gap == 64 + cycles.Timing().drain_tail
+
+
+def test_odd_tree_count_prefetches_after_the_last_tree():
+    timing = cycles.Timing()
+    tail = timing.broadcast - 1 + timing.broadcast_tail
+    result = cycles.run_pass([[40, 40, 40]] * 4, 0, 0, settings(lanes=8, timing=timing))
+    # slot 0 holds tree 2 last, so the next tree 0 is read after its release
+    following = result.trees_done + timing.release + tail
+    assert result.trees_done == 2 + 40 + 2 + 40 + 2 + 40
+    assert result.end == max(result.trees_done + 64 + timing.drain_tail, following)
