@@ -20,7 +20,27 @@ improve_placement
 check_placement
 
 set routable [check_routability -report_file $build_dir/detail_congestion.rpt]
+
+# placed size: logic, taps and macros apart
+set block [ord::get_db_block]
+set count(cells) 0
+set count(taps) 0
+set count(macros) 0
+set area(cells) 0.0
+set area(taps) 0.0
+set area(macros) 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set kind [expr {[$master isBlock] ? "macros" : [$master getName] eq $tap_cell ? "taps" : "cells"}]
+    incr count($kind)
+    set area($kind) [expr {$area($kind) + [to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
+}
+set core [$block getCoreArea]
+set core_area [expr {[to_microns [$core dx]] * [to_microns [$core dy]]}]
 set report [open $build_dir/detail.rpt w]
+puts $report [format "standard_cells %d\nstandard_cell_area_um2 %.1f\ntaps %d\nmacros %d\nmacro_area_um2 %.1f" \
+    $count(cells) $area(cells) $count(taps) $count(macros) $area(macros)]
+puts $report [format "utilization %.3f" [expr {($area(cells) + $area(taps) + $area(macros)) / $core_area}]]
 puts $report "routable $routable"
 close $report
 

@@ -1,0 +1,162 @@
+Cluster placement trial
+=======================
+
+The first version of the cluster RTL was taken through synthesis, floorplan,
+macro and pin placement, the power grid, scan insertion, timing-driven global
+placement and detailed placement with ``make cluster-abstract``. Timing was
+judged at placement with ideal clocks, at the SS corner, with 5% derates and
+the 30 ps setup uncertainty. Nothing was routed.
+
+.. image:: cluster_trial.png
+   :width: 320
+
+Size and outline
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - synthesized
+     - placed
+   * - standard cells
+     - 8,618
+     - 10,646 (and 3,424 taps)
+   * - standard cell area
+     - 1,283.8 um2
+     - 1,585.1 um2
+   * - macros
+     - 12 (3,183.5 um2 by LEF)
+     - 12
+   * - registers
+     - 2,135
+     - 2,135 scan flops
+   * - utilization of the core
+     - 0.530
+     - 0.578
+
+The outline comes from the synthesized area before scan, (1,283.8 + 3,183.5)
+um2 / 0.53 = 8,429 um2, at a height of 1.2 times the width. Snapped to the
+macro grid this gives a core of 83.808 x 100.560 um (aspect 1.200) and a die
+of 85.968 x 102.720 um with a 1.08 um margin. The core is about 22 um lower
+than the estimate of the specification because the RTL has about a third of the
+planned logic. The growth from synthesis to placement is the scan flops,
+about 900 buffers behind the constant write masks of the memories, 270 port
+buffers and timing repair.
+
+The four scan chains hold 534, 534, 534 and 533 flops.
+
+Timing at placement
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup WNS
+     - setup TNS
+     - hold WNS (ideal clocks)
+   * - func
+     - +64.1 ps
+     - 0
+     - +20.3 ps
+   * - shift
+     - +9,065 ps
+     - 0
+     - +20.3 ps
+
+The worst func path runs from ``u_control.first_tree`` to
+``g_lane[5].u_lane.doc_score[43]``, in 18 stages::
+
+   0.0    77.5 ^ u_control.first_tree$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_R)
+   ...
+  13   184.8 v _12013_/Y (OR2x2_ASAP7_75t_L)
+  ...
+   1   310.0 v _12027_/CON (FAx1_ASAP7_75t_L)
+   ...
+   1   761.0 ^ _12069_/CON (FAx1_ASAP7_75t_R)
+   2   834.0 v _12076_/Y (XNOR2x2_ASAP7_75t_R)
+   1   856.1 ^ _12843_/Y (OAI22x1_ASAP7_75t_R)
+       920.2   data required time
+        64.1   slack (MET)
+
+The first 185 ps carry ``first_tree`` from the control block into the lane,
+through two buffers and an OR gate with a fan-out of 13. The rest is a ripple carry of nine full adders
+in the score accumulator (about 450 ps). A copy of ``first_tree`` registered
+in each lane would return most of the first part.
+
+Legalization and repair
+-----------------------
+
+In the first run the detailed placement stage repaired timing once and then
+legalized. Repair reported no setup violation, but legalization moved cells
+by up to 18.3 um (2.4 um on average), and the slack read afterwards was far
+worse::
+
+   worst slack max 56.54       after repair_timing
+   max displacement 18.3 u
+   worst slack max -231.49     after detailed_placement
+
+The moved cells sat on the full-adder chain above, whose carry nets grew to
+8.8 fF with slews of 230 ps. Timing is now repaired a second time from legal
+places and legalized again, which moved nothing further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - func WNS
+     - func TNS
+   * - one repair, then legalization
+     - -202.1 ps
+     - -1,452 ps
+   * - second repair after legalization
+     - +65.0 ps
+     - 0
+
+Both rows come from the same netlist. The table above the worst path comes
+from a later RTL version (8,618 cells in place of 8,113).
+
+Routability
+-----------
+
+A trial global route of the placed cluster (M2 to M6) reports that it will
+route. The tightest spot asks for 121% of the easy capacity, at the south end
+of the pin channel between lanes 4 and 5, and 11% of the die is above 100%.
+A lane pin channel of 10.8 um in place of 8.64 um moved the tightest spot
+over a north lane memory and raised the crowded share to 14%, so the channel
+stayed at 8.64 um.
+
+Checks
+------
+
+``make ci-cluster`` was shown to fail on each of these inputs, each made
+in the working tree and then undone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - where it stopped
+   * - the scan_out output delays removed from the func constraints
+     - placement log: 4 unconstrained endpoints
+   * - ``set_load`` on ``sc_scores*``, a port that does not exist, in func
+     - synthesis log (SDC-002)
+   * - the same line in the shift constraints
+     - placement timing log in shift mode (STA-0366)
+   * - a macro spacing of 3.0 um, above the 2.06 um between node banks and lane memories
+     - macro stage: the first bank and lane 0 are closer than 3.0 um
+   * - the VDD connection limited to unnamed instances
+     - power grid stage: 5,593 supply pins are not connected
+
+The early sign-off run on the placed DEF passed the tap, constraint and
+exception checks in both modes. Its sdc check failed only because the
+cluster's sign-off configuration gives no ``[[timing.port]]`` entry for the
+550 ps port budget, the driver and the load.
+
+Not done
+--------
+
+Clock tree, hold repair, routing, extraction and IR drop were not run. The
+LEF and Liberty views in ``build/score_cluster/views`` come from the placed
+database with ideal clocks, so their clock latency is zero.
