@@ -11,6 +11,7 @@ global_placement -timing_driven -density $place_density
 set lengths [stitch_chains $scan_chains $scan_band]
 set report [open $build_dir/place.rpt w]
 puts $report "chain_lengths $lengths"
+puts $report [format "scan_links_um %.0f" [to_microns $scan_link_dbu]]
 close $report
 
 estimate_parasitics -placement

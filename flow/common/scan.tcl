@@ -53,7 +53,8 @@ proc scan_flops {} {
 }
 
 # Order the flops along a serpentine of horizontal bands, so that each link is
-# short, then cut the order into chains that differ by one flop at most.
+# short, then cut the order into chains that differ by one flop at most. The
+# scan flops have QN alone, so every link inverts the shifted data.
 proc stitch_chains {chains band} {
     set block [ord::get_db_block]
     set band_dbu [to_dbu $band]
@@ -69,13 +70,21 @@ proc stitch_chains {chains band} {
     if {$count < $chains} { error "only $count scan flops for $chains chains" }
     set lengths {}
     set start 0
+    set ::scan_link_dbu 0
     for {set chain 0} {$chain < $chains} {incr chain} {
         set size [expr {$count / $chains + ($chain < $count % $chains)}]
         set previous [net_of_port "scan_in\[$chain\]"]
+        set last ""
         foreach entry [lrange $ordered $start [expr {$start + $size - 1}]] {
             set inst [lindex $entry 3]
             [$inst findITerm SI] connect $previous
             set previous [net_of_pin $inst QN]
+            if {$last ne ""} {
+                lassign [$last getLocation] x0 y0
+                lassign [$inst getLocation] x1 y1
+                set ::scan_link_dbu [expr {$::scan_link_dbu + abs($x1 - $x0) + abs($y1 - $y0)}]
+            }
+            set last $inst
         }
         set out [$block findBTerm "scan_out\[$chain\]"]
         set tied [$out getNet]
