@@ -2,6 +2,7 @@ include tools/tools.mk
 -include flow/top.mk
 
 THREADS := 8
+CLUSTER_CPUS ?= 0-7
 export THREADS
 
 CLUSTER := score_cluster
@@ -33,10 +34,13 @@ cluster_stage = $(call pnr_run,flow/cluster/$(1).tcl,$(CLUSTER_DIR)/$(1).log,$(c
 cluster_timing = $(call pnr_run,flow/common/timing.tcl,$(CLUSTER_DIR)/$(1)_$(2).log,$(cluster_env) STAGE=$(1) MODE=$(2)) \
 	&& $(call log_check,$(CLUSTER_DIR)/$(1)_$(2).log)
 
-.PHONY: cluster cluster-synth cluster-floorplan cluster-macros cluster-pins cluster-pdn cluster-scan \
+.PHONY: cluster cluster-lint cluster-synth cluster-floorplan cluster-macros cluster-pins cluster-pdn cluster-scan \
 	cluster-place cluster-detail cluster-abstract cluster-picture ci-cluster
 
 cluster: cluster-detail
+
+cluster-lint:
+	$(call lint_run,$(CLUSTER),$(CLUSTER_RTL),$(sort $(wildcard rtl/models/*.sv)))
 
 cluster-synth:
 	$(call stage,synth,$(CLUSTER_RTL) $(CLUSTER_SDC) tools/synth.tcl flow/common/platform.tcl, \
