@@ -89,7 +89,7 @@ cluster-abstract: cluster-detail
 
 cluster-picture: cluster-detail
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CLUSTER_DIR)/detail.def PICTURE_PNG=$(CLUSTER_DIR)/detail.png \
-		PICTURE_RESOLUTION=0.12 MACROS="$(CLUSTER_MACROS)" openroad -exit -no_init flow/common/picture.tcl > $(CLUSTER_DIR)/picture.log 2>&1
+		PICTURE_RESOLUTION=0.24 MACROS="$(CLUSTER_MACROS)" openroad -exit -no_init flow/common/picture.tcl > $(CLUSTER_DIR)/picture.log 2>&1
 
 # the cluster through global placement, with every constraint check in both modes
 ci-cluster: cluster-place
