@@ -20,11 +20,11 @@ Size and outline
      - synthesized
      - placed
    * - standard cells
-     - 8,618
-     - 10,646 (and 3,424 taps)
+     - 8,586
+     - 10,563 (and 3,424 taps)
    * - standard cell area
-     - 1,283.8 um2
-     - 1,585.1 um2
+     - 1,283.9 um2
+     - 1,579.6 um2
    * - macros
      - 12 (3,183.5 um2 by LEF)
      - 12
@@ -35,16 +35,18 @@ Size and outline
      - 0.530
      - 0.578
 
-The outline comes from the synthesized area before scan, (1,283.8 + 3,183.5)
+The outline comes from the synthesized area before scan, (1,283.9 + 3,183.5)
 um2 / 0.53 = 8,429 um2, at a height of 1.2 times the width. Snapped to the
 macro grid this gives a core of 83.808 x 100.560 um (aspect 1.200) and a die
 of 85.968 x 102.720 um with a 1.08 um margin. The core is about 22 um lower
-than the estimate of the specification because the RTL has about a third of the
-planned logic. The growth from synthesis to placement is the scan flops,
+than the estimate of the specification because the RTL has about a third of
+the planned logic. The growth from synthesis to placement is the scan flops,
 about 900 buffers behind the constant write masks of the memories, 270 port
 buffers and timing repair.
 
-The four scan chains hold 534, 534, 534 and 533 flops.
+The four scan chains hold 534, 534, 534 and 533 flops. Their links add
+5,222 um of wire to the 87,446 um of the placement, so the cluster is not
+placed again after stitching.
 
 Timing at placement
 -------------------
@@ -57,33 +59,35 @@ Timing at placement
      - setup TNS
      - hold WNS (ideal clocks)
    * - func
-     - +64.1 ps
+     - +60.0 ps
      - 0
      - +20.3 ps
    * - shift
-     - +9,065 ps
+     - +9,060 ps
      - 0
      - +20.3 ps
 
 The worst func path runs from ``u_control.first_tree`` to
-``g_lane[5].u_lane.doc_score[43]``, in 18 stages::
+``g_lane[3].u_lane.doc_score[10]``, in 20 stages::
 
-   0.0    77.5 ^ u_control.first_tree$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_R)
-   ...
-  13   184.8 v _12013_/Y (OR2x2_ASAP7_75t_L)
-  ...
-   1   310.0 v _12027_/CON (FAx1_ASAP7_75t_L)
-   ...
-   1   761.0 ^ _12069_/CON (FAx1_ASAP7_75t_R)
-   2   834.0 v _12076_/Y (XNOR2x2_ASAP7_75t_R)
-   1   856.1 ^ _12843_/Y (OAI22x1_ASAP7_75t_R)
-       920.2   data required time
-        64.1   slack (MET)
+   fanout  delay   time
+        1   77.4   77.4 ^ u_control.first_tree$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_R)
+        4   16.9   94.3 v rebuffer720/Y (INVx2_ASAP7_75t_L)
+        7   32.9  127.2 v rebuffer442/Y (BUFx3_ASAP7_75t_L)
+       20   48.6  175.8 v _11540_/Y (OR2x6_ASAP7_75t_L)
+        2   34.5  210.2 ^ _11542_/Y (OAI22x1_ASAP7_75t_L)
+        2   25.0  235.3 v _11543_/Y (NAND2x1_ASAP7_75t_L)
+        2   48.9  284.1 ^ _11548_/CON (FAx1_ASAP7_75t_L)
+          ... nine more full adders, 50 to 60 ps each
+        2   37.5  837.8 v _11591_/SN (FAx1_ASAP7_75t_R)
+        1   40.4  878.1 v _11593_/Y (AO32x1_ASAP7_75t_L)
+                  938.2   data required time
+                   60.0   slack (MET)
 
-The first 185 ps carry ``first_tree`` from the control block into the lane,
-through two buffers and an OR gate with a fan-out of 13. The rest is a ripple carry of nine full adders
-in the score accumulator (about 450 ps). A copy of ``first_tree`` registered
-in each lane would return most of the first part.
+About 176 ps carry ``first_tree`` from the control block into the lane,
+through two buffers and an OR gate with a fan-out of 20. The next 600 ps are
+a ripple carry of ten full adders in the score accumulator. A copy of
+``first_tree`` registered in each lane would return most of the first part.
 
 Legalization and repair
 -----------------------
@@ -114,18 +118,17 @@ places and legalized again, which moved nothing further.
      - +65.0 ps
      - 0
 
-Both rows come from the same netlist. The table above the worst path comes
-from a later RTL version (8,618 cells in place of 8,113).
+Both rows come from the same netlist, an earlier RTL version of 8,113 cells.
 
 Routability
 -----------
 
 A trial global route of the placed cluster (M2 to M6) reports that it will
 route. The tightest spot asks for 121% of the easy capacity, at the south end
-of the pin channel between lanes 4 and 5, and 11% of the die is above 100%.
+of the pin channel between lanes 4 and 5, and 12% of the die is above 100%.
 A lane pin channel of 10.8 um in place of 8.64 um moved the tightest spot
-over a north lane memory and raised the crowded share to 14%, so the channel
-stayed at 8.64 um.
+over a north lane memory and raised the crowded share from 11% to 14% on the
+netlist of that time, so the channel stayed at 8.64 um.
 
 Checks
 ------
