@@ -265,7 +265,7 @@ def pin_map(design):
     return pins
 
 
-def next_link(design, pins, net, stop, depth=6):
+def next_link(design, pins, net, stop, depth=64):
     """The next scan flop or the end port, seen through buffers and inverters."""
     frontier = [net]
     for _ in range(depth):
@@ -412,6 +412,12 @@ def check_top(report, args, sizes):
     report.item(south <= PLAIN_CHANNEL, "top south channel", f"{south:.3f} um (at most {PLAIN_CHANNEL:.0f})")
     report.item(plain <= PLAIN_CHANNEL, "top east channel",
                 f"{plain:.3f} um between SE and NE (at most {PLAIN_CHANNEL:.0f})")
+    channel = (box["se"][0], box["se"][3], box["se"][2], box["ne"][1])
+    in_channel = [name for name, (master, place) in design.components.items()
+                  if place and master in sizes and not master.startswith("TAPCELL")
+                  and not is_macro(master, sizes) and overlaps(box_of(design, sizes, name), channel)]
+    report.item(not in_channel, "top east channel cells", "no logic in the plain channel" if not in_channel
+                else f"{len(in_channel)} cells, first {in_channel[0]}")
     report.item(abs(band - settings["west_band"]) <= 1.0, "top west band", f"{band:.3f} um")
     report.item(abs(spine - settings["spine"]) <= 1.0, "top spine", f"{spine:.3f} um")
     for corner, name in clusters.items():

@@ -72,14 +72,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   incr index
 }
 
-# rows and taps
-tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
-set_routing_layers -signal M2-$top_signal_layer
-
-source flow/top/power.tcl
-
-# pins by interface
+# edges of the placed columns
 foreach inst $clusters {
   regexp {(sw|nw|se|ne)$} [$inst getName] -> corner
   set edge($corner) [$inst getBBox]
@@ -88,9 +81,50 @@ set band_low [expr {double([$edge(sw) yMax]) / $dbu - $west_pin_reach}]
 set band_high [expr {double([$edge(nw) yMin]) / $dbu + $west_pin_reach}]
 set spine_left [expr {double([$edge(sw) xMax]) / $dbu}]
 set spine_right [expr {double([$edge(se) xMin]) / $dbu}]
-set west_ports [get_ports {s_model_* s_feat_* reg_*}]
-set south_ports [get_ports {m_score_* scan_*}]
-set corner_ports [get_ports {core_clk core_rst_n}]
+
+# rows and taps, with no rows east of the spine, where nothing is placed
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+set row_end [expr {round($spine_right * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $row_end} continue
+  lassign [$row getOrigin] x y
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  odb::dbRow_destroy $row
+  set sites [expr {($row_end - $x) / $spacing}]
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing
+  }
+}
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+set_routing_layers -signal M2-$top_signal_layer
+
+source flow/top/power.tcl
+
+# Logic belongs in the spine and the west band. Soft blockages keep the placer
+# out of the west margins and the south channel, which the clock tree still
+# needs later.
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set keep_out [list \
+  [list $core_left $core_bottom $spine_left [expr {double([$edge(sw) yMin]) / $dbu}]] \
+  [list $core_left [expr {double([$edge(nw) yMax]) / $dbu}] $spine_left $core_top] \
+  [list $core_left $core_bottom [expr {double([$edge(sw) xMin]) / $dbu}] $band_low] \
+  [list $core_left $band_high [expr {double([$edge(nw) xMin]) / $dbu}] $core_top]]
+foreach box $keep_out {
+  lassign $box x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
+}
+
+# pins by interface
 proc port_names {ports} {
   set names {}
   foreach port $ports {
@@ -98,9 +132,12 @@ proc port_names {ports} {
   }
   return $names
 }
-set_io_pin_constraint -pin_names [port_names $west_ports] -region left:$band_low-$band_high
-set_io_pin_constraint -pin_names [port_names $south_ports] -region bottom:$spine_left-$spine_right
-set_io_pin_constraint -pin_names [port_names $corner_ports] -region bottom:1.0-[expr {1.0 + $clock_pin_span}]
+set west_ports [port_names [get_ports {s_model_* s_feat_* reg_*}]]
+set south_ports [port_names [get_ports {m_score_* scan_*}]]
+set corner_ports [port_names [get_ports {core_clk core_rst_n}]]
+set_io_pin_constraint -pin_names $west_ports -region left:$band_low-$band_high
+set_io_pin_constraint -pin_names $south_ports -region bottom:$spine_left-$spine_right
+set_io_pin_constraint -pin_names $corner_ports -region bottom:1.0-[expr {1.0 + $clock_pin_span}]
 place_pins -hor_layers $west_pin_layers -ver_layers $south_pin_layers -corner_avoidance 0.5
 
 write_stage floorplan

@@ -29,7 +29,8 @@ set strap_m9_width 1.6
 set strap_m9_pitch 21.6
 
 # placement
-set place_density 0.55
+set place_density 0.60
+set port_depth 12.0
 
 # routing
 set top_signal_layer M7
