@@ -155,7 +155,10 @@ in the working tree and then undone:
 The early sign-off run on the placed DEF passed the tap, constraint and
 exception checks in both modes. Its sdc check failed only because the
 cluster's sign-off configuration gives no ``[[timing.port]]`` entry for the
-550 ps port budget, the driver and the load.
+550 ps port budget, the driver and the load. With one such entry for every
+port (input and output 0 to 0.55 ns, BUFx4_ASAP7_75t_R, 10 fF) in a scratch
+copy of the configuration, the early run ended SIGNOFF PARTIAL with every
+judged check passed.
 
 Not done
 --------
