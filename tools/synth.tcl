@@ -18,6 +18,7 @@ set_dont_use $dont_use_cells
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+set_reset_inputs core_rst_n
 
 read_rtl -top $top {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
