@@ -266,7 +266,7 @@ def pin_map(design):
 
 
 def next_link(design, pins, net, stop, depth=64):
-    """The next scan flop or the end port, seen through buffers and inverters."""
+    # the next scan flop or the end port, through buffers and inverters
     frontier = [net]
     for _ in range(depth):
         following = []

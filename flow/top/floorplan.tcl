@@ -55,9 +55,17 @@ foreach inst $clusters {
   place_macro -macro_name $name -location [list [snap $x 0.054] [snap $column_y($corner) 0.27]] -orientation $orient
 }
 
+# edges of the placed columns
+foreach inst $clusters {
+  regexp {(sw|nw|se|ne)$} [$inst getName] -> corner
+  set edge($corner) [$inst getBBox]
+}
+set band_low [expr {double([$edge(sw) yMax]) / $dbu - $west_pin_reach}]
+set band_high [expr {double([$edge(nw) yMin]) / $dbu + $west_pin_reach}]
+set spine_left [expr {double([$edge(sw) xMax]) / $dbu}]
+set spine_right [expr {double([$edge(se) xMin]) / $dbu}]
+
 # store pairs in the spine, pins facing inwards
-set spine_left [expr {$side_margin + $cluster_width}]
-set spine_right [expr {$spine_left + $spine}]
 set store_y [snap [expr {$middle - $store_height / 2.0}] 0.27]
 set store_x [list \
   [expr {$spine_left + $store_side_gap}] \
@@ -71,16 +79,6 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     -orientation [lindex $store_orient $index]
   incr index
 }
-
-# edges of the placed columns
-foreach inst $clusters {
-  regexp {(sw|nw|se|ne)$} [$inst getName] -> corner
-  set edge($corner) [$inst getBBox]
-}
-set band_low [expr {double([$edge(sw) yMax]) / $dbu - $west_pin_reach}]
-set band_high [expr {double([$edge(nw) yMin]) / $dbu + $west_pin_reach}]
-set spine_left [expr {double([$edge(sw) xMax]) / $dbu}]
-set spine_right [expr {double([$edge(se) xMin]) / $dbu}]
 
 # rows and taps, with no rows east of the spine, where nothing is placed
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -7,7 +7,6 @@ read_stage scan
 read_mode func
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # the register behind each port, also through one gate (reset gating, enables)
 proc is_register {inst} {
@@ -67,8 +66,8 @@ set west_pins {}
 set south_pins {}
 set pin_low 1e9
 set pin_high 0
-set spine_left 1e9
-set spine_right 0
+set score_left 1e9
+set score_right 0
 foreach term [$block getBTerms] {
   set name [$term getName]
   if {[string match scan_* $name] || [$term getNet] eq "NULL"} continue
@@ -79,14 +78,14 @@ foreach term [$block getBTerms] {
     set pin_high [expr {max($pin_high, [to_microns $y])}]
   } elseif {[string match {m_score_*} $name]} {
     lappend south_pins $name
-    set spine_left [expr {min($spine_left, [to_microns $x])}]
-    set spine_right [expr {max($spine_right, [to_microns $x])}]
+    set score_left [expr {min($score_left, [to_microns $x])}]
+    set score_right [expr {max($score_right, [to_microns $x])}]
   }
 }
 set held [hold_near_edge west_ports $west_pins \
   [list $core_left $pin_low [expr {$core_left + $port_depth}] $pin_high]]
 incr held [hold_near_edge south_ports $south_pins \
-  [list [expr {$spine_left - $port_depth}] $core_bottom [expr {$spine_right + $port_depth}] [expr {$core_bottom + $port_depth}]]]
+  [list [expr {$score_left - $port_depth}] $core_bottom [expr {$score_right + $port_depth}] [expr {$core_bottom + $port_depth}]]]
 puts "port registers held near their pins: $held"
 
 global_placement -timing_driven -density $place_density
