@@ -1,5 +1,4 @@
 #!/bin/sh
-# usage: eqcheck_cluster.sh PLACED_ODB STAGES_DIR RTL_FILES..
 set -e
 placed=$1
 stages=$2
