@@ -123,12 +123,24 @@ Both rows come from the same netlist, an earlier RTL version of 8,113 cells.
 Routability
 -----------
 
-A trial global route of the placed cluster (M2 to M6) reports that it will
-route. The tightest spot asks for 121% of the easy capacity, at the south end
-of the pin channel between lanes 4 and 5, and 12% of the die is above 100%.
-A lane pin channel of 10.8 um in place of 8.64 um moved the tightest spot
-over a north lane memory and raised the crowded share from 11% to 14% on the
-netlist of that time, so the channel stayed at 8.64 um.
+A trial global route of the placed cluster on M2 to M6, not kept, ends with
+no overflow after five extra iterations::
+
+   Layer    Resource   Demand   Usage (%)
+   M2         192136    17146       8.92%
+   M3         259336    49889      19.24%
+   M4         191868    34801      18.14%
+   M5         281749    40900      14.52%
+   M6         200665    70094      34.93%
+   Total     1125754   212830      18.91%
+   Tightest area (63.8, 47.9) (66.1, 50.2) um: 129% of what detailed routing can fill; 12.1% of the die is above 100%.
+
+The tightest spot is the pin edge of the fourth node bank, and the crowded
+share lies in the pin channels. M6 carries the most, because it holds the
+port pins and the routes over the memories. A lane pin channel of 10.8 um in
+place of 8.64 um, tried on an earlier netlist, moved the tightest spot over a
+north lane memory and raised the crowded share from 11% to 14%, so the
+channel stayed at 8.64 um.
 
 Checks
 ------

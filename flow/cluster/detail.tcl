@@ -19,8 +19,6 @@ detailed_placement
 improve_placement
 check_placement
 
-set routable [check_routability -report_file $build_dir/detail_congestion.rpt]
-
 # placed size: logic, taps and macros apart
 set block [ord::get_db_block]
 set count(cells) 0
@@ -41,7 +39,9 @@ set report [open $build_dir/detail.rpt w]
 puts $report [format "standard_cells %d\nstandard_cell_area_um2 %.1f\ntaps %d\nmacros %d\nmacro_area_um2 %.1f" \
     $count(cells) $area(cells) $count(taps) $count(macros) $area(macros)]
 puts $report [format "utilization %.3f" [expr {($area(cells) + $area(taps) + $area(macros)) / $core_area}]]
-puts $report "routable $routable"
 close $report
 
 write_stage detail
+
+# a trial global route for congestion only; its guides are not kept
+global_route -verbose -allow_congestion -congestion_report_file $build_dir/detail_congestion.rpt
