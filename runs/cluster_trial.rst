@@ -5,7 +5,8 @@ The first version of the cluster RTL was taken through synthesis, floorplan,
 macro and pin placement, the power grid, scan insertion, timing-driven global
 placement and detailed placement with ``make cluster-abstract``. Timing was
 judged at placement with ideal clocks, at the SS corner, with 5% derates and
-the 30 ps setup uncertainty. Nothing was routed.
+the 30 ps setup uncertainty. Only a trial global route was run, to measure
+congestion, and its result was not kept.
 
 .. image:: cluster_trial.png
    :width: 320
@@ -175,6 +176,7 @@ judged check passed.
 Not done
 --------
 
-Clock tree, hold repair, routing, extraction and IR drop were not run. The
+Clock tree, hold repair, detailed routing, extraction and IR drop were not
+run. The
 LEF and Liberty views in ``build/score_cluster/views`` come from the placed
 database with ideal clocks, so their clock latency is zero.
