@@ -6,12 +6,12 @@ set_thread_count $::env(THREADS)
 
 foreach lib [cell_libs SS] { read_liberty $lib }
 foreach master $::env(SYNTH_MACROS) { read_liberty [macro_lib $master] }
-if {$::env(CLUSTER_LIB) ne ""} { read_liberty $::env(CLUSTER_LIB) }
+read_liberty $::env(CLUSTER_LIB)
 
 read_lef $tech_lef
 read_lef {*}$cell_lefs
 foreach master $::env(SYNTH_MACROS) { read_lef [macro_lef $master] }
-if {$::env(CLUSTER_LEF) ne ""} { read_lef $::env(CLUSTER_LEF) }
+read_lef $::env(CLUSTER_LEF)
 
 set_dont_use $dont_use_cells
 # the reset synchronizer asserts asynchronously, so its two flops need a clear;
