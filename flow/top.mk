@@ -34,10 +34,11 @@ top_layout = $(call top_pnr_run,flow/top/$(1).tcl,$(TOP_DIR)/$(1).log,$(top_env)
 
 top: top-timing
 
-top-synth:
-	$(call top_stage,synth,$(TOP_RTL) $(TOP_SDC) tools/top_synth.tcl flow/common/platform.tcl $(wildcard $(TOP_CLUSTER_VIEWS)), \
+# the cluster's views give the black box its pins and timing
+top-synth: cluster-abstract
+	$(call top_stage,synth,$(TOP_RTL) $(TOP_SDC) tools/top_synth.tcl flow/common/platform.tcl $(TOP_CLUSTER_VIEWS), \
 		$(TOP_DIR)/synth.v, \
-		rm -f $(TOP_DIR)/synth.record && $(call top_synth_run,$(TOP_DIR),$(TOP_RTL),constraints/$(TOP)/func.sdc,$(TOP_MACROS),$(wildcard $(CLUSTER_LIB_SS)),$(wildcard $(CLUSTER_LEF))))
+		rm -f $(TOP_DIR)/synth.record && $(call top_synth_run,$(TOP_DIR),$(TOP_RTL),constraints/$(TOP)/func.sdc,$(TOP_MACROS),$(CLUSTER_LIB_SS),$(CLUSTER_LEF)))
 
 top-floorplan: top-synth
 	$(call top_stage,floorplan,$(TOP_DIR)/synth.v $(TOP_CLUSTER_VIEWS) $(TOP_TCL) flow/top/floorplan.tcl flow/top/power.tcl, \
