@@ -27,3 +27,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after global placement"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -44,3 +44,32 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "the outside reset is asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "s_model_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "s_feat_*"
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "m_score_*"
+modes = ["shift"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
