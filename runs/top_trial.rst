@@ -59,11 +59,11 @@ Size
      - synthesized
      - placed
    * - standard cells
-     - 13,958
-     - 17,242 (and 4,376 end caps and 938 taps)
+     - 13,305
+     - 16,695 (and 4,376 end caps and 739 taps)
    * - standard cell area
-     - 2,289.1 um2
-     - 2,919.4 um2
+     - 2,268.6 um2
+     - 2,907.1 um2
    * - registers
      - 4,642
      - 4,640 scan flops and the 2 synchronizer flops
@@ -71,7 +71,7 @@ Size
      - 4 clusters and 4 SRAMs (32,209 um2)
      - the same
 
-The top's cells fill 22.3% of its row area. The clusters start at 53.0%.
+The top's cells fill 22.2% of its row area. The clusters start at 53.0%.
 The top's four chains hold 1,160 flops each. The 16 cluster chains pass
 through to ``scan_in[15:0]`` and ``scan_out[15:0]``. ``make floorplan-check``
 passes all 58 items on both placed levels.
@@ -87,11 +87,11 @@ Timing at placement
      - setup TNS
      - hold WNS (ideal clocks)
    * - func
-     - -108.8 ps
-     - -442.7 ps
+     - -104.2 ps
+     - -146.3 ps
      - -6.6 ps
    * - shift
-     - +841.3 ps
+     - +842.9 ps
      - 0
      - -6.6 ps
 
@@ -122,35 +122,43 @@ so the steps are indicative.
    * - no rows east of the spine, density 0.60
      - -108.8 ps
      - -442.7 ps
+   * - the same flow on the first complete top RTL
+     - -104.2 ps
+     - -146.3 ps
 
 In one sweep with the port strips in place and nothing else changed, the
 target density alone moved the func figures from -87.5 ps and -0.68 ns (0.60)
 to -207.1 ps and -62.5 ns (0.50), so a single run says little at this size.
 0.60 was kept as the best of the six densities tried.
 
-The worst func path runs from the model slice's queue count to the model
-store's load register. The read select of the queue fans out to all 128 bits
-of the load word across the west band::
+On the first complete top RTL every register-to-register path meets. Five
+port paths miss, all of them on the two cases below. The worst is a cluster
+chain passing through to the spine foot, where the cluster view gives 277 ps
+from its clock to ``scan_out[3]`` and the wire to the pin, with its buffers, takes another
+297 ps::
 
    fanout  delay   time
-        4   99.8   99.8 ^ u_model_slice.u_queue.count_q[0]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)
-       20   49.0  249.2 ^ rebuffer3157/Y (BUFx3_ASAP7_75t_L)
-       48  150.3  585.7 ^ load_slew4133/Y (BUFx3_ASAP7_75t_R)
-        1  189.5  856.2 ^ _21663_/Y (OA332x1_ASAP7_75t_R)
-        1   47.0 1047.5 v _21665_/Y (AO21x1_ASAP7_75t_R)
-                         -108.8 slack (VIOLATED)
+        1  277.0  277.0 ^ u_cluster_nw/scan_out[3] (score_cluster)
+        1   54.4  370.0 ^ rebuffer1666/Y (BUFx2_ASAP7_75t_L)
+        1  108.5  478.5 ^ load_slew4076/Y (BUFx3_ASAP7_75t_R)
+        1   26.9  573.5 ^ rebuffer3735/Y (BUFx6f_ASAP7_75t_L)
+                  574.2 ^ scan_out[7] (out)
+                 -104.2 slack (VIOLATED)
+
+Before that RTL was complete, the worst path ran from the model slice's queue
+count to the model store's load register, where the read select fans out to
+all 128 bits of the load word (-108.8 ps).
 
 Open items
 ----------
 
 * The pass-through chains from the clusters to ``scan_out[15:0]`` miss in
-  func by up to 84 ps. The cluster view gives 261 ps from its clock to
-  ``scan_out[3]``, and the wire to the spine foot takes about 290 ps, against
-  the 470 ps that the 500 ps output delay leaves. These ports carry data only
-  in shift, where they pass with 841 ps to spare.
-* ``m_score_tvalid`` is gated by the synchronized reset, whose two flops also
-  gate the readies and the acknowledge on the west edge. That path misses by
-  15 ps, and earlier runs showed ``s_feat_tready`` missing the same way.
+  func by up to 104 ps against the 470 ps that the 500 ps output delay
+  leaves. These ports carry data only in shift, where they pass with 843 ps
+  to spare.
+* ``reg_ack`` and ``s_model_tready`` miss by 11 ps and 2 ps. Both are gated by
+  the synchronized reset, whose two flops also gate ``m_score_tvalid`` on the
+  south edge, so the synchronizer sits between the two edges.
 * The hold figures are input ports against their port registers with ideal
   clocks. Hold is not repaired before the clock tree.
 * The clock tree, routing, IR drop and flat timing across both levels are not
