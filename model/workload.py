@@ -27,9 +27,11 @@ def make_trees(rng, count=TREES):
 
 
 def make_documents(rng, count):
-    bins = rng.integers(0, ugento.MISSING, (count, ugento.FEATURES), dtype=np.uint8)
-    missing = rng.random((count, ugento.FEATURES)) < MISSING_RATE
-    bins[missing] = ugento.MISSING
+    # one draw per document, so the first documents do not depend on count
+    bins = np.empty((count, ugento.FEATURES), dtype=np.uint8)
+    for row in bins:
+        row[:] = rng.integers(0, ugento.MISSING, ugento.FEATURES)
+        row[rng.random(ugento.FEATURES) < MISSING_RATE] = ugento.MISSING
     return bins
 
 

@@ -17,7 +17,7 @@ Seed 1 builds the 64 trees (full depth 6, breadth-first slots) and
 32 passes of 4 x 2 x ``LANES`` documents, 1 bin in 16 missing. Every setting
 sees the same documents in the same order. The run ended with::
 
-   PASS: 48.64 cycles per tree at LANES 8, limit 52.0
+   PASS: 48.71 cycles per tree at LANES 8, limit 52.0
 
 What the model holds
 --------------------
@@ -79,121 +79,121 @@ retried request.
      - gap
    * - 6
      - modulo
-     - 47.61
-     - 47.53
-     - 46.68
-     - 10.1
+     - 47.64
+     - 47.57
+     - 46.69
+     - 10.2
      - 3.4
      - 53
    * - 6
      - xor
-     - 47.97
-     - 47.93
+     - 47.98
+     - 47.92
      - 47.01
      - 11.8
      - 3.7
      - 53
    * - 6
      - rotate
-     - 47.99
+     - 48.01
      - 47.94
-     - 47.04
+     - 47.06
      - 12.2
      - 3.9
      - 53
    * - 7
      - modulo
-     - 48.15
-     - 48.02
+     - 48.18
+     - 48.01
      - 47.07
      - 11.4
      - 3.6
      - 61
    * - 7
      - xor
-     - 48.52
+     - 48.54
      - 48.42
      - 47.42
-     - 13.3
-     - 4.0
+     - 13.2
+     - 3.9
      - 61
    * - 7
      - rotate
      - 48.53
-     - 48.41
+     - 48.39
      - 47.44
      - 13.6
-     - 4.2
+     - 4.1
      - 61
    * - 8
      - modulo
-     - 48.64
-     - 48.42
-     - 47.42
-     - 12.6
-     - 3.8
+     - 48.71
+     - 48.54
+     - 47.47
+     - 12.8
+     - 3.9
      - 69
    * - 8
      - xor
-     - 49.04
+     - 49.05
      - 48.90
-     - 47.80
+     - 47.81
      - 14.5
      - 4.2
      - 69
    * - 8
      - rotate
-     - 49.08
-     - 48.89
-     - 47.83
+     - 49.03
+     - 48.81
+     - 47.80
      - 14.8
-     - 4.3
+     - 4.4
      - 69
    * - 9
      - modulo
-     - 49.15
+     - 49.19
      - 48.93
-     - 47.79
+     - 47.81
      - 13.8
      - 4.0
      - 77
    * - 9
      - xor
-     - 49.62
-     - 49.41
+     - 49.60
+     - 49.44
      - 48.20
      - 15.7
-     - 4.3
+     - 4.4
      - 77
    * - 9
      - rotate
-     - 49.53
-     - 49.34
-     - 48.17
-     - 15.9
+     - 49.56
+     - 49.33
+     - 48.20
+     - 16.0
      - 4.5
      - 77
    * - 10
      - modulo
-     - 49.69
-     - 49.40
-     - 48.16
-     - 14.9
+     - 49.70
+     - 49.42
+     - 48.18
+     - 15.0
      - 4.2
      - 85
    * - 10
      - xor
-     - 50.10
-     - 49.91
-     - 48.56
+     - 50.13
+     - 49.97
+     - 48.59
      - 16.8
-     - 4.6
+     - 4.7
      - 85
    * - 10
      - rotate
-     - 50.02
-     - 49.76
-     - 48.52
+     - 50.07
+     - 49.77
+     - 48.54
      - 17.0
      - 4.7
      - 85
@@ -215,31 +215,33 @@ arbitration and by the delay of half 1 behind half 0 at the start of a tree:
      - phase 4
      - phase 5
    * - lowest lane
-     - 49.07
-     - 49.03
-     - 49.45
-     - 50.81
+     - 49.17
+     - 49.09
+     - 49.50
+     - 50.84
      - 52.47
    * - round robin per bank
-     - 48.68
-     - 48.75
-     - 49.27
-     - 50.32
-     - 51.71
+     - 48.74
+     - 48.78
+     - 49.28
+     - 50.30
+     - 51.72
    * - retried request first
-     - 48.64
-     - 48.73
-     - 49.26
-     - 50.26
+     - 48.71
+     - 48.77
+     - 49.27
+     - 50.27
      - 51.55
    * - most requesters
-     - 48.98
-     - 49.00
-     - 49.44
-     - 50.78
+     - 49.07
+     - 49.04
+     - 49.49
+     - 50.82
      - 52.38
 
-Seeds 2 and 3 give 48.74 and 48.79 at ``LANES`` = 8. The figure moves by
+The remaining figures come from the same command with ``--lanes 8``
+(and ``10``), ``--mappings modulo`` and the option named. Seeds 2 and 3
+(``--seed``) give 48.72 and 48.76 at ``LANES`` = 8. The figure moves by
 one cycle for each cycle of turnaround between trees (``--turnaround``), as
 follows.
 
@@ -250,17 +252,20 @@ follows.
      - LANES 8
      - LANES 10
    * - 2
-     - 48.64
-     - 49.69
+     - 48.71
+     - 49.70
    * - 3
-     - 49.61
-     - 50.66
+     - 49.68
+     - 50.67
    * - 4
-     - 50.59
-     - 51.63
+     - 50.66
+     - 51.65
    * - 5
-     - 51.57
-     - 52.61
+     - 51.64
+     - 52.64
+   * - 6
+     - 52.63
+     - 53.62
 
 The broadcast costs little until its refill is later than the tree beside
 it. Beyond about 16 cycles from the last store read to the first issue from
@@ -273,19 +278,19 @@ of tree t and sets the pace.
    * - last store read to first issue
      - LANES 8
    * - 6
-     - 48.64
+     - 48.71
    * - 10
-     - 48.74
+     - 48.76
    * - 14
-     - 48.98
+     - 49.02
    * - 16
-     - 49.54
+     - 49.58
    * - 18
-     - 50.41
+     - 50.45
    * - 20
-     - 51.36
+     - 51.40
    * - 22
-     - 52.33
+     - 52.37
 
 Choice
 ------
@@ -293,8 +298,8 @@ Choice
 Record ``r`` of a tree is placed in bank ``r mod 4`` at address
 ``{slot, r div 4}``. The four grandchildren of a node are consecutive slots,
 so they sit in four different banks, and documents that split recently
-never meet in a bank. Both folded indices break this and cost 0.4 cycles a
-tree at every ``LANES``.
+never meet in a bank. Both folded indices break this and cost 0.3 to 0.4
+cycles a tree at every ``LANES``.
 
 Both documents of a lane are ready at the start of a tree, and the lane's
 single issue port takes half 0 first, so half 1 issues one cycle later.
@@ -306,13 +311,13 @@ extra lane waits of phase 1.
 
 Each bank gives priority to a request that lost in the cycle before, then to
 the lowest lane. A round robin per bank is as good. Fixed lane priority
-costs 0.4 cycles a tree but still passes.
+costs 0.5 cycles a tree but still passes.
 
-The margin at ``LANES`` = 8 is 3.4 cycles under 52 and 7.4 under the 56 of
+The margin at ``LANES`` = 8 is 3.3 cycles under 52 and 7.3 under the 56 of
 the specification. It holds while the cluster starts its next tree within 5
-cycles of the last step and the broadcast path adds no more than about 16
-cycles after the last store read. Both are the cluster's and the top's to
-keep.
+cycles of the last step and the broadcast path adds no more than 20 cycles
+after the last store read. The first is set by the cluster and the
+second by the top.
 
 Check of the limit
 ------------------
@@ -321,7 +326,7 @@ The limit fails when it should. A deliberately slow setting exits with
 status 1::
 
    python3 -m model throughput --seed 1 --passes 4 --lanes 8 --mappings modulo --phase 5 --policy lane --turnaround 6 --limit 52
-   FAIL: 56.41 cycles per tree at LANES 8, limit 52.0
+   FAIL: 56.36 cycles per tree at LANES 8, limit 52.0
 
 Not covered
 -----------

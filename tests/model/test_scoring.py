@@ -160,6 +160,7 @@ def test_workload_shape_and_seed():
 
     bins = workload.make_documents(np.random.default_rng(5), 400)
     assert abs((bins == MISSING).mean() - 1 / 16) < 0.005
+    assert (workload.make_documents(np.random.default_rng(5), 10) == bins[:10]).all()
 
 
 def test_vector_walk_matches_reference_walk():
