@@ -1,5 +1,6 @@
 include tools/tools.mk
 -include flow/top.mk
+include ci.mk
 
 THREADS := 8
 CLUSTER_CPUS ?= 0-7

@@ -47,6 +47,7 @@ reason = "the outside reset is asserted asynchronously and released through the 
 
 [[timing.port]]
 name = "scan_*"
+modes = ["shift"]
 input_ns = [0.0, 0.50]
 output_ns = [0.0, 0.50]
 

@@ -1,0 +1,28 @@
+# continuous integration: every step runs, each is reported, and the last line counts them
+CI_DIR := build/ci
+SIGNOFF_FUNCTION := lock,design,bench
+
+ci_step_model = python3 -m pytest -q tests/model
+ci_step_cluster_function = signoff run signoff/score_cluster.toml --only $(SIGNOFF_FUNCTION) --out $(CI_DIR)/signoff_cluster
+ci_step_top_function = signoff run signoff/tree_scorer.toml --only $(SIGNOFF_FUNCTION) --out $(CI_DIR)/signoff_top
+ci_step_cluster_flow = $(MAKE) ci-cluster
+ci_step_equivalence = $(MAKE) eqcheck-cluster
+ci_step_cluster_early = $(MAKE) cluster-place && signoff run signoff/score_cluster.toml --early $(CLUSTER_DIR)/place.def --out $(CI_DIR)/early_cluster
+ci_step_top_early = $(MAKE) top-synth && signoff run signoff/tree_scorer.toml --early $(TOP_DIR)/synth.v --out $(CI_DIR)/early_top
+ci_step_floorplan = $(MAKE) cluster-place && python3 flow/check/floorplan_check.py --lef $(CHECK_LEFS) \
+	--cluster-def $(CLUSTER_DIR)/place.def --cluster-report $(CLUSTER_DIR)/floorplan.rpt
+ci_step_floorplan_bad = $(MAKE) floorplan-check-bad
+
+CI_STEPS := model cluster_function top_function cluster_flow equivalence cluster_early top_early floorplan floorplan_bad
+
+.PHONY: ci
+ci:
+	@mkdir -p $(CI_DIR); passed=0; failed=0; \
+	$(foreach step,$(CI_STEPS), \
+	echo "== $(step)"; \
+	if ( $(ci_step_$(step)) ) > $(CI_DIR)/$(step).log 2>&1; then \
+		passed=$$((passed + 1)); echo "ci: $(step) passed"; \
+	else \
+		failed=$$((failed + 1)); echo "ci: $(step) FAILED"; tail -n 25 $(CI_DIR)/$(step).log; \
+	fi; ) \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
