@@ -95,7 +95,7 @@ def vectors(args):
         for result in passes:
             for beat in result.beats:
                 handle.write(f"{beat.tdata:016x} {int(beat.last)} {int(beat.error)}\n")
-    print(f"{len(trees)} trees, {len(bins)} documents, {len(passes)} passes written to {args.out}")
+    print(f"written to {args.out}: trees {len(trees)}, documents {len(bins)}, passes {len(passes)}")
     return 0
 
 
