@@ -39,5 +39,5 @@ set top_signal_layer M7
 set top_chains 4
 set cluster_chains 4
 set synchronizer_flop DFFASRHQN*
-set synchronizer_flops 2
+set synchronizer_flops 6
 set scan_band 5.4
