@@ -52,12 +52,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=resets",
+      "+test=reset",
+      "+test=stalls",
       "+test=ecc",
-      "+test=backpressure",
-      "+test=model_switch",
-      "+test=base_score",
-      "+test=tag_wrap",
+      "+test=models",
+      "+test=extremes",
       "+test=limits"
     ]
   },

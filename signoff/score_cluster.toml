@@ -22,6 +22,11 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+# the model store stands in the rest of the design, around the cluster in the testbench
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["rtl/models/fakeram7_2048x39.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
