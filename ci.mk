@@ -9,8 +9,8 @@ ci_step_cluster_flow = $(MAKE) ci-cluster
 ci_step_equivalence = $(MAKE) eqcheck-cluster
 ci_step_cluster_early = $(MAKE) cluster-place && signoff run signoff/score_cluster.toml --early $(CLUSTER_DIR)/place.def --out $(CI_DIR)/early_cluster
 ci_step_top_early = $(MAKE) top-synth && signoff run signoff/tree_scorer.toml --early $(TOP_DIR)/synth.v --out $(CI_DIR)/early_top
-ci_step_floorplan = $(MAKE) cluster-place && python3 flow/check/floorplan_check.py --lef $(CHECK_LEFS) \
-	--cluster-def $(CLUSTER_DIR)/place.def --cluster-report $(CLUSTER_DIR)/floorplan.rpt
+ci_step_floorplan = $(MAKE) cluster-detail && python3 flow/check/floorplan_check.py --lef $(CHECK_LEFS) \
+	--cluster-def $(CLUSTER_DIR)/detail.def --cluster-report $(CLUSTER_DIR)/floorplan.rpt
 ci_step_floorplan_bad = $(MAKE) floorplan-check-bad
 
 CI_STEPS := model cluster_function top_function cluster_flow equivalence cluster_early top_early floorplan floorplan_bad

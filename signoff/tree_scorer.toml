@@ -45,6 +45,13 @@ from = ["core_rst_n"]
 modes = ["func"]
 reason = "the outside reset is asserted asynchronously and released through the two-flop reset synchronizer"
 
+# in functional mode the chains carry no data, and their ports are held to the whole period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
