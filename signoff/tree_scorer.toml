@@ -45,12 +45,12 @@ from = ["core_rst_n"]
 modes = ["func"]
 reason = "the outside reset is asserted asynchronously and released through the two-flop reset synchronizer"
 
-# in functional mode the chains carry no data, and their ports are held to the whole period
+# in functional mode the chains carry no data, and their ports keep 100 ps outside
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.10]
+output_ns = [0.0, 0.10]
 
 [[timing.port]]
 name = "scan_*"

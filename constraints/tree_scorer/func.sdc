@@ -56,10 +56,11 @@ set_output_delay {*}$outside -max 550 $register_out
 set_output_delay {*}$outside -min 0 $register_out
 
 # scan chains
-# The chains carry no data in this mode, so their ports are held to the whole
-# period. The cluster chains pass through to scan_out, a wire of about 300 ps
-# from the cluster to the spine's foot, which the score budget would not leave.
-set_input_delay {*}$outside -max 0 [get_ports {scan_in[*]}]
+# The chains carry no data in this mode, so their ports keep only 100 ps
+# outside. The cluster chains pass through to scan_out, a wire of about
+# 300 ps from the cluster to the spine's foot, which the score budget would
+# not leave.
+set_input_delay {*}$outside -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
