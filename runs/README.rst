@@ -1,0 +1,109 @@
+Runs
+====
+
+Every layout run that decided something, with its record. Timing is at SS
+with 5% derates and 30 ps setup uncertainty, in the functional mode; hold is
+at the corner named, with ideal clocks before the clock tree. Area is the
+standard-cell area of the level's own logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 12 9 9 9 9 8 14
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - cluster_trial, one repair (LANES 8)
+     - cluster
+     - detailed placement
+     - -202.1
+     - -1,452
+     -
+     -
+     -
+     - 1,579.6
+   * - cluster_trial, second repair (LANES 8)
+     - cluster
+     - detailed placement
+     - +65.0
+     - 0
+     - +20.3 (SS)
+     - none (trial route)
+     -
+     - 1,579.6
+   * - size, LANES 10
+     - cluster
+     - detailed placement
+     - +68.9
+     - 0
+     - +19.5 (SS)
+     -
+     -
+     - 1,898.6
+   * - top_trial, first run
+     - top
+     - detailed placement
+     - -256.8
+     - -7,100
+     -
+     -
+     -
+     -
+   * - top_trial, logic held in the spine and the west band
+     - top
+     - detailed placement
+     - -104.2
+     - -146.3
+     - -6.6 (SS)
+     -
+     -
+     - 2,907.1
+   * - size, a reset synchronizer for the score stream
+     - top
+     - detailed placement
+     - -50.1
+     - -72.4
+     - -6.6 (SS)
+     -
+     -
+     -
+   * - size, a reset synchronizer for each edge
+     - top
+     - detailed placement
+     - -90.1
+     - -1,064.7
+     - -6.6 (SS)
+     -
+     -
+     -
+   * - size, register request stage, LANES 10 views
+     - top
+     - detailed placement
+     - +5.8
+     - 0
+     - -6.6 (SS)
+     -
+     -
+     -
+
+Records:
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - about
+   * - ``model_throughput.rst``
+     - the cycle model: bank mapping, issue phases, cycles per tree by LANES
+   * - ``cluster_trial.rst``
+     - the first placed cluster, legalization and repair, congestion
+   * - ``top_trial.rst``
+     - the first placed top: die, channels, port paths
+   * - ``size.rst``
+     - cell counts at first synthesis, the choice of LANES, placement of both levels
