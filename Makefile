@@ -1,5 +1,6 @@
 include tools/tools.mk
 -include flow/top.mk
+-include flow/check.mk
 include ci.mk
 
 THREADS := 8

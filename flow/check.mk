@@ -1,0 +1,113 @@
+# checks across both levels that sign-off does not make: flat timing, the
+# clock tree over both levels, and the SLVT share, utilization and copies
+CHECK_DIR := build/checks
+CHECK_THREADS := 3
+CHECK_CPUS ?= 12-14
+CHECK_SET ?= final
+FLAT_CSV ?= $(FLAT_OUT)/flat_ports.csv
+
+# views of each level: the routed hand-off, or estimates from the placed databases
+ifeq ($(CHECK_SET),placed)
+CHECK_CLUSTER_NETLIST = $(CHECK_DIR)/placed/$(CLUSTER).v
+CHECK_TOP_NETLIST = $(CHECK_DIR)/placed/$(TOP).v
+check_cluster_spef = $(CHECK_DIR)/placed/$(CLUSTER).spef
+check_top_spef = $(CHECK_DIR)/placed/$(TOP).spef
+CHECK_CLOCKS := ideal
+else
+CHECK_CLUSTER_NETLIST ?= $(CLUSTER_DIR)/views/$(CLUSTER).v
+CHECK_TOP_NETLIST ?= $(TOP_DIR)/final.v
+check_cluster_spef = $(CLUSTER_DIR)/views/$(CLUSTER)_$(1).spef
+check_top_spef = $(TOP_DIR)/final_$(1).spef
+CHECK_CLOCKS := propagated
+endif
+CHECK_CLUSTER_DEF ?= $(CLUSTER_DIR)/final.def
+CHECK_TOP_DEF ?= $(TOP_DIR)/final.def
+
+# $(call check_session,script,log,environment)
+check_session = { env $(3) THREADS=$(CHECK_THREADS) taskset -c $(CHECK_CPUS) $(PNR) -exit $(1) > $(2) 2>&1 \
+	|| { grep -E '^(Error|\[ERROR)' $(2); echo "$(2): session failed"; false; }; } && $(call log_check,$(2))
+
+# $(call flat_env,mode,corner)
+flat_env = MODE=$(1) CORNER=$(2) CLOCKS=$(CHECK_CLOCKS) CLUSTER_NETLIST=$(CHECK_CLUSTER_NETLIST) \
+	TOP_NETLIST=$(CHECK_TOP_NETLIST) CLUSTER_SPEF=$(call check_cluster_spef,$(2)) TOP_SPEF=$(call check_top_spef,$(2)) \
+	EXTRA_SDC=$(EXTRA_SDC)
+
+FLAT_OUT := $(CHECK_DIR)/$(CHECK_SET)
+FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
+flat_side = $(if $(filter SS,$(1)),setup,hold)
+
+.PHONY: checks flat-timing clock-check layout-check checks-placed-views flat-timing-placed \
+	checks-bad flat-timing-bad clock-check-bad layout-check-bad
+
+checks:
+	@status=0; for target in flat-timing clock-check layout-check; do \
+		$(MAKE) --no-print-directory $$target || status=1; \
+	done; exit $$status
+
+flat-timing:
+	@mkdir -p $(FLAT_OUT)
+	@$(foreach mode,func shift,$(call check_session,flow/check/cluster_budget.tcl,$(FLAT_OUT)/cluster_$(mode).log, \
+		MODE=$(mode) CLUSTER_NETLIST=$(CHECK_CLUSTER_NETLIST) OUTPUT=$(FLAT_OUT)/cluster_$(mode).sdc) &&) true
+	@$(foreach session,$(FLAT_SESSIONS),$(call check_session,flow/check/flat_timing.tcl,$(FLAT_OUT)/flat_$(session).log, \
+		$(call flat_env,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session)))) \
+		PORT_REFERENCE=mean SIDE=$(call flat_side,$(word 2,$(subst _, ,$(session)))) OUTPUT=$(FLAT_OUT)/flat_$(session).txt) &&) true
+	python3 flow/check/flat_timing.py --setup $(FLAT_OUT)/flat_func_SS.txt $(FLAT_OUT)/flat_shift_SS.txt \
+		--hold $(FLAT_OUT)/flat_func_FF.txt $(FLAT_OUT)/flat_shift_FF.txt \
+		--cluster-sdc func=$(FLAT_OUT)/cluster_func.sdc shift=$(FLAT_OUT)/cluster_shift.sdc \
+		--csv $(FLAT_CSV) > $(FLAT_OUT)/flat_timing.rpt; status=$$?; cat $(FLAT_OUT)/flat_timing.rpt; exit $$status
+
+# the port registers and the ports are timed from the edge at the core_clk port here
+clock-check:
+	@mkdir -p $(FLAT_OUT)
+	@$(foreach corner,SS TT FF,$(call check_session,flow/check/clock_tree.tcl,$(FLAT_OUT)/clock_$(corner).log, \
+		$(call flat_env,func,$(corner)) CLOCKS=propagated PORT_REFERENCE=edge OUTPUT=$(FLAT_OUT)/clock_$(corner).txt) &&) true
+	python3 flow/check/clock_check.py $(foreach corner,SS TT FF,$(FLAT_OUT)/clock_$(corner).txt) \
+		> $(FLAT_OUT)/clock_check.rpt; status=$$?; cat $(FLAT_OUT)/clock_check.rpt; exit $$status
+
+LAYOUT_LEFS = $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(addprefix $(PLATFORM_LEF)/,$(addsuffix .lef,$(TOP_MACROS) $(CLUSTER_MACROS))) $(CLUSTER_LEF)
+
+layout-check:
+	@mkdir -p $(CHECK_DIR)
+	python3 flow/check/layout_check.py --lef $(LAYOUT_LEFS) --cluster-def $(CHECK_CLUSTER_DEF) \
+		--cluster-synth $(CLUSTER_DIR)/synth.v --top-def $(CHECK_TOP_DEF) > $(CHECK_DIR)/layout_check.rpt; \
+		status=$$?; cat $(CHECK_DIR)/layout_check.rpt; exit $$status
+
+# netlists and estimated parasitics of the placed levels, for work ahead of
+# routing; the databases are read as they stand and never rebuilt from here
+checks-placed-views:
+	@mkdir -p $(CHECK_DIR)/placed
+	$(call check_session,flow/check/placed_views.tcl,$(CHECK_DIR)/placed/cluster_views.log, \
+		DATABASE=$(CLUSTER_DIR)/detail.odb MACROS="$(CLUSTER_MACROS)" CLUSTER_LIB= OUTPUT=$(CHECK_DIR)/placed/$(CLUSTER))
+	$(call check_session,flow/check/placed_views.tcl,$(CHECK_DIR)/placed/top_views.log, \
+		DATABASE=$(TOP_DIR)/place.odb MACROS="$(TOP_MACROS)" CLUSTER_LIB=$(CLUSTER_LIB_SS) OUTPUT=$(CHECK_DIR)/placed/$(TOP))
+
+flat-timing-placed: checks-placed-views
+	$(MAKE) --no-print-directory flat-timing CHECK_SET=placed
+
+# each check must fail on its bad case, and fail by the miss that the case holds
+# $(call expect_failure,command,log,name,miss)
+expect_failure = if $(1) > $(2) 2>&1; then \
+		cat $(2); echo "$(3) passed a bad case"; exit 1; \
+	elif grep -q 'cannot run' $(2) || ! grep -q '$(4)' $(2); then \
+		cat $(2); echo "$(3) did not fail its bad case by the expected miss"; exit 1; \
+	else \
+		grep '^FAIL' $(2); echo "$(3) failed its bad case, as expected"; \
+	fi
+
+checks-bad: flat-timing-bad clock-check-bad layout-check-bad
+
+flat-timing-bad: checks-placed-views
+	@mkdir -p $(CHECK_DIR)
+	@$(call expect_failure,$(MAKE) --no-print-directory flat-timing CHECK_SET=placed FLAT_OUT=$(CHECK_DIR)/bad \
+		EXTRA_SDC=tests/cases/flat_timing_bad/no_room.sdc,$(CHECK_DIR)/flat_timing_bad.log,flat timing,^FAIL flat setup func SS)
+
+clock-check-bad:
+	@mkdir -p $(CHECK_DIR)
+	@$(call expect_failure,python3 flow/check/clock_check.py tests/cases/clock_bad/clock_SS.txt,$(CHECK_DIR)/clock_bad.log,clock check,^FAIL SS setup skew)
+
+layout-check-bad:
+	@mkdir -p $(CHECK_DIR)
+	@$(call expect_failure,python3 flow/check/layout_check.py --lef $(LAYOUT_LEFS) tests/cases/layout_bad/score_cluster.lef \
+		--cluster-def tests/cases/layout_bad/cluster.def --cluster-synth tests/cases/layout_bad/cluster_synth.v \
+		--top-def tests/cases/layout_bad/top.def,$(CHECK_DIR)/layout_bad.log,layout check,^FAIL cluster SLVT share)
