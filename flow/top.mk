@@ -12,7 +12,11 @@ TOP_TCL = $(COMMON_TCL) flow/top/load.tcl flow/top/settings.tcl
 # the hardened cluster as the top sees it
 CLUSTER_LEF ?= $(CLUSTER_DIR)/views/$(CLUSTER).lef
 CLUSTER_LIB_SS ?= $(CLUSTER_DIR)/views/$(CLUSTER)_SS.lib
+CLUSTER_LIB_TT ?= $(CLUSTER_DIR)/views/$(CLUSTER)_TT.lib
+CLUSTER_LIB_FF ?= $(CLUSTER_DIR)/views/$(CLUSTER)_FF.lib
+CLUSTER_GDS ?= $(CLUSTER_DIR)/final.gds
 TOP_CLUSTER_VIEWS = $(CLUSTER_LEF) $(CLUSTER_LIB_SS)
+TOP_CORNER_VIEWS = $(CLUSTER_LEF) $(CLUSTER_LIB_SS) $(CLUSTER_LIB_FF)
 
 # $(call top_stage,name,inputs,outputs,command), rerun when the inputs' content changes
 define top_stage
@@ -27,12 +31,16 @@ define top_stage
 	fi
 endef
 
-top_env = BUILD_DIR=$(TOP_DIR) DESIGN=$(TOP) MACROS="$(TOP_MACROS)" CLUSTER_LEF=$(CLUSTER_LEF) CLUSTER_LIB_SS=$(CLUSTER_LIB_SS)
+top_env = BUILD_DIR=$(TOP_DIR) DESIGN=$(TOP) MACROS="$(TOP_MACROS)" CLUSTER_LEF=$(CLUSTER_LEF) \
+	CLUSTER_LIB_SS=$(CLUSTER_LIB_SS) CLUSTER_LIB_TT=$(CLUSTER_LIB_TT) CLUSTER_LIB_FF=$(CLUSTER_LIB_FF)
 top_layout = $(call top_pnr_run,flow/top/$(1).tcl,$(TOP_DIR)/$(1).log,$(top_env) $(2))
+# stages behind the tree repair at the slow and the fast corner together
+top_corners = $(call top_layout,$(1),CORNERS="SS FF") && $(call log_check,$(TOP_DIR)/$(1).log)
 
-.PHONY: top top-synth top-floorplan top-scan top-place top-timing top-picture floorplan-check floorplan-check-bad
+.PHONY: top top-synth top-floorplan top-scan top-place top-timing top-picture floorplan-check floorplan-check-bad \
+	top-clock top-groute top-route top-final top-gds top-final-timing top-route-picture
 
-top: top-timing
+top: top-gds top-final-timing
 
 # the cluster's views give the black box its pins and timing
 top-synth: cluster-abstract
@@ -58,6 +66,45 @@ top-timing: top-place
 		$(call top_pnr_run,flow/top/timing.tcl,$(TOP_DIR)/timing_func.log,$(top_env) MODE=func) && \
 		$(call top_pnr_run,flow/top/timing.tcl,$(TOP_DIR)/timing_shift.log,$(top_env) MODE=shift) && \
 		$(call log_check,$(TOP_DIR)/timing_func.log $(TOP_DIR)/timing_shift.log))
+
+top-clock: top-place
+	$(call top_stage,clock,$(TOP_DIR)/place.odb $(TOP_TCL) $(TOP_SDC) $(TOP_CORNER_VIEWS) flow/top/clock.tcl $(TOP_HOOKS), \
+		$(TOP_DIR)/clock.odb $(TOP_DIR)/clock.rpt,$(call top_corners,clock))
+
+top-groute: top-clock
+	$(call top_stage,groute,$(TOP_DIR)/clock.odb $(TOP_TCL) $(TOP_SDC) $(TOP_CORNER_VIEWS) flow/top/groute.tcl $(TOP_HOOKS), \
+		$(TOP_DIR)/groute.odb,$(call top_corners,groute))
+
+top-route: top-groute
+	$(call top_stage,route,$(TOP_DIR)/groute.odb $(TOP_TCL) flow/top/route.tcl, \
+		$(TOP_DIR)/route.odb,$(call top_corners,route))
+
+top-final: top-route
+	$(call top_stage,final,$(TOP_DIR)/route.odb $(TOP_TCL) flow/top/final.tcl, \
+		$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v,$(call top_layout,final) && $(call log_check,$(TOP_DIR)/final.log))
+
+# the GDS is merged in KLayout, four cluster copies from the cluster's own GDS
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+TOP_GDS_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(CHECK_LEFS) $(CLUSTER_LEF)
+TOP_CELL_GDS = $(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds
+top-gds: top-final
+	$(call top_stage,gds,$(TOP_DIR)/final.def $(CLUSTER_GDS) flow/top/gds.py, \
+		$(TOP_DIR)/final.gds, \
+		klayout -zz -r flow/top/gds.py -rd lyt=$(ASAP7)/KLayout/asap7.lyt -rd lefs="$(TOP_GDS_LEFS)" \
+		-rd def_file=$(TOP_DIR)/final.def -rd cell_gds="$(TOP_CELL_GDS)" -rd block_gds="$(CLUSTER)=$(CLUSTER_GDS)" \
+		-rd design=$(TOP) -rd empty="fake.*" -rd out_file=$(TOP_DIR)/final.gds > $(TOP_DIR)/gds.log 2>&1)
+
+# extracted timing of the final layout, a session for each mode and corner
+TOP_TIMING_RUNS := func/SS func/TT func/FF shift/SS shift/FF
+top-final-timing: top-final
+	$(call top_stage,final_timing,$(TOP_DIR)/final.odb $(TOP_TCL) $(TOP_SDC) $(TOP_CLUSTER_VIEWS) $(CLUSTER_LIB_TT) $(CLUSTER_LIB_FF) flow/top/timing.tcl, \
+		$(foreach run,$(TOP_TIMING_RUNS),$(TOP_DIR)/final_$(subst /,_,$(run)).rpt), \
+		true $(foreach run,$(TOP_TIMING_RUNS), && $(call top_pnr_run,flow/top/timing.tcl,$(TOP_DIR)/final_$(subst /,_,$(run)).log,\
+		$(top_env) STAGE=final MODE=$(word 1,$(subst /, ,$(run))) CORNER=$(word 2,$(subst /, ,$(run))))))
+
+top-route-picture: top-final
+	env IMAGE_DEF=$(TOP_DIR)/final.def IMAGE_FILE=runs/top_route.png IMAGE_WIDTH=640 IMAGE_SIGNALS=1 $(top_env) QT_QPA_PLATFORM=offscreen \
+		taskset -c $(TOP_CPUS) openroad -no_splash -exit flow/top/image.tcl > $(TOP_DIR)/image_route.log 2>&1
 
 # openroad draws the picture, since the layout tool draws none
 top-picture: top-place

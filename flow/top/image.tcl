@@ -6,4 +6,4 @@ read_lef [macro_lef fakeram7_2048x39]
 read_lef $::env(CLUSTER_LEF)
 read_def $::env(IMAGE_DEF)
 
-save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)
+save_image -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 900}] -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)

@@ -21,8 +21,10 @@ add_pdn_connect -grid top -layers {M7 M8}
 # the default via arrays between M8 and M9 break the cut spacing rule
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# clusters, joined from the M7 straps to their M6 supply pins
-define_pdn_grid -name cluster_grid -macro -cells $cluster_master -voltage_domains CORE
+# Clusters, joined from the M7 straps to their M6 supply pins. The halo ends
+# the top's M6 straps clear of the cluster pins on the spine edge, where a strap
+# end next to a pin left end-of-line faults that the router could not clear.
+define_pdn_grid -name cluster_grid -macro -cells $cluster_master -voltage_domains CORE -halo $cluster_grid_halo
 add_pdn_connect -grid cluster_grid -layers {M6 M7} -cut_pitch 0.078
 
 # store SRAMs, M5 straps over their M4 supply pins

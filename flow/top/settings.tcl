@@ -27,6 +27,7 @@ set strap_m8_width 1.6
 set strap_m8_pitch 21.6
 set strap_m9_width 1.6
 set strap_m9_pitch 21.6
+set cluster_grid_halo 1.5
 
 # placement
 set place_density 0.60
@@ -41,3 +42,28 @@ set cluster_chains 4
 set synchronizer_flop DFFASRHQN*
 set synchronizer_flops 6
 set scan_band 5.4
+
+# clock trunk and taps, in um, with the buffers that stand in front of each tap
+set clock_trunk_layers M6-M7
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set tap_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set trunk_east_y 2.2
+set trunk_west_x 2.7
+set trunk_stride 150.0
+set core_lead 50.0
+set port_lead 100.0
+set pad_buffer BUFx2_ASAP7_75t_L
+set pad_delay 20.0
+set max_pads 12
+set clock_max_skew 30
+set clock_wire_layer M5
+
+# repair after the tree, at the slow and the fast corner
+set cts_setup_margin 10
+set hold_margin 10
+set route_setup_margin 5
+set route_iterations 30
+
+# fill, with LVT fillers beside the LVT cells
+set top_fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}

@@ -1,0 +1,226 @@
+source flow/top/load.tcl
+source flow/top/settings.tcl
+source $::env(LAYOUT_HOOKS)
+
+read_stage place
+read_mode func
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# A clock buffer placed by hand: input net, output net named after it.
+proc add_clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [to_dbu [snap $x 0.054]] [to_dbu [snap $y 0.27]]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  lappend ::trunk_cells $inst
+  lappend ::trunk_nets $output
+  return $output
+}
+
+# a run of trunk buffers from one point to another, one every stride
+proc add_trunk_run {prefix from_x from_y to_x to_y input} {
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set steps [expr {max(1, int(ceil($length / $::trunk_stride)))}]
+  set net $input
+  for {set step 1} {$step <= $steps} {incr step} {
+    set share [expr {double($step) / $steps}]
+    set x [expr {$from_x + $share * ($to_x - $from_x)}]
+    set y [expr {$from_y + $share * ($to_y - $from_y)}]
+    set net [add_clock_buffer ${prefix}_$step $::trunk_buffer $x $y $net]
+  }
+  return $net
+}
+
+proc add_tap {group x y input} {
+  return [add_clock_buffer clock_$group $::tap_buffer $x $y $input]
+}
+
+# sinks by group
+set clock_net [[$block findBTerm core_clk] getNet]
+set sinks {core {} cluster {} west {} south {} store {}}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  set group [$inst getGroup]
+  if {$master eq $cluster_master} {
+    dict lappend sinks cluster $iterm
+  } elseif {$master eq $store_master} {
+    dict lappend sinks store $iterm
+  } elseif {$group ne "NULL" && [$group getName] eq "west_ports"} {
+    dict lappend sinks west $iterm
+  } elseif {$group ne "NULL" && [$group getName] eq "south_ports"} {
+    dict lappend sinks south $iterm
+  } else {
+    dict lappend sinks core $iterm
+  }
+}
+dict for {group members} $sinks {
+  puts "clock sinks $group [llength $members]"
+  foreach iterm $members { $iterm disconnect }
+}
+
+# places from the floorplan
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $cluster_master} continue
+  regexp {(sw|nw|se|ne)$} [$inst getName] -> position
+  set edge($position) [$inst getBBox]
+}
+set spine_middle [expr {([to_microns [$edge(sw) xMax]] + [to_microns [$edge(se) xMin]]) / 2.0}]
+set die [$block getDieArea]
+set die_middle [expr {[to_microns [$die yMax]] / 2.0}]
+lassign [[$block findBTerm core_clk] getFirstPinLocation] found pin_x pin_y
+set pin_x [to_microns $pin_x]
+set west_box [lindex [[$block findRegion west_ports] getBoundaries] 0]
+set south_box [lindex [[$block findRegion south_ports] getBoundaries] 0]
+
+# Trunk: east in the south channel to the spine's foot, north to the die centre,
+# and a branch north in the west margin for the west port registers.
+set trunk_cells {}
+set trunk_nets [list $clock_net]
+set start [add_clock_buffer clock_trunk_0 $trunk_buffer [expr {$pin_x + 3.0}] $trunk_east_y $clock_net]
+set south_x [expr {([to_microns [$south_box xMin]] + [to_microns [$south_box xMax]]) / 2.0}]
+set south_y [expr {([to_microns [$south_box yMin]] + [to_microns [$south_box yMax]]) / 2.0}]
+set before_south [add_trunk_run clock_east [expr {$pin_x + 3.0}] $trunk_east_y [expr {$south_x - $trunk_stride / 2.0}] $trunk_east_y $start]
+set foot [add_trunk_run clock_foot [expr {$south_x - $trunk_stride / 2.0}] $trunk_east_y $spine_middle $trunk_east_y $before_south]
+set root [add_trunk_run clock_north $spine_middle $trunk_east_y $spine_middle $die_middle $foot]
+set west_y [expr {([to_microns [$west_box yMin]] + [to_microns [$west_box yMax]]) / 2.0}]
+set west_x [expr {([to_microns [$west_box xMin]] + [to_microns [$west_box xMax]]) / 2.0}]
+set west [add_trunk_run clock_west_run $trunk_west_x $trunk_east_y $trunk_west_x [expr {$west_y - $trunk_stride / 2.0}] $start]
+set trunk_end [llength $trunk_nets]
+
+set tap_net(west) [add_tap west $west_x $west_y $west]
+set tap_net(south) [add_tap south $south_x $south_y $before_south]
+set tap_net(core) [add_tap core [expr {$spine_middle - 0.6}] [expr {$die_middle + 1.0}] $root]
+set tap_net(cluster) [add_tap cluster [expr {$spine_middle + 0.6}] [expr {$die_middle - 1.0}] $root]
+foreach group {core cluster west south} {
+  foreach iterm [dict get $sinks $group] { $iterm connect $tap_net($group) }
+}
+
+# trunk rule and layers
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+set trunk_names [lmap net [lrange $trunk_nets 0 [expr {$trunk_end - 1}]] { $net getName }]
+foreach name $trunk_names { assign_ndr -ndr clock_trunk -net $name }
+keep_trunk_layers $trunk_names $clock_trunk_layers
+puts "clock trunk: [llength $trunk_cells] buffers, nets $trunk_names"
+
+detailed_placement
+foreach inst $trunk_cells { $inst setPlacementStatus FIRM }
+set_dont_touch [lmap inst $trunk_cells { $inst getName }]
+
+# trees below the taps
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -clk_nets [lmap group {core cluster west south} { $tap_net($group) getName }] \
+  -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# The store SRAMs stay off the macro tree and hang on the nearest leaf of the
+# register tree, so that they are clocked with the top's registers.
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] getPlacementStatus] eq "FIRM"} continue
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] getGroup] eq "NULL"} {
+      lappend leaves [list $net [$driver getInst]]
+      break
+    }
+  }
+}
+foreach iterm [dict get $sinks store] {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e12
+  foreach leaf $leaves {
+    lassign $leaf net driver
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts "store clock [[$iterm getInst] getName] on [$best getName], [format %.1f [to_microns $best_distance]] um from its driver"
+}
+
+# timing against the built tree
+set ::clock_tree_built 1
+read_mode func
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+proc mean_latency {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# the cluster's own tree, as its slow view gives it
+proc cluster_insertion {view} {
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set pin [string first {pin("core_clk")} $text]
+  if {$pin < 0 || ![regexp -start $pin {max_clock_tree_path;[^\}]*values\("([0-9.]+)"} $text -> delay]} {
+    error "no clock tree delay on core_clk in $view"
+  }
+  return $delay
+}
+
+# The top's registers are balanced against the clusters' registers, not their
+# pins. The tree builder sees only the pins, so each tap gets plain buffers in
+# front of it until its registers reach their share of that latency.
+set cluster_registers [expr {[mean_latency [dict get $sinks cluster]] + [cluster_insertion $::env(CLUSTER_LIB_SS)]}]
+foreach {group lead} [list core $core_lead west $port_lead south $port_lead] {
+  set target [expr {$cluster_registers - $lead}]
+  set tap [[$tap_net($group) getFirstOutput] getInst]
+  lassign [$tap getLocation] x y
+  set pads 0
+  unset_dont_touch [$tap getName]
+  while {[mean_latency [dict get $sinks $group]] < $target - $pad_delay / 2.0 && $pads < $max_pads} {
+    incr pads
+    insert_buffer -buffer_cell $pad_buffer -load_pins [list [$tap getName]/A] \
+      -location [list [to_microns $x] [expr {[to_microns $y] - 0.27 * $pads}]] -buffer_name clock_pad_$group
+    estimate_parasitics -placement
+  }
+  set_dont_touch [$tap getName]
+  puts [format "clock %s: %d pads, mean %.1f ps against %.1f" $group $pads [mean_latency [dict get $sinks $group]] $target]
+}
+detailed_placement
+
+proc latency_spread {iterms} {
+  set low 1e9
+  set high -1e9
+  set sum 0.0
+  foreach iterm $iterms {
+    set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+    set sum [expr {$sum + $arrival}]
+  }
+  return [list $low [expr {$sum / [llength $iterms]}] $high]
+}
+estimate_parasitics -placement
+set report [open $build_dir/clock.rpt w]
+puts $report [format "cluster_registers_ps %.1f" $cluster_registers]
+foreach group {core cluster west south store} {
+  lassign [latency_spread [dict get $sinks $group]] low mean high
+  puts $report [format "latency_%s_ps %.1f %.1f %.1f" $group $low $mean $high]
+}
+close $report
+
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+write_stage clock
