@@ -6,22 +6,16 @@ CHECK_CPUS ?= 12-14
 CHECK_SET ?= final
 FLAT_CSV ?= $(FLAT_OUT)/flat_ports.csv
 
-# views of each level: the routed hand-off, or estimates from the placed databases
-ifeq ($(CHECK_SET),placed)
-CHECK_CLUSTER_NETLIST = $(CHECK_DIR)/placed/$(CLUSTER).v
-CHECK_TOP_NETLIST = $(CHECK_DIR)/placed/$(TOP).v
-check_cluster_spef = $(CHECK_DIR)/placed/$(CLUSTER).spef
-check_top_spef = $(CHECK_DIR)/placed/$(TOP).spef
-CHECK_CLOCKS := ideal
-else
-CHECK_CLUSTER_NETLIST ?= $(CLUSTER_DIR)/views/$(CLUSTER).v
-CHECK_TOP_NETLIST ?= $(TOP_DIR)/final.v
-check_cluster_spef = $(CLUSTER_DIR)/views/$(CLUSTER)_$(1).spef
-check_top_spef = $(TOP_DIR)/final_$(1).spef
-CHECK_CLOCKS := propagated
-endif
+# views of each level: extracted from the final layouts, or estimated from the
+# placed databases ahead of routing
 CHECK_CLUSTER_DEF ?= $(CLUSTER_DIR)/final.def
 CHECK_TOP_DEF ?= $(TOP_DIR)/final.def
+CHECK_VIEWS = $(CHECK_DIR)/$(CHECK_SET)
+CHECK_CLUSTER_NETLIST = $(CHECK_VIEWS)/$(CLUSTER).v
+CHECK_TOP_NETLIST = $(CHECK_VIEWS)/$(TOP).v
+check_cluster_spef = $(CHECK_VIEWS)/$(CLUSTER).spef
+check_top_spef = $(CHECK_VIEWS)/$(TOP).spef
+CHECK_CLOCKS = $(if $(filter placed,$(CHECK_SET)),ideal,propagated)
 
 # $(call check_session,script,log,environment)
 check_session = { env $(3) THREADS=$(CHECK_THREADS) taskset -c $(CHECK_CPUS) $(PNR) -exit $(1) > $(2) 2>&1 \
@@ -39,7 +33,7 @@ flat_side = $(if $(filter SS,$(1)),setup,hold)
 .PHONY: checks flat-timing clock-check layout-check checks-placed-views flat-timing-placed \
 	checks-bad flat-timing-bad clock-check-bad layout-check-bad
 
-checks:
+checks: checks-views
 	@status=0; for target in flat-timing clock-check layout-check; do \
 		$(MAKE) --no-print-directory $$target || status=1; \
 	done; exit $$status
@@ -73,13 +67,21 @@ layout-check:
 		--cluster-synth $(CLUSTER_DIR)/synth.v --top-def $(CHECK_TOP_DEF) > $(CHECK_DIR)/layout_check.rpt; \
 		status=$$?; cat $(CHECK_DIR)/layout_check.rpt; exit $$status
 
+# netlists and extracted parasitics of the final layouts
+checks-views:
+	@mkdir -p $(CHECK_VIEWS)
+	@$(call check_session,flow/check/routed_views.tcl,$(CHECK_VIEWS)/cluster_views.log, \
+		DEF=$(CHECK_CLUSTER_DEF) MACROS="$(CLUSTER_MACROS)" CLUSTER_LEF= OUTPUT=$(CHECK_VIEWS)/$(CLUSTER))
+	@$(call check_session,flow/check/routed_views.tcl,$(CHECK_VIEWS)/top_views.log, \
+		DEF=$(CHECK_TOP_DEF) MACROS="$(TOP_MACROS)" CLUSTER_LEF=$(CLUSTER_LEF) OUTPUT=$(CHECK_VIEWS)/$(TOP))
+
 # netlists and estimated parasitics of the placed levels, for work ahead of
 # routing; the databases are read as they stand and never rebuilt from here
 checks-placed-views:
 	@mkdir -p $(CHECK_DIR)/placed
-	$(call check_session,flow/check/placed_views.tcl,$(CHECK_DIR)/placed/cluster_views.log, \
+	@$(call check_session,flow/check/placed_views.tcl,$(CHECK_DIR)/placed/cluster_views.log, \
 		DATABASE=$(CLUSTER_DIR)/detail.odb MACROS="$(CLUSTER_MACROS)" CLUSTER_LIB= OUTPUT=$(CHECK_DIR)/placed/$(CLUSTER))
-	$(call check_session,flow/check/placed_views.tcl,$(CHECK_DIR)/placed/top_views.log, \
+	@$(call check_session,flow/check/placed_views.tcl,$(CHECK_DIR)/placed/top_views.log, \
 		DATABASE=$(TOP_DIR)/place.odb MACROS="$(TOP_MACROS)" CLUSTER_LIB=$(CLUSTER_LIB_SS) OUTPUT=$(CHECK_DIR)/placed/$(TOP))
 
 flat-timing-placed: checks-placed-views

@@ -185,8 +185,9 @@ def main():
         csv_path = Path(args.csv)
         csv_path.parent.mkdir(parents=True, exist_ok=True)
         with csv_path.open("w", newline="") as handle:
-            handle.write("# written by flow/check/flat_timing.py from the flat sessions in build/checks; "
-                         "slack in ps, split at the cluster pin against the cluster's own port delays\n")
+            handle.write(f"# written by flow/check/flat_timing.py from the sessions in {Path(args.setup[0]).parent}; "
+                         "slack in ps, setup at SS and hold at FF, split at the cluster pin against the cluster's "
+                         "own port delays\n")
             writer = csv.writer(handle)
             writer.writerow(["mode", "context", "port", "direction", "group",
                              "setup_slack", "setup_top", "setup_cluster", "hold_slack", "hold_top", "hold_cluster"])
