@@ -6,8 +6,20 @@ set macro_masters $::env(MACROS)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set_thread_count $::env(THREADS)
 
-foreach lib [cell_libs $corner] { read_liberty $lib }
-foreach master $macro_masters { read_liberty [macro_lib $master] }
+# CORNERS (such as "SS FF") loads several corners for repair, the first of them as corner
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+    set corners $::env(CORNERS)
+    set corner [lindex $corners 0]
+    define_corners {*}$corners
+    foreach name $corners {
+        foreach lib [cell_libs $name] { read_liberty -corner $name $lib }
+        foreach master $macro_masters { read_liberty -corner $name [macro_lib $master] }
+    }
+} else {
+    set corners [list $corner]
+    foreach lib [cell_libs $corner] { read_liberty $lib }
+    foreach master $macro_masters { read_liberty [macro_lib $master] }
+}
 
 proc read_netlist {netlist} {
     read_lef $::tech_lef
