@@ -12,8 +12,9 @@ EQUIV := eqcheck
 synth_run = SYNTH_TOP=$(1) SYNTH_DIR=$(2) SYNTH_RTL="$(3)" SYNTH_SDC=$(4) SYNTH_MACROS="$(5)" THREADS=$(THREADS) \
 	taskset -c $(CLUSTER_CPUS) $(SYNTH) --run-record $(2)/synth.record tools/synth.tcl > $(2)/synth.log 2>&1
 
-# one layout stage: script, log, then extra environment words
-pnr_run = $(3) THREADS=$(THREADS) taskset -c $(CLUSTER_CPUS) $(PNR) -exit $(1) > $(2) 2>&1
+# one layout stage: script, log, then extra environment words; the hooks file
+# holds the layout tool's own commands
+pnr_run = $(3) THREADS=$(THREADS) LAYOUT_HOOKS=tools/layout_hooks.tcl taskset -c $(CLUSTER_CPUS) $(PNR) -exit $(1) > $(2) 2>&1
 
 # lint: top, sources, then the macro and cell models that it trusts unread
 lint_run = $(SYNTH) lint --top $(1) --rules chip $(foreach model,$(3),--ours $(model)) $(2)
