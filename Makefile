@@ -37,7 +37,8 @@ cluster_timing = $(call pnr_run,flow/common/timing.tcl,$(CLUSTER_DIR)/$(1)_$(2).
 	&& $(call log_check,$(CLUSTER_DIR)/$(1)_$(2).log)
 
 .PHONY: cluster cluster-lint cluster-synth cluster-floorplan cluster-macros cluster-pins cluster-pdn cluster-scan \
-	cluster-place cluster-detail cluster-abstract cluster-picture ci-cluster
+	cluster-place cluster-detail cluster-abstract cluster-picture ci-cluster \
+	cluster-cts cluster-route cluster-eco cluster-final
 
 cluster: cluster-detail
 
@@ -78,6 +79,26 @@ cluster-detail: cluster-place
 	$(call stage,detail,$(CLUSTER_DIR)/place.odb $(COMMON_TCL) $(CLUSTER_SETTINGS) flow/cluster/detail.tcl $(CLUSTER_SDC), \
 		$(CLUSTER_DIR)/detail.odb $(CLUSTER_DIR)/detail_func.rpt $(CLUSTER_DIR)/detail_shift.rpt, \
 		$(call cluster_stage,detail) && $(call cluster_timing,detail,func) && $(call cluster_timing,detail,shift))
+
+# clock tree and routing repair time setup and hold at the slow and the fast corner together
+cluster_repair_env = CORNERS="SS FF"
+CLUSTER_BACK_TCL := $(COMMON_TCL) $(CLUSTER_SETTINGS) flow/cluster/reports.tcl tools/layout_hooks.tcl $(CLUSTER_SDC)
+
+cluster-cts: cluster-detail
+	$(call stage,cts,$(CLUSTER_DIR)/detail.odb $(CLUSTER_BACK_TCL) flow/cluster/cts.tcl, \
+		$(CLUSTER_DIR)/cts.odb $(CLUSTER_DIR)/cts.rpt,$(call cluster_stage,cts,$(cluster_repair_env)))
+
+cluster-route: cluster-cts
+	$(call stage,route,$(CLUSTER_DIR)/cts.odb $(CLUSTER_BACK_TCL) flow/cluster/route.tcl, \
+		$(CLUSTER_DIR)/route.odb $(CLUSTER_DIR)/route.rpt,$(call cluster_stage,route,$(cluster_repair_env)))
+
+cluster-eco: cluster-route
+	$(call stage,eco,$(CLUSTER_DIR)/route.odb $(CLUSTER_BACK_TCL) flow/cluster/eco.tcl, \
+		$(CLUSTER_DIR)/eco.odb $(CLUSTER_DIR)/eco.rpt,$(call cluster_stage,eco,$(cluster_repair_env)))
+
+cluster-final: cluster-eco
+	$(call stage,final,$(CLUSTER_DIR)/eco.odb $(CLUSTER_BACK_TCL) flow/cluster/final.tcl, \
+		$(CLUSTER_DIR)/final.odb $(CLUSTER_DIR)/final.def $(CLUSTER_DIR)/final.v,$(call cluster_stage,final))
 
 # views for the top: LEF, and Liberty at each corner in a session of its own,
 # from constraints without the driving cells

@@ -35,3 +35,27 @@ set scan_band 5.4
 
 # detailed placement
 set setup_margin 0
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_max_skew 30
+set macro_clock_buffer BUFx12f_ASAP7_75t_R
+set macro_clock_pins {rclk wclk}
+
+# repair after the tree, at the slow and the fast corner
+set cts_setup_margin 20
+set hold_margin 12
+
+# routing
+set route_top_layer M6
+set route_setup_margin 10
+set route_slack_floor -50
+set rc_rules $platform_dir/rcx_patterns.rules
+
+# routed repair, against extracted wires
+set eco_setup_margin 0
+set eco_hold_margin 8
+
+# fill: each flavour needs its own fillers beside its implant
+set cluster_fill_cells [concat $fill_cells FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L]
