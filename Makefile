@@ -38,7 +38,7 @@ cluster_timing = $(call pnr_run,flow/common/timing.tcl,$(CLUSTER_DIR)/$(1)_$(2).
 
 .PHONY: cluster cluster-lint cluster-synth cluster-floorplan cluster-macros cluster-pins cluster-pdn cluster-scan \
 	cluster-place cluster-detail cluster-abstract cluster-picture ci-cluster \
-	cluster-cts cluster-route cluster-eco cluster-final
+	cluster-cts cluster-route cluster-eco cluster-final cluster-gds cluster-routed-picture
 
 cluster: cluster-detail
 
@@ -99,6 +99,17 @@ cluster-eco: cluster-route
 cluster-final: cluster-eco
 	$(call stage,final,$(CLUSTER_DIR)/eco.odb $(CLUSTER_BACK_TCL) flow/cluster/final.tcl, \
 		$(CLUSTER_DIR)/final.odb $(CLUSTER_DIR)/final.def $(CLUSTER_DIR)/final.v,$(call cluster_stage,final))
+
+# GDS from the final DEF and the cells' own layouts; the register files have none
+cluster-gds: cluster-final
+	$(call stage,gds,$(CLUSTER_DIR)/final.def flow/common/merge_gds.py flow/common/platform.tcl, \
+		$(CLUSTER_DIR)/final.gds, \
+		$(PYTHON_EXE) flow/common/merge_gds.py --def $(CLUSTER_DIR)/final.def --out $(CLUSTER_DIR)/final.gds \
+			--macros $(CLUSTER_MACROS) > $(CLUSTER_DIR)/gds.log 2>&1)
+
+cluster-routed-picture: cluster-final
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CLUSTER_DIR)/final.def PICTURE_PNG=runs/cluster_route.png \
+		PICTURE_RESOLUTION=0.24 MACROS="$(CLUSTER_MACROS)" openroad -exit -no_init flow/common/picture.tcl > $(CLUSTER_DIR)/routed_picture.log 2>&1
 
 # views for the top: LEF, and Liberty at each corner in a session of its own,
 # from constraints without the driving cells
