@@ -38,7 +38,7 @@ proc add_trunk_run {prefix from_x from_y to_x to_y input} {
 }
 
 proc add_tap {group x y input} {
-  return [add_clock_buffer clock_$group $::tap_buffer $x $y $input]
+  return [add_clock_buffer clock_${group}_tap $::tap_buffer $x $y $input]
 }
 
 # sinks by group
@@ -79,23 +79,27 @@ set pin_x [to_microns $pin_x]
 set west_box [lindex [[$block findRegion west_ports] getBoundaries] 0]
 set south_box [lindex [[$block findRegion south_ports] getBoundaries] 0]
 
-# Trunk: east in the south channel to the spine's foot, north to the die centre,
-# and a branch north in the west margin for the west port registers.
+# Trunk: east in the south channel to the spine's foot and north to the root at
+# the die centre. Every tap hangs from the root, so the trunk is common to all
+# of them and its variation cancels between the groups.
 set trunk_cells {}
 set trunk_nets [list $clock_net]
-set start [add_clock_buffer clock_trunk_0 $trunk_buffer [expr {$pin_x + 3.0}] $trunk_east_y $clock_net]
+set start_x [expr {$pin_x + 3.0}]
+set start [add_clock_buffer clock_trunk_0 $trunk_buffer $start_x $trunk_east_y $clock_net]
+set foot [add_trunk_run clock_east $start_x $trunk_east_y $spine_middle $trunk_east_y $start]
+set root [add_trunk_run clock_north $spine_middle $trunk_east_y $spine_middle $die_middle $foot]
+
+# branches to the port registers, west along the west band and south down the spine
+set west_x [expr {([to_microns [$west_box xMin]] + [to_microns [$west_box xMax]]) / 2.0}]
+set west_y [expr {([to_microns [$west_box yMin]] + [to_microns [$west_box yMax]]) / 2.0}]
 set south_x [expr {([to_microns [$south_box xMin]] + [to_microns [$south_box xMax]]) / 2.0}]
 set south_y [expr {([to_microns [$south_box yMin]] + [to_microns [$south_box yMax]]) / 2.0}]
-set before_south [add_trunk_run clock_east [expr {$pin_x + 3.0}] $trunk_east_y [expr {$south_x - $trunk_stride / 2.0}] $trunk_east_y $start]
-set foot [add_trunk_run clock_foot [expr {$south_x - $trunk_stride / 2.0}] $trunk_east_y $spine_middle $trunk_east_y $before_south]
-set root [add_trunk_run clock_north $spine_middle $trunk_east_y $spine_middle $die_middle $foot]
-set west_y [expr {([to_microns [$west_box yMin]] + [to_microns [$west_box yMax]]) / 2.0}]
-set west_x [expr {([to_microns [$west_box xMin]] + [to_microns [$west_box xMax]]) / 2.0}]
-set west [add_trunk_run clock_west_run $trunk_west_x $trunk_east_y $trunk_west_x [expr {$west_y - $trunk_stride / 2.0}] $start]
+set west [add_trunk_run clock_west $spine_middle $die_middle [expr {$west_x + $trunk_stride / 2.0}] $west_y $root]
+set south [add_trunk_run clock_south $spine_middle $die_middle $spine_middle [expr {$south_y + $trunk_stride / 2.0}] $root]
 set trunk_end [llength $trunk_nets]
 
 set tap_net(west) [add_tap west $west_x $west_y $west]
-set tap_net(south) [add_tap south $south_x $south_y $before_south]
+set tap_net(south) [add_tap south $south_x $south_y $south]
 set tap_net(core) [add_tap core [expr {$spine_middle - 0.6}] [expr {$die_middle + 1.0}] $root]
 set tap_net(cluster) [add_tap cluster [expr {$spine_middle + 0.6}] [expr {$die_middle - 1.0}] $root]
 foreach group {core cluster west south} {
@@ -164,22 +168,41 @@ proc mean_latency {iterms} {
   return [expr {$sum / [llength $iterms]}]
 }
 
-# the cluster's own tree, as its slow view gives it
-proc cluster_insertion {view} {
+# The cluster's own tree as its slow view gives it, read from the late rise
+# table at the slew that reaches its clock pin.
+proc cluster_insertion {view slew} {
   set file [open $view]
   set text [read $file]
   close $file
   set pin [string first {pin("core_clk")} $text]
-  if {$pin < 0 || ![regexp -start $pin {max_clock_tree_path;[^\}]*values\("([0-9.]+)"} $text -> delay]} {
+  if {$pin < 0 || ![regexp -start $pin {max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
     error "no clock tree delay on core_clk in $view"
   }
-  return $delay
+  set values [split $values ,]
+  if {[llength $values] == 1} { return [lindex $values 0] }
+  set pattern [string map [list @ $template] {lu_table_template\(@\)\s*\{[^\}]*index_1\("([^"]+)"\)}]
+  if {![regexp $pattern $text -> index]} { error "no index for $template in $view" }
+  set index [split $index ,]
+  set last [expr {[llength $index] - 1}]
+  for {set at 0} {$at < $last - 1 && $slew > [lindex $index $at+1]} {incr at} {}
+  set low [lindex $index $at]
+  set share [expr {($slew - $low) / double([lindex $index $at+1] - $low)}]
+  return [expr {[lindex $values $at] + $share * ([lindex $values $at+1] - [lindex $values $at])}]
+}
+
+proc mean_slew {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max_rise]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
 }
 
 # The top's registers are balanced against the clusters' registers, not their
 # pins. The tree builder sees only the pins, so each tap gets plain buffers in
 # front of it until its registers reach their share of that latency.
-set cluster_registers [expr {[mean_latency [dict get $sinks cluster]] + [cluster_insertion $::env(CLUSTER_LIB_SS)]}]
+set cluster_pins [dict get $sinks cluster]
+set cluster_registers [expr {[mean_latency $cluster_pins] + [cluster_insertion $::env(CLUSTER_LIB_SS) [mean_slew $cluster_pins]]}]
 foreach {group lead} [list core $core_lead west $port_lead south $port_lead] {
   set target [expr {$cluster_registers - $lead}]
   set tap [[$tap_net($group) getFirstOutput] getInst]

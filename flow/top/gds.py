@@ -1,5 +1,6 @@
 # klayout -zz -r flow/top/gds.py -rd lyt=... -rd lefs="..." -rd def_file=... -rd cell_gds="..."
 #   -rd block_gds="NAME=FILE ..." -rd design=... -rd empty="REGEX" -rd out_file=...
+import os
 import re
 import sys
 
@@ -8,9 +9,9 @@ import pya
 technology = pya.Technology()
 technology.load(lyt)
 options = technology.load_layout_options
-# The technology names its LEF relative to the flow's own folder, so every LEF
-# is given here by its full path to keep the vias.
-options.lefdef_config.lef_files = lefs.split()
+# LEF paths count from the DEF's folder, so every LEF is given by its full path
+# to keep the vias and the block outlines.
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()

@@ -49,19 +49,18 @@ set trunk_buffer BUFx16f_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set trunk_east_y 2.2
-set trunk_west_x 2.7
 set trunk_stride 150.0
 set core_lead 50.0
-set port_lead 100.0
+set port_lead 80.0
 set pad_buffer BUFx2_ASAP7_75t_L
 set pad_delay 20.0
-set max_pads 12
+set max_pads 24
 set clock_max_skew 30
 set clock_wire_layer M5
 
 # repair after the tree, at the slow and the fast corner
 set cts_setup_margin 10
-set hold_margin 10
+set hold_margin 20
 set route_setup_margin 5
 set route_iterations 30
 

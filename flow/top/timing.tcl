@@ -11,7 +11,11 @@ if {$stage ne "place"} { set_propagated_clock [all_clocks] }
 switch $stage {
   place - clock { estimate_parasitics -placement }
   groute { estimate_parasitics -global_routing }
-  default { extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules }
+  default {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/${stage}_$corner.spef
+    read_spef $build_dir/${stage}_$corner.spef
+  }
 }
 
 set prefix $build_dir/${stage}_$mode
@@ -34,4 +38,4 @@ if {$stage ne "place"} {
   report_clock_latency -include_internal_latency >> ${prefix}_skew.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.rpt
 }
-check_setup -unconstrained_endpoints
+check_setup -verbose -unconstrained_endpoints
