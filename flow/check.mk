@@ -13,8 +13,8 @@ CHECK_TOP_DEF ?= $(TOP_DIR)/final.def
 CHECK_VIEWS = $(CHECK_DIR)/$(CHECK_SET)
 CHECK_CLUSTER_NETLIST = $(CHECK_VIEWS)/$(CLUSTER).v
 CHECK_TOP_NETLIST = $(CHECK_VIEWS)/$(TOP).v
-check_cluster_spef = $(CHECK_VIEWS)/$(CLUSTER).spef
-check_top_spef = $(CHECK_VIEWS)/$(TOP).spef
+CHECK_CLUSTER_SPEF = $(CHECK_VIEWS)/$(CLUSTER).spef
+CHECK_TOP_SPEF = $(CHECK_VIEWS)/$(TOP).spef
 CHECK_CLOCKS = $(if $(filter placed,$(CHECK_SET)),ideal,propagated)
 
 # $(call check_session,script,log,environment)
@@ -23,14 +23,14 @@ check_session = { env $(3) THREADS=$(CHECK_THREADS) taskset -c $(CHECK_CPUS) $(P
 
 # $(call flat_env,mode,corner)
 flat_env = MODE=$(1) CORNER=$(2) CLOCKS=$(CHECK_CLOCKS) CLUSTER_NETLIST=$(CHECK_CLUSTER_NETLIST) \
-	TOP_NETLIST=$(CHECK_TOP_NETLIST) CLUSTER_SPEF=$(call check_cluster_spef,$(2)) TOP_SPEF=$(call check_top_spef,$(2)) \
+	TOP_NETLIST=$(CHECK_TOP_NETLIST) CLUSTER_SPEF=$(CHECK_CLUSTER_SPEF) TOP_SPEF=$(CHECK_TOP_SPEF) \
 	EXTRA_SDC=$(EXTRA_SDC)
 
 FLAT_OUT := $(CHECK_DIR)/$(CHECK_SET)
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
 flat_side = $(if $(filter SS,$(1)),setup,hold)
 
-.PHONY: checks flat-timing clock-check layout-check checks-placed-views flat-timing-placed \
+.PHONY: checks checks-views flat-timing clock-check layout-check checks-placed-views flat-timing-placed \
 	checks-bad flat-timing-bad clock-check-bad layout-check-bad
 
 checks: checks-views
