@@ -38,7 +38,7 @@ cluster_timing = $(call pnr_run,flow/common/timing.tcl,$(CLUSTER_DIR)/$(1)_$(2).
 
 .PHONY: cluster cluster-lint cluster-synth cluster-floorplan cluster-macros cluster-pins cluster-pdn cluster-scan \
 	cluster-place cluster-detail cluster-abstract cluster-picture ci-cluster \
-	cluster-cts cluster-route cluster-eco cluster-final cluster-gds cluster-routed-picture
+	cluster-cts cluster-route cluster-eco cluster-final cluster-gds cluster-views cluster-routed-picture
 
 cluster: cluster-detail
 
@@ -111,12 +111,15 @@ cluster-routed-picture: cluster-final
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CLUSTER_DIR)/final.def PICTURE_PNG=runs/cluster_route.png \
 		PICTURE_RESOLUTION=0.24 MACROS="$(CLUSTER_MACROS)" openroad -exit -no_init flow/common/picture.tcl > $(CLUSTER_DIR)/routed_picture.log 2>&1
 
-# views for the top: LEF, and Liberty at each corner in a session of its own,
-# from constraints without the driving cells
+# views for the top from the routed cluster: LEF and netlist, and Liberty and
+# SPEF of each corner in a session of its own, from constraints without the
+# driving cells
 CLUSTER_VIEWS := $(CLUSTER_DIR)/views
-cluster-abstract: cluster-detail
-	$(call stage,abstract,$(CLUSTER_DIR)/detail.odb $(COMMON_TCL) flow/cluster/abstract.tcl constraints/$(CLUSTER)/func.sdc, \
-		$(CLUSTER_VIEWS)/$(CLUSTER).lef $(foreach corner,SS TT FF,$(CLUSTER_VIEWS)/$(CLUSTER)_$(corner).lib), \
+cluster-views: cluster-abstract
+cluster-abstract: cluster-final
+	$(call stage,abstract,$(CLUSTER_DIR)/final.odb $(COMMON_TCL) $(CLUSTER_SETTINGS) flow/cluster/abstract.tcl constraints/$(CLUSTER)/func.sdc, \
+		$(CLUSTER_VIEWS)/$(CLUSTER).lef $(CLUSTER_VIEWS)/$(CLUSTER).v \
+		$(foreach corner,SS TT FF,$(CLUSTER_VIEWS)/$(CLUSTER)_$(corner).lib $(CLUSTER_VIEWS)/$(CLUSTER)_$(corner).spef), \
 		mkdir -p $(CLUSTER_VIEWS) && grep -v '^set_driving_cell' constraints/$(CLUSTER)/func.sdc > $(CLUSTER_VIEWS)/$(CLUSTER).sdc \
 		$(foreach corner,SS TT FF, && $(call pnr_run,flow/cluster/abstract.tcl,$(CLUSTER_DIR)/abstract_$(corner).log,$(cluster_env) CORNER=$(corner)) \
 		&& $(call log_check,$(CLUSTER_DIR)/abstract_$(corner).log)))
