@@ -83,11 +83,25 @@ set south_box [lindex [[$block findRegion south_ports] getBoundaries] 0]
 # the die centre. Every tap hangs from the root, so the trunk is common to all
 # of them and its variation cancels between the groups.
 set trunk_cells {}
-set trunk_nets [list $clock_net]
+set trunk_nets {}
 set start_x [expr {$pin_x + 3.0}]
 set start [add_clock_buffer clock_trunk_0 $trunk_buffer $start_x $trunk_east_y $clock_net]
 set foot [add_trunk_run clock_east $start_x $trunk_east_y $spine_middle $trunk_east_y $start]
 set root [add_trunk_run clock_north $spine_middle $trunk_east_y $spine_middle $die_middle $foot]
+
+# The four cluster pins are few and far apart, so their branch is built by hand
+# as a star from the root to a buffer beside each pin, which a tree of its own
+# would only make deeper.
+set cluster_tap [add_clock_buffer clock_cluster_tap $cluster_tap_buffer [expr {$spine_middle + 0.6}] [expr {$die_middle - 1.0}] $root]
+foreach iterm [dict get $sinks cluster] {
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  set side [expr {[$inst getOrient] eq "R0" ? 1.0 : -1.0}]
+  set driver_x [expr {[to_microns $x] + $side * ($macro_halo + 1.5) - ($side < 0 ? 1.2 : 0.0)}]
+  set name [string map {u_cluster clock_cluster} [$inst getName]]
+  $iterm connect [add_clock_buffer $name $trunk_buffer $driver_x [to_microns $y] $cluster_tap]
+}
+set ruled_names [lmap net $trunk_nets { $net getName }]
 
 # branches to the port registers, west along the west band and south down the spine
 set west_x [expr {([to_microns [$west_box xMin]] + [to_microns [$west_box xMax]]) / 2.0}]
@@ -96,22 +110,24 @@ set south_x [expr {([to_microns [$south_box xMin]] + [to_microns [$south_box xMa
 set south_y [expr {([to_microns [$south_box yMin]] + [to_microns [$south_box yMax]]) / 2.0}]
 set west [add_trunk_run clock_west $spine_middle $die_middle [expr {$west_x + $trunk_stride / 2.0}] $west_y $root]
 set south [add_trunk_run clock_south $spine_middle $die_middle $spine_middle [expr {$south_y + $trunk_stride / 2.0}] $root]
-set trunk_end [llength $trunk_nets]
+set branch_names [lmap net [lrange $trunk_nets [llength $ruled_names] end] { $net getName }]
 
 set tap_net(west) [add_tap west $west_x $west_y $west]
 set tap_net(south) [add_tap south $south_x $south_y $south]
 set tap_net(core) [add_tap core [expr {$spine_middle - 0.6}] [expr {$die_middle + 1.0}] $root]
-set tap_net(cluster) [add_tap cluster [expr {$spine_middle + 0.6}] [expr {$die_middle - 1.0}] $root]
-foreach group {core cluster west south} {
+foreach group {core west south} {
   foreach iterm [dict get $sinks $group] { $iterm connect $tap_net($group) }
 }
 
-# trunk rule and layers
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
-set trunk_names [lmap net [lrange $trunk_nets 0 [expr {$trunk_end - 1}]] { $net getName }]
-foreach name $trunk_names { assign_ndr -ndr clock_trunk -net $name }
-keep_trunk_layers $trunk_names $clock_trunk_layers
-puts "clock trunk: [llength $trunk_cells] buffers, nets $trunk_names"
+# Trunk rule and layers. The deck forbids M6 and M7 wires at an even multiple of
+# the least width, so the trunk takes the next width of the LEF's table (5x)
+# at twice the wide-wire spacing, in place of a plain double width. The port's
+# own net stays plain, since a wide wire onto the pin breaks the M7 rectangle
+# rule, and so do the short branches to the port registers.
+create_ndr -name clock_trunk -width [list M6:M7 $trunk_width] -spacing [list M6:M7 $trunk_spacing]
+foreach name $ruled_names { assign_ndr -ndr clock_trunk -net $name }
+keep_trunk_layers [concat $ruled_names $branch_names] $clock_trunk_layers
+puts "clock trunk: [llength $trunk_cells] buffers, ruled nets $ruled_names, branches $branch_names"
 
 detailed_placement
 foreach inst $trunk_cells { $inst setPlacementStatus FIRM }
@@ -119,7 +135,7 @@ set_dont_touch [lmap inst $trunk_cells { $inst getName }]
 
 # trees below the taps
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -clk_nets [lmap group {core cluster west south} { $tap_net($group) getName }] \
+clock_tree_synthesis -clk_nets [lmap group {core west south} { $tap_net($group) getName }] \
   -buf_list $clock_buffers -max_skew $clock_max_skew
 
 # The store SRAMs stay off the macro tree and hang on the nearest leaf of the
@@ -202,7 +218,10 @@ proc mean_slew {iterms} {
 # pins. The tree builder sees only the pins, so each tap gets plain buffers in
 # front of it until its registers reach their share of that latency.
 set cluster_pins [dict get $sinks cluster]
-set cluster_registers [expr {[mean_latency $cluster_pins] + [cluster_insertion $::env(CLUSTER_LIB_SS) [mean_slew $cluster_pins]]}]
+# The routed star of wide wires reaches the cluster pins later than its
+# placement estimate, by the lag measured on the extracted layout.
+set cluster_registers [expr {[mean_latency $cluster_pins] + $cluster_branch_lag \
+  + [cluster_insertion $::env(CLUSTER_LIB_SS) [mean_slew $cluster_pins]]}]
 foreach {group lead} [list core $core_lead west $port_lead south $port_lead] {
   set target [expr {$cluster_registers - $lead}]
   set tap [[$tap_net($group) getFirstOutput] getInst]

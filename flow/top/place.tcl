@@ -8,32 +8,38 @@ read_mode func
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# the register behind each port, also through one gate (reset gating, enables)
+# The register behind each port. An input is followed through one gate (reset
+# gating, enables), and an output is traced back through up to three gates,
+# since a ready output passes an inverter before its reset gate.
 proc is_register {inst} {
   return [expr {[$inst findITerm CLK] ne "NULL"}]
 }
+proc drivers_behind {net depth} {
+  set found {}
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return {} }
+  set inst [$driver getInst]
+  lappend found $inst
+  if {[is_register $inst] || $depth == 0} { return $found }
+  foreach input [$inst getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+    lappend found {*}[drivers_behind [$input getNet] [expr {$depth - 1}]]
+  }
+  return $found
+}
 proc port_register {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set term [[ord::get_db_block] findBTerm $port]
+  set net [$term getNet]
+  if {[$term getIoType] eq "OUTPUT"} { return [lsort -unique [drivers_behind $net 3]] }
   set found {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[is_register $inst]} {
-      lappend found $inst
-      continue
-    }
     lappend found $inst
-    if {[$iterm isOutputSignal]} {
-      foreach input [$inst getITerms] {
-        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-        set driver [[$input getNet] getFirstOutput]
-        if {$driver ne "NULL" && [is_register [$driver getInst]]} { lappend found [$driver getInst] }
-      }
-    } else {
-      foreach output [$inst getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        foreach load [[$output getNet] getITerms] {
-          if {[is_register [$load getInst]] && [[$load getMTerm] getName] eq "D"} { lappend found [$load getInst] }
-        }
+    if {[is_register $inst]} continue
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {[is_register [$load getInst]] && [[$load getMTerm] getName] eq "D"} { lappend found [$load getInst] }
       }
     }
   }

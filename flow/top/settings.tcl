@@ -45,13 +45,17 @@ set scan_band 5.4
 
 # clock trunk and taps, in um, with the buffers that stand in front of each tap
 set clock_trunk_layers M6-M7
+set trunk_width 0.16
+set trunk_spacing 0.144
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L
+set cluster_tap_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set trunk_east_y 2.2
 set trunk_stride 150.0
-set core_lead 50.0
-set port_lead 80.0
+set core_lead 40.0
+set port_lead 40.0
+set cluster_branch_lag 30.0
 set pad_buffer BUFx2_ASAP7_75t_L
 set pad_delay 20.0
 set max_pads 24
