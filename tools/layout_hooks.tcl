@@ -10,13 +10,12 @@ proc build_clock_tree {buffers root max_skew} {
 proc check_routed_layout {drc_report} {
     set opens [check_wiring]
     detailed_route -check_only -output_drc $drc_report
+    if {![file exists $drc_report]} { error "the router wrote no report $drc_report" }
     set markers 0
-    if {[file exists $drc_report]} {
-        set file [open $drc_report]
-        foreach line [split [read $file] \n] {
-            if {[string match "violation type:*" $line]} { incr markers }
-        }
-        close $file
+    set file [open $drc_report]
+    foreach line [split [read $file] \n] {
+        if {[string match "violation type:*" $line]} { incr markers }
     }
+    close $file
     return [list $opens $markers]
 }
