@@ -39,3 +39,8 @@ input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["ctl_trees[6]"]
+reason = "trees run from 1 to 64, and the last tree index is the low six bits of ctl_trees - 1, which bit 6 cannot change"
