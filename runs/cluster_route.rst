@@ -246,6 +246,21 @@ The first whole run also failed ``structure`` on the unread input
 ``[[allow]]``. That run had no row in ``runs/signoff.csv``, and the second
 run recorded one.
 
+Checks
+------
+
+Each check of the new stages was shown to fail once on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - where it stopped
+   * - a slack floor of +100 ps before the detailed route
+     - route stage: setup slack 69.6 ps at global route is under 100 ps
+   * - the GDS streamed without naming the register files as cells without a layout
+     - GDS stage: cells without layout: fakeregfile_128x64 fakeregfile_64x64
+
 Not done
 --------
 

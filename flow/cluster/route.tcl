@@ -52,7 +52,7 @@ write_db $build_dir/global.odb
 
 # the detailed route starts only from timing that is nearly met
 if {[worst_slack -max] < $route_slack_floor} {
-    error "setup misses by [format %.1f [worst_slack -max]] ps at global route"
+    error "setup slack [format %.1f [worst_slack -max]] ps at global route is under $route_slack_floor ps"
 }
 
 detailed_route -top_routing_layer $route_top_layer -bottom_routing_layer M2 -output_drc $build_dir/route_drc.rpt
