@@ -103,7 +103,7 @@ top-final-timing: top-final
 		$(top_env) STAGE=final MODE=$(word 1,$(subst /, ,$(run))) CORNER=$(word 2,$(subst /, ,$(run))))))
 
 top-route-picture: top-final
-	env IMAGE_DEF=$(TOP_DIR)/final.def IMAGE_FILE=runs/top_route.png IMAGE_WIDTH=640 IMAGE_SIGNALS=1 $(top_env) QT_QPA_PLATFORM=offscreen \
+	env IMAGE_DEF=$(TOP_DIR)/final.def IMAGE_FILE=runs/top_route.png IMAGE_WIDTH=640 $(top_env) QT_QPA_PLATFORM=offscreen \
 		taskset -c $(TOP_CPUS) openroad -no_splash -exit flow/top/image.tcl > $(TOP_DIR)/image_route.log 2>&1
 
 # openroad draws the picture, since the layout tool draws none

@@ -8,10 +8,12 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# A clock buffer placed by hand: input net, output net named after it.
+# A clock buffer placed by hand, which drives a new net of the given name. The
+# cell takes the name with a suffix, because a netlist reader refuses a cell
+# and a net of one name.
 proc add_clock_buffer {name master x y input} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
   $inst setLocation [to_dbu [snap $x 0.054]] [to_dbu [snap $y 0.27]]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
