@@ -1,6 +1,7 @@
 include tools/tools.mk
 -include flow/top.mk
 -include flow/check.mk
+-include flow/sim.mk
 include ci.mk
 
 THREADS := 8
