@@ -22,9 +22,13 @@ define scan_sim
 	python3 tests/scan/scan_sim.py check --out $(SIM_DIR)/scan/$(1) --status $$? --label "scan $(1)"
 endef
 
-.PHONY: scan-sim scan-sim-routed scan-sim-placed scan-netlists-placed scan-sim-bad reset-sim reset-sim-bad
+.PHONY: scan-sim scan-sim-routed scan-sim-placed scan-netlists-placed scan-sim-bad scan-sim-case \
+	reset-sim reset-sim-rtl reset-sim-synth reset-sim-routed reset-sim-bad reset-sim-case
 
-scan-sim: scan-sim-routed scan-sim-placed
+scan-sim:
+	@status=0; for run in routed placed; do \
+		$(MAKE) --no-print-directory scan-sim-$$run || status=1; \
+	done; exit $$status
 
 scan-sim-routed:
 	$(call scan_sim,cluster_routed,cluster,$(SCAN_CLUSTER_ROUTED),$(CLUSTER_MODELS))
@@ -44,6 +48,7 @@ scan-sim-placed: scan-netlists-placed
 # each bad case must fail by its own miss: edit file, then the line expected
 SCAN_BAD_CASES := cut_chain:^FAIL.chain live_enable:^FAIL.enable
 scan-sim-bad:
+	@mkdir -p $(SIM_DIR)
 	@$(foreach case,$(SCAN_BAD_CASES), \
 	label=bad_$(word 1,$(subst :, ,$(case))); \
 	if $(MAKE) --no-print-directory scan-sim-case SCAN_CASE=$(word 1,$(subst :, ,$(case))) > $(SIM_DIR)/scan_$$label.log 2>&1; then \
@@ -56,3 +61,50 @@ scan-sim-bad:
 
 scan-sim-case:
 	$(call scan_sim,bad_$(SCAN_CASE),cluster,$(SCAN_CLUSTER_ROUTED),$(CLUSTER_MODELS),--edit tests/cases/scan_bad/$(SCAN_CASE).txt)
+
+# four-state reset simulation of each level, from RTL, the synthesized and the routed netlists
+RESET_CLUSTER_RTL = $(CLUSTER_RTL)
+RESET_TOP_RTL = $(TOP_RTL) $(CLUSTER_RTL)
+RESET_ICG := rtl/models/ICGx1_ASAP7_75t_R.sv
+RESET_RUNS := rtl synth routed
+
+# $(call reset_sim,label,level,prepare options,simulator run)
+define reset_sim
+	@mkdir -p $(SIM_DIR)/reset/$(1)
+	@python3 tests/reset/reset_sim.py prepare --level $(2) --out $(SIM_DIR)/reset/$(1) $(3) \
+		> $(SIM_DIR)/reset/$(1)/prepare.log 2>&1 || { cat $(SIM_DIR)/reset/$(1)/prepare.log; exit 1; }
+	@$(call $(4),$(SIM_DIR)/reset/$(1)/files.f,reset_tb,$(SIM_DIR)/reset/$(1)/sim.log); \
+	python3 tests/reset/reset_sim.py check --out $(SIM_DIR)/reset/$(1) --status $$? --label "reset $(1)"
+endef
+
+# every run is made and reported before the target fails
+reset-sim:
+	@status=0; for run in $(RESET_RUNS); do \
+		$(MAKE) --no-print-directory reset-sim-$$run || status=1; \
+	done; exit $$status
+
+reset-sim-rtl:
+	$(call reset_sim,cluster_rtl,cluster,--sources $(RESET_CLUSTER_RTL) --models $(CLUSTER_MODELS) $(RESET_ICG),sim_rtl_run)
+	$(call reset_sim,top_rtl,top,--sources $(RESET_TOP_RTL) --models $(TOP_MODELS) $(RESET_ICG),sim_rtl_run)
+
+reset-sim-synth:
+	$(call reset_sim,cluster_synth,cluster,--netlists $(CLUSTER_DIR)/synth.v --models $(CLUSTER_MODELS) --kit $(SIM_KIT),sim_netlist_run)
+	$(call reset_sim,top_synth,top,--netlists $(CLUSTER_DIR)/synth.v $(TOP_DIR)/synth.v --models $(TOP_MODELS) --kit $(SIM_KIT),sim_netlist_run)
+
+reset-sim-routed:
+	$(call reset_sim,cluster_routed,cluster,--netlists $(SCAN_CLUSTER_ROUTED) --models $(CLUSTER_MODELS) --kit $(SIM_KIT),sim_netlist_run)
+	$(call reset_sim,top_routed,top,--netlists $(SCAN_CLUSTER_VIEW) $(SCAN_TOP_ROUTED) --models $(TOP_MODELS) --kit $(SIM_KIT),sim_netlist_run)
+
+reset-sim-bad:
+	@mkdir -p $(SIM_DIR)
+	@if $(MAKE) --no-print-directory reset-sim-case > $(SIM_DIR)/reset_bad.log 2>&1; then \
+		cat $(SIM_DIR)/reset_bad.log; echo "reset bad_no_error_reset: passed a bad case"; exit 1; \
+	elif grep -q 'cannot run' $(SIM_DIR)/reset_bad.log || ! grep -q '^FAIL unknown sc_error' $(SIM_DIR)/reset_bad.log; then \
+		cat $(SIM_DIR)/reset_bad.log; echo "reset bad_no_error_reset: did not fail by the expected miss"; exit 1; \
+	else \
+		grep '^FAIL\|^edit' $(SIM_DIR)/reset_bad.log; echo "reset bad_no_error_reset: failed, as expected"; \
+	fi
+
+reset-sim-case:
+	$(call reset_sim,bad_no_error_reset,cluster,--sources $(RESET_CLUSTER_RTL) --models $(CLUSTER_MODELS) $(RESET_ICG) \
+		--edit tests/cases/reset_bad/no_error_reset.txt,sim_rtl_run)
