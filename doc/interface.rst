@@ -246,7 +246,7 @@ Each accepted document gives exactly one score beat, ``{tag, score}``.
 Scores leave in arrival order: each tag is one more than the tag before,
 modulo 2^32, so tag 0 follows tag 0xFFFFFFFF. ``m_score_tlast`` is set on
 the score of a job's last document. ``m_score_tuser[0]`` is set on every
-score of a pass with an error.
+score of a pass with an error. Both are 0 while ``m_score_tvalid`` is low.
 
 A stalled score stream never drops a score. It stops scoring once every
 cluster holds an unsent pass, and then stops feature loading when the
