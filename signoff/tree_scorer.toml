@@ -39,6 +39,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port takes byte addresses of whole words, and the interface manual has bits 1:0 ignored"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]

@@ -140,8 +140,10 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -clk_nets [lmap group {core west south} { $tap_net($group) getName }] \
   -buf_list $clock_buffers -max_skew $clock_max_skew
 
-# The store SRAMs stay off the macro tree and hang on the nearest leaf of the
-# register tree, so that they are clocked with the top's registers.
+# The store SRAMs stay off the macro tree. Each gets a buffer of its own beside
+# its clock pin, fed from the net ahead of the nearest leaf of the register
+# tree, so that it is clocked with the top's registers. Its pin load on a leaf
+# would slow the flops' edges there beyond the clock slew limit.
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -149,27 +151,33 @@ foreach net [$block getNets] {
   if {$driver eq "NULL" || [[$driver getInst] getPlacementStatus] eq "FIRM"} continue
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] getGroup] eq "NULL"} {
-      lappend leaves [list $net [$driver getInst]]
+      lappend leaves [$driver getInst]
       break
     }
   }
 }
+set index 0
 foreach iterm [dict get $sinks store] {
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 1e12
   foreach leaf $leaves {
-    lassign $leaf net driver
-    lassign [$driver getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $leaf
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts "store clock [[$iterm getInst] getName] on [$best getName], [format %.1f [to_microns $best_distance]] um from its driver"
+  set feed [[$best findITerm A] getNet]
+  set side [expr {[[$iterm getInst] getOrient] eq "MY" ? 1.0 : -1.0}]
+  set net [add_clock_buffer clock_store_$index [[$best getMaster] getName] \
+    [expr {[to_microns $x] + $side * ($macro_halo + 1.5)}] [to_microns $y] $feed]
+  $iterm connect $net
+  puts "store clock [[$iterm getInst] getName] beside [$best getName], [format %.1f [to_microns $best_distance]] um away"
+  incr index
 }
+detailed_placement
 
 # timing against the built tree
 set ::clock_tree_built 1

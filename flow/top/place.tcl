@@ -100,6 +100,11 @@ global_placement -timing_driven -density $place_density
 set lengths [stitch_top_chains [expr {4 * $cluster_chains}] $top_chains $scan_band]
 
 # the new scan links load some flop outputs with long wires, so slew and load are repaired again
+# every port that switches gets a buffer of its own, scan_en too, which the
+# command passes by under case analysis
+buffer_ports -inputs -outputs
+set scan_enable_loads [lmap iterm [[net_of_port scan_en] getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+insert_buffer -buffer_cell $port_buffer -load_pins $scan_enable_loads -buffer_name scan_enable_port -net_name scan_enable_port
 estimate_parasitics -placement
 repair_design
 

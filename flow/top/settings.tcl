@@ -32,6 +32,7 @@ set cluster_grid_halo 1.5
 # placement
 set place_density 0.60
 set port_depth 12.0
+set port_buffer BUFx4_ASAP7_75t_R
 
 # routing
 set top_signal_layer M7
