@@ -23,7 +23,10 @@ set middle_span 40.0
 # power grid
 set rail_width 0.018
 set strap_width(M5) 0.12
-set strap_pitch(M5) 5.4
+# Rows stop 2.16 um short of each memory, so those in a pin channel are
+# only 4.6 um long. At a 5.4 um pitch each had a single stack of each net,
+# up to 4.7 um of 18 nm rail from the memory clock buffer at its end.
+set strap_pitch(M5) 2.7
 set strap_width(M6) 0.288
 set strap_pitch(M6) 5.4
 set macro_strap_pitch 2.16
