@@ -35,7 +35,7 @@ proc place_pair {left right x y channel} {
 
 proc right_of {left x channel} {
     lassign [size_of $left] width
-    return [expr {$x + [snap_up [expr {$width + $channel}] $::grid_x]}]
+    return [expr {$x + [snap_up [expr {$width + $channel}] $::grid_x] + $::r0_pin_shift}]
 }
 
 proc pair_width {width channel count} {
@@ -94,6 +94,7 @@ foreach inst [concat $lanes $banks] {
     }
     set x [to_microns [$box xMin]]
     set y [to_microns [$box yMin]]
+    if {$orient eq "R0"} { set x [expr {$x - $r0_pin_shift}] }
     if {abs($x - [snap $x $grid_x]) > 1e-6 || abs($y - [snap $y $grid_y]) > 1e-6} {
         error "$name at $x $y is off the macro grid"
     }
@@ -109,6 +110,20 @@ for {set i 0} {$i < [llength $boxes]} {incr i} {
         }
     }
 }
+
+# no M5 track inside a pin column, or the router climbs to M5 at every pin
+set m5_tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]] getGridX]
+set tracked {}
+foreach inst [concat $lanes $banks] {
+    set column [[$inst findITerm [lindex $macro_clock_pins 0]] getBBox]
+    foreach x $m5_tracks {
+        if {$x > [$column xMin] && $x < [$column xMax]} {
+            lappend tracked "[$inst getName] ([$inst getOrient]) at [to_microns $x]"
+            break
+        }
+    }
+}
+if {[llength $tracked]} { error "M5 tracks run inside the pin columns of [join $tracked {, }]" }
 
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
     -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -10,27 +10,6 @@ set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# On the memories in R0 an M5 track runs down the middle of the M4 pin column,
-# and the router then climbs to M5 at every pin, where the stubs of
-# neighbouring pins collide. A thin M5 blockage over that column makes it
-# reach the pins along M4, as it does on the mirrored memories.
-set block [ord::get_db_block]
-set m5 [[[ord::get_db] getTech] findLayer M5]
-set m5_grid [$block findTrackGrid $m5]
-set m5_tracks [$m5_grid getGridX]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set column [[$inst findITerm [lindex $macro_clock_pins 0]] getBBox]
-    set on_track 0
-    foreach x $m5_tracks {
-        if {$x > [$column xMin] && $x < [$column xMax]} { set on_track 1; break }
-    }
-    if {!$on_track} continue
-    set box [$inst getBBox]
-    odb::dbObstruction_create $block $m5 [$column xMin] [$box yMin] [$column xMax] [$box yMax]
-    puts "M5 kept off the pin column of [$inst getName]"
-}
-
 # global route, judged before any detailed routing
 global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing

@@ -16,6 +16,12 @@ set bank_gap 4.32
 set bank_port_margin 12.96
 set channel_density 40
 
+# On the 0.432 um grid an M5 track runs down the middle of the 24 nm pin
+# column of a memory in R0, and the router then climbs to M5 at every pin.
+# Those memories move 0.024 um east, which puts the column midway between two
+# tracks, so the pins are reached along M4 as on the mirrored memories.
+set r0_pin_shift 0.024
+
 # pins
 set pin_layers {M4 M6}
 set middle_span 40.0
