@@ -67,4 +67,4 @@ set eco_setup_margin 0
 set eco_hold_margin 8
 
 # fill: each flavour needs its own fillers beside its implant
-set cluster_fill_cells [concat $fill_cells FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L]
+set cluster_fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
