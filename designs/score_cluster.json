@@ -52,9 +52,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=reset",
-      "+test=stalls",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2",
       "+test=ecc",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
       "+test=models",
       "+test=extremes",
       "+test=limits"
