@@ -46,6 +46,33 @@ standard-cell area of the level's own logic.
      -
      -
      - 1,898.6
+   * - cluster_route, M5 free over the R0 pin columns
+     - cluster
+     - detailed route, not closed
+     -
+     -
+     -
+     - none
+     - 1,360 (router)
+     -
+   * - cluster_route, M5 blocked over the R0 pin columns
+     - cluster
+     - sign-off
+     - +87.4
+     - 0
+     - +11.5 (FF)
+     - none
+     - 0
+     - 2,016.4
+   * - cluster_route, M5 at 2.7 um, R0 memories shifted
+     - cluster
+     - sign-off
+     - +89.2
+     - 0
+     - +10.9 (FF)
+     - none
+     - 0
+     - 2,023.3
    * - top_trial, first run
      - top
      - detailed placement
@@ -103,6 +130,8 @@ Records:
      - the cycle model: bank mapping, issue phases, cycles per tree by LANES
    * - ``cluster_trial.rst``
      - the first placed cluster, legalization and repair, congestion
+   * - ``cluster_route.rst``
+     - the routed cluster: clock tree, routing, sign-off, the grid and the memory pin columns
    * - ``top_trial.rst``
      - the first placed top: die, channels, port paths
    * - ``size.rst``

@@ -270,3 +270,105 @@ repaired on its own, since its scan links are timed in the func mode too,
 and sign-off shows both modes met. Flat timing of the routed cluster in the
 top's four contexts has not been run, and the top has not yet been built
 from these views.
+
+Second route: grid and pin columns
+----------------------------------
+
+The static drop of the first route came from the rows beside the memories.
+Rows stop 2.16 um short of a memory, while the core's M5 straps run up to
+0.54 um from it, so a strap in between reaches no rail. The rows in a pin
+channel are only 4.6 um long, and at the 5.4 um pitch each had a single
+stack of each net from M2 to M5. In the top row of the lane 2 and 3 channel
+that VDD stack stood at x = 44.8 um, while the memory clock buffer of lane 3
+(BUFx12f) and two hold buffers drew 88 uA at the other end of the row. Of
+the 8.3 mV at that buffer, 5.3 mV fell along the 18 nm M1 and M2 rails and
+3.0 mV in the stack and the M5 run to the nearest M6 strap. East of lane 4
+the rows start at x = 83.5 um with their first VDD stack at 88.6 um, 5 um
+from a group of repair and hold buffers that drew 71 uA. The same pattern
+gave 6.0 mV on VSS at the clock buffer of lane 6.
+
+The core's M5 pitch is now 2.7 um (2.78 um on the M5 tracks), which doubles
+the stacks along every row. The top row of the lane 2 and 3 channel now has
+VDD stacks at x = 45.6 um and 48.3 um, the second under the clock buffer,
+which sees 1.6 mV. The rows east of lane 4 have their first at 84.5 um. The
+straps over the memories' M4 supply pins and the M6 supply pins for the top
+are unchanged. Rebuilt on the routed layout of the first route and solved
+with the sign-off's own currents, this grid gave 3.8 mV on VDD and 4.4 mV on
+VSS before any stage was run again, and the rerun gave the same. The worst
+VDD point is now the middle of the node banks, where sign-off spreads each
+memory's current. The worst VSS point is the clock buffer of bank 1, 1.7 um
+of rail from the only VSS stack of its 2.4 um row in the bank channel.
+
+The memories placed in R0 now stand 0.024 um east of the 0.432 um macro
+grid. Their 24 nm pin column then lies midway between two M5 tracks, and the
+route stage no longer needs its M5 blockage over those columns. The macro
+stage stops if any M5 track runs inside a memory's pin column. Without the
+shift it named lanes 1, 3, 6 and 8 and banks 1 and 3. A shift of 0.016 um,
+which puts a track 4 nm outside the west edge just as the mirrored memories
+have one outside their east edge, also routed clean. Its first pass still
+placed vias on that track beside the R0 columns, which overlap the pins by
+8 nm, so the midway place was kept.
+
+Every stage from the macros on was run again, and one whole sign-off run
+was recorded with ``--record``. It passed 25 checks, ``ir`` among them.
+``gatesim`` passed all 14 runs with the current testbench and failed only
+because its row in ``signoff/pending`` no longer covers a fault, and
+``mutants`` stays open at 80%. Sign-off takes each memory's power from its
+Liberty view, 103 mW for the 14 memories against the 22 mW of the
+specification, so both drops are estimates on the high side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first route
+     - second route
+   * - VDD drop
+     - 1.19% (8.33 mV) at the clock buffer of lane 3 (48.4, 108.8 um)
+     - 0.54% (3.76 mV) inside bank 0 (32.3, 56.0 um)
+   * - VSS drop
+     - 0.86% (6.00 mV) at the clock buffer of lane 6 (17.7, 32.4 um)
+     - 0.63% (4.39 mV) at the clock buffer of bank 1 (40.3, 67.5 um)
+   * - M5 capacity at global route
+     - 334,767
+     - 319,973
+   * - M5 usage at global route
+     - 16.7%
+     - 16.5%
+   * - die above the router's capacity
+     - 4.1%
+     - 2.7%
+   * - markers after the first detailed pass
+     - 1,353
+     - 2,971
+   * - router markers, opens, sign-off DRC markers
+     - 0, 0, 0
+     - 0, 0, 0
+   * - placed cells, without taps and fill
+     - 13,811 (2,016.4 um2)
+     - 13,888 (2,023.3 um2)
+   * - signal wire
+     - 146,079 um
+     - 148,210 um
+   * - setup WNS, func SS
+     - +87.4 ps
+     - +89.2 ps
+   * - hold WNS, func FF
+     - +11.5 ps
+     - +10.9 ps
+   * - clock latency and skew, SS
+     - 171 ps, 17.7 ps
+     - 180 ps, 20.7 ps
+   * - power, TT
+     - 110.1 mW
+     - 110.2 mW
+
+The detailed route starts from about twice as many markers and takes 21 s
+where it took 7 s, but ends with none. TNS stays 0 in every mode and corner.
+The insertion at SS rose by 9 ps with the new placement, and the views in
+``build/score_cluster/views`` carry it, so the top must be balanced against
+180 ps, not 171 ps.
+
+Not checked: the drop under switching (only the static drop is judged), and
+current density, for which ASAP7 gives no limit. The picture above still
+shows the first route.

@@ -1,14 +1,14 @@
 name,figure,value
-score_cluster,bench_tree_cycles,50.23
-score_cluster,cell_area_um2,2016.44
+score_cluster,bench_tree_cycles,50.26
+score_cluster,cell_area_um2,2023.31
 score_cluster,core_area_um2,10064.2
 score_cluster,die_area_um2,10506.8
 score_cluster,excepted_endpoints,0
 score_cluster,exceptions,2
-score_cluster,hold_slack_ns,0.011483
+score_cluster,hold_slack_ns,0.010938
 score_cluster,period_ns,1
-score_cluster,power_mw,110.15
-score_cluster,setup_slack_ns,0.087394
+score_cluster,power_mw,110.182
+score_cluster,setup_slack_ns,0.089169
 score_cluster,synth_cells,10589
 score_cluster,timed_endpoints,12276
-score_cluster,wire_length_um,146079
+score_cluster,wire_length_um,148210
