@@ -1,8 +1,8 @@
 """Print the top's bump feed points for the sign-off configuration.
 
-Each rail has a bump on every second of its M9 straps, on a 43.2 um grid in
-both directions, and the two rails are staggered by half that grid. A bump is a
-16 um pad, fed at three points along the strap under it.
+Each rail has a 16 um pad on a 43.2 um grid, and the two rails are staggered by
+half that grid in both directions. A pad feeds every strap of its rail that
+runs under it, at five points along each.
 """
 import argparse
 import re
@@ -28,16 +28,23 @@ if sorted(straps) != ["VDD", "VSS"]:
     raise SystemExit(f"expected M9 straps of VDD and VSS, found {sorted(straps)}")
 
 half = arguments.pitch / 2
+reach = arguments.pad / 2
 for net in ("VDD", "VSS"):
     shift = 0.0 if net == "VDD" else half
+    first = straps[net][0] + (half if net == "VSS" else 0.0)
     points = []
-    for x in straps[net][::2]:
-        y = arguments.pad / 2 + 2.0 + shift
-        while y + arguments.pad / 2 <= die[3]:
-            for offset in (-arguments.pad * 3 / 8, 0.0, arguments.pad * 3 / 8):
-                points.append(f'["M9", {x:.3f}, {y + offset:.3f}]')
+    center_x = first
+    while center_x <= die[2]:
+        under = [x for x in straps[net] if abs(x - center_x) <= reach - 1.0]
+        y = reach + 2.0 + shift
+        while y + reach <= die[3]:
+            for x in under:
+                for step in range(-2, 3):
+                    offset = step * arguments.pad * 3 / 16
+                    points.append(f'["M9", {x:.3f}, {y + offset:.3f}]')
             y += arguments.pitch
+        center_x += arguments.pitch
     print(f"sources.{net} = [")
-    for index in range(0, len(points), 3):
-        print("  " + ", ".join(points[index:index + 3]) + ",")
+    for index in range(0, len(points), 5):
+        print("  " + ", ".join(points[index:index + 5]) + ",")
     print("]")
