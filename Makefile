@@ -3,6 +3,7 @@ include tools/tools.mk
 -include flow/check.mk
 -include flow/sim.mk
 include ci.mk
+include signoff.mk
 
 THREADS := 8
 CLUSTER_CPUS ?= 0-7

@@ -1,0 +1,27 @@
+# whole sign-off: both levels to GDS, the sign-off command at each level
+# (cluster first, since the top's levels check reads its run), then the
+# project's own checks; every step runs and the last line counts them
+SIGNOFF_DIR := build/signoff_steps
+
+signoff_step_cluster_layout = $(MAKE) cluster-gds cluster-abstract
+signoff_step_cluster_signoff = signoff run signoff/score_cluster.toml
+signoff_step_top_layout = $(MAKE) top
+signoff_step_top_signoff = signoff run signoff/tree_scorer.toml
+signoff_step_floorplan = $(MAKE) floorplan-check
+signoff_step_checks = $(MAKE) checks
+signoff_step_scan = $(MAKE) scan-sim
+signoff_step_reset = $(MAKE) reset-sim
+
+SIGNOFF_STEPS := cluster_layout cluster_signoff top_layout top_signoff floorplan checks scan reset
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_DIR); passed=0; failed=0; \
+	$(foreach step,$(SIGNOFF_STEPS), \
+	echo "== $(step)"; \
+	if ( $(signoff_step_$(step)) ) > $(SIGNOFF_DIR)/$(step).log 2>&1; then \
+		passed=$$((passed + 1)); echo "signoff: $(step) passed"; tail -n 1 $(SIGNOFF_DIR)/$(step).log; \
+	else \
+		failed=$$((failed + 1)); echo "signoff: $(step) FAILED"; tail -n 15 $(SIGNOFF_DIR)/$(step).log; \
+	fi; ) \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
