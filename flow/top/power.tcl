@@ -9,7 +9,7 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width $strap_m7_width -pitch $strap_m7_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width $strap_m7_width -pitch $strap_m7_pitch -offset $strap_m7_offset
 add_pdn_stripe -grid top -layer M8 -width $strap_m8_width -pitch $strap_m8_pitch -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width $strap_m9_width -pitch $strap_m9_pitch -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}

@@ -23,6 +23,7 @@ set clock_pin_span 5.0
 # power
 set strap_m7_width 0.544
 set strap_m7_pitch 2.7
+set strap_m7_offset 2.0
 set strap_m8_width 1.6
 set strap_m8_pitch 5.4
 set strap_m9_width 1.6
