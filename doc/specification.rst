@@ -6,14 +6,14 @@ scores gradient-boosted tree ensembles on batches of binned documents. A
 batch walks one tree in lockstep, then the next tree, and the score of a
 document is the sum of the leaf values that it reaches. Four copies of one
 hardened scoring cluster stand in a 2x2 array around a central spine, which
-holds the model staging store, the broadcast spine and the top logic. The
-kit is ASAP7, the clock is ``core_clk`` at 1.0 GHz, and every cluster copy is
+holds the model store, the broadcast spine and the top logic. The kit is
+ASAP7, the clock is ``core_clk`` at 1.0 GHz, and every cluster copy is
 implemented from one netlist and one constraint set.
 
 The ports, data formats and registers are defined in the interface manual,
-and its tables are not repeated here. Figures marked as estimates come from
-planning and are replaced by the first synthesis and the throughput model.
-They are collected in `Planned and measured sizes`_.
+and its tables are not repeated here. Measured figures name the run record
+under ``runs/`` that made them, and figures still marked as estimates have
+not been measured.
 
 Levels and units
 ----------------
@@ -43,54 +43,73 @@ Levels and units
      - ``shift`` holds ``scan_en`` at 1 and runs ``core_clk`` at 10 ns
    * - sizing parameter
      - ``LANES``
-     - default 8, allowed 6 to 10, set as a default of ``score_cluster`` and
-       never overridden at instantiation
+     - 10, allowed 6 to 10, set as the default of ``score_cluster`` and never
+       overridden at instantiation. The top's localparam ``LANES`` must equal
+       it, because ``CONFIG`` reports it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 28 60
+   :widths: 10 26 64
 
    * - level
-     - unit
+     - module
      - function
    * - top
-     - model loader
-     - takes model beats, encodes each record and writes the store
+     - ``model_slice``
+     - model port registers, beat numbering, tree count, format check, queue
    * - top
-     - model store
-     - four 2048x39 SRAMs holding 64 trees with SEC-DED check bits
+     - ``model_store``
+     - encodes and writes model beats, reads and corrects trees, four
+       2048x39 SRAMs holding 64 trees
    * - top
-     - tree sequencer
-     - reads, corrects and broadcasts trees, tracks slot release, starts passes
+     - ``tree_sequencer``
+     - admits first beats of both streams, schedules broadcasts, tracks slot
+       release, starts passes, assigns double-bit errors to passes
    * - top
-     - feature dispatch
-     - splits feature beats into entries, fills the clusters' loading batches,
-       assigns tags
+     - ``broadcast_spine``
+     - launch registers of the broadcast at the die centre
    * - top
-     - score collector
-     - drains the clusters in order, adds ``BASE_SCORE`` and the tag, marks errors
+     - ``feature_slice``
+     - feature port registers, document and job state, flush, queue
    * - top
-     - register port
-     - registers, counters and status
+     - ``feature_dispatch``
+     - splits feature beats into entries and fills the clusters' loading
+       batches
+   * - top
+     - ``cluster_port``
+     - one per cluster: the cluster's reset copy and a register stage on
+       every signal in both directions
+   * - top
+     - ``score_collector``
+     - drains the clusters in order, adds ``BASE_SCORE``, marks errors,
+       numbers the scores
+   * - top
+     - ``score_slice``
+     - score port registers
+   * - top
+     - ``register_slice``, ``register_port``
+     - register port registers at the west pins, and the registers, counters
+       and status
+   * - top
+     - ``reset_sync``
+     - three two-flop reset synchronizers
    * - cluster
-     - node window
+     - ``node_window``
      - four 64x64 banks holding two tree slots
    * - cluster
-     - lanes
-     - ``LANES`` lanes, each with a 128x64 lane memory of four documents
+     - ``document_lane``
+     - ``LANES`` lanes, each with a 128x64 lane memory of four documents, the
+       compare and step logic and the score accumulators
    * - cluster
-     - issue and gather crossbar
+     - ``issue_crossbar``
      - sends node requests to the banks, merges and arbitrates them, and
        returns records
    * - cluster
-     - compare and step
-     - compares the bin with the threshold and picks the child
+     - ``cluster_control``
+     - slot states, tree sequence of the pass, tree barrier, step-bound flag
    * - cluster
-     - leaf accumulate
-     - adds leaf values into the 32-bit document scores and retires documents
-   * - cluster
-     - pass control and drain
-     - slot states, tree sequence of the pass, score drain
+     - ``score_drain``
+     - sends the scores of a pass against credits from the top
 
 Formats
 -------
@@ -113,9 +132,9 @@ The internal words are:
    * - model store SRAM ``b``
      - record ``4k+b`` in bits 31:0, check bits in 38:32
      - ``{tree[5:0], k[4:0]}``
-   * - node bank
-     - record in bits 31:0, bits 63:32 unused
-     - ``{slot, word[4:0]}``, see `Arbitration and merge`_
+   * - node bank ``r mod 4``
+     - record ``r`` in bits 31:0, bits 63:32 unused
+     - ``{slot, r div 4}``
    * - lane memory
      - one 64-bit entry
      - ``{document slot[1:0], entry[4:0]}``
@@ -134,21 +153,37 @@ wide.
 Operation
 ---------
 
+Port registers
+~~~~~~~~~~~~~~
+
+Every input of the four interfaces is registered at its pin, and every ready,
+valid and acknowledge output leaves from a register. A transfer on an input
+stream is decided at the top from the registered ``tvalid`` and a registered
+copy of the block's own ``tready``, one cycle after the edge at which it
+took place.
+
+``m_score_tready`` is the exception. It drives the enable of the score
+output register directly, because a registered copy would show the same beat
+twice after a transfer. The skid register behind it loads whenever it is
+empty, so the port reaches no other register.
+
 Model load
 ~~~~~~~~~~
 
-A model is a sequence of trees, 32 beats a tree and four records a beat. The
-loader writes the four records of beat ``k`` of tree ``t`` into the four
-store SRAMs at ``{t, k}`` in one cycle, so beats after the first are
+A model is a sequence of trees, 32 beats a tree and four records a beat.
+Each accepted beat passes a queue of four, a load register, an encode stage
+and the store's port register, and its four records are written into the
+four store SRAMs at ``{t, k}`` in one cycle. Beats after the first are
 accepted at up to one a cycle. ``ECC_INJECT`` flips its chosen bits in the
-encoded record as it is written.
+encoded record of the next beat accepted after the write, on its way to the
+port register.
 
 The first beat of a model is accepted only when all of these hold:
 
 * No job is open, that is, no document has started a job that neither its
   last document nor a flush has ended.
-* No document is held in the block.
-* No tree broadcast is in progress.
+* No document is held in the block, and the score collector has no pass.
+* No tree broadcast is in progress or scheduled.
 
 The first two conditions keep a model change between jobs, even where a job
 has filled whole passes and all their scores have left. The store is
@@ -158,9 +193,25 @@ model back behind an open job must end the job, by ``s_feat_tuser[0]`` or by
 
 On the first beat ``STATUS.MODEL_VALID`` falls and the sequencer forgets the
 tree 0 that it may have prefetched for a next pass. After ``s_model_tlast``
-the loader sets ``TREES``, ``MODEL_VALID`` rises, and the sequencer
+the slice sets ``TREES``, ``MODEL_VALID`` rises, and the sequencer
 broadcasts tree 0 of the new model. No pass starts until that broadcast is
 complete. Malformed models are handled as the interface manual gives.
+
+Admission of first beats
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer decides both the model's first beat and a document's first
+beat that may start a job. It never offers ready for both in one cycle, and
+each offer waits one cycle after the other, because a transfer at one edge
+is seen only at the next. A document that starts a job is offered ready
+only when a complete model is loaded, no model load is in progress, no
+model beat waits, and the pass that holds the previous job's last document
+has started. Where a model beat and such a document wait together in an
+idle block, the model is therefore taken first.
+
+The feature slice treats a beat as a possible job start when it follows a
+job's end at a document boundary, and also when the beat before it may be a
+document's last beat whose ``s_feat_tuser[0]`` has not yet been seen.
 
 Feature dispatch
 ~~~~~~~~~~~~~~~~
@@ -173,31 +224,15 @@ of a batch goes to lane ``p mod LANES``, half ``p div LANES``.
 The dispatch fills the loading batch of cluster 0 with ``2 x LANES``
 documents, then those of clusters 1, 2 and 3. When all four are full the
 stream stops until a pass starts. After every pass start the fill begins
-again at cluster 0, whichever clusters joined. For each cluster the dispatch
-records the tag of document 0 of its batch and, where the batch holds it,
-the number of the job's last document. Tags count up from ``NEXT_TAG``
-modulo 2^32, one per document.
+again at cluster 0, whichever clusters joined.
 
-A document that starts a job (the first after reset, after a job's last
-document, or after a flush) is accepted only when a complete model is
-loaded, no model load is in progress from its first beat to
-``s_model_tlast``, no model beat waits, and the pass that holds the previous
-job's last document has started. Other documents are accepted as buffer
-space allows.
-
-After a job's last document, no further document is accepted until the pass
+After a job's last document, no further document is taken until the pass
 that contains it has started and swapped its batches. A pass therefore
 holds documents of one job only, the job's last document is the last
 document of its pass, and an error mark never reaches scores of another job.
-
-The ready outputs are registered, so the block orders a model beat and a
-job's first document from the valid inputs that it has already registered.
-Where the first beat of a document that starts a job is transferred in a
-cycle in which a model beat also waits, the beat is kept in the feature
-input register and counts as arriving after the model. Until that model is
-loaded it counts neither as a held document nor as an open job, and only
-then is its document dispatched. In an idle block a model and a first
-document that meet therefore always leave the model first.
+A flush that comes after the pass holding the job's last document has
+started sets ``m_score_tlast`` on that pass's final score, if it has not yet
+left.
 
 Pass
 ~~~~
@@ -205,7 +240,8 @@ Pass
 A pass starts when all of these hold:
 
 * A model is loaded and its tree 0 is complete in slot 0 of every cluster.
-* No cluster has a pass or a drain in progress.
+* No broadcast is in progress, and the score collector has finished the
+  previous pass.
 * All four loading batches are full, or a job's last document is completely
   written into its cluster.
 
@@ -215,8 +251,9 @@ The sequencer then pulses ``ctl_pass_start`` to every cluster, with
 cluster swaps its loading and active halves and scores trees 0 to
 ``ctl_trees - 1`` in turn, tree ``t`` from slot ``t mod 2`` once that slot is
 complete. A cluster starts its next tree by itself as soon as all its active
-documents have finished the current one and the other slot is complete.
-``PASS_COUNT`` counts pass starts.
+documents have finished the current one and the other slot is complete, and
+its lanes issue two cycles after the last step. ``PASS_COUNT`` counts pass
+starts.
 
 The sequencer broadcasts tree 1 of a pass only after ``ctl_pass_start``,
 because the pass start clears slot 1. Tree 0 of the next pass is broadcast
@@ -247,14 +284,14 @@ cycles from issue to next issue when no bank conflict delays it.
      - node bank read
    * - 2
      - gather
-     - the granted record returns to each requesting lane
+     - the granted record returns to each requesting lane, and the lane
+       memory is read at ``{document slot, feature[7:3]}``
    * - 3
      - feature read
-     - lane memory read at ``{document slot, feature[7:3]}``
+     - byte select by ``feature[2:0]`` at the lane memory output
    * - 4
      - compare
-     - byte select by ``feature[2:0]``, compare, missing-value default,
-       child select
+     - compare, missing-value default, child select
    * - 5
      - step
      - next slot registered, or a leaf value accumulated and the document
@@ -262,24 +299,22 @@ cycles from issue to next issue when no bank conflict delays it.
 
 A lane issues at most one request a cycle, for one of its two documents, so
 a lane memory serves at most one feature read a cycle. Its write port takes
-the feature writes of the loading documents at the same time. The issue
-phases of the two halves are set by the throughput model.
+the feature writes of the loading documents at the same time. At the start
+of a tree half 0 issues first and half 1 one cycle later. After that a lane
+with both documents waiting issues the one that has waited longer.
 
 Arbitration and merge
 ~~~~~~~~~~~~~~~~~~~~~
 
 Record ``r`` of a tree is placed in bank ``r mod 4`` at word
-``{slot, r div 4}``. The throughput model may replace ``r mod 4`` by a
-folded index if that serves the reference workload better. A folded index
-must still place the four records of a broadcast beat in four different
-banks, so that a beat is written in one cycle.
+``{slot, r div 4}``. The four records of a broadcast beat then fall in four
+different banks and are written in one cycle, and the four grandchildren of
+a node, which are consecutive slots, never share a bank.
 
 Arbitration and merge take one cycle. Each bank grants one record a cycle.
 Requests for the granted record from any lane are merged into the grant,
-and a request that loses retries in the next cycle. The throughput model
-sets the priority together with the bank mapping, and the RTL follows the
-same rule. The default grants a request that has already lost once ahead of
-new requests, and then the lowest lane.
+and a request that loses retries in the next cycle. A request that lost in
+the cycle before goes ahead of new requests, and then the lowest lane wins.
 
 A read and a write never meet on one address in a node bank or a lane
 memory, because the broadcast writes only a released slot and the dispatch
@@ -315,12 +350,14 @@ Beat ``k`` carries ``bc_group = k`` and records ``4k`` to ``4k+3``, and
 ``bc_last`` marks beat 31. The same beat reaches all four clusters.
 
 A cluster marks a slot empty on a beat with group 0 and complete on the beat
-with ``bc_last``. When every active document has finished tree ``t``, it
-marks slot ``t mod 2`` empty and pulses ``st_tree_done``, with
-``st_pass_done`` after the last tree. The sequencer writes a slot again only
-after every joined cluster has released it. A broadcast therefore never
-meets a read of the same slot, and a pass start never clears a slot that a
-broadcast of the same pass has filled.
+with ``bc_last``. ``bc_last`` wins over a release or a pass start in the same
+cycle, because the records just written are the newest. When every active
+document has finished tree ``t``, the cluster marks slot ``t mod 2`` empty and
+pulses ``st_tree_done``, with ``st_pass_done`` after the last tree. The
+sequencer keeps a count of released trees for each joined cluster and writes
+a slot again only after every joined cluster has released it. A broadcast
+therefore never meets a read of the same slot, and a pass start never clears
+a slot that a broadcast of the same pass has filled.
 
 Score collection
 ~~~~~~~~~~~~~~~~
@@ -328,16 +365,35 @@ Score collection
 Each cluster reports its step-bound flag on ``sc_error`` with
 ``st_pass_done``. The collector sends no score of a pass until every joined
 cluster has reported. It then drains cluster 0, 1, 2 and 3 in turn, giving
-each joined cluster exactly ``n`` credits for its ``n`` documents, so scores
-leave in arrival order. For document ``p`` of cluster ``c`` it sends the tag
-base of that batch plus ``p``, and the cluster score plus ``BASE_SCORE``.
-``m_score_tlast`` marks the job's last document, and ``m_score_tuser[0]``
-marks every score of a pass with an error.
+each joined cluster exactly ``n`` credits for its ``n`` documents, at most
+one a cycle and only while its queue of 16 has room for every score in
+flight. Scores therefore leave in arrival order. Each score is selected,
+``BASE_SCORE`` is added, and the result enters the queue.
+
+The collector numbers the scores as they leave. Its tag counter takes
+``NEXT_TAG`` when that register is written while idle and adds one for each
+score sent, so each score carries its document's arrival number.
+``NEXT_TAG`` itself counts the documents that start, so that it reads as the
+tag of the next document. ``m_score_tlast`` marks the job's last document,
+and ``m_score_tuser[0]`` marks every score of a pass with an error. Both are
+0 while ``m_score_tvalid`` is low.
 
 A cluster whose scores have not drained cannot start the next pass. A
 stalled score stream therefore stops scoring at the end of the current pass
 and then stops feature loading when the loading batches are full, and it
 never drops a score.
+
+Register port
+~~~~~~~~~~~~~
+
+The register slice at the west pins registers the request, and the register
+port registers it once more, because the registers that it writes stand
+across the die. The port accepts a request when none is in progress, and
+the slice drives ``reg_ack`` and ``reg_rdata`` from its output registers.
+``reg_ack`` comes 4 cycles after ``reg_req``, inside the 2 to 8 of the
+interface manual. While a request is in progress, another request sampled
+at any edge up to and including the one at which ``reg_ack`` is high is
+ignored, and one sampled a cycle later is served.
 
 Errors
 ~~~~~~
@@ -371,9 +427,9 @@ Memories
      - written by the broadcast, read by the crossbar
    * - lane memory
      - ``fakeregfile_128x64``
-     - ``LANES``
-     - 32 at 8 lanes
-     - written by the dispatch, read at the feature read stage
+     - ``LANES`` (10)
+     - 40
+     - written by the dispatch, read at the gather stage
    * - model store
      - ``fakeram7_2048x39``
      -
@@ -390,41 +446,45 @@ Floorplan
 Cluster
 ~~~~~~~
 
-The cluster core is about 102 um wide and 123 um high, at a starting
-utilization of 53%. Its ports sit on the east edge, which faces the spine
-in every placed copy. The broadcast and clock pins are at the middle of that
-edge. The edge carries 273 pins in 123 um, far fewer than the tracks of M4
-and M6 along it.
+The cluster core is 91.584 um wide and 109.920 um high, started at 53%
+utilization (runs/size.rst). Its ports sit on the east edge, which faces the
+spine in every placed copy, with the broadcast and clock pins at the middle
+of that edge. The edge carries 273 pins in 110 um, far fewer than the tracks
+of M4 and M6 along it.
 
-The lane memories stand in two rows of four along the north and south edges,
-in face-to-face pairs that share a pin channel. Each lane's logic sits
-between its memory and the middle band. The four node banks stand in the
-middle band near the port edge, in two face-to-face pairs, with the crossbar
-between them and the lanes. Macros are placed in R0 or MY only, which keeps
-their M4 supply pins across the M5 straps and lets the two macros of a pair
-face each other.
+The ten lane memories stand in two rows of five along the north and south
+edges, as face-to-face pairs that share a pin channel of 8.64 um and one
+single memory in each row. Each lane's logic sits between its memory and
+the middle band. The four node banks stand in the middle band near the port
+edge, in two face-to-face pairs, with the crossbar between them and the
+lanes. Macros are placed in R0 or MY only, which keeps their M4 supply pins
+across the M5 straps and lets the two macros of a pair face each other. The
+memories in R0 stand 0.024 um east of the macro grid, so that their M4 pin
+column lies midway between two M5 tracks and the router reaches it along M4
+(runs/cluster_route.rst).
 
 Top
 ~~~
 
-The top die is about 330 um wide and 286 um high. From west to east it holds
-the west cluster column (SW below, NW above), the spine of about 113 um, and
-the east column (SE below, NE above). The east column is mirrored about the
-vertical axis, so every cluster's ports face the spine.
+The top die is 313.47 um wide and 264.06 um high, and the channels below are
+as placed in the routed top (runs/top_route.rst). From
+west to east it holds the west cluster column (SW below, NW above), the
+spine of 113.0 um, and the east column (SE below, NE above). The west copies
+are placed in R0 and the east copies in MY, so every cluster's ports face
+the spine.
 
-The west column stands on a plain channel of about 6 um along the south
-edge, which carries the clock trunk. Between SW and NW runs the west band of
-about 24 um. It holds the model, feature and register port slices next to
-their pins on the west edge, and carries their wires to the spine. The
-east column is centred on the die's horizontal mid-line, with a plain
-channel of at most 12 um between SE and NE.
+The west column stands on a plain channel of 5.95 um along the south edge,
+which carries the clock trunk. Between SW and NW runs the west band of
+24.0 um. It holds the model, feature and register port slices next to their
+pins on the west edge, and carries their wires to the spine. The east column
+is centred on the die's horizontal mid-line, with a plain channel of
+10.2 um between SE and NE, within the 12 um allowed.
 
-The four store SRAMs stand side by side in the spine, in two face-to-face
-pairs centred on the die's horizontal mid-line. The SEC-DED encoders and
-decoders sit in the pair channels, and the broadcast launch registers at the
-die centre. Each cluster's broadcast pins are then about 130 um from the
-launch registers, about the same for every copy. The score collector and
-the score and scan pins sit at the spine's south end.
+The four store SRAMs stand in the spine as two face-to-face pairs (MY and
+R0) with an 8 um pin channel each, centred on the die's horizontal mid-line.
+The broadcast launch registers sit at the die centre, so each cluster's
+broadcast pins are about the same distance from them. The score collector
+and the score and scan pins sit at the spine's south end.
 
 .. list-table::
    :header-rows: 1
@@ -446,66 +506,111 @@ Clocking
 --------
 
 ``core_clk`` enters at the south-west corner, next to the accelerator's
-clock generator. Its trunk runs east in the south channel to the spine's
-foot and north to a root at the die centre. From the root a balanced tree
-reaches the four cluster clock pins and the top's registers and store
-SRAMs. The trunk is about 430 to 440 um long to each cluster pin. It runs on
-M6 and M7 under a double-width, double-spacing rule with LVT clock buffers.
-Inside the cluster one balanced tree reaches every flop, clock gate and
-macro clock pin.
+clock generator. The trunk is three LVT buffers (``BUFx16f``), one at the
+pin, one at the spine's foot and the root at the die centre. From the root
+a hand-built star of wide wire reaches a buffer beside each cluster clock
+pin, and three taps feed trees built by the layout tool for the top's
+registers, the west port registers and the south port registers. Each store
+SRAM has its own buffer beside its clock pin. The trunk and the star run on
+M6 and M7 under a rule of 0.16 um width (5x) and 0.144 um spacing, because
+the deck forbids wires at an even multiple of the least width on these
+layers.
 
-The top's registers fall into two groups. The port registers, which capture
-the inputs and launch the outputs at the top's pins, are clocked early
-because of the output delays (see `Top ports`_). The other top registers and
-the store SRAMs are clocked between the port registers and the clusters'
-registers. No path runs from a port register straight to a cluster port.
+Inside the cluster one tree, built from the middle of the east edge with a
+skew bound of 30 ps, reaches every flop, clock gate and memory. Each memory
+has its own ``BUFx12f`` beside its clock pins, placed before the tree is
+built, so the builder balances through it like any other cell.
+
+The port registers are clocked with the other top registers. Clocking them
+earlier was tried and dropped, because the outputs then needed hold buffers
+against the mean arrival, and these cost more on the path from the port edge
+than the early clock gained (``reg_rdata[24]`` went from -140 ps to -226 ps at
+SS, runs/top_route.rst). The rule on the port registers below is therefore
+not met. No path runs from a port register straight to a cluster port.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 16 32
+   :widths: 34 10 16 40
 
-   * - insertion delay from the ``core_clk`` port
+   * - insertion delay from the ``core_clk`` port, SS
      - limit
      - clock plan
+     - measured
    * - to each cluster clock pin
      - 300 ps
      - about 200 ps
+     - 261.4 to 270.8 ps at the pin (runs/top_route.rst), 294.2 to
+       303.7 ps at the cluster's first clock buffer (``make clock-check``)
    * - from a cluster clock pin to its flops and macros
      - 250 ps
      - about 230 ps
+     - 180 ps mean latency, 20.7 ps skew (cluster sign-off,
+       runs/cluster_route.rst)
    * - to any flop or macro clock pin, every copy
      - 595 ps
      - about 430 ps
+     - 475.5 ps (``make clock-check``)
    * - to the top's port registers
      - 330 ps
-     - 300 to 330 ps, within 30 ps of their mean
+     - 300 to 330 ps
+     - 429.6 ps mean, 432.7 ps latest (``make clock-check``)
    * - to the other top registers and the store SRAMs
      - 595 ps
      - about 380 ps
+     - 365.2 to 438.9 ps (``make clock-check``)
 
 Skew is the difference in clock arrival between the launching and the
 capturing register or macro of a path, timed flat across both levels and
-every copy, at the slow and the fast corner. It must not exceed 100 ps.
-The targets above keep each pair of groups that share paths about 50 ps
-apart, and the whole spread at about 100 ps.
+every copy, at the slow and the fast corner. It must not exceed 100 ps. As
+built it is 85.8 ps for setup and 80.5 ps for hold at SS, and 50.7 ps and
+52.6 ps at FF (``make clock-check`` on the final layouts).
 
-These figures are rules for the clock tree work. They are checked after
-clock tree synthesis and on the routed design, flat, in all four copies.
-Every clock pin of the tree must also meet the sign-off slew limit.
+These figures are rules for the clock tree work, checked on the routed
+design, flat, in all four copies by ``make clock-check``. That check reads
+the cluster's insertion at the output of its first clock buffer, where SW and
+NW arrive at 303.7 ps and 302.5 ps and fail the 300 ps limit. Every clock pin
+of the tree must also meet the sign-off slew limit.
 
 Power
 -----
 
 The cluster grid has cell rails on M1 and M2 and straps on M5 and M6. The M5
-straps run over the macros' M4 supply pins. The top grid has straps on M7
-that reach the clusters' M6 supply pins, and M8 and M9 carry power only,
-fed at bump points on M9. The top's own cells and store SRAMs use the same
-M1, M2, M5 and M6 pattern as the cluster.
+straps have a pitch of 2.7 um over the core and 2.16 um over the memories'
+M4 supply pins, and the M6 straps a pitch of 5.4 um. The short rows in the
+pin channels need the close M5 pitch, because at 5.4 um each had a single
+via stack of each net, far from the clock and hold buffers at its other end.
+The top grid has M7 straps of 0.544 um every 2.7 um that reach the clusters'
+M6 supply pins, and M8 and M9 straps of 1.6 um every 5.4 um. M8 and M9 carry
+power only and are fed at 16 um bump pads on a 43.2 um grid for each rail,
+the rails staggered by half a grid. The top's own cells and store SRAMs use
+the same M1, M2, M5 and M6 pattern as the cluster.
 
 The static IR drop of the two levels adds, so the 3% per rail is shared out
 as 1.0% inside a cluster and 2.0% at the top. The top takes the larger share
 because its grid carries the current of all four clusters and the store from
 the bumps, over up to half the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 12 52
+
+   * - level
+     - VDD
+     - VSS
+     - run
+   * - cluster, limit 1.0%
+     - 0.54%
+     - 0.63%
+     - cluster sign-off, second route (runs/cluster_route.rst)
+   * - top, limit 2.0%
+     - 2.06%
+     - 2.68%
+     - sign-off's IR script on the top layout (runs/top_route.rst)
+
+The top's drop exceeds its share on both rails, and on VSS the two levels
+add to 3.31%, so the top grid is open. Both drops are on the high side,
+because sign-off takes each memory's power from its Liberty view (103 mW
+for a cluster's 14 memories) rather than from the table below.
 
 .. list-table::
    :header-rows: 1
@@ -518,9 +623,9 @@ the bumps, over up to half the die.
      - block
    * - ``fakeregfile_128x64``
      - 2.0 mW
-     - 16.0 mW
+     - 20.0 mW
      -
-     - 64.0 mW
+     - 80.0 mW
    * - ``fakeregfile_64x64``
      - 1.5 mW
      - 6.0 mW
@@ -533,42 +638,61 @@ the bumps, over up to half the die.
      - 16.0 mW
 
 The standard cells' power is taken from the activity of the testbench's
-workload run.
+workload run. The routed cluster draws 110.2 mW at TT in its sign-off run.
 
 Scan
 ----
 
-Every flop is a scan flop, except the two flops of the reset synchronizer.
-Each cluster has four chains, stitched by location after global placement
-and balanced to within one flop. The top has four chains of its own. Top
-chain ``4c+i`` is chain ``i`` of cluster ``c``, and chains 16 to 19 run
-through the top logic, which gives 20 chains at the top pins. Shift runs at
-100 MHz in the ``shift`` mode.
+Every flop is a scan flop, except the six flops of the three reset
+synchronizers. Each cluster has four chains, stitched by location after
+global placement and balanced to within one flop (641, 640, 640 and 640
+flops). The top has four chains of 1,214 flops of its own. Top chain ``4c+i``
+is chain ``i`` of cluster ``c``, and chains 16 to 19 run through the top
+logic, which gives 20 chains at the top pins. Shift runs at 100 MHz in the
+``shift`` mode.
 
 These rules keep a shift from corrupting the chains or the memories:
 
-* The synchronizer's flops stay out of the chains, and every other flop has
+* The synchronizers' flops stay out of the chains, and every other flop has
   a synchronous reset, so a shift never clears a chain.
 * ``scan_en``, ``scan_in`` and ``scan_out`` are not registered at either
   level. ``scan_en`` reaches the flops and clock gates through a buffer tree.
 * Clock gates are ICG cells behind a wrapper, with their test enable tied to
   ``scan_en``.
 * Each SRAM wrapper holds its enables low while ``scan_en`` is high, and its
-  collision assertion applies in functional mode only.
+  assertions apply in functional mode only.
 
-The scan shift simulation runs a pattern through every chain on the placed
-and on the routed netlist of both levels, and checks that no SRAM enable
-rises during the shift.
+``make scan-sim`` shifts a pattern through every chain of the placed and the
+routed netlists of both levels and checks that no SRAM enable rises during
+the shift.
 
 Reset
 -----
 
 ``core_rst_n`` is the only reset, and there is one clock domain, so no
-transfer crosses between clocks. The top synchronizes it in a two-stage
-synchronizer whose flops are cleared asynchronously and released on the
-second rising edge. It then sends each cluster its own registered copy,
-which the cluster registers again next to its pin. Inside both levels the
-reset is synchronous. Only control state is reset.
+transfer crosses between clocks. The raw reset reaches only the flops of
+three two-flop synchronizers, which are cleared asynchronously and released
+on the second rising edge. One synchronizer could not meet the output
+budgets of both edges and the four cluster copies at once (runs/size.rst),
+so each drives its own part of the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - synchronizer
+     - drives
+   * - ``u_reset_sync``
+     - the top's registered reset, from which every top control flop is
+       reset, and the four cluster reset copies in the cluster ports
+   * - ``u_reset_sync_port``
+     - the gating of ``s_model_tready``, ``s_feat_tready`` and ``reg_ack``,
+       and the clear of the ``reg_rdata`` register, at the west edge
+   * - ``u_reset_sync_score``
+     - the gating of ``m_score_tvalid`` at the south edge
+
+Each cluster registers its reset copy again next to its pin. Inside both
+levels the reset is synchronous, and only control state is reset.
 
 .. list-table::
    :header-rows: 1
@@ -578,18 +702,20 @@ reset is synchronous. Only control state is reset.
      - effect of the reset
    * - port outputs
      - ``s_model_tready``, ``s_feat_tready``, ``reg_ack`` and
-       ``m_score_tvalid`` are forced low at once by the synchronizer's output,
-       which gates them after their port registers
-   * - model loader
+       ``m_score_tvalid`` are forced low at once, because each is gated after
+       its register by a synchronizer's output. ``m_score_tlast`` and
+       ``m_score_tuser`` are cleared, and ``reg_rdata`` falls one edge after
+       ``reg_ack``.
+   * - model slice
      - a load in progress is abandoned and ``MODEL_VALID`` and ``TREES`` are
        0, while the store keeps its records
-   * - feature dispatch
+   * - feature slice and dispatch
      - held and partly received documents are dropped, no job is open, the
-       fill starts at cluster 0, the tag counter takes ``NEXT_TAG``
+       fill starts at cluster 0
    * - tree sequencer
      - no broadcast and no prefetched tree, both slots free, no pass
    * - score collector
-     - pending scores, tag bases and error marks are dropped
+     - pending scores and error marks are dropped, the tag counter is 0
    * - register port
      - ``BASE_SCORE``, ``NEXT_TAG`` and ``ECC_INJECT`` are 0, counters and
        ``STATUS`` are cleared, a request in flight gets no acknowledge
@@ -600,15 +726,17 @@ reset is synchronous. Only control state is reset.
 
 ``core_rst_n`` must stay asserted for at least 8 cycles of ``core_clk``.
 The reset passes through four register stages before it reaches the last
-control flop that it clears: the synchronizer's two flops, the reset copy at
-the top, and the cluster's input register. The minimum length counts all
-four without relying on the synchronizer's asynchronous clear, and adds four
-cycles of margin. A shorter reset is outside this specification.
+control flop that it clears: the synchronizer's two flops, the reset copy in
+the cluster port, and the cluster's pin register. The minimum length counts
+all four without relying on the synchronizer's asynchronous clear, and adds
+four cycles of margin. A shorter reset is outside this specification.
 
-On release the top's control leaves reset two cycles after ``core_rst_n``
-rises and the clusters four cycles after. The top holds its ready and
-acknowledge outputs low for the first 8 cycles, as the interface manual
-gives, so no port accepts a transfer while the logic behind it is in reset.
+Counting the first rising edge at which ``core_rst_n`` is high as cycle 1,
+the synchronizer outputs rise at cycle 2, the top's registered reset and the
+cluster copies at cycle 3, and the clusters' pin registers at cycle 4. The top keeps its
+stream ports closed until a transfer at cycle 9 and ignores register
+requests sampled before cycle 9, as the interface manual gives, so no port
+accepts a transfer while the logic behind it is in reset.
 
 Timing budgets
 --------------
@@ -620,21 +748,21 @@ Timing budgets
    * - target
      - value
    * - ``core_clk`` in ``func``
-     - 1.0 GHz at SS, 0.63 V, 100 C, with 5% OCV; hold also at FF
+     - 1.0 GHz at SS, 0.63 V, 100 C, with 5% OCV, and hold also at FF
    * - ``core_clk`` in ``shift``
      - 10 ns
    * - clock uncertainty
      - 30 ps for setup, 8 ps for hold
    * - SLVT cells
-     - at most 25% of the cells at each level
+     - at most 25% of the cells at each level (0% at both, runs/flat_timing.rst)
 
 Top ports
 ~~~~~~~~~
 
-Each top port has the delay of its interface in ``func`` mode, for every
-signal of the interface in both directions, with a minimum of 0. Each input
-is captured by a port register within a few micrometres of its pin, and each
-output leaves from one.
+Each top port has the delay of its interface, for every signal of the
+interface in both directions, with a minimum of 0. The same delays apply in
+``shift``. The scan ports carry no data in ``func`` and keep 100 ps outside
+the block in that mode, and 500 ps in ``shift``.
 
 .. list-table::
    :header-rows: 1
@@ -666,20 +794,28 @@ the mean clock arrival at the port registers, as sign-off times them. The
 second is the edge at the ``core_clk`` port, because nothing requires the
 receiver outside to be clocked late. Counted from the port edge, an output
 must reach its pin 1000 ps, less its delay and the 30 ps uncertainty, after
-the edge. With about 90 ps from the port register's clock pin to the output
-pin (estimate), that gives the latest clock arrival in the table. The
-register port is the binding case, and every top port register is clocked
-at most 330 ps after the ``core_clk`` port edge at the slow corner. Inputs
-meet their delays from the port edge with room to spare, because their
-capture clock arrives late.
+the edge. With the planned 90 ps from the port register's clock pin to the
+output pin, that gives the latest clock arrival in the table, and the
+register port sets the limit of 330 ps for every port register.
+
+The second reference is not met. In the final layouts the port registers
+are clocked 429.6 ps after the port edge on average at SS, and the worst
+output misses its delay counted from the port edge by 272.6 ps at SS
+(``reg_ack``) and 73.1 ps at TT, and meets it by 39.9 ps at FF
+(``make clock-check``). The path from a port register's clock pin to its
+output pin is also longer than planned, 376 ps for ``s_model_tready`` and
+233 ps for ``reg_rdata[3]`` in the first flat run (runs/flat_timing.rst), so
+an earlier clock alone would not close it. The rule stays open. The top's
+own timing, which counts from the mean arrival, meets setup and hold at SS,
+TT and FF (runs/top_route.rst).
 
 Hold at the top ports is counted from the mean arrival only. Counted from
-the port edge, every input would need hold delay for the fast-corner
-insertion of its port register. At the slow corner that padding would take
-about all of the 400 ps that the register port's 550 ps input delay leaves,
-counted from the mean. The sender outside must therefore hold its data until
-the clock reaches the port registers, at most 330 ps after the port edge,
-and the integration notes say so.
+the port edge, every input would need hold delay for the insertion of its
+port register. The sender outside must therefore hold its data until the
+clock reaches the port registers, which is at most 432.7 ps after the port
+edge at SS and 260.2 ps at FF as built. Repair still adds hold buffers on
+most inputs, because the fast corner's derates put their capture registers
+later than the mean (runs/top_route.rst).
 
 Cluster ports
 ~~~~~~~~~~~~~
@@ -689,8 +825,9 @@ budget for all four contexts. The top side takes 550 ps of each input and
 output, and the cluster side keeps 450 ps. Both are counted from the mean
 clock arrival at the cluster's port registers. The cluster side covers the
 short path between the pin and its port register, that register's
-clock-to-output or setup time, and the clock uncertainty. The top side
-covers:
+clock-to-output or setup time, and the clock uncertainty. ``bc_valid`` also
+enables the clock gate of the broadcast pin registers, whose clock arrives
+about 60 ps ahead of the cluster's registers. The top side covers:
 
 .. list-table::
    :header-rows: 1
@@ -712,19 +849,27 @@ covers:
    * - top-side budget
      - 550
 
-The cluster constraint set gives a minimum delay of 0 on its ports. Hold
-across the boundary is checked flat in all four contexts and fixed on the
-top side, because the cluster netlist is shared by all four copies.
+Every signal crosses the boundary between a register in the top's cluster
+port and the cluster's pin register. The cluster constraint set gives a
+minimum delay of 0 on its ports. Hold across the boundary is checked flat in
+all four contexts and fixed on the top side, because the cluster netlist is
+shared by all four copies.
 
 The budget is revised exactly once, after the first flat timing with
 extracted parasitics across both levels. For each group of ports that share
 a budget, let ``s_top`` be the worst top-side slack and ``s_cluster`` the
 worst cluster-side slack over the four contexts. The new top-side budget is
 the old one less ``(s_top - s_cluster) / 2``, rounded to 10 ps, which leaves
-equal slack on both sides. The per-port slack before and after is recorded
-in ``runs/``, the cluster is hardened again with the revised set, and no
-copy gets a variant. The design is closed when setup and hold are met at
-every cluster port in all four contexts with that set.
+equal slack on both sides. The cluster is then hardened again with the
+revised set, and no copy gets a variant. The design is closed when setup and
+hold are met at every cluster port in all four contexts with that set.
+
+The first flat timing (runs/flat_timing.rst, on a top built from the
+cluster's routed views) met setup and hold at every cluster port in all four
+contexts, and gives the revised budget of each group. The only negative
+share is the top's hold share of the score drain outputs (-11.3 ps), which
+the cluster side covers. The revised set has not been applied, and the flat
+timing has not been repeated on the final top.
 
 Sizes and margins
 -----------------
@@ -748,30 +893,41 @@ Model store
 
 64 trees of 32 beats give 2,048 words, and each of the four SRAMs holds one
 record position ``b`` of every beat. A word is 39 bits, 32 of record and 7
-check bits. The block has 16 node banks, 32 lane memories at 8 lanes and
-4 store SRAMs, 52 macros in all.
+check bits. The block has 16 node banks, 40 lane memories and 4 store SRAMs,
+60 macros in all.
 
 Broadcast
 ~~~~~~~~~
 
 A tree of 128 records at four a beat takes 32 cycles, and the broadcast
 bus is 136 bits (``bc_valid``, ``bc_slot``, five bits of ``bc_group``, 128 of
-``bc_record`` and ``bc_last``). A reference tree takes at least 42 cycles to
-score (below), so the broadcast of tree ``t+2`` must complete within
-42 cycles of the release of tree ``t`` by the last joined cluster. That
-leaves 10 cycles for the round trip from ``st_tree_done`` through the
-sequencer, the store read, the correction and the launch to the cluster's
-bank write. The planned pipeline takes about 9 (estimate). Trees shallower
-than the reference are limited by the broadcast, at about 41 cycles a tree.
+``bc_record`` and ``bc_last``). Tree ``t+2`` can be read only after the last
+joined cluster has released tree ``t``, so the round trip must fit within
+the time that a cluster takes for tree ``t+1``.
+
+Counted from the RTL, the first store read of tree ``t+2`` comes 5 cycles
+after the cycle in which the last joined cluster finishes tree ``t``
+(the cluster's ``st_tree_done`` register, its capture in the cluster port,
+the release count, the lowest count over the joined clusters and the read
+register). The last read is followed 7 cycles later by its bank
+write (store port register, array, raw capture, decode, launch at the die
+centre, the cluster port's register and the cluster's pin register), and
+the slot is complete one cycle after that. The slot is therefore complete
+44 cycles after the release. A cluster starts tree ``t+1`` two cycles after
+the release and needs at least 42 cycles for a full depth-6 tree, so it
+waits about one cycle only for a tree with no bank conflict. The reference
+trees take about 48 cycles in a cluster (48.18 at 10 lanes,
+runs/model_throughput.rst), and the broadcast does not set their pace.
+Shallow trees are limited by the single store port, which reads one tree in
+32 cycles.
 
 Feature rate
 ~~~~~~~~~~~~
 
-Four batches of 16 documents of 32 entries take 2,048 cycles of writes at
-one entry a cycle. A pass of the reference workload takes about 3,300
-cycles (64 trees at 52 cycles), so loading stays hidden behind scoring. A
-model of fewer than about 40 trees is limited by the feature stream
-instead.
+Four batches of 20 documents of 32 entries take 2,560 cycles of writes at
+one entry a cycle. A pass of the reference workload takes about 3,220
+cycles (64 trees at 50.26), so loading stays hidden behind scoring. A model
+of fewer than about 50 trees is limited by the feature stream instead.
 
 Tree cycles
 ~~~~~~~~~~~
@@ -780,115 +936,179 @@ The reference workload is 64 trees, each a full tree of depth 6 (63 internal
 records and 64 leaves) in breadth-first slots, with uniform random features,
 thresholds and bins, and 1 bin in 16 missing. A walk reads seven records at
 six cycles each, which is 42 cycles without conflicts. The second half
-trails the first by 1 to 3 cycles, bank conflicts at levels 3 to 6 add about
-5 cycles, and the slowest of the 64 documents of the four clusters sets the
-end of each tree. The drain between passes, 64 scores at one a cycle and a
-few cycles of latency, takes about 70 cycles (estimate) and adds about 1.1
-cycles a tree. This gives about 51 cycles a tree at ``LANES = 8``.
+trails the first, bank conflicts and retries add a few cycles, and the
+slowest of the 80 documents of the four clusters sets the end of each tree.
+The drain between passes, 80 scores at one a cycle and a few cycles of
+latency, takes 85 cycles in the throughput model and adds about 1.3 cycles
+a tree.
 
-The requirement is 56 cycles a tree or fewer, which is 64 documents every
-56 ns, about 1.1 G document-trees per second for the block. The cycle-level
+The requirement is 56 cycles a tree or fewer, which is 80 documents every
+56 ns, about 1.4 G document-trees per second for the block. The cycle-level
 throughput model covers the loop, arbitration, retries, the per-tree barrier
-of all four clusters, the broadcast and the pass gaps. It runs before the
-RTL and must show 52 cycles or fewer at ``LANES = 8``, which leaves 4 cycles
-of margin for what it leaves out.
+of all four clusters, the broadcast and the pass gaps. It gives 49.70 cycles
+at ``LANES = 10`` (runs/model_throughput.rst).
 
-The testbench's workload run (``+test=workload``) scores one job of at
-least 512 documents, eight full passes, on the reference workload. It prints
-``FIGURE tree_cycles N``, where ``N`` is the number of cycles from the start
-of the second pass to the start of the last pass, divided by the number of
-trees that each cluster scores in those passes.
+The testbench's workload run (``+test=workload``) scores one job of six full
+passes (480 documents) on the reference workload. It prints
+``FIGURE tree_cycles N``, where ``N`` is the number of cycles from the first
+score of the second pass to the first score of the last pass, divided by the
+64 trees of each of the four passes between. It gives 50.26 in the cluster's
+sign-off run (``runs/signoff.csv``).
 
 Outlines
 ~~~~~~~~
 
-The cluster holds about 3,500 um2 of cells (estimate) and 3,184 um2 of
-macros, 6,684 um2 in all. At 53% utilization that is 12,611 um2 of core,
-which at a height of 1.2 times the width gives 102.5 um by 123.0 um.
+The cluster outline comes from the synthesized cell area at ``LANES = 10``
+and the macro area, (1,573.7 + 3,669.2) um2 / 0.53, at a height of 1.2 times
+the width. Snapped to the macro grid that gives a core of 91.584 x 109.920 um
+and a die of 93.744 x 112.080 um (runs/size.rst). The routed cluster fills
+58.3% of its core (runs/cluster_route.rst).
 
-The west column stacks 6 um of south channel, 123 um of SW, 24 um of west
-band and 123 um of NW, which is 276 um, so the die is 286 um high with 10 um
-of margin. Two clusters of 102.5 um and the spine of 113 um are 318 um, so
-the die is 330 um wide with 12 um of margin. The spine holds the four store
-SRAMs, 81 um side by side, and the rest is the two pair channels and the
-halos. The west edge carries 342 pins of the model stream, the feature
-stream and the register port, which fit in the west band on M4 and M6 at two
-tracks a pin.
+The west column stacks 6 um of south channel, 112.08 um of SW, 24 um of west
+band and 112.08 um of NW, which is 254.16 um, so the die is 264.16 um high
+with 10 um of margin. Two clusters of 93.744 um with 6.5 um of margin each
+and the spine of 113 um give 313.49 um of width. The spine holds the four
+store SRAMs, 81 um side by side, and the rest is the two pair channels and
+the spacing to the clusters. The west edge carries 342 pins of the model
+stream, the feature stream and the register port, which fit in the west
+band on M4 and M6 at two tracks a pin.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
 The limits of 300 ps to the cluster clock pin and 250 ps inside the cluster
-add to 550 ps, within the 595 ps limit. The clock plan of about 200 ps and
-230 ps keeps the total near 430 ps, which leaves room for the port registers
-at 330 ps within the 100 ps skew limit.
+add to 550 ps, within the 595 ps limit. As built the cluster's own tree takes
+180 ps, so the top can bring the cluster pins up to 415 ps and still meet the
+595 ps limit. The top's registers are balanced against the cluster's
+registers rather than against the pins, and the latest clock pin of the
+block arrives at 475.5 ps at SS (``make clock-check``).
 
 Planned and measured sizes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first synthesis, the throughput model and the first layouts fill in the
-measured column. The locked cell counts (48,000 for the cluster and 28,000
-for the top) are ceilings at twice the estimates, for the size check only.
-``LANES`` is set within 6 to 10 to come nearest the cluster estimate.
+The locked cell counts (48,000 for the cluster and 28,000 for the top) are
+ceilings at twice the estimates, for the size check only. ``LANES`` was set
+within 6 to 10 to come nearest the cluster estimate after the first
+synthesis. A cluster grows by about 1,000 cells a lane, 8,327 cells at 8
+lanes and 10,589 at 10, so no allowed setting reaches the planned 24,000,
+and 10 comes nearest.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 30 24
+   :widths: 32 20 26 22
 
    * - figure
      - planned
      - measured
+     - run
    * - ``LANES``
      - 8
-     -
-   * - cluster cells
+     - 10
+     - runs/size.rst
+   * - cluster cells, synthesized
      - 24,000 (estimate)
-     -
-   * - top cells
+     - 10,589
+     - runs/size.rst
+   * - top cells, synthesized
      - 14,000 (estimate)
-     -
-   * - block cells
+     - 14,699
+     - runs/size.rst
+   * - block cells, synthesized
      - 110,000 (estimate)
-     -
+     - 57,055
+     - runs/size.rst
+   * - memories in the block
+     - 52
+     - 60
+     - runs/size.rst
    * - cluster standard-cell area
      - 3,500 um2 (estimate)
-     -
+     - 1,573.7 um2 synthesized, 2,023.3 um2 routed
+     - runs/size.rst, runs/cluster_route.rst
    * - cluster macro area
-     - 3,184 um2
-     -
+     - 3,184 um2 (8 lanes)
+     - 3,745.3 um2 (14 macros)
+     - runs/cluster_route.rst
    * - cluster core
      - 102.5 x 123.0 um (estimate)
+     - 91.584 x 109.920 um
+     - runs/size.rst
+   * - cluster die
      -
+     - 93.744 x 112.080 um
+     - runs/size.rst
    * - top die
      - 330 x 286 um (estimate)
-     -
+     - 313.47 x 264.06 um
+     - runs/top_route.rst
    * - spine width
      - 113 um (estimate)
-     -
-   * - slowest loop stage, slow corner
-     - 0.7 ns (estimate)
-     -
+     - 113.0 um
+     - runs/top_trial.rst
+   * - worst setup slack of the cluster, SS
+     - slowest loop stage 0.7 ns (estimate)
+     - +89.2 ps, score accumulator
+     - runs/cluster_route.rst
    * - tree cycles, throughput model
-     - 52 or fewer
-     -
+     - 52 or fewer at 8 lanes
+     - 48.71 at 8 lanes, 49.70 at 10
+     - runs/model_throughput.rst
+   * - tree cycles, testbench
+     - 56 or fewer
+     - 50.26
+     - cluster sign-off, ``runs/signoff.csv``
    * - drain between passes
      - 70 cycles (estimate)
-     -
-   * - slot release round trip
-     - 9 cycles (estimate), 10 at most
-     -
+     - 85 cycles in the model
+     - runs/model_throughput.rst
+   * - release of tree ``t`` to slot of ``t+2`` complete
+     - 42 cycles at most
+     - 44 cycles, counted from the RTL
+     - see `Broadcast`_
    * - insertion to the cluster clock pins
      - 200 ps (estimate)
-     -
+     - 261.4 to 270.8 ps
+     - runs/top_route.rst
    * - insertion inside the cluster
      - 230 ps (estimate)
-     -
+     - 180 ps
+     - runs/cluster_route.rst
    * - insertion to the top's port registers
      - 330 ps at most
-     -
+     - 429.6 ps mean
+     - ``make clock-check``
    * - insertion to the other top registers
      - 380 ps (estimate)
-     -
+     - 365.2 to 438.9 ps
+     - ``make clock-check``
    * - port register clock pin to output pin
      - 90 ps (estimate)
-     -
+     - 233 to 376 ps
+     - runs/flat_timing.rst
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - item
+     - state
+   * - outputs timed from the port edge, port registers within 330 ps
+     - missed by up to 272.6 ps at SS, port registers at 429.6 ps mean
+       (``make clock-check``)
+   * - insertion to the cluster clock pins, as the clock check reads it
+     - 303.7 ps at SW and 302.5 ps at NW against 300 ps, at the cluster's
+       first clock buffer (``make clock-check``)
+   * - static IR drop of the top
+     - 2.06% on VDD and 2.68% on VSS against 2.0% (runs/top_route.rst)
+   * - cluster port budgets
+     - the one revision is not yet applied, and flat timing has not been
+       repeated on the final top
+   * - cluster mutants
+     - 80% caught against 85% (``signoff/pending``)
+   * - four-state reset simulation of the top
+     - failed on ``m_score_tlast`` and ``m_score_tuser``
+       (runs/scan_and_reset_sim.rst). Both are now cleared between beats, and
+       the run has not been repeated.
