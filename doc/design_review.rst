@@ -1,21 +1,23 @@
 Ugento-TS design review
 =======================
 
-The architecture was reviewed before any design work by working concrete
-cases through it: area and pin counts against the floorplan, timing budgets
-across the boundary and the corners, the clock and power plans, and the
-design's own hazards. A second review worked the acceptance rules, the
-broadcast, the error marks and the port timing through further cases. Each
-finding gives its failing case, its severity, the fix now in the
-specification or the reason for none, and the test or run that covers it.
-A run marked planned does not exist yet.
+The architecture was reviewed by working concrete cases through it: area and
+pin counts against the floorplan, timing budgets across the boundary and the
+corners, the clock and power plans, and the design's own hazards. A second
+review worked the acceptance rules, the broadcast, the error marks and the
+port timing through further cases. Each finding gives its failing case, its
+severity, the fix in the design, and the test or run that covers it with its
+result. Testbench runs are named by their ``+test`` argument. Every one of
+them passed in the cluster's sign-off run of its second route
+(runs/cluster_route.rst), which runs the testbench through the top. A cover
+marked planned does not exist yet.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 33 30 24
+   :widths: 5 8 30 28 29
 
    * - #
      - severity
@@ -30,15 +32,16 @@ First review
        flop and switches every chain between shift and capture. SRAM
        enables driven from chain data make random accesses and trip the
        wrappers' collision assertion.
-     - The synchronizer's flops stay out of the chains and every other flop
+     - The synchronizers' flops stay out of the chains and every other flop
        has a synchronous reset. ``scan_en``, ``scan_in`` and ``scan_out``
-       are not registered at the cluster, and ``scan_en`` reaches flops and
+       are not registered at either level, and ``scan_en`` reaches flops and
        clock gates through a buffer tree. Each wrapper holds its SRAM
        enables low while ``scan_en`` is high, and asserts only in
        functional mode.
-     - the scan shift simulation through every chain, on the placed and the
-       routed netlists of both levels, with a check that no SRAM enable
-       rises (planned)
+     - ``make scan-sim``: every chain of the placed and routed netlists of
+       both levels shifts at its traced length, and no SRAM enable rises.
+       Passed. ``make scan-sim-bad`` fails on a cut chain and on a live
+       enable (runs/scan_and_reset_sim.rst).
    * - R2
      - medium
      - Job 1 of 128 documents runs with model A, then model B and job 2
@@ -49,11 +52,11 @@ First review
        passes without its end also leaves no document held, so B could
        still load inside it.
      - A model's first beat waits until no job is open, no document is held
-       and no broadcast is in progress. While a model beat waits, no
-       document that starts a job is accepted.
-     - ``+test=model_switch``: job, model, job back to back with the score
-       stream stalled at the boundary, every score checked against its
-       job's model (planned)
+       and no broadcast is in progress or scheduled. While a model beat
+       waits, no document that starts a job is accepted.
+     - ``+test=models``: job, model, job twice, with the score stream
+       stalled and at the job boundary, every score checked against the
+       walk of its job's model. Passed.
    * - R3
      - medium
      - ``BASE_SCORE`` = 0x7FFF0000 plus three leaves of +32,767 passes
@@ -61,43 +64,54 @@ First review
        integers.
      - Cluster scores start at 0, the collector adds ``BASE_SCORE``, and
        every sum wraps modulo 2^32 in the RTL and the reference model.
-     - ``+test=base_score``: ``BASE_SCORE`` near 2^31 - 1 and near -2^31
-       with maximal leaves (planned)
+     - ``+test=extremes``: ``BASE_SCORE`` of 0x7FFFFF00, 0xFFFFFFF0,
+       0x80000100 and 0x7FFFFFFF with leaves at both ends of the signed
+       range. Passed.
    * - R4
      - medium
      - The west column stacks 6 + 123 + 24 + 123 = 276 um against a die
        272 um high.
-     - The die is about 330 x 286 um.
-     - the floorplan check in CI: outline, channel widths and pin sides
-       (planned)
+     - The die height is derived from the west column with 10 um of margin,
+       and the die is 313.47 x 264.06 um for the cluster as built.
+     - ``make floorplan-check`` passed all 58 items on both placed levels
+       (runs/top_trial.rst). The layout check of ``make checks`` found every
+       copy equal to the routed cluster die and the plain channels at
+       5.952 um and 10.224 um (runs/flat_timing.rst).
    * - R5
      - medium
      - At 17 M documents/s the 32-bit tag wraps after about 250 s, and
        "ascending tag order" fails when tag 0 follows 0xFFFFFFFF.
      - Tags are arrival numbers modulo 2^32, scores leave in arrival order,
        and ``NEXT_TAG`` sets the next tag while idle.
-     - ``+test=tag_wrap``: starts near 2^32 and crosses the wrap (planned)
+     - ``+test=extremes``: ``NEXT_TAG`` at 0xFFFFFFF8 and 0xFFFFFFFF, with
+       jobs across the wrap. Passed.
    * - R6
      - medium
      - Seven records at six cycles are 42 cycles, the second half trails by
        1 to 3, conflicts at levels 3 to 6 add about 5, and the slowest of
-       the 64 documents sets each tree. That gives 50 to 54 cycles against
+       the documents sets each tree. That gives 50 to 54 cycles against
        an effective 54.4 after the pass gap, with no model behind the
        56-cycle target.
-     - The cycle-level throughput model runs before the RTL and must show
-       52 cycles or fewer at ``LANES = 8``. Tree 0 of the next pass is
+     - The cycle-level throughput model fixed the bank mapping, the issue
+       phases and the priority before the RTL. Tree 0 of the next pass is
        broadcast during the drain.
-     - the throughput model's run record, and ``+test=workload`` with
-       ``FIGURE tree_cycles`` against the locked goal of 56 (planned)
+     - The throughput model gives 48.71 cycles at 8 lanes and 49.70 at 10
+       (runs/model_throughput.rst). ``+test=workload`` prints
+       ``FIGURE tree_cycles 50.26`` against the locked goal of 56
+       (``runs/signoff.csv``).
    * - R7
      - medium
      - The trunk from the south-west corner to the farthest cluster pin is
        427 to 440 um, and with RVT buffers it takes about 300 ps, all of the
        top's share of the 595 ps limit.
-     - The trunk runs on M6 and M7 under a double-width, double-spacing
-       rule with LVT clock buffers.
-     - the insertion-delay check on the routed top, flat, in all four
-       copies (planned)
+     - The trunk is three LVT ``BUFx16f`` buffers to a root at the die
+       centre, with a hand-built star to the cluster pins, on M6 and M7 at
+       0.16 um width and 0.144 um spacing.
+     - ``make clock-check`` on the final layouts: the latest clock pin
+       arrives at 475.5 ps at SS against 595 ps. The cluster pins see
+       261.4 to 270.8 ps (runs/top_route.rst), but the check reads 294.2 to
+       303.7 ps at each cluster's first clock buffer and fails 300 ps at SW
+       and NW. Open.
    * - R8
      - none
      - The locked cell counts of 48,000 and 28,000 are twice the planned
@@ -107,22 +121,29 @@ First review
        because synthesis settings alone move the count by half. The
        outline comes from the first synthesis's area at 53%, and ``LANES``
        is set within 6 to 10 to come nearest 24,000 cells.
-     - the cell count at first synthesis, recorded with the ``LANES``
-       choice (planned)
+     - The first synthesis gave 8,327 cells at 8 lanes and 10,589 at 10, so
+       ``LANES`` is 10 and the outline was derived from that netlist
+       (runs/size.rst).
 
 These were worked through and found to hold: the record mapping and the
-32-cycle tree load, the slot release round trip, lane memory addressing and
-port widths at 6 to 10 lanes, the feature stream rate, the six loop stages
-at the slow corner, the 550 ps cluster port split in all four contexts,
-cluster area and aspect, macro orientation against the M4 supply pins, pin
-counts on the cluster edge and in the west band, and the IR-drop split.
+32-cycle tree load, lane memory addressing and port widths at 6 to 10 lanes,
+the feature stream rate, the six loop stages at the slow corner, the 550 ps
+cluster port split in all four contexts, cluster area and aspect, macro
+orientation against the M4 supply pins, pin counts on the cluster edge and
+in the west band, and the IR-drop split. As built, the slot of tree ``t+2``
+is complete 44 cycles after the release of tree ``t``, two more than the
+42 that the review allowed. This can delay only a tree that a cluster scores
+with almost no bank conflicts (specification, Broadcast).
 
 Second review
 -------------
 
+The directed cases named for S1, S3, S4 and S5 are planned for the testbench
+and have no result yet. The existing runs named beside them passed.
+
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 33 30 24
+   :widths: 5 8 30 28 29
 
    * - #
      - severity
@@ -139,13 +160,15 @@ Second review
        lead to the same state.
      - A document that starts a job is accepted only when a complete model
        is loaded, no load is in progress, no model beat waits, and the pass
-       holding the previous job's last document has started. Where a
-       model's first beat and a first document meet, the model goes first.
-       A document beat taken in the same cycle is kept in the feature input
-       register and dispatched after the load.
-     - ``+test=model_switch``: a model with pauses between beats while
-       documents wait, and a model and a first document raised in the same
-       cycle in an idle block (planned)
+       holding the previous job's last document has started. The sequencer
+       never offers ready to a model's first beat and to a possible job
+       start in the same cycle, and where both wait the model goes first.
+     - Directed case (planned): a job's first document after reset before
+       any model beat, and again in mid-load with ``s_model_tvalid`` low
+       between beats 10 and 11. Both must complete, with the document
+       scored by that model. ``+test=models`` already covers a document
+       before any model, documents during a load with gaps, and a model
+       and a first document raised together in an idle block.
    * - S2
      - high
      - With the top's port registers balanced against the cluster
@@ -153,14 +176,15 @@ Second review
        520 ps after the ``core_clk`` port edge. A receiver clocked at that
        edge with the 550 ps output delay needs it by 420 ps. Sign-off
        counts from the mean arrival at the port registers and passes it.
-     - The port delays are met counted from the mean arrival and from the
-       port edge. The port registers are clocked at most 330 ps after the
-       port edge, and the clock plan holds the total insertion near 430 ps
-       (trunk about 200 ps, cluster about 230 ps). Input hold is counted
-       from the mean arrival, and the integration notes state the sender's
-       hold time.
-     - the port-edge timing check and the insertion-delay check after clock
-       tree synthesis and on the routed top (planned)
+     - The port delays must be met counted from the mean arrival and from
+       the port edge. Port registers clocked ahead of the others were tried
+       and dropped, because the hold padding that the outputs then needed
+       cost more than the early clock gained. Input hold is counted from the
+       mean arrival, and the specification states the sender's hold time.
+     - ``make clock-check`` on the final layouts: port registers at 429.6 ps
+       mean against 330 ps, outputs from the port edge missing by up to
+       272.6 ps at SS (``reg_ack``) and 73.1 ps at TT, and meeting at FF.
+       Open.
    * - S3
      - high
      - Tree 0 of model A is prefetched into slot 0 during the last drain,
@@ -171,15 +195,19 @@ Second review
        a pass keeps slot 1 marked complete, and when tree 0 of the next
        pass is a single leaf it starts tree 1 from the stale slot before
        the new tree 1 arrives.
-     - A load waits until no broadcast is in progress and no document is
-       held. On a model's first beat the sequencer forgets the prefetched
-       tree 0, and after the load it broadcasts tree 0 again. No pass starts
-       until that broadcast is complete. Clusters mark a slot empty on a
-       group-0 beat and complete on ``bc_last``, and mark slot 1 empty on
-       every pass start. Tree 1 is broadcast only after the pass start.
-     - ``+test=model_switch``: a model between passes with tree 0
-       prefetched, and ``+test=limits``: a single-leaf tree 0 after a pass
-       that a cluster sat out (planned)
+     - A load waits until no broadcast is in progress or scheduled and no
+       document is held. On a model's first beat the sequencer forgets the
+       prefetched tree 0, and after the load it broadcasts tree 0 again. No
+       pass starts until that broadcast is complete. Clusters mark a slot
+       empty on a group-0 beat and complete on ``bc_last``, and mark slot 1
+       empty on every pass start. Tree 1 is broadcast only after the pass
+       start.
+     - Directed case (planned): model A of one tree, a one-document job,
+       then model B as soon as the block allows and a job under B, every
+       score equal to B's walk, repeated with A of two and of three trees.
+       ``+test=models`` covers a model between jobs with tree 0 prefetched.
+       The single-leaf tree 0 after a pass that a cluster sat out has no
+       case (planned).
    * - S4
      - medium
      - Cluster 0 finishes its last tree and its scores start to leave. A
@@ -192,9 +220,13 @@ Second review
        every joined cluster has reported. A double-bit error marks the pass
        that uses the tree, and the prefetched tree 0 belongs to the next
        pass.
-     - ``+test=limits``: a cycle of child links reached only by documents
-       of cluster 3, and ``+test=ecc``: a double-bit error injected into
-       tree 0 of the next pass (planned)
+     - Directed case (planned): a full pass in which one document of
+       cluster 3 meets a cycle of child links in the last tree, with every
+       score of that pass marked and none of its neighbours, and a
+       double-bit error in a prefetched tree 0 that marks only the pass that
+       uses it. ``+test=limits`` covers step-bound cycles with their
+       counters and marks, and ``+test=ecc`` double-bit errors through
+       ``ECC_INJECT``.
    * - S5
      - high
      - Job 1 ends at document 5 of cluster 1 while the previous pass drains
@@ -206,6 +238,24 @@ Second review
      - After a job's last document no document is accepted until the pass
        that contains it has started. Every fill and every score drain
        starts at cluster 0.
-     - ``+test=backpressure``: a job that ends mid-batch with the score
-       stream stalled, and ``+test=workload``: tag order over full passes
-       (planned)
+     - Directed case (planned): job J ends with 5 documents in cluster 0's
+       loading batch while a pass runs and job K follows at once, every
+       score correct, tags in arrival order and ``m_score_tlast`` on J's
+       last document. ``+test=stalls`` covers jobs of random length under
+       random back-pressure, and ``+test=workload`` the tag order over six
+       full passes.
+
+Other checks
+------------
+
+The four-state reset simulation (``make reset-sim``) keeps every control
+output of the cluster known after reset on the RTL, synthesized and routed
+netlists, and a cluster without the reset of ``sc_error`` fails it. The top
+failed on ``m_score_tlast`` and ``m_score_tuser``, which took the unreset
+queue entry between beats (runs/scan_and_reset_sim.rst). Both are now
+cleared between beats, and the run has not been repeated on the changed
+design. The gate simulation of the cluster's sign-off run passed every
+testbench run on the synthesized and the final netlist from three random
+starts and from all ones. The cluster's mutants stay open at 80% caught
+against 85% (``signoff/pending``). The top's sign-off run has not been
+recorded.
