@@ -162,10 +162,10 @@ stream is decided at the top from the registered ``tvalid`` and a registered
 copy of the block's own ``tready``, one cycle after the edge at which it
 took place.
 
-``m_score_tready`` is the exception. It drives the enable of the score
-output register directly, because a registered copy would show the same beat
-twice after a transfer. The skid register behind it loads whenever it is
-empty, so the port reaches no other register.
+``m_score_tready`` is the exception. It steers the score output register
+and the valid flag of the skid register behind it directly, because a
+registered copy would show the same beat twice after a transfer. The skid
+register's data loads whenever it is empty, so the port does not reach it.
 
 Model load
 ~~~~~~~~~~
@@ -467,11 +467,10 @@ Top
 ~~~
 
 The top die is 313.47 um wide and 264.06 um high, and the channels below are
-as placed in the routed top (runs/top_route.rst). From
-west to east it holds the west cluster column (SW below, NW above), the
-spine of 113.0 um, and the east column (SE below, NE above). The west copies
-are placed in R0 and the east copies in MY, so every cluster's ports face
-the spine.
+as placed in the routed top (runs/top_route.rst). From west to east it holds
+the west cluster column (SW below, NW above), the spine of 113.0 um, and the
+east column (SE below, NE above). The west copies are placed in R0 and the
+east copies in MY, so every cluster's ports face the spine.
 
 The west column stands on a plain channel of 5.95 um along the south edge,
 which carries the clock trunk. Between SW and NW runs the west band of
@@ -653,8 +652,8 @@ logic, which gives 20 chains at the top pins. Shift runs at 100 MHz in the
 
 These rules keep a shift from corrupting the chains or the memories:
 
-* The synchronizers' flops stay out of the chains, and every other flop has
-  a synchronous reset, so a shift never clears a chain.
+* The synchronizers' flops stay out of the chains, and every other reset is
+  synchronous, so a shift never clears a chain.
 * ``scan_en``, ``scan_in`` and ``scan_out`` are not registered at either
   level. ``scan_en`` reaches the flops and clock gates through a buffer tree.
 * Clock gates are ICG cells behind a wrapper, with their test enable tied to
@@ -733,10 +732,10 @@ four cycles of margin. A shorter reset is outside this specification.
 
 Counting the first rising edge at which ``core_rst_n`` is high as cycle 1,
 the synchronizer outputs rise at cycle 2, the top's registered reset and the
-cluster copies at cycle 3, and the clusters' pin registers at cycle 4. The top keeps its
-stream ports closed until a transfer at cycle 9 and ignores register
-requests sampled before cycle 9, as the interface manual gives, so no port
-accepts a transfer while the logic behind it is in reset.
+cluster copies at cycle 3, and the clusters' pin registers at cycle 4. The
+top keeps its stream ports closed until a transfer at cycle 9 and ignores
+register requests sampled before cycle 9, as the interface manual gives, so
+no port accepts a transfer while the logic behind it is in reset.
 
 Timing budgets
 --------------
@@ -849,8 +848,8 @@ about 60 ps ahead of the cluster's registers. The top side covers:
    * - top-side budget
      - 550
 
-Every signal crosses the boundary between a register in the top's cluster
-port and the cluster's pin register. The cluster constraint set gives a
+Every signal but the scan ports crosses the boundary between a register in
+the top's cluster port and a register of the cluster. The cluster constraint set gives a
 minimum delay of 0 on its ports. Hold across the boundary is checked flat in
 all four contexts and fixed on the top side, because the cluster netlist is
 shared by all four copies.
