@@ -59,7 +59,10 @@
       "+test=stalls +seed=2",
       "+test=models",
       "+test=extremes",
-      "+test=limits"
+      "+test=limits",
+      "+test=handover",
+      "+test=marks",
+      "+test=banks"
     ]
   },
   "spec": "doc/specification.rst",
