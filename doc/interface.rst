@@ -376,7 +376,9 @@ A flush (``CONTROL.FLUSH``) ends the current job at the last document whose
 beats have all been accepted, as if that document had carried
 ``s_feat_tuser[0]``. Where a document is partly received, the flush takes
 effect at its end. Where no document has been accepted since the last job
-ended, a flush has no effect.
+ended, a flush has no effect. Where the score of the document at which
+the flush ends the job has already left, the job still ends there, and no
+score carries its ``m_score_tlast``.
 
 Errors
 ------
