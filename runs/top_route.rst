@@ -1,0 +1,278 @@
+Top clock tree and routing run
+==============================
+
+The placed top was taken through its clock trunk and tree, repair at the slow
+and the fast corner, global and detailed routing, fill, and the GDS merge with
+the four cluster copies, with ``make top``. It was built on the cluster's
+routed views and GDS, and judged by a whole sign-off run. The die is
+313.47 x 264.06 um, as placed.
+
+.. image:: top_route.png
+   :width: 400
+
+Clock
+-----
+
+``core_clk`` enters at the south-west corner. The trunk is three LVT buffers
+(``BUFx16f``): one at the pin, one at the spine's foot, and the root at the
+die centre. From the root, a star of wide wire reaches a buffer beside each
+cluster clock pin, and three taps feed trees built by the layout tool: the
+top's registers, the west port registers and the south port registers. Each
+store SRAM has its own buffer beside its clock pin, fed ahead of the nearest
+leaf of the register tree.
+
+The trunk and the cluster star run on M6 and M7 under the rule
+``clock_trunk``. The deck forbids M6 and M7 wires at an even multiple of the
+least width (M6.W.3, M7.W.3), so the rule takes the LEF's next width,
+0.16 um (5x), at 0.144 um spacing, in place of a double width. The port net
+and the short branches to the port taps stay plain, because a wide wire onto
+the M7 pin broke the rectangle rule there.
+
+The tree builder sees the cluster pins, not the cluster's registers. Plain
+buffers are put in front of each tap until its registers reach the cluster's
+registers less a lead, where the cluster's own tree is read from the late rise
+table of its slow view (``max_clock_tree_path``) at the slew on its pin. The
+placement estimate of the star reads about 30 ps early against the extracted
+layout, and that lag is added.
+
+.. list-table:: Clock arrival from the ``core_clk`` port, late, extracted
+   :header-rows: 1
+
+   * - point
+     - SS
+     - FF
+     - limit
+   * - trunk root (die centre)
+     - 134.7 ps
+     - 78.2 ps
+     -
+   * - cluster clock pins (top alone)
+     - 252.1 to 259.2 ps
+     - 152.1 to 159.2 ps
+     - 300 ps
+   * - top registers
+     - 410.0 to 431.3 ps, mean 422.1
+     - 238.1 to 251.5 ps, mean 245.3
+     -
+   * - all clock pins, flat over both levels
+     - 365.2 to 475.5 ps
+     - 216.4 to 287.1 ps
+     - 595 ps
+   * - skew, flat (setup, hold)
+     - 85.8 ps, 80.5 ps
+     - 50.7 ps, 52.6 ps
+     - 100 ps
+
+The flat figures come from the two-level clock check on both final layouts.
+The port registers are clocked with the other top registers (SS mean
+429.6 ps, spread 5.6 ps). Clocked earlier, as the specification plans, the
+outputs needed hold buffers against the mean arrival, which sign-off counts
+from, and these cost more on the path from the port edge than the early clock
+gained (``reg_rdata[24]`` went from -140 ps to -226 ps at SS).
+
+.. list-table:: Clock changes, SS, flat over both levels
+   :header-rows: 1
+
+   * - change
+     - cluster clock, first buffer inside
+     - setup skew
+     - port registers, mean
+   * - tree builder from the root to the cluster pins, double-width trunk,
+       port registers 80 ps ahead
+     - 272.0 to 273.5 ps
+     - 86.1 ps
+     - 363.9 ps
+   * - hand-built star to the cluster pins, 5x trunk width, port registers
+       45 ps ahead
+     - 276.1 to 285.1 ps
+     - 94.5 ps
+     - 359.4 ps
+   * - port registers clocked with the other top registers
+     - 275.6 to 284.0 ps
+     - 112.1 ps
+     - 404.7 ps
+   * - own buffer for each store SRAM, port buffers, denser top grid (final)
+     - 294.2 to 303.7 ps
+     - 85.8 ps
+     - 429.6 ps
+
+The first column is the output of the cluster's own root buffer, as the
+two-level clock check reads it. At the cluster pin itself the final figures are
+261.4 to 270.8 ps. The 112.1 ps skew was a path from a top register into the
+cluster's broadcast clock gate (``u_cluster_ne/u_bc_gate.u_icg``), whose clock
+arrives about 60 ps ahead of the cluster's registers. The SRAM change took the
+clock pin slew at TT from 65.3 ps to 30.2 ps, because the SRAM pins no longer
+load register leaves. The denser M7 grid slowed the star by about 18 ps.
+
+Routing and grid
+----------------
+
+Global routing ends with no overflow (8.6% of the tracks used, 0.2% of the
+die above the detailed router's capacity, tightest at the SW cluster's spine
+edge). The first detailed route stalled at 23 to 34
+violations, all end-of-line and spacing faults on M5 and M6 at x = 100.33 um,
+where the top's M6 straps ended 0.1 um from the west clusters' pins. A 1.5 um
+halo on the cluster grid clears them, and every route since ends with no
+violation.
+
+.. list-table:: Top grid and static drop (sign-off's IR script on the layout)
+   :header-rows: 1
+
+   * - grid and feed
+     - VDD
+     - VSS
+   * - M7 0.544 um every 10.8 um, M8 and M9 1.6 um every 21.6 um, three points a bump
+     - 11.23%
+     - 8.57%
+   * - M7 every 5.4 um, M8 and M9 2.0 um every 10.8 um, every strap under a pad fed
+     - 4.49%
+     -
+   * - M7 every 2.7 um, M8 and M9 1.6 um every 5.4 um, five points a strap (final)
+     - 2.06%
+     - 2.68%
+
+Each rail has a 16 um bump pad on a 43.2 um grid, and the rails are staggered
+by half a grid. ``flow/top/bumps.py`` writes the feed points into the sign-off
+configuration from the final DEF. M8 and M9 at 2.0 um every 5.4 um broke the
+1.0 um spacing of wide M8 and M9 (208 router faults), so they stay at 1.6 um.
+The worst drop is at the clusters, each of which draws 110.1 mW (5.8 W/mm2 over
+the die), and whose current the analysis injects at the middle of each M6
+supply pin, so that the lateral run to the nearest M7 strap counts.
+
+Timing after routing
+--------------------
+
+.. list-table:: Extracted, one corner a session, from the final database
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS
+     - setup TNS
+     - hold WNS
+   * - func
+     - SS
+     - +49.8 ps
+     - 0
+     - +53.4 ps
+   * - func
+     - TT
+     - +206.0 ps
+     - 0
+     - +33.7 ps
+   * - func
+     - FF
+     - +270.7 ps
+     - 0
+     - +13.2 ps
+   * - shift
+     - SS
+     - +803.8 ps
+     - 0
+     - +53.4 ps
+   * - shift
+     - FF
+     - +902.2 ps
+     - 0
+     - +13.2 ps
+
+Repair added 1,962 hold buffers after the tree and 579 at global route, almost
+all on input ports, whose 0 ps minimum delay counts from the mean register
+arrival and meets capture registers that the fast corner's derates put later.
+
+Four inputs of the model slice's queue (``_22720_/B2`` and three like it) see
+352.7 ps of slew at SS at sign-off (342.5 ps in the flow's own extraction)
+against the 320 ps limit. They hang on one net of
+222 um from a buffer beside ``u_model_slice.data_q[74]`` in the west port strip
+to the queue entries in the spine (46 fF), which the repair at placement left
+to a single ``BUFx3``. A ``repair_design`` on the global routes clears it, but
+in the two layouts tried the router then left two rectangle-rule markers where
+the 5x trunk lands on a via (``clock_cluster_tap`` on M6 and ``clock_east_1``
+on M7), which a second detailed route did not clear. The layout signed off
+below keeps the slew miss and a clean route.
+
+Sign-off
+--------
+
+The whole run (``signoff run signoff/tree_scorer.toml --record``) judged the
+final DEF, GDS and netlist of this layout in both modes at SS, TT and FF.
+
+.. list-table:: Sign-off timing, extracted, flat top with the cluster's views
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup slack
+     - hold slack
+   * - func
+     - SS
+     - +57.5 ps
+     - +51.8 ps
+   * - func
+     - TT
+     - +210.7 ps
+     - +32.6 ps
+   * - func
+     - FF
+     - +275.5 ps
+     - +11.6 ps
+   * - shift
+     - SS
+     - +807.3 ps
+     - +51.8 ps
+   * - shift
+     - FF
+     - +903.6 ps
+     - +11.6 ps
+
+The worst setup path is the score collector's adder, func at SS::
+
+   0.4218 ^ u_score_collector.select_score_q[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   0.5240 v u_score_collector.select_score_q[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+   1.2937 ^ u_score_collector.add_score_q[30]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+   1.3631 ^ u_score_collector.add_score_q[30]$_DFF_P_/CLK (capture)
+   0.0575   slack (MET)
+
+The worst hold path is a store write into its SRAM, func at FF::
+
+   0.2227 ^ u_model_store.port_wdata_q[3][23]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+   0.3014 v u_model_store.g_memory[3].u_memory.u_ram/wd_in[23] (fakeram7_2048x39)
+   0.2607 ^ u_model_store.g_memory[3].u_memory.u_ram/clk, through clock_store_0_buffer
+   0.0500   library hold time
+   0.0116   slack (MET)
+
+The verdict is ``SIGNOFF FAIL``, with 26 checks passed, among them drc, lvs,
+routing, grid, clocks, slack, gatesim, mutants and power (480.8 mW)::
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 4 pins over; worst _22720_/B2 0.3527 ns (at most 0.32)
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 2.0567 % (at most 2), 14.4 mV at u_cluster_ne (260.118, 193.36)
+         fail drop/VSS: 2.6861 % (at most 2), 18.8 mV at u_cluster_nw (53.352, 198.16)
+   FAIL  levels       0 of 1 items passed
+         fail score_cluster: build/signoff/score_cluster/report.json says FAIL
+   SIGNOFF FAIL tree_scorer (not signed off): 26 passed; failed: ir, electrical, levels
+
+All five failing items stand in ``signoff/pending``. The drc check ran the
+flow's deck on 173 of the die's 864 windows.
+
+Open items
+----------
+
+* The static drop misses the 2.0% limit on both rails. A denser M7 grid over
+  the clusters alone (its own macro grid) and M7 straps placed around each
+  cluster's middle are the next steps. Moving the M7 straps by 0.245 um for
+  that left two rectangle-rule markers on the trunk and was taken back.
+* The slew miss needs the repair on the global routes together with a trunk
+  whose via landings the router keeps rectangular.
+* The specification's port-edge rules are not met at SS. The port registers
+  are clocked at 429.6 ps (limit 330 ps), and from the port edge the outputs
+  miss by up to 272.6 ps (``reg_ack``, from the reset synchronizer through a
+  ``NOR2x1``) at SS and 73.1 ps at TT. Even at 330 ps, the 85 to 100 ps of
+  ``SDFHx1`` clock to output and the reset gates after the port registers
+  leave no room against the 90 ps that the budget allows.
+* The two-level clock check reads each cluster's clock at the output of its
+  first buffer inside, which puts SW and NW at 303.7 and 302.5 ps against the
+  300 ps limit. At the pin they are 270.8 and 269.1 ps.
+* Flat timing across both levels was not run on this layout. The levels check
+  waits on a passing whole run of the cluster.
