@@ -271,6 +271,11 @@ foreach group {core cluster west south store} {
 close $report
 
 repair_timing -setup -setup_margin $cts_setup_margin
+
+# Setup repair takes out placement buffers on nets that meet timing, which
+# left a 222 um net into the model queue behind one BUFx3. Slew is repaired
+# again here, with a margin for extraction, so the router gets the buffers.
+repair_design -slew_margin $cts_slew_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -66,6 +66,7 @@ set clock_wire_layer M5
 
 # repair after the tree, at the slow and the fast corner
 set cts_setup_margin 10
+set cts_slew_margin 15
 set hold_margin 20
 set route_setup_margin 5
 set route_iterations 30
