@@ -25,7 +25,17 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # the top's M6 straps clear of the cluster pins on the spine edge, where a strap
 # end next to a pin left end-of-line faults that the router could not clear.
 define_pdn_grid -name cluster_grid -macro -cells $cluster_master -voltage_domains CORE -halo $cluster_grid_halo
+
+# The drop analysis feeds each cluster at the middle of its M6 supply pins, so
+# a VDD and a VSS M7 strap straddle that middle, and an M8 strap runs over
+# every M6 pin to take the current up without a run along M7.
+add_pdn_stripe -grid cluster_grid -layer M7 -width $cluster_m7_width -spacing $cluster_m7_spacing \
+  -pitch $strap_m7_pitch -offset $cluster_m7_offset
+add_pdn_stripe -grid cluster_grid -layer M8 -width $strap_m8_width -spacing $cluster_m8_spacing \
+  -pitch $cluster_pin_pitch -offset $cluster_m8_offset -starts_with POWER
 add_pdn_connect -grid cluster_grid -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid cluster_grid -layers {M7 M8}
+add_pdn_connect -grid cluster_grid -layers {M8 M9} -cut_pitch 0.114
 
 # store SRAMs, M5 straps over their M4 supply pins
 define_pdn_grid -name store_grid -macro -cells $store_master -voltage_domains CORE

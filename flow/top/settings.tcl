@@ -29,6 +29,12 @@ set strap_m8_pitch 5.4
 set strap_m9_width 1.6
 set strap_m9_pitch 5.4
 set cluster_grid_halo 1.5
+set cluster_pin_pitch 5.504
+set cluster_m7_width 0.544
+set cluster_m7_spacing 0.256
+set cluster_m7_offset 0.572
+set cluster_m8_spacing 1.152
+set cluster_m8_offset 1.04
 
 # placement
 set place_density 0.60
