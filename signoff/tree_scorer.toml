@@ -87,7 +87,7 @@ modes = ["shift"]
 input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 
-# bumps on M9, from flow/top/bumps.py
+# bumps on M9, from flow/top/bumps.py with the cluster LEF
 [power]
 sources.VDD = [
   ["M9", 7.780, 4.000], ["M9", 7.780, 7.000], ["M9", 7.780, 10.000], ["M9", 7.780, 13.000], ["M9", 7.780, 16.000],
@@ -242,6 +242,18 @@ sources.VSS = [
   ["M9", 21.280, 241.600], ["M9", 21.280, 244.600], ["M9", 21.280, 247.600], ["M9", 21.280, 250.600], ["M9", 21.280, 253.600],
   ["M9", 26.680, 241.600], ["M9", 26.680, 244.600], ["M9", 26.680, 247.600], ["M9", 26.680, 250.600], ["M9", 26.680, 253.600],
   ["M9", 32.080, 241.600], ["M9", 32.080, 244.600], ["M9", 32.080, 247.600], ["M9", 32.080, 250.600], ["M9", 32.080, 253.600],
+  ["M9", 48.280, 25.600], ["M9", 48.280, 28.600], ["M9", 48.280, 31.600], ["M9", 48.280, 34.600], ["M9", 48.280, 37.600],
+  ["M9", 53.680, 25.600], ["M9", 53.680, 28.600], ["M9", 53.680, 31.600], ["M9", 53.680, 34.600], ["M9", 53.680, 37.600],
+  ["M9", 48.280, 68.800], ["M9", 48.280, 71.800], ["M9", 48.280, 74.800], ["M9", 48.280, 77.800], ["M9", 48.280, 80.800],
+  ["M9", 53.680, 68.800], ["M9", 53.680, 71.800], ["M9", 53.680, 74.800], ["M9", 53.680, 77.800], ["M9", 53.680, 80.800],
+  ["M9", 48.280, 112.000], ["M9", 48.280, 115.000], ["M9", 48.280, 118.000], ["M9", 48.280, 121.000], ["M9", 48.280, 124.000],
+  ["M9", 53.680, 112.000], ["M9", 53.680, 115.000], ["M9", 53.680, 118.000], ["M9", 53.680, 121.000], ["M9", 53.680, 124.000],
+  ["M9", 48.280, 155.200], ["M9", 48.280, 158.200], ["M9", 48.280, 161.200], ["M9", 48.280, 164.200], ["M9", 48.280, 167.200],
+  ["M9", 53.680, 155.200], ["M9", 53.680, 158.200], ["M9", 53.680, 161.200], ["M9", 53.680, 164.200], ["M9", 53.680, 167.200],
+  ["M9", 48.280, 198.400], ["M9", 48.280, 201.400], ["M9", 48.280, 204.400], ["M9", 48.280, 207.400], ["M9", 48.280, 210.400],
+  ["M9", 53.680, 198.400], ["M9", 53.680, 201.400], ["M9", 53.680, 204.400], ["M9", 53.680, 207.400], ["M9", 53.680, 210.400],
+  ["M9", 48.280, 241.600], ["M9", 48.280, 244.600], ["M9", 48.280, 247.600], ["M9", 48.280, 250.600], ["M9", 48.280, 253.600],
+  ["M9", 53.680, 241.600], ["M9", 53.680, 244.600], ["M9", 53.680, 247.600], ["M9", 53.680, 250.600], ["M9", 53.680, 253.600],
   ["M9", 64.480, 25.600], ["M9", 64.480, 28.600], ["M9", 64.480, 31.600], ["M9", 64.480, 34.600], ["M9", 64.480, 37.600],
   ["M9", 69.880, 25.600], ["M9", 69.880, 28.600], ["M9", 69.880, 31.600], ["M9", 69.880, 34.600], ["M9", 69.880, 37.600],
   ["M9", 75.280, 25.600], ["M9", 75.280, 28.600], ["M9", 75.280, 31.600], ["M9", 75.280, 34.600], ["M9", 75.280, 37.600],
@@ -332,6 +344,18 @@ sources.VSS = [
   ["M9", 237.280, 241.600], ["M9", 237.280, 244.600], ["M9", 237.280, 247.600], ["M9", 237.280, 250.600], ["M9", 237.280, 253.600],
   ["M9", 242.680, 241.600], ["M9", 242.680, 244.600], ["M9", 242.680, 247.600], ["M9", 242.680, 250.600], ["M9", 242.680, 253.600],
   ["M9", 248.080, 241.600], ["M9", 248.080, 244.600], ["M9", 248.080, 247.600], ["M9", 248.080, 250.600], ["M9", 248.080, 253.600],
+  ["M9", 264.280, 25.600], ["M9", 264.280, 28.600], ["M9", 264.280, 31.600], ["M9", 264.280, 34.600], ["M9", 264.280, 37.600],
+  ["M9", 269.680, 25.600], ["M9", 269.680, 28.600], ["M9", 269.680, 31.600], ["M9", 269.680, 34.600], ["M9", 269.680, 37.600],
+  ["M9", 264.280, 68.800], ["M9", 264.280, 71.800], ["M9", 264.280, 74.800], ["M9", 264.280, 77.800], ["M9", 264.280, 80.800],
+  ["M9", 269.680, 68.800], ["M9", 269.680, 71.800], ["M9", 269.680, 74.800], ["M9", 269.680, 77.800], ["M9", 269.680, 80.800],
+  ["M9", 264.280, 112.000], ["M9", 264.280, 115.000], ["M9", 264.280, 118.000], ["M9", 264.280, 121.000], ["M9", 264.280, 124.000],
+  ["M9", 269.680, 112.000], ["M9", 269.680, 115.000], ["M9", 269.680, 118.000], ["M9", 269.680, 121.000], ["M9", 269.680, 124.000],
+  ["M9", 264.280, 155.200], ["M9", 264.280, 158.200], ["M9", 264.280, 161.200], ["M9", 264.280, 164.200], ["M9", 264.280, 167.200],
+  ["M9", 269.680, 155.200], ["M9", 269.680, 158.200], ["M9", 269.680, 161.200], ["M9", 269.680, 164.200], ["M9", 269.680, 167.200],
+  ["M9", 264.280, 198.400], ["M9", 264.280, 201.400], ["M9", 264.280, 204.400], ["M9", 264.280, 207.400], ["M9", 264.280, 210.400],
+  ["M9", 269.680, 198.400], ["M9", 269.680, 201.400], ["M9", 269.680, 204.400], ["M9", 269.680, 207.400], ["M9", 269.680, 210.400],
+  ["M9", 264.280, 241.600], ["M9", 264.280, 244.600], ["M9", 264.280, 247.600], ["M9", 264.280, 250.600], ["M9", 264.280, 253.600],
+  ["M9", 269.680, 241.600], ["M9", 269.680, 244.600], ["M9", 269.680, 247.600], ["M9", 269.680, 250.600], ["M9", 269.680, 253.600],
   ["M9", 280.480, 25.600], ["M9", 280.480, 28.600], ["M9", 280.480, 31.600], ["M9", 280.480, 34.600], ["M9", 280.480, 37.600],
   ["M9", 285.880, 25.600], ["M9", 285.880, 28.600], ["M9", 285.880, 31.600], ["M9", 285.880, 34.600], ["M9", 285.880, 37.600],
   ["M9", 291.280, 25.600], ["M9", 291.280, 28.600], ["M9", 291.280, 31.600], ["M9", 291.280, 34.600], ["M9", 291.280, 37.600],

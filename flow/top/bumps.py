@@ -3,12 +3,19 @@
 Each rail has a 16 um pad on a 43.2 um grid, and the two rails are staggered by
 half that grid in both directions. A pad feeds every strap of its rail that
 runs under it, at five points along each.
+
+Each cluster draws its current at the middle of its M6 supply pins. Over each
+cluster, the free sites of the pad column nearest that middle take pads of the
+rail whose own columns lie further away, so both rails have pads within a few
+um of the cluster middles.
 """
 import argparse
 import re
 
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
+parser.add_argument("--block-lef", help="LEF of the hardened cluster, for its size")
+parser.add_argument("--block", default="score_cluster")
 parser.add_argument("--pitch", type=float, default=43.2)
 parser.add_argument("--pad", type=float, default=16.0)
 arguments = parser.parse_args()
@@ -21,7 +28,10 @@ special = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")]
 straps = {}
 for block in re.split(r"\n\s*- ", special)[1:]:
     net = block.split()[0]
-    xs = {int(x) / units for x in re.findall(r"M9 \d+ \+ SHAPE STRIPE \( (\d+) \d+ \) \( \1 \d+ \)", block)}
+    found = re.findall(r"M9 (\d+) \+ SHAPE STRIPE \( (\d+) \d+ \) \( \2 \d+ \)", block)
+    # narrow pieces at the die edge would shift the pad grid
+    widest = max((int(width) for width, x in found), default=0)
+    xs = {int(x) / units for width, x in found if int(width) == widest}
     if xs:
         straps[net] = sorted(xs)
 if sorted(straps) != ["VDD", "VSS"]:
@@ -29,21 +39,42 @@ if sorted(straps) != ["VDD", "VSS"]:
 
 half = arguments.pitch / 2
 reach = arguments.pad / 2
+columns = {}
+rows = {}
 for net in ("VDD", "VSS"):
     shift = 0.0 if net == "VDD" else half
-    first = straps[net][0] + (half if net == "VSS" else 0.0)
+    first = straps[net][0] + shift
+    columns[net] = [first + index * arguments.pitch for index in range(int((die[2] - first) / arguments.pitch) + 1)]
+    first_row = reach + 2.0 + shift
+    rows[net] = [first_row + index * arguments.pitch for index in range(int((die[3] - reach - first_row) / arguments.pitch) + 1)]
+pads = {net: [(x, y) for x in columns[net] for y in rows[net]] for net in ("VDD", "VSS")}
+
+# extra pads over the clusters
+if arguments.block_lef:
+    lef = open(arguments.block_lef).read()
+    size = re.search(r"MACRO " + arguments.block + r"\b.*?SIZE ([\d.]+) BY ([\d.]+)", lef, re.S)
+    if not size:
+        raise SystemExit(f"no SIZE for {arguments.block} in {arguments.block_lef}")
+    block_size = (float(size.group(1)), float(size.group(2)))
+    placed = re.findall(r"- \S+ " + arguments.block + r" \+ (?:FIXED|PLACED) \( (\d+) (\d+) \) (\w+)", text)
+    if not placed:
+        raise SystemExit(f"no {arguments.block} placed in {arguments.def_file}")
+    for x, y, orient in placed:
+        left, bottom = int(x) / units, int(y) / units
+        width, height = block_size if orient in ("N", "S", "FN", "FS") else block_size[::-1]
+        middle = left + width / 2
+        near = min(("VDD", "VSS"), key=lambda net: min(abs(column - middle) for column in columns[net]))
+        other = "VSS" if near == "VDD" else "VDD"
+        column = min(columns[near], key=lambda column: abs(column - middle))
+        pads[other] += [(column, row) for row in rows[other] if bottom <= row <= bottom + height]
+
+for net in ("VDD", "VSS"):
     points = []
-    center_x = first
-    while center_x <= die[2]:
-        under = [x for x in straps[net] if abs(x - center_x) <= reach - 1.0]
-        y = reach + 2.0 + shift
-        while y + reach <= die[3]:
-            for x in under:
-                for step in range(-2, 3):
-                    offset = step * arguments.pad * 3 / 16
-                    points.append(f'["M9", {x:.3f}, {y + offset:.3f}]')
-            y += arguments.pitch
-        center_x += arguments.pitch
+    for center_x, center_y in sorted(set(pads[net])):
+        for x in [x for x in straps[net] if abs(x - center_x) <= reach - 1.0]:
+            for step in range(-2, 3):
+                offset = step * arguments.pad * 3 / 16
+                points.append(f'["M9", {x:.3f}, {center_y + offset:.3f}]')
     print(f"sources.{net} = [")
     for index in range(0, len(points), 5):
         print("  " + ", ".join(points[index:index + 5]) + ",")
