@@ -1,6 +1,6 @@
 # continuous integration: every step runs, each is reported, and the last line counts them
 CI_DIR := build/ci
-SIGNOFF_FUNCTION := lock,design,bench
+SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
 
 ci_step_model = python3 -m pytest -q tests/model
 ci_step_cluster_function = signoff run signoff/score_cluster.toml --only $(SIGNOFF_FUNCTION) --out $(CI_DIR)/signoff_cluster
