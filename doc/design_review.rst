@@ -9,8 +9,7 @@ port timing through further cases. Each finding gives its failing case, its
 severity, the fix in the design, and the test or run that covers it with its
 result. Testbench runs are named by their ``+test`` argument. Every one of
 them passed in the cluster's sign-off run of its second route
-(runs/cluster_route.rst), which runs the testbench through the top. A cover
-marked planned does not exist yet.
+(runs/cluster_route.rst), which runs the testbench through the top.
 
 First review
 ------------
@@ -138,8 +137,9 @@ with almost no bank conflicts (specification, Broadcast).
 Second review
 -------------
 
-The directed cases named for S1, S3, S4 and S5 are planned for the testbench
-and have no result yet. The existing runs named beside them passed.
+The directed cases for S1, S3, S4 and S5 are in the testbench's
+``handover``, ``marks`` and ``banks`` runs, and all pass on the frozen RTL
+(runs/verification.rst).
 
 .. list-table::
    :header-rows: 1
@@ -163,12 +163,12 @@ and have no result yet. The existing runs named beside them passed.
        holding the previous job's last document has started. The sequencer
        never offers ready to a model's first beat and to a possible job
        start in the same cycle, and where both wait the model goes first.
-     - Directed case (planned): a job's first document after reset before
-       any model beat, and again in mid-load with ``s_model_tvalid`` low
-       between beats 10 and 11. Both must complete, with the document
-       scored by that model. ``+test=models`` already covers a document
-       before any model, documents during a load with gaps, and a model
-       and a first document raised together in an idle block.
+     - ``+test=handover``: a job's first document after reset before any
+       model beat, and in a load paused after beat 10 for 2, 5 and 8
+       cycles. The document waits through the load, its first beat is
+       taken 4 cycles after the model's last, and it is scored with that
+       model. ``+test=models`` covers a model and a first document raised
+       together in an idle block. Pass.
    * - S2
      - high
      - With the top's port registers balanced against the cluster
@@ -202,12 +202,11 @@ and have no result yet. The existing runs named beside them passed.
        empty on a group-0 beat and complete on ``bc_last``, and mark slot 1
        empty on every pass start. Tree 1 is broadcast only after the pass
        start.
-     - Directed case (planned): model A of one tree, a one-document job,
-       then model B as soon as the block allows and a job under B, every
-       score equal to B's walk, repeated with A of two and of three trees.
-       ``+test=models`` covers a model between jobs with tree 0 prefetched.
-       The single-leaf tree 0 after a pass that a cluster sat out has no
-       case (planned).
+     - ``+test=handover``: model A of one, two and three trees, a
+       one-document job, then model B as soon as the block allows and a job
+       under B, six rounds, three with the score stream held. Every score
+       under B equals B's walk. Pass. The single-leaf tree 0 after a pass
+       that a cluster sat out has no directed case.
    * - S4
      - medium
      - Cluster 0 finishes its last tree and its scores start to leave. A
@@ -220,13 +219,15 @@ and have no result yet. The existing runs named beside them passed.
        every joined cluster has reported. A double-bit error marks the pass
        that uses the tree, and the prefetched tree 0 belongs to the next
        pass.
-     - Directed case (planned): a full pass in which one document of
-       cluster 3 meets a cycle of child links in the last tree, with every
-       score of that pass marked and none of its neighbours, and a
-       double-bit error in a prefetched tree 0 that marks only the pass that
-       uses it. ``+test=limits`` covers step-bound cycles with their
-       counters and marks, and ``+test=ecc`` double-bit errors through
-       ``ECC_INJECT``.
+     - ``+test=marks``: one document of cluster 3, then of clusters 2, 1
+       and 0, meets a cycle of child links in the last tree of the middle
+       of three passes. All 80 scores of that pass are marked, the
+       neighbouring passes are not, and ``BOUND_COUNT`` is 1. A double-bit
+       error in tree 0 marks all 240 scores of the faulty model's passes and
+       none under the clean models before and after. Pass. That the pass
+       running while a faulty tree 0 is prefetched stays unmarked cannot be
+       shown at the ports, because the stored error repeats on every
+       broadcast of tree 0.
    * - S5
      - high
      - Job 1 ends at document 5 of cluster 1 while the previous pass drains
@@ -238,24 +239,20 @@ and have no result yet. The existing runs named beside them passed.
      - After a job's last document no document is accepted until the pass
        that contains it has started. Every fill and every score drain
        starts at cluster 0.
-     - Directed case (planned): job J ends with 5 documents in cluster 0's
-       loading batch while a pass runs and job K follows at once, every
-       score correct, tags in arrival order and ``m_score_tlast`` on J's
-       last document. ``+test=stalls`` covers jobs of random length under
-       random back-pressure, and ``+test=workload`` the tag order over six
-       full passes.
+     - ``+test=handover``: job J ends with 5 documents in cluster 0's
+       loading batch while a pass runs and job K follows at once, once
+       plain and once with 40% stalls. Every score is right, tags leave in
+       arrival order and ``m_score_tlast`` is on J's last document only.
+       Pass.
 
 Other checks
 ------------
 
 The four-state reset simulation (``make reset-sim``) keeps every control
-output of the cluster known after reset on the RTL, synthesized and routed
-netlists, and a cluster without the reset of ``sc_error`` fails it. The top
-failed on ``m_score_tlast`` and ``m_score_tuser``, which took the unreset
-queue entry between beats (runs/scan_and_reset_sim.rst). Both are now
-cleared between beats, and the run has not been repeated on the changed
-design. The gate simulation of the cluster's sign-off run passed every
-testbench run on the synthesized and the final netlist from three random
-starts and from all ones. The cluster's mutants stay open at 80% caught
-against 85% (``signoff/pending``). The top's sign-off run has not been
-recorded.
+output of both levels known after reset on the RTL, synthesized and routed
+netlists, and a cluster without the reset of ``sc_error`` fails it. The
+scan shift simulation (``make scan-sim``) shifts every chain of both placed
+and routed levels at its traced length with no SRAM enable rising
+(runs/scan_and_reset_sim.rst). Gate simulation passes at both levels, both
+mutant bars are met at both levels, and line coverage is 100% at both
+(runs/verification.rst).
