@@ -118,6 +118,24 @@ standard-cell area of the level's own logic.
      -
      -
      -
+   * - top_route, M7 every 2.7 um, clock star and taps
+     - top
+     - sign-off
+     - +57.5
+     - 0
+     - +11.6 (FF)
+     - none
+     - 0
+     - 3,277
+   * - top_route, cluster grid, far-rail pads, slew repair after the tree
+     - top
+     - sign-off
+     - +92.8
+     - 0
+     - +10.8 (FF)
+     - none
+     - 1 (deck)
+     - 3,292.2
 
 Records:
 
@@ -136,3 +154,5 @@ Records:
      - the first placed top: die, channels, port paths
    * - ``size.rst``
      - cell counts at first synthesis, the choice of LANES, placement of both levels
+   * - ``top_route.rst``
+     - the routed top: clock trunk and taps, routing, grid and static drop, sign-off

@@ -13,16 +13,16 @@ score_cluster,synth_cells,10589
 score_cluster,timed_endpoints,12276
 score_cluster,wire_length_um,148210
 tree_scorer,bench_tree_cycles,50.32
-tree_scorer,cell_area_um2,3277
+tree_scorer,cell_area_um2,3292.19
 tree_scorer,core_area_um2,55566.3
 tree_scorer,die_area_um2,82774.9
 tree_scorer,excepted_endpoints,24
 tree_scorer,exceptions,6
-tree_scorer,hold_slack_ns,0.011645
+tree_scorer,hold_slack_ns,0.010797
 tree_scorer,max_delays_ns,1
 tree_scorer,period_ns,1
-tree_scorer,power_mw,480.797
-tree_scorer,setup_slack_ns,0.057481
+tree_scorer,power_mw,480.704
+tree_scorer,setup_slack_ns,0.092765
 tree_scorer,synth_cells,14477
 tree_scorer,timed_endpoints,21894
-tree_scorer,wire_length_um,324518
+tree_scorer,wire_length_um,323644

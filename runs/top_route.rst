@@ -276,3 +276,109 @@ Open items
   300 ps limit. At the pin they are 270.8 and 269.1 ps.
 * Flat timing across both levels was not run on this layout. The levels check
   waits on a passing whole run of the cluster.
+
+Cluster grid, far-rail pads and early slew repair
+-------------------------------------------------
+
+The drop map of the layout above has its worst nodes on the clusters' M6
+supply pins, where the analysis injects each cluster's 110.2 mW at the middle
+of every pin (up to 9.8 mA a pin). From there the current ran along the 0.288 um
+pin to the nearest M7 strap of its net, which the die-wide 2.7 um pattern put
+0.32 um from the middle on the west VDD pins, 0.81 um on the east VDD pins and
+0.54 to 1.03 um on VSS. It then ran along M7 to an M8 strap up to 2.7 um away,
+because the M8 pitch (5.4 um) drifts against the pins' pitch (5.504 um).
+
+Each cluster now has M7 and M8 straps of its own in ``cluster_grid``, and the
+core grid is cut from the cluster and its 1.5 um halo as before. The M7 straps
+keep the 2.7 um pitch, with a VSS and a VDD strap 0.4 um either side of the
+pins' middle (46.872 um from the cluster edge in both orientations). The M8
+straps follow the pins' pitch, each over one M6 pin of its own net, so the via
+stack from M6 to M8 stands where the pin takes its current.
+
+This brought VDD to 1.47%, but VSS only to 2.45% (16.4 to 17.2 mV at all four
+clusters). The rest of the VSS drop is the lateral run on M8 to the pads: the
+VDD pad columns lie 2.4 um (west) and 6.9 um (east) from the cluster middles,
+and the VSS columns 16.5 and 17.4 um. Over each cluster, the free sites of the
+bump grid on the column nearest its middle now hold pads of the far rail,
+three VSS pads a cluster, each 21.6 um from the VDD pads above and below it.
+``flow/top/bumps.py`` adds them when given the cluster LEF (``--block-lef``).
+It now takes the pad grid from the full-width M9 straps alone, because the new
+grid leaves a narrow VSS M9 piece at the west edge, which moved every VSS pad
+by 3.3 um.
+
+The slew miss came from the clock stage, not from placement. After placement
+the queue net had a ``BUFx2`` and 70 ps of slew. The setup repair behind the
+tree took out 731 buffers on paths that met, which left that net at 477 ps in
+the placement estimate, 301 ps on the global routes and 342.5 ps extracted,
+so the repair on the global routes never saw it. The clock stage now runs
+``repair_design`` with a 15% slew margin between setup and hold repair. In
+this run it buffered one net, the queue net of another bit (``_23068_/B2``
+and three more at 430 ps without it), and the router ended with no marker.
+
+.. list-table:: Sign-off figures before and after (``signoff run --only ir,power,grid,electrical,routing,slack,clocks``)
+   :header-rows: 1
+
+   * - figure
+     - before
+     - cluster grid
+     - cluster grid, far-rail pads, slew repair
+   * - static drop, VDD
+     - 2.06% (14.4 mV, ``u_cluster_ne``)
+     - 1.47% (10.3 mV, ``u_cluster_se``)
+     - 1.47% (10.3 mV, ``u_cluster_se``)
+   * - static drop, VSS
+     - 2.69% (18.8 mV, ``u_cluster_nw``)
+     - 2.45% (17.2 mV, ``u_cluster_sw``)
+     - 1.68% (11.8 mV, ``u_cluster_ne``)
+   * - worst slew, func at SS
+     - 352.7 ps (``_22720_/B2``)
+     - 241.4 ps (``load_slew4958/A``)
+     - 241.4 ps
+   * - router markers, global route overflow
+     - 0, none
+     - 0, none
+     - 0, none
+   * - setup slack at SS, hold slack at FF
+     - +57.5 ps, +11.6 ps
+     - +92.8 ps, +10.8 ps
+     - +92.8 ps, +10.8 ps
+   * - power
+     - 480.8 mW
+     - 480.7 mW
+     - 480.7 mW
+
+The last two columns are one layout. The pads change only the feed points in
+``signoff/tree_scorer.toml``. The flow's own extracted timing of that layout::
+
+   func  SS  setup +85.1 ps   hold +53.6 ps
+   func  TT  setup +212.8 ps  hold +32.9 ps
+   func  FF  setup +272.2 ps  hold +15.7 ps
+   shift SS  setup +818.8 ps  hold +53.6 ps
+   shift FF  setup +911.9 ps  hold +15.7 ps
+
+Global routing ended with no overflow (8.5% of the tracks used, tightest at
+(106.0, 53.6) um), and the detailed route fell from 2,783 violations to none.
+The route picture above was not redrawn for this layout.
+
+The extra pads depart from the plain 43.2 um grid of each rail that the
+specification describes. They sit on sites that the staggered grid leaves
+free, with 5.6 um between their edges and those of the VDD pads above and
+below, where the grid's own pads of the two rails are 6.3 um apart.
+
+The whole run (``signoff run signoff/tree_scorer.toml --record``) on this
+layout passes 27 checks, ir, electrical, routing, lvs, slack, clocks and power
+among them, with setup +92.8 ps at SS, hold +10.8 ps at FF and a standard-cell
+area of 3,292.2 um2. It fails drc on one marker that the earlier layout did not
+have::
+
+   FAIL  drc          3 of 4 items passed
+         fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1
+         along the direction perpendicular to the M1 length' at (141.56, 34.70)
+   OPEN  levels       0 of 1 items passed
+   SIGNOFF FAIL tree_scorer (not signed off): 27 passed; failed: drc; open: levels
+
+The marker is a pin access of the detailed route among the score collector's
+adder cells in the spine, away from the grid. The router's own check and the
+routing check find nothing there. It stands in ``signoff/pending`` and was not
+worked on. The drop and slew items listed as open above are closed by this
+layout.
