@@ -156,3 +156,11 @@ Records:
      - cell counts at first synthesis, the choice of LANES, placement of both levels
    * - ``top_route.rst``
      - the routed top: clock trunk and taps, routing, grid and static drop, sign-off
+   * - ``flat_timing.rst``, ``flat_timing_ports.csv``
+     - flat timing across both levels in the four contexts, and the per-port slack before the rebudget
+   * - ``scan_and_reset_sim.rst``
+     - the scan shift through every chain of both levels, and the four-state reset simulation
+   * - ``verification.rst``
+     - the testbench's runs, the second review's directed cases, mutants, coverage and gate simulation
+   * - ``signoff.csv``
+     - the main figures of the last recorded whole sign-off run of each level, written by the sign-off command

@@ -372,3 +372,16 @@ The insertion at SS rose by 9 ps with the new placement, and the views in
 Not checked: the drop under switching (only the static drop is judged), and
 current density, for which ASAP7 gives no limit. The picture above still
 shows the first route.
+
+Whole run on the frozen RTL
+---------------------------
+
+With the testbench's added runs, the whole sign-off run of the cluster on
+this layout ends::
+
+   PASS  mutants      2 of 2 items passed
+   PASS  record       15 of 15 items passed
+   SIGNOFF PASS score_cluster: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Four mutants survive, with the reasons in ``verification.rst``, and the
+deck ran on 36 of the die's 120 windows.
