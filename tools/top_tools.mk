@@ -9,4 +9,4 @@ TOP_HOOKS := tools/top_hooks.tcl
 top_pnr_run = env $(3) THREADS=$(TOP_THREADS) LAYOUT_HOOKS=$(TOP_HOOKS) taskset -c $(TOP_CPUS) $(PNR) -exit $(1) > $(2) 2>&1
 
 # equivalence of the cluster's last CI netlist with its RTL: placed database, synthesis stages, RTL
-eqcheck_cluster_run = THREADS=$(TOP_THREADS) taskset -c $(TOP_CPUS) sh tools/eqcheck_cluster.sh $(1) $(2) $(3)
+equiv_cluster_run = THREADS=$(TOP_THREADS) taskset -c $(TOP_CPUS) sh tools/eqcheck_cluster.sh $(1) $(2) $(3)
