@@ -135,6 +135,6 @@ floorplan-check-bad:
 	fi
 
 # the cluster's netlist after global placement, scan flops in, against its RTL
-.PHONY: eqcheck-cluster
-eqcheck-cluster: cluster-place
-	$(call eqcheck_cluster_run,$(CLUSTER_DIR)/place.odb,$(CLUSTER_DIR)/stages,$(CLUSTER_RTL))
+.PHONY: equiv-cluster
+equiv-cluster: cluster-place
+	$(call equiv_cluster_run,$(CLUSTER_DIR)/place.odb,$(CLUSTER_DIR)/stages,$(CLUSTER_RTL))
