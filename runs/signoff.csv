@@ -21,7 +21,7 @@ tree_scorer,exceptions,6
 tree_scorer,hold_slack_ns,0.010797
 tree_scorer,max_delays_ns,1
 tree_scorer,period_ns,1
-tree_scorer,power_mw,480.704
+tree_scorer,power_mw,481.216
 tree_scorer,setup_slack_ns,0.092765
 tree_scorer,synth_cells,14477
 tree_scorer,timed_endpoints,21894
