@@ -538,8 +538,8 @@ not met. No path runs from a port register straight to a cluster port.
    * - to each cluster clock pin
      - 300 ps
      - about 200 ps
-     - 261.4 to 270.8 ps at the pin (runs/top_route.rst), 294.2 to
-       303.7 ps at the cluster's first clock buffer (``make clock-check``)
+     - 261.4 to 270.8 ps at the pin (runs/top_route.rst), 290.2 to
+       301.7 ps at the cluster's first clock buffer (``make clock-check``)
    * - from a cluster clock pin to its flops and macros
      - 250 ps
      - about 230 ps
@@ -548,11 +548,11 @@ not met. No path runs from a port register straight to a cluster port.
    * - to any flop or macro clock pin, every copy
      - 595 ps
      - about 430 ps
-     - 475.5 ps (``make clock-check``)
+     - 473.5 ps (``make clock-check``)
    * - to the top's port registers
      - 330 ps
      - 300 to 330 ps
-     - 429.6 ps mean, 432.7 ps latest (``make clock-check``)
+     - 428.9 ps mean, 433.3 ps latest (``make clock-check``)
    * - to the other top registers and the store SRAMs
      - 595 ps
      - about 380 ps
@@ -561,13 +561,13 @@ not met. No path runs from a port register straight to a cluster port.
 Skew is the difference in clock arrival between the launching and the
 capturing register or macro of a path, timed flat across both levels and
 every copy, at the slow and the fast corner. It must not exceed 100 ps. As
-built it is 85.8 ps for setup and 80.5 ps for hold at SS, and 50.7 ps and
-52.6 ps at FF (``make clock-check`` on the final layouts).
+built it is 96.3 ps for setup and 77.7 ps for hold at SS, and 56.7 ps and
+48.4 ps at FF (``make clock-check`` on the final layouts).
 
 These figures are rules for the clock tree work, checked on the routed
 design, flat, in all four copies by ``make clock-check``. That check reads
 the cluster's insertion at the output of its first clock buffer, where SW and
-NW arrive at 303.7 ps and 302.5 ps and fail the 300 ps limit. Every clock pin
+NW arrives at 301.7 ps and fails the 300 ps limit. Every clock pin
 of the tree must also meet the sign-off slew limit.
 
 Power
@@ -802,9 +802,10 @@ output pin, that gives the latest clock arrival in the table, and the
 register port sets the limit of 330 ps for every port register.
 
 The second reference is not met. In the final layouts the port registers
-are clocked 429.6 ps after the port edge on average at SS, and the worst
-output misses its delay counted from the port edge by 272.6 ps at SS
-(``reg_ack``) and 73.1 ps at TT, and meets it by 39.9 ps at FF
+are clocked 428.9 ps after the port edge on average at SS, and the worst
+output misses its delay counted from the port edge by 297.5 ps at SS
+(``s_model_tready``) and 72.5 ps at TT (``reg_ack``), and meets it by 42.6 ps
+at FF
 (``make clock-check``). The path from a port register's clock pin to its
 output pin is also longer than planned, 376 ps for ``s_model_tready`` and
 233 ps for ``reg_rdata[3]`` in the first flat run (runs/flat_timing.rst), so
@@ -1078,7 +1079,7 @@ and 10 comes nearest.
      - runs/cluster_route.rst
    * - insertion to the top's port registers
      - 330 ps at most
-     - 429.6 ps mean
+     - 428.9 ps mean
      - ``make clock-check``
    * - insertion to the other top registers
      - 380 ps (estimate)
@@ -1099,10 +1100,10 @@ Open items
    * - item
      - state
    * - outputs timed from the port edge, port registers within 330 ps
-     - missed by up to 272.6 ps at SS, port registers at 429.6 ps mean
+     - missed by up to 297.5 ps at SS, port registers at 428.9 ps mean
        (``make clock-check``)
    * - insertion to the cluster clock pins, as the clock check reads it
-     - 303.7 ps at SW and 302.5 ps at NW against 300 ps, at the cluster's
+     - 301.7 ps at NW against 300 ps, at the cluster's
        first clock buffer (``make clock-check``)
    * - cluster port budgets
      - the one revision is not yet applied
