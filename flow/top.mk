@@ -38,7 +38,7 @@ top_layout = $(call top_pnr_run,flow/top/$(1).tcl,$(TOP_DIR)/$(1).log,$(top_env)
 top_corners = $(call top_layout,$(1),CORNERS="SS FF") && $(call log_check,$(TOP_DIR)/$(1).log)
 
 .PHONY: top top-synth top-floorplan top-scan top-place top-timing top-picture floorplan-check floorplan-check-bad \
-	top-clock top-groute top-route top-final top-gds top-final-timing top-route-picture
+	top-clock top-groute top-route top-eco top-final top-gds top-final-timing top-route-picture
 
 top: top-gds top-final-timing
 
@@ -79,8 +79,13 @@ top-route: top-groute
 	$(call top_stage,route,$(TOP_DIR)/groute.odb $(TOP_TCL) flow/top/route.tcl, \
 		$(TOP_DIR)/route.odb,$(call top_corners,route))
 
-top-final: top-route
-	$(call top_stage,final,$(TOP_DIR)/route.odb $(TOP_TCL) flow/top/final.tcl, \
+# the router's pin access at each deck marker, rerouted
+top-eco: top-route
+	$(call top_stage,eco,$(TOP_DIR)/route.odb $(TOP_TCL) flow/top/eco.tcl, \
+		$(TOP_DIR)/eco.odb,$(call top_layout,eco) && $(call log_check,$(TOP_DIR)/eco.log))
+
+top-final: top-eco
+	$(call top_stage,final,$(TOP_DIR)/eco.odb $(TOP_TCL) flow/top/final.tcl, \
 		$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v,$(call top_layout,final) && $(call log_check,$(TOP_DIR)/final.log))
 
 # the GDS is merged in KLayout, four cluster copies from the cluster's own GDS

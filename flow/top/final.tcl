@@ -1,7 +1,7 @@
 source flow/top/load.tcl
 source flow/top/settings.tcl
 
-read_stage route
+read_stage eco
 filler_placement $top_fill_cells
 global_connect
 check_placement
