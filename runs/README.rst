@@ -136,6 +136,15 @@ standard-cell area of the level's own logic.
      - none
      - 1 (deck)
      - 3,292.2
+   * - top_route, pin access ECO on the deck's V0 marker
+     - top
+     - sign-off
+     - +92.8
+     - 0
+     - +10.6 (FF)
+     - none
+     - 0
+     - 3,292.2
 
 Records:
 
@@ -155,7 +164,7 @@ Records:
    * - ``size.rst``
      - cell counts at first synthesis, the choice of LANES, placement of both levels
    * - ``top_route.rst``
-     - the routed top: clock trunk and taps, routing, grid and static drop, sign-off
+     - the routed top: clock trunk and taps, routing, grid and static drop, sign-off, the pin access ECO
    * - ``flat_timing.rst``, ``flat_timing_ports.csv``
      - flat timing across both levels in the four contexts, and the per-port slack before the rebudget
    * - ``scan_and_reset_sim.rst``

@@ -18,11 +18,11 @@ tree_scorer,core_area_um2,55566.3
 tree_scorer,die_area_um2,82774.9
 tree_scorer,excepted_endpoints,24
 tree_scorer,exceptions,6
-tree_scorer,hold_slack_ns,0.010797
+tree_scorer,hold_slack_ns,0.010649
 tree_scorer,max_delays_ns,1
 tree_scorer,period_ns,1
 tree_scorer,power_mw,481.216
 tree_scorer,setup_slack_ns,0.092765
 tree_scorer,synth_cells,14477
 tree_scorer,timed_endpoints,21894
-tree_scorer,wire_length_um,323644
+tree_scorer,wire_length_um,323640

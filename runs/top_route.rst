@@ -382,3 +382,78 @@ adder cells in the spine, away from the grid. The router's own check and the
 routing check find nothing there. It stands in ``signoff/pending`` and was not
 worked on. The drop and slew items listed as open above are closed by this
 layout.
+
+Pin access ECO
+--------------
+
+The drc marker of the layout above is a pin access of net ``_03288_`` (``QN``
+of ``u_score_collector.receive_left_q[2]``) at ``_21612_/A1``, an ``AO21x1``
+of the collector's adder placed at (141.48, 34.56) um. The router joined two
+of the net's M1 to M2 vias, at y = 34.605 and 34.713 um, by an M1 jog at
+x = 141.561 um that runs across the pin's horizontal M1 bar, exactly over the
+cell's V0 (141.552 to 141.570 um by 34.686 to 34.704 um). Across the bar the
+M1 then reaches past the cut, which the deck reads as a V0 narrower than its
+M1 (V0.M1.AUX.3). The cut lies inside the cell, so neither the router's own
+check nor the routing check of sign-off sees it. The deck alone, run on a
+10 um window of the GDS around the spot, gave the same marker.
+
+The ``eco`` stage (``flow/top/eco.tcl``) runs on the routed database between
+the route and the final stage. For each marker it finds the signal pin whose
+M1 holds the point, places M1 keepouts one pitch (36 nm) deep on both sides of
+the bar in the cut's column, destroys the net's wires and routes the net again
+with incremental global routing and the detailed router. The keepouts are
+removed before the database is written. The stage fails when no signal pin
+lies at a marker or when the router leaves a marker. Without the keepouts the
+rerouted net took the same jog. With them the router enters the pin by a via
+on its vertical M1 at (141.507, 34.605) um, and no M1 wire is drawn. The stage
+takes about 30 s, most of it in the detailed router.
+
+.. list-table:: The layout before and after the ECO
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - deck on the 10 um window, V0.M1.AUX.3
+     - 1, at (141.56, 34.70)
+     - 0
+   * - deck on the 10 um window, all other markers
+     - 4,234
+     - 4,233, one M1.S.4-5 at the end of the jog gone, none new
+   * - router markers
+     - 0
+     - 0
+   * - flow timing, func at SS, setup and hold
+     - +85.1 ps, +53.6 ps
+     - +85.1 ps, +53.6 ps
+   * - flow timing, func at FF, setup and hold
+     - +272.2 ps, +15.7 ps
+     - +271.9 ps, +15.7 ps
+   * - worst paths through ``_03288_``, SS setup and hold
+     - +105.4 ps, +84.0 ps
+     - +105.4 ps, +84.0 ps
+   * - worst paths through ``_03288_``, FF setup and hold
+     - +555.6 ps, +33.2 ps
+     - +555.6 ps, +33.2 ps
+
+The other markers of the window lie on its cut edges or in rules that stock
+blocks break, and are the same in both GDS files.
+
+With the stage in ``make top``, the layout was rebuilt from the route stage to
+the GDS. Sign-off's drc, routing, lvs and slack checks on it
+(``signoff run signoff/tree_scorer.toml --only drc,routing,lvs,slack``) found no
+V0.M1.AUX.3 marker and failed only on the pending row, which then had nothing
+under it. The row was removed, and the whole run
+(``signoff run signoff/tree_scorer.toml --record``) signs the layout off::
+
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 173 of the die's 864 windows; --seed draws others
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS tree_scorer: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +92.8 ps at SS, as before, and hold at FF goes from +10.8 ps to
++10.6 ps. The markers in rules that stock blocks break rose by one, to
+423,489. The deck still sees 173 of the 864 windows, so a jog of the same kind
+elsewhere in the die is not ruled out. A run of the rule alone over the whole
+die ended after 9 minutes without writing its report, and was not repeated.
