@@ -107,7 +107,7 @@ First review
        centre, with a hand-built star to the cluster pins, on M6 and M7 at
        0.16 um width and 0.144 um spacing.
      - ``make clock-check`` on the final layouts: the latest clock pin
-       arrives at 473.5 ps at SS against 595 ps. The cluster pins see
+       arrives at 473.6 ps at SS against 595 ps. The cluster pins see
        261.4 to 270.8 ps (runs/top_route.rst), but the check reads 290.2 to
        301.7 ps at each cluster's first clock buffer and fails 300 ps at NW.
        Open.
@@ -181,9 +181,9 @@ The directed cases for S1, S3, S4 and S5 are in the testbench's
        and dropped, because the hold padding that the outputs then needed
        cost more than the early clock gained. Input hold is counted from the
        mean arrival, and the specification states the sender's hold time.
-     - ``make clock-check`` on the final layouts: port registers at 428.9 ps
+     - ``make clock-check`` on the final layouts: port registers at 428.7 ps
        mean against 330 ps, outputs from the port edge missing by up to
-       297.5 ps at SS (``s_model_tready``) and 72.5 ps at TT, and meeting at FF.
+       297.2 ps at SS (``s_model_tready``) and 72.5 ps at TT, and meeting at FF.
        Open.
    * - S3
      - high

@@ -548,11 +548,11 @@ not met. No path runs from a port register straight to a cluster port.
    * - to any flop or macro clock pin, every copy
      - 595 ps
      - about 430 ps
-     - 473.5 ps (``make clock-check``)
+     - 473.6 ps (``make clock-check``)
    * - to the top's port registers
      - 330 ps
      - 300 to 330 ps
-     - 428.9 ps mean, 433.3 ps latest (``make clock-check``)
+     - 428.7 ps mean, 433.1 ps latest (``make clock-check``)
    * - to the other top registers and the store SRAMs
      - 595 ps
      - about 380 ps
@@ -561,8 +561,8 @@ not met. No path runs from a port register straight to a cluster port.
 Skew is the difference in clock arrival between the launching and the
 capturing register or macro of a path, timed flat across both levels and
 every copy, at the slow and the fast corner. It must not exceed 100 ps. As
-built it is 96.3 ps for setup and 77.7 ps for hold at SS, and 56.7 ps and
-48.4 ps at FF (``make clock-check`` on the final layouts).
+built it is 95.7 ps for setup and 78.3 ps for hold at SS, and 56.1 ps and
+49.1 ps at FF (``make clock-check`` on the final layouts).
 
 These figures are rules for the clock tree work, checked on the routed
 design, flat, in all four copies by ``make clock-check``. That check reads
@@ -802,9 +802,9 @@ output pin, that gives the latest clock arrival in the table, and the
 register port sets the limit of 330 ps for every port register.
 
 The second reference is not met. In the final layouts the port registers
-are clocked 428.9 ps after the port edge on average at SS, and the worst
-output misses its delay counted from the port edge by 297.5 ps at SS
-(``s_model_tready``) and 72.5 ps at TT (``reg_ack``), and meets it by 42.6 ps
+are clocked 428.7 ps after the port edge on average at SS, and the worst
+output misses its delay counted from the port edge by 297.2 ps at SS
+(``s_model_tready``) and 72.5 ps at TT (``reg_ack``), and meets it by 42.5 ps
 at FF
 (``make clock-check``). The path from a port register's clock pin to its
 output pin is also longer than planned, 376 ps for ``s_model_tready`` and
@@ -1079,7 +1079,7 @@ and 10 comes nearest.
      - runs/cluster_route.rst
    * - insertion to the top's port registers
      - 330 ps at most
-     - 428.9 ps mean
+     - 428.7 ps mean
      - ``make clock-check``
    * - insertion to the other top registers
      - 380 ps (estimate)
@@ -1100,7 +1100,7 @@ Open items
    * - item
      - state
    * - outputs timed from the port edge, port registers within 330 ps
-     - missed by up to 297.5 ps at SS, port registers at 428.9 ps mean
+     - missed by up to 297.2 ps at SS, port registers at 428.7 ps mean
        (``make clock-check``)
    * - insertion to the cluster clock pins, as the clock check reads it
      - 301.7 ps at NW against 300 ps, at the cluster's
