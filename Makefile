@@ -2,6 +2,7 @@ include tools/tools.mk
 -include flow/top.mk
 -include flow/check.mk
 -include flow/sim.mk
+-include flow/handoff.mk
 include ci.mk
 include signoff.mk
 
@@ -13,7 +14,7 @@ CLUSTER := score_cluster
 CLUSTER_DIR := build/$(CLUSTER)
 CLUSTER_RTL ?= $(sort $(wildcard rtl/cluster/*.sv)) rtl/lib/node_bank.sv rtl/lib/lane_memory.sv rtl/lib/clock_gate.sv
 CLUSTER_MACROS := fakeregfile_128x64 fakeregfile_64x64
-CLUSTER_SDC := constraints/$(CLUSTER)/func.sdc constraints/$(CLUSTER)/shift.sdc
+CLUSTER_SDC := constraints/$(CLUSTER)/func.sdc constraints/$(CLUSTER)/shift.sdc constraints/$(CLUSTER)/budgets.tcl
 COMMON_TCL := $(sort $(wildcard flow/common/*.tcl))
 CLUSTER_SETTINGS := flow/cluster/settings.tcl
 
@@ -134,3 +135,9 @@ cluster-picture: cluster-detail
 ci-cluster: cluster-place
 	$(call cluster_timing,place,func)
 	$(call cluster_timing,place,shift)
+
+# the one revision of the cluster port budgets, from the first flat timing's
+# per-port table; its output is committed
+.PHONY: rebudget
+rebudget:
+	python3 flow/budget/rebudget.py --ports runs/flat_timing_ports_before.csv --out constraints/$(CLUSTER)/budgets.tcl

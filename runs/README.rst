@@ -165,7 +165,7 @@ Records:
      - cell counts at first synthesis, the choice of LANES, placement of both levels
    * - ``top_route.rst``
      - the routed top: clock trunk and taps, routing, grid and static drop, sign-off, the pin access ECO
-   * - ``flat_timing.rst``, ``flat_timing_ports.csv``
+   * - ``flat_timing.rst``, ``flat_timing_ports_before.csv``
      - flat timing across both levels in the four contexts, and the per-port slack before the rebudget
    * - ``scan_and_reset_sim.rst``
      - the scan shift through every chain of both levels, and the four-state reset simulation

@@ -5,10 +5,10 @@ Flat timing reads the final DEF of each level, extracts both with the kit's
 one set of rules, and gives each of the four copies the cluster's parasitics
 by ``read_spef -path``. Setup is timed at SS and hold at FF, in ``func`` and
 in ``shift``, one corner a session, with the clock propagated. ``make checks``
-ran it, and ``make flat-timing FLAT_CSV=runs/flat_timing_ports.csv`` wrote the
+ran it, and ``make flat-timing FLAT_CSV=runs/flat_timing_ports_before.csv`` wrote the
 per-port table.
 
-The per-port table (``flat_timing_ports.csv``) is the record before the one
+The per-port table (``flat_timing_ports_before.csv``) is the record before the one
 rebudget. Each cluster port's slack is split at its pin against the cluster's
 own port delays, counted from the mean clock arrival at that copy's
 registers. The capturing side carries the setup time and the uncertainty, and
