@@ -540,7 +540,7 @@ the cluster next to its pin. Times below count at the cluster's pins.
    * - ``sc_doc``
      - out
      - 5
-     - with ``sc_valid``: document number ``p``
+     - with ``sc_valid``: document number ``p``, from which the top forms the score's tag
    * - ``sc_score``
      - out
      - 32
@@ -600,6 +600,8 @@ in order 0 to ``n - 1``. Each ``sc_ready`` pulse gives the cluster one
 credit, and the cluster sends one score (``sc_valid`` for one cycle) in a
 cycle in which it has a credit, at most one a cycle. The top gives exactly
 ``n`` credits, the first not before ``st_pass_done``. The cluster is ready
-for the next ``ctl_pass_start`` one cycle after its last ``sc_valid``.
+for the next ``ctl_pass_start`` one cycle after its last ``sc_valid``. The
+top tags each score with the tag of the batch's document 0 plus ``sc_doc``,
+so ``sc_doc`` must be the number of the document that the score belongs to.
 ``sc_error`` holds the pass's step-bound flag from ``st_pass_done`` until the
 last score is sent.

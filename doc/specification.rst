@@ -82,7 +82,7 @@ Levels and units
    * - top
      - ``score_collector``
      - drains the clusters in order, adds ``BASE_SCORE``, marks errors,
-       numbers the scores
+       tags the scores
    * - top
      - ``score_slice``
      - score port registers
@@ -92,7 +92,7 @@ Levels and units
        and status
    * - top
      - ``reset_sync``
-     - three two-flop reset synchronizers
+     - six two-flop reset synchronizers
    * - cluster
      - ``node_window``
      - four 64x64 banks holding two tree slots
@@ -156,8 +156,10 @@ Operation
 Port registers
 ~~~~~~~~~~~~~~
 
-Every input of the four interfaces is registered at its pin, and every ready,
-valid and acknowledge output leaves from a register. A transfer on an input
+Every input of the four interfaces is registered at its pin, and every data
+output leaves straight from a register. Every ready, valid and acknowledge
+output leaves from a register through one AND gate, whose other input is a
+reset synchronizer that drives nothing else. A transfer on an input
 stream is decided at the top from the registered ``tvalid`` and a registered
 copy of the block's own ``tready``, one cycle after the edge at which it
 took place.
@@ -251,9 +253,8 @@ The sequencer then pulses ``ctl_pass_start`` to every cluster, with
 cluster swaps its loading and active halves and scores trees 0 to
 ``ctl_trees - 1`` in turn, tree ``t`` from slot ``t mod 2`` once that slot is
 complete. A cluster starts its next tree by itself as soon as all its active
-documents have finished the current one and the other slot is complete, and
-its lanes issue two cycles after the last step. ``PASS_COUNT`` counts pass
-starts.
+documents have finished the current one and the other slot is complete, at
+the cost given in `Tree change`_. ``PASS_COUNT`` counts pass starts.
 
 The sequencer broadcasts tree 1 of a pass only after ``ctl_pass_start``,
 because the pass start clears slot 1. Tree 0 of the next pass is broadcast
@@ -328,6 +329,29 @@ the active set for the rest of the tree. Its lane then issues only for its
 other document, whose retries no longer wait for a shared issue cycle. A
 cluster has finished a tree when every active document has left the set.
 
+Tree change
+~~~~~~~~~~~
+
+The tree barrier sees the step that retires the last active document of
+tree ``t`` in the cycle of that step. When slot ``(t+1) mod 2`` is already
+complete, ``tree_start`` is registered in the next cycle and the lanes issue
+the first requests of tree ``t+1`` in the cycle after that. A tree change
+therefore takes two cycles from the last step of tree ``t`` to the first
+issue of tree ``t+1``, and every tree of a pass after the first adds these
+two cycles to the pass.
+
+When the slot is not yet complete, the cluster waits for it. The slot is
+marked complete in the cycle after the bank write of its last beat, and the
+first issue follows two cycles after that, three cycles after the bank
+write. In both cases tree ``t+1`` issues first two cycles after the later of
+the last step of tree ``t`` and the first cycle in which its slot is
+complete.
+
+Tree 0 starts in the same way from the pass start. Its first issue comes 5
+cycles after the cycle in which the sequencer's ``ctl_pass_start`` is high:
+the cluster port's register, the cluster's pin register, the set-up cycle of
+the cluster's control, ``tree_start`` and the issue.
+
 Step bound
 ~~~~~~~~~~
 
@@ -367,16 +391,26 @@ Each cluster reports its step-bound flag on ``sc_error`` with
 cluster has reported. It then drains cluster 0, 1, 2 and 3 in turn, giving
 each joined cluster exactly ``n`` credits for its ``n`` documents, at most
 one a cycle and only while its queue of 16 has room for every score in
-flight. Scores therefore leave in arrival order. Each score is selected,
-``BASE_SCORE`` is added, and the result enters the queue.
+flight. Scores therefore leave in arrival order. Each score is selected
+together with its ``sc_doc``, then ``BASE_SCORE`` is added and the tag is
+formed, and score and tag enter the queue.
 
-The collector numbers the scores as they leave. Its tag counter takes
-``NEXT_TAG`` when that register is written while idle and adds one for each
-score sent, so each score carries its document's arrival number.
-``NEXT_TAG`` itself counts the documents that start, so that it reads as the
-tag of the next document. ``m_score_tlast`` marks the job's last document,
-and ``m_score_tuser[0]`` marks every score of a pass with an error. Both are
-0 while ``m_score_tvalid`` is low.
+A tag register in the collector holds the tag of document 0 of the cluster
+being drained. It is loaded from ``NEXT_TAG`` when that register is written
+while idle, and it adds each cluster's document count when the drain moves
+on from that cluster. Batches fill from cluster 0, so the tag register holds
+the pass's first tag plus the documents of the clusters before, and after
+the last cluster it holds the first tag of the next pass. A score's tag is
+the tag register plus its ``sc_doc``. For a correct cluster that is the
+document's arrival number modulo 2^32, and a wrong ``sc_doc`` gives a wrong
+tag. Both additions are split into 16-bit halves. The upper half of the tag
+register settles one cycle after the lower, long before the first score of
+the next cluster returns. ``NEXT_TAG`` itself counts the documents that
+start, so that it reads as the tag of the next document.
+
+``m_score_tlast`` marks the job's last document, and ``m_score_tuser[0]``
+marks every score of a pass with an error. Both are 0 while
+``m_score_tvalid`` is low.
 
 A cluster whose scores have not drained cannot start the next pass. A
 stalled score stream therefore stops scoring at the end of the current pass
@@ -646,7 +680,7 @@ workload run. The routed cluster draws 110.2 mW at TT in its sign-off run.
 Scan
 ----
 
-Every flop is a scan flop, except the six flops of the three reset
+Every flop is a scan flop, except the twelve flops of the six reset
 synchronizers. Each cluster has four chains, stitched by location after
 global placement and balanced to within one flop (641, 640, 640 and 640
 flops). The top has four chains of 1,214 flops of its own. Top chain ``4c+i``
@@ -673,11 +707,13 @@ Reset
 -----
 
 ``core_rst_n`` is the only reset, and there is one clock domain, so no
-transfer crosses between clocks. The raw reset reaches only the flops of
-three two-flop synchronizers, which are cleared asynchronously and released
-on the second rising edge. One synchronizer could not meet the output
-budgets of both edges and the four cluster copies at once (runs/size.rst),
-so each drives its own part of the block.
+transfer crosses between clocks. The raw reset reaches only the flops of six
+two-flop synchronizers, which are cleared asynchronously and released on the
+second rising edge. One synchronizer could not meet the output budgets of
+both edges and the four cluster copies at once (runs/size.rst), so each
+drives its own part of the block. Each gated output has a synchronizer that
+drives its gate alone, so that the gate sits between two flops at the pin
+and no reset net of high fanout lies on an output path.
 
 .. list-table::
    :header-rows: 1
@@ -689,10 +725,16 @@ so each drives its own part of the block.
      - the top's registered reset, from which every top control flop is
        reset, and the four cluster reset copies in the cluster ports
    * - ``u_reset_sync_port``
-     - the gating of ``s_model_tready``, ``s_feat_tready`` and ``reg_ack``,
-       and the clear of the ``reg_rdata`` register, at the west edge
-   * - ``u_reset_sync_score``
-     - the gating of ``m_score_tvalid`` at the south edge
+     - the clear of the ``reg_ack`` and ``reg_rdata`` registers in the
+       register slice
+   * - ``u_reset_sync_model_ready``
+     - the gate of ``s_model_tready``
+   * - ``u_reset_sync_feat_ready``
+     - the gate of ``s_feat_tready``
+   * - ``u_reset_sync_reg_ack``
+     - the gate of ``reg_ack``
+   * - ``u_reset_sync_score_valid``
+     - the gate of ``m_score_tvalid``
 
 Each cluster registers its reset copy again next to its pin. Inside both
 levels the reset is synchronous, and only control state is reset.
@@ -706,7 +748,7 @@ levels the reset is synchronous, and only control state is reset.
    * - port outputs
      - ``s_model_tready``, ``s_feat_tready``, ``reg_ack`` and
        ``m_score_tvalid`` are forced low at once, because each is gated after
-       its register by a synchronizer's output. ``m_score_tlast`` and
+       its register by the output of its synchronizer. ``m_score_tlast`` and
        ``m_score_tuser`` are cleared, and ``reg_rdata`` falls one edge after
        ``reg_ack``.
    * - model slice
@@ -943,21 +985,50 @@ six cycles each, which is 42 cycles without conflicts. The second half
 trails the first, bank conflicts and retries add a few cycles, and the
 slowest of the 80 documents of the four clusters sets the end of each tree.
 The drain between passes, 80 scores at one a cycle and a few cycles of
-latency, takes 85 cycles in the throughput model and adds about 1.3 cycles
-a tree.
+latency, takes 85 cycles in the throughput model as planned. The RTL takes
+112 cycles from the last step of a pass to the next ``ctl_pass_start`` (in
+the workload run), because the collector gives a cluster its credits only
+after the cluster before it has sent its last score, and the drain adds
+about 1.75 cycles a tree.
 
 The requirement is 56 cycles a tree or fewer, which is 80 documents every
 56 ns, about 1.4 G document-trees per second for the block. The cycle-level
 throughput model covers the loop, arbitration, retries, the per-tree barrier
 of all four clusters, the broadcast and the pass gaps. It gives 49.70 cycles
-at ``LANES = 10`` (runs/model_throughput.rst).
+at ``LANES = 10`` with the intervals planned before the RTL
+(runs/model_throughput.rst), and 50.30 with the intervals of the RTL
+(``python3 -m model throughput --seed 1 --passes 32 --lanes 10 --mappings
+modulo --rtl-timing``).
 
-The testbench's workload run (``+test=workload``) scores one job of six full
-passes (480 documents) on the reference workload. It prints
+The testbench's workload run (``+test=workload``) scores one job of eight
+full passes (640 documents) on the reference workload. It prints
 ``FIGURE tree_cycles N``, where ``N`` is the number of cycles from the first
 score of the second pass to the first score of the last pass, divided by the
-64 trees of each of the four passes between. It gives 50.26 in the cluster's
-sign-off run (``runs/signoff.csv``).
+64 trees of each of the six passes between. It gives 50.32 in the sign-off
+runs of both levels (runs/verification.rst).
+
+The length of a pass at the ports follows from the loop, the intervals of
+`Tree change`_ and the port latencies. A pass that starts in an idle block,
+with tree 0 in slot 0, the feature stream sending without gaps and the score
+stream ready, sends its first score 28 cycles plus its scoring time after
+the beat that ends its job is taken. The scoring time runs from the first
+issue of tree 0 to the last step of the pass in the slowest joined cluster,
+tree changes included. Of the 28 cycles, 10 run from that beat to
+``ctl_pass_start`` (the capture registers, the feature queue, which holds
+two beats ahead of it at the full rate, the dispatch's two entry writes, the
+job end and the pass start register), 5 are the start of tree 0, and 13 run
+from the last step to the first score (the pass-done report, a credit's
+round trip to cluster 0, and the collector's select, add and queue stages).
+
+Trees of a single leaf finish long before the next slot is complete, so
+every tree change waits for the broadcast. The sequencer starts a broadcast
+only after the last beat of the one before has left the spine, so the store
+port idles 6 cycles between two broadcasts. Tree 1 issues first 42 cycles
+after ``ctl_pass_start`` (its first store read in the next cycle, 31 more
+reads, and 10 cycles from the last read to the issue), and every later tree
+38 cycles after the one before. A pass of five such trees takes 185 cycles
+from its last beat to its first score, and 184 with a single document,
+which leaves half 1 empty.
 
 Outlines
 ~~~~~~~~

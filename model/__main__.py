@@ -1,4 +1,5 @@
 import argparse
+import dataclasses
 import os
 import sys
 
@@ -31,7 +32,11 @@ def table(header, rows):
 def throughput(args):
     trees, bins = reference(args.seed, args.passes * 4 * 2 * max(args.lanes))
     paths, lengths = workload.paths(trees, bins)
-    timing = cycles.Timing(turnaround=args.turnaround, broadcast_tail=args.broadcast_tail)
+    timing = cycles.RTL_TIMING if args.rtl_timing else cycles.Timing()
+    if args.turnaround is not None:
+        timing = dataclasses.replace(timing, turnaround=args.turnaround)
+    if args.broadcast_tail is not None:
+        timing = dataclasses.replace(timing, broadcast_tail=args.broadcast_tail)
 
     def run(lanes, mapping, phase, policy):
         settings = cycles.Settings(lanes, mapping, phase, policy, timing)
@@ -111,8 +116,9 @@ def main(argv=None):
     run.add_argument("--mapping", default="modulo", choices=list(cycles.MAPPINGS))
     run.add_argument("--phase", type=int, default=1)
     run.add_argument("--policy", default="retry", choices=cycles.POLICIES)
-    run.add_argument("--turnaround", type=int, default=cycles.Timing.turnaround)
-    run.add_argument("--broadcast-tail", type=int, default=cycles.Timing.broadcast_tail)
+    run.add_argument("--turnaround", type=int)
+    run.add_argument("--broadcast-tail", type=int)
+    run.add_argument("--rtl-timing", action="store_true", help="the RTL's intervals instead of the planning values")
     run.add_argument("--sweep-phases", action="store_true")
     run.add_argument("--limit", type=float)
     run.set_defaults(handler=throughput)

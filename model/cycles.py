@@ -23,9 +23,12 @@ POLICIES = ("lane", "rotate", "retry", "merge")
 
 # Cycle counts that the loop and the port registers set. turnaround runs from
 # the last step of a tree to the first issue of the next, release from that
-# step to the first store read, broadcast_tail from the last store read to
-# the first issue from the new slot, and drain_tail from the last step of a
-# pass to the next ctl_pass_start, less one cycle per score.
+# step to the first store read, broadcast_gap counts the idle cycles of the
+# store port between two broadcasts, broadcast_tail runs from the last store
+# read to the first issue from the new slot, and drain_tail from the last step
+# of a pass to the next ctl_pass_start, less one cycle per score. job_end runs
+# from the feature beat that ends a job to ctl_pass_start, and first_score
+# from the last step of a pass to its first score at the port.
 @dataclass
 class Timing:
     loop: int = 6
@@ -34,9 +37,18 @@ class Timing:
     pass_start: int = 2
     release: int = 3
     broadcast: int = 32
+    broadcast_gap: int = 0
     broadcast_tail: int = 6
     drain_tail: int = 5
     write_cycles_per_document: int = 32
+    job_end: int = 10
+    first_score: int = 13
+
+
+# The defaults are the planning values, which the throughput runs were made
+# with. The RTL's drain gives a cluster its credits only after the cluster
+# before it has sent its last score, hence the tail of 32 for four clusters.
+RTL_TIMING = Timing(pass_start=5, release=5, broadcast_gap=6, broadcast_tail=10, drain_tail=32)
 
 
 @dataclass
@@ -175,7 +187,7 @@ def run_pass(scoring, start, loaded, settings):
     engine_free = start + 1
     if trees > 1:
         complete[1] = engine_free + tail
-        engine_free += timing.broadcast
+        engine_free += timing.broadcast + timing.broadcast_gap
 
     # tree 0 of the next pass waits for the last tree held in slot 0
     last_in_slot0 = (trees - 1) // 2 * 2
@@ -188,7 +200,7 @@ def run_pass(scoring, start, loaded, settings):
         released = max(done) + timing.release
         if t + 2 < trees or t == last_in_slot0:
             read = max(released, engine_free)
-            engine_free = read + timing.broadcast
+            engine_free = read + timing.broadcast + timing.broadcast_gap
             if t + 2 < trees:
                 complete[t + 2] = read + tail
             else:
@@ -199,6 +211,17 @@ def run_pass(scoring, start, loaded, settings):
     drained = last + documents + timing.drain_tail
     following = max(drained, prefetch, loaded)
     return PassResult(start, last, following)
+
+
+def pass_length(scoring, settings):
+    """Cycles from the feature beat that ends a job to its pass's first score.
+
+    The pass starts in an idle block with tree 0 in slot 0, the feature
+    stream runs without gaps and the score stream is always ready.
+    """
+    timing = settings.timing
+    result = run_pass(scoring, timing.job_end, 0, settings)
+    return result.trees_done + timing.first_score
 
 
 @dataclass

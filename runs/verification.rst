@@ -9,8 +9,8 @@ acknowledges, registers and reset values are checked against the interface
 manual in every cycle. ``score_cluster`` is tested where it stands, through
 the top, so both sign-off levels run the same twelve runs, listed in
 ``designs/tree_scorer.json`` and ``designs/score_cluster.json``. The twelve
-runs take about 4 s together in Verilator, against the 40 s that gate
-simulation and mutants allow.
+runs take 2.4 s of simulation together in Verilator (the cluster's bench
+check), against the 40 s that gate simulation and mutants allow.
 
 Runs
 ----
@@ -44,9 +44,10 @@ Runs
      - 18,375
      - 248
    * - ``extremes``
-     - leaves at both ends of the signed range, ``BASE_SCORE`` limits, tag wrap
-     - 32,225
-     - 125
+     - leaves at both ends of the signed range, ``BASE_SCORE`` limits, tag wrap,
+       full batches ahead of a partial one around the wrap and the 16-bit carry
+     - 46,811
+     - 293
    * - ``limits``
      - one-tree models, flushes, malformed models and documents, the register port during a pass
      - 20,895
@@ -60,13 +61,67 @@ Runs
      - 74,696
      - 1,924
    * - ``banks``
-     - chains that keep lanes on one bank or on four banks, and retries on one bank beside a lane on another
-     - 16,948
-     - 220
+     - chains that keep lanes on one bank or on four banks, retries on one bank beside a lane on
+       another, and single-leaf trees, each pass held to the cycle model's length
+     - 21,266
+     - 321
 
 The workload figure is 50.32 cycles a tree (``FIGURE tree_cycles``), from
 eight passes as the specification's tree cycles section asks. With six
 passes it was 50.26.
+
+Pass lengths
+------------
+
+``banks`` holds every pass it makes to the cycle model's figure, and fails
+on any difference. Each is counted from the feature beat that ends the job
+to the pass's first score, in an idle block with both streams running
+freely. The figures come from ``pass_length`` in ``model/cycles.py`` with
+the RTL's intervals (``RTL_TIMING``), and ``tests/model/test_cycles.py``
+holds the model to the numbers typed into the bench. In every case the
+walks are fixed and every request is merged or alone on its bank, except
+the retrying pair, which cannot reach the lane that sets the pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - passes
+     - tree changes
+     - model
+     - measured
+   * - four trees of 29-record chains, one batch of cluster 0, all lanes on
+       chain 0 and eight spreads over the four banks (9 passes)
+     - next tree complete
+     - 730
+     - 730 each
+   * - six trees, lane 6 alone on a 27-record chain of bank 1, lanes 0 and 7
+       sharing a chain of bank 0 or retrying on two (2 passes)
+     - next tree complete
+     - 1010
+     - 1010 each
+   * - five single-leaf trees, one document
+     - waiting for the broadcast
+     - 184
+     - 184
+   * - five single-leaf trees, one batch and four batches
+     - waiting for the broadcast
+     - 185
+     - 185 each
+
+A chain pass is 28 cycles of port latency, four trees of 6 x 29 cycles and
+three tree changes of 2 cycles. The single-leaf passes are set by the
+broadcast, a tree every 38 cycles, and check the change that waits for its
+slot. The model's planning values (``Timing()``) give other figures,
+because they came before the RTL. They have the tree change of 2 cycles,
+but take 2 cycles from ``ctl_pass_start`` to the first issue instead of 5, 3
+from the last step to the first store read instead of 5, 6 from the last
+read to the first issue instead of 10, and broadcasts back to back where the
+store port idles 6 cycles between them. ``RTL_TIMING`` holds the RTL's
+values, which the specification counts in its tree change and broadcast
+sections, and the drain of 112 cycles between full passes. With it the
+throughput run gives 50.30 cycles a tree at ``LANES = 10`` against the
+workload run's 50.32.
 
 Directed cases
 --------------
@@ -134,40 +189,51 @@ not covered by the manual, and the bench fails rather than guess.
 Mutants
 -------
 
-Mutants are drawn with the default seed, so the before and after columns
-have the same mutants. Both levels now meet both bars. The survivors left
-have no row in the open items, because sign-off refuses a row under which
-nothing fails, and their reasons are given below instead.
+Mutants are drawn with the default seed, so every column has the same
+mutants. Both levels meet both bars. The last column is the cluster's run
+with the exact pass lengths and the collector's tags formed from
+``sc_doc``. The top's mutants were not run again. The survivors left have no
+row in the open items, because sign-off refuses a row under which nothing
+fails, and their reasons are given below instead.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 24 24 24
+   :widths: 14 12 19 19 19 17
 
    * - level
      - draw
-     - before
-     - after
+     - first
+     - second
+     - pass lengths
      - bar
    * - cluster
      - all
      - 24 of 30 (80%)
+     - 28 of 30 (93%)
      - 28 of 30 (93%)
      - 26 of 30
    * - cluster
      - control
      - 18 of 20
      - 18 of 20
+     - 20 of 20
      - 14 of 20
    * - top
      - all
      - 27 of 30
      - 29 of 30
+     - not run
      - 26 of 30
    * - top
      - control
      - 17 of 20
      - 18 of 20
+     - not run
      - 14 of 20
+
+In the last cluster run control mutant 100 was proved equivalent and 110
+(``~scan_en`` of a node bank's read enable stuck at 1) was set aside as a
+RAM change with no effect, and both were redrawn.
 
 .. list-table:: Survivors now caught
    :header-rows: 1
@@ -188,11 +254,22 @@ nothing fails, and their reasons are given below instead.
    * - cluster 21
      - lane 6 taken as a bank 0 requester against one other lane in ``same_bank``
      - ``banks``
-     - lane 6 alone on bank 1 loses a cycle a tree to retries of lane 7 on bank 0
+     - lane 6 alone on bank 1 loses a cycle a tree to retries of lane 7 on
+       bank 0, 1016 cycles against the model's 1010
    * - cluster 29
      - ``steps[0]`` stuck at 1 (bound after 64 records)
      - ``marks``
      - a chain of 127 internal records must reach its leaf
+   * - cluster 95
+     - ``next_ready`` stuck at 0 as the condition for ``WAIT_TREE``
+     - ``banks``
+     - a tree change with the next tree complete takes 3 cycles, so the chain
+       passes take 733 cycles against the model's 730
+   * - cluster 96
+     - ``send`` inverted in the ``sc_doc`` register
+     - ``handover``
+     - the collector now forms each tag from ``sc_doc``, and a stale
+       ``sc_doc`` repeats a tag
    * - top 7
      - one-tree schedule start 2 made 0
      - ``ecc``
@@ -222,16 +299,6 @@ nothing fails, and their reasons are given below instead.
      - a request left from before the reset is served with its read dropped
        in the first cycles of the cluster reset, far inside the 8 cycles
        that the manual requires
-   * - cluster 95
-     - ``next_ready`` stuck at 0 as the condition for ``WAIT_TREE``
-     - costs one cycle when the next tree is already complete (730 to 733
-       cycles in ``banks``, the same in every configuration). The
-       specification bounds throughput at 56 cycles a tree and sets no cost
-       for a tree change.
-   * - cluster 96
-     - ``send`` inverted in the ``sc_doc`` register
-     - ``tree_scorer`` leaves ``sc_doc`` unconnected, and the cluster has no
-       bench of its own
    * - top 14
      - ``meta_q`` of the score port synchronizer stuck at 1
      - the port gate opens a cycle early while the score register is still
@@ -283,15 +350,13 @@ reset from the second edge on.
 Checks shown to fail
 --------------------
 
-Each new check was run once on a bad input and failed:
+Each new check was run once on a bad input and failed. The copies of the
+RTL were built in a scratch folder, and ``rtl/`` was not changed.
 
 .. code-block:: text
 
    score stream stalled 92% in the workload
    ERROR cycle 36077: 60.77 cycles a tree, above the 56 that the specification requires
-
-   chain 0 cut to 13 records against 26 on the other chains
-   ERROR cycle 2752: chains in four banks (spread 1) took 730 cycles against 418 on one shared chain
 
    model queued before the job's first beat was taken, so the model went first
    ERROR cycle 30928: 160 scores marked under a double error in tree 0, expected 240
@@ -302,12 +367,25 @@ Each new check was run once on a bad input and failed:
    bins that reach the leaf in the looping passes
    ERROR cycle 67027: 0 of 160 looping scores marked
 
-   mutant 21 of the cluster (same_bank of lane 6 against lane 7)
-   ERROR cycle 16899: retries on bank 0 moved a pass set by bank 1 from 1010 to 1016 cycles
+   mutant 21 of the cluster (same_bank of lane 6 against lane 7), in the last mutant run
+   ERROR cycle 16899: bank 0 retrying took 1016 cycles from its last beat to its first score, the model gives 1010
+
+   a copy of the RTL with next_ready stuck at 0 as the condition for WAIT_TREE (mutant 95)
+   ERROR cycle 1615: one shared chain took 733 cycles from its last beat to its first score, the model gives 730
+   ERROR cycle 15193: bank 0 shared took 1015 cycles from its last beat to its first score, the model gives 1010
+   BENCH FAIL with 11 errors
+
+   a copy of the RTL whose collector steps the tag by the next cluster's count
+   ERROR cycle 36181: score tag 0x00000002, expected 0x0000000f
 
    load paused after beat 11, and a one-tree model for the job end case
    ERROR cycle 387: bench: the load did not pause after beat 10
    ERROR cycle 9170: bench: the five documents were not loaded while the first pass ran
+
+Under the copy with mutant 95 the single-leaf passes keep 184 and 185
+cycles, because a tree change that waits for its slot goes through
+``WAIT_TREE`` either way. The exact figures in ``banks`` replace its two
+earlier checks, which only compared passes with each other.
 
 Open items
 ----------
@@ -319,4 +397,7 @@ through timing at the ports, with the retrying pair at lanes 0 and 7 and the
 lane beside them at lane 6, and not for every other choice of lanes. A step
 bound above 128 records cannot be told from one at 128, because a walk that
 has read 128 internal records is in a cycle and never reaches a leaf, so only
-bounds below 128 are checked.
+bounds below 128 are checked. Pass lengths are held exactly only for passes
+that start in an idle block with both streams running freely, and the drain
+of 112 cycles between full passes in ``RTL_TIMING`` was seen at
+``LANES = 10`` only.

@@ -79,3 +79,61 @@ def test_odd_tree_count_prefetches_after_the_last_tree():
     following = result.trees_done + timing.release + tail
     assert result.trees_done == 2 + 40 + 2 + 40 + 2 + 40
     assert result.end == max(result.trees_done + 64 + timing.drain_tail, following)
+
+
+# walks of the testbench's bank trees: the root and one of slots 1 and 2 pick
+# chain k, which stays in bank k
+def bank_chain(chain, length):
+    return [0, 1 if chain < 2 else 2] + [4 * i + chain for i in range(1, length + 2)]
+
+
+def retry_chain(chain, short=12, long=24):
+    if chain == 0:
+        return [0, 1] + [4 * i for i in range(1, short + 2)]
+    if chain == 1:
+        return [0, 1] + [4 * i for i in range(short + 2, 2 * short + 3)]
+    if chain == 2:
+        return [0, 2] + [4 * i + 1 for i in range(1, long + 2)]
+    return [0, 2, 6, 10, 14]
+
+
+def directed_pass(walks, trees, clusters, lanes):
+    rtl = settings(lanes=lanes, timing=cycles.RTL_TIMING)
+    cycles_per_tree = cycles.score_tree(walks, rtl, cycles.Counts())
+    return cycles.pass_length([[cycles_per_tree] * trees] * clusters, rtl)
+
+
+def test_bench_pass_lengths():
+    for lanes in (8, 10):
+        batch = 2 * lanes
+        spreads = [[(p % lanes + r) % 4 for p in range(batch)] for r in range(1, 5)]
+        spreads += [[(p % lanes // 4 + r) % 4 for p in range(batch)] for r in range(5, 9)]
+        for chains in [[0] * batch] + spreads:
+            assert directed_pass([bank_chain(c, 26) for c in chains], 4, 1, lanes) == 730
+        for seventh in range(2):
+            chains = [{0: 0, 6: 2, 7: seventh}.get(p % lanes, 3) for p in range(batch)]
+            assert directed_pass([retry_chain(c) for c in chains], 6, 1, lanes) == 1010
+        assert directed_pass([[0]], 5, 1, lanes) == 184
+        assert directed_pass([[0]] * batch, 5, 1, lanes) == 185
+        assert directed_pass([[0]] * batch, 5, 4, lanes) == 185
+
+
+def test_tree_change_with_the_next_tree_complete():
+    timing = cycles.RTL_TIMING
+    walk = bank_chain(0, 26)
+    one = directed_pass([walk] * 20, 1, 1, 10)
+    four = directed_pass([walk] * 20, 4, 1, 10)
+    # 29 records at 6 cycles, both halves
+    assert one == timing.job_end + timing.pass_start + 6 * 29 + timing.first_score
+    assert four - one == 3 * (6 * 29 + timing.turnaround)
+
+
+def test_tree_change_waits_for_the_slot():
+    timing = cycles.RTL_TIMING
+    result = cycles.run_pass([[6] * 3], 0, 0, settings(lanes=10, timing=timing))
+    # tree 1 is read from cycle 1 and tree 2 once the store port is free again
+    tail = timing.broadcast - 1 + timing.broadcast_tail
+    second = 1 + tail
+    third = 1 + timing.broadcast + timing.broadcast_gap + tail
+    assert result.trees_done == third + 6
+    assert third - (second + 6) > timing.turnaround
