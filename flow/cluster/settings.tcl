@@ -46,10 +46,12 @@ set scan_band 5.4
 set setup_margin 0
 
 # clock tree
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_root_buffer BUFx12f_ASAP7_75t_R
+# LVT buffers take about a third off each stage of the tree at SS, which the
+# clock budget inside the cluster needs (about 185 ps with RVT buffers).
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
-set macro_clock_buffer BUFx12f_ASAP7_75t_R
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_pins {rclk wclk}
 
 # repair after the tree, at the slow and the fast corner
