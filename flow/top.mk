@@ -7,7 +7,7 @@ TOP_CPUS ?= 8-11
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv)) rtl/lib/store_memory.sv rtl/lib/reset_sync.sv rtl/lib/clock_gate.sv
 TOP_MACROS := fakeram7_2048x39
 TOP_SDC := constraints/$(TOP)/func.sdc constraints/$(TOP)/shift.sdc
-TOP_TCL = $(COMMON_TCL) flow/top/load.tcl flow/top/settings.tcl
+TOP_TCL = $(COMMON_TCL) flow/top/load.tcl flow/top/settings.tcl flow/top/ports.tcl
 
 # the hardened cluster as the top sees it
 CLUSTER_LEF ?= $(CLUSTER_DIR)/views/$(CLUSTER).lef

@@ -1,6 +1,7 @@
 source flow/top/load.tcl
 source flow/top/settings.tcl
 source $::env(LAYOUT_HOOKS)
+source flow/top/ports.tcl
 
 read_stage place
 read_mode func
@@ -43,9 +44,12 @@ proc add_tap {group x y input} {
   return [add_clock_buffer clock_${group}_tap $::tap_buffer $x $y $input]
 }
 
-# sinks by group
+# sinks by group, the registers of the output ports apart from those of the inputs
 set clock_net [[$block findBTerm core_clk] getNet]
-set sinks {core {} cluster {} west {} south {} store {}}
+set output_registers [output_port_registers $early_outputs]
+set feed_registers [lmap inst [logic_neighbours $output_registers $neighbour_depth] { $inst getName }]
+set output_registers [lmap inst $output_registers { $inst getName }]
+set sinks {core {} feed {} spine {} cluster {} west_in {} west_out {} south_in {} south_out {} store {}}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
@@ -54,10 +58,14 @@ foreach iterm [$clock_net getITerms] {
     dict lappend sinks cluster $iterm
   } elseif {$master eq $store_master} {
     dict lappend sinks store $iterm
-  } elseif {$group ne "NULL" && [$group getName] eq "west_ports"} {
-    dict lappend sinks west $iterm
-  } elseif {$group ne "NULL" && [$group getName] eq "south_ports"} {
-    dict lappend sinks south $iterm
+  } elseif {$group ne "NULL" && [$group getName] in {west_ports south_ports}} {
+    set side [lindex [split [$group getName] _] 0]
+    set kind [expr {[$inst getName] in $output_registers ? "out" : "in"}]
+    dict lappend sinks ${side}_$kind $iterm
+  } elseif {[$inst getName] in $feed_registers} {
+    dict lappend sinks feed $iterm
+  } elseif {[string match $cluster_port_registers [$inst getName]]} {
+    dict lappend sinks spine $iterm
   } else {
     dict lappend sinks core $iterm
   }
@@ -81,20 +89,25 @@ set pin_x [to_microns $pin_x]
 set west_box [lindex [[$block findRegion west_ports] getBoundaries] 0]
 set south_box [lindex [[$block findRegion south_ports] getBoundaries] 0]
 
-# Trunk: east in the south channel to the spine's foot and north to the root at
-# the die centre. Every tap hangs from the root, so the trunk is common to all
-# of them and its variation cancels between the groups.
+# Trunk: east in the south channel to the spine's foot, and one wire north
+# from there to the die centre. The trunk is common to every group up to the
+# centre, so its variation cancels between them.
 set trunk_cells {}
 set trunk_nets {}
 set start_x [expr {$pin_x + 3.0}]
 set start [add_clock_buffer clock_trunk_0 $trunk_buffer $start_x $trunk_east_y $clock_net]
 set foot [add_trunk_run clock_east $start_x $trunk_east_y $spine_middle $trunk_east_y $start]
-set root [add_trunk_run clock_north $spine_middle $trunk_east_y $spine_middle $die_middle $foot]
+
+# At the centre the wire splits into a root for the top's own registers and
+# a driver for the cluster star. The star then has one buffer fewer than if
+# it hung below the root, which keeps the clusters early enough for the top's
+# port registers to stay within the skew limit of them.
+set root [add_clock_buffer clock_root $trunk_buffer [expr {$spine_middle - 1.5}] $die_middle $foot]
 
 # The four cluster pins are few and far apart, so their branch is built by hand
-# as a star from the root to a buffer beside each pin, which a tree of its own
-# would only make deeper.
-set cluster_tap [add_clock_buffer clock_cluster_tap $cluster_tap_buffer [expr {$spine_middle + 0.6}] [expr {$die_middle - 1.0}] $root]
+# as a star from the centre to a buffer beside each pin, which a tree of its
+# own would only make deeper.
+set cluster_tap [add_clock_buffer clock_cluster_tap $cluster_tap_buffer [expr {$spine_middle + 0.6}] [expr {$die_middle - 1.0}] $foot]
 foreach iterm [dict get $sinks cluster] {
   set inst [$iterm getInst]
   lassign [$iterm getAvgXY] found x y
@@ -104,6 +117,12 @@ foreach iterm [dict get $sinks cluster] {
   $iterm connect [add_clock_buffer $name $trunk_buffer $driver_x [to_microns $y] $cluster_tap]
 }
 set ruled_names [lmap net $trunk_nets { $net getName }]
+set branch_start [llength $ruled_names]
+
+# The short hop from each buffer to its cluster pin stays plain: a wide wire
+# onto the M6 pin breaks the rectangle rule there.
+set pin_hops [lmap iterm [dict get $sinks cluster] { string map {u_cluster clock_cluster} [[$iterm getInst] getName] }]
+set ruled_names [lmap name $ruled_names { expr {$name in $pin_hops ? [continue] : $name} }]
 
 # branches to the port registers, west along the west band and south down the spine
 set west_x [expr {([to_microns [$west_box xMin]] + [to_microns [$west_box xMax]]) / 2.0}]
@@ -111,13 +130,35 @@ set west_y [expr {([to_microns [$west_box yMin]] + [to_microns [$west_box yMax]]
 set south_x [expr {([to_microns [$south_box xMin]] + [to_microns [$south_box xMax]]) / 2.0}]
 set south_y [expr {([to_microns [$south_box yMin]] + [to_microns [$south_box yMax]]) / 2.0}]
 set west [add_trunk_run clock_west $spine_middle $die_middle [expr {$west_x + $trunk_stride / 2.0}] $west_y $root]
-set south [add_trunk_run clock_south $spine_middle $die_middle $spine_middle [expr {$south_y + $trunk_stride / 2.0}] $root]
-set branch_names [lmap net [lrange $trunk_nets [llength $ruled_names] end] { $net getName }]
+# The south branch runs one M7 strap gap east of the trunk: a gap holds a
+# single wire of the trunk rule, and two in one gap broke M7 spacing.
+set south_column [expr {$spine_middle + $strap_m7_pitch / 2.0}]
+set south [add_trunk_run clock_south $south_column $die_middle $south_column [expr {$south_y + $trunk_stride / 2.0}] $root]
+set branch_names [concat $pin_hops [lmap net [lrange $trunk_nets $branch_start end] { $net getName }]]
 
-set tap_net(west) [add_tap west $west_x $west_y $west]
-set tap_net(south) [add_tap south $south_x $south_y $south]
+# each edge has a tap for its input registers and one for its output registers
+set tap_net(west_in) [add_tap west_in $west_x [expr {$west_y + 1.0}] $west]
+set tap_net(west_out) [add_tap west_out $west_x [expr {$west_y - 1.0}] $west]
+set tap_net(south_in) [add_tap south_in [expr {$south_x - 1.0}] $south_y $south]
+set tap_net(south_out) [add_tap south_out [expr {$south_x + 1.0}] $south_y $south]
 set tap_net(core) [add_tap core [expr {$spine_middle - 0.6}] [expr {$die_middle + 1.0}] $root]
-foreach group {core west south} {
+set tap_net(spine) [add_tap spine [expr {$spine_middle - 0.6}] [expr {$die_middle - 1.0}] $root]
+set tap_net(feed) [add_tap feed [expr {$spine_middle - 1.8}] [expr {$die_middle - 1.0}] $root]
+# an edge without early outputs has no tap for them
+set tap_groups {}
+foreach group {core feed spine west_in west_out south_in south_out} {
+  if {![llength [dict get $sinks $group]]} {
+    puts "clock $group: no sinks, no tap"
+    set tap [[$tap_net($group) getFirstOutput] getInst]
+    set trunk_cells [lsearch -all -inline -not -exact $trunk_cells $tap]
+    set trunk_nets [lsearch -all -inline -not -exact $trunk_nets $tap_net($group)]
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $tap_net($group)
+    continue
+  }
+  lappend tap_groups $group
+}
+foreach group $tap_groups {
   foreach iterm [dict get $sinks $group] { $iterm connect $tap_net($group) }
 }
 
@@ -137,7 +178,7 @@ set_dont_touch [lmap inst $trunk_cells { $inst getName }]
 
 # trees below the taps
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -clk_nets [lmap group {core west south} { $tap_net($group) getName }] \
+clock_tree_synthesis -clk_nets [lmap group $tap_groups { $tap_net($group) getName }] \
   -buf_list $clock_buffers -max_skew $clock_max_skew
 
 # The store SRAMs stay off the macro tree. Each gets a buffer of its own beside
@@ -187,6 +228,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 proc mean_latency {iterms} {
+  if {![llength $iterms]} { error "a clock group has no sinks" }
   set sum 0.0
   foreach iterm $iterms {
     set sum [expr {$sum + [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]}]
@@ -232,7 +274,9 @@ set cluster_pins [dict get $sinks cluster]
 # placement estimate, by the lag measured on the extracted layout.
 set cluster_registers [expr {[mean_latency $cluster_pins] + $cluster_branch_lag \
   + [cluster_insertion $::env(CLUSTER_LIB_SS) [mean_slew $cluster_pins]]}]
-foreach {group lead} [list core $core_lead west $port_lead south $port_lead] {
+foreach {group lead} [list core $core_lead feed $feed_lead spine $spine_lead west_in $port_in_lead south_in $port_in_lead \
+  west_out $port_out_lead south_out $port_out_lead] {
+  if {$group ni $tap_groups} continue
   set target [expr {$cluster_registers - $lead}]
   set tap [[$tap_net($group) getFirstOutput] getInst]
   lassign [$tap getLocation] x y
@@ -264,7 +308,7 @@ proc latency_spread {iterms} {
 estimate_parasitics -placement
 set report [open $build_dir/clock.rpt w]
 puts $report [format "cluster_registers_ps %.1f" $cluster_registers]
-foreach group {core cluster west south store} {
+foreach group [concat $tap_groups cluster store] {
   lassign [latency_spread [dict get $sinks $group]] low mean high
   puts $report [format "latency_%s_ps %.1f %.1f %.1f" $group $low $mean $high]
 }

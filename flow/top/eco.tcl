@@ -3,80 +3,139 @@ source flow/top/settings.tcl
 
 read_stage route
 set block [ord::get_db_block]
+set m1 [[[ord::get_db] getTech] findLayer M1]
+set pitch [to_dbu 0.036]
 
-# The deck flags a V0 whose M1 is wider than the cut across the M1 length
-# (V0.M1.AUX.3). At each marker the router runs an M1 jog straight across the
-# M1 bar of a pin, over the cell's own V0, which its own check accepts. Markers
-# are the centres of the deck's boxes.
-set markers {{141.561 34.695}}
+# Targets come from this layout alone: the nets of the router's own markers,
+# and every M1 wire that runs across an M1 bar of a pin of its own net. The
+# deck reads such a jog over the cell's V0 as a cut narrower than its M1
+# (V0.M1.AUX.3), a rule that the router's check does not know.
+set eco_nets {}
+set marker_boxes {}
+set marker_file $build_dir/route_drc.rpt
+if {![file exists $marker_file]} { error "no router report $marker_file" }
+set file [open $marker_file]
+foreach line [split [read $file] \n] {
+  foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "router marker on unknown net $name" }
+    lappend eco_nets $net
+  }
+  if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
+    lappend marker_boxes [list $x0 $y0 $x1 $y1]
+  }
+}
+close $file
+set router_nets [llength [lsort -unique $eco_nets]]
 
-proc pin_at {x y} {
-  set point_x [to_dbu $x]
-  set point_y [to_dbu $y]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set box [$inst getBBox]
-    if {$point_x < [$box xMin] || $point_x > [$box xMax] || $point_y < [$box yMin] || $point_y > [$box yMax]} {
-      continue
-    }
-    set transform [$inst getTransform]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} { continue }
-      foreach mpin [[$iterm getMTerm] getMPins] {
-        foreach geometry [$mpin getGeometry] {
-          if {[[$geometry getTechLayer] getName] ne "M1"} { continue }
-          set shape [$geometry getBox]
-          $transform apply $shape
-          if {[$shape intersects [odb::Point $point_x $point_y]]} {
-            return [list $iterm $shape]
-          }
-        }
+# Rerouting the marked net alone can leave the same marker, so every net with
+# wiring within a micrometre of a marker is routed again with it.
+proc wire_boxes {wire} {
+  set found {}
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    lappend found [$shape getBox]
+  }
+  return $found
+}
+set near {}
+foreach marker $marker_boxes {
+  lassign $marker x0 y0 x1 y1
+  lappend near [odb::Rect [to_dbu [expr {$x0 - 1.0}]] [to_dbu [expr {$y0 - 1.0}]] [to_dbu [expr {$x1 + 1.0}]] [to_dbu [expr {$y1 + 1.0}]]]
+}
+if {[llength $near]} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+    foreach box [wire_boxes [$net getWire]] {
+      if {[lsearch -exact [lmap area $near { $area overlaps $box }] 1] >= 0} {
+        lappend eco_nets $net
+        break
       }
     }
   }
-  error "no signal pin on M1 at ($x, $y)"
 }
 
-# pin access at each marker
-set eco_nets {}
+# M1 keepouts one pitch deep on both sides of each crossed bar, in the
+# crossing's column, so that the new route cannot take the same jog. They are
+# removed before the database is written.
+proc m1_segments {wire} {
+  set found {}
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia] || [$shape getTechLayer] ne $::m1} continue
+    lappend found [$shape getBox]
+  }
+  return $found
+}
+
 set keepouts {}
-set m1 [[[ord::get_db] getTech] findLayer M1]
-set pitch [to_dbu 0.036]
-foreach marker $markers {
-  lassign [pin_at {*}$marker] iterm bar
-  set net [$iterm getNet]
-  puts "eco: ($marker) is [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName]"
-  lappend eco_nets $net
-
-  # M1 is kept off the cut for one pitch on both sides of the bar, so that the
-  # new access cannot cross the bar there. The keepouts are removed before the
-  # database is written.
-  set x [to_dbu [lindex $marker 0]]
-  set y [to_dbu [lindex $marker 1]]
-  set half [expr {$pitch / 2}]
-  if {[$bar dx] >= [$bar dy]} {
-    set sides [list [list [expr {$x - $half}] [expr {[$bar yMin] - $pitch}] [expr {$x + $half}] [$bar yMin]]       [list [expr {$x - $half}] [$bar yMax] [expr {$x + $half}] [expr {[$bar yMax] + $pitch}]]]
-  } else {
-    set sides [list [list [expr {[$bar xMin] - $pitch}] [expr {$y - $half}] [$bar xMin] [expr {$y + $half}]]       [list [$bar xMax] [expr {$y - $half}] [expr {[$bar xMax] + $pitch}] [expr {$y + $half}]]]
+set crossings 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+  set bars {}
+  foreach iterm [$net getITerms] {
+    set transform [[$iterm getInst] getTransform]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[$geometry getTechLayer] ne $m1} continue
+        set shape [$geometry getBox]
+        $transform apply $shape
+        lappend bars $shape
+      }
+    }
   }
-  foreach side $sides {
-    lappend keepouts [odb::dbObstruction_create $block $m1 {*}$side]
+  if {![llength $bars]} continue
+  foreach wire [m1_segments [$net getWire]] {
+    foreach bar $bars {
+      if {![$wire overlaps $bar]} continue
+      set along_bar [expr {[$bar dx] >= [$bar dy]}]
+      set along_wire [expr {[$wire dx] >= [$wire dy]}]
+      if {$along_bar == $along_wire} continue
+      incr crossings
+      lappend eco_nets $net
+      if {$along_bar} {
+        set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        set half [expr {$pitch / 2}]
+        lappend keepouts [odb::dbObstruction_create $block $m1 [expr {$x - $half}] [expr {[$bar yMin] - $pitch}] [expr {$x + $half}] [$bar yMin]]
+        lappend keepouts [odb::dbObstruction_create $block $m1 [expr {$x - $half}] [$bar yMax] [expr {$x + $half}] [expr {[$bar yMax] + $pitch}]]
+      } else {
+        set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+        set half [expr {$pitch / 2}]
+        lappend keepouts [odb::dbObstruction_create $block $m1 [expr {[$bar xMin] - $pitch}] [expr {$y - $half}] [$bar xMin] [expr {$y + $half}]]
+        lappend keepouts [odb::dbObstruction_create $block $m1 [$bar xMax] [expr {$y - $half}] [expr {[$bar xMax] + $pitch}] [expr {$y + $half}]]
+      }
+    }
   }
 }
+set eco_nets [lsort -unique $eco_nets]
+puts "eco: $router_nets nets at router markers, $crossings M1 crossings of pin bars, [llength $eco_nets] nets to route again"
+foreach net $eco_nets { puts "eco: [$net getName]" }
 
 # reroute the touched nets alone
-set_routing_layers -signal M2-$top_signal_layer -clock M2-$top_signal_layer
-global_route -start_incremental
-foreach net [lsort -unique $eco_nets] {
-  odb::dbWire_destroy [$net getWire]
-}
-global_route -end_incremental
-detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_signal_layer \
-  -verbose 1 -droute_end_iter $route_iterations
-if {[file size $build_dir/eco_drc.rpt] > 0} {
-  error "the router left markers in $build_dir/eco_drc.rpt"
+if {[llength $eco_nets]} {
+  set_routing_layers -signal M2-$top_signal_layer -clock M2-$top_signal_layer
+  global_route -start_incremental
+  foreach net $eco_nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
+    -verbose 1 -droute_end_iter $route_iterations
+  if {[file size $build_dir/eco_drc.rpt] > 0} {
+    error "the router left markers in $build_dir/eco_drc.rpt"
+  }
+  foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+  }
 }
 
-foreach keepout $keepouts {
-  odb::dbObstruction_destroy $keepout
-}
+set report [open $build_dir/eco.rpt w]
+puts $report "router_marker_nets $router_nets"
+puts $report "pin_bar_crossings $crossings"
+puts $report "rerouted_nets [llength $eco_nets]"
+close $report
 write_stage eco

@@ -2,49 +2,12 @@ source flow/top/load.tcl
 source flow/common/scan.tcl
 source flow/top/settings.tcl
 source flow/top/dft.tcl
+source flow/top/ports.tcl
 
 read_stage scan
 read_mode func
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-
-# The register behind each port. An input is followed through one gate (reset
-# gating, enables), and an output is traced back through up to three gates,
-# since a ready output passes an inverter before its reset gate.
-proc is_register {inst} {
-  return [expr {[$inst findITerm CLK] ne "NULL"}]
-}
-proc drivers_behind {net depth} {
-  set found {}
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} { return {} }
-  set inst [$driver getInst]
-  lappend found $inst
-  if {[is_register $inst] || $depth == 0} { return $found }
-  foreach input [$inst getITerms] {
-    if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-    lappend found {*}[drivers_behind [$input getNet] [expr {$depth - 1}]]
-  }
-  return $found
-}
-proc port_register {port} {
-  set term [[ord::get_db_block] findBTerm $port]
-  set net [$term getNet]
-  if {[$term getIoType] eq "OUTPUT"} { return [lsort -unique [drivers_behind $net 3]] }
-  set found {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend found $inst
-    if {[is_register $inst]} continue
-    foreach output [$inst getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-      foreach load [[$output getNet] getITerms] {
-        if {[is_register [$load getInst]] && [[$load getMTerm] getName] eq "D"} { lappend found [$load getInst] }
-      }
-    }
-  }
-  return [lsort -unique $found]
-}
 
 # Port registers are held in a strip along their edge, so that each port
 # path is a short wire and its budget is spent outside.
@@ -96,6 +59,39 @@ puts "port registers held near their pins: $held"
 
 global_placement -timing_driven -density $place_density
 
+# Every output leaves from a register at its pin, through at most one gate
+# whose other input is a synchronizer flop of its own. These cells move to
+# their pin in LVT, together with the synchronizer's first flop, and the
+# legalizer only spreads them beside it.
+set db [ord::get_db]
+set at_pins 0
+dict for {port cells} [output_port_cells] {
+  lassign [[$block findBTerm $port] getFirstPinLocation] found pin_x pin_y
+  set pin_x [to_microns $pin_x]
+  set pin_y [to_microns $pin_y]
+  if {[lsearch $west_pins $port] >= 0} {
+    set x [expr {$core_left + 0.5}]
+    set y $pin_y
+  } else {
+    set x $pin_x
+    set y [expr {$core_bottom + 0.5}]
+  }
+  foreach inst $cells {
+    if {[kept_flop $inst]} {
+      set first [[[$inst findITerm D] getNet] getFirstOutput]
+      if {$first ne "NULL" && [kept_flop [$first getInst]]} { lappend cells [$first getInst] }
+    }
+  }
+  foreach inst [lsort -unique $cells] {
+    set master [[$inst getMaster] getName]
+    set lvt [string map {_ASAP7_75t_R _ASAP7_75t_L} $master]
+    if {$lvt ne $master} { $inst swapMaster [$db findMaster $lvt] }
+    $inst setLocation [to_dbu $x] [to_dbu $y]
+    incr at_pins
+  }
+}
+puts "output port cells at their pins: $at_pins"
+
 # cluster chains pass straight through, so the top's own chains follow them
 set lengths [stitch_top_chains [expr {4 * $cluster_chains}] $top_chains $scan_band]
 
@@ -103,6 +99,12 @@ set lengths [stitch_top_chains [expr {4 * $cluster_chains}] $top_chains $scan_ba
 # every port that switches gets a buffer of its own, scan_en too, which the
 # command passes by under case analysis
 buffer_ports -inputs -outputs
+foreach term [$block getBTerms] {
+  if {[$term getIoType] ne "OUTPUT" || [string match scan_* [$term getName]]} continue
+  set buffer [[[$term getNet] getFirstOutput] getInst]
+  set master [[$buffer getMaster] getName]
+  $buffer swapMaster [$db findMaster [string map {_ASAP7_75t_R _ASAP7_75t_L} $master]]
+}
 set scan_enable_loads [lmap iterm [[net_of_port scan_en] getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
 insert_buffer -buffer_cell $port_buffer -load_pins $scan_enable_loads -buffer_name scan_enable_port -net_name scan_enable_port
 estimate_parasitics -placement
@@ -117,6 +119,7 @@ check_power_grid -net VSS
 set report [open $build_dir/place.rpt w]
 puts $report "chain_lengths $lengths"
 puts $report "port_cells $held"
+puts $report "output_cells_at_pins $at_pins"
 close $report
 
 write_stage place

@@ -48,7 +48,7 @@ set top_signal_layer M7
 set top_chains 4
 set cluster_chains 4
 set synchronizer_flop DFFASRHQN*
-set synchronizer_flops 6
+set synchronizer_flops 12
 set scan_band 5.4
 
 # clock trunk and taps, in um, with the buffers that stand in front of each tap
@@ -58,11 +58,25 @@ set trunk_spacing 0.144
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L
 set cluster_tap_buffer BUFx24_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set trunk_east_y 2.2
 set trunk_stride 150.0
-set core_lead 40.0
-set port_lead 40.0
+# Leads of each group's mean clock against the clusters' registers. The
+# output port registers lead most, for pin timing, then the registers one
+# logic stage from them (feed), the other top registers, and the registers
+# of the cluster ports least, so that each pair that exchanges data stays
+# within the skew limit with the derates on both sides.
+set core_lead 60.0
+set feed_lead 95.0
+set spine_lead 45.0
+set neighbour_depth 24
+set cluster_port_registers {g_port*u_cluster_port*}
+# Outputs whose registers are clocked early: the register port, which has
+# 420 ps after the port edge. The score stream keeps 470 ps and the ready
+# outputs 520 and 570 ps, which the input registers' clock leaves them.
+set early_outputs {reg_ack reg_rdata*}
+set port_in_lead 95.0
+set port_out_lead 135.0
 set cluster_branch_lag 30.0
 set pad_buffer BUFx2_ASAP7_75t_L
 set pad_delay 20.0
@@ -71,10 +85,10 @@ set clock_max_skew 30
 set clock_wire_layer M5
 
 # repair after the tree, at the slow and the fast corner
-set cts_setup_margin 10
+set cts_setup_margin 30
 set cts_slew_margin 15
 set hold_margin 20
-set route_setup_margin 5
+set route_setup_margin 20
 set route_iterations 30
 
 # fill, with LVT fillers beside the LVT cells
