@@ -50,11 +50,16 @@ flat-timing:
 		--cluster-sdc func=$(FLAT_OUT)/cluster_func.sdc shift=$(FLAT_OUT)/cluster_shift.sdc \
 		--csv $(FLAT_CSV) > $(FLAT_OUT)/flat_timing.rpt; status=$$?; cat $(FLAT_OUT)/flat_timing.rpt; exit $$status
 
-# the port registers and the ports are timed from the edge at the core_clk port here
+# the registers clocked apart for pin timing, as the top's sign-off
+# configuration lists them
+OFFSET_REGISTERS = $(shell python3 -c 'import tomllib; print(" ".join(name for entry in tomllib.load(open("signoff/$(TOP).toml", "rb"))["timing"]["offset"] for name in entry["name"]))')
+
 clock-check:
 	@mkdir -p $(FLAT_OUT)
+	@test -n "$(OFFSET_REGISTERS)" || { echo "no offset registers in signoff/$(TOP).toml"; false; }
 	@$(foreach corner,SS TT FF,$(call check_session,flow/check/clock_tree.tcl,$(FLAT_OUT)/clock_$(corner).log, \
-		$(call flat_env,func,$(corner)) CLOCKS=propagated PORT_REFERENCE=edge OUTPUT=$(FLAT_OUT)/clock_$(corner).txt) &&) true
+		$(call flat_env,func,$(corner)) CLOCKS=propagated PORT_REFERENCE=mean OFFSET_REGISTERS="$(OFFSET_REGISTERS)" \
+		OUTPUT=$(FLAT_OUT)/clock_$(corner).txt) &&) true
 	python3 flow/check/clock_check.py $(foreach corner,SS TT FF,$(FLAT_OUT)/clock_$(corner).txt) \
 		> $(FLAT_OUT)/clock_check.rpt; status=$$?; cat $(FLAT_OUT)/clock_check.rpt; exit $$status
 

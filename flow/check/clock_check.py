@@ -5,12 +5,12 @@ from pathlib import Path
 
 CONTEXTS = ("u_cluster_sw", "u_cluster_nw", "u_cluster_se", "u_cluster_ne")
 
-# clocking limits of the specification, in ps from the core_clk port
+# the specification's clock limits and its budget by segment, in ps from the
+# core_clk port, at every corner
 INSERTION = 595.0
-CLUSTER_PIN = 300.0
-INSIDE_CLUSTER = 250.0
-PORT_REGISTER = 330.0
-PORT_REGISTER_CORNER = "SS"
+CLUSTER_PIN = 240.0
+INSIDE_CLUSTER = 180.0
+OFFSET_REGISTER = 270.0
 SKEW = 100.0
 
 
@@ -19,7 +19,7 @@ class CheckError(Exception):
 
 
 def read_session(path):
-    session = {"sinks": [], "cluster_pins": {}, "ports": {}, "port_registers": {}, "skew": {}}
+    session = {"sinks": [], "cluster_pins": {}, "port_registers": {}, "offset": [], "skew": {}}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.split()
         if not words:
@@ -32,12 +32,13 @@ def read_session(path):
                 session["sinks"].append((words[1], words[2], words[3], float(words[4]), float(words[5])))
             elif kind == "cluster_pin":
                 session["cluster_pins"].setdefault(words[1], []).append(float(words[4]))
-            elif kind == "port":
-                session["ports"][words[1]] = (words[2], float(words[3]))
+            elif kind == "offset":
+                session["offset"].append((words[1], float(words[2]), float(words[3])))
             elif kind == "port_register":
                 session["port_registers"].setdefault(words[2], (float(words[3]), float(words[4]), words[1]))
-            elif kind in ("skew_setup", "skew_hold"):
-                session["skew"][(kind[5:], words[1])] = float(words[2])
+            elif kind in ("skew_setup", "skew_hold", "apart_setup", "apart_hold"):
+                which, check = kind.split("_")
+                session["skew"][(which, check, words[1])] = float(words[2])
             else:
                 raise ValueError(kind)
         except (ValueError, IndexError):
@@ -45,12 +46,13 @@ def read_session(path):
     for key in ("corner", "clocks"):
         if key not in session:
             raise CheckError(f"{path}: no {key} line")
-    if not session["sinks"] or not session["ports"] or not session["port_registers"]:
-        raise CheckError(f"{path}: no clock sinks, ports or port registers")
-    for check in ("setup", "hold"):
-        for what in ("source_latency", "target_latency", "clock_uncertainty", f"{check}_skew"):
-            if (check, what) not in session["skew"]:
-                raise CheckError(f"{path}: the {check} skew report has no {what.replace('_', ' ')}")
+    if not session["sinks"] or not session["port_registers"] or not session["offset"]:
+        raise CheckError(f"{path}: no clock sinks, port registers or offset registers")
+    for which in ("skew", "apart"):
+        for check in ("setup", "hold"):
+            for what in ("source_latency", "target_latency", "clock_uncertainty", f"{check}_skew"):
+                if (which, check, what) not in session["skew"]:
+                    raise CheckError(f"{path}: the {check} skew report ({which}) has no {what.replace('_', ' ')}")
     missing = [instance for instance in CONTEXTS if instance not in session["cluster_pins"]]
     if missing:
         raise CheckError(f"{path}: no clock pin arrival for {', '.join(missing)}")
@@ -99,27 +101,25 @@ def main():
                 item(inside <= INSIDE_CLUSTER, f"{corner} {instance} own tree",
                      f"{inside:.1f} ps past its pin (at most {INSIDE_CLUSTER:.0f})")
 
-            # port registers clocked early enough for the port delays from the port edge
-            registers = session["port_registers"]
-            late = max(registers.items(), key=lambda entry: entry[1][1])
-            times = [late_time for _, late_time, _ in registers.values()]
-            mean = sum(times) / len(times)
-            detail = (f"latest {late[1][1]:.1f} ps at {late[0]} ({late[1][2]}), mean {mean:.1f} ps, "
-                      f"spread {max(times) - min(times):.1f} ps over {len(registers)} registers")
-            if corner == PORT_REGISTER_CORNER:
-                item(late[1][1] <= PORT_REGISTER, f"{corner} port registers", f"{detail} (at most {PORT_REGISTER:.0f})")
-            else:
-                print(f"  port registers: {detail}")
-            worst = min(session["ports"].items(), key=lambda entry: entry[1][1])
-            item(worst[1][1] >= 0, f"{corner} ports from the core_clk edge",
-                 f"worst setup slack {worst[1][1]:.1f} ps at {worst[0]} ({worst[1][0]}), {len(session['ports'])} ports")
+            # registers clocked apart for pin timing, and the other port registers
+            offset = session["offset"]
+            late = max(offset, key=lambda entry: entry[2])
+            item(late[2] <= OFFSET_REGISTER, f"{corner} offset registers",
+                 f"latest {late[2]:.1f} ps at {late[0]}, earliest {min(entry[1] for entry in offset):.1f} ps, "
+                 f"{len(offset)} registers (at most {OFFSET_REGISTER:.0f})")
+            names = {entry[0] for entry in offset}
+            others = [times for pin, times in session["port_registers"].items() if pin not in names]
+            if others:
+                print(f"  other port registers: {len(others)}, {min(times[0] for times in others):.1f} to "
+                      f"{max(times[1] for times in others):.1f} ps")
 
             # skew between launch and capture, without the uncertainty that the report adds
-            for check in ("setup", "hold"):
-                skew = session["skew"][(check, f"{check}_skew")] - session["skew"][(check, "clock_uncertainty")]
-                item(abs(skew) <= SKEW, f"{corner} {check} skew",
-                     f"{skew:.1f} ps, source {session['skew'][(check, 'source_latency')]:.1f}, "
-                     f"target {-session['skew'][(check, 'target_latency')]:.1f} (at most {SKEW:.0f})")
+            for which, label in (("skew", "skew"), ("apart", "skew without the offset registers")):
+                for check in ("setup", "hold"):
+                    skew = session["skew"][(which, check, f"{check}_skew")] - session["skew"][(which, check, "clock_uncertainty")]
+                    item(abs(skew) <= SKEW, f"{corner} {check} {label}",
+                         f"{skew:.1f} ps, source {session['skew'][(which, check, 'source_latency')]:.1f}, "
+                         f"target {-session['skew'][(which, check, 'target_latency')]:.1f} (at most {SKEW:.0f})")
     except (CheckError, OSError, ValueError) as error:
         item(False, "clock check", f"cannot run: {error}")
     print(f"{passed} passed, {failed} failed")

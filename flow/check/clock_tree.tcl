@@ -30,34 +30,24 @@ foreach pin [all_registers -clock_pins] {
     puts $output "sink $level $kind [get_full_name $pin] [arrivals $pin]"
 }
 
-# each copy's clock pin, timed at the first cells that its net reaches inside
+# each copy's clock pin, read at the pin itself
 foreach instance $clusters {
-    set loads [get_fanout -from [get_pins $instance/core_clk] -pin_levels 1]
-    set count 0
-    foreach pin $loads {
-        if {[inside $pin $instance] && ![get_property $pin is_hierarchical]} {
-            puts $output "cluster_pin $instance [get_full_name $pin] [arrivals $pin]"
-            incr count
-        }
+    set pin [get_pins $instance/core_clk]
+    if {[get_property $pin arrival_max_rise] eq ""} {
+        error "no clock arrival at $instance/core_clk"
     }
-    if {$count == 0} {
-        error "the clock of $instance reaches no cell"
-    }
+    puts $output "cluster_pin $instance [get_full_name $pin] [arrivals $pin]"
 }
 
-# registers on the paths of the four interfaces, and the slack of those ports
-# counted from the edge at the core_clk port
+# registers on the paths of the four interfaces
 set interface {s_model_* s_feat_* m_score_* reg_*}
 foreach port [get_ports $interface] {
     set name [get_full_name $port]
-    set direction [get_property $port direction]
-    if {$direction eq "input"} {
+    if {[get_property $port direction] eq "input"} {
         set ends [get_fanout -from $port -endpoints_only]
     } else {
         set ends [get_fanin -to $port -startpoints_only]
     }
-    set slack [get_property $port slack_max]
-    puts $output "port $name $direction $slack"
     foreach end $ends {
         if {[get_property $end is_port]} continue
         set pin [clock_pin [get_property $end instance]]
@@ -65,14 +55,36 @@ foreach port [get_ports $interface] {
     }
 }
 
-# skew between launching and capturing clock pins, both checks
-foreach check {setup hold} {
-    set text ""
-    with_output_to_variable text { report_clock_skew -$check -digits 2 }
-    foreach line [split $text "\n"] {
-        if {[regexp {^\s*(-?[\d.]+)\s+(source latency|target latency|clock uncertainty|CRPR|\w+ skew)\s*(\S*)} $line -> value what pin]} {
-            puts $output "skew_$check [string map {" " _} $what] $value $pin"
+# registers clocked apart for pin timing; the names can also match repair
+# buffers on their nets, which are left out
+set offset_cells {}
+foreach cell [get_cells $::env(OFFSET_REGISTERS)] {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin is_register_clock]} {
+            lappend offset_cells $cell
+            puts $output "offset [get_full_name $pin] [arrivals $pin]"
         }
     }
 }
+if {![llength $offset_cells]} {
+    error "no register matches the offset registers $::env(OFFSET_REGISTERS)"
+}
+
+# skew between launching and capturing clock pins, both checks, with the
+# offset registers and again without their paths
+proc write_skew {output prefix} {
+    foreach check {setup hold} {
+        set text ""
+        with_output_to_variable text { report_clock_skew -$check -digits 2 }
+        foreach line [split $text "\n"] {
+            if {[regexp {^\s*(-?[\d.]+)\s+(source latency|target latency|clock uncertainty|CRPR|\w+ skew)\s*(\S*)} $line -> value what pin]} {
+                puts $output "${prefix}_$check [string map {" " _} $what] $value $pin"
+            }
+        }
+    }
+}
+write_skew $output skew
+set_disable_timing $offset_cells
+foreach cell $offset_cells { set_disable_timing -from CLK $cell }
+write_skew $output apart
 close $output
