@@ -70,6 +70,55 @@ modes = ["shift"]
 input_ns = [0.0, 0.50]
 output_ns = [0.0, 0.50]
 
+# outputs count from the core_clk edge at the port in shift too
+[[timing.port]]
+name = "s_model_tready"
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+against = "pin"
+
+[[timing.port]]
+name = "s_feat_tready"
+modes = ["shift"]
+output_ns = [0.0, 0.40]
+against = "pin"
+
+[[timing.port]]
+name = "m_score_tdata*"
+modes = ["shift"]
+output_ns = [0.0, 0.50]
+against = "pin"
+
+[[timing.port]]
+name = "m_score_tvalid"
+modes = ["shift"]
+output_ns = [0.0, 0.50]
+against = "pin"
+
+[[timing.port]]
+name = "m_score_tlast"
+modes = ["shift"]
+output_ns = [0.0, 0.50]
+against = "pin"
+
+[[timing.port]]
+name = "m_score_tuser*"
+modes = ["shift"]
+output_ns = [0.0, 0.50]
+against = "pin"
+
+[[timing.port]]
+name = "reg_ack"
+modes = ["shift"]
+output_ns = [0.0, 0.55]
+against = "pin"
+
+[[timing.port]]
+name = "reg_rdata*"
+modes = ["shift"]
+output_ns = [0.0, 0.55]
+against = "pin"
+
 [[timing.port]]
 name = "s_model_*"
 modes = ["shift"]

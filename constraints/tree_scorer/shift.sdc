@@ -20,6 +20,9 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# outputs count from the core_clk edge at the port, as in the functional mode
+set at_port [list -clock core_clk]
+
 # The reset is asserted asynchronously: it clears the synchronizer and drops
 # the ready and acknowledge outputs without a clock edge. It is bounded to one
 # period, and its hold check goes because the synchronizer owns the release.
@@ -30,30 +33,30 @@ set_false_path -hold -from [get_ports core_rst_n]
 set model_in [get_ports {s_model_tdata[*] s_model_tvalid s_model_tlast}]
 set_input_delay {*}$outside -max 450 $model_in
 set_input_delay {*}$outside -min 0 $model_in
-set_output_delay {*}$outside -max 450 [get_ports s_model_tready]
-set_output_delay {*}$outside -min 0 [get_ports s_model_tready]
+set_output_delay {*}$at_port -max 450 [get_ports s_model_tready]
+set_output_delay {*}$at_port -min 0 [get_ports s_model_tready]
 
 # feature stream
 set feature_in [get_ports {s_feat_tdata[*] s_feat_tvalid s_feat_tlast s_feat_tuser[*]}]
 set_input_delay {*}$outside -max 400 $feature_in
 set_input_delay {*}$outside -min 0 $feature_in
-set_output_delay {*}$outside -max 400 [get_ports s_feat_tready]
-set_output_delay {*}$outside -min 0 [get_ports s_feat_tready]
+set_output_delay {*}$at_port -max 400 [get_ports s_feat_tready]
+set_output_delay {*}$at_port -min 0 [get_ports s_feat_tready]
 
 # score stream
 set score_out [get_ports {m_score_tdata[*] m_score_tvalid m_score_tlast m_score_tuser[*]}]
 set_input_delay {*}$outside -max 500 [get_ports m_score_tready]
 set_input_delay {*}$outside -min 0 [get_ports m_score_tready]
-set_output_delay {*}$outside -max 500 $score_out
-set_output_delay {*}$outside -min 0 $score_out
+set_output_delay {*}$at_port -max 500 $score_out
+set_output_delay {*}$at_port -min 0 $score_out
 
 # register port
 set register_in [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set register_out [get_ports {reg_ack reg_rdata[*]}]
 set_input_delay {*}$outside -max 550 $register_in
 set_input_delay {*}$outside -min 0 $register_in
-set_output_delay {*}$outside -max 550 $register_out
-set_output_delay {*}$outside -min 0 $register_out
+set_output_delay {*}$at_port -max 550 $register_out
+set_output_delay {*}$at_port -min 0 $register_out
 
 # scan chains, timed to the score stream budget beside them
 set_input_delay {*}$outside -max 500 [get_ports {scan_in[*]}]
