@@ -1,0 +1,10 @@
+# The constraints of one mode as written SDC, with the port budgets resolved
+# against this layout's clock tree, so that the chip reads plain commands.
+source $::env(LOAD_TCL)
+
+read_stage final
+read_spef $::env(SPEF)
+set ::clock_tree_built 1
+read_sdc constraints/$design/$::env(MODE).sdc
+set_propagated_clock [all_clocks]
+write_sdc -digits 4 $::env(OUTPUT)
