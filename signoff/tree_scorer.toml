@@ -70,78 +70,69 @@ modes = ["shift"]
 input_ns = [0.0, 0.50]
 output_ns = [0.0, 0.50]
 
-# outputs count from the core_clk edge at the port in shift too
+# In shift the outputs also count from the core_clk edge at the port, where
+# the receiver is clocked. Read against the mean register clock at SS, as
+# sign-off reads shift, a port-edge minimum of 0 lies 0.32 ns past the mean,
+# hence the first bound of the outputs.
 [[timing.port]]
 name = "s_model_tready"
 modes = ["shift"]
-output_ns = [0.0, 0.45]
-against = "pin"
+output_ns = [0.35, 0.45]
 
 [[timing.port]]
 name = "s_feat_tready"
 modes = ["shift"]
-output_ns = [0.0, 0.40]
-against = "pin"
+output_ns = [0.35, 0.40]
 
 [[timing.port]]
 name = "m_score_tdata*"
 modes = ["shift"]
-output_ns = [0.0, 0.50]
-against = "pin"
+output_ns = [0.35, 0.50]
 
 [[timing.port]]
 name = "m_score_tvalid"
 modes = ["shift"]
-output_ns = [0.0, 0.50]
-against = "pin"
+output_ns = [0.35, 0.50]
 
 [[timing.port]]
 name = "m_score_tlast"
 modes = ["shift"]
-output_ns = [0.0, 0.50]
-against = "pin"
+output_ns = [0.35, 0.50]
 
 [[timing.port]]
 name = "m_score_tuser*"
 modes = ["shift"]
-output_ns = [0.0, 0.50]
-against = "pin"
+output_ns = [0.35, 0.50]
 
 [[timing.port]]
 name = "reg_ack"
 modes = ["shift"]
-output_ns = [0.0, 0.55]
-against = "pin"
+output_ns = [0.35, 0.55]
 
 [[timing.port]]
 name = "reg_rdata*"
 modes = ["shift"]
-output_ns = [0.0, 0.55]
-against = "pin"
+output_ns = [0.35, 0.55]
 
 [[timing.port]]
 name = "s_model_*"
 modes = ["shift"]
 input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "s_feat_*"
 modes = ["shift"]
 input_ns = [0.0, 0.40]
-output_ns = [0.0, 0.40]
 
 [[timing.port]]
-name = "m_score_*"
+name = "m_score_tready"
 modes = ["shift"]
 input_ns = [0.0, 0.50]
-output_ns = [0.0, 0.50]
 
 [[timing.port]]
 name = "reg_*"
 modes = ["shift"]
 input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.55]
 
 # bumps on M9, from flow/top/bumps.py with the cluster LEF
 [power]

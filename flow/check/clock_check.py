@@ -11,6 +11,7 @@ INSERTION = 595.0
 CLUSTER_PIN = 240.0
 INSIDE_CLUSTER = 180.0
 OFFSET_REGISTER = 270.0
+REGISTER_PORT_OUTPUT = 150.0
 SKEW = 100.0
 
 
@@ -19,7 +20,7 @@ class CheckError(Exception):
 
 
 def read_session(path):
-    session = {"sinks": [], "cluster_pins": {}, "port_registers": {}, "offset": [], "skew": {}}
+    session = {"sinks": [], "cluster_pins": {}, "port_registers": {}, "offset": [], "outputs": {}, "skew": {}}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.split()
         if not words:
@@ -32,6 +33,8 @@ def read_session(path):
                 session["sinks"].append((words[1], words[2], words[3], float(words[4]), float(words[5])))
             elif kind == "cluster_pin":
                 session["cluster_pins"].setdefault(words[1], []).append(float(words[4]))
+            elif kind == "output":
+                session["outputs"][words[1]] = (float(words[2]), float(words[3]))
             elif kind == "offset":
                 session["offset"].append((words[1], float(words[2]), float(words[3])))
             elif kind == "port_register":
@@ -46,8 +49,8 @@ def read_session(path):
     for key in ("corner", "clocks"):
         if key not in session:
             raise CheckError(f"{path}: no {key} line")
-    if not session["sinks"] or not session["port_registers"] or not session["offset"]:
-        raise CheckError(f"{path}: no clock sinks, port registers or offset registers")
+    if not session["sinks"] or not session["port_registers"] or not session["offset"] or not session["outputs"]:
+        raise CheckError(f"{path}: no clock sinks, port registers, offset registers or outputs")
     for which in ("skew", "apart"):
         for check in ("setup", "hold"):
             for what in ("source_latency", "target_latency", "clock_uncertainty", f"{check}_skew"):
@@ -107,6 +110,20 @@ def main():
             item(late[2] <= OFFSET_REGISTER, f"{corner} offset registers",
                  f"latest {late[2]:.1f} ps at {late[0]}, earliest {min(entry[1] for entry in offset):.1f} ps, "
                  f"{len(offset)} registers (at most {OFFSET_REGISTER:.0f})")
+            # from a port register's clock pin to its output pin
+            paths = {port: arrival - clock for port, (arrival, clock) in session["outputs"].items()}
+            register_port = {port: time for port, time in paths.items() if port.startswith("reg_")}
+            if not register_port:
+                raise CheckError(f"{path}: no register port output")
+            port = max(register_port, key=register_port.get)
+            item(register_port[port] <= REGISTER_PORT_OUTPUT, f"{corner} register port clock to pin",
+                 f"{register_port[port]:.1f} ps at {port} (at most {REGISTER_PORT_OUTPUT:.0f})")
+            for prefix in ("s_model_", "s_feat_", "m_score_"):
+                group = {port: time for port, time in paths.items() if port.startswith(prefix)}
+                if group:
+                    port = max(group, key=group.get)
+                    print(f"  {prefix}* clock to pin: {group[port]:.1f} ps at {port}")
+
             names = {entry[0] for entry in offset}
             others = [times for pin, times in session["port_registers"].items() if pin not in names]
             if others:

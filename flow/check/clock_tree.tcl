@@ -48,10 +48,19 @@ foreach port [get_ports $interface] {
     } else {
         set ends [get_fanin -to $port -startpoints_only]
     }
+    set latest_clock ""
     foreach end $ends {
         if {[get_property $end is_port]} continue
         set pin [clock_pin [get_property $end instance]]
         puts $output "port_register $name [get_full_name $pin] [arrivals $pin]"
+        set clock [get_property $pin arrival_max_rise]
+        if {$latest_clock eq "" || $clock > $latest_clock} { set latest_clock $clock }
+    }
+
+    # an output's arrival at its pin, and the latest clock of the registers behind it
+    if {[get_property $port direction] eq "output" && $latest_clock ne ""} {
+        set arrival [expr {max([get_property $port arrival_max_rise], [get_property $port arrival_max_fall])}]
+        puts $output [format "output %s %.2f %.2f" $name $arrival $latest_clock]
     }
 }
 
