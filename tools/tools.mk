@@ -20,3 +20,8 @@ pnr_run = $(3) THREADS=$(THREADS) LAYOUT_HOOKS=tools/layout_hooks.tcl taskset -c
 lint_run = $(SYNTH) lint --top $(1) --rules chip $(foreach model,$(3),--ours $(model)) $(2)
 
 log_check = sh tools/check_log.sh $(1)
+
+# synthesis with the named modules kept: level script, modules, folder, the
+# level's environment, CPUs
+units_synth_run = SYNTH_SCRIPT=$(1) SYNTH_UNITS="$(2)" SYNTH_DIR=$(3) $(4) taskset -c $(5) \
+	$(SYNTH) --run-record $(3)/synth.record tools/synth_units.tcl > $(3)/synth.log 2>&1
