@@ -141,3 +141,27 @@ ci-cluster: cluster-place
 .PHONY: rebudget
 rebudget:
 	python3 flow/budget/rebudget.py --ports runs/flat_timing_ports_before.csv --out constraints/$(CLUSTER)/budgets.tcl
+
+# cells by unit at both levels, beside the flat netlists of the flow
+SIZE_DIR := build/size_units
+CLUSTER_UNITS := cluster_control node_window issue_crossbar document_lane score_drain clock_gate
+TOP_UNITS := model_slice model_store feature_slice feature_dispatch tree_sequencer broadcast_spine \
+	score_collector score_slice register_slice register_port cluster_port reset_sync
+
+.PHONY: size-units
+size-units: top-synth
+	rm -rf $(SIZE_DIR)/$(CLUSTER) $(SIZE_DIR)/$(TOP)
+	mkdir -p $(SIZE_DIR)/$(CLUSTER) $(SIZE_DIR)/$(TOP)
+	$(call units_synth_run,tools/synth.tcl,$(CLUSTER_UNITS),$(SIZE_DIR)/$(CLUSTER), \
+		SYNTH_TOP=$(CLUSTER) SYNTH_RTL="$(CLUSTER_RTL)" SYNTH_SDC=constraints/$(CLUSTER)/func.sdc \
+		SYNTH_MACROS="$(CLUSTER_MACROS)" THREADS=$(THREADS),$(CLUSTER_CPUS))
+	$(call log_check,$(SIZE_DIR)/$(CLUSTER)/synth.log)
+	$(call units_synth_run,tools/top_synth.tcl,$(TOP_UNITS),$(SIZE_DIR)/$(TOP), \
+		SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=constraints/$(TOP)/func.sdc SYNTH_MACROS="$(TOP_MACROS)" \
+		CLUSTER_LIB=$(CLUSTER_LIB_SS) CLUSTER_LEF=$(CLUSTER_LEF) THREADS=$(TOP_THREADS),$(TOP_CPUS))
+	$(call log_check,$(SIZE_DIR)/$(TOP)/synth.log)
+	python3 flow/common/unit_cells.py --netlist $(SIZE_DIR)/$(CLUSTER)/synth.v --top $(CLUSTER) \
+		--flat $(CLUSTER_DIR)/synth.v --apart $(CLUSTER_MACROS) --out $(SIZE_DIR)/$(CLUSTER).rpt
+	python3 flow/common/unit_cells.py --netlist $(SIZE_DIR)/$(TOP)/synth.v --top $(TOP) \
+		--flat $(TOP_DIR)/synth.v --apart $(TOP_MACROS) $(CLUSTER) --out $(SIZE_DIR)/$(TOP).rpt
+	cat $(SIZE_DIR)/$(CLUSTER).rpt $(SIZE_DIR)/$(TOP).rpt

@@ -123,3 +123,198 @@ read from the worst paths of the run before it:
    * - the register port registers each request once more (acknowledge 4 cycles after the request)
      - ``u_register_slice.word`` to ``u_register_port.inject_q``, -90.1 ps
      - +5.8 ps / 0 (with the LANES 10 cluster views)
+
+Cells by unit at LANES = 10
+---------------------------
+
+The flow synthesizes each level flat. For counts by unit, each level was
+synthesized again from the same RTL, constraints and settings with the
+modules below its top kept (``make size-units``). The cluster's layout and
+views were held as they stood, and the run used CPUs 12 to 14 with three
+threads::
+
+   taskset -c 12-14 make -o cluster-abstract size-units CLUSTER_CPUS=12-14 TOP_CPUS=12-14 THREADS=3 TOP_THREADS=3
+
+The reports are in ``build/size_units``. Counts are standard cells before
+scan, with the memories and the four clusters apart, and each share is taken
+of the level's total with the units kept.
+
+.. list-table:: ``score_cluster``
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - share
+   * - lanes, ``document_lane`` (10)
+     - 7,827
+     - 1,980
+     - 70.1%
+   * - crossbar, ``issue_crossbar``
+     - 1,792
+     - 130
+     - 16.1%
+   * - drain, ``score_drain``
+     - 556
+     - 49
+     - 5.0%
+   * - pin registers in ``score_cluster``
+     - 459
+     - 221
+     - 4.1%
+   * - control, ``cluster_control``
+     - 264
+     - 53
+     - 2.4%
+   * - node window, ``node_window``
+     - 262
+     - 128
+     - 2.3%
+   * - broadcast clock gate, ``clock_gate``
+     - 1
+     - 0
+     - 0.0%
+   * - total with the units kept
+     - 11,161
+     - 2,561
+     - 100%
+   * - flat synthesis
+     - 10,583
+     - 2,561
+     -
+
+.. list-table:: ``tree_scorer``
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - share
+   * - score collector, ``score_collector``
+     - 3,952
+     - 1,269
+     - 24.3%
+   * - model store, ``model_store``
+     - 3,247
+     - 809
+     - 20.0%
+   * - cluster ports, ``cluster_port`` (4)
+     - 2,136
+     - 1,052
+     - 13.1%
+   * - model slice, ``model_slice``
+     - 1,889
+     - 724
+     - 11.6%
+   * - feature slice, ``feature_slice``
+     - 1,662
+     - 664
+     - 10.2%
+   * - register port, ``register_port``
+     - 1,003
+     - 225
+     - 6.2%
+   * - feature dispatch, ``feature_dispatch``
+     - 834
+     - 243
+     - 5.1%
+   * - sequencer, ``tree_sequencer``
+     - 490
+     - 88
+     - 3.0%
+   * - broadcast spine, ``broadcast_spine``
+     - 411
+     - 136
+     - 2.5%
+   * - score slice, ``score_slice``
+     - 410
+     - 135
+     - 2.5%
+   * - register slice, ``register_slice``
+     - 189
+     - 77
+     - 1.2%
+   * - wake counter and reset register in ``tree_scorer``
+     - 25
+     - 5
+     - 0.2%
+   * - reset synchronizers, ``reset_sync`` (6)
+     - 24
+     - 12
+     - 0.1%
+   * - total with the units kept
+     - 16,272
+     - 5,439
+     - 100%
+   * - flat synthesis
+     - 16,373
+     - 5,439
+     -
+
+A lane takes 776 to 792 cells and 198 flops. With the units kept the cluster
+counts 578 cells (5.5%) more than its flat synthesis and the top 101 cells
+(0.6%) fewer, with the same flops at both levels. Logic is not shared or
+optimized across a kept border, so these counts give each unit's own size,
+and the flat counts remain the level figures. The netlists with the units
+kept serve for counting only and were not checked for equivalence.
+
+The flat top rose from 14,699 cells at first synthesis to 16,373. The top RTL
+as it stood before commit ``8eaf952`` was synthesized again the same way,
+flat and with its units kept (``build/size_units/before``), and gives 14,696
+cells flat today:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells before
+     - cells now
+     - flops before
+     - flops now
+   * - ``score_collector``
+     - 2,306
+     - 3,952
+     - 718
+     - 1,269
+   * - ``cluster_port`` (4)
+     - 2,096
+     - 2,136
+     - 1,032
+     - 1,052
+   * - ``reset_sync``
+     - 12 (3)
+     - 24 (6)
+     - 6
+     - 12
+   * - other units and the top's own logic
+     - 10,164
+     - 10,160
+     - 3,106
+     - 3,106
+   * - total with the units kept
+     - 14,578
+     - 16,272
+     - 4,862
+     - 5,439
+   * - flat synthesis
+     - 14,696
+     - 16,373
+     - 4,862
+     - 5,439
+
+Nearly all of the growth is in the score collector. Its 16-entry queue now
+carries each score's 32-bit tag beside the score, 66 bits an entry against 34,
+and the tag is summed with the document number before the score enters the
+queue. That adds 512 flops in the queue and 39 in the tag path.
+
+Against the plan, the cluster is at 10,583 cells, 44% of the estimated
+24,000, and the top at 16,373, 17% above the estimated 14,000 and well inside
+its ceiling of 28,000. The four clusters and the top add up to 58,705 cells
+and 60 memories, against an estimate of 110,000 cells. The lanes make up 70%
+of the cluster at about 780 cells each, which with their share of the
+crossbar and the drain is the 1,000 cells a lane seen at first synthesis. A
+lane holds two 32-bit score accumulators on one adder, the node and step
+registers of its two documents, a 64-bit feature word with its byte select
+and the compare, while its lane memory and the node banks, which hold most of
+the state, are macros. To reach 24,000 cells at 8 lanes, every lane would
+have to be more than three times its size.
