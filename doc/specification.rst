@@ -539,70 +539,118 @@ Clocking
 --------
 
 ``core_clk`` enters at the south-west corner, next to the accelerator's
-clock generator. The trunk is three LVT buffers (``BUFx16f``), one at the
-pin, one at the spine's foot and the root at the die centre. From the root
-a hand-built star of wide wire reaches a buffer beside each cluster clock
-pin, and three taps feed trees built by the layout tool for the top's
-registers, the west port registers and the south port registers. Each store
-SRAM has its own buffer beside its clock pin. The trunk and the star run on
-M6 and M7 under a rule of 0.16 um width (5x) and 0.144 um spacing, because
-the deck forbids wires at an even multiple of the least width on these
-layers.
+clock generator. The trunk is two LVT buffers (``BUFx16f``), one at the pin
+and one at the spine's foot, and a single wire north from the foot to the
+die centre. There it splits into two drivers: a ``BUFx24`` for the star to
+the four cluster clock pins and a ``BUFx16f`` root for the top's own
+registers. The star is built by hand, a wide wire from the centre to a
+buffer beside each cluster pin. The trunk and the star run on M6 and M7
+under a rule of 0.16 um width (5x) and 0.144 um spacing, because the deck
+forbids wires at an even multiple of the least width on these layers. The
+short hop from each star buffer to its cluster pin stays at plain width,
+since a wide wire onto the M6 pin breaks the rectangle rule. The south
+branch runs one M7 strap gap east of the trunk, because a gap between the
+M7 straps holds a single wire of the trunk rule.
 
-Inside the cluster one tree, built from the middle of the east edge with a
-skew bound of 30 ps, reaches every flop, clock gate and memory. Each memory
-has its own ``BUFx12f`` beside its clock pins, placed before the tree is
-built, so the builder balances through it like any other cell.
-
-The port registers are clocked with the other top registers. Clocking them
-earlier was tried and dropped, because the outputs then needed hold buffers
-against the mean arrival, and these cost more on the path from the port edge
-than the early clock gained (``reg_rdata[24]`` went from -140 ps to -226 ps at
-SS, runs/top_route.rst). The rule on the port registers below is therefore
-not met. No path runs from a port register straight to a cluster port.
+From the root, taps feed trees built by the layout tool for six groups of
+top registers, with LVT buffers from ``BUFx8`` to ``BUFx16f`` and clock wires
+estimated on M5. Each store SRAM has its own buffer beside its clock pin,
+fed from the nearest leaf of the register tree. Plain buffers in front of a
+tap delay a group to its share of the cluster registers' latency, and never
+the other way.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 10 16 40
+   :widths: 26 44 30
 
-   * - insertion delay from the ``core_clk`` port, SS
-     - limit
-     - clock plan
-     - measured
-   * - to each cluster clock pin
-     - 300 ps
-     - about 200 ps
-     - 261.4 to 270.8 ps at the pin (runs/top_route.rst), 290.2 to
-       301.7 ps at the cluster's first clock buffer (``make clock-check``)
-   * - from a cluster clock pin to its flops and macros
-     - 250 ps
-     - about 230 ps
-     - 180 ps mean latency, 20.7 ps skew (cluster sign-off,
-       runs/cluster_route.rst)
-   * - to any flop or macro clock pin, every copy
-     - 595 ps
-     - about 430 ps
-     - 473.6 ps (``make clock-check``)
-   * - to the top's port registers
-     - 330 ps
-     - 300 to 330 ps
-     - 428.7 ps mean, 433.1 ps latest (``make clock-check``)
-   * - to the other top registers and the store SRAMs
-     - 595 ps
-     - about 380 ps
-     - 365.2 to 438.9 ps (``make clock-check``)
+   * - group
+     - registers
+     - lead on the cluster registers
+   * - register port outputs
+     - ``reg_ack``, ``reg_rdata`` and the synchronizer that gates ``reg_ack``
+     - 135 ps
+   * - neighbours
+     - registers one logic stage ahead of or behind those outputs
+     - 95 ps
+   * - west and south ports
+     - the other registers of the four interfaces
+     - 95 ps
+   * - core
+     - the other top registers and the store SRAMs
+     - 60 ps
+   * - spine
+     - the top-side registers of the cluster ports
+     - 45 ps
+
+Inside the cluster one tree of LVT buffers under a ``BUFx16f`` root, built
+from the middle of the east edge with a skew bound of 30 ps, reaches every
+flop, clock gate and memory. Each memory has its own ``BUFx12f`` beside its
+clock pins, placed before the tree is built, so the builder balances through
+it like any other cell. The clock gate of the broadcast pin registers sits
+on the first level of the tree, about 60 ps ahead of the cluster's
+registers.
+
+Clock budget
+~~~~~~~~~~~~
+
+Outputs are timed from the ``core_clk`` edge at the port, so an output must
+reach its pin 1000 ps, less its delay and the 30 ps uncertainty, after the
+edge: 420 ps for the register port, 470 ps for the score stream, 520 ps for
+``s_model_tready`` and 570 ps for ``s_feat_tready``. From a port register's
+clock pin to its output pin the path is an LVT ``SDFHx1`` (QN only), an
+inverter or the one gate, and the port buffer, about 140 ps at SS. The
+register port's output registers must therefore be clocked by 270 ps, and
+the others by 330 ps and more, which the port registers of the inputs meet.
 
 Skew is the difference in clock arrival between the launching and the
 capturing register or macro of a path, timed flat across both levels and
-every copy, at the slow and the fast corner. It must not exceed 100 ps. As
-built it is 95.7 ps for setup and 78.3 ps for hold at SS, and 56.1 ps and
-49.1 ps at FF (``make clock-check`` on the final layouts).
+every copy, with the derates, at the slow and the fast corner. It must not
+exceed 100 ps. At SS a pair near 300 ps loses about 30 ps to the 5% derates
+on its unshared clock paths and regains about 14 ps of the trunk that they
+share up to the die centre, so registers that exchange data must sit within
+about 80 ps of each other. The groups above step from the register port's
+outputs to the clusters in leads of 35 to 40 ps for that reason. The early
+registers are listed as clocked apart for pin timing in the top's sign-off
+configuration, and the clock check gives the skew both with and without
+their paths.
 
-These figures are rules for the clock tree work, checked on the routed
-design, flat, in all four copies by ``make clock-check``. That check reads
-the cluster's insertion at the output of its first clock buffer, where SW and
-NW arrives at 301.7 ps and fails the 300 ps limit. Every clock pin
-of the tree must also meet the sign-off slew limit.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - insertion delay from the ``core_clk`` port, SS
+     - limit
+     - budget
+     - measured
+   * - to each cluster clock pin, read at the pin
+     -
+     - 240 ps
+     - 216.8 to 222.8 ps
+   * - from a cluster clock pin to its flops and macros
+     -
+     - 180 ps
+     - 163.9 to 165.5 ps
+   * - to the register port's output registers (clocked apart)
+     -
+     - 270 ps
+     - 225.7 to 262.0 ps
+   * - to any flop or macro clock pin, every copy
+     - 595 ps
+     - 420 ps
+     - 387.1 ps
+   * - skew, with the registers clocked apart
+     - 100 ps
+     - 100 ps
+     - 88.8 ps setup, 86.2 ps hold
+   * - skew, without them
+     - 100 ps
+     - 100 ps
+     - 84.1 ps setup, 73.3 ps hold
+
+The measured figures are from ``make clock-check`` on the final layouts,
+flat, in all four copies (runs/clock_plan.rst). At FF the skew is 53.8 ps
+with and 51.9 ps without the registers clocked apart. Every clock pin of the
+tree must also meet the sign-off slew limit.
 
 Power
 -----
@@ -1068,6 +1116,110 @@ synthesis. A cluster grows by about 1,000 cells a lane, 8,327 cells at 8
 lanes and 10,589 at 10, so no allowed setting reaches the planned 24,000,
 and 10 comes nearest.
 
+At ``LANES`` = 10 the cluster synthesizes to 10,583 cells and the top to
+16,373, against estimates of 24,000 and 14,000. The cluster is below its
+estimate because its lanes, 70% of it, take about 780 cells each. A lane
+holds two 32-bit score accumulators on one adder, the node and step
+registers of its two documents, a 64-bit feature word with its byte select
+and the compare, and its state sits mostly in the lane memory, a macro. The
+top is above its estimate because the score collector's queue carries each
+score's tag beside the score, which added 1,646 cells to the collector and
+took the top from 14,699 cells at first synthesis to 16,373.
+
+The counts by unit come from a synthesis of each level with the modules
+below its top kept (``make size-units``). Kept borders share no logic, so
+these counts add to 5.5% above the flat cluster and 0.6% below the flat top,
+and the flat counts are the level figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - level
+     - unit
+     - cells
+     - share of the level
+   * - cluster
+     - ``document_lane`` (10, 776 to 792 cells each)
+     - 7,827
+     - 70.1%
+   * - cluster
+     - ``issue_crossbar``
+     - 1,792
+     - 16.1%
+   * - cluster
+     - ``score_drain``
+     - 556
+     - 5.0%
+   * - cluster
+     - pin registers in ``score_cluster``
+     - 459
+     - 4.1%
+   * - cluster
+     - ``cluster_control``
+     - 264
+     - 2.4%
+   * - cluster
+     - ``node_window``
+     - 262
+     - 2.3%
+   * - cluster
+     - ``clock_gate``
+     - 1
+     - 0.0%
+   * - top
+     - ``score_collector``
+     - 3,952
+     - 24.3%
+   * - top
+     - ``model_store``
+     - 3,247
+     - 20.0%
+   * - top
+     - ``cluster_port`` (4)
+     - 2,136
+     - 13.1%
+   * - top
+     - ``model_slice``
+     - 1,889
+     - 11.6%
+   * - top
+     - ``feature_slice``
+     - 1,662
+     - 10.2%
+   * - top
+     - ``register_port``
+     - 1,003
+     - 6.2%
+   * - top
+     - ``feature_dispatch``
+     - 834
+     - 5.1%
+   * - top
+     - ``tree_sequencer``
+     - 490
+     - 3.0%
+   * - top
+     - ``broadcast_spine``
+     - 411
+     - 2.5%
+   * - top
+     - ``score_slice``
+     - 410
+     - 2.5%
+   * - top
+     - ``register_slice``
+     - 189
+     - 1.2%
+   * - top
+     - wake counter and reset register in ``tree_scorer``
+     - 25
+     - 0.2%
+   * - top
+     - ``reset_sync`` (6)
+     - 24
+     - 0.1%
+
 .. list-table::
    :header-rows: 1
    :widths: 32 20 26 22
@@ -1082,15 +1234,15 @@ and 10 comes nearest.
      - runs/size.rst
    * - cluster cells, synthesized
      - 24,000 (estimate)
-     - 10,589
+     - 10,583
      - runs/size.rst
    * - top cells, synthesized
      - 14,000 (estimate)
-     - 14,699
+     - 16,373
      - runs/size.rst
    * - block cells, synthesized
      - 110,000 (estimate)
-     - 57,055
+     - 58,705
      - runs/size.rst
    * - memories in the block
      - 52
