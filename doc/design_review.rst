@@ -176,15 +176,19 @@ The directed cases for S1, S3, S4 and S5 are in the testbench's
        520 ps after the ``core_clk`` port edge. A receiver clocked at that
        edge with the 550 ps output delay needs it by 420 ps. Sign-off
        counts from the mean arrival at the port registers and passes it.
-     - The port delays must be met counted from the mean arrival and from
-       the port edge. Port registers clocked ahead of the others were tried
-       and dropped, because the hold padding that the outputs then needed
-       cost more than the early clock gained. Input hold is counted from the
-       mean arrival, and the specification states the sender's hold time.
-     - ``make clock-check`` on the final layouts: port registers at 428.7 ps
-       mean against 330 ps, outputs from the port edge missing by up to
-       297.2 ps at SS (``s_model_tready``) and 72.5 ps at TT, and meeting at FF.
-       Open.
+     - Outputs are timed from the port edge, as the locked limits now
+       state, and output hold from the same edge. Each output leaves from an
+       LVT register at its pin, gated only by a reset synchronizer of its
+       own. The register port's output registers are clocked about 70 ps
+       ahead of the other top registers, and the clock plan steps the other
+       groups from them to the clusters within the skew limit. Input hold is
+       counted from the mean arrival, and the interface manual states the
+       sender's hold window.
+     - Sign-off of the top: every output meets from the port edge in
+       ``func`` (``reg_ack`` +6.8 ps at SS, the least) and in ``shift``.
+       ``make clock-check``: register port clock to pin 143.9 ps against
+       150 ps, its registers at 225.7 to 262.0 ps against 270 ps, skew
+       88.8 ps (runs/clock_plan.rst). Pass.
    * - S3
      - high
      - Tree 0 of model A is prefetched into slot 0 during the last drain,
@@ -244,6 +248,114 @@ The directed cases for S1, S3, S4 and S5 are in the testbench's
        plain and once with 40% stalls. Every score is right, tags leave in
        arrival order and ``m_score_tlast`` is on J's last document only.
        Pass.
+
+Clock plan review
+-----------------
+
+The clock plan for pin timing, with its budget by segment, was reviewed in
+the same way by a reviewer who had no part in it and had only the
+requirements and the plan. The cases worked were the arrival at each sink
+class, the port paths in and out at SS and FF, hold at FF across the
+cluster boundary and between the early and late groups, and the budget
+rows. Every data-exchanging pair of groups came within the skew limit, and
+the output limits of 420, 470, 520 and 570 ps were confirmed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 28 29
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - high
+     - The plan held two sets of clock figures. The earlier sections still
+       gave a 90 ps path from clock to pin, 330 ps for every port register
+       and the rule as open. With 330 ps and the measured 140 ps path,
+       ``reg_ack`` reaches its pin at 1.05 x 470 = 493.5 ps against 420.
+     - The Top ports, Insertion delay and Open items sections were
+       rewritten from the clock budget, with one table of the output limits
+       by interface.
+     - The specification as it stands. Sign-off of the top times every
+       output from the port edge. Pass.
+   * - C2
+     - high
+     - The 140 ps from clock to pin was not shown. The first flat run had
+       measured 233 ps (``reg_rdata[3]``) and 376 ps (``s_model_tready``),
+       which would miss by 86.6 and 178.8 ps.
+     - Every output register is moved to its pin and made LVT, with an LVT
+       port buffer, and the one gate is fed by a synchronizer of its own
+       instead of a high-fanout reset. The clock check measures the path of
+       every output and bounds the register port's at 150 ps.
+     - ``make clock-check``: register port 143.9 ps at SS, 101.9 ps at TT
+       (runs/clock_plan.rst). Pass.
+   * - C3
+     - medium
+     - The 270 ps bound did not follow: 420 - 140 = 280 without derates
+       and 260 with them, so a register at 270 ps could miss by 10.5 ps.
+     - The clock check reads late-derated arrivals and derated paths, so
+       the two bounds of 270 ps and 150 ps add to the 420 ps directly.
+     - ``make clock-check``: 262.0 ps and 143.9 ps, ``reg_ack`` at its pin
+       with 14.2 ps to spare flat. Pass.
+   * - C4
+     - medium
+     - The budget rows did not close: the old limits of 300 ps to the pin
+       and 415 ps allowed by the 595 ps limit would put the cluster
+       registers beyond what the chain of leads from 260 ps can reach.
+     - The rows are 240 ps to the cluster pin and 180 ps inside, 420 ps in
+       all, and the old limits are gone.
+     - ``make clock-check``: 222.8 ps and 165.5 ps at most, 387.1 ps to the
+       latest pin. Pass.
+   * - C5
+     - medium
+     - Input hold counts from the mean arrival, and the interface manual
+       gave no hold window, so a sender that changes its data at the port
+       edge fails hold by about 190 ps at FF.
+     - The interface manual gives the input hold window (360 ps at SS and
+       230 ps at FF after the port edge), from the input registers' latest
+       clock.
+     - ``make clock-check``: input port registers at most 348.1 ps at SS
+       and 216.2 ps at FF. Pass.
+   * - C6
+     - medium
+     - Read as the spread of arrival over every clock pin, 387.1 - 225.7 =
+       161.4 ps exceeds 100 ps.
+     - No change. The specification defines skew between the launching and
+       capturing pins of each timed path, flat, in every copy, as the
+       requirements' budget across both levels is used.
+     - ``make clock-check`` gives the per-path skew. Not applicable to the
+       spread.
+   * - C7
+     - low
+     - The pair rule's derate figure was mislabelled and the leads were
+       said to step by 35 to 40 ps.
+     - The clock budget now gives the steps as they are.
+     - The specification. Pass.
+   * - C8
+     - low
+     - In ``shift`` a chain link from a late register to an early one
+       gives about 112 ps of skew, and the reverse link needs hold repair.
+     - The skew limit is checked in ``func``, where data moves. In
+       ``shift`` every chain link is timed for hold, flat, at FF.
+     - ``make checks``: flat hold in ``shift`` at FF +14.9 ps. Pass.
+   * - C9
+     - low
+     - "Clocked apart" and the leads had no definition or reference.
+     - Registers clocked apart are those listed in the top's sign-off
+       configuration; they leave only sign-off's rule that port registers
+       sit near the mean, and stay in every skew figure. The specification
+       gives each group's lead and the measured arrivals.
+     - ``make clock-check`` gives skew with and without them. Pass.
+   * - C10
+     - low
+     - The outline was given as 313.49 x 264.16 um in one place and
+       313.47 x 264.06 um in another, and the 14.85 um strips above NE and
+       below SE could be read as channels over 12 um.
+     - One outline, 313.47 x 264.06 um. The strips are the die's edge, not
+       channels between blocks.
+     - ``make floorplan-check`` on the placed top. Pass.
 
 Other checks
 ------------

@@ -125,6 +125,45 @@ Top-level ports
      - 20
      - scan chain outputs
 
+Port timing
+~~~~~~~~~~~
+
+Outputs are valid at their pin a set time after the ``core_clk`` edge at the
+block's clock port, and stay valid until the block's own clock insertion has
+passed after the next edge. Inputs are sampled by registers clocked later
+than the port edge, so a sender must hold an input for the hold window after
+each edge. The figures are for the slow (SS) and fast (FF) corners of the
+layout as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - SS
+     - FF
+   * - ``s_model_tready`` valid after the edge, at most
+     - 520 ps
+     - 520 ps
+   * - ``s_feat_tready`` valid after the edge, at most
+     - 570 ps
+     - 570 ps
+   * - ``m_score_*`` valid after the edge, at most
+     - 470 ps
+     - 470 ps
+   * - ``reg_ack``, ``reg_rdata`` valid after the edge, at most
+     - 420 ps
+     - 420 ps
+   * - input hold window after the edge
+     - 360 ps
+     - 230 ps
+
+An input must be stable from its setup point, 1000 ps less its interface
+delay (450 ps for the model stream, 400 ps for the features, 500 ps for
+``m_score_tready`` and 550 ps for the register port) counted from the mean
+clock arrival at the block's registers, until the hold window after the
+next edge has passed.
+
 Data formats
 ------------
 

@@ -853,63 +853,58 @@ Top ports
 ~~~~~~~~~
 
 Each top port has the delay of its interface, for every signal of the
-interface in both directions, with a minimum of 0. The same delays apply in
-``shift``. The scan ports carry no data in ``func`` and keep 100 ps outside
-the block in that mode, and 500 ps in ``shift``.
+interface in both directions, with a minimum of 0. The scan ports carry no
+data in ``func`` and keep 100 ps outside the block in that mode, and 500 ps
+in ``shift``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 16 16 44
+   :widths: 22 12 10 20 36
 
    * - interface
      - delay
      - edge
-     - latest port register clock for the outputs
+     - outputs due at the pin
+     - registers of the outputs
    * - model stream
      - 450 ps
      - west
-     - 430 ps
+     - 520 ps
+     - with the input registers
    * - feature stream
      - 400 ps
      - west
-     - 480 ps
+     - 570 ps
+     - with the input registers
    * - score stream
      - 500 ps
      - south
-     - 380 ps
+     - 470 ps
+     - with the input registers
    * - register port
      - 550 ps
      - west
-     - 330 ps
+     - 420 ps
+     - clocked apart, about 70 ps ahead
 
-The maximum delays must be met counted from two references. The first is
-the mean clock arrival at the port registers, as sign-off times them. The
-second is the edge at the ``core_clk`` port, because nothing requires the
-receiver outside to be clocked late. Counted from the port edge, an output
-must reach its pin 1000 ps, less its delay and the 30 ps uncertainty, after
-the edge. With the planned 90 ps from the port register's clock pin to the
-output pin, that gives the latest clock arrival in the table, and the
-register port sets the limit of 330 ps for every port register.
+Inputs count from the mean clock arrival at the top's registers, as sign-off
+times them. Outputs count from the edge at the ``core_clk`` port, because
+nothing requires the receiver outside to be clocked late, so an output is due
+at its pin 1000 ps, less its delay and the 30 ps uncertainty, after the edge.
+Output hold counts from the same edge and holds by the clock insertion alone.
+Every output leaves from a register placed at its pin in LVT, through the
+port buffer and at most an inverter or the one gate of its reset
+synchronizer, about 140 ps at SS (the clock budget below). Only the register
+port needs its registers clocked ahead of the others. In ``shift`` sign-off
+reads the outputs against the mean arrival, so the top's configuration bounds
+their minimum at 0.35 ns past the mean, which is the port edge as long as the
+mean stays under 350 ps at SS.
 
-The second reference is not met. In the final layouts the port registers
-are clocked 428.7 ps after the port edge on average at SS, and the worst
-output misses its delay counted from the port edge by 297.2 ps at SS
-(``s_model_tready``) and 72.5 ps at TT (``reg_ack``), and meets it by 42.5 ps
-at FF
-(``make clock-check``). The path from a port register's clock pin to its
-output pin is also longer than planned, 376 ps for ``s_model_tready`` and
-233 ps for ``reg_rdata[3]`` in the first flat run (runs/flat_timing.rst), so
-an earlier clock alone would not close it. The rule stays open. The top's
-own timing, which counts from the mean arrival, meets setup and hold at SS,
-TT and FF (runs/top_route.rst).
-
-Hold at the top ports is counted from the mean arrival only. Counted from
-the port edge, every input would need hold delay for the insertion of its
-port register. The sender outside must therefore hold its data until the
-clock reaches the port registers, which is at most 432.7 ps after the port
-edge at SS and 260.2 ps at FF as built. Repair still adds hold buffers on
-most inputs, because the fast corner's derates put their capture registers
-later than the mean (runs/top_route.rst).
+Input hold counts from the mean arrival only. Counted from the port edge,
+every input would need hold delay for the insertion of its port register, so
+the sender must hold its data until the clock reaches the input registers.
+As built that is at most 348.1 ps after the port edge at SS and 216.2 ps at
+FF (``make clock-check``), and the interface manual gives the window.
 
 Cluster ports
 ~~~~~~~~~~~~~
@@ -1088,9 +1083,13 @@ and a die of 93.744 x 112.080 um (runs/size.rst). The routed cluster fills
 58.3% of its core (runs/cluster_route.rst).
 
 The west column stacks 6 um of south channel, 112.08 um of SW, 24 um of west
-band and 112.08 um of NW, which is 254.16 um, so the die is 264.16 um high
-with 10 um of margin. Two clusters of 93.744 um with 6.5 um of margin each
-and the spine of 113 um give 313.49 um of width. The spine holds the four
+band and 112.08 um of NW, which is 254.16 um, and with about 10 um of
+margin the die is 264.06 um high on the placement grid. Two clusters of
+93.744 um with 6.5 um of margin each and the spine of 113 um give 313.47 um
+of width on the same grid. The east column is centred on the die's height,
+so 14.85 um lie above NE and below SE. These strips are the die's edge, not
+channels between blocks, and the 12 um limit on plain channels does not
+apply to them. The spine holds the four
 store SRAMs, 81 um side by side, and the rest is the two pair channels and
 the spacing to the clusters. The west edge carries 342 pins of the model
 stream, the feature stream and the register port, which fit in the west
@@ -1099,12 +1098,11 @@ band on M4 and M6 at two tracks a pin.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The limits of 300 ps to the cluster clock pin and 250 ps inside the cluster
-add to 550 ps, within the 595 ps limit. As built the cluster's own tree takes
-180 ps, so the top can bring the cluster pins up to 415 ps and still meet the
-595 ps limit. The top's registers are balanced against the cluster's
-registers rather than against the pins, and the latest clock pin of the
-block arrives at 475.5 ps at SS (``make clock-check``).
+The budgets of 240 ps to the cluster clock pin and 180 ps inside the cluster
+add to 420 ps, which leaves 175 ps of the 595 ps limit. The top's registers
+are balanced against the cluster's registers rather than against the pins,
+and the latest clock pin of the block arrives at 387.1 ps at SS
+(``make clock-check``).
 
 Planned and measured sizes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1316,17 +1314,8 @@ and the flat counts are the level figures.
 Open items
 ----------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 66
-
-   * - item
-     - state
-   * - outputs timed from the port edge, port registers within 330 ps
-     - missed by up to 297.2 ps at SS, port registers at 428.7 ps mean
-       (``make clock-check``)
-   * - insertion to the cluster clock pins, as the clock check reads it
-     - 301.7 ps at NW against 300 ps, at the cluster's
-       first clock buffer (``make clock-check``)
-   * - cluster port budgets
-     - the one revision is not yet applied
+Every item of the earlier list is closed: the outputs meet their delays from
+the port edge, the clock check reads each cluster at its pin within its
+budget, and the cluster port budgets carry their one revision
+(runs/rebudget.rst). What remains open stands in ``signoff/pending`` and in
+the README.

@@ -21,8 +21,6 @@ GROUPS = (
     ("scan out", ("scan_out",)),
 )
 
-# the one rebudget is taken in functional mode, where the 550 ps share binds
-BUDGET_MODE = "func"
 
 
 class CheckError(Exception):
@@ -125,10 +123,6 @@ def split(check, instance, port, direction, side, mean, period, budgets):
     return slack, slack - cluster, cluster
 
 
-def round_to(value, step):
-    return step * round(value / step)
-
-
 def main():
     parser = argparse.ArgumentParser(description="flat timing of both levels, per cluster port and context")
     parser.add_argument("--setup", nargs="+", required=True, help="slow-corner sessions, one a mode")
@@ -197,11 +191,11 @@ def main():
                     values += [f"{value:.1f}" for value in row[side]] if side in row else ["", "", ""]
                 writer.writerow([mode, instance, port, row["direction"], group_of(port)] + values)
 
-        # worst of each budget group over the four contexts, and the rebudget it gives
+        # worst of each budget group over the four contexts, against the budget in force
         for mode in sorted({key[0] for key in rows}):
             period, port_budgets = budgets[mode]
             print(f"\n{mode}: worst slack per group over the four contexts (ps)")
-            print(f"{'group':18} {'setup top':>10} {'setup cl':>10} {'hold top':>10} {'hold cl':>10} {'budget':>7} {'revised':>8}")
+            print(f"{'group':18} {'setup top':>10} {'setup cl':>10} {'hold top':>10} {'hold cl':>10} {'budget':>7}")
             for name, _ in GROUPS:
                 members = [(key, row) for key, row in rows.items() if key[0] == mode and group_of(key[2]) == name]
                 if not members:
@@ -214,9 +208,8 @@ def main():
                 (_, instance, port), row = members[0]
                 direction = row["direction"]
                 budget = port_budgets.get((port, direction, "max"), float("nan"))
-                revised = f"{round_to(budget - (figures[0] - figures[1]) / 2, 10):.0f}" if mode == BUDGET_MODE else "-"
                 print(f"{name:18} {figures[0]:10.1f} {figures[1]:10.1f} {figures[2]:10.1f} {figures[3]:10.1f} "
-                      f"{budget:7.0f} {revised:>8}")
+                      f"{budget:7.0f}")
             for context in CONTEXTS:
                 for side in ("setup", "hold"):
                     values = [(row[side][0], key[2]) for key, row in rows.items()

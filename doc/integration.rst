@@ -1,0 +1,303 @@
+Ugento-TS integration notes
+===========================
+
+``tree_scorer`` is a hard block of 313.47 x 264.06 um in ASAP7. It holds four placed copies of the hardened
+``score_cluster``, the four store SRAMs and the top logic. It has one clock,
+``core_clk`` at 1.0 GHz, one reset, ``core_rst_n``, the model, feature and
+score streams, the register port and 20 scan chains. Their signals and
+protocols are given in the interface manual.
+
+Figures marked as from the clock check come from ``make clock-check``, and
+the others from the sign-off command, on the layouts of the release that the
+README names. Every measured figure names its run.
+
+Outline and pins
+----------------
+
+The signal pins stand on the west and south edges, and the north and east
+edges carry none. VDD and VSS are reached on M9 over the whole die. The block
+uses M1 to M7 for signals and M8 and M9 for power only, and its LEF obstructs
+M1 to M9 over the whole outline, so chip wiring must go around it. The
+hand-off LEF gives every pin shape.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers
+     - span
+   * - west
+     - model stream (131), feature stream (132), register port (79)
+     - M4, M6
+     - y = 106.1 to 154.0 um, between the SW and NW clusters
+   * - south
+     - score stream (68)
+     - M5, M7
+     - x = 120.7 to 150.4 um
+   * - south
+     - ``scan_en``, ``scan_in``, ``scan_out`` (41)
+     - M5, M7
+     - x = 100.2 to 213.2 um, the width of the spine
+   * - south, at the south-west corner
+     - ``core_clk``, ``core_rst_n``
+     - M7, M5
+     - x = 4.88 um, x = 5.96 um
+   * - die area
+     - VDD, VSS
+     - M9
+     - straps over the whole die
+
+Clock
+-----
+
+``core_clk`` enters at the south-west corner, beside the clock generator of
+the accelerator. Two LVT buffers carry it along the south edge to the foot
+of the spine, and one wire runs north to the die centre. There a ``BUFx24``
+drives a star of wide wire to a buffer beside each cluster clock pin, and a
+root drives the taps of the top's register groups.
+
+Each interface has one delay for all its signals, with a minimum of 0.
+Outputs are timed from the ``core_clk`` edge at the block's pin, so an output
+of an interface with delay ``D`` is valid at its pin ``1000 - D - 30`` ps
+after that edge, and holds until the block's own clock insertion has passed
+after the next edge. Inputs are timed from the mean clock arrival at the
+block's registers: an input may reach its pin up to ``D`` after that arrival
+and must be held for the hold window after the edge. The Liberty views of
+the top carry both as arcs against ``core_clk`` at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - delay ``D``
+     - outputs valid after the edge
+   * - model stream
+     - west
+     - 450 ps
+     - 520 ps
+   * - feature stream
+     - west
+     - 400 ps
+     - 570 ps
+   * - score stream
+     - south
+     - 500 ps
+     - 470 ps
+   * - register port
+     - west
+     - 550 ps
+     - 420 ps
+   * - scan chains
+     - south
+     - 100 ps in ``func``, 500 ps in ``shift``
+     - from the mean arrival
+
+The chip's clock must therefore provide:
+
+* ``core_clk`` at the pin with a period of 1000 ps in ``func`` and 10 ns in
+  ``shift``. Jitter at the pin must fit in the clock uncertainty of the
+  block's constraints (see `Corners and modes`_).
+* A clock at each receiver of the block's outputs that is aligned to the edge
+  at the block's pin. The receiver's wire, setup time and clock offset from
+  that edge must fit in ``D``.
+* Senders of the block's inputs that hold their data for the hold window:
+  360 ps after the edge at SS and 230 ps at FF.
+
+.. list-table:: Clock arrival from the ``core_clk`` pin (clock check)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - cluster clock pins
+     - 216.8 to 222.8 ps
+     - 166.1 to 171.7 ps
+     - 137.8 to 143.2 ps
+   * - register port output registers, clocked apart
+     - 225.7 to 262.0 ps
+     - 173.5 to 201.5 ps
+     - 144.6 to 168.1 ps
+   * - other port registers
+     - 260.4 to 348.1 ps
+     - 197.0 to 263.3 ps
+     - 161.1 to 216.2 ps
+   * - register port, clock pin to output pin
+     - 143.9 ps
+     - 101.9 ps
+     - 78.3 ps
+   * - latest clock pin of the block
+     - 387.1 ps
+     - 295.4 ps
+     - 244.0 ps
+   * - flat skew, setup and hold
+     - 88.8 ps, 86.2 ps
+     - 66.5 ps, 64.4 ps
+     - 53.8 ps, 52.0 ps
+
+The insertion limit is 595 ps at SS to any flop or memory clock pin, and the
+skew limit is 100 ps between the launching and capturing pins of every
+path. The register port's output registers are clocked about 70 ps ahead of
+the other top registers, so that ``reg_ack`` and ``reg_rdata`` meet 420 ps
+from the edge. At SS the worst output from the edge is ``reg_ack`` with
+6.8 ps to spare in the top's sign-off.
+
+Reset
+-----
+
+``core_rst_n`` is active low. Its assertion takes effect at once, and
+``s_model_tready``, ``s_feat_tready``, ``reg_ack`` and ``m_score_tvalid``
+fall without a clock edge. Its release passes through the block's own
+two-flop synchronizers, so it need not be aligned to ``core_clk``. The path
+from the pin to the synchronizers is bounded to 1000 ps and has no hold
+check.
+
+The reset must stay asserted for at least 8 cycles of ``core_clk``, with the
+clock running, because the reset inside both levels is synchronous. Counting
+the first rising edge at which ``core_rst_n`` is high as cycle 1, the block
+takes its first beat or register request at cycle 9. A reset clears the
+control state and keeps the memories' contents.
+
+Power
+-----
+
+The top grid has M8 and M9 straps of 1.6 um every 5.4 um, which carry power
+only, over M7 straps every 2.7 um that reach the clusters' M6 supply pins.
+Each rail is fed at 16 um bump pads on a 43.2 um grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - pad centres (um)
+   * - VDD
+     - x = 7.78 + 43.2 i, y = 10.0 + 43.2 j
+   * - VSS
+     - x = 26.68 + 43.2 i, y = 31.6 + 43.2 j, and over each cluster the VSS
+       rows of the VDD column nearest its middle, three pads a cluster
+
+The feed points of every pad stand in the top's sign-off configuration
+(``signoff/tree_scorer.toml``), written from the final DEF by
+``flow/top/bumps.py``.
+
+The block's static drop from its pads to the cells is limited to 3% of each
+rail, shared as 1.0% inside a cluster and 2.0% at the top. The drop in the
+chip's bumps and package comes on top of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - VDD
+     - VSS
+     - run
+   * - static drop, cluster
+     - 0.54%
+     - 0.63%
+     - Cluster route, second route
+   * - static drop, top
+     - 1.47%
+     - 1.68%
+     - Top clock tree and routing run, cluster grid and far-rail pads
+   * - static drop, both levels
+     - 2.01%
+     - 2.31%
+     - sum of the two
+
+The block draws 481.2 mW in the top's last recorded sign-off run
+(``runs/signoff.csv``), and each cluster 110.2 mW at TT (Cluster route,
+second route). Sign-off counts each memory's power from its Liberty view,
+103 mW for a cluster's 14 memories. The planned figures are 2.0 mW for each
+``fakeregfile_128x64``, 1.5 mW for each ``fakeregfile_64x64`` and 4.0 mW for
+each ``fakeram7_2048x39``, 26 mW a cluster and 120 mW for the block, so the
+power and the drops above are on the high side.
+
+Corners and modes
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - conditions
+     - checked
+   * - SS
+     - 0.63 V, 100 C
+     - setup and hold
+   * - TT
+     - 0.70 V, 25 C
+     - setup and hold
+   * - FF
+     - 0.77 V, 0 C
+     - setup and hold
+
+Cells and wires take a derate of 5% early and late. The memories ship a
+typical view only, so their own delays take 10% each way at every corner.
+Clock uncertainty is 30 ps for setup and 8 ps for hold. ``func`` runs
+``core_clk`` at 1000 ps with ``scan_en`` at 0, and ``shift`` at 10 ns with
+``scan_en`` at 1.
+
+Views
+-----
+
+``make handoff`` writes the views of both levels into
+``build/handoff/tree_scorer`` and ``build/handoff/score_cluster``, from the
+final layouts. Each file is named after its level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - serves
+   * - GDS
+     - ``.gds``
+     - chip assembly, DRC and LVS. The top's GDS already holds the four
+       cluster copies, and the 60 memories are empty outlines.
+   * - LEF
+     - ``.lef``
+     - floorplan, placement and routing of the chip
+   * - Liberty
+     - ``_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - chip timing with the block as one cell. The top's views come from its
+       ``func`` constraints without the driving cells.
+   * - netlist
+     - ``.v``
+     - LVS, gate simulation and flat timing. The top's netlist instantiates
+       ``score_cluster`` four times.
+   * - SPEF
+     - ``_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - flat timing with the netlists. The cluster's SPEF is read once for each
+       copy.
+   * - SDC
+     - ``_func.sdc``, ``_shift.sdc``
+     - each level's own constraints by mode, for flat timing
+
+The SDC files are written out on the final layout of each level, so the port
+budgets come resolved: each input and output delay names the register clock
+pin at the mean arrival as its reference pin, and the cluster's carry its
+revised top-side shares.
+
+Limitations
+-----------
+
+The register files and the store SRAMs have typical views only, with the
+10% derate at every corner. The figures that rest on them are estimates:
+
+* setup and hold slack on the paths into and out of the memories, at every
+  corner, at both levels and in the flat timing
+* the arcs of both levels' Liberty views through the memories
+* the memories' power (103 mW a cluster), the block's 481.2 mW and the
+  static drops
+
+The memories have no layout in the GDS, so the chip's DRC and LVS must take
+them from their own source.
+
+No item of the sign-off configuration is open (``signoff/pending``); the
+README gives the state of the release.
+
+The DRC deck ran on 173 of the top die's 864 windows and 36 of the cluster's
+120. Only the static drop was judged. Sign-off's antenna check does not
+apply to either level, and the LEF views carry no antenna figures.
