@@ -8,8 +8,7 @@ cross the boundary between the levels and are shared out between them by
 budgets: the timing of every cluster port, the clock insertion delay and
 skew, and the static IR drop. Each level is closed against its own share,
 and the sum is checked flat over both levels. Every measured figure below
-names the run that made it. Clock figures marked as from the clock check come
-from ``make clock-check`` on the layouts of commit ``929e060``.
+names the run that made it, on the layouts of release 1.0 (runs/release.rst).
 
 Cluster port budgets
 --------------------
@@ -294,64 +293,45 @@ Clock insertion and skew
 ------------------------
 
 The insertion delay from the ``core_clk`` port to any flop or macro clock pin
-of the block must not exceed 595 ps at SS. The top brings the clock to each
-cluster clock pin within 300 ps, and the cluster's own tree reaches its flops
-and memories within 250 ps of its pin. The two add to 550 ps, which leaves
-45 ps. The top balances its own registers against the cluster's registers,
-not against the cluster pins.
+of the block must not exceed 595 ps at SS, and the skew between the
+launching and capturing pins of any path must not exceed 100 ps, timed flat
+over both levels and every copy. The top brings the clock to each cluster
+clock pin within 240 ps, and the cluster's own tree reaches its flops and
+memories within 180 ps of its pin, 420 ps in all. The top balances its own
+registers against the cluster's registers in groups, and clocks the register
+port's output registers apart, about 70 ps ahead, for the outputs timed from
+the port edge. The derivation stands in the specification's clock budget.
 
-Skew is the difference in clock arrival between the launching and the
-capturing register or macro of a path, timed flat over both levels and every
-copy, at SS and FF, and must not exceed 100 ps. Inside the cluster the tree
-is built with a skew bound of 30 ps. Between a top register and a cluster's
-port registers the top-side port budget allows 100 ps of clock arrival, 50 ps
-planned and 50 ps of spread among the four contexts.
-
-.. list-table:: Insertion and skew at SS
+.. list-table:: Insertion and skew at SS, flat (``make clock-check``)
    :header-rows: 1
 
    * - figure
-     - limit
+     - limit or budget
      - measured
-     - run
-   * - ``core_clk`` port to each cluster clock pin
-     - 300 ps
-     - 261.4 to 270.8 ps
-     - Top clock tree and routing run
-   * - the same, read at the cluster's first clock buffer
-     - 300 ps
-     - 290.2 to 301.7 ps
-     - clock check
+   * - ``core_clk`` port to each cluster clock pin, at the pin
+     - 240 ps
+     - 216.8 to 222.8 ps
    * - cluster pin to its flops and memories
-     - 250 ps
-     - 180 ps mean latency
-     - Cluster route, second route
-   * - skew inside the cluster
+     - 180 ps
+     - 163.9 to 165.5 ps
+   * - skew inside the cluster, alone
      - 30 ps (tree bound)
-     - 20.7 ps
-     - Cluster route, second route
-   * - mean register clock, spread over the four copies
-     - 50 ps
-     - 394 to 395 ps
-     - Flat timing across both levels, first run
+     - 10.6 ps (cluster sign-off)
+   * - register port's output registers, clocked apart
+     - 270 ps
+     - 225.7 to 262.0 ps
+   * - register port, clock pin to output pin
+     - 150 ps
+     - 143.9 ps
    * - latest flop or memory clock pin of the block
      - 595 ps
-     - 473.6 ps
-     - clock check
+     - 387.1 ps
    * - flat skew, setup and hold
      - 100 ps
-     - 95.7 ps, 78.3 ps (56.1 ps, 49.1 ps at FF)
-     - clock check
-   * - top's port registers, mean
-     - 330 ps
-     - 428.7 ps
-     - clock check
-
-The clock check reads a cluster's insertion at the output of its first clock
-buffer, which puts ``u_cluster_nw`` at 301.7 ps against 300 ps, where the
-top's own timing gives 269.1 ps at the pin. The port registers miss their
-limit, so outputs timed from the port edge miss at SS and TT. Both items are
-open.
+     - 88.8 ps, 86.2 ps (53.8 ps, 52.0 ps at FF)
+   * - flat skew without the registers clocked apart
+     - 100 ps
+     - 84.1 ps, 73.3 ps
 
 Static IR drop
 --------------
@@ -373,12 +353,12 @@ from the bumps, over up to half the die.
      - 1.0%
      - 0.54%
      - 0.63%
-     - Cluster route, second route
+     - cluster sign-off, runs/release.rst
    * - top
      - 2.0%
      - 1.47%
      - 1.68%
-     - Top clock tree and routing run, cluster grid and far-rail pads
+     - top sign-off, runs/release.rst
    * - block
      - 3.0%
      - 2.01%

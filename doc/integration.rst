@@ -196,19 +196,18 @@ chip's bumps and package comes on top of it.
    * - static drop, cluster
      - 0.54%
      - 0.63%
-     - Cluster route, second route
+     - cluster sign-off, runs/release.rst
    * - static drop, top
      - 1.47%
      - 1.68%
-     - Top clock tree and routing run, cluster grid and far-rail pads
+     - top sign-off, runs/release.rst
    * - static drop, both levels
      - 2.01%
      - 2.31%
      - sum of the two
 
-The block draws 481.2 mW in the top's last recorded sign-off run
-(``runs/signoff.csv``), and each cluster 110.2 mW at TT (Cluster route,
-second route). Sign-off counts each memory's power from its Liberty view,
+The block draws 482.3 mW at TT on the testbench's workload, and each
+cluster 110.2 mW, in the sign-off runs of release 1.0 (runs/release.rst). Sign-off counts each memory's power from its Liberty view,
 103 mW for a cluster's 14 memories. The planned figures are 2.0 mW for each
 ``fakeregfile_128x64``, 1.5 mW for each ``fakeregfile_64x64`` and 4.0 mW for
 each ``fakeram7_2048x39``, 26 mW a cluster and 120 mW for the block, so the
@@ -289,7 +288,7 @@ The register files and the store SRAMs have typical views only, with the
 * setup and hold slack on the paths into and out of the memories, at every
   corner, at both levels and in the flat timing
 * the arcs of both levels' Liberty views through the memories
-* the memories' power (103 mW a cluster), the block's 481.2 mW and the
+* the memories' power (103 mW a cluster), the block's 482.3 mW and the
   static drops
 
 The memories have no layout in the GDS, so the chip's DRC and LVS must take

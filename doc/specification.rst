@@ -1015,7 +1015,7 @@ Feature rate
 
 Four batches of 20 documents of 32 entries take 2,560 cycles of writes at
 one entry a cycle. A pass of the reference workload takes about 3,220
-cycles (64 trees at 50.26), so loading stays hidden behind scoring. A model
+cycles (64 trees at 50.32), so loading stays hidden behind scoring. A model
 of fewer than about 50 trees is limited by the feature stream instead.
 
 Tree cycles
@@ -1248,8 +1248,8 @@ and the flat counts are the level figures.
      - runs/size.rst
    * - cluster standard-cell area
      - 3,500 um2 (estimate)
-     - 1,573.7 um2 synthesized, 2,023.3 um2 routed
-     - runs/size.rst, runs/cluster_route.rst
+     - 1,573.7 um2 synthesized, 1,999.8 um2 routed
+     - runs/size.rst, runs/release.rst
    * - cluster macro area
      - 3,184 um2 (8 lanes)
      - 3,745.3 um2 (14 macros)
@@ -1265,51 +1265,47 @@ and the flat counts are the level figures.
    * - top die
      - 330 x 286 um (estimate)
      - 313.47 x 264.06 um
-     - runs/top_route.rst
+     - runs/release.rst
    * - spine width
      - 113 um (estimate)
      - 113.0 um
      - runs/top_trial.rst
    * - worst setup slack of the cluster, SS
      - slowest loop stage 0.7 ns (estimate)
-     - +89.2 ps, score accumulator
-     - runs/cluster_route.rst
+     - +63.1 ps, score accumulator
+     - runs/release.rst
    * - tree cycles, throughput model
      - 52 or fewer at 8 lanes
      - 48.71 at 8 lanes, 49.70 at 10
      - runs/model_throughput.rst
    * - tree cycles, testbench
      - 56 or fewer
-     - 50.26
-     - cluster sign-off, ``runs/signoff.csv``
+     - 50.32
+     - runs/release.rst
    * - drain between passes
      - 70 cycles (estimate)
-     - 85 cycles in the model
-     - runs/model_throughput.rst
+     - 85 cycles in the planning model, 112 in the RTL
+     - runs/model_throughput.rst, runs/verification.rst
    * - release of tree ``t`` to slot of ``t+2`` complete
      - 42 cycles at most
      - 44 cycles, counted from the RTL
      - see `Broadcast`_
    * - insertion to the cluster clock pins
-     - 200 ps (estimate)
-     - 261.4 to 270.8 ps
-     - runs/top_route.rst
+     - 240 ps
+     - 216.8 to 222.8 ps
+     - runs/clock_plan.rst
    * - insertion inside the cluster
-     - 230 ps (estimate)
      - 180 ps
-     - runs/cluster_route.rst
-   * - insertion to the top's port registers
-     - 330 ps at most
-     - 428.7 ps mean
-     - ``make clock-check``
-   * - insertion to the other top registers
-     - 380 ps (estimate)
-     - 365.2 to 438.9 ps
-     - ``make clock-check``
-   * - port register clock pin to output pin
-     - 90 ps (estimate)
-     - 233 to 376 ps
-     - runs/flat_timing.rst
+     - 163.9 to 165.5 ps
+     - runs/clock_plan.rst
+   * - insertion to the register port's output registers
+     - 270 ps
+     - 225.7 to 262.0 ps
+     - runs/clock_plan.rst
+   * - register port, clock pin to output pin
+     - 150 ps
+     - 143.9 ps
+     - runs/clock_plan.rst
 
 Open items
 ----------

@@ -145,6 +145,60 @@ standard-cell area of the level's own logic.
      - none
      - 0
      - 3,292.2
+   * - rebudget, revised port budgets and LVT clock tree
+     - cluster
+     - sign-off
+     - +63.1
+     - 0
+     - +13.8 (FF)
+     - none
+     - 0
+     - 1,999.8
+   * - clock_plan, output registers 80 ps ahead, one group
+     - top
+     - detailed route
+     - -22.0
+     -
+     - +48.7 (SS)
+     - none
+     - 0
+     -
+   * - clock_plan, cluster ports and neighbours in groups of their own
+     - top
+     - detailed route, flat skew 96.3 ps
+     - +25.0
+     - 0
+     - +13.5 (FF)
+     - none
+     - 0
+     -
+   * - clock_plan, new RTL, every output register early
+     - top
+     - detailed route, flat skew 109.0 ps
+     - +31.4
+     - 0
+     - +15.9 (FF)
+     - none
+     - 0
+     -
+   * - clock_plan, only the register port early, shift outputs from the edge
+     - top
+     - sign-off
+     - +6.8
+     - 0
+     - +15.0 (FF)
+     - none
+     - 0
+     - 3,714.0
+   * - release, clean checkout, both levels
+     - both
+     - sign-off, ``make signoff`` 8 of 8
+     - +6.8 (top)
+     - 0
+     - +13.8 (cluster, FF)
+     - none
+     - 0
+     - 1,999.8; 3,714.0
 
 Records:
 
@@ -167,6 +221,12 @@ Records:
      - the routed top: clock trunk and taps, routing, grid and static drop, sign-off, the pin access ECO
    * - ``flat_timing.rst``, ``flat_timing_ports_before.csv``
      - flat timing across both levels in the four contexts, and the per-port slack before the rebudget
+   * - ``rebudget.rst``, ``flat_timing_ports_after.csv``
+     - the one revision of the cluster port budgets, the cluster hardened again, and the per-port slack after
+   * - ``clock_plan.rst``
+     - the clock trees of both levels for outputs timed from the port edge: groups, leads, trunk and star
+   * - ``release.rst``
+     - release 1.0: the clean ``make signoff`` run, its results and the hand-off views
    * - ``scan_and_reset_sim.rst``
      - the scan shift through every chain of both levels, and the four-state reset simulation
    * - ``verification.rst``

@@ -190,9 +190,10 @@ Mutants
 -------
 
 Mutants are drawn with the default seed, so every column has the same
-mutants. Both levels meet both bars. The last column is the cluster's run
-with the exact pass lengths and the collector's tags formed from
-``sc_doc``. The top's mutants were not run again. The survivors left have no
+mutants. Both levels meet both bars. The last column is the run with the
+exact pass lengths, the collector's tags formed from ``sc_doc`` and the
+ready and acknowledge outputs gated by synchronizers of their own, from the
+release's whole sign-off run. The survivors left have no
 row in the open items, because sign-off refuses a row under which nothing
 fails, and their reasons are given below instead.
 
@@ -222,13 +223,13 @@ fails, and their reasons are given below instead.
      - all
      - 27 of 30
      - 29 of 30
-     - not run
+     - 30 of 30
      - 26 of 30
    * - top
      - control
      - 17 of 20
      - 18 of 20
-     - not run
+     - 18 of 20
      - 14 of 20
 
 In the last cluster run control mutant 100 was proved equivalent and 110
@@ -299,17 +300,17 @@ RAM change with no effect, and both were redrawn.
      - a request left from before the reset is served with its read dropped
        in the first cycles of the cluster reset, far inside the 8 cycles
        that the manual requires
-   * - top 14
-     - ``meta_q`` of the score port synchronizer stuck at 1
-     - the port gate opens a cycle early while the score register is still
-       held by the later control reset, so ``m_score_tvalid`` stays low
-   * - top 99
+   * - top 100
      - ``bc_owner_next_q`` without reset
      - every broadcast start loads it before it is used
-   * - top 103
+   * - top 104
      - the ``pass_done`` capture of cluster port 0 without reset
      - it copies the cluster's ``st_pass_done``, which the cluster reset
        holds low, and the collector is in reset in the cycles between
+
+Top mutant 14 of the earlier draws changed the shared synchronizer of the
+score port, which the RTL no longer has. Coverage and mutants of the last
+column come from the release's whole sign-off run.
 
 Coverage
 --------
@@ -330,8 +331,8 @@ No exclusion is needed at either level.
      - ``cluster_control.sv:118``, a pass start with slot 0 incomplete,
        which the top never issues
    * - top
-     - 100% (899 of 899)
-     - 99.49% (392 of 394)
+     - 100% (907 of 907)
+     - 99.49% (393 of 395)
      - the same line, and the saturation of a 16-bit counter
        (``register_port.sv:195``), which needs 65,536 events
 
