@@ -957,8 +957,16 @@ The first flat timing (runs/flat_timing.rst, on a top built from the
 cluster's routed views) met setup and hold at every cluster port in all four
 contexts, and gives the revised budget of each group. The only negative
 share is the top's hold share of the score drain outputs (-11.3 ps), which
-the cluster side covers. The revised set has not been applied, and the flat
-timing has not been repeated on the final top.
+the cluster side covers.
+
+The revised top-side shares are 500 ps for the reset, 520 ps for the
+broadcast, 510 ps for the pass control inputs, 550 ps for its outputs,
+540 ps for the feature write, 500 ps for ``sc_ready``, 540 ps for the score
+drain outputs, 570 ps for ``scan_in`` and 590 ps for ``scan_out``, the same in
+both modes (``make rebudget``). The cluster was hardened again with them, and
+the flat timing of the final layouts meets setup and hold at every cluster
+port in all four contexts and both modes, with 264.9 ps of setup and 36.4 ps
+of hold at the worst ports (runs/rebudget.rst).
 
 Sizes and margins
 -----------------
