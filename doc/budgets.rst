@@ -106,7 +106,10 @@ levels, first run, Port slack).
      - 410
 
 The shares after the revision are the same in ``shift``, where the cluster
-side keeps over 9 ns. ``make rebudget`` writes them into the cluster
+side keeps over 9 ns. There the top side of the scan ports overruns its
+share (by 244.2 ps on ``scan_in`` and 302.5 ps on ``scan_out``), because the
+top's own scan ports take 500 ps of the period, and the cluster side's slack
+covers it. ``make rebudget`` writes them into the cluster
 constraint set (``constraints/score_cluster/budgets.tcl``) from the table
 of the first flat timing, and the cluster is hardened again with that set.
 No copy gets a variant.
@@ -286,8 +289,8 @@ with the same generator.
      - 73.1
 
 Every port meets setup and hold in all four contexts with the revised set,
-in ``func`` and in ``shift`` (the one rebudget, runs/rebudget.rst, which also
-gives the worst slack of each group in each context before and after).
+in ``func`` and in ``shift``. The record of the revision (runs/rebudget.rst)
+also gives the worst slack of each group in each context before and after.
 
 Clock insertion and skew
 ------------------------
@@ -299,7 +302,7 @@ over both levels and every copy. The top brings the clock to each cluster
 clock pin within 240 ps, and the cluster's own tree reaches its flops and
 memories within 180 ps of its pin, 420 ps in all. The top balances its own
 registers against the cluster's registers in groups, and clocks the register
-port's output registers apart, about 70 ps ahead, for the outputs timed from
+port's output registers apart, about 75 ps ahead, for the outputs timed from
 the port edge. The derivation stands in the specification's clock budget.
 
 .. list-table:: Insertion and skew at SS, flat (``make clock-check``)

@@ -1,15 +1,14 @@
 Ugento-TS design review
 =======================
 
-The architecture was reviewed by working concrete cases through it: area and
-pin counts against the floorplan, timing budgets across the boundary and the
-corners, the clock and power plans, and the design's own hazards. A second
-review worked the acceptance rules, the broadcast, the error marks and the
-port timing through further cases. Each finding gives its failing case, its
+Each finding below gives a failing case worked through the plan, its
 severity, the fix in the design, and the test or run that covers it with its
-result. Testbench runs are named by their ``+test`` argument. Every one of
-them passed in the cluster's sign-off run of its second route
-(runs/cluster_route.rst), which runs the testbench through the top.
+result. The first review worked area and pin counts against the floorplan,
+timing budgets across the boundary and the corners, the clock and power
+plans, and the design's own hazards. The second worked the acceptance rules,
+the broadcast, the error marks and the port timing. Testbench runs are named
+by their ``+test`` argument, and every one of them passed in both sign-off
+runs of release 1.0 (runs/release.rst), on the RTL and on the netlists.
 
 First review
 ------------
@@ -72,10 +71,10 @@ First review
        272 um high.
      - The die height is derived from the west column with 10 um of margin,
        and the die is 313.47 x 264.06 um for the cluster as built.
-     - ``make floorplan-check`` passed all 58 items on both placed levels
-       (runs/top_trial.rst). The layout check of ``make checks`` found every
-       copy equal to the routed cluster die and the plain channels at
-       5.952 um and 10.224 um (runs/flat_timing.rst).
+     - ``make floorplan-check`` passed all 58 items on both placed levels,
+       and the layout check of ``make checks`` found every copy equal to the
+       routed cluster die and the plain channels at 5.952 um and 10.224 um
+       (runs/release.rst).
    * - R5
      - medium
      - At 17 M documents/s the 32-bit tag wraps after about 250 s, and
@@ -96,16 +95,18 @@ First review
        broadcast during the drain.
      - The throughput model gives 48.71 cycles at 8 lanes and 49.70 at 10
        (runs/model_throughput.rst). ``+test=workload`` prints
-       ``FIGURE tree_cycles 50.26`` against the locked goal of 56
-       (``runs/signoff.csv``).
+       ``FIGURE tree_cycles 50.32`` against the locked goal of 56
+       (runs/release.rst).
    * - R7
      - medium
      - The trunk from the south-west corner to the farthest cluster pin is
        427 to 440 um, and with RVT buffers it takes about 300 ps, all of the
        top's share of the 595 ps limit.
-     - The trunk is three LVT ``BUFx16f`` buffers to a root at the die
-       centre, with a hand-built star to the cluster pins, on M6 and M7 at
-       0.16 um width and 0.144 um spacing.
+     - The trunk is two LVT ``BUFx16f`` buffers, at the pin and at the
+       spine's foot, and a wire north to the die centre, where a ``BUFx24``
+       drives a hand-built star to the cluster pins and a ``BUFx16f`` root
+       the top's registers, on M6 and M7 at 0.16 um width and 0.144 um
+       spacing.
      - ``make clock-check`` on the final layouts: the latest clock pin
        arrives at 387.1 ps at SS against 595 ps, and the cluster pins at
        216.8 to 222.8 ps against their budget of 240 ps, read at the pin
@@ -115,13 +116,14 @@ First review
      - The locked cell counts of 48,000 and 28,000 are twice the planned
        24,000 and 14,000, so the size check would pass a netlist that no
        longer fits the outline.
-     - No change. The locked value is a ceiling at twice the estimate,
-       because synthesis settings alone move the count by half. The
+     - No change. The locked value is twice the estimate, and the size
+       check allows half as much again (72,000 and 42,000), because
+       synthesis settings alone move the count by half. The
        outline comes from the first synthesis's area at 53%, and ``LANES``
        is set within 6 to 10 to come nearest 24,000 cells.
      - The first synthesis gave 8,327 cells at 8 lanes and 10,589 at 10, so
        ``LANES`` is 10 and the outline was derived from that netlist
-       (runs/size.rst).
+       (runs/size.rst). Release 1.0 has 10,583 and 16,373 cells.
 
 These were worked through and found to hold: the record mapping and the
 32-cycle tree load, lane memory addressing and port widths at 6 to 10 lanes,
@@ -178,7 +180,7 @@ The directed cases for S1, S3, S4 and S5 are in the testbench's
      - Outputs are timed from the port edge, as the locked limits now
        state, and output hold from the same edge. Each output leaves from an
        LVT register at its pin, gated only by a reset synchronizer of its
-       own. The register port's output registers are clocked about 70 ps
+       own. The register port's output registers are clocked about 75 ps
        ahead of the other top registers, and the clock plan steps the other
        groups from them to the clusters within the skew limit. Input hold is
        counted from the mean arrival, and the interface manual states the
@@ -252,8 +254,7 @@ Clock plan review
 -----------------
 
 The clock plan for pin timing, with its budget by segment, was reviewed in
-the same way by a reviewer who had no part in it and had only the
-requirements and the plan. The cases worked were the arrival at each sink
+the same way, from the requirements and the plan alone. The cases worked were the arrival at each sink
 class, the port paths in and out at SS and FF, hold at FF across the
 cluster boundary and between the early and late groups, and the budget
 rows. Every data-exchanging pair of groups came within the skew limit, and
@@ -350,7 +351,7 @@ the output limits of 420, 470, 520 and 570 ps were confirmed.
    * - C10
      - low
      - The outline was given as 313.49 x 264.16 um in one place and
-       313.47 x 264.06 um in another, and the 14.85 um strips above NE and
+       313.47 x 264.06 um in another, and the strips of about 14.8 um above NE and
        below SE could be read as channels over 12 um.
      - One outline, 313.47 x 264.06 um. The strips are the die's edge, not
        channels between blocks.

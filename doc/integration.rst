@@ -7,9 +7,9 @@ Ugento-TS integration notes
 score streams, the register port and 20 scan chains. Their signals and
 protocols are given in the interface manual.
 
-Figures marked as from the clock check come from ``make clock-check``, and
-the others from the sign-off command, on the layouts of the release that the
-README names. Every measured figure names its run.
+The figures are those of release 1.0, commit ``972fc5a``: the clock check's
+from ``make clock-check`` and the others from the sign-off command, both in
+the release run (runs/release.rst).
 
 Outline and pins
 ----------------
@@ -30,7 +30,8 @@ hand-off LEF gives every pin shape.
    * - west
      - model stream (131), feature stream (132), register port (79)
      - M4, M6
-     - y = 106.1 to 154.0 um, between the SW and NW clusters
+     - y = 106.1 to 154.0 um, centred on the 24 um west band between the SW
+       and NW clusters and reaching 12 um past it on each side
    * - south
      - score stream (68)
      - M5, M7
@@ -139,10 +140,25 @@ The chip's clock must therefore provide:
 
 The insertion limit is 595 ps at SS to any flop or memory clock pin, and the
 skew limit is 100 ps between the launching and capturing pins of every
-path. The register port's output registers are clocked about 70 ps ahead of
+path. The register port's output registers are clocked about 75 ps ahead of
 the other top registers, so that ``reg_ack`` and ``reg_rdata`` meet 420 ps
 from the edge. At SS the worst output from the edge is ``reg_ack`` with
 6.8 ps to spare in the top's sign-off.
+
+Port loads and the clock pin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels were closed with every input driven by a ``BUFx4_ASAP7_75t_R``
+and every output loaded with 10 fF, and the chip's drivers and loads must not
+be weaker or heavier. ``core_clk`` presents 2.79 fF at SS and accepts a
+transition of up to 319 ps (the top's Liberty view). The 30 ps of setup and
+8 ps of hold uncertainty in the block's constraints hold the chip's jitter
+and the block's own margin together.
+
+The mean clock arrival at the top's registers, from which inputs count, is
+323.7 ps at SS, 251.4 ps at TT and 210.9 ps at FF. The earliest output change
+after an edge is ``reg_rdata`` at about 190 ps at FF, so a receiver at the
+block's pin edge needs no more than that of hold.
 
 Reset
 -----
@@ -238,6 +254,18 @@ Clock uncertainty is 30 ps for setup and 8 ps for hold. ``func`` runs
 ``core_clk`` at 1000 ps with ``scan_en`` at 0, and ``shift`` at 10 ns with
 ``scan_en`` at 1.
 
+Scan
+----
+
+The block has 20 chains. Top chain ``4c+i`` runs through chain ``i`` of
+cluster ``c`` (641, 640, 640 and 640 flops), and chains 16 to 19 through the
+top logic (1,357, 1,357, 1,357 and 1,356 flops). The scan flops have an
+inverting output, so a chain inverts at every flop, and ``make scan-sim``
+gives the traced length and polarity of each. ``scan_en`` is held by case
+analysis in both modes and so is not timed, and the chip must treat it as a
+static test signal. The hand-off
+has Liberty views of ``func`` only.
+
 Views
 -----
 
@@ -275,9 +303,11 @@ final layouts. Each file is named after its level.
      - each level's own constraints by mode, for flat timing
 
 The SDC files are written out on the final layout of each level, so the port
-budgets come resolved: each input and output delay names the register clock
-pin at the mean arrival as its reference pin, and the cluster's carry its
-revised top-side shares.
+budgets come resolved. Each input delay, each cluster output delay and the
+top's ``scan_out`` delays name the register clock pin at the mean arrival as
+their reference pin. The top's other output delays have no reference pin,
+since they count from the ``core_clk`` edge at the port. The cluster's carry
+its revised top-side shares.
 
 Limitations
 -----------
@@ -292,7 +322,13 @@ The register files and the store SRAMs have typical views only, with the
   static drops
 
 The memories have no layout in the GDS, so the chip's DRC and LVS must take
-them from their own source.
+them from their own source: 16 ``fakeregfile_64x64``, 40 ``fakeregfile_128x64``
+and 4 ``fakeram7_2048x39``. The kit has no LVS deck. The block's own check
+traced the GDS's metal and vias to the cells' pins and extracted no device.
+
+The equivalence proofs compared both levels with ``scan_en`` at 0 and left
+``scan_out`` out. At the top, 135 of 17,543 compare points, the model
+store's decoded words, rest on 20,000 random cycles rather than a proof.
 
 No item of the sign-off configuration is open (``signoff/pending``); the
 README gives the state of the release.

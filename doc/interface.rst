@@ -494,7 +494,7 @@ Cluster ports
 
 ``score_cluster`` is driven only by the top level. All its ports sit on the
 spine-facing edge, and every port but the scan ports is registered inside
-the cluster next to its pin. Times below count at the cluster's pins.
+the cluster next to its pin. Port budgets are given in the specification.
 
 .. list-table::
    :header-rows: 1

@@ -501,7 +501,7 @@ Top
 ~~~
 
 The top die is 313.47 um wide and 264.06 um high, and the channels below are
-as placed in the routed top (runs/top_route.rst). From west to east it holds
+as placed in the routed top of release 1.0 (runs/release.rst). From west to east it holds
 the west cluster column (SW below, NW above), the spine of 113.0 um, and the
 east column (SE below, NE above). The west copies are placed in R0 and the
 east copies in MY, so every cluster's ports face the spine.
@@ -609,7 +609,7 @@ exceed 100 ps. At SS a pair near 300 ps loses about 30 ps to the 5% derates
 on its unshared clock paths and regains about 14 ps of the trunk that they
 share up to the die centre, so registers that exchange data must sit within
 about 80 ps of each other. The groups above step from the register port's
-outputs to the clusters in leads of 35 to 40 ps for that reason. The early
+outputs to the clusters in steps of 40, 35, 15 and 45 ps for that reason. The early
 registers are listed as clocked apart for pin timing in the top's sign-off
 configuration, and the clock check gives the skew both with and without
 their paths.
@@ -649,7 +649,7 @@ their paths.
 
 The measured figures are from ``make clock-check`` on the final layouts,
 flat, in all four copies (runs/clock_plan.rst). At FF the skew is 53.8 ps
-with and 51.9 ps without the registers clocked apart. Every clock pin of the
+with and 50.3 ps without the registers clocked apart. Every clock pin of the
 tree must also meet the sign-off slew limit.
 
 Power
@@ -686,11 +686,11 @@ the bumps, over up to half the die.
    * - cluster, limit 1.0%
      - 0.54%
      - 0.63%
-     - cluster sign-off, second route (runs/cluster_route.rst)
+     - cluster sign-off, release 1.0 (runs/release.rst)
    * - top, limit 2.0%
      - 1.47%
      - 1.68%
-     - top sign-off after the grids over the clusters (runs/top_route.rst)
+     - top sign-off, release 1.0 (runs/release.rst)
 
 The two levels add to 2.01% on VDD and 2.31% on VSS, inside the 3%. Both
 drops are on the high side, because sign-off counts each memory's power from
@@ -731,7 +731,8 @@ Scan
 Every flop is a scan flop, except the twelve flops of the six reset
 synchronizers. Each cluster has four chains, stitched by location after
 global placement and balanced to within one flop (641, 640, 640 and 640
-flops). The top has four chains of 1,214 flops of its own. Top chain ``4c+i``
+flops). The top has four chains of its own, of 1,357, 1,357, 1,357 and 1,356
+flops. Top chain ``4c+i``
 is chain ``i`` of cluster ``c``, and chains 16 to 19 run through the top
 logic, which gives 20 chains at the top pins. Shift runs at 100 MHz in the
 ``shift`` mode.
@@ -847,7 +848,7 @@ Timing budgets
    * - clock uncertainty
      - 30 ps for setup, 8 ps for hold
    * - SLVT cells
-     - at most 25% of the cells at each level (0% at both, runs/flat_timing.rst)
+     - at most 25% of the cells at each level (0% at both, runs/release.rst)
 
 Top ports
 ~~~~~~~~~
@@ -885,7 +886,7 @@ in ``shift``.
      - 550 ps
      - west
      - 420 ps
-     - clocked apart, about 70 ps ahead
+     - clocked apart, about 75 ps ahead
 
 Inputs count from the mean clock arrival at the top's registers, as sign-off
 times them. Outputs count from the edge at the ``core_clk`` port, because
@@ -1014,9 +1015,9 @@ the slot is complete one cycle after that. The slot is therefore complete
 the release and needs at least 42 cycles for a full depth-6 tree, so it
 waits about one cycle only for a tree with no bank conflict. The reference
 trees take about 48 cycles in a cluster (48.18 at 10 lanes,
-runs/model_throughput.rst), and the broadcast does not set their pace.
-Shallow trees are limited by the single store port, which reads one tree in
-32 cycles.
+runs/model_throughput.rst), longer than the broadcast of a tree. Only
+shallow trees wait for the single store port, which broadcasts a tree every
+38 cycles.
 
 Feature rate
 ~~~~~~~~~~~~
@@ -1088,14 +1089,14 @@ The cluster outline comes from the synthesized cell area at ``LANES = 10``
 and the macro area, (1,573.7 + 3,669.2) um2 / 0.53, at a height of 1.2 times
 the width. Snapped to the macro grid that gives a core of 91.584 x 109.920 um
 and a die of 93.744 x 112.080 um (runs/size.rst). The routed cluster fills
-58.3% of its core (runs/cluster_route.rst).
+58.2% of its core (runs/release.rst).
 
 The west column stacks 6 um of south channel, 112.08 um of SW, 24 um of west
 band and 112.08 um of NW, which is 254.16 um, and with about 10 um of
 margin the die is 264.06 um high on the placement grid. Two clusters of
 93.744 um with 6.5 um of margin each and the spine of 113 um give 313.47 um
 of width on the same grid. The east column is centred on the die's height,
-so 14.85 um lie above NE and below SE. These strips are the die's edge, not
+so 14.70 um lie above NE and 14.98 um below SE. These strips are the die's edge, not
 channels between blocks, and the 12 um limit on plain channels does not
 apply to them. The spine holds the four
 store SRAMs, 81 um side by side, and the rest is the two pair channels and
@@ -1116,10 +1117,11 @@ Planned and measured sizes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The locked cell counts (48,000 for the cluster and 28,000 for the top) are
-ceilings at twice the estimates, for the size check only. ``LANES`` was set
+twice the estimates, and the size check allows half as much again, 72,000
+and 42,000. ``LANES`` was set
 within 6 to 10 to come nearest the cluster estimate after the first
 synthesis. A cluster grows by about 1,000 cells a lane, 8,327 cells at 8
-lanes and 10,589 at 10, so no allowed setting reaches the planned 24,000,
+lanes and 10,589 at 10 at first synthesis, so no allowed setting reaches the planned 24,000,
 and 10 comes nearest.
 
 At ``LANES`` = 10 the cluster synthesizes to 10,583 cells and the top to
@@ -1261,7 +1263,7 @@ and the flat counts are the level figures.
    * - cluster macro area
      - 3,184 um2 (8 lanes)
      - 3,745.3 um2 (14 macros)
-     - runs/cluster_route.rst
+     - runs/release.rst
    * - cluster core
      - 102.5 x 123.0 um (estimate)
      - 91.584 x 109.920 um
@@ -1277,7 +1279,7 @@ and the flat counts are the level figures.
    * - spine width
      - 113 um (estimate)
      - 113.0 um
-     - runs/top_trial.rst
+     - runs/release.rst
    * - worst setup slack of the cluster, SS
      - slowest loop stage 0.7 ns (estimate)
      - +63.1 ps, score accumulator
@@ -1318,8 +1320,5 @@ and the flat counts are the level figures.
 Open items
 ----------
 
-Every item of the earlier list is closed: the outputs meet their delays from
-the port edge, the clock check reads each cluster at its pin within its
-budget, and the cluster port budgets carry their one revision
-(runs/rebudget.rst). What remains open stands in ``signoff/pending`` and in
-the README.
+No item is open. ``signoff/pending`` is empty, and release 1.0 passes the
+whole sign-off at both levels and every project check (runs/release.rst).

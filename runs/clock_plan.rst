@@ -167,6 +167,6 @@ Final figures
 
 The latest clock pin is 387.1 ps at SS, against 473.6 ps before. The skew
 still comes within 11 ps of its limit at SS, so a layout change that moves a
-group can break it; the clock check is the guard. The plan was reviewed
+group can break it, and the clock check would then fail. The plan was reviewed
 afterwards, and its findings stand in the design review under "Clock plan
 review".

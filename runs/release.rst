@@ -143,6 +143,6 @@ What stands
 -----------
 
 No item is open in ``signoff/pending``. The top's setup at SS leaves
-6.8 ps and the flat skew 11.2 ps, and the weaknesses in the README remain:
+6.8 ps, the flat skew is 11.2 ps inside its limit, and the weaknesses in the README remain:
 memory figures from typical views, memory power counted from Liberty, the
 deck's sampled windows, and four mutants that no port-level test reaches.

@@ -29,7 +29,7 @@ A cluster grows by about 1,000 cells a lane, so no setting in the allowed
 range of 6 to 10 reaches the planned 24,000. LANES = 10 comes nearest and is
 the default of ``score_cluster``. Nothing was added to reach a size. The plan
 overestimated the cluster because a lane's loop needs only one 32-bit score
-adder for each of its four documents, a 64-bit feature word with an 8-bit
+adder for its two active documents, a 64-bit feature word with an 8-bit
 select, and a few small state registers, while the node window and lane
 memories hold the bulk of the state.
 
@@ -39,7 +39,7 @@ memories hold the bulk of the state.
    * - level
      - synthesized cells
      - planned
-     - locked ceiling
+     - locked count (the size check allows 1.5 times)
    * - ``score_cluster`` (LANES = 10)
      - 10,589 (14 macros)
      - 24,000
@@ -309,7 +309,7 @@ queue. That adds 512 flops in the queue and 39 in the tag path.
 
 Against the plan, the cluster is at 10,583 cells, 44% of the estimated
 24,000, and the top at 16,373, 17% above the estimated 14,000 and well inside
-its ceiling of 28,000. The four clusters and the top add up to 58,705 cells
+its locked count of 28,000. The four clusters and the top add up to 58,705 cells
 and 60 memories, against an estimate of 110,000 cells. The lanes make up 70%
 of the cluster at about 780 cells each, which with their share of the
 crossbar and the drain is the 1,000 cells a lane seen at first synthesis. A

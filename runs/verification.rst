@@ -184,7 +184,9 @@ The flush that the bench had refused as undefined, a flush after a job has
 filled a whole pass, is given by the manual (the last accepted document ends
 the job). It is now tested in ``limits`` while that pass runs, and the pass's
 last score carries ``m_score_tlast``. A flush after that score has left is
-not covered by the manual, and the bench fails rather than guess.
+now given by the manual too (the job ends there and no score carries
+``m_score_tlast``), but the bench still refuses it as undefined and has no
+run of it, a listed miss of the bench.
 
 Mutants
 -------
@@ -391,9 +393,8 @@ earlier checks, which only compared passes with each other.
 Open items
 ----------
 
-The row ``score_cluster:mutants:all`` in the sign-off open items now fails
-the check as stale ("nothing fails under the pending row"), since the
-cluster reaches 93%, and it has to be removed. Arbitration is checked only
+The sign-off open items hold no mutant row, since both levels meet both
+bars. Arbitration is checked only
 through timing at the ports, with the retrying pair at lanes 0 and 7 and the
 lane beside them at lane 6, and not for every other choice of lanes. A step
 bound above 128 records cannot be told from one at 128, because a walk that

@@ -51,7 +51,7 @@ modes = ["func"]
 reason = "the outside reset is asserted asynchronously and released through the two-flop reset synchronizer"
 
 # The register port's output registers and the synchronizer that gates
-# reg_ack are clocked about 70 ps ahead of the other registers, so that
+# reg_ack are clocked about 75 ps ahead of the other registers, so that
 # reg_ack and reg_rdata meet 550 ps counted from the core_clk edge at the pin.
 [[timing.offset]]
 name = ["u_register_slice.ack_q*", "u_register_slice.rdata_q*", "u_reset_sync_reg_ack.sync_q*"]

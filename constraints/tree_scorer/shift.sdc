@@ -23,9 +23,10 @@ set outside [at_mean_arrival core_clk]
 # outputs count from the core_clk edge at the port, as in the functional mode
 set at_port [list -clock core_clk]
 
-# The reset is asserted asynchronously: it clears the synchronizer and drops
-# the ready and acknowledge outputs without a clock edge. It is bounded to one
-# period, and its hold check goes because the synchronizer owns the release.
+# The reset is asserted asynchronously, which clears the synchronizers and
+# drops the ready and acknowledge outputs without a clock edge. Its path is
+# bounded to one period and has no hold check, since the synchronizers time
+# its release.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 

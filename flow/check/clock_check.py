@@ -5,8 +5,7 @@ from pathlib import Path
 
 CONTEXTS = ("u_cluster_sw", "u_cluster_nw", "u_cluster_se", "u_cluster_ne")
 
-# the specification's clock limits and its budget by segment, in ps from the
-# core_clk port, at every corner
+# clock limits and budget by segment, in ps from the core_clk port, at every corner
 INSERTION = 595.0
 CLUSTER_PIN = 240.0
 INSIDE_CLUSTER = 180.0

@@ -89,19 +89,16 @@ set pin_x [to_microns $pin_x]
 set west_box [lindex [[$block findRegion west_ports] getBoundaries] 0]
 set south_box [lindex [[$block findRegion south_ports] getBoundaries] 0]
 
-# Trunk: east in the south channel to the spine's foot, and one wire north
-# from there to the die centre. The trunk is common to every group up to the
-# centre, so its variation cancels between them.
+# trunk, east in the south channel to the spine's foot and one wire north to the die centre
 set trunk_cells {}
 set trunk_nets {}
 set start_x [expr {$pin_x + 3.0}]
 set start [add_clock_buffer clock_trunk_0 $trunk_buffer $start_x $trunk_east_y $clock_net]
 set foot [add_trunk_run clock_east $start_x $trunk_east_y $spine_middle $trunk_east_y $start]
 
-# At the centre the wire splits into a root for the top's own registers and
-# a driver for the cluster star. The star then has one buffer fewer than if
-# it hung below the root, which keeps the clusters early enough for the top's
-# port registers to stay within the skew limit of them.
+# The cluster star leaves the trunk beside the top's root instead of below
+# it, one buffer earlier, so that the clusters stay within the skew limit of
+# the early port registers.
 set root [add_clock_buffer clock_root $trunk_buffer [expr {$spine_middle - 1.5}] $die_middle $foot]
 
 # The four cluster pins are few and far apart, so their branch is built by hand
@@ -119,8 +116,8 @@ foreach iterm [dict get $sinks cluster] {
 set ruled_names [lmap net $trunk_nets { $net getName }]
 set branch_start [llength $ruled_names]
 
-# The short hop from each buffer to its cluster pin stays plain: a wide wire
-# onto the M6 pin breaks the rectangle rule there.
+# The hop from each star buffer to its cluster pin stays at plain width,
+# because a wide wire onto the M6 pin breaks the rectangle rule.
 set pin_hops [lmap iterm [dict get $sinks cluster] { string map {u_cluster clock_cluster} [[$iterm getInst] getName] }]
 set ruled_names [lmap name $ruled_names { expr {$name in $pin_hops ? [continue] : $name} }]
 
@@ -130,8 +127,8 @@ set west_y [expr {([to_microns [$west_box yMin]] + [to_microns [$west_box yMax]]
 set south_x [expr {([to_microns [$south_box xMin]] + [to_microns [$south_box xMax]]) / 2.0}]
 set south_y [expr {([to_microns [$south_box yMin]] + [to_microns [$south_box yMax]]) / 2.0}]
 set west [add_trunk_run clock_west $spine_middle $die_middle [expr {$west_x + $trunk_stride / 2.0}] $west_y $root]
-# The south branch runs one M7 strap gap east of the trunk: a gap holds a
-# single wire of the trunk rule, and two in one gap broke M7 spacing.
+# The south branch runs one M7 strap gap east of the trunk, because a gap
+# holds one wire of the trunk rule and two broke M7 spacing.
 set south_column [expr {$spine_middle + $strap_m7_pitch / 2.0}]
 set south [add_trunk_run clock_south $south_column $die_middle $south_column [expr {$south_y + $trunk_stride / 2.0}] $root]
 set branch_names [concat $pin_hops [lmap net [lrange $trunk_nets $branch_start end] { $net getName }]]

@@ -6,10 +6,10 @@ set block [ord::get_db_block]
 set m1 [[[ord::get_db] getTech] findLayer M1]
 set pitch [to_dbu 0.036]
 
-# Targets come from this layout alone: the nets of the router's own markers,
-# and every M1 wire that runs across an M1 bar of a pin of its own net. The
-# deck reads such a jog over the cell's V0 as a cut narrower than its M1
-# (V0.M1.AUX.3), a rule that the router's check does not know.
+# Targets come from this layout alone, the nets of the router's own markers
+# and every M1 wire that crosses an M1 bar of a pin of its own net. The deck
+# reads such a jog over the cell's V0 as a cut narrower than its M1
+# (V0.M1.AUX.3), which the router's check does not know.
 set eco_nets {}
 set marker_boxes {}
 set marker_file $build_dir/route_drc.rpt

@@ -59,10 +59,8 @@ puts "port registers held near their pins: $held"
 
 global_placement -timing_driven -density $place_density
 
-# Every output leaves from a register at its pin, through at most one gate
-# whose other input is a synchronizer flop of its own. These cells move to
-# their pin in LVT, together with the synchronizer's first flop, and the
-# legalizer only spreads them beside it.
+# Each output's register, gate and synchronizer move to its pin in LVT, and
+# the legalizer only spreads them beside it.
 set db [ord::get_db]
 set at_pins 0
 dict for {port cells} [output_port_cells] {
@@ -95,9 +93,8 @@ puts "output port cells at their pins: $at_pins"
 # cluster chains pass straight through, so the top's own chains follow them
 set lengths [stitch_top_chains [expr {4 * $cluster_chains}] $top_chains $scan_band]
 
-# the new scan links load some flop outputs with long wires, so slew and load are repaired again
-# every port that switches gets a buffer of its own, scan_en too, which the
-# command passes by under case analysis
+# every port that switches gets a buffer of its own, LVT at the outputs, and
+# scan_en too, which buffer_ports passes by under case analysis
 buffer_ports -inputs -outputs
 foreach term [$block getBTerms] {
   if {[$term getIoType] ne "OUTPUT" || [string match scan_* [$term getName]]} continue
@@ -107,6 +104,8 @@ foreach term [$block getBTerms] {
 }
 set scan_enable_loads [lmap iterm [[net_of_port scan_en] getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
 insert_buffer -buffer_cell $port_buffer -load_pins $scan_enable_loads -buffer_name scan_enable_port -net_name scan_enable_port
+
+# the scan links load some flop outputs with long wires
 estimate_parasitics -placement
 repair_design
 

@@ -51,7 +51,7 @@ set synchronizer_flop DFFASRHQN*
 set synchronizer_flops 12
 set scan_band 5.4
 
-# clock trunk and taps, in um, with the buffers that stand in front of each tap
+# clock trunk and taps, lengths in um
 set clock_trunk_layers M6-M7
 set trunk_width 0.16
 set trunk_spacing 0.144
@@ -61,19 +61,19 @@ set cluster_tap_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set trunk_east_y 2.2
 set trunk_stride 150.0
-# Leads of each group's mean clock against the clusters' registers. The
-# output port registers lead most, for pin timing, then the registers one
-# logic stage from them (feed), the other top registers, and the registers
-# of the cluster ports least, so that each pair that exchanges data stays
-# within the skew limit with the derates on both sides.
+
+# group leads on the clusters' registers, in ps
+# Each pair of groups that exchanges data stays within the skew limit with
+# the derates on both sides, so the leads step down from the register port's
+# outputs to the cluster ports' registers.
 set core_lead 60.0
 set feed_lead 95.0
 set spine_lead 45.0
 set neighbour_depth 24
 set cluster_port_registers {g_port*u_cluster_port*}
-# Outputs whose registers are clocked early: the register port, which has
-# 420 ps after the port edge. The score stream keeps 470 ps and the ready
-# outputs 520 and 570 ps, which the input registers' clock leaves them.
+# Only the register port, due 420 ps after the port edge, has its output
+# registers clocked early. The score and ready outputs have 470 to 570 ps,
+# which the input registers' clock leaves them.
 set early_outputs {reg_ack reg_rdata*}
 set port_in_lead 95.0
 set port_out_lead 135.0
