@@ -7,7 +7,7 @@ Ugento-TS integration notes
 score streams, the register port and 20 scan chains. Their signals and
 protocols are given in the interface manual.
 
-The figures are those of release 1.0, commit ``972fc5a``: the clock check's
+The figures are those of release 1.0, commit ``55b9392``: the clock check's
 from ``make clock-check`` and the others from the sign-off command, both in
 the release run (runs/release.rst).
 

@@ -1,13 +1,15 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``972fc5a``. A clean clone of it, with no build
+Release 1.0 is commit ``55b9392``. A clean clone of it, with no build
 folder, ran ``make signoff`` and then ``make handoff`` on this machine on
-2026-12-25 from 07:24:14 to 07:36:13 UTC, with the flow's fixed CPU sets
+2026-12-25 from 08:29:01 to 08:40:46 UTC, with the flow's fixed CPU sets
 (cluster 0 to 7, top 8 to 11, checks 12 to 14) and thread counts. The
 signoff target rebuilt both levels from RTL to GDS, ran the sign-off command
-at each level and the project's own checks, and took 11 min 49 s. Later
-commits change documents and run records only.
+at each level and the project's own checks, and took 11 min 35 s. Later
+commits change documents and run records only. An earlier clean run of
+commit ``972fc5a``, which differs in comments and documents alone, gave the
+same figures and the same per-port table.
 
 .. image:: top_route.png
    :width: 420
