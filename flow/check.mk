@@ -52,11 +52,11 @@ flat-timing:
 
 # the registers clocked apart for pin timing, as the top's sign-off
 # configuration lists them
-OFFSET_REGISTERS = $(shell python3 -c 'import tomllib; print(" ".join(name for entry in tomllib.load(open("signoff/$(TOP).toml", "rb"))["timing"]["offset"] for name in entry["name"]))')
+OFFSET_REGISTERS = $(shell python3 -c 'import tomllib; print(" ".join(name for entry in tomllib.load(open("signoff/$(TOP)_common.toml", "rb"))["timing"]["offset"] for name in entry["name"]))')
 
 clock-check:
 	@mkdir -p $(FLAT_OUT)
-	@test -n "$(OFFSET_REGISTERS)" || { echo "no offset registers in signoff/$(TOP).toml"; false; }
+	@test -n "$(OFFSET_REGISTERS)" || { echo "no offset registers in signoff/$(TOP)_common.toml"; false; }
 	@$(foreach corner,SS TT FF,$(call check_session,flow/check/clock_tree.tcl,$(FLAT_OUT)/clock_$(corner).log, \
 		$(call flat_env,func,$(corner)) CLOCKS=propagated PORT_REFERENCE=mean OFFSET_REGISTERS="$(OFFSET_REGISTERS)" \
 		OUTPUT=$(FLAT_OUT)/clock_$(corner).txt) &&) true
@@ -69,8 +69,8 @@ LAYOUT_LEFS = $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121
 layout-check:
 	@mkdir -p $(CHECK_DIR)
 	python3 flow/check/layout_check.py --lef $(LAYOUT_LEFS) --cluster-def $(CHECK_CLUSTER_DEF) \
-		--cluster-synth $(CLUSTER_DIR)/synth.v --top-def $(CHECK_TOP_DEF) > $(CHECK_DIR)/layout_check.rpt; \
-		status=$$?; cat $(CHECK_DIR)/layout_check.rpt; exit $$status
+		--cluster-synth $(CLUSTER_DIR)/synth.v --top-def $(CHECK_TOP_DEF) > $(CHECK_VIEWS)/layout_check.rpt; \
+		status=$$?; cat $(CHECK_VIEWS)/layout_check.rpt; exit $$status
 
 # netlists and extracted parasitics of the final layouts
 checks-views:
