@@ -358,6 +358,14 @@ effect.
      - ``PASS_COUNT``
      - RO
      - bits 31:0 passes started, modulo 2^32
+   * - 0x030
+     - ``SCORE_COUNT``
+     - RW
+     - bits 31:0 score beats transferred, saturating; 0 after reset
+   * - 0x034
+     - ``STALL_COUNT``
+     - RW
+     - bits 31:0 cycles with ``m_score_tvalid`` high and ``m_score_tready`` low, saturating; 0 after reset
 
 ``STATUS`` fields:
 
@@ -410,6 +418,27 @@ where 0 to 31 are data and 32 to 38 the check bits), bit 6 enables it, bits
 13:8 give the second position, bit 14 enables it, and bits 17:16 choose the
 record ``b`` of the beat. The register clears itself when the beat is stored.
 Positions above 38 flip nothing.
+
+``SCORE_COUNT`` counts the cycles in which a score beat is transferred, with
+``m_score_tvalid`` and ``m_score_tready`` both high. ``STALL_COUNT`` counts
+the cycles in which ``m_score_tvalid`` is high and ``m_score_tready`` is low.
+Each adds one for each such cycle and holds at 0xFFFFFFFF. A write loads
+the written value at any time, idle or not, so a write of 0 clears the
+counter and starts a new measurement window.
+
+Both counters take effect at one point for each request. Where ``reg_req``
+is high in cycle ``c``, a read returns the count of every event up to and
+including cycle ``c + 1`` and of none after it. A write replaces the count
+at that same point: the events up to cycle ``c + 1`` are lost, and those
+from cycle ``c + 2`` on are added to the written value. An event in cycle
+``c + 1`` therefore meets the write, and the write wins.
+
+``core_rst_n`` clears both counters. No event is counted while the block is
+in reset, because ``m_score_tvalid`` stays low until the reset has passed, so
+a read in the first cycle that the port accepts after a reset returns 0. The
+counters count only in functional operation. A scan shift loads their flops
+with chain data like every other register, so after a scan test both
+counters must be written, or the block reset, before they are read.
 
 A flush (``CONTROL.FLUSH``) ends the current job at the last document whose
 beats have all been accepted, as if that document had carried
@@ -468,7 +497,9 @@ The order of requests that meet on one resource:
    * - register write to ``BASE_SCORE`` or ``NEXT_TAG`` while not idle
      - dropped
    * - register read during a pass
-     - served; counters and ``STATUS`` read as of that cycle
+     - served; ``SCORE_COUNT`` and ``STALL_COUNT`` hold the events up to the cycle after ``reg_req`` (see `Register port`_), and the other counters and ``STATUS`` are read at a cycle between ``reg_req`` and ``reg_ack`` that this manual leaves free
+   * - write to ``SCORE_COUNT`` or ``STALL_COUNT`` and a counted event in the cycle after the write's ``reg_req``
+     - the written value is loaded and the event is not counted
    * - ``ECC_INJECT`` write during a model load
      - applies to the next beat accepted after the write
    * - reset during a transfer

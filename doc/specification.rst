@@ -429,6 +429,18 @@ interface manual. While a request is in progress, another request sampled
 at any edge up to and including the one at which ``reg_ack`` is high is
 ignored, and one sampled a cycle later is served.
 
+Release 1.1 adds the score stream counters ``SCORE_COUNT`` and
+``STALL_COUNT`` (see `Score stream counters`_). The score slice registers
+each cycle's transfer (``sent``, which the sequencer already reads) and
+each stall (``stalled``, new) at the south pins, and two 32-bit counters in
+the register port count them. A transfer or stall in cycle ``t`` is
+registered at the end of cycle ``t`` and counted at the end of cycle
+``t + 1``. A request with ``reg_req`` in cycle ``c`` is accepted in cycle
+``c + 2``, so a write loads the counter at the end of cycle ``c + 2``, where
+it meets the count of an event in cycle ``c + 1``, and a read selects the
+counter in cycle ``c + 3``, which holds every event up to cycle ``c + 1``.
+These are the points that the interface manual gives.
+
 Errors
 ~~~~~~
 
@@ -1316,6 +1328,118 @@ and the flat counts are the level figures.
      - 150 ps
      - 143.9 ps
      - runs/clock_plan.rst
+
+Score stream counters
+---------------------
+
+Release 1.1 is release 1.0 with one functional ECO, the two score stream
+counters of the interface manual. The cluster does not change. The top's
+RTL change stands as a patch in ``eco/score_counters/`` and is applied to a
+copy of ``rtl/`` in the build folder, so that ``make top`` still rebuilds
+release 1.0 exactly. The ECO is a script on the routed top of release 1.0
+(``flow/eco/``), with its own sign-off configuration
+``signoff/tree_scorer_score_counters.toml``.
+
+Function
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - unit
+     - change
+   * - ``score_slice``
+     - new register ``stalled``, set in each cycle with ``m_score_tvalid``
+       high and ``m_score_tready`` low, beside the existing ``sent``
+   * - ``event_counter`` (new)
+     - 32-bit counter with synchronous reset, a load that wins over a count
+       in the same cycle, and a count that holds at 0xFFFFFFFF. The carry
+       into each nibble is the AND of the nibbles below it, in the same
+       cycle, so every bit steps at the edge that counts the event.
+   * - ``register_port``
+     - two ``event_counter`` instances (``u_score_count``, ``u_stall_count``)
+       on ``sent`` and ``stalled``, loaded by a write to byte address 0x030 or
+       0x034 (``reg_addr[11:2]`` of 0x00C or 0x00D), and two more read
+       multiplexer inputs
+   * - ``tree_scorer``
+     - ``stalled`` wired from the score slice to the register port
+
+The counters clear on the register port's reset copy ``rst_n`` and count
+in any cycle with ``scan_en`` low. In scan shift their flops shift chain
+data like every other register.
+
+ECO plan
+~~~~~~~~
+
+Synthesis of the patched RTL, with the release's script and settings,
+gives the new registers their names. The ECO stage copies each new
+register and its fan-in cone from that netlist into the routed database,
+up to the registers, ports and macro pins that both netlists share, whose
+names match. Where a cone needs a signal that the release drives through a
+buffer tree (``rst_n``, ``scan_en``, the write data), the new pins join the
+buffered copy nearest to them. The 32 read data registers
+(``u_register_slice.rdata_q``) change function, and get a written gate
+change in place of a copied cone, so that nothing of the release is
+removed. Because the release's read multiplexer gives 0 for words 0x00C and
+0x00D, the new function of each bit is the old one with one more term::
+
+    rdata_q[i].D = old_D[i] | ack_D & (sel_score & score_count[i] | sel_stall & stall_count[i])
+    sel_score   = read_pending_q & (read_word_q == 0x00C)
+    sel_stall   = read_pending_q & (read_word_q == 0x00D)
+
+where ``ack_D`` is the net on the D pin of ``u_register_slice.ack_q``,
+which is the reset-gated ``ack_next`` that ``rdata_q`` already takes. One
+AO22 per bit beside the counters forms the bracket, and one AO21 per bit
+beside ``rdata_q`` at the west pins joins it to the old D net. The
+equivalence checks prove the result against the resynthesized netlist and
+the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - plan
+   * - new cells
+     - 65 registers (64 counter bits and ``stalled``), about 300 cells of
+       counter logic, 32 AO22, 32 AO21 and the two word decodes, and the
+       buffers that repair adds on the 32 read nets to the west band and
+       the two event nets from the south end (estimate 600 in all)
+   * - placement
+     - each new cell starts at the centre of the pins that it connects, and
+       the detailed placer moves it into the nearest free sites with every
+       start cell locked: the counters beside the register port in the
+       spine, ``stalled`` beside ``sent`` at the south pins, the AO21s beside
+       ``rdata_q`` at the west pins. Fill is removed before and placed again
+       after, so only fill under the new cells goes.
+   * - clock
+     - the counters feed the register port's early output registers, so
+       they join the ``feed`` group, whose leaves lead the other top
+       registers by 35 ps. Each takes the nearest ``feed`` leaf buffer
+       (``clknet_leaf_0``, ``_1``, ``_9``, ``_10``, ``_11``, 28 to 34 sinks
+       each), at most 16 new sinks a leaf. ``stalled`` takes the nearest
+       ``south_in`` leaf, as ``sent`` does. No clock buffer is added or
+       moved.
+   * - scan
+     - the new registers are split over the four top chains (16, 16, 16
+       and 17), which keeps them balanced to within one flop at 1,373
+       each. Each share goes in between the two consecutive flops of its
+       chain nearest to it, and ``SE`` joins the nearest branch of the
+       ``scan_en`` buffer tree.
+   * - timing
+     - release 1.0 meets setup into ``rdata_q`` at SS with 116.3 ps to
+       spare; the AO21 costs about 25 ps of that. A counter bit reaches
+       ``rdata_q`` through the AO22, about 125 um of buffered wire and the
+       AO21, an estimated 350 ps after its clock against about 800 ps
+       available. ``reg_ack`` (+6.8 ps from the port edge) keeps its
+       register, clock and output wire; its D net gains one load. The new
+       sinks add a few femtofarads to five leaves of one group, so skew
+       (88.8 ps) should move by a few picoseconds.
+   * - repair and routing
+     - timing repair touches only new cells and changed nets (every start
+       cell and net is held), and only the changed and new nets are routed
+       again
 
 Open items
 ----------
