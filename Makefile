@@ -3,6 +3,7 @@ include tools/tools.mk
 -include flow/check.mk
 -include flow/sim.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 include ci.mk
 include signoff.mk
 
