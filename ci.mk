@@ -5,6 +5,7 @@ SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
 ci_step_model = python3 -m pytest -q tests/model
 ci_step_cluster_function = signoff run signoff/score_cluster.toml --only $(SIGNOFF_FUNCTION) --out $(CI_DIR)/signoff_cluster
 ci_step_top_function = signoff run signoff/tree_scorer.toml --only $(SIGNOFF_FUNCTION) --out $(CI_DIR)/signoff_top
+ci_step_eco_function = $(MAKE) eco-sources && signoff run signoff/$(ECO_TOP).toml --only $(SIGNOFF_FUNCTION) --out $(CI_DIR)/signoff_eco
 ci_step_cluster_flow = $(MAKE) ci-cluster
 ci_step_equivalence = $(MAKE) equiv-cluster
 ci_step_cluster_early = $(MAKE) cluster-place && signoff run signoff/score_cluster.toml --early $(CLUSTER_DIR)/place.def --out $(CI_DIR)/early_cluster
@@ -13,7 +14,7 @@ ci_step_floorplan = $(MAKE) cluster-detail && python3 flow/check/floorplan_check
 	--cluster-def $(CLUSTER_DIR)/detail.def --cluster-report $(CLUSTER_DIR)/floorplan.rpt
 ci_step_floorplan_bad = $(MAKE) floorplan-check-bad
 
-CI_STEPS := model cluster_function top_function cluster_flow equivalence cluster_early top_early floorplan floorplan_bad
+CI_STEPS := model cluster_function top_function eco_function cluster_flow equivalence cluster_early top_early floorplan floorplan_bad
 
 .PHONY: ci
 ci:

@@ -1375,25 +1375,33 @@ ECO plan
 Synthesis of the patched RTL, with the release's script and settings,
 gives the new registers their names. The ECO stage copies each new
 register and its fan-in cone from that netlist into the routed database,
-up to the registers, ports and macro pins that both netlists share, whose
-names match. Where a cone needs a signal that the release drives through a
-buffer tree (``rst_n``, ``scan_en``, the write data), the new pins join the
-buffered copy nearest to them. The 32 read data registers
-(``u_register_slice.rdata_q``) change function, and get a written gate
-change in place of a copied cone, so that nothing of the release is
-removed. Because the release's read multiplexer gives 0 for words 0x00C and
-0x00D, the new function of each bit is the old one with one more term::
+up to the registers, ports and macro pins that both netlists share. These
+are matched by their RTL names, without the suffix after ``$`` that names
+the kind of flop inferred, because two synthesis runs can give one register
+different suffixes. Where a cone needs a signal that the release drives
+through buffers (``rst_n``, ``scan_en``, the write data), the new pin joins
+the buffered copy nearest to it.
+
+The 32 read data registers (``u_register_slice.rdata_q``) change function.
+They get a written gate change in place of a copied cone, so that nothing
+of the release is removed. The release's read multiplexer gives 0 for the
+words 0x00C and 0x00D (byte addresses 0x030 and 0x034), so the new function
+of each bit is the old one with one more term::
 
     rdata_q[i].D = old_D[i] | ack_D & (sel_score & score_count[i] | sel_stall & stall_count[i])
     sel_score   = read_pending_q & (read_word_q == 0x00C)
     sel_stall   = read_pending_q & (read_word_q == 0x00D)
 
-where ``ack_D`` is the net on the D pin of ``u_register_slice.ack_q``,
-which is the reset-gated ``ack_next`` that ``rdata_q`` already takes. One
-AO22 per bit beside the counters forms the bracket, and one AO21 per bit
-beside ``rdata_q`` at the west pins joins it to the old D net. The
-equivalence checks prove the result against the resynthesized netlist and
-the patched RTL.
+Here ``ack_D`` is the net on the D pin of ``u_register_slice.ack_q``, the
+reset-gated ``ack_next`` that ``rdata_q`` already takes, so ``old_D`` equals
+``ack_D`` and the old multiplexer together, and the equation holds in every
+register state. Every scan flop of the kit has only a QN output, so the two
+word decodes are built inverted from the QN pins of ``read_word_q`` and
+``read_pending_q``, and one OAI22 per bit on the two counters' QN pins gives
+the bracket. One AO21 per bit joins it to the old D net. Design repair
+buffers ``ack_D`` once it has the 32 AO21 inputs as loads. The equivalence
+checks prove the result against the resynthesized netlist and the patched
+RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1402,25 +1410,30 @@ the patched RTL.
    * - item
      - plan
    * - new cells
-     - 65 registers (64 counter bits and ``stalled``), about 300 cells of
-       counter logic, 32 AO22, 32 AO21 and the two word decodes, and the
-       buffers that repair adds on the 32 read nets to the west band and
-       the two event nets from the south end (estimate 600 in all)
+     - 65 registers (64 counter bits and ``stalled``), the counter logic of
+       the resynthesized netlist (333 cells), 32 OAI22, 32 AO21, the two
+       word decodes, and the buffers that repair adds (estimate 600 in all)
    * - placement
-     - each new cell starts at the centre of the pins that it connects, and
-       the detailed placer moves it into the nearest free sites with every
-       start cell locked: the counters beside the register port in the
-       spine, ``stalled`` beside ``sent`` at the south pins, the AO21s beside
-       ``rdata_q`` at the west pins. Fill is removed before and placed again
-       after, so only fill under the new cells goes.
+     - the counter registers start at the median place of the register
+       port's write data registers, most of which stand in the west band,
+       and ``stalled`` at ``sent``. Every net between the spine and the
+       west band passes the 24 um gap between the two west clusters, so
+       the counters stay on the side of most of their pins. The other new
+       cells start at the mean place of their pins. The placer then spreads
+       the new cells among the start cells, all locked, and the detailed
+       placer keeps two free sites beside each new cell, so that the router
+       reaches its pins without moving its neighbours' wires. Fill is
+       removed before and placed again after, so only fill under the new
+       cells goes.
    * - clock
      - the counters feed the register port's early output registers, so
        they join the ``feed`` group, whose leaves lead the other top
-       registers by 35 ps. Each takes the nearest ``feed`` leaf buffer
-       (``clknet_leaf_0``, ``_1``, ``_9``, ``_10``, ``_11``, 28 to 34 sinks
-       each), at most 16 new sinks a leaf. ``stalled`` takes the nearest
-       ``south_in`` leaf, as ``sent`` does. No clock buffer is added or
-       moved.
+       registers by 35 ps. Each new register takes the nearest leaf of its
+       group that is driven by a BUFx12f or BUFx16f and has room, up to 44
+       or 66 sinks. The counters all go to the west band's ``feed`` leaf,
+       a BUFx16f with two sinks, which was the earliest leaf of the group.
+       ``stalled`` takes the nearest ``south_in`` leaf, as ``sent`` does. No
+       clock buffer is added or moved.
    * - scan
      - the new registers are split over the four top chains (16, 16, 16
        and 17), which keeps them balanced to within one flop at 1,373
@@ -1429,17 +1442,16 @@ the patched RTL.
        ``scan_en`` buffer tree.
    * - timing
      - release 1.0 meets setup into ``rdata_q`` at SS with 116.3 ps to
-       spare; the AO21 costs about 25 ps of that. A counter bit reaches
-       ``rdata_q`` through the AO22, about 125 um of buffered wire and the
-       AO21, an estimated 350 ps after its clock against about 800 ps
-       available. ``reg_ack`` (+6.8 ps from the port edge) keeps its
-       register, clock and output wire; its D net gains one load. The new
-       sinks add a few femtofarads to five leaves of one group, so skew
-       (88.8 ps) should move by a few picoseconds.
+       spare, and the AO21 costs about 25 ps of that. A counter bit reaches
+       ``rdata_q`` through the OAI22, buffered wire and the AO21, an
+       estimated 350 ps after its clock against about 800 ps available.
+       ``reg_ack`` (+6.8 ps from the port edge) keeps its register, clock
+       and output wire.
    * - repair and routing
-     - timing repair touches only new cells and changed nets (every start
-       cell and net is held), and only the changed and new nets are routed
-       again
+     - timing repair touches only new cells and the nets whose pins change,
+       with every start cell locked and every other release net held, and
+       only the new and changed nets are routed again, with the neighbours
+       that the router moves to reach them
 
 Open items
 ----------

@@ -110,3 +110,9 @@ eco-reset-sim:
 	$(call reset_sim,eco_rtl,top,--sources $(sort $(ECO_SIM_TOP_RTL)) --models $(TOP_MODELS) $(RESET_ICG),sim_rtl_run)
 	$(call reset_sim,eco_synth,top,--netlists $(CLUSTER_DIR)/synth.v $(ECO_DIR)/synth.v --models $(TOP_MODELS) --kit $(SIM_KIT),sim_netlist_run)
 	$(call reset_sim,eco_routed,top,--netlists $(SCAN_CLUSTER_VIEW) $(ECO_DIR)/final.v --models $(TOP_MODELS) --kit $(SIM_KIT),sim_netlist_run)
+
+# a picture of the area that the ECO changed, its new cells in red, drawn
+# from the final DEF in KLayout
+eco-picture: eco-final
+	$(PYTHON_EXE) flow/eco/picture.py --def $(ECO_DIR)/final.def --lef $(CHECK_LEFS) $(CLUSTER_LEF) \
+		--cells $(ECO_DIR)/eco_cells.txt --out runs/eco_area.png --width 900 > $(ECO_DIR)/picture.log 2>&1

@@ -273,8 +273,35 @@ proc pull_places {movers rounds} {
     $inst setPlacementStatus PLACED
   }
 }
+# The new registers start at the median place of the release registers
+# that they work with, and the new logic is pulled in around them. Every
+# net between the spine and the west band passes the gap between the west
+# clusters, so the counters stay on the side of most of their pins.
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
 set place [dict create]
-pull_places $new_insts $eco_pull_rounds
+foreach register $new_registers {
+  foreach {pattern beside} $eco_anchors {
+    if {![string match $pattern [plain_name $register]]} continue
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+      if {![string match $beside [plain_name $inst]]} continue
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} { error "no instance matches $beside" }
+    dict set place $register [list [median $xs] [median $ys]]
+    $register setLocation [median $xs] [median $ys]
+    $register setPlacementStatus PLACED
+    break
+  }
+  if {![dict exists $place $register]} { error "no anchor for [$register getName]" }
+}
+pull_places [lmap inst $new_insts { expr {[lsearch -exact $new_registers $inst] < 0 ? $inst : [continue]} }] $eco_pull_rounds
 
 # A new pin on a buffered signal takes the copy whose driver is nearest.
 proc buffer_copies {net} {
@@ -495,7 +522,13 @@ set lengths [lmap entry $chains { expr {[llength [lindex $entry 1]] + [lindex $q
 puts "eco: top chains after $lengths"
 
 # legal sites for the new cells, with every start cell held
+# A site kept free beside each new cell leaves the router a way into its
+# pins without moving the wires of its neighbours.
 proc legalize {} {
+  set start [dict create]
+  foreach inst $::start_insts { dict set start $inst 1 }
+  set names [lmap inst [$::block getInsts] { expr {[dict exists $start $inst] ? [continue] : [$inst getName]} }]
+  set_placement_padding -instances [get_cells $names] -left $::eco_padding -right $::eco_padding
   hold_start_cells
   detailed_placement
   free_start_cells
@@ -561,13 +594,32 @@ foreach net [$block getNets] {
 }
 puts "eco: $added_nets new nets, $rerouted release nets with new pins"
 global_route -end_incremental
+
+# the release nets that keep their pins are held, so that the router gives
+# way around their wires rather than moving them
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL" || [$net isDoNotTouch]} continue
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} continue
+  $net setDoNotTouch 1
+  lappend held_nets $net
+}
 detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
   -verbose 1 -droute_end_iter $route_iterations
+foreach net $held_nets { $net setDoNotTouch 0 }
 if {[file size $build_dir/eco_drc.rpt] > 0} {
   error "the router left markers in $build_dir/eco_drc.rpt"
 }
 
 set added [expr {[llength [$block getInsts]] - $start_count}]
+set start [dict create]
+foreach inst $start_insts { dict set start $inst 1 }
+set listing [open $build_dir/eco_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $start $inst]} { puts $listing [$inst getName] }
+}
+close $listing
 set report [open $build_dir/eco.rpt w]
 puts $report "new_registers [llength $new_registers]"
 puts $report "cone_cells $cone_cells"

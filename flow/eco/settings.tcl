@@ -4,17 +4,24 @@ set eco_clock_groups {
   u_register_port.* feed
   u_score_slice.* south_in
 }
-set eco_leaf_sinks 32
+set eco_leaf_sinks 64
 # most sinks a leaf may carry after the change, by its driver
 set eco_leaf_limit {
   BUFx12f_ASAP7_75t_L 44
-  BUFx16f_ASAP7_75t_L 48
+  BUFx16f_ASAP7_75t_L 66
+}
+
+# new registers start beside these release registers
+set eco_anchors {
+  u_register_port.u_*_count.* u_register_port.wdata_q*
+  u_score_slice.stalled* u_score_slice.sent*
 }
 
 # nets with more pins than this give no pull in the first placement
 set eco_pull_pins 24
 set eco_pull_rounds 12
-set eco_density 0.7
+set eco_density 0.5
+set eco_padding 2
 
 # the written read path change
 set eco_read_registers {u_register_slice.rdata_q[*]}
