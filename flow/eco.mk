@@ -49,11 +49,14 @@ eco-synth: eco-sources cluster-abstract
 # the new registers and their cones, against the release's own synthesis
 ECO_LEFS = $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(addprefix $(PLATFORM_LEF)/,$(addsuffix .lef,$(TOP_MACROS))) $(CLUSTER_LEF)
+# The flush fix changes the next state of the m_score_tlast register, which
+# takes its new cone in place of the old one.
+ECO_REPLACED := u_score_slice.out_flags_q[0]
 eco-cones: eco-synth top-synth
 	$(call eco_stage,cones,$(ECO_DIR)/synth.v $(TOP_DIR)/synth.v flow/eco/cones.py, \
 		$(ECO_DIR)/cones.txt, \
 		python3 flow/eco/cones.py --release $(TOP_DIR)/synth.v --patched $(ECO_DIR)/synth.v \
-			--lef $(ECO_LEFS) --out $(ECO_DIR)/cones.txt > $(ECO_DIR)/cones.log 2>&1)
+			--lef $(ECO_LEFS) --replace '$(ECO_REPLACED)' --out $(ECO_DIR)/cones.txt > $(ECO_DIR)/cones.log 2>&1)
 
 # the ECO stage on the routed release top, then fill, GDS and extracted timing
 # as the release's own stages make them

@@ -13,14 +13,17 @@ start = "build/tree_scorer/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "an ECO on the routed top of release 1.0: new cells go into free sites and no start cell moves"
 
-# from the plan in the specification, set before the first sign-off run of the ECO
+# From the plan in the specification: new cells one for each new net, the
+# release nets whose pins change, and about a hundred neighbours that the
+# router moves. First set at 800, 0, 0 and 800 for the counters alone, and
+# set again once the fix of the late flush joined the ECO.
 [[goal]]
 figure = "cells_added"
-max = 800
+max = 1000
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 3
 
 [[goal]]
 figure = "cells_moved"
@@ -28,4 +31,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 800
+max = 1200

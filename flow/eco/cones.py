@@ -75,6 +75,8 @@ def main():
     parser.add_argument("--release", required=True, help="synthesized netlist of the release")
     parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--replace", nargs="*", default=[],
+                        help="release registers, by RTL name, whose next state the patch changes")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -115,10 +117,16 @@ def main():
     if missing:
         sys.exit(f"cones: {len(missing)} release registers are missing from the patched netlist, first {missing[0]}")
 
+    replaced = []
+    for key in args.replace:
+        if key not in patched_registers or key not in release_registers:
+            sys.exit(f"cones: {key} is not a register of both netlists")
+        replaced.append(patched_registers[key])
+
     cells = set()
     net_source = {}
     pending = []
-    for name in new_registers:
+    for name in new_registers + replaced:
         master, pins = patched[name]
         for pin, net in pins.items():
             if pin != "CLK" and not is_output(master, pin):
@@ -151,13 +159,16 @@ def main():
                 if not is_output(master, other_pin):
                     pending.append(other_net)
 
-    # One record a line: "register NAME MASTER", "cell NAME MASTER", and
-    # "pin INST PIN NET", where NET is new:NAME (a net of the patch),
-    # inst:INST/PIN (an output of a release instance) or port:NAME. Clock
-    # pins of new registers are left to the ECO stage.
+    # One record a line: "register NAME MASTER", "replace NAME" (a release
+    # register whose data input takes a new cone), "cell NAME MASTER",
+    # "pin INST PIN NET" and "data REGISTER PIN NET", where NET is new:NAME
+    # (a net of the patch), inst:INST/PIN (an output of a release instance)
+    # or port:NAME. Clock pins of new registers are left to the ECO stage.
     with open(args.out, "w") as out:
         for name in new_registers:
             out.write(f"register {name} {patched[name][0]}\n")
+        for name in replaced:
+            out.write(f"replace {release_registers[base(name)]}\n")
         for name in sorted(cells):
             out.write(f"cell {name} {patched[name][0]}\n")
         for name in new_registers + sorted(cells):
@@ -169,9 +180,16 @@ def main():
                     out.write(f"pin {name} {pin} new:{net}\n")
                 else:
                     out.write(f"pin {name} {pin} {net_source[net]}\n")
+        for name in replaced:
+            master, pins = patched[name]
+            for pin, net in sorted(pins.items()):
+                if pin == "CLK" or is_output(master, pin):
+                    continue
+                out.write(f"data {release_registers[base(name)]} {pin} {net_source[net]}\n")
 
     boundary = sorted(set(source for source in net_source.values() if not source.startswith("new:")))
     print(f"new registers {len(new_registers)}")
+    print(f"registers with a new cone {len(replaced)}")
     print(f"new cells {len(cells)}")
     print(f"boundary signals {len(boundary)}")
     for source in boundary:

@@ -96,6 +96,8 @@ proc connect {inst pin net} {
 set new_insts {}
 set new_registers {}
 set patched [dict create]
+set old_data {}
+set replaced {}
 set boundary_pins {}
 set patch [open $::env(CONE_PATCH)]
 foreach line [split [read $patch] \n] {
@@ -109,6 +111,21 @@ foreach line [split [read $patch] \n] {
       dict set patched $name $inst
     }
     cell { dict set patched $name [new_inst $detail eco_[string trim $name _]] }
+    replace {
+      set inst [$block findInst [db_name $name]]
+      if {$inst eq "NULL"} { error "no release register $name" }
+      dict set patched $name $inst
+    }
+    data {
+      set inst [dict get $patched $name]
+      lassign [split $source :] where what
+      if {$where ne "new"} { error "patch line not understood: $line" }
+      set iterm [$inst findITerm $detail]
+      lappend old_data [$iterm getNet]
+      $iterm disconnect
+      $iterm connect [new_net eco_n[string trim $what _]]
+      lappend replaced $inst
+    }
     pin {
       if {![dict exists $patched $name]} { error "patch names unknown instance $name" }
       set inst [dict get $patched $name]
@@ -136,6 +153,37 @@ foreach line [split [read $patch] \n] {
 close $patch
 set cone_cells [expr {[llength $new_insts] - [llength $new_registers]}]
 puts "eco: [llength $new_registers] registers and $cone_cells cone cells from the resynthesized netlist"
+puts "eco: [llength $replaced] release registers take a new cone"
+
+# The old cone of a register that takes a new one goes, as far as nothing
+# else reads it.
+proc sweep {net} {
+  if {[llength [$net getBTerms]]} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} return
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} return
+    }
+    set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]} }]
+    lappend ::removed [$inst getName]
+    dict set ::gone $inst 1
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] { sweep $input }
+    return
+  }
+  odb::dbNet_destroy $net
+}
+set removed {}
+set gone [dict create]
+foreach net $old_data { sweep $net }
+set start_insts [lmap inst $start_insts { expr {[dict exists $gone $inst] ? [continue] : $inst} }]
+puts "eco: [llength $removed] cells of old cones removed: $removed"
 
 # scan enable of the new registers
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -623,6 +671,8 @@ close $listing
 set report [open $build_dir/eco.rpt w]
 puts $report "new_registers [llength $new_registers]"
 puts $report "cone_cells $cone_cells"
+puts $report "registers_with_new_cones [llength $replaced]"
+puts $report "cells_removed [llength $removed] $removed"
 puts $report "cells_added $added"
 puts $report "new_nets $added_nets"
 puts $report "release_nets_with_new_pins $rerouted"

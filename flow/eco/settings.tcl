@@ -2,7 +2,9 @@
 # port's early output registers, and the stall flag sits beside sent
 set eco_clock_groups {
   u_register_port.* feed
-  u_score_slice.* south_in
+  u_score_slice.stalled* south_in
+  u_score_slice.* core
+  u_score_collector.* core
 }
 set eco_leaf_sinks 64
 # most sinks a leaf may carry after the change, by its driver
@@ -15,6 +17,9 @@ set eco_leaf_limit {
 set eco_anchors {
   u_register_port.u_*_count.* u_register_port.wdata_q*
   u_score_slice.stalled* u_score_slice.sent*
+  u_score_slice.* u_score_slice.skid_valid_q*
+  u_score_collector.u_queue.* u_score_collector.u_queue.entry_q*
+  u_score_collector.* u_score_collector.select_last_q*
 }
 
 # nets with more pins than this give no pull in the first placement
