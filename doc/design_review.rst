@@ -357,6 +357,97 @@ the output limits of 420, 470, 520 and 570 ps were confirmed.
        channels between blocks.
      - ``make floorplan-check`` on the placed top. Pass.
 
+Review of the score counters ECO
+--------------------------------
+
+The plan of release 1.1, the score stream counters added by an ECO on the
+routed top, was reviewed from the requirements, the specification and the
+interface manual alone. The cases worked were a write in the cycle of a
+transfer and of a stall, saturation, a reset in mid-count, a read during a
+long stall, the added read multiplexer input on the paths into the register
+port's early-clocked output registers beside the +6.8 ps of ``reg_ack``,
+the new clock sinks against the 100 ps skew limit, and the new registers on
+the scan chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 28 29
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - The plan said the counter steps in 16-bit halves "like the other wide
+       counters", and the only one whose halves the specification describes
+       settles its upper half a cycle late. Built so, a read with
+       ``reg_req`` in cycle c of a counter at 0x0000FFFF, with a transfer in
+       c + 1, returns 0x00000000 against the manual's 0x00010000, and the
+       carry flops make 67 new registers, not 65.
+     - The counter carries into every nibble in the same cycle, from the
+       nibbles below it that are all ones, and detects its top on all 32
+       bits. The specification says so. 65 registers.
+     - ECO bench counter runs; ``equiv`` and ``rtl`` in the ECO's sign-off.
+   * - E2
+     - medium
+     - ``ack_D`` feeds all 32 AO21s, not one pin, about 20 fF, which slows
+       setup into ``ack_q`` and ``rdata_q`` by 26 to 51 ps at SS.
+     - Design repair buffers ``ack_D`` in the ECO stage, so ``ack_q`` keeps
+       a light D net.
+     - ECO sign-off ``slack``; setup into ``rdata_q`` and ``ack_q`` in
+       runs/eco_score_counters.rst.
+   * - E3
+     - medium
+     - 16 new sinks on a ``feed`` leaf add about 15 fF and move the leaf 5
+       to 17 ps at SS, against 11.2 ps of skew margin.
+     - New registers take only leaves driven by BUFx12f or BUFx16f with
+       room, and the counters all take the group's earliest leaf, beside
+       them in the west band, so their clock wires stay short.
+     - ``make eco-checks``: skew at SS 88.8 ps with and 84.1 ps without the
+       registers clocked apart, as in release 1.0; sign-off ``clocks``.
+   * - E4
+     - low
+     - Every scan flop of the kit has QN only, so an AO22 on the counter
+       outputs reads ``~count`` and the equivalence check fails.
+     - The word decodes are built inverted from QN, and one OAI22 per bit
+       on the counters' QN pins forms the term.
+     - ``equiv`` and ``rtl`` in the ECO's sign-off.
+   * - E5
+     - low
+     - "Start at the centre of the pins it connects" places no counter
+       flop, because its pins go to new cells, and the register port's
+       place was not given.
+     - The counters start at the median place of the write data registers
+       in the west band, ``stalled`` at ``sent``, and the placer spreads the
+       new cells among the locked start cells.
+     - ``frozen`` in the ECO's sign-off (no start cell moved);
+       runs/eco_score_counters.rst.
+   * - E6
+     - low
+     - The manual's order table said counters read "as of that cycle",
+       while the new paragraph gives events up to the cycle after
+       ``reg_req``. A stall in cycles c and c + 1 reads 100 or 101 by the
+       table and 102 by the paragraph.
+     - The table row refers to the paragraph for the two counters, and
+       leaves the point free for the others.
+     - ECO bench: reads during a long stall.
+   * - E7
+     - low
+     - "Word 0x00C" read as a byte address is ``CONTROL``, so a patch or test
+       so written loads ``SCORE_COUNT`` on every flush.
+     - The specification gives byte addresses 0x030 and 0x034 with their
+       words.
+     - ECO bench: counters at 0x030 and 0x034 beside flushes.
+
+These were worked and found to hold: the write against a transfer or a
+stall, saturation with a same-cycle carry, a reset at both edges (nothing
+counted twice, the first read after it returns 0), setup from the counters
+into ``rdata_q``, the ``reg_ack`` output path, hold on the new paths,
+insertion, the chains' balance and inversion, the register map, the idle
+rule of other registers, size, X after reset and the reset domains.
+
 Other checks
 ------------
 

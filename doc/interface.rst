@@ -444,9 +444,16 @@ A flush (``CONTROL.FLUSH``) ends the current job at the last document whose
 beats have all been accepted, as if that document had carried
 ``s_feat_tuser[0]``. Where a document is partly received, the flush takes
 effect at its end. Where no document has been accepted since the last job
-ended, a flush has no effect. Where the score of the document at which
-the flush ends the job has already left, the job still ends there, and no
-score carries its ``m_score_tlast``.
+ended, a flush has no effect. With the feature stream quiet, the flush
+takes effect in the cycle in which ``reg_ack`` answers its write. The score
+of the document at which it ends the job then carries ``m_score_tlast`` if
+that score is first presented on the score stream (``m_score_tvalid`` high
+with it) after that cycle. A score presented in that cycle or before keeps
+``m_score_tlast`` at 0, because a beat does not change while it waits, and
+the job then ends with no score carrying its ``m_score_tlast``. Release 1.0
+gave ``m_score_tlast`` only where the flush came before the score had left
+the pass's drain, so a score queued in the block at the flush left without
+it.
 
 Errors
 ------

@@ -1363,11 +1363,35 @@ Function
        0x034 (``reg_addr[11:2]`` of 0x00C or 0x00D), and two more read
        multiplexer inputs
    * - ``tree_scorer``
-     - ``stalled`` wired from the score slice to the register port
+     - ``stalled`` wired from the score slice to the register port, and the
+       final score marks from the collector to the score slice
+   * - ``score_collector``, ``score_slice``
+     - the fix of a late flush, below: each score carries a flag that marks
+       the final score of its pass (the queue is 67 bits wide), the
+       collector reports each final score that it takes and each late job
+       end that comes after it, and the slice marks the job's last score
+       as it loads
 
 The counters clear on the register port's reset copy ``rst_n`` and count
 in any cycle with ``scan_en`` low. In scan shift their flops shift chain
 data like every other register.
+
+The release's testbench found that a flush which comes after the pass's
+final score has left the drain gives no score ``m_score_tlast``, even where
+that score still waits in the collector's queue or the score slice, against
+the interface manual. The collector fixed a score's ``m_score_tlast`` when
+it took the score from the cluster, and ignored a late job end after that.
+Release 1.1 carries a final-score flag with each score. A late job end that
+comes once the last pass's final score is taken goes to the score slice,
+which counts the final scores between the collector and its output register
+and marks the newest of them, the job's last, as it loads into the output
+register. A score already presented keeps its flags, because an
+AXI4-Stream beat must not change while it waits. The slice counts a load
+one cycle after it, so that ``m_score_tready`` reaches only the output
+register's enable, as before. The register of ``m_score_tlast``
+(``u_score_slice.out_flags_q[0]``) changes function, and the ECO gives it
+its new cone from the resynthesized netlist and removes the three cells of
+the old one.
 
 ECO plan
 ~~~~~~~~
@@ -1412,7 +1436,11 @@ RTL.
    * - new cells
      - 65 registers (64 counter bits and ``stalled``), the counter logic of
        the resynthesized netlist (333 cells), 32 OAI22, 32 AO21, the two
-       word decodes, and the buffers that repair adds (estimate 600 in all)
+       word decodes, and the buffers that repair adds (estimate 600 in
+       all). The flush fix adds 31 registers (16 for the queue's new
+       column, the flag in the skid register and the collector's two
+       stages, and the slice's 12 of count and mark) and about 220 cells,
+       and removes the three cells of the old ``m_score_tlast`` cone.
    * - placement
      - the counter registers start at the median place of the register
        port's write data registers, most of which stand in the west band,
