@@ -440,6 +440,21 @@ the scan chains.
      - The specification gives byte addresses 0x030 and 0x034 with their
        words.
      - ECO bench: counters at 0x030 and 0x034 beside flushes.
+   * - B1
+     - medium
+     - Found by the release bench's new flush run, not by the review. A job
+       of one full pass, the score stream stalled with three scores left,
+       then a flush: the job's last score (tag 0x201) was still queued
+       behind the held tag 0x200, yet it left without ``m_score_tlast``,
+       against the interface manual. Release 1.0 fixed a score's
+       ``m_score_tlast`` as the collector took it from the cluster.
+     - In release 1.1 each score carries a final-score flag, and the score
+       slice marks the job's last score as it loads into the output
+       register. A score already presented keeps its flags, as AXI4-Stream
+       requires, and the manual says so.
+     - The flush run in the release bench (score already left) passes on
+       both releases; the held-score cases in the ECO bench fail on release
+       1.0 and pass on 1.1.
 
 These were worked and found to hold: the write against a transfer or a
 stall, saturation with a same-cycle carry, a reset at both edges (nothing
