@@ -26,3 +26,17 @@ tree_scorer,setup_slack_ns,0.006839
 tree_scorer,synth_cells,16373
 tree_scorer,timed_endpoints,24196
 tree_scorer,wire_length_um,342042
+tree_scorer_score_counters,bench_tree_cycles,50.32
+tree_scorer_score_counters,cell_area_um2,3812.2
+tree_scorer_score_counters,core_area_um2,55566.3
+tree_scorer_score_counters,die_area_um2,82774.9
+tree_scorer_score_counters,excepted_endpoints,48
+tree_scorer_score_counters,exceptions,6
+tree_scorer_score_counters,hold_slack_ns,0.008597
+tree_scorer_score_counters,max_delays_ns,1
+tree_scorer_score_counters,period_ns,1
+tree_scorer_score_counters,power_mw,482.441
+tree_scorer_score_counters,setup_slack_ns,0.006836
+tree_scorer_score_counters,synth_cells,16716
+tree_scorer_score_counters,timed_endpoints,24580
+tree_scorer_score_counters,wire_length_um,350570

@@ -11,7 +11,8 @@ gds = "build/tree_scorer_score_counters/final.gds"
 [frozen]
 start = "build/tree_scorer/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "an ECO on the routed top of release 1.0: new cells go into free sites and no start cell moves"
+except = ["_24879_", "_24880_", "_24883_"]
+reason = "an ECO on the routed top of release 1.0: new cells go into free sites and no start cell moves; the three cells excepted were the next-state logic of the m_score_tlast register, which the late flush fix gives a new cone, and they are removed"
 
 # From the plan in the specification: new cells one for each new net, the
 # release nets whose pins change, and about a hundred neighbours that the
