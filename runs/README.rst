@@ -199,6 +199,42 @@ standard-cell area of the level's own logic.
      - none
      - 0
      - 1,999.8; 3,714.0
+   * - eco_score_counters, first counter, cells at their pins' mean
+     - top ECO
+     - detailed route
+     - -44.1
+     - -308.6
+     - +17.1 (FF)
+     - none
+     - 0
+     -
+   * - eco_score_counters, nibble carry, nearest leaves
+     - top ECO
+     - sign-off but bench, skew 94.5 ps, clock slew 70.6 ps at TT
+     - +17.1
+     - 0
+     - +17.1 (FF)
+     - none
+     - 0
+     -
+   * - eco_score_counters, placer among locked cells, band leaf, two free sites
+     - top ECO
+     - sign-off but bench, 691 nets routed again
+     - +5.5
+     - 0
+     - +10.5 (FF)
+     - none
+     - 0
+     - 3,780.6
+   * - eco_score_counters, with the late flush fix
+     - top ECO
+     - sign-off, 1,074 nets routed again
+     - +6.8
+     - 0
+     - +8.6 (FF)
+     - none
+     - 0
+     - 3,812.2
 
 Records:
 
@@ -227,6 +263,8 @@ Records:
      - the clock trees of both levels for outputs timed from the port edge: groups, leads, trunk and star
    * - ``release.rst``
      - release 1.0: the clean ``make signoff`` run, its results and the hand-off views
+   * - ``eco_score_counters.rst``, ``eco_area.png``
+     - release 1.1: the ECO on the routed top, its figures before and after, and the runs that decided it
    * - ``scan_and_reset_sim.rst``
      - the scan shift through every chain of both levels, and the four-state reset simulation
    * - ``verification.rst``

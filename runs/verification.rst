@@ -184,9 +184,67 @@ The flush that the bench had refused as undefined, a flush after a job has
 filled a whole pass, is given by the manual (the last accepted document ends
 the job). It is now tested in ``limits`` while that pass runs, and the pass's
 last score carries ``m_score_tlast``. A flush after that score has left is
-now given by the manual too (the job ends there and no score carries
-``m_score_tlast``), but the bench still refuses it as undefined and has no
-run of it, a listed miss of the bench.
+tested in ``limits`` as well: 2 cycles after the last score of a full pass,
+and after two passes under stalls with a model and a job queued together.
+The job ends with no score carrying its ``m_score_tlast``, and the next
+document starts a job of its own. A third case, a flush while the job's
+last score still waited in the block behind a held score, failed on the
+release 1.0 RTL (``tag 0x00000201 has tlast 0, expected 1``): the collector
+fixed ``m_score_tlast`` as it took the score from the cluster. That case
+and its neighbours are in the ECO's bench patch, which tests the fix of
+release 1.1 (design review, B1; runs/eco_score_counters.rst).
+
+Release 1.1
+-----------
+
+The ECO's bench patch (``eco/score_counters/tb.patch``) adds to the same
+twelve runs. A monitor keeps its own count of transfers and stalls at the
+ports and checks every read of ``SCORE_COUNT`` and ``STALL_COUNT`` at the
+manual's point, background reads included. ``stalls`` writes the counters
+in cycles of transfers and of stalls, reads them during a long stall, walks
+a count with one zero through every bit from 4 to 31, saturates both, and
+gives the review's exact cases: 0x0000FFFF read with a transfer in c + 1,
+writes while the low half wraps in c, c + 1 and c + 2, 0xFFFFFFFE with one
+and three events, and 0xFFFFFFFF meeting an event. ``reset`` resets in
+mid-count with both counters non-zero and reads 0 in the first cycle that
+the port accepts. ``limits`` holds the job's last score in the block at a
+late flush by a budget of transfers: at the port and waiting (no
+``m_score_tlast``, and the beat must not change), behind a score that leaves
+in each cycle around ``reg_ack``, in the queue with 3 to 18 scores held, in
+the cluster, behind another pass's final score, and on a flowing stream.
+The twelve runs take 5.7 s of simulation together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - mutants, all and control
+     - lines
+     - branches
+   * - release 1.0 top, ``tb/`` on ``rtl/``
+     - 30 of 30, 18 of 20
+     - 100% (907)
+     - 99.49% (393 of 395)
+   * - release 1.1 top, patched bench on patched RTL
+     - 30 of 30, 18 of 20
+     - 100% (947)
+     - 99.51% (407 of 409)
+
+The survivors are the same two in both, the lost resets of
+``bc_owner_next_q`` in the sequencer and of ``pass_done`` in the cluster
+port (below). Three mutants of the draw fall in the new logic (the
+counter's top, the ``m_score_tlast`` term, ``advance``) and are caught.
+
+Fifteen mutants of the flush fix and the counters were also tried by hand
+in a copy. Nine are caught. Six survive and are listed as weaknesses of
+the bench rather than tested: the ``~pass_start`` term of the late job end
+(a late job end needs an empty loading batch, so it never meets a pass
+start), three that need two final scores in the slice at a late flush (a
+pass held behind another pass's final score has at most 16 documents and
+has ended its job), the count of a load taken in its own cycle (it shows
+only some 31 final loads later), and a lost reset of ``late_skip_q``, which
+is always written before it is read. Flushes are tested in ``limits``
+alone, with one seed.
 
 Mutants
 -------
