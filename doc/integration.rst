@@ -7,9 +7,12 @@ Ugento-TS integration notes
 score streams, the register port and 20 scan chains. Their signals and
 protocols are given in the interface manual.
 
-The figures are those of release 1.0, commit ``55b9392``: the clock check's
-from ``make clock-check`` and the others from the sign-off command, both in
-the release run (runs/release.rst).
+The figures are those of release 1.1, the top after the score counters ECO
+with the cluster of release 1.0: the clock check's from ``make eco-checks``
+and the others from the sign-off command, both in the release run
+(runs/release.rst). Release 1.1 adds ``SCORE_COUNT`` and ``STALL_COUNT`` to
+the register map and gives the job's last score ``m_score_tlast`` at a late
+flush while it waits in the block (interface manual, register port).
 
 Outline and pins
 ----------------
@@ -114,28 +117,28 @@ The chip's clock must therefore provide:
      - TT
      - FF
    * - cluster clock pins
-     - 216.8 to 222.8 ps
-     - 166.1 to 171.7 ps
-     - 137.8 to 143.2 ps
+     - 216.9 to 222.9 ps
+     - 166.2 to 171.8 ps
+     - 137.9 to 143.3 ps
    * - register port output registers, clocked apart
-     - 225.7 to 262.0 ps
+     - 225.7 to 262.1 ps
      - 173.5 to 201.5 ps
      - 144.6 to 168.1 ps
    * - other port registers
-     - 260.4 to 348.1 ps
-     - 197.0 to 263.3 ps
-     - 161.1 to 216.2 ps
+     - 261.1 to 350.0 ps
+     - 197.5 to 264.6 ps
+     - 161.5 to 217.4 ps
    * - register port, clock pin to output pin
-     - 143.9 ps
-     - 101.9 ps
-     - 78.3 ps
+     - 143.7 ps
+     - 101.7 ps
+     - 78.0 ps
    * - latest clock pin of the block
-     - 387.1 ps
-     - 295.4 ps
-     - 244.0 ps
+     - 387.2 ps
+     - 295.5 ps
+     - 244.1 ps
    * - flat skew, setup and hold
      - 88.8 ps, 86.2 ps
-     - 66.5 ps, 64.4 ps
+     - 66.4 ps, 64.4 ps
      - 53.8 ps, 52.0 ps
 
 The insertion limit is 595 ps at SS to any flop or memory clock pin, and the
@@ -156,7 +159,7 @@ transition of up to 319 ps (the top's Liberty view). The 30 ps of setup and
 and the block's own margin together.
 
 The mean clock arrival at the top's registers, from which inputs count, is
-323.7 ps at SS, 251.4 ps at TT and 210.9 ps at FF. The earliest output change
+323.8 ps at SS, 251.5 ps at TT and 211.0 ps at FF. The earliest output change
 after an edge is ``reg_rdata`` at about 190 ps at FF, so a receiver at the
 block's pin edge needs no more than that of hold.
 
@@ -216,14 +219,14 @@ chip's bumps and package comes on top of it.
    * - static drop, top
      - 1.47%
      - 1.68%
-     - top sign-off, runs/release.rst
+     - ECO'd top sign-off, runs/release.rst
    * - static drop, both levels
      - 2.01%
      - 2.31%
      - sum of the two
 
-The block draws 482.3 mW at TT on the testbench's workload, and each
-cluster 110.2 mW, in the sign-off runs of release 1.0 (runs/release.rst). Sign-off counts each memory's power from its Liberty view,
+The block draws 482.4 mW at TT on the testbench's workload, and each
+cluster 110.2 mW, in the sign-off runs of release 1.1 (runs/release.rst). Sign-off counts each memory's power from its Liberty view,
 103 mW for a cluster's 14 memories. The planned figures are 2.0 mW for each
 ``fakeregfile_128x64``, 1.5 mW for each ``fakeregfile_64x64`` and 4.0 mW for
 each ``fakeram7_2048x39``, 26 mW a cluster and 120 mW for the block, so the
@@ -259,7 +262,7 @@ Scan
 
 The block has 20 chains. Top chain ``4c+i`` runs through chain ``i`` of
 cluster ``c`` (641, 640, 640 and 640 flops), and chains 16 to 19 through the
-top logic (1,357, 1,357, 1,357 and 1,356 flops). The scan flops have an
+top logic (1,381, 1,381, 1,381 and 1,380 flops). The scan flops have an
 inverting output, so a chain inverts at every flop, and ``make scan-sim``
 gives the traced length and polarity of each. ``scan_en`` is held by case
 analysis in both modes and so is not timed, and the chip must treat it as a
@@ -269,9 +272,9 @@ has Liberty views of ``func`` only.
 Views
 -----
 
-``make handoff`` writes the views of both levels into
-``build/handoff/tree_scorer`` and ``build/handoff/score_cluster``, from the
-final layouts. Each file is named after its level.
+``make handoff`` writes the views of release 1.1 into
+``build/handoff/tree_scorer`` (the top after the ECO) and
+``build/handoff/score_cluster``, from the final layouts. Each file is named after its level.
 
 .. list-table::
    :header-rows: 1

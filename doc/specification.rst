@@ -27,7 +27,9 @@ Levels and units
      - notes
    * - top level
      - ``tree_scorer``
-     - sign-off configuration ``signoff/tree_scorer.toml``
+     - sign-off configuration ``signoff/tree_scorer.toml``, and
+       ``signoff/tree_scorer_score_counters.toml`` for the top of release
+       1.1 after its ECO
    * - hardened cluster
      - ``score_cluster``
      - placed as ``u_cluster_sw``, ``u_cluster_nw``, ``u_cluster_se`` and
@@ -1484,5 +1486,9 @@ RTL.
 Open items
 ----------
 
-No item is open. ``signoff/pending`` is empty, and release 1.0 passes the
-whole sign-off at both levels and every project check (runs/release.rst).
+No item is open. ``signoff/pending`` is empty, and release 1.1 passes the
+whole sign-off at both levels, on the top of release 1.0 and on the top
+after the ECO, and every project check (runs/release.rst). The measured
+figures of this specification are those of release 1.0; the ECO moves the
+clock figures by 0.1 ps at most, and its own figures are in
+runs/eco_score_counters.rst.
