@@ -1490,5 +1490,5 @@ No item is open. ``signoff/pending`` is empty, and release 1.1 passes the
 whole sign-off at both levels, on the top of release 1.0 and on the top
 after the ECO, and every project check (runs/release.rst). The measured
 figures of this specification are those of release 1.0; the ECO moves the
-clock figures by 0.1 ps at most, and its own figures are in
+clock figures by 2 ps at most, and its own figures are in
 runs/eco_score_counters.rst.
