@@ -1,5 +1,160 @@
-Release 1.0
+Release 1.1
 ===========
+
+Release 1.1 is commit ``cee7746``. A clean clone of it, with no build
+folder, ran ``make signoff`` and then ``make handoff`` on this machine on
+2026-12-25 from 12:19:04 to 12:44:33 UTC, with the flow's fixed CPU sets
+(cluster 0 to 7, top 8 to 11, checks 12 to 14) and thread counts. The
+signoff target rebuilt the cluster and the top of release 1.0 from RTL to
+GDS, made the ECO of release 1.1 on that top, ran the sign-off command on
+all three and the project's own checks, and took 25 min 19 s. Later commits
+change documents and run records only.
+
+Release 1.0 was commit ``55b9392`` (the section below). ``make top`` still
+rebuilds it, and in this run it passed its own sign-off again, with the
+testbench's new flush run.
+
+.. image:: top_route.png
+   :width: 420
+
+.. image:: eco_area.png
+   :width: 420
+
+Result of every step
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what runs
+     - result
+   * - cluster layout
+     - ``make cluster-gds cluster-abstract``
+     - passed
+   * - cluster sign-off
+     - ``signoff run signoff/score_cluster.toml``
+     - SIGNOFF PASS, 29 checks
+   * - top layout, release 1.0
+     - ``make top``
+     - passed
+   * - top sign-off, release 1.0
+     - ``signoff run signoff/tree_scorer.toml``
+     - SIGNOFF PASS, 30 checks, the cluster's level included
+   * - ECO layout, release 1.1
+     - ``make eco``
+     - passed
+   * - ECO sign-off, release 1.1
+     - ``signoff run signoff/tree_scorer_score_counters.toml``
+     - SIGNOFF PASS, 31 checks, frozen, levels and goals included
+   * - floorplan and scan targets
+     - ``make floorplan-check eco-floorplan-check``
+     - 58 of 58 on each top
+   * - flat timing, clock check, layout check
+     - ``make checks eco-checks``
+     - 24, 48 and 11 of each on each top, none failed
+   * - scan shift
+     - ``make scan-sim eco-scan-sim``
+     - passed, 4 and 20 chains on the placed and routed netlists, and 20 on the ECO'd top
+   * - four-state reset
+     - ``make reset-sim eco-reset-sim``
+     - passed on the RTL, synthesized and routed netlists of both levels and of the ECO
+   * - hand-off views
+     - ``make handoff``
+     - 11 views at each level, the top's from the ECO
+
+The summary line of the run was ``10 passed, 0 failed``.
+
+ECO sign-off excerpts
+---------------------
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  record       14 of 14 items passed
+   SIGNOFF PASS tree_scorer_score_counters: 31 passed; not applicable: antenna, rebuilt, faults
+
+.. list-table:: Main figures of the top
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - setup at SS, worst
+     - +6.8 ps, ``reg_ack`` from the port edge
+     - +6.8 ps, ``reg_ack`` from the port edge
+   * - hold at FF, worst
+     - +15.0 ps
+     - +8.6 ps, the register port's reset synchronizer
+   * - cells added, removed, moved; nets routed again
+     -
+     - 784, 3, 0; 1,074
+   * - static IR drop, VDD and VSS
+     - 1.47%, 1.68% (limit 2.0%)
+     - 1.47%, 1.68%
+   * - power at TT, workload
+     - 482.3 mW
+     - 482.4 mW
+   * - synthesized cells
+     - 16,373
+     - 16,716
+   * - mutants, all and control
+     - 30 of 30, 18 of 20
+     - 30 of 30, 18 of 20
+   * - coverage, lines and branches
+     - 100%, 99.49%
+     - 100%, 99.51%
+   * - router and DRC markers
+     - 0, 0
+     - 0, 0
+
+The cluster is the same in both: setup +63.1 ps, hold +13.8 ps, IR drop
+0.54% and 0.63%, 110.2 mW, mutants 28 of 30 and 20 of 20, coverage 100%
+and 98.98%.
+
+Project checks of the ECO'd top
+-------------------------------
+
+.. code-block:: text
+
+   PASS flat setup func SS: worst 14.5 ps, total 0.0 ps, clocks propagated
+   PASS flat hold func FF: worst 6.0 ps, total 0.0 ps, clocks propagated
+   PASS func u_cluster_nw ports setup: worst 264.6 ps at scan_out[3]
+   PASS func u_cluster_ne ports hold: worst 36.4 ps at fw_data[23]
+   PASS SS insertion: latest 387.2 ps at u_cluster_nw/g_lane[2].u_lane.u_memory.u_macro/rclk, earliest 225.7 ps, 15839 clock pins (at most 595)
+   PASS SS register port clock to pin: 143.7 ps at reg_ack (at most 150)
+   PASS SS setup skew: 88.8 ps, source 338.0, target 225.8 (at most 100)
+   PASS SS setup skew without the offset registers: 84.0 ps, source 351.8, target 257.0 (at most 100)
+   PASS top SLVT share: 0.0% (0 of 23939 cells, at most 25%)
+   PASS top chain balance: lengths [1381, 1381, 1381, 1380]
+   PASS scan eco_routed: 20 chains shifted, no SRAM enable rose
+   PASS reset eco_routed: every control output known after reset
+
+Hand-off views
+--------------
+
+``make handoff`` wrote into ``build/handoff`` the views of release 1.1: the
+cluster's, and the ECO'd top's GDS (with the four cluster copies merged in
+and the memories as empty outlines), LEF, Liberty at SS, TT and FF,
+netlist, SPEF for each corner, and the SDC of ``func`` and ``shift``
+written out on the final layout. The top's GDS is 87.2 MB.
+
+What stands
+-----------
+
+No item is open in ``signoff/pending``. The top's setup at SS leaves
+6.8 ps, the flat skew is 11.2 ps inside its limit, the port reset
+synchronizer's hold is +8.6 ps, and the weaknesses in the README remain.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit ``55b9392``. A clean clone of it, with no build
 folder, ran ``make signoff`` and then ``make handoff`` on this machine on
@@ -17,8 +172,8 @@ same figures and the same per-port table.
 .. image:: cluster_route.png
    :width: 200
 
-Result of every step
---------------------
+Steps of release 1.0
+~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -57,8 +212,8 @@ Result of every step
 The summary line of the run was ``8 passed, 0 failed``. The flat per-port
 table that the run wrote is byte for byte ``flat_timing_ports_after.csv``.
 
-Sign-off excerpts
------------------
+Sign-off of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -115,8 +270,8 @@ Sign-off excerpts
      - 0, 0
      - 0, 0
 
-Project checks
---------------
+Checks of release 1.0
+~~~~~~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -132,8 +287,8 @@ Project checks
    PASS top SLVT share: 0.0% (0 of 23158 cells, at most 25%)
    PASS east channel: 10.224 um between u_cluster_se and u_cluster_ne (at most 12)
 
-Hand-off views
---------------
+Views of release 1.0
+~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` wrote into ``build/handoff``, for each level: the GDS (the
 top's with the four cluster copies merged in and the memories as empty
@@ -141,8 +296,8 @@ outlines), the LEF, Liberty at SS, TT and FF, the netlist, SPEF for each
 corner, and the SDC of ``func`` and ``shift`` written out on the final
 layout. The top's GDS is 86.3 MB and the cluster's 23.7 MB.
 
-What stands
------------
+What stood in release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 No item is open in ``signoff/pending``. The top's setup at SS leaves
 6.8 ps, the flat skew is 11.2 ps inside its limit, and the weaknesses in the README remain:
