@@ -1,9 +1,15 @@
+# The compact derivative (VARIANT=compact) runs the same scripts with a
+# settings file of its own on top of each level's, in build folders of its own.
+VARIANT ?=
+VARIANT_SUFFIX := $(if $(VARIANT),_$(VARIANT))
+
 include tools/tools.mk
 -include flow/top.mk
 -include flow/check.mk
 -include flow/sim.mk
 -include flow/handoff.mk
 -include flow/eco.mk
+-include flow/compact.mk
 include ci.mk
 include signoff.mk
 
@@ -12,12 +18,12 @@ CLUSTER_CPUS ?= 0-7
 export THREADS
 
 CLUSTER := score_cluster
-CLUSTER_DIR := build/$(CLUSTER)
+CLUSTER_DIR := build/$(CLUSTER)$(VARIANT_SUFFIX)
 CLUSTER_RTL ?= $(sort $(wildcard rtl/cluster/*.sv)) rtl/lib/node_bank.sv rtl/lib/lane_memory.sv rtl/lib/clock_gate.sv
 CLUSTER_MACROS := fakeregfile_128x64 fakeregfile_64x64
 CLUSTER_SDC := constraints/$(CLUSTER)/func.sdc constraints/$(CLUSTER)/shift.sdc constraints/$(CLUSTER)/budgets.tcl
 COMMON_TCL := $(sort $(wildcard flow/common/*.tcl))
-CLUSTER_SETTINGS := flow/cluster/settings.tcl
+CLUSTER_SETTINGS := flow/cluster/settings.tcl $(if $(VARIANT),flow/cluster/$(VARIANT).tcl)
 
 # A stage reruns only when the content of its inputs changes. Each stamp holds
 # one hash over the inputs' contents; outputs that vanished also force a run.
@@ -34,7 +40,8 @@ define stage
 	fi
 endef
 
-cluster_env = BUILD_DIR=$(CLUSTER_DIR) DESIGN=$(CLUSTER) MACROS="$(CLUSTER_MACROS)"
+cluster_env = BUILD_DIR=$(CLUSTER_DIR) DESIGN=$(CLUSTER) MACROS="$(CLUSTER_MACROS)" \
+	$(if $(VARIANT),VARIANT_SETTINGS=flow/cluster/$(VARIANT).tcl)
 cluster_stage = $(call pnr_run,flow/cluster/$(1).tcl,$(CLUSTER_DIR)/$(1).log,$(cluster_env) $(2)) \
 	&& $(call log_check,$(CLUSTER_DIR)/$(1).log)
 cluster_timing = $(call pnr_run,flow/common/timing.tcl,$(CLUSTER_DIR)/$(1)_$(2).log,$(cluster_env) STAGE=$(1) MODE=$(2)) \
@@ -112,7 +119,7 @@ cluster-gds: cluster-final
 			--macros $(CLUSTER_MACROS) > $(CLUSTER_DIR)/gds.log 2>&1)
 
 cluster-routed-picture: cluster-final
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CLUSTER_DIR)/final.def PICTURE_PNG=runs/cluster_route.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CLUSTER_DIR)/final.def PICTURE_PNG=runs/cluster_route$(VARIANT_SUFFIX).png \
 		PICTURE_RESOLUTION=0.24 MACROS="$(CLUSTER_MACROS)" openroad -exit -no_init flow/common/picture.tcl > $(CLUSTER_DIR)/routed_picture.log 2>&1
 
 # views for the top from the routed cluster: LEF and netlist, and Liberty and

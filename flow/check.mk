@@ -1,6 +1,6 @@
 # checks across both levels that sign-off does not make: flat timing, the
 # clock tree over both levels, and the SLVT share, utilization and copies
-CHECK_DIR := build/checks
+CHECK_DIR := build/checks$(VARIANT_SUFFIX)
 CHECK_THREADS := 3
 CHECK_CPUS ?= 12-14
 CHECK_SET ?= final
@@ -69,7 +69,7 @@ LAYOUT_LEFS = $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121
 layout-check:
 	@mkdir -p $(CHECK_DIR)
 	python3 flow/check/layout_check.py --lef $(LAYOUT_LEFS) --cluster-def $(CHECK_CLUSTER_DEF) \
-		--cluster-synth $(CLUSTER_DIR)/synth.v --top-def $(CHECK_TOP_DEF) > $(CHECK_VIEWS)/layout_check.rpt; \
+		--cluster-synth $(CLUSTER_DIR)/synth.v --top-def $(CHECK_TOP_DEF) $(FLOORPLAN_TARGETS) > $(CHECK_VIEWS)/layout_check.rpt; \
 		status=$$?; cat $(CHECK_VIEWS)/layout_check.rpt; exit $$status
 
 # netlists and extracted parasitics of the final layouts

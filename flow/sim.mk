@@ -1,6 +1,6 @@
 include tools/sim_tools.mk
 
-SIM_DIR := build/sim
+SIM_DIR := build/sim$(VARIANT_SUFFIX)
 SIM_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CLUSTER_MODELS := rtl/models/fakeregfile_128x64.sv rtl/models/fakeregfile_64x64.sv
 TOP_MODELS := $(CLUSTER_MODELS) rtl/models/fakeram7_2048x39.sv

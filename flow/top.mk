@@ -1,13 +1,19 @@
 include tools/top_tools.mk
 
 TOP := tree_scorer
-TOP_DIR := build/$(TOP)
+TOP_DIR := build/$(TOP)$(VARIANT_SUFFIX)
 TOP_THREADS := 4
 TOP_CPUS ?= 8-11
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv)) rtl/lib/store_memory.sv rtl/lib/reset_sync.sv rtl/lib/clock_gate.sv
+# the derivative holds the function of release 1.1: the ECO's patched copy
+ifneq ($(VARIANT),)
+TOP_RTL = $(ECO_TOP_RTL)
+TOP_SOURCES := eco-sources
+endif
 TOP_MACROS := fakeram7_2048x39
 TOP_SDC := constraints/$(TOP)/func.sdc constraints/$(TOP)/shift.sdc
-TOP_TCL = $(COMMON_TCL) flow/top/load.tcl flow/top/settings.tcl flow/top/ports.tcl
+TOP_SETTINGS := flow/top/settings.tcl $(if $(VARIANT),flow/top/$(VARIANT).tcl)
+TOP_TCL = $(COMMON_TCL) flow/top/load.tcl $(TOP_SETTINGS) flow/top/ports.tcl
 
 # the hardened cluster as the top sees it
 CLUSTER_LEF ?= $(CLUSTER_DIR)/views/$(CLUSTER).lef
@@ -32,18 +38,19 @@ define top_stage
 endef
 
 top_env = BUILD_DIR=$(TOP_DIR) DESIGN=$(TOP) MACROS="$(TOP_MACROS)" CLUSTER_LEF=$(CLUSTER_LEF) \
-	CLUSTER_LIB_SS=$(CLUSTER_LIB_SS) CLUSTER_LIB_TT=$(CLUSTER_LIB_TT) CLUSTER_LIB_FF=$(CLUSTER_LIB_FF)
+	CLUSTER_LIB_SS=$(CLUSTER_LIB_SS) CLUSTER_LIB_TT=$(CLUSTER_LIB_TT) CLUSTER_LIB_FF=$(CLUSTER_LIB_FF) \
+	$(if $(VARIANT),VARIANT_SETTINGS=flow/top/$(VARIANT).tcl)
 top_layout = $(call top_pnr_run,flow/top/$(1).tcl,$(TOP_DIR)/$(1).log,$(top_env) $(2))
 # stages behind the tree repair at the slow and the fast corner together
 top_corners = $(call top_layout,$(1),CORNERS="SS FF") && $(call log_check,$(TOP_DIR)/$(1).log)
 
 .PHONY: top top-synth top-floorplan top-scan top-place top-timing top-picture floorplan-check floorplan-check-bad \
-	top-clock top-groute top-route top-eco top-final top-gds top-final-timing top-route-picture
+	top-clock top-groute top-groute-timing top-route top-eco top-final top-gds top-final-timing top-route-picture
 
 top: top-gds top-final-timing
 
 # the cluster's views give the black box its pins and timing
-top-synth: cluster-abstract
+top-synth: cluster-abstract $(TOP_SOURCES)
 	$(call top_stage,synth,$(TOP_RTL) $(TOP_SDC) tools/top_synth.tcl flow/common/platform.tcl $(TOP_CLUSTER_VIEWS), \
 		$(TOP_DIR)/synth.v, \
 		rm -f $(TOP_DIR)/synth.record && $(call top_synth_run,$(TOP_DIR),$(TOP_RTL),constraints/$(TOP)/func.sdc,$(TOP_MACROS),$(CLUSTER_LIB_SS),$(CLUSTER_LEF)))
@@ -75,13 +82,18 @@ top-groute: top-clock
 	$(call top_stage,groute,$(TOP_DIR)/clock.odb $(TOP_TCL) $(TOP_SDC) $(TOP_CORNER_VIEWS) flow/top/groute.tcl $(TOP_HOOKS), \
 		$(TOP_DIR)/groute.odb,$(call top_corners,groute))
 
+# timing on the global routes, to judge a floorplan ahead of detailed routing
+top-groute-timing: top-groute
+	$(foreach corner,SS FF,$(call top_pnr_run,flow/top/timing.tcl,$(TOP_DIR)/groute_func_$(corner).log, \
+		$(top_env) STAGE=groute MODE=func CORNER=$(corner)) &&) true
+
 top-route: top-groute
 	$(call top_stage,route,$(TOP_DIR)/groute.odb $(TOP_TCL) flow/top/route.tcl, \
 		$(TOP_DIR)/route.odb,$(call top_corners,route))
 
 # the router's pin access at each deck marker, rerouted
 top-eco: top-route
-	$(call top_stage,eco,$(TOP_DIR)/route.odb $(TOP_TCL) flow/top/eco.tcl, \
+	$(call top_stage,eco,$(TOP_DIR)/route.odb $(TOP_TCL) $(TOP_SDC) flow/top/eco.tcl $(TOP_HOOKS), \
 		$(TOP_DIR)/eco.odb,$(call top_layout,eco) && $(call log_check,$(TOP_DIR)/eco.log))
 
 top-final: top-eco
@@ -108,12 +120,12 @@ top-final-timing: top-final
 		$(top_env) STAGE=final MODE=$(word 1,$(subst /, ,$(run))) CORNER=$(word 2,$(subst /, ,$(run))))))
 
 top-route-picture: top-final
-	env IMAGE_DEF=$(TOP_DIR)/final.def IMAGE_FILE=runs/top_route.png IMAGE_WIDTH=640 $(top_env) QT_QPA_PLATFORM=offscreen \
+	env IMAGE_DEF=$(TOP_DIR)/final.def IMAGE_FILE=runs/top_route$(VARIANT_SUFFIX).png IMAGE_WIDTH=640 $(top_env) QT_QPA_PLATFORM=offscreen \
 		taskset -c $(TOP_CPUS) openroad -no_splash -exit flow/top/image.tcl > $(TOP_DIR)/image_route.log 2>&1
 
 # openroad draws the picture, since the layout tool draws none
 top-picture: top-place
-	env IMAGE_DEF=$(TOP_DIR)/place.def IMAGE_FILE=runs/top_placed.png $(top_env) QT_QPA_PLATFORM=offscreen \
+	env IMAGE_DEF=$(TOP_DIR)/place.def IMAGE_FILE=runs/top_placed$(VARIANT_SUFFIX).png $(top_env) QT_QPA_PLATFORM=offscreen \
 		taskset -c $(TOP_CPUS) openroad -no_splash -exit flow/top/image.tcl > $(TOP_DIR)/image.log 2>&1
 
 # floorplan and scan targets of both placed levels
@@ -121,10 +133,12 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CHECK_LEFS = $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(addprefix $(PLATFORM_LEF)/,$(addsuffix .lef,$(TOP_MACROS) $(CLUSTER_MACROS)))
 
+FLOORPLAN_SETTINGS = --cluster-settings $(CLUSTER_SETTINGS) --top-settings $(TOP_SETTINGS) $(FLOORPLAN_TARGETS)
+
 floorplan-check:
 	python3 flow/check/floorplan_check.py --lef $(CHECK_LEFS) $(CLUSTER_LEF) \
 		--top-def $(TOP_DIR)/place.def \
-		--cluster-def $(CLUSTER_DIR)/detail.def --cluster-report $(CLUSTER_DIR)/floorplan.rpt
+		--cluster-def $(CLUSTER_DIR)/detail.def --cluster-report $(CLUSTER_DIR)/floorplan.rpt $(FLOORPLAN_SETTINGS)
 
 # a floorplan that breaks the targets must fail the check
 BAD_CASE := tests/cases/floorplan_bad

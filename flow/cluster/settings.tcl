@@ -8,6 +8,7 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 
 # macros
+set macro_arrangement bands
 set macro_halo 2.16
 set macro_space 1.08
 set lane_channel 8.64
@@ -70,3 +71,8 @@ set eco_hold_margin 8
 
 # fill: each flavour needs its own fillers beside its implant
 set cluster_fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+
+# a derivative's own values replace those above
+if {[info exists ::env(VARIANT_SETTINGS)]} {
+    source $::env(VARIANT_SETTINGS)
+}

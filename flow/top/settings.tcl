@@ -16,6 +16,7 @@ set store_pair_channel 8.0
 
 # pins
 set west_pin_reach 12.0
+set register_pins_in_band 0
 set south_pin_layers {M5 M7}
 set west_pin_layers {M4 M6}
 set clock_pin_span 5.0
@@ -83,6 +84,7 @@ set pad_delay 20.0
 set max_pads 24
 set clock_max_skew 30
 set clock_wire_layer M5
+set clock_upsized_trees {}
 
 # repair after the tree, at the slow and the fast corner
 set cts_setup_margin 30
@@ -91,5 +93,13 @@ set hold_margin 20
 set route_setup_margin 20
 set route_iterations 30
 
+# routed repair, against extracted wires; empty for none
+set eco_setup_margin {}
+
 # fill, with LVT fillers beside the LVT cells
 set top_fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+
+# a derivative's own values replace those above
+if {[info exists ::env(VARIANT_SETTINGS)]} {
+    source $::env(VARIANT_SETTINGS)
+}
