@@ -35,10 +35,17 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_area [expr {[to_microns [$core dx]] * [to_microns [$core dy]]}]
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [to_microns [$box dx]] * [to_microns [$box dy]]}]
+}
+set free_area [expr {$row_area - $area(taps)}]
 set report [open $build_dir/detail.rpt w]
 puts $report [format "standard_cells %d\nstandard_cell_area_um2 %.1f\ntaps %d\nmacros %d\nmacro_area_um2 %.1f" \
     $count(cells) $area(cells) $count(taps) $count(macros) $area(macros)]
 puts $report [format "utilization %.3f" [expr {($area(cells) + $area(taps) + $area(macros)) / $core_area}]]
+puts $report [format "free_row_area_um2 %.1f\nrow_density %.3f" $free_area [expr {$area(cells) / $free_area}]]
 close $report
 
 write_stage detail

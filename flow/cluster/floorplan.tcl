@@ -27,8 +27,9 @@ set core_width [snap [expr {sqrt($core_area / $aspect)}] $grid_x]
 set core_height [snap [expr {$core_width * $aspect}] $grid_y]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 set actual_aspect [expr {$core_height / $core_width}]
-if {$actual_aspect < 1.0 || $actual_aspect > 1.3} {
-    error "core aspect $actual_aspect is outside 1.0 to 1.3"
+set sides [expr {max($core_height, $core_width) / min($core_height, $core_width)}]
+if {$sides > 1.3} {
+    error "core sides $core_width x $core_height are more than 1.3 to 1"
 }
 
 set die_width [expr {$core_width + 2 * $core_margin}]

@@ -43,39 +43,70 @@ proc pair_width {width channel count} {
     return [expr {$count > 1 ? $step + $width : $width}]
 }
 
-# lane memories, one row along each of the north and south edges
+# lane memories in a north and a south row, banks by the port edge
 set lanes [macros_of fakeregfile_128x64]
 lassign [size_of [lindex $lanes 0]] lane_width lane_height
 set north_count [expr {([llength $lanes] + 1) / 2}]
 set rows [list \
     [lrange $lanes 0 $north_count-1] [snap_down [expr {$core_top - $lane_height}] $grid_y] \
     [lrange $lanes $north_count end] [snap_up $core_bottom $grid_y]]
-set lane_channels {}
-foreach {row y} $rows {
-    set pairs [expr {([llength $row] + 1) / 2}]
-    for {set pair 0} {$pair < $pairs} {incr pair} {
-        lassign [lrange $row [expr {2 * $pair}] [expr {2 * $pair + 1}]] left right
-        set width [pair_width $lane_width $lane_channel [expr {$right eq "" ? 1 : 2}]]
-        set centre [expr {$core_left + ($pair + 0.5) * $core_width / $pairs}]
-        set x [snap [expr {$centre - $width / 2}] $grid_x]
-        place_pair $left $right $x $y $lane_channel
-        if {$right ne ""} {
-            lappend lane_channels [list [expr {$x + $lane_width}] $y [right_of $left $x $lane_channel] [expr {$y + $lane_height}]]
-        }
-    }
-}
-
-# node banks in the middle band, two pairs side by side ending short of the port edge
 set banks [macros_of fakeregfile_64x64]
 lassign [size_of [lindex $banks 0]] bank_width bank_height
-set band_width [expr {2 * [pair_width $bank_width $bank_channel 2] + $bank_gap}]
-set x [snap_down [expr {$core_right - $bank_port_margin - $band_width}] $grid_x]
-set y [snap [expr {($core_bottom + $core_top - $bank_height) / 2}] $grid_y]
+set lane_channels {}
 set bank_channels {}
-foreach {left right} $banks {
-    place_pair $left $right $x $y $bank_channel
-    lappend bank_channels [list [expr {$x + $bank_width}] $y [right_of $left $x $bank_channel] [expr {$y + $bank_height}]]
-    set x [expr {$x + [snap_up [expr {[pair_width $bank_width $bank_channel 2] + $bank_gap}] $grid_x]}]
+
+if {$macro_arrangement eq "bands"} {
+    # lane memories, one row along each of the north and south edges, pairs
+    # centred in equal shares of the width
+    foreach {row y} $rows {
+        set pairs [expr {([llength $row] + 1) / 2}]
+        for {set pair 0} {$pair < $pairs} {incr pair} {
+            lassign [lrange $row [expr {2 * $pair}] [expr {2 * $pair + 1}]] left right
+            set width [pair_width $lane_width $lane_channel [expr {$right eq "" ? 1 : 2}]]
+            set centre [expr {$core_left + ($pair + 0.5) * $core_width / $pairs}]
+            set x [snap [expr {$centre - $width / 2}] $grid_x]
+            place_pair $left $right $x $y $lane_channel
+            if {$right ne ""} {
+                lappend lane_channels [list [expr {$x + $lane_width}] $y [right_of $left $x $lane_channel] [expr {$y + $lane_height}]]
+            }
+        }
+    }
+
+    # node banks in the middle band, two pairs side by side ending short of the port edge
+    set band_width [expr {2 * [pair_width $bank_width $bank_channel 2] + $bank_gap}]
+    set x [snap_down [expr {$core_right - $bank_port_margin - $band_width}] $grid_x]
+    set y [snap [expr {($core_bottom + $core_top - $bank_height) / 2}] $grid_y]
+    foreach {left right} $banks {
+        place_pair $left $right $x $y $bank_channel
+        lappend bank_channels [list [expr {$x + $bank_width}] $y [right_of $left $x $bank_channel] [expr {$y + $bank_height}]]
+        set x [expr {$x + [snap_up [expr {[pair_width $bank_width $bank_channel 2] + $bank_gap}] $grid_x]}]
+    }
+} elseif {$macro_arrangement eq "packed"} {
+    # lane memories packed from the west edge, pairs face to face and back to
+    # back, and an odd one last with its pins to the east
+    foreach {row y} $rows {
+        set x [snap_up $core_left $grid_x]
+        set pairs [expr {([llength $row] + 1) / 2}]
+        for {set pair 0} {$pair < $pairs} {incr pair} {
+            lassign [lrange $row [expr {2 * $pair}] [expr {2 * $pair + 1}]] left right
+            place_pair $left $right $x $y $lane_channel
+            if {$right eq ""} break
+            set right_x [right_of $left $x $lane_channel]
+            lappend lane_channels [list [expr {$x + $lane_width}] $y $right_x [expr {$y + $lane_height}]]
+            set x [snap_up [expr {$right_x - $r0_pin_shift + $lane_width + $macro_space}] $grid_x]
+        }
+    }
+
+    # node banks, two pairs stacked at the middle of the port side
+    set x [snap_down [expr {$core_right - $bank_port_margin - [pair_width $bank_width $bank_channel 2]}] $grid_x]
+    set y [snap [expr {($core_bottom + $core_top - 2 * $bank_height - $bank_gap) / 2}] $grid_y]
+    foreach {left right} $banks {
+        place_pair $left $right $x $y $bank_channel
+        lappend bank_channels [list [expr {$x + $bank_width}] $y [right_of $left $x $bank_channel] [expr {$y + $bank_height}]]
+        set y [snap_up [expr {$y + $bank_height + $bank_gap}] $grid_y]
+    }
+} else {
+    error "unknown macro arrangement $macro_arrangement"
 }
 
 foreach inst [concat $lanes $banks] {
