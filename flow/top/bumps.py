@@ -7,7 +7,9 @@ runs under it, at five points along each.
 Each cluster draws its current at the middle of its M6 supply pins. Over each
 cluster, the free sites of the pad column nearest that middle take pads of the
 rail whose own columns lie further away, so both rails have pads within a few
-um of the cluster middles.
+um of the cluster middles. A smaller cluster may need closer pad rows and the
+far rail's nearest column for the near rail as well (--row-pitch,
+--both-rails), to keep as many pads of each rail over it.
 """
 import argparse
 import re
@@ -17,6 +19,9 @@ parser.add_argument("def_file")
 parser.add_argument("--block-lef", help="LEF of the hardened cluster, for its size")
 parser.add_argument("--block", default="score_cluster")
 parser.add_argument("--pitch", type=float, default=43.2)
+parser.add_argument("--row-pitch", type=float, help="pitch of the pad rows, if not the column pitch")
+parser.add_argument("--both-rails", action="store_true",
+                    help="over each cluster, the near rail also takes the free sites of the far rail's nearest column")
 parser.add_argument("--pad", type=float, default=16.0)
 arguments = parser.parse_args()
 
@@ -37,6 +42,7 @@ for block in re.split(r"\n\s*- ", special)[1:]:
 if sorted(straps) != ["VDD", "VSS"]:
     raise SystemExit(f"expected M9 straps of VDD and VSS, found {sorted(straps)}")
 
+row_pitch = arguments.row_pitch or arguments.pitch
 half = arguments.pitch / 2
 reach = arguments.pad / 2
 columns = {}
@@ -45,8 +51,8 @@ for net in ("VDD", "VSS"):
     shift = 0.0 if net == "VDD" else half
     first = straps[net][0] + shift
     columns[net] = [first + index * arguments.pitch for index in range(int((die[2] - first) / arguments.pitch) + 1)]
-    first_row = reach + 2.0 + shift
-    rows[net] = [first_row + index * arguments.pitch for index in range(int((die[3] - reach - first_row) / arguments.pitch) + 1)]
+    first_row = reach + 2.0 + (0.0 if net == "VDD" else row_pitch / 2)
+    rows[net] = [first_row + index * row_pitch for index in range(int((die[3] - reach - first_row) / row_pitch) + 1)]
 pads = {net: [(x, y) for x in columns[net] for y in rows[net]] for net in ("VDD", "VSS")}
 
 # extra pads over the clusters
@@ -59,14 +65,26 @@ if arguments.block_lef:
     placed = re.findall(r"- \S+ " + arguments.block + r" \+ (?:FIXED|PLACED) \( (\d+) (\d+) \) (\w+)", text)
     if not placed:
         raise SystemExit(f"no {arguments.block} placed in {arguments.def_file}")
+    blocks = []
     for x, y, orient in placed:
         left, bottom = int(x) / units, int(y) / units
         width, height = block_size if orient in ("N", "S", "FN", "FS") else block_size[::-1]
+        blocks.append((left, bottom, width, height))
         middle = left + width / 2
         near = min(("VDD", "VSS"), key=lambda net: min(abs(column - middle) for column in columns[net]))
         other = "VSS" if near == "VDD" else "VDD"
         column = min(columns[near], key=lambda column: abs(column - middle))
         pads[other] += [(column, row) for row in rows[other] if bottom <= row <= bottom + height]
+        if arguments.both_rails:
+            column = min(columns[other], key=lambda column: abs(column - middle))
+            pads[near] += [(column, row) for row in rows[near] if bottom <= row <= bottom + height]
+
+# pads whose centre lies over each cluster, as a comment
+if arguments.block_lef:
+    for left, bottom, width, height in blocks:
+        counts = [sum(1 for x, y in set(pads[net]) if left <= x <= left + width and bottom <= y <= bottom + height)
+                  for net in ("VDD", "VSS")]
+        print(f"# pads over the {arguments.block} at {left:.1f} {bottom:.1f}: VDD {counts[0]}, VSS {counts[1]}")
 
 for net in ("VDD", "VSS"):
     points = []

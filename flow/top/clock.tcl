@@ -178,6 +178,20 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -clk_nets [lmap group $tap_groups { $tap_net($group) getName }] \
   -buf_list $clock_buffers -max_skew $clock_max_skew
 
+# The builder sizes each tree's buffers from its own estimates. Where that
+# leaves a group later than its lead allows, its tree takes a stronger buffer
+# at every level.
+foreach {group master} $clock_upsized_trees {
+  set upsized 0
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_*_clock_${group}_tap [$inst getName]]} {
+      $inst swapMaster [$db findMaster $master]
+      incr upsized
+    }
+  }
+  puts "clock $group: $upsized tree buffers now $master"
+}
+
 # The store SRAMs stay off the macro tree. Each gets a buffer of its own beside
 # its clock pin, fed from the net ahead of the nearest leaf of the register
 # tree, so that it is clocked with the top's registers. Its pin load on a leaf

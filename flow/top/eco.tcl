@@ -5,6 +5,58 @@ read_stage route
 set block [ord::get_db_block]
 set m1 [[[ord::get_db] getTech] findLayer M1]
 set pitch [to_dbu 0.036]
+set marker_file $build_dir/route_drc.rpt
+
+# pins and places of every net, to find the wires that a repair spoils
+proc net_shape {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+
+# Setup repair against the extracted layout, where a margin is set. The
+# nets whose pins changed or moved are routed again, and the markers of
+# that route take the place of the route stage's below.
+set timing_nets 0
+if {$eco_setup_margin ne ""} {
+  set ::clock_tree_built 1
+  read_mode func
+  set_propagated_clock [all_clocks]
+  set_dont_use $dont_use_cells
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco_before.spef
+  read_spef $build_dir/eco_before.spef
+  puts [format "eco: setup %.1f ps before repair" [worst_slack -max]]
+  set before {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set before [$net getName] [net_shape $net]
+  }
+
+  set_routing_layers -signal M2-$top_signal_layer -clock M2-$top_signal_layer
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin
+  detailed_placement
+  check_placement
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set kept [expr {[dict exists $before $name] && [dict get $before $name] eq [net_shape $net]}]
+    if {$kept && ([$net getWire] ne "NULL" || [$net getITermCount] + [$net getBTermCount] < 2)} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr timing_nets
+  }
+  puts "eco: $timing_nets nets to route again after the repair"
+  global_route -end_incremental
+  if {$timing_nets} {
+    set marker_file $build_dir/eco_timing_drc.rpt
+    detailed_route -output_drc $marker_file -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
+      -verbose 1 -droute_end_iter $route_iterations
+  }
+}
 
 # Targets come from this layout alone, the nets of the router's own markers
 # and every M1 wire that crosses an M1 bar of a pin of its own net. The deck
@@ -12,7 +64,6 @@ set pitch [to_dbu 0.036]
 # (V0.M1.AUX.3), which the router's check does not know.
 set eco_nets {}
 set marker_boxes {}
-set marker_file $build_dir/route_drc.rpt
 if {![file exists $marker_file]} { error "no router report $marker_file" }
 set file [open $marker_file]
 foreach line [split [read $file] \n] {
@@ -137,5 +188,6 @@ set report [open $build_dir/eco.rpt w]
 puts $report "router_marker_nets $router_nets"
 puts $report "pin_bar_crossings $crossings"
 puts $report "rerouted_nets [llength $eco_nets]"
+puts $report "repair_rerouted_nets $timing_nets"
 close $report
 write_stage eco

@@ -133,6 +133,14 @@ proc port_names {ports} {
 set west_ports [port_names [get_ports {s_model_* s_feat_* reg_*}]]
 set south_ports [port_names [get_ports {m_score_* scan_*}]]
 set corner_ports [port_names [get_ports {core_clk core_rst_n}]]
+# Where set, the register port, whose outputs have the least time from the
+# port edge, keeps its pins to the band between the clusters, with rows for
+# its port cells beside them. Beside a cluster only the side margin is left.
+if {$register_pins_in_band} {
+  set west_ports [port_names [get_ports {s_model_* s_feat_*}]]
+  set_io_pin_constraint -pin_names [port_names [get_ports reg_*]] \
+    -region left:[expr {$band_low + $west_pin_reach}]-[expr {$band_high - $west_pin_reach}]
+}
 set_io_pin_constraint -pin_names $west_ports -region left:$band_low-$band_high
 set_io_pin_constraint -pin_names $south_ports -region bottom:$spine_left-$spine_right
 set_io_pin_constraint -pin_names $corner_ports -region bottom:1.0-[expr {1.0 + $clock_pin_span}]
