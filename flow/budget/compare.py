@@ -27,6 +27,7 @@ def main():
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
     parser.add_argument("--mode", default="func")
+    parser.add_argument("--labels", nargs=2, default=("before", "after"), help="column labels of the two tables")
     args = parser.parse_args()
     before = worst(args.before, args.mode)
     after = worst(args.after, args.mode)
@@ -39,8 +40,8 @@ def main():
     print("   * - group")
     print("     - check")
     for context in CONTEXTS:
-        print(f"     - {context[10:].upper()} before")
-        print(f"     - {context[10:].upper()} after")
+        for label in args.labels:
+            print(f"     - {context[10:].upper()} {label}")
     for group in groups:
         for side in ("setup", "hold"):
             print(f"   * - {group}")

@@ -24,11 +24,23 @@ class CheckError(Exception):
     pass
 
 
-def read_settings(path):
+# the lines that let a derivative's settings file replace values; the check
+# reads that file itself, after the level's own
+VARIANT_HOOK = ("if {[info exists ::env(VARIANT_SETTINGS)]} {", "source $::env(VARIANT_SETTINGS)", "}")
+
+
+def read_settings(paths):
+    values = {}
+    for path in paths:
+        values.update(read_settings_file(path))
+    return values
+
+
+def read_settings_file(path):
     values = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         line = line.strip()
-        if not line or line.startswith("#"):
+        if not line or line.startswith("#") or line in VARIANT_HOOK:
             continue
         match = re.fullmatch(r"set\s+(\w+(?:\(\w+\))?)\s+(\{[^}]*\}|\S+)", line)
         if not match:
@@ -351,12 +363,16 @@ def check_cluster(report, args, sizes):
     if "utilization" not in floorplan:
         raise CheckError(f"{args.cluster_report}: no utilization line")
     start = float(floorplan["utilization"][0])
-    report.item(abs(start - START_UTILIZATION) <= 0.01, "cluster utilization",
-                f"starting {100 * start:.1f}% (target {100 * START_UTILIZATION:.0f}%)")
+    report.item(abs(start - args.start_utilization) <= 0.01, "cluster utilization",
+                f"starting {100 * start:.1f}% (target {100 * args.start_utilization:.0f}%)")
     x0, y0, x1, y1 = design.die
-    aspect = (y1 - y0) / (x1 - x0)
+    width, height = x1 - x0, y1 - y0
+    if args.aspect == "height":
+        aspect, reading = height / width, "height to width"
+    else:
+        aspect, reading = max(width, height) / min(width, height), "longer to shorter side"
     report.item(CLUSTER_ASPECT[0] <= aspect <= CLUSTER_ASPECT[1], "cluster outline",
-                f"{x1 - x0:.3f} x {y1 - y0:.3f} um, height to width {aspect:.2f}")
+                f"{width:.3f} x {height:.3f} um, {reading} {aspect:.2f}")
     check_halos(report, "cluster", design, sizes, lambda master: settings["macro_halo"], settings["macro_halo"])
     check_orientation(report, "cluster", design, sizes)
     ports = [name for name in design.pins if name not in ("VDD", "VSS")]
@@ -485,10 +501,13 @@ def main():
     parser = argparse.ArgumentParser(description="floorplan and scan targets of the placed design")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--top-def")
-    parser.add_argument("--top-settings", default="flow/top/settings.tcl")
+    parser.add_argument("--top-settings", nargs="+", default=["flow/top/settings.tcl"])
     parser.add_argument("--cluster-def")
-    parser.add_argument("--cluster-settings", default="flow/cluster/settings.tcl")
+    parser.add_argument("--cluster-settings", nargs="+", default=["flow/cluster/settings.tcl"])
     parser.add_argument("--cluster-report")
+    # the release's start and reading of the aspect by default; a derivative names its own
+    parser.add_argument("--start-utilization", type=float, default=START_UTILIZATION)
+    parser.add_argument("--aspect", choices=("height", "sides"), default="height")
     args = parser.parse_args()
     if not args.top_def and not args.cluster_def:
         parser.error("give --top-def, --cluster-def or both")

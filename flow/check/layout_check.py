@@ -74,6 +74,9 @@ def main():
     parser.add_argument("--cluster-def", required=True)
     parser.add_argument("--cluster-synth", required=True, help="the synthesized cluster netlist, before scan")
     parser.add_argument("--top-def", required=True)
+    # the release's start and reading of the aspect by default; a derivative names its own
+    parser.add_argument("--start-utilization", type=float, default=START_UTILIZATION)
+    parser.add_argument("--aspect", choices=("height", "sides"), default="height")
     args = parser.parse_args()
     passed = failed = 0
 
@@ -105,9 +108,9 @@ def main():
         cluster_masters = [master for master, _ in cluster.components.values()]
         final = placed_area(cluster_masters, sizes) / area(cluster_core)
         start = placed_area(synthesized_masters(args.cluster_synth), sizes) / area(cluster_core)
-        item(abs(start - START_UTILIZATION) <= START_TOLERANCE, "cluster starting utilization",
+        item(abs(start - args.start_utilization) <= START_TOLERANCE, "cluster starting utilization",
              f"{100 * start:.1f}% of a {area(cluster_core):.0f} um2 core from the synthesized netlist "
-             f"(target {100 * START_UTILIZATION:.0f}%), {100 * final:.1f}% on this layout")
+             f"(target {100 * args.start_utilization:.0f}%), {100 * final:.1f}% on this layout")
         rows = sum(row[3] * row[4] * ROW_HEIGHT for row in top.rows)
         own = [master for master, _ in top.components.values() if fnmatch.fnmatch(master, STANDARD_CELL)]
         print(f"note: top standard cells fill {100 * placed_area(own, sizes) / rows:.1f}% of its {rows:.0f} um2 "
@@ -128,9 +131,12 @@ def main():
         view = sizes[CLUSTER_MASTER]
         item(all(abs(view[i] - die_size[i]) <= 0.01 for i in (0, 1)), "cluster view outline",
              f"LEF {view[0]:.3f} x {view[1]:.3f} um, routed die {die_size[0]:.3f} x {die_size[1]:.3f} um")
-        aspect = die_size[1] / die_size[0]
+        if args.aspect == "height":
+            aspect, reading = die_size[1] / die_size[0], "height to width"
+        else:
+            aspect, reading = max(die_size) / min(die_size), "longer to shorter side"
         item(CLUSTER_ASPECT[0] <= aspect <= CLUSTER_ASPECT[1], "cluster outline",
-             f"{die_size[0]:.3f} x {die_size[1]:.3f} um, height to width {aspect:.2f}")
+             f"{die_size[0]:.3f} x {die_size[1]:.3f} um, {reading} {aspect:.2f}")
         boxes = {}
         for position, name in sorted(found.items()):
             box = box_of(top, sizes, name)
