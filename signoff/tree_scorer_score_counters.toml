@@ -1,4 +1,4 @@
-include = ["signoff/tree_scorer.limits.toml", "signoff/tree_scorer_common.toml"]
+include = ["signoff/tree_scorer.limits.toml", "signoff/tree_scorer_common.toml", "signoff/tree_scorer_release.toml"]
 design = "designs/tree_scorer_score_counters.json"
 patience = 2
 
