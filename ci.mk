@@ -14,7 +14,21 @@ ci_step_floorplan = $(MAKE) cluster-detail && python3 flow/check/floorplan_check
 	--cluster-def $(CLUSTER_DIR)/detail.def --cluster-report $(CLUSTER_DIR)/floorplan.rpt
 ci_step_floorplan_bad = $(MAKE) floorplan-check-bad
 
-CI_STEPS := model cluster_function top_function eco_function cluster_flow equivalence cluster_early top_early floorplan floorplan_bad
+# The compact derivative: its top's RTL and bench are the ECO's, file for
+# file, so the ECO's function step covers them. Its cluster joins the
+# release cluster's RTL to the ECO's bench, which no other step runs.
+ci_step_compact_cluster_function = $(MAKE) eco-sources && signoff run signoff/score_cluster_compact.toml \
+	--only $(SIGNOFF_FUNCTION) --out $(CI_DIR)/signoff_cluster_compact
+ci_step_compact_cluster_flow = $(MAKE) compact-ci-cluster
+ci_step_compact_cluster_early = $(MAKE) compact-cluster-place && signoff run signoff/score_cluster_compact.toml \
+	--early build/score_cluster_compact/place.def --out $(CI_DIR)/early_cluster_compact
+ci_step_compact_floorplan = $(MAKE) compact-cluster-detail && python3 flow/check/floorplan_check.py --lef $(CHECK_LEFS) \
+	--cluster-def build/score_cluster_compact/detail.def --cluster-report build/score_cluster_compact/floorplan.rpt \
+	--cluster-settings flow/cluster/settings.tcl flow/cluster/compact.tcl $(COMPACT_TARGETS) \
+	&& $(MAKE) compact-floorplan-check-bad
+
+CI_STEPS := model cluster_function top_function eco_function cluster_flow equivalence cluster_early top_early floorplan floorplan_bad \
+	compact_cluster_function compact_cluster_flow compact_cluster_early compact_floorplan
 
 .PHONY: ci
 ci:

@@ -1,7 +1,8 @@
 # whole sign-off: both levels to GDS and the release 1.1 ECO on the top, the
-# sign-off command at each (cluster first, since the others' levels check
-# reads its run), then the project's own checks on the release top and on
-# the top after the ECO; every step runs and the last line counts them
+# compact derivative's two levels, the sign-off command at each (a cluster
+# before its top, since the top's levels check reads the cluster's run),
+# then the project's own checks on the release top, the top after the ECO
+# and the derivative; every step runs and the last line counts them
 SIGNOFF_DIR := build/signoff_steps
 
 signoff_step_cluster_layout = $(MAKE) cluster-gds cluster-abstract
@@ -10,12 +11,17 @@ signoff_step_top_layout = $(MAKE) top
 signoff_step_top_signoff = signoff run signoff/tree_scorer.toml
 signoff_step_eco_layout = $(MAKE) eco
 signoff_step_eco_signoff = signoff run signoff/$(ECO_TOP).toml
-signoff_step_floorplan = $(MAKE) floorplan-check eco-floorplan-check
-signoff_step_checks = $(MAKE) checks eco-checks
-signoff_step_scan = $(MAKE) scan-sim eco-scan-sim
-signoff_step_reset = $(MAKE) reset-sim eco-reset-sim
+signoff_step_compact_cluster_layout = $(MAKE) compact-cluster-gds compact-cluster-abstract
+signoff_step_compact_cluster_signoff = signoff run signoff/score_cluster_compact.toml
+signoff_step_compact_top_layout = $(MAKE) compact-top
+signoff_step_compact_top_signoff = signoff run signoff/tree_scorer_compact.toml
+signoff_step_floorplan = $(MAKE) floorplan-check eco-floorplan-check compact-floorplan-check compact-floorplan-check-bad
+signoff_step_checks = $(MAKE) checks eco-checks compact-checks
+signoff_step_scan = $(MAKE) scan-sim eco-scan-sim compact-scan-sim
+signoff_step_reset = $(MAKE) reset-sim eco-reset-sim compact-reset-sim
 
-SIGNOFF_STEPS := cluster_layout cluster_signoff top_layout top_signoff eco_layout eco_signoff floorplan checks scan reset
+SIGNOFF_STEPS := cluster_layout cluster_signoff top_layout top_signoff eco_layout eco_signoff \
+	compact_cluster_layout compact_cluster_signoff compact_top_layout compact_top_signoff floorplan checks scan reset
 
 .PHONY: signoff
 signoff:

@@ -463,6 +463,144 @@ into ``rdata_q``, the ``reg_ack`` output path, hold on the new paths,
 insertion, the chains' balance and inversion, the register map, the idle
 rule of other registers, size, X after reset and the reset domains.
 
+Review of the compact derivative
+-------------------------------
+
+The plan of release 1.2 was reviewed twice. The first review, from the
+requirements and the plan's first figures, found C1 to C5 before the layout.
+The second, by a reviewer who had no part in the plan and read only the
+requirements, the derivative's section of the specification and the
+release's records, worked the outline arithmetic, the pad plan, the clock
+plan and the cluster port budgets through it, after the first routed
+layouts. Both levels' sign-off runs and checks named below are those of the
+release run (runs/compact.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 28 29
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - high
+     - The die-area goals of the first plan (8,400 and 70,000 um2) were not
+       those of the locked limits (8,100 and 68,000 um2).
+     - The goals were derived again from C2 and C3 and stand at 9,200 and
+       74,000 um2 in the plan and in both locked files.
+     - The goals check of both derivative sign-off runs: 9,140.2 and
+       72,730 um2.
+   * - C2
+     - high
+     - A square core of 89.8 um from a 65% start, with the release's
+       2.16 um halos and 8.64 um channels at 40%, leaves about 2,107 um2 of
+       rows for 1,999.8 um2 of routed cells, 95 to 104% full, where the
+       release routed at 61%.
+     - The cluster is sized from its rows. Halos of 1.08 um, channels of
+       6.48 um at 50%, lanes packed from the west edge and banks stacked by
+       the port edge lose 1,084 um2 instead of 2,615, and the placed and
+       globally routed trial came first.
+     - The trial: 3,900.9 um2 of rows at 49.0%, no overflow, setup
+       +82.0 ps; the cluster's routed sign-off.
+   * - C3
+     - high
+     - Three tiers of memories need a core 97.4 um high, so a cluster of
+       8,100 um2 is 81.4 x 99.5 um and its top 69,030 um2, over the first
+       goal.
+     - With the goals of C2 the plan compares the release shape (about
+       75,400 um2), a square (about 73,700) and a wider cluster, and reads
+       the near-square rule as longer over shorter side. The cluster is
+       104.112 x 87.792 um, 1.19 to 1.
+     - The derivative's floorplan check (sides, channels, pin edges) and
+       the top's goals check: 72,730 um2.
+   * - C4
+     - medium
+     - The top's drop was scaled by die area. The clusters draw 91% of the
+       current, and one 88 um high lies under two rows of the 43.2 um pad
+       grid instead of three, which takes the top's VSS drop from 1.68%
+       to about 2.2%.
+     - The pad grid is sized again so that each cluster keeps at least the
+       release's pads of each rail (C6 gives the final grid).
+     - ``signoff run --early`` and the ``ir`` check of the compact top.
+   * - C5
+     - medium
+     - The release's floorplan check holds 53% and height over width, which
+       no compact cluster meets. At 53% the core alone is
+       (1,573.4 + 3,745.3) / 0.53 = 10,035 um2, over the 9,200 um2 die
+       goal. Some area figures mixed sources.
+     - The derivative's start (61%) and reading of the aspect are its own
+       values, stated in the specification, and its floorplan and layout
+       checks hold them; the release's checks are unchanged. Sizes come
+       from LEF and measured areas.
+     - ``make compact-floorplan-check`` and ``compact-checks``; the
+       derivative's check fails on the release cluster's 52.8% start
+       (``make compact-floorplan-check-bad``).
+   * - C6
+     - high
+     - Pad rows 28.8 um apart with 16 um pads put the far rail's extra pads
+       over each cluster's middle 14.4 um from the pads above and below them
+       in the same column, overlapping by 1.6 um. Without them the routed
+       top dropped 2.02% on VDD.
+     - Pads of each rail 27 um apart both ways, rails staggered by half a
+       pitch (19.1 um between rails), extra pads left out; chosen from five
+       routed drop analyses.
+     - The compact top's ``ir`` check.
+   * - C7
+     - low
+     - The plan gave only the top's VDD drop, so neither the 2.0% share of
+       VSS nor the 3% sum of the two levels could be checked.
+     - Both rails at both levels and their sums are given.
+     - The ``ir`` checks of both derivative sign-off runs.
+   * - C8
+     - medium
+     - The plan credited the earlier cluster clock to a shorter trunk that
+       the top's own root shares, gave the south run as 160 um where the
+       foot stands 167 um east of the die edge, and set the new leads
+       without measured latencies.
+     - The specification gives the measured lengths (159 um from the first
+       trunk buffer, 96 um to the root, a star of 79 to 88 um) and the
+       arrivals of the cluster pins and of each group, and derives the leads
+       from them.
+     - ``make compact-checks``: skew 76.0 ps at SS, insertion and clock
+       slew in every copy.
+   * - C9
+     - medium
+     - With the spine's lead of 60 ps the spine registers move 37 ps and the
+       clusters 20 ps earlier, not the 15 to 20 ps that the plan gave both,
+       so inputs lose about 17 ps of hold. The plan's baseline of +73.1 and
+       +13.6 ps was not a recorded figure.
+     - The plan quotes release 1.1's recorded worst cluster ports (+264.6 ps
+       setup, +36.4 ps hold), states the shift against the budget, and
+       keeps the per-port table beside release 1.0's after the revision.
+     - Flat timing of the four contexts (runs/compact_flat_ports.csv).
+   * - C10
+     - low
+     - Four stores of 20.33 um, two 8 um channels and 4 um at each side
+       make 105.32 um, not the spine's 113.0 um.
+     - The specification names the 7.68 um between the two pairs, where the
+       broadcast launch registers stand.
+     - The floorplan check's spine width.
+   * - C11
+     - low
+     - The release core was given as 10,064 um2 where its floorplan is
+       10,067 um2, and the release-shape row of the top table used a
+       cluster of 9,207 um2 and a width that does not add up.
+     - Corrected, with the table's first two rows given as estimates.
+     - None needed beyond the specification's arithmetic.
+
+These were worked and found to hold: the cluster core of
+101.952 x 85.632 um at a 60.9% start and its die of 9,140.2 um2 at 1.19 to
+1, the halo and channel count within 80 um2 of the plan, the lane rows and
+bank pairs without overlap, 1,829 M4 tracks on the port edge for 273 pins,
+the top die of 72,730 um2 with 25.5 um of spine at each end of the stores,
+the east and south channels, 473 pin sites in the 26 um west band for 342
+pins, the broadcast reaching its farthest cluster pin 135.5 um from the die
+centre, insertion well under 595 ps, the cluster's drop under 1.0%, the
+register port's 235 ps of clock and 150 ps of output path within 420 ps,
+and the cluster's 15 and 16 supply pins from its height.
+
 Other checks
 ------------
 

@@ -1483,6 +1483,248 @@ RTL.
        only the new and changed nets are routed again, with the neighbours
        that the router moves to reach them
 
+Compact derivative
+------------------
+
+Release 1.2 is a derivative for a smaller slot. It holds the function of
+release 1.1, the released RTL with the ECO's RTL patch applied and verified
+by the released testbench with its patch, in a cluster of at most
+9,200 um2 and a top of at most 74,000 um2. Both levels are laid out again
+from RTL by the release's scripts. The values that differ stand in
+``flow/cluster/compact.tcl`` and ``flow/top/compact.tcl``, read after each
+level's own settings, and ``make compact-TARGET`` makes any target of the
+flow for the derivative in build folders of its own. The cluster is
+hardened with the constraint set of release 1.0 after its one revision,
+unchanged and the same for all four copies. Every other target of this
+specification holds.
+
+Two floorplan values are the derivative's own. The cluster starts at 61%
+utilization, counted as for the release (cells and macros of the
+synthesized netlist over the core), because the die goal fixes the core.
+The near-square rule of 1:1 to 1.3:1 is read as the longer side over the
+shorter, so the cluster may be wider than it is tall. The release keeps
+53% and height over width, and each check holds its own values.
+
+Cluster outline
+~~~~~~~~~~~~~~~
+
+The cluster is sized from the rows that its cells need, not from the
+utilization. The routed release cluster holds 1,999.8 um2 of cells. At the
+detailed placement of the release, its rows less the taps come to
+3,707 um2, so the halos and pin channels of its 14 memories (3,745.3 um2)
+take 2,615 um2 of its 10,067 um2 core. At the same loss a core of
+8,730 um2 would keep 2,370 um2 of rows, and the routed cells would fill
+84% of them, far past the 61% at which the release routed.
+
+The derivative therefore packs the memories more tightly:
+
+* Every halo is 1.08 um (four rows) instead of 2.16 um. The M4 pins of a
+  memory face a pin channel or open rows, never a neighbour's back.
+* Face-to-face pairs share a pin channel of 6.48 um, with a partial
+  blockage that lets cells fill 50% of its rows, instead of 8.64 um at 40%.
+* The lane memories stand in a north and a south row packed from the west
+  edge, pairs back to back 1.08 um apart and the single memory of each row
+  last, with its pins to the east.
+* The four node banks stand as two face-to-face pairs stacked at the
+  middle of the port edge, 12.96 um from it, next to the broadcast pins.
+
+The same count then loses 1,084 um2 to halos and channels. Synthesis gives
+the release's netlist (10,583 cells, 1,573.4 um2, with 3,745.3 um2 of
+memories), so a start of 61% and a height of 0.84 of the width give a core
+of 101.952 x 85.632 um and a die of 104.112 x 87.792 um (9,140.2 um2), 1.19
+to 1 by its sides. The port edge of 87.8 um carries the 273 pins, the
+broadcast and clock pins within 20 um of its middle as in the release.
+
+The arrangement was proved at detailed placement with a trial global route
+before the rest of the flow (runs/compact.rst):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - detailed placement, trial route
+     - release 1.0
+     - derivative
+   * - core
+     - 91.584 x 109.920 um
+     - 101.952 x 85.632 um
+   * - rows less taps
+     - 3,707.0 um2
+     - 3,900.9 um2
+   * - cells over those rows
+     - 51.3%
+     - 49.0%
+   * - overflow after the router's iterations
+     - 0
+     - 0
+   * - die above 100% of the tracks, tightest spot
+     - 4.0%, 124%
+     - 4.7%, 118% (in a bank channel)
+   * - wirelength
+     - 175,452 um
+     - 164,448 um
+   * - setup at SS, placement estimate
+     - +58.1 ps
+     - +82.0 ps
+
+Top outline
+~~~~~~~~~~~
+
+The top keeps the release's arrangement and widths: 6.5 um west of each
+column, the spine of 113.0 um (four store SRAMs of 20.33 um, two pin
+channels of 8 um, 4 um at each side and 7.68 um between the two pairs for
+the broadcast launch registers), a south channel of 5.95 um, a
+plain channel of 10 um between SE and NE, and 10 um of margin at the north.
+The west band is 26 um, 2 um wider than the release's, because the band's
+wires turn into the spine beside the SW cluster's corner, and with the
+register pins kept to the band (below) the trial route overflowed there at
+24 um (28 gcell edges, 133% at the corner).
+
+A wider cluster takes less top area, because the spine and the west band
+add to the width once but to the height of the west column. The store
+SRAMs' 166.6 um fit in every case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - cluster die
+     - top die, west band of 24 um unless stated
+     - area
+   * - about 87.5 x 105.1 um (release shape)
+     - about 301 x 250 um
+     - about 75,400 um2
+   * - 95.9 x 95.9 um (square)
+     - about 318 x 232 um
+     - about 73,700 um2
+   * - 104.112 x 87.792 um (derivative)
+     - 334.206 x 217.620 um, west band of 26 um
+     - 72,730 um2
+
+The die is 334.206 x 217.620 um. The stores stand centred on its mid-line
+with 25.5 um of spine above and below them, where the score collector and
+the score and scan pins sit. The register port's pins keep to the band
+between the two west clusters. At their first placement they lay beside
+the SW cluster, where only the side margin has rows, and their output
+cells spread up to 20 um from the pins, which put ``reg_rdata`` 154.7 ps
+from its register's clock pin against the 150 ps of the clock budget.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The clusters draw about 91% of the block's current (4 x 110.1 of
+482 mW), so the top's drop follows their current and the pads over them,
+not the die area. Each cluster draws its current at the middle of its M6
+supply pins, and the derivative's has 15 VDD and 16 VSS pins, against 19
+and 20 in the release, for the same current. With the release's pad grid
+of 43.2 um a cluster of 87.8 um height lies under two pad rows of each
+rail instead of three.
+
+The pads of each rail therefore stand 27 um apart in both directions, five
+M9 strap pitches, with the two rails staggered by half that both ways, so
+that pads of opposite rails are 19.1 um apart. On this grid the release's
+extra pads of the far rail over each cluster's middle would overlap the
+pads beside them, and are left out. Every cluster then has 12 to 16 VDD and
+12 VSS pads over it, against 4 to 9 and 9 in the release. The top and
+cluster grids are the release's.
+
+The drop at each cluster's feed point depends on where the nearest pads of
+each rail fall, so the grid was chosen from trials on the routed top, each
+a sign-off drop analysis of both rails (runs/compact.rst):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - pads of each rail
+     - VDD
+     - VSS
+     - result
+   * - release's columns and extra pads, rows 28.8 um apart
+     - 2.02%
+     - 1.25%
+     - VDD over, pads overlap
+   * - as above, and each rail in the other's column over the middle
+     - 1.83%
+     - 1.25%
+     - pads overlap
+   * - 28.8 um both ways
+     - 2.11%
+     - 1.51%
+     - VDD over
+   * - 32.4 um both ways
+     - 2.63%
+     - 0.81%
+     - VDD over
+   * - 27.0 um both ways
+     - 1.61%
+     - 1.89%
+     - chosen
+
+Inside the cluster the same current flows through a smaller grid of the
+same pitch. By the ratio of the areas, 10,507 to 9,140, the plan expected
+the release's 0.63% to rise to about 0.72% of the 1.0% share. The routed
+derivative drops 0.54% on VDD and 0.58% on VSS, less than that, because its
+banks, which draw the most, stand next to the port edge's M6 pins.
+
+Clocking
+~~~~~~~~
+
+The trunk's first buffer stands at the clock pin, and its run along the
+south channel to the spine's foot is 159 um, so the derivative lets a trunk
+buffer drive up to 170 um and the run keeps one buffer, as in the release
+(with the release's 150 um a second buffer made every register about 15 ps
+later). From the foot the trunk runs 96 um north to the root instead of
+130 um, and the star from the root to the cluster pins is 79 to 88 um long
+instead of 91 to 138 um. The cluster clock pins are therefore reached at
+192 to 195 ps at SS instead of 217 to 223 ps, and the cluster registers,
+at their placement estimate, at 354 ps instead of 375 ps.
+
+The taps of the top's groups are reached as in the release, and the trees
+below them are as deep, so the groups that have no pads stay at their
+release latencies: the core at 321 ps, the west input registers at 282 ps
+and the register port's outputs at 234 ps (placement estimates). The tree
+builder gave the west input tree BUFx8 at every level, 75 ps behind its
+target, and that tree takes BUFx12f at every level instead, as much of the
+release's tree had. A stronger core tree (BUFx16f at every level) made the
+core no earlier and spread it over 40 ps, so the core keeps the builder's
+sizes.
+
+Leads counted from the 20 ps earlier clusters would put the padded groups
+20 ps earlier than these trees. The registers next to the register port's
+outputs stood 101 ps from the core registers that way, so the derivative
+shortens the leads of those registers and of the port input registers from
+95 to 75 ps, which keeps them at their release latencies (281 and 274 ps).
+The spine registers lead by 60 ps instead of 45 ps and take no pad. With a
+lead of 45 or 55 ps they took one pad of 20 ps and stood 100.3 ps behind
+the NE cluster's broadcast clock gate, which sits on the first level of the
+cluster's tree and is itself 20 ps earlier than in the release. Without the
+pad the spine registers are clocked at about 287 ps, 37 ps earlier than in
+the release, which the cluster ports' setup and hold margins absorb (below).
+
+The register port's early clocking is unchanged: its output registers are
+clocked at about 235 ps at SS (placement estimate), against the 270 ps of
+the clock budget, and the output path from their clock pins must stay
+within 150 ps, which the register pins' place in the band gives.
+
+Cluster ports
+~~~~~~~~~~~~~
+
+Against the release, the spine registers launch and capture about 37 ps
+earlier and the cluster registers about 20 ps earlier, so at the cluster's
+inputs the top side gains about 17 ps of setup and loses as much of hold,
+and at its outputs the reverse. The broadcast paths are a few micrometres
+shorter, since the clusters stand closer to the die centre. Release 1.1's
+worst cluster ports, flat across both levels in the four contexts, are
++264.6 ps setup (NW, ``scan_out[3]``) and +36.4 ps hold at FF (NE,
+``fw_data[23]``), with the one revised set. The plan expects the hold
+margin at the inputs to fall by up to 17 ps at SS and about 10 ps at FF,
+which the top's hold repair restores where it goes below its 20 ps margin,
+and setup to stay above 250 ps. The per-port table of the four contexts
+with the unchanged set is kept in runs/compact_flat_ports.csv, beside
+release 1.0's table after the revision (runs/flat_timing_ports_after.csv),
+as a budget record, and runs/compact.rst compares the two by group.
+
 Open items
 ----------
 

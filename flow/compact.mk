@@ -20,14 +20,25 @@ compact-floorplan-check-bad: cluster-detail
 		build/checks_compact/floorplan_bad.log,compact floorplan check,^FAIL cluster utilization)
 
 # The derivative's bump feed points for its sign-off configuration, from the
-# routed compact top. Pad rows are 28.8 um apart, two thirds of the release's
-# pitch, so that each cluster keeps three rows of each rail over it, and each
-# rail also takes the free sites of the other's column nearest a cluster's
-# middle.
+# routed compact top. Each rail's pads stand 27 um apart, five M9 strap
+# pitches, and the rails are staggered by half that both ways, so that every
+# cluster has at least 12 pads of each rail over it. On so fine a grid the
+# release's extra pads over each cluster's middle would overlap their
+# neighbours, and are left out.
 COMPACT_BUMPS := signoff/tree_scorer_compact_bumps.toml
 .PHONY: compact-bumps
 compact-bumps:
 	$(COMPACT_MAKE) top-final
 	{ echo "# written by make compact-bumps (flow/top/bumps.py) from the routed compact top"; echo "[power]"; \
 		python3 flow/top/bumps.py build/tree_scorer_compact/final.def \
-		--block-lef build/score_cluster_compact/views/score_cluster.lef --row-pitch 28.8 --both-rails; } > $(COMPACT_BUMPS)
+		--block-lef build/score_cluster_compact/views/score_cluster.lef --pitch 27.0 --no-cluster-pads; } > $(COMPACT_BUMPS)
+
+# The derivative's per-port flat timing with the unchanged cluster set, kept
+# beside release 1.0's table after the revision as a budget record, and the
+# worst port of each group and context in both, after make compact-checks.
+.PHONY: compact-flat-record
+compact-flat-record:
+	test -s build/checks_compact/final/flat_ports.csv
+	cp build/checks_compact/final/flat_ports.csv runs/compact_flat_ports.csv
+	python3 flow/budget/compare.py --before runs/flat_timing_ports_after.csv --after runs/compact_flat_ports.csv \
+		--labels 1.0 1.2

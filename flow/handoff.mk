@@ -1,5 +1,9 @@
-# views of release 1.1 for the chip: the cluster, and the top after the ECO
-HANDOFF_DIR ?= build/handoff
+# views of release 1.1 for the chip: the cluster, and the top after the ECO;
+# and of the compact derivative (VARIANT=compact), in a folder of its own
+HANDOFF_DIR ?= build/handoff$(if $(VARIANT),/$(VARIANT))
+HANDOFF_TOP_DIR = $(if $(VARIANT),$(TOP_DIR),$(ECO_DIR))
+HANDOFF_TOP_ENV = $(if $(VARIANT),$(top_env),$(eco_env))
+HANDOFF_TOP_LAYOUT = $(if $(VARIANT),top-gds top-final top-final-timing,eco-gds eco-final eco-final-timing)
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -19,12 +23,12 @@ handoff_sdc = $(foreach mode,$(HANDOFF_MODES),$(call $(5),$(3),$(HANDOFF_WORK)/s
 # The top's Liberty comes from constraints without the driving cells, so that
 # the chip's own drivers time its inputs. One corner a session.
 handoff_top_abstract = $(call top_pnr_run,flow/top/abstract.tcl,$(HANDOFF_WORK)/abstract_$(1).log, \
-	$(eco_env) CORNER=$(1) VIEWS_DIR=$(HANDOFF_TOP) ABSTRACT_SDC=$(HANDOFF_WORK)/$(TOP).sdc) \
+	$(HANDOFF_TOP_ENV) CORNER=$(1) VIEWS_DIR=$(HANDOFF_TOP) ABSTRACT_SDC=$(HANDOFF_WORK)/$(TOP).sdc) \
 	&& $(call log_check,$(HANDOFF_WORK)/abstract_$(1).log)
 
 .PHONY: handoff
 
-handoff: cluster-gds cluster-abstract eco-gds eco-final eco-final-timing
+handoff: cluster-gds cluster-abstract $(HANDOFF_TOP_LAYOUT)
 	@rm -rf $(HANDOFF_CLUSTER) $(HANDOFF_TOP) $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF_CLUSTER) $(HANDOFF_TOP) $(HANDOFF_WORK)
 
@@ -34,15 +38,16 @@ handoff: cluster-gds cluster-abstract eco-gds eco-final eco-final-timing
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(CLUSTER_LIB_$(corner)) $(CLUSTER_VIEWS)/$(CLUSTER)_$(corner).spef) $(HANDOFF_CLUSTER)/
 	$(call handoff_sdc,$(CLUSTER),flow/common/load.tcl,flow/common/resolve_sdc.tcl,$(cluster_env) CORNER=SS,pnr_run,$(CLUSTER_VIEWS)/$(CLUSTER)_SS.spef)
 
-# the top after the ECO
+# the top after the ECO, or the derivative's top
 	grep -v '^set_driving_cell' constraints/$(TOP)/func.sdc > $(HANDOFF_WORK)/$(TOP).sdc
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_top_abstract,$(corner)) &&) true
-	cp $(ECO_DIR)/final.gds $(HANDOFF_TOP)/$(TOP).gds
-	cp $(ECO_DIR)/final.v $(HANDOFF_TOP)/$(TOP).v
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(ECO_DIR)/final_$(corner).spef $(HANDOFF_TOP)/$(TOP)_$(corner).spef &&) true
-	$(call handoff_sdc,$(TOP),flow/top/load.tcl,flow/common/resolve_sdc.tcl,$(eco_env) CORNER=SS,top_pnr_run,$(ECO_DIR)/final_SS.spef)
+	cp $(HANDOFF_TOP_DIR)/final.gds $(HANDOFF_TOP)/$(TOP).gds
+	cp $(HANDOFF_TOP_DIR)/final.v $(HANDOFF_TOP)/$(TOP).v
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_TOP_DIR)/final_$(corner).spef $(HANDOFF_TOP)/$(TOP)_$(corner).spef &&) true
+	$(call handoff_sdc,$(TOP),flow/top/load.tcl,flow/common/resolve_sdc.tcl,$(HANDOFF_TOP_ENV) CORNER=SS,top_pnr_run,$(HANDOFF_TOP_DIR)/final_SS.spef)
 
 	@missing=0; for file in $(call handoff_views,$(CLUSTER)) $(call handoff_views,$(TOP)); do \
 		test -s $$file || { echo "handoff: $$file missing or empty"; missing=1; }; \
 	done; test $$missing -eq 0
 	@ls -l $(HANDOFF_CLUSTER) $(HANDOFF_TOP)
+	$(if $(VARIANT),,$(COMPACT_MAKE) handoff)

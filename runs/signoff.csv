@@ -12,6 +12,19 @@ score_cluster,setup_slack_ns,0.06313
 score_cluster,synth_cells,10583
 score_cluster,timed_endpoints,12276
 score_cluster,wire_length_um,145964
+score_cluster_compact,bench_tree_cycles,50.32
+score_cluster_compact,cell_area_um2,2011.24
+score_cluster_compact,core_area_um2,8726.07
+score_cluster_compact,die_area_um2,9140.2
+score_cluster_compact,excepted_endpoints,0
+score_cluster_compact,exceptions,2
+score_cluster_compact,hold_slack_ns,0.014366
+score_cluster_compact,period_ns,1
+score_cluster_compact,power_mw,110.064
+score_cluster_compact,setup_slack_ns,0.086258
+score_cluster_compact,synth_cells,10583
+score_cluster_compact,timed_endpoints,12276
+score_cluster_compact,wire_length_um,133755
 tree_scorer,bench_tree_cycles,50.32
 tree_scorer,cell_area_um2,3714.04
 tree_scorer,core_area_um2,55566.3
@@ -26,6 +39,20 @@ tree_scorer,setup_slack_ns,0.006839
 tree_scorer,synth_cells,16373
 tree_scorer,timed_endpoints,24196
 tree_scorer,wire_length_um,342042
+tree_scorer_compact,bench_tree_cycles,50.32
+tree_scorer_compact,cell_area_um2,3726.18
+tree_scorer_compact,core_area_um2,47947.2
+tree_scorer_compact,die_area_um2,72729.9
+tree_scorer_compact,excepted_endpoints,48
+tree_scorer_compact,exceptions,6
+tree_scorer_compact,hold_slack_ns,0.014866
+tree_scorer_compact,max_delays_ns,1
+tree_scorer_compact,period_ns,1
+tree_scorer_compact,power_mw,481.599
+tree_scorer_compact,setup_slack_ns,0.014046
+tree_scorer_compact,synth_cells,16739
+tree_scorer_compact,timed_endpoints,24580
+tree_scorer_compact,wire_length_um,352555
 tree_scorer_score_counters,bench_tree_cycles,50.32
 tree_scorer_score_counters,cell_area_um2,3812.2
 tree_scorer_score_counters,core_area_um2,55566.3

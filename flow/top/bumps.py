@@ -1,15 +1,15 @@
 """Print the top's bump feed points for the sign-off configuration.
 
-Each rail has a 16 um pad on a 43.2 um grid, and the two rails are staggered by
-half that grid in both directions. A pad feeds every strap of its rail that
+Each rail has a 16 um pad on a grid of 43.2 um unless given, and the two
+rails are staggered by half that grid in both directions. A pad feeds every strap of its rail that
 runs under it, at five points along each.
 
 Each cluster draws its current at the middle of its M6 supply pins. Over each
 cluster, the free sites of the pad column nearest that middle take pads of the
 rail whose own columns lie further away, so both rails have pads within a few
-um of the cluster middles. A smaller cluster may need closer pad rows and the
-far rail's nearest column for the near rail as well (--row-pitch,
---both-rails), to keep as many pads of each rail over it.
+um of the cluster middles. Those free sites are only half a pitch from the
+pads above and below them, so a grid under 32 um leaves them out
+(--no-cluster-pads).
 """
 import argparse
 import re
@@ -20,8 +20,8 @@ parser.add_argument("--block-lef", help="LEF of the hardened cluster, for its si
 parser.add_argument("--block", default="score_cluster")
 parser.add_argument("--pitch", type=float, default=43.2)
 parser.add_argument("--row-pitch", type=float, help="pitch of the pad rows, if not the column pitch")
-parser.add_argument("--both-rails", action="store_true",
-                    help="over each cluster, the near rail also takes the free sites of the far rail's nearest column")
+parser.add_argument("--cluster-pads", action=argparse.BooleanOptionalAction, default=True,
+                    help="pads of the far rail in the free sites over each cluster's middle")
 parser.add_argument("--pad", type=float, default=16.0)
 arguments = parser.parse_args()
 
@@ -74,10 +74,8 @@ if arguments.block_lef:
         near = min(("VDD", "VSS"), key=lambda net: min(abs(column - middle) for column in columns[net]))
         other = "VSS" if near == "VDD" else "VDD"
         column = min(columns[near], key=lambda column: abs(column - middle))
-        pads[other] += [(column, row) for row in rows[other] if bottom <= row <= bottom + height]
-        if arguments.both_rails:
-            column = min(columns[other], key=lambda column: abs(column - middle))
-            pads[near] += [(column, row) for row in rows[near] if bottom <= row <= bottom + height]
+        if arguments.cluster_pads:
+            pads[other] += [(column, row) for row in rows[other] if bottom <= row <= bottom + height]
 
 # pads whose centre lies over each cluster, as a comment
 if arguments.block_lef:
