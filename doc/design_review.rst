@@ -464,7 +464,7 @@ insertion, the chains' balance and inversion, the register map, the idle
 rule of other registers, size, X after reset and the reset domains.
 
 Review of the compact derivative
--------------------------------
+--------------------------------
 
 The plan of release 1.2 was reviewed twice. The first review, from the
 requirements and the plan's first figures, found C1 to C5 before the layout.

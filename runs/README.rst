@@ -235,6 +235,69 @@ standard-cell area of the level's own logic.
      - none
      - 0
      - 3,812.2
+   * - compact, cluster trial, packed memories, 1.08 um halos
+     - compact cluster
+     - detailed placement, trial route
+     - +82.0
+     - 0
+     - +20.3 (SS)
+     - none
+     -
+     - 1,912.8
+   * - compact, cluster
+     - compact cluster
+     - sign-off
+     - +86.3
+     - 0
+     - +14.4 (FF)
+     - none
+     - 0
+     - 2,011.2
+   * - compact, top trial, release settings
+     - compact top
+     - global route, two trunk buffers on the south run
+     - -61.2
+     - -1,271
+     - +19.8 (FF)
+     - none
+     -
+     -
+   * - compact, top, one trunk buffer, west input tree in BUFx12f
+     - compact top
+     - sign-off but slack and VDD drop (2.02%); register port clock to pin 154.7 ps
+     - -4.3
+     - -5.9
+     - +14.2 (FF)
+     - none
+     - 0
+     - 3,818.8
+   * - compact, top, register pins in a 24 um band
+     - compact top
+     - global route, not closed
+     -
+     -
+     -
+     - 28 edges
+     -
+     -
+   * - compact, top, 26 um band, release leads
+     - compact top
+     - final; skew 101.3 ps
+     - +32.6
+     - 0
+     - +14.9 (FF)
+     - none
+     - 0
+     -
+   * - compact, top, leads 75 and 60 ps, routed repair, 27 um bumps
+     - compact top
+     - sign-off
+     - +14.0
+     - 0
+     - +14.9 (FF)
+     - none
+     - 0
+     - 3,726.2
 
 Records:
 
@@ -265,6 +328,8 @@ Records:
      - release 1.0: the clean ``make signoff`` run, its results and the hand-off views
    * - ``eco_score_counters.rst``, ``eco_area.png``
      - release 1.1: the ECO on the routed top, its figures before and after, and the runs that decided it
+   * - ``compact.rst``, ``compact_flat_ports.csv``, ``cluster_route_compact.png``, ``top_route_compact.png``
+     - release 1.2, the compact derivative: the trials and runs that set its floorplan, clock and bumps, its figures against release 1.1, and the per-port flat timing with the unchanged cluster set
    * - ``scan_and_reset_sim.rst``
      - the scan shift through every chain of both levels, and the four-state reset simulation
    * - ``verification.rst``
