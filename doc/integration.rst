@@ -13,6 +13,9 @@ and the others from the sign-off command, both in the release run
 (runs/release.rst). Release 1.1 adds ``SCORE_COUNT`` and ``STALL_COUNT`` to
 the register map and gives the job's last score ``m_score_tlast`` at a late
 flush while it waits in the block (interface manual, register port).
+Release 1.2 is the same function in a block of 334.206 x 217.620 um for a
+smaller slot. Its outline, pins, clock arrival, bumps and drops are in
+`Compact derivative`_, and all else here holds for it.
 
 Outline and pins
 ----------------
@@ -312,6 +315,105 @@ their reference pin. The top's other output delays have no reference pin,
 since they count from the ``core_clk`` edge at the port. The cluster's carry
 its revised top-side shares.
 
+Compact derivative
+------------------
+
+Release 1.2 is the same block in a smaller outline, for a smaller slot. Its
+function, ports, protocols, port delays, corners, modes and scan chains are
+those of release 1.1, and everything above holds for it except the figures
+in this section. Its views come from ``make handoff`` in
+``build/handoff/compact``, with the same names and contents as release
+1.1's. The figures are from the derivative's sign-off runs and
+``make compact-checks`` in the release run (runs/compact.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+   * - outline
+     - 334.206 x 217.620 um (72,730 um2); the clusters 104.112 x 87.792 um
+   * - west pins, M4 and M6
+     - model stream y = 81.8 to 131.2 um, feature stream y = 98.1 to
+       132.0 um, register port y = 93.8 to 119.8 um, within the 26 um west
+       band between the SW and NW clusters
+   * - south pins, M5 and M7
+     - score stream x = 127.8 to 179.6 um; scan x = 110.6 to 223.6 um, the
+       width of the spine
+   * - clock and reset pins
+     - ``core_clk`` at x = 4.88 um (M7), ``core_rst_n`` at x = 5.96 um (M5),
+       on the south edge at the south-west corner, as in release 1.1
+
+.. list-table:: Clock arrival from the ``core_clk`` pin, release 1.2 (clock check)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - cluster clock pins
+     - 192.7 to 194.8 ps
+     - 145.6 to 147.6 ps
+     - 119.5 to 121.5 ps
+   * - register port output registers, clocked apart
+     - 220.4 to 256.7 ps
+     - 168.8 to 196.8 ps
+     - 140.4 to 163.9 ps
+   * - other port registers
+     - 254.3 to 337.8 ps
+     - 190.9 to 254.3 ps
+     - 155.2 to 208.7 ps
+   * - register port, clock pin to output pin
+     - 146.9 ps
+     - 104.4 ps
+     - 81.5 ps
+   * - latest clock pin of the block
+     - 359.6 ps
+     - 272.9 ps
+     - 225.2 ps
+   * - flat skew, setup and hold
+     - 76.0 ps, 77.8 ps
+     - 58.5 ps, 59.8 ps
+     - 49.1 ps, 50.9 ps
+
+At SS the worst output from the edge is ``reg_ack``, with 14.0 ps to spare
+in the top's sign-off. The hold windows that the chip's senders must keep
+are those of release 1.1.
+
+Each rail of the derivative is fed at 16 um bump pads 27 um apart in both
+directions, five M9 strap pitches, with the two rails staggered by half that
+in both directions. The pad grid and its feed points are written into the
+derivative's sign-off configuration (``signoff/tree_scorer_compact_bumps.toml``)
+by ``make compact-bumps``. The top and cluster grids are release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - VDD
+     - VSS
+     - run
+   * - pad centres (um)
+     - x = 7.78 + 27 i, y = 10.0 + 27 j
+     - x = 15.88 + 27 i, y = 23.5 + 27 j
+     -
+   * - static drop, cluster
+     - 0.54%
+     - 0.58%
+     - derivative cluster sign-off
+   * - static drop, top
+     - 1.61%
+     - 1.89%
+     - derivative top sign-off
+   * - static drop, both levels
+     - 2.15%
+     - 2.47%
+     - sum of the two
+
+The derivative draws 481.6 mW at TT on the workload and each cluster
+110.1 mW, with the memories counted as in release 1.1, so these figures are
+estimates on the high side in the same way.
+
 Limitations
 -----------
 
@@ -334,7 +436,8 @@ The equivalence proofs compared both levels with ``scan_en`` at 0 and left
 store's decoded words, rest on 20,000 random cycles rather than a proof.
 
 No item of the sign-off configuration is open (``signoff/pending``); the
-README gives the state of the release.
+README gives the state of each release. The limitations above hold for the
+derivative too, with its own counts of DRC windows.
 
 The DRC deck ran on 173 of the top die's 864 windows and 36 of the cluster's
 120. Only the static drop was judged. Sign-off's antenna check does not

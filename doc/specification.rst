@@ -1578,7 +1578,9 @@ plain channel of 10 um between SE and NE, and 10 um of margin at the north.
 The west band is 26 um, 2 um wider than the release's, because the band's
 wires turn into the spine beside the SW cluster's corner, and with the
 register pins kept to the band (below) the trial route overflowed there at
-24 um (28 gcell edges, 133% at the corner).
+24 um (28 gcell edges, 133% at the corner). The band alone holds 473 pin
+sites at two tracks a pin on M4 and M6 for the 342 model, feature and
+register pins, which may also reach 12 um past it on each side.
 
 A wider cluster takes less top area, because the spine and the west band
 add to the width once but to the height of the west column. The store
@@ -1728,9 +1730,10 @@ as a budget record, and runs/compact.rst compares the two by group.
 Open items
 ----------
 
-No item is open. ``signoff/pending`` is empty, and release 1.1 passes the
-whole sign-off at both levels, on the top of release 1.0 and on the top
-after the ECO, and every project check (runs/release.rst). The measured
-figures of this specification are those of release 1.0; the ECO moves the
-clock figures by 2 ps at most, and its own figures are in
-runs/eco_score_counters.rst.
+No item is open. ``signoff/pending`` is empty, and the release run of
+release 1.2 passes the whole sign-off on the cluster, the top of release
+1.0, the top after the ECO, and the compact cluster and top, with every
+project check on the three tops (runs/release.rst). The measured figures of
+this specification are those of release 1.0 outside the "Compact derivative"
+section; the ECO moves the clock figures by 2 ps at most, and its own
+figures are in runs/eco_score_counters.rst.

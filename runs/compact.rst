@@ -101,7 +101,7 @@ Top, with the flat figures over both levels in the four contexts.
      - 359.6 ps
    * - cluster clock pins at SS
      - 216.8 to 222.8 ps
-     - 191.8 to 195.4 ps
+     - 192.7 to 194.8 ps
    * - skew at SS, with and without the registers clocked apart
      - 88.8 ps, 84.0 ps
      - 76.0 ps, 76.0 ps

@@ -1,3 +1,95 @@
+Release 1.2
+===========
+
+Release 1.2 is commit ``3a6033a``. A clean clone of it, with no build
+folder, ran ``make signoff`` on this machine on 2026-12-25 from 14:59:37 to
+15:38:31 UTC, 38 min 54 s, with the flow's fixed CPU sets (clusters 0 to 7,
+tops 8 to 11, checks 12 to 14) and thread counts, and then
+``make handoff``. The signoff target rebuilt releases 1.0 and 1.1 as before
+and both levels of the compact derivative from RTL to GDS, ran the sign-off
+command on all five configurations and the project's own checks on the
+three tops. Later commits change documents and run records only.
+
+The final layouts of releases 1.0 and 1.1 in this run are the same files,
+byte for byte, as those made before the derivative's changes to the shared
+scripts, and their sign-off figures match the recorded ones (``record``).
+
+Result of every step
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what runs
+     - result
+   * - cluster layout
+     - ``make cluster-gds cluster-abstract``
+     - passed
+   * - cluster sign-off
+     - ``signoff run signoff/score_cluster.toml``
+     - SIGNOFF PASS, 29 checks
+   * - top layout, release 1.0
+     - ``make top``
+     - passed
+   * - top sign-off, release 1.0
+     - ``signoff run signoff/tree_scorer.toml``
+     - SIGNOFF PASS, 30 checks
+   * - ECO layout, release 1.1
+     - ``make eco``
+     - passed
+   * - ECO sign-off, release 1.1
+     - ``signoff run signoff/tree_scorer_score_counters.toml``
+     - SIGNOFF PASS, 31 checks
+   * - compact cluster layout
+     - ``make compact-cluster-gds compact-cluster-abstract``
+     - passed
+   * - compact cluster sign-off
+     - ``signoff run signoff/score_cluster_compact.toml``
+     - SIGNOFF PASS, 29 checks, goals and record included
+   * - compact top layout
+     - ``make compact-top``
+     - passed
+   * - compact top sign-off
+     - ``signoff run signoff/tree_scorer_compact.toml``
+     - SIGNOFF PASS, 30 checks, levels, goals and record included
+   * - floorplan and scan targets
+     - ``make floorplan-check eco-floorplan-check compact-floorplan-check compact-floorplan-check-bad``
+     - 58 of 58 on each top; the derivative's check failed the release cluster's start, as it must
+   * - flat timing, clock check, layout check
+     - ``make checks eco-checks compact-checks``
+     - 24, 48 and 11 of each on each top, none failed
+   * - scan shift
+     - ``make scan-sim eco-scan-sim compact-scan-sim``
+     - passed, 4 and 20 chains of the placed and routed netlists of both releases' levels
+   * - four-state reset
+     - ``make reset-sim eco-reset-sim compact-reset-sim``
+     - passed on the RTL, synthesized and routed netlists of every level
+   * - hand-off views
+     - ``make handoff``
+     - 11 views at each level, in ``build/handoff`` for release 1.1 and ``build/handoff/compact`` for release 1.2
+
+The summary line of the run was ``14 passed, 0 failed``.
+
+Compact sign-off excerpts
+-------------------------
+
+.. code-block:: text
+
+   SIGNOFF PASS score_cluster_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: die_area_um2=9140.2 setup_slack_ns=0.086258 hold_slack_ns=0.014366 power_mw=110.06
+
+   PASS  slack        42 of 42 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        2 of 2 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS tree_scorer_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   figures: die_area_um2=72730 setup_slack_ns=0.014046 hold_slack_ns=0.014866 power_mw=481.6
+
+The derivative's figures against release 1.1, its decisions and its flat
+timing record are in runs/compact.rst.
+
 Release 1.1
 ===========
 
