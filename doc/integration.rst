@@ -395,7 +395,7 @@ by ``make compact-bumps``. The top and cluster grids are release 1.1's.
      - run
    * - pad centres (um)
      - x = 7.78 + 27 i, y = 10.0 + 27 j
-     - x = 15.88 + 27 i, y = 23.5 + 27 j
+     - x = 18.58 + 27 i, y = 23.5 + 27 j
      -
    * - static drop, cluster
      - 0.54%

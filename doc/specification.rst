@@ -1604,8 +1604,8 @@ SRAMs' 166.6 um fit in every case.
      - 72,730 um2
 
 The die is 334.206 x 217.620 um. The stores stand centred on its mid-line
-with 25.5 um of spine above and below them, where the score collector and
-the score and scan pins sit. The register port's pins keep to the band
+with 25.5 um of spine above and below them, and the score collector and the
+score and scan pins sit in the lower of the two. The register port's pins keep to the band
 between the two west clusters. At their first placement they lay beside
 the SW cluster, where only the side margin has rows, and their output
 cells spread up to 20 um from the pins, which put ``reg_rdata`` 154.7 ps
