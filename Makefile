@@ -3,6 +3,13 @@
 VARIANT ?=
 VARIANT_SUFFIX := $(if $(VARIANT),_$(VARIANT))
 
+# cell flavours placed, by the kit's letters; the speed grade adds SL
+CELL_FLAVOUR_LETTERS := R L
+# a variant with a period of its own has a functional constraints file of its own
+func_sdc = $(firstword $(wildcard constraints/$(1)/func_$(VARIANT).sdc) constraints/$(1)/func.sdc)
+# functional constraints for views, without the driving cells, a variant's period kept
+views_sdc = { grep -h '^set ::core_clk_period' $(call func_sdc,$(1)) || true; grep -v '^set_driving_cell' constraints/$(1)/func.sdc; }
+
 include tools/tools.mk
 -include flow/top.mk
 -include flow/check.mk
@@ -10,6 +17,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include flow/eco.mk
 -include flow/compact.mk
+-include flow/speed.mk
 include ci.mk
 include signoff.mk
 
@@ -21,7 +29,7 @@ CLUSTER := score_cluster
 CLUSTER_DIR := build/$(CLUSTER)$(VARIANT_SUFFIX)
 CLUSTER_RTL ?= $(sort $(wildcard rtl/cluster/*.sv)) rtl/lib/node_bank.sv rtl/lib/lane_memory.sv rtl/lib/clock_gate.sv
 CLUSTER_MACROS := fakeregfile_128x64 fakeregfile_64x64
-CLUSTER_SDC := constraints/$(CLUSTER)/func.sdc constraints/$(CLUSTER)/shift.sdc constraints/$(CLUSTER)/budgets.tcl
+CLUSTER_SDC := $(wildcard constraints/$(CLUSTER)/func_$(VARIANT).sdc) constraints/$(CLUSTER)/func.sdc constraints/$(CLUSTER)/shift.sdc constraints/$(CLUSTER)/budgets.tcl
 COMMON_TCL := $(sort $(wildcard flow/common/*.tcl))
 CLUSTER_SETTINGS := flow/cluster/settings.tcl $(if $(VARIANT),flow/cluster/$(VARIANT).tcl)
 
@@ -41,7 +49,7 @@ define stage
 endef
 
 cluster_env = BUILD_DIR=$(CLUSTER_DIR) DESIGN=$(CLUSTER) MACROS="$(CLUSTER_MACROS)" \
-	$(if $(VARIANT),VARIANT_SETTINGS=flow/cluster/$(VARIANT).tcl)
+	$(if $(VARIANT),VARIANT=$(VARIANT) VARIANT_SETTINGS=flow/cluster/$(VARIANT).tcl)
 cluster_stage = $(call pnr_run,flow/cluster/$(1).tcl,$(CLUSTER_DIR)/$(1).log,$(cluster_env) $(2)) \
 	&& $(call log_check,$(CLUSTER_DIR)/$(1).log)
 cluster_timing = $(call pnr_run,flow/common/timing.tcl,$(CLUSTER_DIR)/$(1)_$(2).log,$(cluster_env) STAGE=$(1) MODE=$(2)) \
@@ -59,7 +67,7 @@ cluster-lint:
 cluster-synth:
 	$(call stage,synth,$(CLUSTER_RTL) $(CLUSTER_SDC) tools/synth.tcl flow/common/platform.tcl, \
 		$(CLUSTER_DIR)/synth.v, \
-		rm -f $(CLUSTER_DIR)/synth.record && $(call synth_run,$(CLUSTER),$(CLUSTER_DIR),$(CLUSTER_RTL),constraints/$(CLUSTER)/func.sdc,$(CLUSTER_MACROS)) \
+		rm -f $(CLUSTER_DIR)/synth.record && $(call synth_run,$(CLUSTER),$(CLUSTER_DIR),$(CLUSTER_RTL),$(call func_sdc,$(CLUSTER)),$(CLUSTER_MACROS)) \
 		&& $(call log_check,$(CLUSTER_DIR)/synth.log))
 
 cluster-floorplan: cluster-synth
@@ -116,7 +124,7 @@ cluster-gds: cluster-final
 	$(call stage,gds,$(CLUSTER_DIR)/final.def flow/common/merge_gds.py flow/common/platform.tcl, \
 		$(CLUSTER_DIR)/final.gds, \
 		$(PYTHON_EXE) flow/common/merge_gds.py --def $(CLUSTER_DIR)/final.def --out $(CLUSTER_DIR)/final.gds \
-			--macros $(CLUSTER_MACROS) > $(CLUSTER_DIR)/gds.log 2>&1)
+			--flavours $(CELL_FLAVOUR_LETTERS) --macros $(CLUSTER_MACROS) > $(CLUSTER_DIR)/gds.log 2>&1)
 
 cluster-routed-picture: cluster-final
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CLUSTER_DIR)/final.def PICTURE_PNG=runs/cluster_route$(VARIANT_SUFFIX).png \
@@ -128,10 +136,10 @@ cluster-routed-picture: cluster-final
 CLUSTER_VIEWS := $(CLUSTER_DIR)/views
 cluster-views: cluster-abstract
 cluster-abstract: cluster-final
-	$(call stage,abstract,$(CLUSTER_DIR)/final.odb $(COMMON_TCL) $(CLUSTER_SETTINGS) flow/cluster/abstract.tcl constraints/$(CLUSTER)/func.sdc, \
+	$(call stage,abstract,$(CLUSTER_DIR)/final.odb $(COMMON_TCL) $(CLUSTER_SETTINGS) flow/cluster/abstract.tcl $(CLUSTER_SDC), \
 		$(CLUSTER_VIEWS)/$(CLUSTER).lef $(CLUSTER_VIEWS)/$(CLUSTER).v \
 		$(foreach corner,SS TT FF,$(CLUSTER_VIEWS)/$(CLUSTER)_$(corner).lib $(CLUSTER_VIEWS)/$(CLUSTER)_$(corner).spef), \
-		mkdir -p $(CLUSTER_VIEWS) && grep -v '^set_driving_cell' constraints/$(CLUSTER)/func.sdc > $(CLUSTER_VIEWS)/$(CLUSTER).sdc \
+		mkdir -p $(CLUSTER_VIEWS) && $(call views_sdc,$(CLUSTER)) > $(CLUSTER_VIEWS)/$(CLUSTER).sdc \
 		$(foreach corner,SS TT FF, && $(call pnr_run,flow/cluster/abstract.tcl,$(CLUSTER_DIR)/abstract_$(corner).log,$(cluster_env) CORNER=$(corner)) \
 		&& $(call log_check,$(CLUSTER_DIR)/abstract_$(corner).log)))
 

@@ -11,7 +11,7 @@ TOP_RTL = $(ECO_TOP_RTL)
 TOP_SOURCES := eco-sources
 endif
 TOP_MACROS := fakeram7_2048x39
-TOP_SDC := constraints/$(TOP)/func.sdc constraints/$(TOP)/shift.sdc
+TOP_SDC := $(wildcard constraints/$(TOP)/func_$(VARIANT).sdc) constraints/$(TOP)/func.sdc constraints/$(TOP)/shift.sdc
 TOP_SETTINGS := flow/top/settings.tcl $(if $(VARIANT),flow/top/$(VARIANT).tcl)
 TOP_TCL = $(COMMON_TCL) flow/top/load.tcl $(TOP_SETTINGS) flow/top/ports.tcl
 
@@ -39,7 +39,7 @@ endef
 
 top_env = BUILD_DIR=$(TOP_DIR) DESIGN=$(TOP) MACROS="$(TOP_MACROS)" CLUSTER_LEF=$(CLUSTER_LEF) \
 	CLUSTER_LIB_SS=$(CLUSTER_LIB_SS) CLUSTER_LIB_TT=$(CLUSTER_LIB_TT) CLUSTER_LIB_FF=$(CLUSTER_LIB_FF) \
-	$(if $(VARIANT),VARIANT_SETTINGS=flow/top/$(VARIANT).tcl)
+	$(if $(VARIANT),VARIANT=$(VARIANT) VARIANT_SETTINGS=flow/top/$(VARIANT).tcl)
 top_layout = $(call top_pnr_run,flow/top/$(1).tcl,$(TOP_DIR)/$(1).log,$(top_env) $(2))
 # stages behind the tree repair at the slow and the fast corner together
 top_corners = $(call top_layout,$(1),CORNERS="SS FF") && $(call log_check,$(TOP_DIR)/$(1).log)
@@ -53,7 +53,7 @@ top: top-gds top-final-timing
 top-synth: cluster-abstract $(TOP_SOURCES)
 	$(call top_stage,synth,$(TOP_RTL) $(TOP_SDC) tools/top_synth.tcl flow/common/platform.tcl $(TOP_CLUSTER_VIEWS), \
 		$(TOP_DIR)/synth.v, \
-		rm -f $(TOP_DIR)/synth.record && $(call top_synth_run,$(TOP_DIR),$(TOP_RTL),constraints/$(TOP)/func.sdc,$(TOP_MACROS),$(CLUSTER_LIB_SS),$(CLUSTER_LEF)))
+		rm -f $(TOP_DIR)/synth.record && $(call top_synth_run,$(TOP_DIR),$(TOP_RTL),$(call func_sdc,$(TOP)),$(TOP_MACROS),$(CLUSTER_LIB_SS),$(CLUSTER_LEF)))
 
 top-floorplan: top-synth
 	$(call top_stage,floorplan,$(TOP_DIR)/synth.v $(TOP_CLUSTER_VIEWS) $(TOP_TCL) flow/top/floorplan.tcl flow/top/power.tcl, \
@@ -103,7 +103,7 @@ top-final: top-eco
 # the GDS is merged in KLayout, four cluster copies from the cluster's own GDS
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 TOP_GDS_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(CHECK_LEFS) $(CLUSTER_LEF)
-TOP_CELL_GDS = $(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds
+TOP_CELL_GDS = $(foreach vt,$(CELL_FLAVOUR_LETTERS),$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 top-gds: top-final
 	$(call top_stage,gds,$(TOP_DIR)/final.def $(CLUSTER_GDS) flow/top/gds.py, \
 		$(TOP_DIR)/final.gds, \
@@ -130,7 +130,7 @@ top-picture: top-place
 
 # floorplan and scan targets of both placed levels
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
-CHECK_LEFS = $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+CHECK_LEFS = $(foreach vt,$(CELL_FLAVOUR_LETTERS),$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(addprefix $(PLATFORM_LEF)/,$(addsuffix .lef,$(TOP_MACROS) $(CLUSTER_MACROS)))
 
 FLOORPLAN_SETTINGS = --cluster-settings $(CLUSTER_SETTINGS) --top-settings $(TOP_SETTINGS) $(FLOORPLAN_TARGETS)

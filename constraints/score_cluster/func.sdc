@@ -1,4 +1,8 @@
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# a faster grade sets its own period ahead of this file
+if {![info exists ::core_clk_period]} {
+    set ::core_clk_period 1000
+}
+create_clock -name core_clk -period $::core_clk_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -23,6 +27,11 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 source constraints/score_cluster/budgets.tcl
+
+# the shares are written at 1000 ps and keep their fraction of any other period
+foreach group [array names top_share] {
+    set top_share($group) [expr {$top_share($group) * $::core_clk_period / 1000.0}]
+}
 
 # reset
 set_input_delay {*}$outside -max $top_share(reset) [get_ports core_rst_n]

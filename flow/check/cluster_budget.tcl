@@ -8,5 +8,5 @@ foreach master {fakeregfile_128x64 fakeregfile_64x64} { read_liberty [macro_lib 
 read_verilog $::env(CLUSTER_NETLIST)
 link_design score_cluster
 
-read_sdc constraints/score_cluster/$::env(MODE).sdc
+read_sdc [mode_sdc score_cluster $::env(MODE)]
 write_sdc $::env(OUTPUT)

@@ -28,7 +28,7 @@ read_spef $::env(TOP_SPEF)
 if {$::env(CLOCKS) eq "propagated" && $::env(PORT_REFERENCE) eq "mean"} {
     set ::clock_tree_built 1
 }
-read_sdc constraints/tree_scorer/$mode.sdc
+read_sdc [mode_sdc tree_scorer $mode]
 if {$::env(CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
 }

@@ -70,7 +70,10 @@ foreach channel $channels {
 # untouched, or the builder grows a tree of its own behind each of them
 set_dont_touch [get_cells memory_clock_buffer_*]
 set_dont_touch [get_nets memory_clock_*]
+# the tree may take a flavour that the rest of the design may not
+unset_dont_use [concat $clock_buffers $clock_root_buffer]
 build_clock_tree $clock_buffers $clock_root_buffer $clock_max_skew
+set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_clock_report $build_dir/cts_tree.rpt
@@ -85,7 +88,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 repair_design
-repair_timing -setup -setup_margin $cts_setup_margin
+repair_setup $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

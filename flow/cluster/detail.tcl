@@ -8,13 +8,13 @@ estimate_parasitics -placement
 
 buffer_ports -inputs -outputs
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 detailed_placement
 
 # Legalizing the repaired netlist moves some cells far enough to undo the
 # repair on their paths, so timing is repaired once more from legal places.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 detailed_placement
 improve_placement
 check_placement

@@ -31,7 +31,7 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_setup $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement

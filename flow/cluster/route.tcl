@@ -19,7 +19,7 @@ report_worst_slack -min
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
+repair_setup $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -16,15 +16,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--flavours", nargs="+", default=["R", "L"], help="cell flavours placed, by the kit's letters")
     parser.add_argument("--macros", nargs="*", default=[], help="macros that ship no layout and stay empty")
     args = parser.parse_args()
 
     platform = platform_dir()
     lef_dir = os.path.join(platform, "lef")
     lefs = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
-    lefs += [os.path.join(lef_dir, name) for name in ("asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef")]
+    lefs += [os.path.join(lef_dir, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in args.flavours]
     lefs += [os.path.join(lef_dir, macro + ".lef") for macro in args.macros]
-    cell_gds = [os.path.join(platform, "gds", name) for name in ("asap7sc7p5t_28_R_220121a.gds", "asap7sc7p5t_28_L_220121a.gds")]
+    cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavour}_220121a.gds") for flavour in args.flavours]
 
     # the platform's layer map, with LEF paths given here rather than relative to the DEF
     technology = db.Technology()

@@ -5,6 +5,6 @@ source $::env(LOAD_TCL)
 read_stage final
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/$design/$::env(MODE).sdc
+read_sdc [mode_sdc $design $::env(MODE)]
 set_propagated_clock [all_clocks]
 write_sdc -digits 4 $::env(OUTPUT)

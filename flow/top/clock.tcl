@@ -173,7 +173,9 @@ detailed_placement
 foreach inst $trunk_cells { $inst setPlacementStatus FIRM }
 set_dont_touch [lmap inst $trunk_cells { $inst getName }]
 
-# trees below the taps
+# trees below the taps, and their pads further down, may take a flavour
+# that the rest of the design may not
+unset_dont_use [concat $clock_buffers $pad_buffer]
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -clk_nets [lmap group $tap_groups { $tap_net($group) getName }] \
   -buf_list $clock_buffers -max_skew $clock_max_skew
@@ -302,6 +304,7 @@ foreach {group lead} [list core $core_lead feed $feed_lead spine $spine_lead wes
   set_dont_touch [$tap getName]
   puts [format "clock %s: %d pads, mean %.1f ps against %.1f" $group $pads [mean_latency [dict get $sinks $group]] $target]
 }
+set_dont_use $dont_use_cells
 detailed_placement
 
 proc latency_spread {iterms} {
@@ -325,7 +328,7 @@ foreach group [concat $tap_groups cluster store] {
 }
 close $report
 
-repair_timing -setup -setup_margin $cts_setup_margin
+repair_setup $cts_setup_margin
 
 # Setup repair takes out placement buffers on nets that meet timing, which
 # left a 222 um net into the model queue behind one BUFx3. Slew is repaired

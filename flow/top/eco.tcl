@@ -38,7 +38,7 @@ if {$eco_setup_margin ne ""} {
 
   set_routing_layers -signal M2-$top_signal_layer -clock M2-$top_signal_layer
   global_route -start_incremental
-  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_setup $eco_setup_margin
   detailed_placement
   check_placement
   foreach net [$block getNets] {

@@ -14,7 +14,7 @@ global_route -congestion_report_file $build_dir/groute_congestion.rpt -verbose
 
 # repair on the global routes, at the slow and the fast corner
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $route_setup_margin
+repair_setup $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -37,7 +37,7 @@ proc write_stage {name} {
 }
 
 proc read_mode {mode} {
-  read_sdc constraints/$::design/$mode.sdc
+  read_sdc [mode_sdc $::design $mode]
   source $::platform_dir/setRC.tcl
 }
 
