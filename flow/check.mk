@@ -52,15 +52,19 @@ flat-timing:
 
 # the registers clocked apart for pin timing, as the top's sign-off
 # configuration lists them
-OFFSET_REGISTERS = $(shell python3 -c 'import tomllib; print(" ".join(name for entry in tomllib.load(open("signoff/$(TOP)_common.toml", "rb"))["timing"]["offset"] for name in entry["name"]))')
+OFFSET_CONFIG ?= signoff/$(TOP)_common.toml
+OFFSET_REGISTERS = $(shell python3 -c 'import tomllib; print(" ".join(name for entry in tomllib.load(open("$(OFFSET_CONFIG)", "rb"))["timing"]["offset"] for name in entry["name"]))')
+
+# clock limits and output rows of the variant
+CLOCK_BUDGET = $(firstword $(wildcard flow/check/clock_budget_$(VARIANT).toml) flow/check/clock_budget.toml)
 
 clock-check:
 	@mkdir -p $(FLAT_OUT)
-	@test -n "$(OFFSET_REGISTERS)" || { echo "no offset registers in signoff/$(TOP)_common.toml"; false; }
+	@test -n "$(OFFSET_REGISTERS)" || { echo "no offset registers in $(OFFSET_CONFIG)"; false; }
 	@$(foreach corner,SS TT FF,$(call check_session,flow/check/clock_tree.tcl,$(FLAT_OUT)/clock_$(corner).log, \
 		$(call flat_env,func,$(corner)) CLOCKS=propagated PORT_REFERENCE=mean OFFSET_REGISTERS="$(OFFSET_REGISTERS)" \
 		OUTPUT=$(FLAT_OUT)/clock_$(corner).txt) &&) true
-	python3 flow/check/clock_check.py $(foreach corner,SS TT FF,$(FLAT_OUT)/clock_$(corner).txt) \
+	python3 flow/check/clock_check.py --budget $(CLOCK_BUDGET) $(foreach corner,SS TT FF,$(FLAT_OUT)/clock_$(corner).txt) \
 		> $(FLAT_OUT)/clock_check.rpt; status=$$?; cat $(FLAT_OUT)/clock_check.rpt; exit $$status
 
 LAYOUT_LEFS = $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -109,9 +113,16 @@ flat-timing-bad: checks-placed-views
 	@$(call expect_failure,$(MAKE) --no-print-directory flat-timing CHECK_SET=placed FLAT_OUT=$(CHECK_DIR)/bad \
 		EXTRA_SDC=tests/cases/flat_timing_bad/no_room.sdc,$(CHECK_DIR)/flat_timing_bad.log,flat timing,^FAIL flat setup func SS)
 
+# a tree past its limits, a group's output past its row, and a row whose two
+# bounds overrun the due time
 clock-check-bad:
 	@mkdir -p $(CHECK_DIR)
-	@$(call expect_failure,python3 flow/check/clock_check.py tests/cases/clock_bad/clock_SS.txt,$(CHECK_DIR)/clock_bad.log,clock check,^FAIL SS setup skew)
+	@$(call expect_failure,python3 flow/check/clock_check.py --budget flow/check/clock_budget.toml \
+		tests/cases/clock_bad/clock_SS.txt,$(CHECK_DIR)/clock_bad.log,clock check,^FAIL SS setup skew)
+	@$(call expect_failure,python3 flow/check/clock_check.py --budget flow/check/clock_budget_speed.toml \
+		tests/cases/clock_budget_bad/clock_SS.txt,$(CHECK_DIR)/clock_row_bad.log,clock check,^FAIL SS score stream clock to pin)
+	@$(call expect_failure,python3 flow/check/clock_check.py --budget tests/cases/clock_budget_bad/over_due.toml \
+		tests/cases/clock_budget_bad/clock_SS.txt,$(CHECK_DIR)/clock_budget_bad.log,clock check,^FAIL budget score stream)
 
 layout-check-bad:
 	@mkdir -p $(CHECK_DIR)

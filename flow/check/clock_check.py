@@ -1,21 +1,74 @@
 #!/usr/bin/env python3
 import argparse
 import sys
+import tomllib
+from fnmatch import fnmatchcase
 from pathlib import Path
 
 CONTEXTS = ("u_cluster_sw", "u_cluster_nw", "u_cluster_se", "u_cluster_ne")
-
-# clock limits and budget by segment, in ps from the core_clk port, at every corner
-INSERTION = 595.0
-CLUSTER_PIN = 240.0
-INSIDE_CLUSTER = 180.0
-OFFSET_REGISTER = 270.0
-REGISTER_PORT_OUTPUT = 150.0
-SKEW = 100.0
+TREE_LIMITS = ("insertion", "cluster_pin", "inside_cluster", "offset_register", "skew")
+OUTPUT_BOUNDS = ("latest_clock", "clock_to_pin")
 
 
 class CheckError(Exception):
     pass
+
+
+def number(value):
+    return isinstance(value, (int, float)) and not isinstance(value, bool)
+
+
+def read_budget(path):
+    with open(path, "rb") as file:
+        budget = tomllib.load(file)
+    tree = budget.get("tree", {})
+    limits = {}
+    for key in TREE_LIMITS:
+        if not number(tree.get(key)):
+            raise CheckError(f"{path}: no {key.replace('_', ' ')} limit under [tree]")
+        limits[key] = float(tree[key])
+
+    rows = []
+    for index, entry in enumerate(budget.get("output", []), 1):
+        if not isinstance(entry, dict):
+            raise CheckError(f"{path}: output row {index} is not a table")
+        name = entry.get("name")
+        ports = entry.get("ports")
+        if not isinstance(name, str) or not name:
+            raise CheckError(f"{path}: output row {index} has no name")
+        if name in (row["name"] for row in rows):
+            raise CheckError(f"{path}: two output rows are named {name}")
+        if not isinstance(ports, list) or not ports or not all(isinstance(port, str) for port in ports):
+            raise CheckError(f"{path}: output row {name} has no port patterns")
+        if not number(entry.get("due")):
+            raise CheckError(f"{path}: output row {name} has no due time")
+        informational = entry.get("informational", False)
+        if not isinstance(informational, bool):
+            raise CheckError(f"{path}: informational must be true or false in output row {name}")
+        bounds = [key for key in OUTPUT_BOUNDS if key in entry]
+        if informational and bounds:
+            raise CheckError(f"{path}: output row {name} is informational, so it takes no bounds")
+        if not informational and not all(number(entry.get(key)) for key in OUTPUT_BOUNDS):
+            raise CheckError(f"{path}: output row {name} needs both a latest clock and a clock to pin bound")
+        rows.append(entry)
+    if not rows:
+        raise CheckError(f"{path}: no output rows")
+    return limits, rows
+
+
+def group_outputs(path, outputs, rows):
+    groups = {row["name"]: {} for row in rows}
+    for port, times in outputs.items():
+        names = [row["name"] for row in rows if any(fnmatchcase(port, pattern) for pattern in row["ports"])]
+        if not names:
+            raise CheckError(f"{path}: output {port} is in no row of the budget")
+        if len(names) > 1:
+            raise CheckError(f"{path}: output {port} is in rows {' and '.join(names)}")
+        groups[names[0]][port] = times
+    empty = [name for name, group in groups.items() if not group]
+    if empty:
+        raise CheckError(f"{path}: no output line for {', '.join(empty)}")
+    return groups
 
 
 def read_session(path):
@@ -62,7 +115,8 @@ def read_session(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="insertion delay, skew and port registers, flat over both levels")
+    parser = argparse.ArgumentParser(description="insertion delay, skew, port registers and output groups, flat over both levels")
+    parser.add_argument("--budget", required=True, help="clock limits and output rows of the variant")
     parser.add_argument("sessions", nargs="+", help="one clock session a corner")
     args = parser.parse_args()
     passed = failed = 0
@@ -76,6 +130,15 @@ def main():
             failed += 1
 
     try:
+        limits, rows = read_budget(args.budget)
+
+        # the two bounds of each output row share its due time
+        for row in rows:
+            if not row.get("informational", False):
+                total = row["latest_clock"] + row["clock_to_pin"]
+                item(total <= row["due"], f"budget {row['name']}",
+                     f"{row['latest_clock']:g} + {row['clock_to_pin']:g} = {total:g} ps (due {row['due']:g})")
+
         for path in args.sessions:
             session = read_session(path)
             corner = session["corner"]
@@ -85,9 +148,9 @@ def main():
             sinks = [sink for sink in session["sinks"] if sink[1] in ("flop", "macro")]
             latest = max(sinks, key=lambda sink: sink[4])
             earliest = min(sinks, key=lambda sink: sink[3])
-            item(latest[4] <= INSERTION, f"{corner} insertion",
+            item(latest[4] <= limits["insertion"], f"{corner} insertion",
                  f"latest {latest[4]:.1f} ps at {latest[2]}, earliest {earliest[3]:.1f} ps, {len(sinks)} clock pins "
-                 f"(at most {INSERTION:.0f})")
+                 f"(at most {limits['insertion']:g})")
             for level in ("top",) + CONTEXTS:
                 for kind in ("flop", "macro"):
                     group = [sink for sink in sinks if sink[0] == level and sink[1] == kind]
@@ -99,29 +162,37 @@ def main():
             for instance in CONTEXTS:
                 pin = max(session["cluster_pins"][instance])
                 inside = max(sink[4] for sink in sinks if sink[0] == instance) - pin
-                item(pin <= CLUSTER_PIN, f"{corner} {instance} clock pin", f"{pin:.1f} ps (at most {CLUSTER_PIN:.0f})")
-                item(inside <= INSIDE_CLUSTER, f"{corner} {instance} own tree",
-                     f"{inside:.1f} ps past its pin (at most {INSIDE_CLUSTER:.0f})")
+                item(pin <= limits["cluster_pin"], f"{corner} {instance} clock pin",
+                     f"{pin:.1f} ps (at most {limits['cluster_pin']:g})")
+                item(inside <= limits["inside_cluster"], f"{corner} {instance} own tree",
+                     f"{inside:.1f} ps past its pin (at most {limits['inside_cluster']:g})")
 
             # registers clocked apart for pin timing, and the other port registers
             offset = session["offset"]
             late = max(offset, key=lambda entry: entry[2])
-            item(late[2] <= OFFSET_REGISTER, f"{corner} offset registers",
+            item(late[2] <= limits["offset_register"], f"{corner} offset registers",
                  f"latest {late[2]:.1f} ps at {late[0]}, earliest {min(entry[1] for entry in offset):.1f} ps, "
-                 f"{len(offset)} registers (at most {OFFSET_REGISTER:.0f})")
-            # from a port register's clock pin to its output pin
-            paths = {port: arrival - clock for port, (arrival, clock) in session["outputs"].items()}
-            register_port = {port: time for port, time in paths.items() if port.startswith("reg_")}
-            if not register_port:
-                raise CheckError(f"{path}: no register port output")
-            port = max(register_port, key=register_port.get)
-            item(register_port[port] <= REGISTER_PORT_OUTPUT, f"{corner} register port clock to pin",
-                 f"{register_port[port]:.1f} ps at {port} (at most {REGISTER_PORT_OUTPUT:.0f})")
-            for prefix in ("s_model_", "s_feat_", "m_score_"):
-                group = {port: time for port, time in paths.items() if port.startswith(prefix)}
-                if group:
-                    port = max(group, key=group.get)
-                    print(f"  {prefix}* clock to pin: {group[port]:.1f} ps at {port}")
+                 f"{len(offset)} registers (at most {limits['offset_register']:g})")
+
+            # each output group: the latest clock pin behind its ports, and
+            # from a register's clock pin to the output pin
+            groups = group_outputs(path, session["outputs"], rows)
+            for row in rows:
+                name = row["name"]
+                group = groups[name]
+                paths = {port: arrival - clock for port, (arrival, clock) in group.items()}
+                slowest = max(paths, key=paths.get)
+                latest = max(group, key=lambda port: group[port][1])
+                clock = group[latest][1]
+                if row.get("informational", False):
+                    print(f"  {name} clock to pin: {paths[slowest]:.1f} ps at {slowest}, "
+                          f"latest register clock {clock:.1f} ps (due {row['due']:g}, reported only)")
+                    continue
+                item(clock <= row["latest_clock"], f"{corner} {name} latest register clock",
+                     f"{clock:.1f} ps behind {latest}, {len(group)} port{'s' if len(group) > 1 else ''} "
+                     f"(at most {row['latest_clock']:g})")
+                item(paths[slowest] <= row["clock_to_pin"], f"{corner} {name} clock to pin",
+                     f"{paths[slowest]:.1f} ps at {slowest} (at most {row['clock_to_pin']:g})")
 
             names = {entry[0] for entry in offset}
             others = [times for pin, times in session["port_registers"].items() if pin not in names]
@@ -133,9 +204,10 @@ def main():
             for which, label in (("skew", "skew"), ("apart", "skew without the offset registers")):
                 for check in ("setup", "hold"):
                     skew = session["skew"][(which, check, f"{check}_skew")] - session["skew"][(which, check, "clock_uncertainty")]
-                    item(abs(skew) <= SKEW, f"{corner} {check} {label}",
+                    item(abs(skew) <= limits["skew"], f"{corner} {check} {label}",
                          f"{skew:.1f} ps, source {session['skew'][(which, check, 'source_latency')]:.1f}, "
-                         f"target {-session['skew'][(which, check, 'target_latency')]:.1f} (at most {SKEW:.0f})")
+                         f"target {-session['skew'][(which, check, 'target_latency')]:.1f} "
+                         f"(at most {limits['skew']:g})")
     except (CheckError, OSError, ValueError) as error:
         item(False, "clock check", f"cannot run: {error}")
     print(f"{passed} passed, {failed} failed")

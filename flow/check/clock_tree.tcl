@@ -57,8 +57,13 @@ foreach port [get_ports $interface] {
         if {$latest_clock eq "" || $clock > $latest_clock} { set latest_clock $clock }
     }
 
-    # an output's arrival at its pin, and the latest clock of the registers behind it
-    if {[get_property $port direction] eq "output" && $latest_clock ne ""} {
+    # An output's arrival at its pin, and the latest clock of the registers
+    # behind it. An output without a register stops the session, because its
+    # group could not be held to the clock budget.
+    if {[get_property $port direction] eq "output"} {
+        if {$latest_clock eq ""} {
+            error "no register behind output $name"
+        }
         set arrival [expr {max([get_property $port arrival_max_rise], [get_property $port arrival_max_fall])}]
         puts $output [format "output %s %.2f %.2f" $name $arrival $latest_clock]
     }
