@@ -1,4 +1,4 @@
-include = ["signoff/score_cluster.limits.toml", "signoff/score_cluster_common.toml"]
+include = ["signoff/score_cluster.limits.toml", "signoff/score_cluster_common.toml", "signoff/score_cluster_shared.toml"]
 design = "designs/score_cluster.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/score_cluster_compact.limits.toml", "signoff/score_cluster_common.toml"]
+include = ["signoff/score_cluster_compact.limits.toml", "signoff/score_cluster_common.toml", "signoff/score_cluster_shared.toml"]
 design = "designs/score_cluster_compact.json"
 
 # the compact derivative: the release's cluster RTL and constraint set in the

@@ -1,4 +1,5 @@
-include = ["signoff/tree_scorer_compact.limits.toml", "signoff/tree_scorer_common.toml", "signoff/tree_scorer_compact_bumps.toml"]
+include = ["signoff/tree_scorer_compact.limits.toml", "signoff/tree_scorer_common.toml", "signoff/tree_scorer_shared.toml",
+    "signoff/tree_scorer_compact_bumps.toml"]
 design = "designs/tree_scorer_compact.json"
 patience = 2
 

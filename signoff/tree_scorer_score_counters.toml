@@ -1,4 +1,5 @@
-include = ["signoff/tree_scorer.limits.toml", "signoff/tree_scorer_common.toml", "signoff/tree_scorer_release.toml"]
+include = ["signoff/tree_scorer.limits.toml", "signoff/tree_scorer_common.toml", "signoff/tree_scorer_shared.toml",
+    "signoff/tree_scorer_release.toml", "signoff/tree_scorer_bumps.toml"]
 design = "designs/tree_scorer_score_counters.json"
 patience = 2
 
