@@ -27,8 +27,20 @@ ci_step_compact_floorplan = $(MAKE) compact-cluster-detail && python3 flow/check
 	--cluster-settings flow/cluster/settings.tcl flow/cluster/compact.tcl $(COMPACT_TARGETS) \
 	&& $(MAKE) compact-floorplan-check-bad
 
+# The speed grade's cluster joins the release cluster's RTL to the ECO's
+# bench, as the compact cluster does, and its top's RTL and bench are the
+# ECO's, file for file, so the function steps above cover both levels.
+ci_step_speed_cluster_flow = $(MAKE) speed-ci-cluster
+ci_step_speed_cluster_early = $(MAKE) speed-cluster-place && signoff run signoff/score_cluster_speed.toml \
+	--early build/score_cluster_speed/place.def --out $(CI_DIR)/early_cluster_speed
+ci_step_speed_floorplan = $(MAKE) speed-cluster-detail && python3 flow/check/floorplan_check.py \
+	--lef $(CHECK_LEFS) $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	--cluster-def build/score_cluster_speed/detail.def --cluster-report build/score_cluster_speed/floorplan.rpt \
+	--cluster-settings flow/cluster/settings.tcl flow/cluster/speed.tcl
+
 CI_STEPS := model cluster_function top_function eco_function cluster_flow equivalence cluster_early top_early floorplan floorplan_bad \
-	compact_cluster_function compact_cluster_flow compact_cluster_early compact_floorplan
+	compact_cluster_function compact_cluster_flow compact_cluster_early compact_floorplan \
+	speed_cluster_flow speed_cluster_early speed_floorplan
 
 .PHONY: ci
 ci:

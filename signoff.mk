@@ -1,8 +1,9 @@
 # whole sign-off: both levels to GDS and the release 1.1 ECO on the top, the
-# compact derivative's two levels, the sign-off command at each (a cluster
-# before its top, since the top's levels check reads the cluster's run),
-# then the project's own checks on the release top, the top after the ECO
-# and the derivative; every step runs and the last line counts them
+# compact derivative's two levels and the speed grade's, the sign-off command
+# at each (a cluster before its top, since the top's levels check reads the
+# cluster's run), then the project's own checks on the release top, the top
+# after the ECO, the derivative and the speed grade; every step runs and the
+# last line counts them
 SIGNOFF_DIR := build/signoff_steps
 
 signoff_step_cluster_layout = $(MAKE) cluster-gds cluster-abstract
@@ -15,13 +16,19 @@ signoff_step_compact_cluster_layout = $(MAKE) compact-cluster-gds compact-cluste
 signoff_step_compact_cluster_signoff = signoff run signoff/score_cluster_compact.toml
 signoff_step_compact_top_layout = $(MAKE) compact-top
 signoff_step_compact_top_signoff = signoff run signoff/tree_scorer_compact.toml
-signoff_step_floorplan = $(MAKE) floorplan-check eco-floorplan-check compact-floorplan-check compact-floorplan-check-bad
-signoff_step_checks = $(MAKE) checks eco-checks compact-checks
-signoff_step_scan = $(MAKE) scan-sim eco-scan-sim compact-scan-sim
-signoff_step_reset = $(MAKE) reset-sim eco-reset-sim compact-reset-sim
+signoff_step_speed_cluster_layout = $(MAKE) speed-cluster-gds speed-cluster-abstract
+signoff_step_speed_cluster_signoff = signoff run signoff/score_cluster_speed.toml
+signoff_step_speed_top_layout = $(MAKE) speed-top
+signoff_step_speed_top_signoff = signoff run signoff/tree_scorer_speed.toml
+signoff_step_floorplan = $(MAKE) floorplan-check eco-floorplan-check compact-floorplan-check compact-floorplan-check-bad \
+	speed-floorplan-check
+signoff_step_checks = $(MAKE) checks eco-checks compact-checks speed-checks
+signoff_step_scan = $(MAKE) scan-sim eco-scan-sim compact-scan-sim speed-scan-sim
+signoff_step_reset = $(MAKE) reset-sim eco-reset-sim compact-reset-sim speed-reset-sim
 
 SIGNOFF_STEPS := cluster_layout cluster_signoff top_layout top_signoff eco_layout eco_signoff \
-	compact_cluster_layout compact_cluster_signoff compact_top_layout compact_top_signoff floorplan checks scan reset
+	compact_cluster_layout compact_cluster_signoff compact_top_layout compact_top_signoff \
+	speed_cluster_layout speed_cluster_signoff speed_top_layout speed_top_signoff floorplan checks scan reset
 
 .PHONY: signoff
 signoff:

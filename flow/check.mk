@@ -129,3 +129,15 @@ layout-check-bad:
 	@$(call expect_failure,python3 flow/check/layout_check.py --lef $(LAYOUT_LEFS) tests/cases/layout_bad/score_cluster.lef \
 		--cluster-def tests/cases/layout_bad/cluster.def --cluster-synth tests/cases/layout_bad/cluster_synth.v \
 		--top-def tests/cases/layout_bad/top.def,$(CHECK_DIR)/layout_bad.log,layout check,^FAIL cluster SLVT share)
+
+# leakage at SS of each level's own cells and memories, the cluster counted
+# apart from the top; LEAKAGE_TOP picks another top, such as the ECO's
+LEAKAGE_TOP ?= $(TOP_DIR)
+.PHONY: leakage
+leakage:
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_session,flow/check/leakage.tcl,$(CHECK_DIR)/leakage_cluster.log, \
+		MACROS="$(CLUSTER_MACROS)" BLOCK_LIB= NETLIST=$(CLUSTER_DIR)/final.v DESIGN=$(CLUSTER))
+	@$(call check_session,flow/check/leakage.tcl,$(CHECK_DIR)/leakage_top.log, \
+		MACROS="$(TOP_MACROS)" BLOCK_LIB=$(CLUSTER_LIB_SS) NETLIST=$(LEAKAGE_TOP)/final.v DESIGN=$(TOP))
+	@grep -H '^leakage' $(CHECK_DIR)/leakage_cluster.log $(CHECK_DIR)/leakage_top.log

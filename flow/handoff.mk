@@ -1,5 +1,6 @@
 # views of release 1.1 for the chip: the cluster, and the top after the ECO;
-# and of the compact derivative (VARIANT=compact), in a folder of its own
+# and of the compact derivative (VARIANT=compact) and the speed grade
+# (VARIANT=speed), each in a folder of its own
 HANDOFF_DIR ?= build/handoff$(if $(VARIANT),/$(VARIANT))
 HANDOFF_TOP_DIR = $(if $(VARIANT),$(TOP_DIR),$(ECO_DIR))
 HANDOFF_TOP_ENV = $(if $(VARIANT),$(top_env),$(eco_env))
@@ -38,8 +39,8 @@ handoff: cluster-gds cluster-abstract $(HANDOFF_TOP_LAYOUT)
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(CLUSTER_LIB_$(corner)) $(CLUSTER_VIEWS)/$(CLUSTER)_$(corner).spef) $(HANDOFF_CLUSTER)/
 	$(call handoff_sdc,$(CLUSTER),flow/common/load.tcl,flow/common/resolve_sdc.tcl,$(cluster_env) CORNER=SS,pnr_run,$(CLUSTER_VIEWS)/$(CLUSTER)_SS.spef)
 
-# the top after the ECO, or the derivative's top
-	grep -v '^set_driving_cell' constraints/$(TOP)/func.sdc > $(HANDOFF_WORK)/$(TOP).sdc
+# the top after the ECO, or the variant's top
+	$(call views_sdc,$(TOP)) > $(HANDOFF_WORK)/$(TOP).sdc
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_top_abstract,$(corner)) &&) true
 	cp $(HANDOFF_TOP_DIR)/final.gds $(HANDOFF_TOP)/$(TOP).gds
 	cp $(HANDOFF_TOP_DIR)/final.v $(HANDOFF_TOP)/$(TOP).v
@@ -51,3 +52,4 @@ handoff: cluster-gds cluster-abstract $(HANDOFF_TOP_LAYOUT)
 	done; test $$missing -eq 0
 	@ls -l $(HANDOFF_CLUSTER) $(HANDOFF_TOP)
 	$(if $(VARIANT),,$(COMPACT_MAKE) handoff)
+	$(if $(VARIANT),,$(SPEED_MAKE) handoff)

@@ -25,6 +25,19 @@ score_cluster_compact,setup_slack_ns,0.086258
 score_cluster_compact,synth_cells,10583
 score_cluster_compact,timed_endpoints,12276
 score_cluster_compact,wire_length_um,133755
+score_cluster_speed,bench_tree_cycles,50.32
+score_cluster_speed,cell_area_um2,1961.58
+score_cluster_speed,core_area_um2,10064.2
+score_cluster_speed,die_area_um2,10506.8
+score_cluster_speed,excepted_endpoints,0
+score_cluster_speed,exceptions,2
+score_cluster_speed,hold_slack_ns,0.010037
+score_cluster_speed,period_ns,0.909
+score_cluster_speed,power_mw,120.997
+score_cluster_speed,setup_slack_ns,0.090781
+score_cluster_speed,synth_cells,10732
+score_cluster_speed,timed_endpoints,12276
+score_cluster_speed,wire_length_um,142627
 tree_scorer,bench_tree_cycles,50.32
 tree_scorer,cell_area_um2,3714.04
 tree_scorer,core_area_um2,55566.3
@@ -67,3 +80,17 @@ tree_scorer_score_counters,setup_slack_ns,0.006836
 tree_scorer_score_counters,synth_cells,16716
 tree_scorer_score_counters,timed_endpoints,24580
 tree_scorer_score_counters,wire_length_um,350570
+tree_scorer_speed,bench_tree_cycles,50.32
+tree_scorer_speed,cell_area_um2,3679.93
+tree_scorer_speed,core_area_um2,55566.3
+tree_scorer_speed,die_area_um2,82774.9
+tree_scorer_speed,excepted_endpoints,48
+tree_scorer_speed,exceptions,6
+tree_scorer_speed,hold_slack_ns,0.003878
+tree_scorer_speed,max_delays_ns,1.909
+tree_scorer_speed,period_ns,0.909
+tree_scorer_speed,power_mw,529.886
+tree_scorer_speed,setup_slack_ns,0.022548
+tree_scorer_speed,synth_cells,16808
+tree_scorer_speed,timed_endpoints,24580
+tree_scorer_speed,wire_length_um,347794
