@@ -601,6 +601,134 @@ centre, insertion well under 595 ps, the cluster's drop under 1.0%, the
 register port's 235 ps of clock and 150 ps of output path within 420 ps,
 and the cluster's 15 and 16 supply pins from its height.
 
+Review of the speed grade
+-------------------------
+
+The plan of release 1.3 was reviewed twice. The first review, from the
+requirements, the plan and the locked limits, found S1 to S4 before the
+layout. The second, by a reviewer who had no part in the plan and read only
+the requirements, the speed grade's section of the specification, the
+locked limits and the release's records, worked the clock budget rows, the
+scaled budgets, the skew, hold, power and drop through it after the first
+routed layouts, and found S5 to S9. The runs named below are those of
+runs/speed.rst, which the release run repeats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 28 29
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - ``m_score_tvalid`` is due at its pin 1000 - 500 - 30 = 470 ps after
+       the edge in release 1.1 and met by +15.1 ps. At 909 ps with a 50%
+       share it is due at 424.5 ps, about -30 ps, and every score output
+       loses the same 45.5 ps. The first plan closed only the register
+       port.
+     - Every output group has a row of the clock budget, and the clock
+       check holds each group to it. The score stream meets its row from
+       the SLVT trees and output paths, without being clocked apart.
+     - Release 1.1 timed at 909 ps by class (-24.1 ps on 67 score outputs);
+       the speed grade's clock check (score stream 239.2 + 112.5 ps against
+       290 + 134 ps) and the top's sign-off. Passed.
+   * - S2
+     - medium
+     - The plan bounded the register port's registers by 239 ps and its
+       path by 150 ps. Both bounds are derated, so a layout at
+       239 + 150 = 389 ps passes both and misses its 379 ps due time by
+       10 ps. Release 1.1's ``reg_ack`` comes to 6.8 - 41.0 = -34.2 ps.
+     - The row's bounds are 255 and 124 ps, adding to 379 ps, and the clock
+       check fails any row whose bounds exceed its due time.
+     - The clock check (237.7 + 110.9 ps) and ``make clock-check-bad``
+       (a row of 300 + 150 ps against 424.5 ps fails). Sign-off reads
+       +22.5 ps on ``reg_ack``.
+   * - S3
+     - medium
+     - The release's common cluster configuration holds the port entries in
+       ns (``core_rst_n`` at 0.50 ns). The scaled SDC sets 454.5 ps, so the
+       sdc check would fail in all nine groups, and a later include cannot
+       loosen them.
+     - The cluster's port entries move to a file of the 1.0 GHz levels.
+       The speed cluster's configuration holds its own, as shares of the
+       period in ``func`` and in ns in ``shift``, where the shares are not
+       scaled.
+     - ``signoff run --early`` on the speed cluster in CI, and the speed
+       cluster's sign-off (sdc 20 of 20). Passed.
+   * - S4
+     - low
+     - 4 x 16 / 50.32 x 1.1 GHz = 1.40 G, but 80 documents are in flight at
+       ``LANES`` = 10, so the block scores 1.75 G document-trees/s.
+     - The specification gives 1.75 G, and 1.59 G at 1.0 GHz.
+     - The workload run's 50.32 cycles per tree, unchanged.
+   * - S5
+     - low
+     - ``s_model_tready`` is due 909 - 409.05 - 30 = 469.95 ps after the
+       edge, and its row was 320 + 150 = 470 ps against a due time rounded
+       up to 470 ps, so a layout at both bounds would pass the clock check
+       and miss sign-off by 0.05 ps.
+     - Every row holds its exact due time (379.05, 424.5, 469.95 and
+       515.4 ps), and the ``s_model_tready`` row is 319 + 150 ps.
+     - The clock check's budget items. Passed.
+   * - S6
+     - medium
+     - The plan said every register moves earlier by the same share of its
+       latency and that the common tree leaves the inputs' reference in
+       place. The stream port registers came 65 to 91 ps earlier (26.8% of
+       ``s_model_tready``'s latency against 14.6% for the block), because
+       they took pads in the release and none now. That moves the inputs'
+       margins and the skew between the core and the port groups, and the
+       plan gave no skew figure.
+     - The specification states how each group moves, gives the measured
+       skew at every corner with and without the registers clocked apart,
+       and gives the inputs' margins from the speed grade's own flat
+       timing.
+     - The clock check: 80.4 ps of skew at SS, 57.0 ps at FF. Flat timing:
+       ``m_score_tready`` +82.3 ps after repair, no input under +80 ps.
+   * - S7
+     - low
+     - The plan said its drop estimate of 0.69% for the cluster held, but
+       the cluster's VSS drop is 0.72%, up 13% on release 1.1 for 10% more
+       power.
+     - The specification gives the miss and its worst point, the same as
+       release 1.1's. The drop stays within 1.0%, and both levels add to
+       2.57% of 3%.
+     - The speed cluster's ir check. Passed.
+   * - S8
+     - low
+     - "Each path is 91 ps shorter" holds between registers only; an output
+       loses the share of 91 ps that its budget leaves. The cluster alone
+       at -32.5 ps does not equal sign-off's +63.1 - 91 = -27.9 ps, and the
+       cluster ports lose 91 ps on their whole paths (+264.6 ps becomes
+       about +174 ps), not "keep their margins".
+     - The specification says how each class loses, gives the layout
+       tool's reading as such, and gives the ports' figure.
+     - Release 1.1 timed at 909 ps (runs/speed.rst); the speed grade's
+       worst port is +191.2 ps.
+   * - S9
+     - low
+     - The specification's open items called its figures release 1.0's,
+       the release record had no run of release 1.3, and the speed grade's
+       hold (+10.0 ps in the cluster, +3.9 ps at the top, the lowest of any
+       release) stood in no document.
+     - The release record gives the release 1.3 run, the open items name
+       the speed grade's section, and the specification, runs/speed.rst and
+       the README give the hold figures, with the top's as a weakness.
+     - runs/release.rst and the README.
+
+These were worked and found to hold: the port budgets of 409.05, 363.6,
+454.5 and 499.95 ps, the cluster's top-side shares of 454.5 to 536.3 ps in
+``func`` and unscaled in ``shift``, the locked percentages, the release
+bounds of 270 + 150 ps missing by 41 ps at 909 ps, the rows' measured
+sums within their due times, the classes of release 1.1 at 909 ps against
+the release's margins, SLVT shares of 11.0% and 8.0%, hold repair after
+every setup repair with SLVT barred, the power and the memories' figures
+at 1.1 times the release's, the drops' sum within 3%, the throughput, the
+insertion and the die areas.
+
 Other checks
 ------------
 

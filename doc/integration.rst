@@ -15,7 +15,9 @@ the register map and gives the job's last score ``m_score_tlast`` at a late
 flush while it waits in the block (interface manual, register port).
 Release 1.2 is the same function in a block of 334.206 x 217.620 um for a
 smaller slot. Its outline, pins, clock arrival, bumps and drops are in
-`Compact derivative`_, and all else here holds for it.
+`Compact derivative`_, and all else here holds for it. Release 1.3 is the
+same function at 1.1 GHz in release 1.1's outline. Its port delays, clock
+arrival, power and views are in `1.1 GHz speed grade`_.
 
 Outline and pins
 ----------------
@@ -201,7 +203,7 @@ Each rail is fed at 16 um bump pads on a 43.2 um grid.
        rows of the VDD column nearest its middle, three pads a cluster
 
 The feed points of every pad stand in the top's sign-off configuration
-(``signoff/tree_scorer.toml``), written from the final DEF by
+(``signoff/tree_scorer_bumps.toml``), written from the final DEF by
 ``flow/top/bumps.py``.
 
 The block's static drop from its pads to the cells is limited to 3% of each
@@ -414,6 +416,97 @@ The derivative draws 481.6 mW at TT on the workload and each cluster
 110.1 mW, with the memories counted as in release 1.1, so these figures are
 estimates on the high side in the same way.
 
+1.1 GHz speed grade
+-------------------
+
+Release 1.3 is the same block for parts that run ``core_clk`` at 1.1 GHz
+(909 ps). Its function, ports, protocols, outline, pins, corners, scan
+chains, bumps and grids are those of release 1.1, and everything above holds
+for it except the figures in this section. Its views come from
+``make handoff`` in ``build/handoff/speed``, with the same names as release
+1.1's: the cluster abstract with its constraint set, and GDS, LEF, Liberty
+at SS, TT and FF, netlist, SPEF per corner and SDC per mode for both
+levels. Its constraints give the 909 ps period. Shift stays at 10 ns. The
+figures are from the speed grade's sign-off runs and ``make speed-checks``
+in the release run (runs/speed.rst).
+
+Each port delay keeps its share of the period. Inputs count from the mean
+register clock and outputs from the ``core_clk`` edge at the pin, as in
+release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - share
+     - input and output delay at 909 ps
+     - output due at the pin after the edge
+   * - model stream
+     - 45%
+     - 409.05 ps
+     - 470 ps (``s_model_tready``)
+   * - feature stream
+     - 40%
+     - 363.6 ps
+     - 515 ps (``s_feat_tready``)
+   * - score stream
+     - 50%
+     - 454.5 ps
+     - 424.5 ps
+   * - register port
+     - 55%
+     - 499.95 ps
+     - 379 ps
+
+.. list-table:: Clock arrival from the ``core_clk`` pin, release 1.3 (clock check)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - cluster clock pins
+     - 185.2 to 195.9 ps
+     - 148.0 to 158.3 ps
+     - 128.9 to 138.9 ps
+   * - register port output registers, clocked apart
+     - 203.3 to 237.7 ps
+     - 159.8 to 186.8 ps
+     - 137.0 to 160.3 ps
+   * - other port registers
+     - 205.8 to 284.2 ps
+     - 161.8 to 223.2 ps
+     - 138.9 to 191.9 ps
+   * - register port, clock pin to output pin
+     - 110.9 ps
+     - 79.8 ps
+     - 62.7 ps
+   * - score stream, clock pin to output pin
+     - 112.5 ps
+     - 82.6 ps
+     - 65.8 ps
+   * - latest clock pin of the block
+     - 330.6 ps
+     - 264.9 ps
+     - 231.2 ps
+   * - flat skew, setup and hold
+     - 80.4 ps, 77.8 ps
+     - 61.7 ps, 63.9 ps
+     - 57.0 ps, 60.7 ps
+
+At SS the worst output from the edge is ``reg_ack``, with 22.5 ps to spare
+in the top's sign-off. The hold windows that the chip's senders must keep
+are those of release 1.1.
+
+The clock trees of both levels use SLVT buffers, and SLVT cells make up
+11.0% of each cluster's cells and 8.0% of the top's. The block draws
+529.9 mW at TT on the workload and each cluster 121.0 mW, with the
+memories' figures at 1.1 times release 1.1's, so these are estimates on
+the high side in the same way. Leakage at SS is 8.42 mW for the block,
+against 7.92 mW in release 1.1. The static drops, on release 1.1's bumps,
+are 0.59% (VDD) and 0.72% (VSS) in the cluster and 1.62% and 1.85% at the
+top, 2.21% and 2.57% for both levels.
+
 Limitations
 -----------
 
@@ -437,7 +530,7 @@ store's decoded words, rest on 20,000 random cycles rather than a proof.
 
 No item of the sign-off configuration is open (``signoff/pending``); the
 README gives the state of each release. The limitations above hold for the
-derivative too, with its own counts of DRC windows.
+derivative and the speed grade too, with their own counts of DRC windows.
 
 The DRC deck ran on 173 of the top die's 864 windows and 36 of the cluster's
 120. Only the static drop was judged. Sign-off's antenna check does not

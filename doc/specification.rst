@@ -1727,6 +1727,321 @@ with the unchanged set is kept in runs/compact_flat_ports.csv, beside
 release 1.0's table after the revision (runs/flat_timing_ports_after.csv),
 as a budget record, and runs/compact.rst compares the two by group.
 
+1.1 GHz speed grade
+-------------------
+
+Release 1.3 is a speed grade for the parts of the accelerator that run
+``core_clk`` at 1.1 GHz. It holds the function of release 1.1, the released
+RTL with the ECO's RTL patch applied and verified by the released testbench
+with its patch, in the release outline (10,506.8 and 82,774.9 um2, a 53%
+start and the release's reading of the near-square rule). Both levels are
+laid out again from RTL by the release's scripts with no RTL change. The
+values that differ stand in ``flow/cluster/speed.tcl`` and
+``flow/top/speed.tcl``, read after each level's own settings, and
+``make speed-TARGET`` makes any target of the flow for the speed grade in
+``build/score_cluster_speed`` and ``build/tree_scorer_speed``.
+
+The functional period is 909 ps, and scan shift stays at 10 ns. Each
+functional constraints file takes its period from ``::core_clk_period``,
+which ``func_speed.sdc`` of each level sets to 909 before it reads the
+release's file, so every port budget keeps its share of the period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - budget
+     - share
+     - 1000 ps
+     - 909 ps
+   * - model stream, in and out
+     - 45%
+     - 450 ps
+     - 409.05 ps
+   * - features, in and out
+     - 40%
+     - 400 ps
+     - 363.6 ps
+   * - scores, in and out
+     - 50%
+     - 500 ps
+     - 454.5 ps
+   * - register port, in and out
+     - 55%
+     - 550 ps
+     - 499.95 ps
+   * - cluster, top-side share of each port group
+     - 50 to 59%
+     - 500 to 590 ps
+     - 454.5 to 536.3 ps
+
+The cluster is hardened with the release's one revised set at these shares,
+the same for all four copies. The setup and hold uncertainties stay at 30
+and 8 ps, and the memory power figures are the release's times 1.1, since
+their energy per access is fixed. The cycles per tree are those of the
+release (50.32 on the reference workload, 80 documents in flight at
+``LANES`` = 10), so the block scores 80 / 50.32 x 1.1 GHz = 1.75 G
+document-trees/s, against 1.59 G at 1.0 GHz.
+
+Release 1.1 at 909 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+The routed databases of release 1.1, the cluster and the top after the ECO,
+were timed flat across both levels at 909 ps with extracted parasitics
+before any layout (runs/speed.rst). Every failing endpoint was sorted by
+the class of its worst path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 14 36
+
+   * - class, SS unless stated
+     - worst slack
+     - failing ends
+     - worst path
+   * - inside a cluster, four copies
+     - -33.4 ps
+     - 440
+     - a lane's score accumulator, ``step_doc`` to ``doc_score[63]``
+   * - inside the top
+     - -67.0 ps
+     - 14
+     - the score collector's adder, ``select_score_q`` to ``add_score_q[30]``
+   * - register port outputs
+     - -26.4 ps
+     - 33
+     - ``reg_ack`` from its synchronizer
+   * - score stream outputs
+     - -24.1 ps
+     - 67
+     - ``m_score_tvalid``
+   * - ``s_model_tready``
+     - -13.1 ps
+     - 1
+     -
+   * - ``s_feat_tready``
+     - +1.0 ps
+     - 0
+     -
+   * - top inputs, worst group
+     - +38.8 ps
+     - 0
+     - ``m_score_tready`` into the score slice
+   * - cluster ports, four contexts
+     - over +100 ps
+     - 0
+     -
+   * - hold at FF, both modes
+     - +6.0 ps
+     - 0
+     - release 1.1's flat figure, which the period does not move
+
+A path between registers loses the whole 91 ps of the shorter period, and
+a path to or from a port loses the share of it that the port's budget
+leaves (41 ps for the register port, 45.5 ps for the scores). The cluster
+alone at its scaled shares misses by 32.5 ps on 102 endpoints of the same
+accumulator in the layout tool's timing, 4.6 ps worse than sign-off's
++63.1 ps at 1.0 GHz less 91 ps, and none of its ports miss. The worst
+cluster port over the four contexts, +264.6 ps at 1.0 GHz, comes to about
++174 ps.
+
+Cell flavours
+~~~~~~~~~~~~~
+
+The speed grade reads the SLVT libraries besides RVT and LVT. SLVT cells
+share the footprint of the other flavours and are about a fifth faster at
+SS. They are barred (``set_dont_use``) in synthesis and in every step of
+the layout except setup repair and the clock trees. Setup repair, at each of
+its calls from detailed placement to the routed repair, may swap any cell of
+a path short of its margin to SLVT, the scan flops included (``SDFHx1`` to
+``SDFHx4``). Hold repair follows every setup repair with SLVT barred again,
+so the delay cells and buffers that it puts on short paths are RVT or LVT,
+and every short path that a swap made faster is padded again to the hold
+margin. The flat hold check at FF and sign-off's hold at FF bound the
+result: +10.4 ps flat, and in sign-off +10.0 ps in the cluster and +3.9 ps
+at the top, where the worst is a scan input into the SE cluster that
+carries no data in the functional mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - level
+     - SLVT cells
+     - share (at most 25%)
+   * - cluster
+     - 1,514 of 13,716
+     - 11.0%
+   * - top
+     - 1,813 of 22,692
+     - 8.0%
+
+Leakage at SS grows with the share, from 28 to 119 uW in the cluster's own
+cells and from 67 to 207 uW at the top, against
+1.8 mW of memory leakage in each cluster, so it moves neither the power nor
+the drop by more than a few tenths of a percent.
+
+Clocking
+~~~~~~~~
+
+The clock trees of both levels are built of SLVT buffers instead of LVT:
+the cluster's tree (``BUFx4`` to ``BUFx16f``) and the memories' own
+buffers, and at the top the trunk, the cluster star, the taps, the trees
+below them and their pads. Every register of both levels moves earlier
+with them, and outputs timed from the port edge gain all of it. The cluster's own tree at SS comes to 130.0 ps on
+average instead of 152.7 ps with LVT buffers, the cluster clock pins to
+184 to 195 ps instead of 217 to 223 ps, and the latest clock pin of the
+block to 330.6 ps instead of 387.2 ps. The 5% derates act on the
+shorter unshared branches, so a pair of registers at the same distance in
+the tree loses less skew. The groups do not all move by the same amount.
+The core comes 50 ps earlier, but the port registers of the four
+interfaces, which in the release took pads to reach their lead on the
+later clusters, need none now and come 65 to 91 ps earlier.
+
+The top keeps its groups and the release's leads, except the register
+port's outputs.
+The clusters' registers come 55 ps earlier and the core's 50 ps, but the
+registers next to the register port's outputs no earlier, because in the
+release pads had delayed them to their lead and their own tree is no
+faster. The release's lead of 135 ps then put the register port's outputs
+98 ps of skew at SS ahead of a stall counter behind ``reg_rdata``. Their
+lead is 100 ps instead, which clocks them about 20 ps later.
+
+Every output group has a row of the clock budget. Its two bounds, the
+latest clock pin of the group's registers and the path from such a clock
+pin to the output pin, both derated as ``make clock-check`` reads them at
+SS, must add to at most the group's due time: the period less the output
+share and the 30 ps setup uncertainty. The clock check holds each group to
+both bounds at every corner (``flow/check/clock_budget_speed.toml``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 19 19 20
+
+   * - group
+     - due
+     - latest register clock, bound and measured
+     - clock pin to pin, bound and measured
+     - release 1.1 (latest, path)
+   * - register port
+     - 379.05 ps
+     - 255, 237.7 ps
+     - 124, 110.9 ps
+     - 262.1, 143.7 ps
+   * - score stream
+     - 424.5 ps
+     - 290, 239.2 ps
+     - 134, 112.5 ps
+     - 304.1, 145.4 ps
+   * - ``s_model_tready``
+     - 469.95 ps
+     - 319, 247.2 ps
+     - 150, 132.9 ps
+     - 337.9, 145.1 ps
+   * - ``s_feat_tready``
+     - 515.4 ps
+     - 335, 247.0 ps
+     - 180, 139.9 ps
+     - 336.8, 177.6 ps
+
+The release's bounds for the register port (270 and 150 ps) add to its
+420 ps, and a layout at both would miss at 909 ps by 41 ps. The speed
+grade's rows come from the SLVT trees and output paths. The trees take 65
+to 91 ps off the clocks of the stream groups' registers, and 24 ps off the
+register port's after its shorter lead. Setup repair takes SLVT port
+registers, gates and port buffers on the output paths, 12 to 38 ps off each
+path. Only the register port is clocked apart from the other registers, as
+in the release, and the stream outputs meet their rows from the common
+tree. The clock check reads the skew across both levels as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - skew, limit 100 ps
+     - SS
+     - TT
+     - FF
+   * - with the registers clocked apart, setup and hold
+     - 80.4, 77.8 ps
+     - 61.7, 63.9 ps
+     - 57.0, 60.7 ps
+   * - without them
+     - 75.9, 77.8 ps
+     - 61.0, 63.9 ps
+     - 57.0, 60.7 ps
+
+Inputs and cluster ports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inputs count from the mean register clock, which moves with the tree.
+``m_score_tready`` is the tightest: it enables the score slice's 68 output
+and skid registers behind their hold buffers, met at 1.0 GHz by 84.3 ps
+and kept 38.8 ps when release 1.1 was timed at 909 ps. In the speed
+grade its registers come earlier than the mean by more than in the
+release, and setup repair takes the path to +82.3 ps, flat at SS; the
+other input groups keep +153.6 ps (register port) and more. Each cluster
+port path loses the share of the 91 ps that its top-side share leaves, and
+the worst, on ``scan_out`` of the NW cluster, is +191.2 ps. The flat
+timing of the four contexts with the scaled set, at every port, is kept in
+runs/speed_flat_ports.csv beside release 1.0's after the revision, as a
+budget record. The set needed no revision.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Dynamic power rises with the clock, and the memories' figures with it. The
+top's pad grid and both grids are the release's. The estimate of the drop
+at 1.1 times the current, 0.69% in the cluster and 1.85% on the top's VSS
+rail, held at the top and on the cluster's VDD rail. The cluster's VSS drop
+rose by 13% for 10% more power, to 0.72%, at the same worst point as in
+release 1.1, the clock buffer of node bank 1. The current drawn near it
+rose more than the cluster's, which the SLVT buffers of the tree there
+would explain, though no run separated that from the new placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - sign-off, TT on the workload
+     - release 1.1
+     - speed grade
+     - share
+   * - cluster power
+     - 110.2 mW
+     - 121.0 mW
+     -
+   * - block power
+     - 482.4 mW
+     - 529.9 mW
+     -
+   * - cluster IR drop, VDD and VSS
+     - 0.54%, 0.63%
+     - 0.59%, 0.72%
+     - 1.0%
+   * - top IR drop, VDD and VSS
+     - 1.47%, 1.68%
+     - 1.62%, 1.85%
+     - 2.0%
+   * - both levels added
+     - 2.01%, 2.31%
+     - 2.21%, 2.57%
+     - 3.0%
+
+Review rows
+~~~~~~~~~~~
+
+The plan's first review found four faults (doc/design_review.rst, S1 to
+S4), each met here, and its second review five more in this section's
+figures and wording (S5 to S9), which are corrected. The score stream's
+outputs (S1) have their own row of the clock budget and meet it from the
+SLVT trees and output paths, without being clocked apart. The register
+port's row (S2) adds to 379 ps, and the clock check fails a row whose
+bounds exceed the exact due time. The speed cluster's sign-off
+configuration holds its own port entries (S3), as shares of the period in
+``func`` and in ns for ``shift``. The throughput (S4) is 1.75 G
+document-trees/s, from the 80 documents in flight.
+
 Open items
 ----------
 

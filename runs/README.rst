@@ -298,6 +298,60 @@ standard-cell area of the level's own logic.
      - none
      - 0
      - 3,726.2
+   * - speed, release 1.1 timed at 909 ps
+     - both levels, flat
+     - routed databases of release 1.1
+     - -67.0
+     -
+     - +33.8 (FF, ports)
+     -
+     -
+     -
+   * - speed, cluster, LVT clock tree
+     - speed cluster
+     - routed repair
+     - +75.3
+     - 0
+     - +11.9 (FF)
+     - none
+     - 0
+     -
+   * - speed, cluster, SLVT clock tree
+     - speed cluster
+     - sign-off
+     - +90.8
+     - 0
+     - +10.0 (FF)
+     - none
+     - 0
+     - 1,961.6
+   * - speed, top, SLVT trees, release leads
+     - speed top
+     - sign-off; skew 97.9 ps
+     - +47.3
+     - 0
+     - +10.9 (FF)
+     - none
+     - 0
+     - 3,711.4
+   * - speed, top, LVT trees at both levels
+     - speed top
+     - global route, stopped
+     - -53.7
+     -
+     -
+     -
+     -
+     -
+   * - speed, top, register port lead 100 ps
+     - speed top
+     - sign-off
+     - +22.5
+     - 0
+     - +3.9 (FF)
+     - none
+     - 0
+     - 3,679.9
 
 Records:
 
@@ -330,6 +384,8 @@ Records:
      - release 1.1: the ECO on the routed top, its figures before and after, and the runs that decided it
    * - ``compact.rst``, ``compact_flat_ports.csv``, ``cluster_route_compact.png``, ``top_route_compact.png``
      - release 1.2, the compact derivative: the trials and runs that set its floorplan, clock and bumps, its figures against release 1.1, and the per-port flat timing with the unchanged cluster set
+   * - ``speed.rst``, ``speed_flat_ports.csv``, ``cluster_route_speed.png``, ``top_route_speed.png``
+     - release 1.3, the 1.1 GHz speed grade: release 1.1 timed at 909 ps by class, the runs that set its clock trees and leads, its figures against release 1.1, and the per-port flat timing with the scaled cluster set
    * - ``scan_and_reset_sim.rst``
      - the scan shift through every chain of both levels, and the four-state reset simulation
    * - ``verification.rst``
