@@ -114,6 +114,14 @@ constraint set (``constraints/score_cluster/budgets.tcl``) from the table
 of the first flat timing, and the cluster is hardened again with that set.
 No copy gets a variant.
 
+The shares are written in ps at the 1000 ps period, and the functional
+constraints scale them to the period in force. The speed grade of release
+1.3 therefore keeps each group's fraction at 909 ps (the reset's 500 ps
+becomes 454.5 ps, the scan outputs' 590 ps 536.3 ps), and ``shift`` keeps
+them unscaled against its 10 ns clock. The speed grade met every port in
+all four contexts with that set and made no revision of its own
+(runs/speed.rst).
+
 Slack before the revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -2046,9 +2046,10 @@ Open items
 ----------
 
 No item is open. ``signoff/pending`` is empty, and the release run of
-release 1.2 passes the whole sign-off on the cluster, the top of release
-1.0, the top after the ECO, and the compact cluster and top, with every
-project check on the three tops (runs/release.rst). The measured figures of
-this specification are those of release 1.0 outside the "Compact derivative"
-section; the ECO moves the clock figures by 2 ps at most, and its own
-figures are in runs/eco_score_counters.rst.
+release 1.3 passes the whole sign-off on the cluster, the top of release
+1.0, the top after the ECO, the compact cluster and top, and the speed
+grade's cluster and top, with every project check on the four tops
+(runs/release.rst). The measured figures of this specification are those
+of release 1.0 outside the "Compact derivative" and "1.1 GHz speed grade"
+sections, which give their own; the ECO moves the clock figures by 2 ps at
+most, and its own figures are in runs/eco_score_counters.rst.

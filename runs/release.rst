@@ -1,3 +1,84 @@
+Release 1.3
+===========
+
+Release 1.3 is commit ``13ae2ac``. A clean clone of it, with no build
+folder, ran ``make signoff`` on this machine on 2026-12-25 from 17:55:16 to
+18:44:37 UTC, 49 min 21 s, with the flow's fixed CPU sets (clusters 0 to 7,
+tops 8 to 11, checks 12 to 14) and thread counts, and then
+``make handoff`` (32 s). The signoff target rebuilt releases 1.0, 1.1 and
+1.2 as before and both levels of the speed grade from RTL to GDS, ran the
+sign-off command on all seven configurations and the project's own checks
+on the four tops. Later commits change documents and run records only.
+
+The final layouts of every level in this run are the same files, byte for
+byte, as those of the runs recorded for releases 1.0 to 1.2 and in
+runs/speed.rst, and every configuration's figures match the recorded ones
+(``record``).
+
+Result of every step
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what runs
+     - result
+   * - cluster layout and sign-off
+     - ``make cluster-gds cluster-abstract``, ``signoff run signoff/score_cluster.toml``
+     - passed; SIGNOFF PASS, 29 checks
+   * - top of release 1.0
+     - ``make top``, ``signoff run signoff/tree_scorer.toml``
+     - passed; SIGNOFF PASS, 30 checks
+   * - ECO of release 1.1
+     - ``make eco``, ``signoff run signoff/tree_scorer_score_counters.toml``
+     - passed; SIGNOFF PASS, 31 checks
+   * - compact cluster and top
+     - ``make compact-cluster-gds compact-cluster-abstract``, ``make compact-top``, and their sign-off
+     - passed; SIGNOFF PASS, 29 and 30 checks
+   * - speed cluster
+     - ``make speed-cluster-gds speed-cluster-abstract``, ``signoff run signoff/score_cluster_speed.toml``
+     - passed; SIGNOFF PASS, 29 checks, goals and record included
+   * - speed top
+     - ``make speed-top``, ``signoff run signoff/tree_scorer_speed.toml``
+     - passed; SIGNOFF PASS, 30 checks, levels, goals and record included
+   * - floorplan and scan targets
+     - ``make floorplan-check eco-floorplan-check compact-floorplan-check compact-floorplan-check-bad speed-floorplan-check``
+     - 58 of 58 on each top; the derivative's check failed the release cluster's start, as it must
+   * - flat timing, clock check, layout check
+     - ``make checks eco-checks compact-checks speed-checks``
+     - 24, 52 and 11 on each of the three 1.0 GHz tops, 24, 73 and 11 on the speed grade, none failed
+   * - scan shift
+     - ``make scan-sim eco-scan-sim compact-scan-sim speed-scan-sim``
+     - passed, 4 and 20 chains of the placed and routed netlists of every level
+   * - four-state reset
+     - ``make reset-sim eco-reset-sim compact-reset-sim speed-reset-sim``
+     - passed on the RTL, synthesized and routed netlists of every level
+   * - hand-off views
+     - ``make handoff``
+     - 11 views at each level, in ``build/handoff``, ``build/handoff/compact`` and ``build/handoff/speed``; the speed grade's SDC and views at 909 ps
+
+The summary line of the run was ``18 passed, 0 failed``. The clock check
+now holds each output group to a row of the clock budget, which adds four
+items at each of the 1.0 GHz tops (48 in release 1.2's run) and passes.
+
+Speed grade sign-off excerpts
+-----------------------------
+
+.. code-block:: text
+
+   SIGNOFF PASS score_cluster_speed: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: die_area_um2=10507 period_ns=0.909 setup_slack_ns=0.090781 hold_slack_ns=0.010037 power_mw=121
+
+   PASS  levels       1 of 1 items passed
+   PASS  goals        2 of 2 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS tree_scorer_speed: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   figures: die_area_um2=82775 period_ns=0.909 setup_slack_ns=0.022548 hold_slack_ns=0.003878 power_mw=529.89
+
+The speed grade's figures against release 1.1, its decisions and its flat
+timing record are in runs/speed.rst.
+
 Release 1.2
 ===========
 
