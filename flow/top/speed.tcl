@@ -14,8 +14,7 @@ set pad_buffer BUFx2_ASAP7_75t_SL
 # group leads on the clusters' registers, in ps
 # The SLVT trees bring the clusters' registers 55 ps earlier than in the
 # release and the core 50 ps, but the neighbours of the register port's
-# outputs, which pads had delayed in the release, no earlier. At the
-# release's lead those outputs stood 98 ps of skew at SS from a stall
-# counter behind reg_rdata, with sign-off setup 47 ps to spare on reg_ack,
-# so they take a shorter lead.
+# outputs no earlier. At the release's lead those outputs stood 98 ps of
+# skew at SS from a stall counter behind reg_rdata, with sign-off setup
+# 47 ps to spare on reg_ack, so they take a shorter lead.
 set port_out_lead 100.0
