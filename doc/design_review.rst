@@ -678,10 +678,10 @@ runs/speed.rst, which the release run repeats.
      - The plan said every register moves earlier by the same share of its
        latency and that the common tree leaves the inputs' reference in
        place. The stream port registers came 65 to 91 ps earlier (26.8% of
-       ``s_model_tready``'s latency against 14.6% for the block), because
-       they took pads in the release and none now. That moves the inputs'
-       margins and the skew between the core and the port groups, and the
-       plan gave no skew figure.
+       ``s_model_tready``'s latency against 14.6% for the block), since the
+       groups' trees and pads gain unequally from the SLVT buffers. That
+       moves the inputs' margins and the skew between the core and the port
+       groups, and the plan gave no skew figure.
      - The specification states how each group moves, gives the measured
        skew at every corner with and without the registers clocked apart,
        and gives the inputs' margins from the speed grade's own flat

@@ -1849,18 +1849,20 @@ Cell flavours
 ~~~~~~~~~~~~~
 
 The speed grade reads the SLVT libraries besides RVT and LVT. SLVT cells
-share the footprint of the other flavours and are about a fifth faster at
-SS. They are barred (``set_dont_use``) in synthesis and in every step of
+share the footprint of the other flavours, and the cluster's clock tree
+is 15% faster at SS with them. They are barred (``set_dont_use``) in synthesis and in every step of
 the layout except setup repair and the clock trees. Setup repair, at each of
 its calls from detailed placement to the routed repair, may swap any cell of
 a path short of its margin to SLVT, the scan flops included (``SDFHx1`` to
-``SDFHx4``). Hold repair follows every setup repair with SLVT barred again,
-so the delay cells and buffers that it puts on short paths are RVT or LVT,
-and every short path that a swap made faster is padded again to the hold
-margin. The flat hold check at FF and sign-off's hold at FF bound the
-result: +10.4 ps flat, and in sign-off +10.0 ps in the cluster and +3.9 ps
-at the top, where the worst is a scan input into the SE cluster that
-carries no data in the functional mode.
+``SDFHx4``). From the clock tree on, hold repair runs after setup repair in
+each stage with SLVT barred again, so the delay cells and buffers that it
+puts on short paths are RVT or LVT, and every short path that a swap made
+faster is padded again to the hold margin. The flat hold check at FF and
+sign-off's hold at FF bound the result: +10.4 ps flat, and in sign-off
++10.0 ps in the cluster and +3.9 ps at the top. The top's worst is
+``scan_in[11]`` into the SE cluster's scan input, in both modes, which the
+layout tool reads at +27.9 ps: sign-off times the star to that cluster's
+clock pin 43.9 ps later at FF.
 
 .. list-table::
    :header-rows: 1
@@ -1877,9 +1879,9 @@ carries no data in the functional mode.
      - 8.0%
 
 Leakage at SS grows with the share, from 28 to 119 uW in the cluster's own
-cells and from 67 to 207 uW at the top, against
-1.8 mW of memory leakage in each cluster, so it moves neither the power nor
-the drop by more than a few tenths of a percent.
+cells and from 67 to 207 uW at the top, against 1.8 mW of memory leakage in
+each cluster, so it moves neither the power nor the drop by more than a few
+tenths of a percent.
 
 Clocking
 ~~~~~~~~
@@ -1887,25 +1889,24 @@ Clocking
 The clock trees of both levels are built of SLVT buffers instead of LVT:
 the cluster's tree (``BUFx4`` to ``BUFx16f``) and the memories' own
 buffers, and at the top the trunk, the cluster star, the taps, the trees
-below them and their pads. Every register of both levels moves earlier
-with them, and outputs timed from the port edge gain all of it. The cluster's own tree at SS comes to 130.0 ps on
-average instead of 152.7 ps with LVT buffers, the cluster clock pins to
-184 to 195 ps instead of 217 to 223 ps, and the latest clock pin of the
-block to 330.6 ps instead of 387.2 ps. The 5% derates act on the
-shorter unshared branches, so a pair of registers at the same distance in
-the tree loses less skew. The groups do not all move by the same amount.
-The core comes 50 ps earlier, but the port registers of the four
-interfaces, which in the release took pads to reach their lead on the
-later clusters, need none now and come 65 to 91 ps earlier.
+below them and their pads. Every register of both levels moves earlier with
+them, and outputs timed from the port edge gain all of it. The cluster's
+own tree at SS comes to 130.0 ps on average instead of 152.7 ps with LVT
+buffers, the cluster clock pins to 185 to 196 ps instead of 217 to 223 ps,
+and the latest clock pin of the block to 330.6 ps instead of 387.2 ps. The
+5% derates act on the shorter unshared branches, so a pair of registers at
+the same distance in the tree loses less skew. The groups do not all move
+by the same amount. At the placement estimate the core comes 50 ps earlier,
+the south port registers 56 ps, as their pads follow the clusters, and the
+west input registers 80 ps. The registers next to the register port's
+outputs hardly move (279.6 and 277.0 ps).
 
 The top keeps its groups and the release's leads, except the register
-port's outputs.
-The clusters' registers come 55 ps earlier and the core's 50 ps, but the
-registers next to the register port's outputs no earlier, because in the
-release pads had delayed them to their lead and their own tree is no
-faster. The release's lead of 135 ps then put the register port's outputs
-98 ps of skew at SS ahead of a stall counter behind ``reg_rdata``. Their
-lead is 100 ps instead, which clocks them about 20 ps later.
+port's outputs. With the clusters' registers 55 ps earlier and those next
+to the register port's outputs no earlier, the release's lead of 135 ps put
+the register port's outputs 98 ps of skew at SS ahead of a stall counter
+behind ``reg_rdata``. Their lead is 100 ps instead, which clocks them about
+20 ps later.
 
 Every output group has a row of the clock budget. Its two bounds, the
 latest clock pin of the group's registers and the path from such a clock

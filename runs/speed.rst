@@ -253,18 +253,20 @@ The clock check read 97.9 ps of skew at SS, from
 ``u_register_slice.rdata_q[7]`` (182.0 ps). The SLVT trees had brought the
 clusters' registers from 374.5 to 318.9 ps and the core from 321.6 to
 271.4 ps (placement estimates). The registers next to the register port's
-outputs stayed at 276.2 ps against 278.5 ps, since in the release pads had
-delayed them to their lead and their own tree is no faster. The register
+outputs stayed at 276.2 ps against 278.5 ps: their tree, with no pads in
+either layout, gained nothing from the SLVT buffers. The register
 port's outputs, on their 135 ps lead, stood at 197.3 ps, about 80 ps ahead
 of the counters that their read path starts from.
 
 Top, register port lead. A lead of 100 ps instead clocked those outputs
 20 ps later (216.6 ps mean at the placement estimate). The skew fell to
-80.4 ps at SS, and sign-off read +22.5 ps on ``reg_ack``. Sign-off's hold
-fell from +10.9 to +3.9 ps, on ``scan_in[11]`` into the SE cluster's
-scan input: the input counts from the mean register clock, which moved
-with the later group, and the path has one buffer. The flat hold check
-reads +10.4 ps there. This is the released top.
+80.4 ps at SS, and sign-off read +22.5 ps on ``reg_ack``. Sign-off's worst
+hold moved from +10.9 ps (``s_feat_tdata[28]``) to +3.9 ps, on
+``scan_in[11]`` into the SE cluster's scan input, in both modes. The
+layout tool reads that path at +27.9 ps, over its 20 ps hold margin, while
+sign-off times the star to the SE cluster's clock pin 43.9 ps later at FF
+(168.1 against 124.2 ps). The path's hold in the first layout was not
+recorded. This is the released top.
 
 Top, LVT trees. To size the trees' share, the top was laid out once more
 with the release's LVT trees at both levels, and stopped at global route.
@@ -484,10 +486,14 @@ from ``make speed-flat-record``:
 Not checked, and weak
 ---------------------
 
-- Sign-off's hold at FF on the top is +3.9 ps, on a scan input that
-  carries no data in the functional mode, and the clock check's skew is
-  80.4 ps at SS. The lead of the register port's outputs sets the one
-  against the other and the register port's setup (+22.5 ps).
+- Sign-off's hold at FF on the top is +3.9 ps, on ``scan_in[11]`` into the
+  SE cluster, which carries the chain in shift. The layout tool reads the
+  star to the cluster clock pins about 44 ps earlier at FF than sign-off,
+  so its 20 ps hold margin does not cover paths into a cluster by as much
+  as elsewhere.
+- The register port's setup is +22.5 ps and the clock check's skew
+  80.4 ps at SS; the lead of the register port's outputs sets the one
+  against the other.
 - SLVT cells are chosen by setup repair alone, so the share follows the
   margins of each run (11.0% and 8.0%), not a list of cones. Leakage at
   SS is read from Liberty on the routed netlists.
