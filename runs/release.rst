@@ -1,14 +1,16 @@
 Release 1.3
 ===========
 
-Release 1.3 is commit ``13ae2ac``. A clean clone of it, with no build
-folder, ran ``make signoff`` on this machine on 2026-12-25 from 17:55:16 to
-18:44:37 UTC, 49 min 21 s, with the flow's fixed CPU sets (clusters 0 to 7,
+Release 1.3 is commit ``1f082df``. A clean clone of it, with no build
+folder, ran ``make signoff`` on this machine on 2026-12-25 from 18:48:30 to
+19:34:27 UTC, 45 min 57 s, with the flow's fixed CPU sets (clusters 0 to 7,
 tops 8 to 11, checks 12 to 14) and thread counts, and then
-``make handoff`` (32 s). The signoff target rebuilt releases 1.0, 1.1 and
+``make handoff`` (30 s). The signoff target rebuilt releases 1.0, 1.1 and
 1.2 as before and both levels of the speed grade from RTL to GDS, ran the
 sign-off command on all seven configurations and the project's own checks
-on the four tops. Later commits change documents and run records only.
+on the four tops. Later commits change documents and run records only. An
+earlier run of commit ``13ae2ac``, which differs only in a comment of the
+speed top's settings and in documents, gave the same result in 49 min 21 s.
 
 The final layouts of every level in this run are the same files, byte for
 byte, as those of the runs recorded for releases 1.0 to 1.2 and in
