@@ -64,7 +64,8 @@ clock-check:
 	@$(foreach corner,SS TT FF,$(call check_session,flow/check/clock_tree.tcl,$(FLAT_OUT)/clock_$(corner).log, \
 		$(call flat_env,func,$(corner)) CLOCKS=propagated PORT_REFERENCE=mean OFFSET_REGISTERS="$(OFFSET_REGISTERS)" \
 		OUTPUT=$(FLAT_OUT)/clock_$(corner).txt) &&) true
-	python3 flow/check/clock_check.py --budget $(CLOCK_BUDGET) $(foreach corner,SS TT FF,$(FLAT_OUT)/clock_$(corner).txt) \
+	python3 flow/check/clock_check.py --budget $(CLOCK_BUDGET) $(if $(CLOCK_PAIRS),--pairs $(CLOCK_PAIRS)) \
+		$(foreach corner,SS TT FF,$(FLAT_OUT)/clock_$(corner).txt) \
 		> $(FLAT_OUT)/clock_check.rpt; status=$$?; cat $(FLAT_OUT)/clock_check.rpt; exit $$status
 
 LAYOUT_LEFS = $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -83,6 +84,7 @@ checks-views:
 		DEF=$(CHECK_CLUSTER_DEF) MACROS="$(CLUSTER_MACROS)" CLUSTER_LEF= OUTPUT=$(CHECK_VIEWS)/$(CLUSTER))
 	@$(call check_session,flow/check/routed_views.tcl,$(CHECK_VIEWS)/top_views.log, \
 		DEF=$(CHECK_TOP_DEF) MACROS="$(TOP_MACROS)" CLUSTER_LEF=$(CLUSTER_LEF) OUTPUT=$(CHECK_VIEWS)/$(TOP))
+	$(CHECK_VIEWS_EXTRACTION)
 
 # netlists and estimated parasitics of the placed levels, for work ahead of
 # routing; the databases are read as they stand and never rebuilt from here

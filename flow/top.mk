@@ -94,7 +94,7 @@ top-route: top-groute
 # the router's pin access at each deck marker, rerouted
 top-eco: top-route
 	$(call top_stage,eco,$(TOP_DIR)/route.odb $(TOP_TCL) $(TOP_SDC) flow/top/eco.tcl $(TOP_HOOKS), \
-		$(TOP_DIR)/eco.odb,$(call top_layout,eco) && $(call log_check,$(TOP_DIR)/eco.log))
+		$(TOP_DIR)/eco.odb,$(TOP_ECO_PREPARE) $(call top_layout,eco,$(TOP_ECO_ENV)) && $(call log_check,$(TOP_DIR)/eco.log))
 
 top-final: top-eco
 	$(call top_stage,final,$(TOP_DIR)/eco.odb $(TOP_TCL) flow/top/final.tcl, \
@@ -116,8 +116,8 @@ TOP_TIMING_RUNS := func/SS func/TT func/FF shift/SS shift/FF
 top-final-timing: top-final
 	$(call top_stage,final_timing,$(TOP_DIR)/final.odb $(TOP_TCL) $(TOP_SDC) $(TOP_CLUSTER_VIEWS) $(CLUSTER_LIB_TT) $(CLUSTER_LIB_FF) flow/top/timing.tcl, \
 		$(foreach run,$(TOP_TIMING_RUNS),$(TOP_DIR)/final_$(subst /,_,$(run)).rpt), \
-		true $(foreach run,$(TOP_TIMING_RUNS), && $(call top_pnr_run,flow/top/timing.tcl,$(TOP_DIR)/final_$(subst /,_,$(run)).log,\
-		$(top_env) STAGE=final MODE=$(word 1,$(subst /, ,$(run))) CORNER=$(word 2,$(subst /, ,$(run))))))
+		true $(TOP_FINAL_PREPARE) $(foreach run,$(TOP_TIMING_RUNS), && $(call top_pnr_run,flow/top/timing.tcl,$(TOP_DIR)/final_$(subst /,_,$(run)).log,\
+		$(top_env) $(TOP_FINAL_ENV) STAGE=final MODE=$(word 1,$(subst /, ,$(run))) CORNER=$(word 2,$(subst /, ,$(run))))))
 
 top-route-picture: top-final
 	env IMAGE_DEF=$(TOP_DIR)/final.def IMAGE_FILE=runs/top_route$(VARIANT_SUFFIX).png IMAGE_WIDTH=640 $(top_env) QT_QPA_PLATFORM=offscreen \

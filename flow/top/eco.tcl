@@ -26,9 +26,16 @@ if {$eco_setup_margin ne ""} {
   read_mode func
   set_propagated_clock [all_clocks]
   set_dont_use $dont_use_cells
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/eco_before.spef
-  read_spef $build_dir/eco_before.spef
+  # a routed extraction given by the flow serves every corner
+  if {[info exists ::env(ROUTED_SPEF)]} {
+    foreach each $corners {
+      read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $each] : {}}] $::env(ROUTED_SPEF)
+    }
+  } else {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/eco_before.spef
+    read_spef $build_dir/eco_before.spef
+  }
   puts [format "eco: setup %.1f ps before repair" [worst_slack -max]]
   set before {}
   foreach net [$block getNets] {
@@ -39,6 +46,10 @@ if {$eco_setup_margin ne ""} {
   set_routing_layers -signal M2-$top_signal_layer -clock M2-$top_signal_layer
   global_route -start_incremental
   repair_setup $eco_setup_margin
+  if {[info exists eco_hold_margin]} {
+    puts [format "eco: hold %.1f ps before repair" [worst_slack -min]]
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
   detailed_placement
   check_placement
   foreach net [$block getNets] {

@@ -12,8 +12,12 @@ switch $stage {
   place - clock { estimate_parasitics -placement }
   groute { estimate_parasitics -global_routing }
   default {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build_dir/${stage}_$corner.spef
+    if {[info exists ::env(ROUTED_SPEF)]} {
+      file copy -force $::env(ROUTED_SPEF) $build_dir/${stage}_$corner.spef
+    } else {
+      extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+      write_spef $build_dir/${stage}_$corner.spef
+    }
     read_spef $build_dir/${stage}_$corner.spef
   }
 }
