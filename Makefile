@@ -18,6 +18,8 @@ include tools/tools.mk
 -include flow/eco.mk
 -include flow/compact.mk
 -include flow/speed.mk
+-include flow/spare.mk
+-include flow/spare_checks.mk
 include ci.mk
 include signoff.mk
 

@@ -14,6 +14,14 @@ puts $report "chain_lengths $lengths"
 puts $report [format "scan_links_um %.0f" [to_microns $scan_link_dbu]]
 close $report
 
+# spare groups join after the chains, so that none is stitched
+if {[info exists spare_groups]} {
+  source flow/common/spares.tcl
+  set clock_net [[[ord::get_db_block] findBTerm core_clk] getNet]
+  add_spares $spare_groups $spare_bins $spare_regions $clock_net $build_dir/spares.txt
+  global_connect
+}
+
 estimate_parasitics -placement
 report_wns
 report_tns

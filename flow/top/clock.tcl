@@ -62,7 +62,7 @@ foreach iterm [$clock_net getITerms] {
     set side [lindex [split [$group getName] _] 0]
     set kind [expr {[$inst getName] in $output_registers ? "out" : "in"}]
     dict lappend sinks ${side}_$kind $iterm
-  } elseif {[$inst getName] in $feed_registers} {
+  } elseif {[$inst getName] in $feed_registers || ([info exists spare_feed_pattern] && [string match $spare_feed_pattern [$inst getName]])} {
     dict lappend sinks feed $iterm
   } elseif {[string match $cluster_port_registers [$inst getName]]} {
     dict lappend sinks spine $iterm
@@ -104,14 +104,22 @@ set root [add_clock_buffer clock_root $trunk_buffer [expr {$spine_middle - 1.5}]
 # The four cluster pins are few and far apart, so their branch is built by hand
 # as a star from the centre to a buffer beside each pin, which a tree of its
 # own would only make deeper.
-set cluster_tap [add_clock_buffer clock_cluster_tap $cluster_tap_buffer [expr {$spine_middle + 0.6}] [expr {$die_middle - 1.0}] $foot]
+# With two taps, each column's pair has a star of its own.
+if {[info exists cluster_taps] && $cluster_taps == 2} {
+  set star(1.0) [add_clock_buffer clock_cluster_west_tap $cluster_tap_buffer [expr {$spine_middle + 0.6}] [expr {$die_middle + 1.0}] $foot]
+  set star(-1.0) [add_clock_buffer clock_cluster_east_tap $cluster_tap_buffer [expr {$spine_middle + 0.6}] [expr {$die_middle - 1.0}] $foot]
+} else {
+  set cluster_tap [add_clock_buffer clock_cluster_tap $cluster_tap_buffer [expr {$spine_middle + 0.6}] [expr {$die_middle - 1.0}] $foot]
+  set star(1.0) $cluster_tap
+  set star(-1.0) $cluster_tap
+}
 foreach iterm [dict get $sinks cluster] {
   set inst [$iterm getInst]
   lassign [$iterm getAvgXY] found x y
   set side [expr {[$inst getOrient] eq "R0" ? 1.0 : -1.0}]
   set driver_x [expr {[to_microns $x] + $side * ($macro_halo + 1.5) - ($side < 0 ? 1.2 : 0.0)}]
   set name [string map {u_cluster clock_cluster} [$inst getName]]
-  $iterm connect [add_clock_buffer $name $trunk_buffer $driver_x [to_microns $y] $cluster_tap]
+  $iterm connect [add_clock_buffer $name $trunk_buffer $driver_x [to_microns $y] $star($side)]
 }
 set ruled_names [lmap net $trunk_nets { $net getName }]
 set branch_start [llength $ruled_names]

@@ -93,6 +93,12 @@ puts "output port cells at their pins: $at_pins"
 # cluster chains pass straight through, so the top's own chains follow them
 set lengths [stitch_top_chains [expr {4 * $cluster_chains}] $top_chains $scan_band]
 
+# spare groups join after the chains, so that none is stitched
+if {[info exists spare_groups]} {
+  source flow/common/spares.tcl
+  add_spares $spare_groups $spare_bins $spare_regions [net_of_port core_clk] $build_dir/spares.txt
+}
+
 # every port that switches gets a buffer of its own, LVT at the outputs, and
 # scan_en too, which buffer_ports passes by under case analysis
 buffer_ports -inputs -outputs
