@@ -114,9 +114,24 @@ def read_session(path):
     return session
 
 
+def read_pairs(path):
+    pairs = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 2:
+            raise CheckError(f"{path}:{number}: cannot read '{line.strip()}'")
+        pairs.append(tuple(word.replace("\\", "") for word in words))
+    if not pairs:
+        raise CheckError(f"{path}: no register pairs")
+    return pairs
+
+
 def main():
     parser = argparse.ArgumentParser(description="insertion delay, skew, port registers and output groups, flat over both levels")
     parser.add_argument("--budget", required=True, help="clock limits and output rows of the variant")
+    parser.add_argument("--pairs", help="launch and capture register of a path, a pair a line")
     parser.add_argument("sessions", nargs="+", help="one clock session a corner")
     args = parser.parse_args()
     passed = failed = 0
@@ -131,6 +146,7 @@ def main():
 
     try:
         limits, rows = read_budget(args.budget)
+        pairs = read_pairs(args.pairs) if args.pairs else []
 
         # the two bounds of each output row share its due time
         for row in rows:
@@ -208,6 +224,22 @@ def main():
                          f"{skew:.1f} ps, source {session['skew'][(which, check, 'source_latency')]:.1f}, "
                          f"target {-session['skew'][(which, check, 'target_latency')]:.1f} "
                          f"(at most {limits['skew']:g})")
+
+            # Named register pairs. Both clock pins are read at their late
+            # arrival, so the common part of the tree cancels without a CRPR term.
+            arrivals = {}
+            for _, _, pin, _, late in session["sinks"]:
+                arrivals[pin.rsplit("/", 1)[0]] = late
+            for launch, capture in pairs:
+                name = f"{corner} pair {launch} to {capture}"
+                absent = [instance for instance in (launch, capture) if instance not in arrivals]
+                if absent:
+                    item(False, name, f"no clock pin of {absent[0]} in the session")
+                    continue
+                difference = arrivals[capture] - arrivals[launch]
+                item(abs(difference) <= limits["skew"], name,
+                     f"{difference:.1f} ps, launch {arrivals[launch]:.1f}, capture {arrivals[capture]:.1f} "
+                     f"(at most {limits['skew']:g})")
     except (CheckError, OSError, ValueError) as error:
         item(False, "clock check", f"cannot run: {error}")
     print(f"{passed} passed, {failed} failed")

@@ -3,10 +3,12 @@ import argparse
 import fnmatch
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 LAYER_ORDER = {f"M{n}": n for n in range(1, 10)}
 BUFFER_MASTERS = ("BUF*", "INV*", "HB*")
+FLOP_MASTERS = ("*DFF*", "SDF*")
 CLUSTERS = ("sw", "nw", "se", "ne")
 STORE_MASTER = "fakeram7_2048x39"
 
@@ -38,11 +40,20 @@ def read_settings(paths):
 
 def read_settings_file(path):
     values = {}
+    pending = ""
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         line = line.strip()
-        if not line or line.startswith("#") or line in VARIANT_HOOK:
+        if pending:
+            pending += " " + line
+            if pending.count("{") > pending.count("}"):
+                continue
+            line, pending, number = pending, "", start
+        elif not line or line.startswith("#") or line in VARIANT_HOOK:
             continue
-        match = re.fullmatch(r"set\s+(\w+(?:\(\w+\))?)\s+(\{[^}]*\}|\S+)", line)
+        elif line.count("{") > line.count("}"):
+            pending, start = line, number
+            continue
+        match = re.fullmatch(r"set\s+(\w+(?:\(\w+\))?)\s+(\{.*\}|\S+)", line)
         if not match:
             raise CheckError(f"{path}:{number}: cannot read '{line}'")
         name, value = match.groups()
@@ -53,6 +64,8 @@ def read_settings_file(path):
                 values[name] = float(value)
             except ValueError:
                 values[name] = value
+    if pending:
+        raise CheckError(f"{path}: a brace is left open at the end")
     return values
 
 
@@ -300,7 +313,7 @@ def next_link(design, pins, net, stop, depth=64):
     return None, None
 
 
-def trace_chain(design, pins, start_net, stop):
+def trace_chain(design, pins, start_net, stop, members=None):
     flops = 0
     net = start_net
     seen = set()
@@ -313,11 +326,13 @@ def trace_chain(design, pins, start_net, stop):
         if inst in seen:
             return flops, f"loops at {inst}"
         seen.add(inst)
+        if members is not None:
+            members.add(inst)
         flops += 1
         net = pins.get((inst, "QN")) or pins.get((inst, "Q"))
 
 
-def check_chains(report, label, design, chains):
+def check_chains(report, label, design, chains, members=None):
     pins = pin_map(design)
     lengths = []
     for start, end in chains:
@@ -326,7 +341,8 @@ def check_chains(report, label, design, chains):
             report.item(False, f"{label} chain {start}", "port has no net")
             lengths.append(None)
             continue
-        flops, problem = trace_chain(design, pins, start_net, lambda inst, pin, end=end: inst == "PIN" and pin == end)
+        flops, problem = trace_chain(design, pins, start_net, lambda inst, pin, end=end: inst == "PIN" and pin == end,
+                                     members)
         report.item(problem is None and flops > 0, f"{label} chain {start}",
                     f"{flops} flops to {end}" if problem is None else f"{problem} after {flops} flops")
         lengths.append(flops if problem is None else None)
@@ -337,22 +353,130 @@ def check_chains(report, label, design, chains):
     return sum(known), len(scan_flops)
 
 
-def check_passthrough(report, design, clusters, chains_each):
+def check_passthrough(report, design, clusters, chains_each, members=None):
     pins = pin_map(design)
     for number, instance in enumerate(clusters):
         for chain in range(chains_each):
             port = number * chains_each + chain
             start_net = pins.get(("PIN", f"scan_in[{port}]"))
             ok = start_net is not None and trace_chain(
-                design, pins, start_net, lambda inst, pin, i=instance, c=chain: inst == i and pin == f"scan_in[{c}]")[1] is None
+                design, pins, start_net, lambda inst, pin, i=instance, c=chain: inst == i and pin == f"scan_in[{c}]",
+                members)[1] is None
             out_net = pins.get((instance, f"scan_out[{chain}]"))
             ok = ok and out_net is not None and trace_chain(
-                design, pins, out_net, lambda inst, pin, p=port: inst == "PIN" and pin == f"scan_out[{p}]")[1] is None
+                design, pins, out_net, lambda inst, pin, p=port: inst == "PIN" and pin == f"scan_out[{p}]",
+                members)[1] is None
             report.item(ok, f"top chain scan_in[{port}]", f"passes through {instance} chain {chain}" if ok
                         else f"does not reach scan_out[{port}] through {instance} chain {chain}")
 
 
-def check_cluster(report, args, sizes):
+def read_spares(path):
+    spares = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        try:
+            if len(words) != 5:
+                raise ValueError(line)
+            float(words[3]), float(words[4])
+        except ValueError:
+            raise CheckError(f"{path}:{number}: cannot read '{line.strip()}'")
+        if words[0] in spares:
+            raise CheckError(f"{path}:{number}: {words[0]} is listed twice")
+        spares[words[0]] = (words[1], words[2])
+    if not spares:
+        raise CheckError(f"{path}: no spares listed")
+    return spares
+
+
+def read_used(path):
+    used = set()
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 1:
+            raise CheckError(f"{path}:{number}: cannot read '{line.strip()}'")
+        used.add(words[0])
+    if not used:
+        raise CheckError(f"{path}: no spares listed as used")
+    return used
+
+
+def cell_kind(master):
+    match = re.match(r"([A-Za-z0-9_]+?)x(p?\d+)", master)
+    return match.group(1) if match else master
+
+
+def is_flop(master):
+    return any(fnmatch.fnmatch(master, pattern) for pattern in FLOP_MASTERS)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def check_spares(report, label, design, sizes, spares, used, chained, allowances):
+    # The DEF escapes brackets in names and the lists may not, so names are
+    # compared without their escapes.
+    masters = {plain(name): master for name, (master, _) in design.components.items()}
+    spares = {plain(name): entry for name, entry in spares.items()}
+    used = {plain(name) for name in used}
+    chained = {plain(name) for name in chained}
+
+    # spares against the DEF
+    missing = [name for name in spares if name not in masters]
+    moved = [name for name in spares if name in masters and masters[name] != spares[name][0]]
+    kinds = Counter(cell_kind(master) for master, _ in spares.values())
+    groups = len({group for _, group in spares.values()})
+    unsized = sorted({master for master, _ in spares.values() if master not in sizes})
+    if unsized:
+        area = f"no LEF size for {unsized[0]}"
+    else:
+        area = f"{sum(sizes[master][0] * sizes[master][1] for master, _ in spares.values()):.3f} um2"
+    counts = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
+    if missing:
+        detail = f"{len(missing)} of {len(spares)} not in the DEF, first {missing[0]}"
+    elif moved:
+        first = moved[0]
+        detail = f"{len(moved)} of {len(spares)} of another master, first {first} {masters[first]} (listed {spares[first][0]})"
+    else:
+        detail = f"{len(spares)} in {groups} group{'s' if groups > 1 else ''}, all in the DEF: {counts}, {area}"
+    report.item(not missing and not moved, f"{label} spare cells", detail)
+
+    if used:
+        stray = sorted(name for name in used if name not in spares)
+        used_flops = [name for name in used if name in spares and is_flop(spares[name][0])]
+        report.item(not stray, f"{label} spares used", f"{len(used)} of {len(spares)}, {len(used_flops)} of them flops"
+                    if not stray else f"{len(stray)} not in the spare list, first {stray[0]}")
+
+    # A used spare flop is a functional flop, so it must be on a chain. A
+    # functional flop may stay off the chains only by an allowance.
+    flops = {name for name, master in masters.items() if is_flop(master)}
+    listed_flops = {name for name in flops if name in spares}
+    spare_flops = listed_flops - used
+    functional = flops - spare_flops
+    off = sorted(functional - chained)
+    allowed = [name for name in off if any(fnmatch.fnmatchcase(name, pattern) for pattern in allowances)]
+    matched = {pattern for pattern in allowances if any(fnmatch.fnmatchcase(name, pattern) for name in allowed)}
+    missed = [name for name in off if name not in allowed]
+    taken = len(functional & used)
+    detail = f"{len(functional) - len(off)} of {len(functional)} on a chain"
+    if taken:
+        detail += f", {taken} from the spares"
+    if allowed:
+        detail += f", {len(allowed)} allowed off"
+    report.item(not missed, f"{label} functional flops", detail if not missed
+                else f"{len(missed)} of {len(functional)} off the chains, first {missed[0]}")
+    stitched = sorted(spare_flops & chained)
+    report.item(not stitched, f"{label} spare flops",
+                f"{len(listed_flops)} listed, {len(spare_flops)} unused and none of them on a chain" if not stitched
+                else f"{len(stitched)} of {len(spare_flops)} unused on a chain, first {stitched[0]}")
+    return matched
+
+
+def check_cluster(report, args, sizes, spares=None):
     design = Def(args.cluster_def)
     settings = read_settings(args.cluster_settings)
     floorplan = {}
@@ -381,12 +505,15 @@ def check_cluster(report, args, sizes):
                 else f"{len(off_edge)} elsewhere, first {off_edge[0]} on the {port_side(design, off_edge[0])}")
     check_pin_layers(report, "cluster", design, CLUSTER_LAYER)
     chains = [(f"scan_in[{i}]", f"scan_out[{i}]") for i in range(CLUSTER_CHAINS)]
-    chained, total = check_chains(report, "cluster", design, chains)
+    members = set()
+    chained, total = check_chains(report, "cluster", design, chains, members)
+    if spares:
+        return check_spares(report, "cluster", design, sizes, spares, set(), members, args.off_chain)
     report.item(chained == total, "cluster chain coverage", f"{chained} of {total} scan flops on a chain")
-    return (x1 - x0, y1 - y0)
+    return set()
 
 
-def check_top(report, args, sizes):
+def check_top(report, args, sizes, spares=None, used=None):
     design = Def(args.top_def)
     settings = read_settings(args.top_settings)
     masters = {name: master for name, (master, _) in design.components.items()}
@@ -490,11 +617,15 @@ def check_top(report, args, sizes):
 
     # scan
     order = [clusters[corner] for corner in CLUSTERS]
-    check_passthrough(report, design, order, CLUSTER_CHAINS)
+    members = set()
+    check_passthrough(report, design, order, CLUSTER_CHAINS, members)
     first = len(order) * CLUSTER_CHAINS
     chains = [(f"scan_in[{first + i}]", f"scan_out[{first + i}]") for i in range(TOP_CHAINS)]
-    chained, total = check_chains(report, "top", design, chains)
+    chained, total = check_chains(report, "top", design, chains, members)
+    if spares:
+        return check_spares(report, "top", design, sizes, spares, used, members, args.off_chain)
     report.item(chained == total, "top chain coverage", f"{chained} of {total} scan flops on a chain")
+    return set()
 
 
 def main():
@@ -508,18 +639,42 @@ def main():
     # the release's start and reading of the aspect by default; a derivative names its own
     parser.add_argument("--start-utilization", type=float, default=START_UTILIZATION)
     parser.add_argument("--aspect", choices=("height", "sides"), default="height")
+    # spare cells of each level, and the spares that an ECO on the top used
+    parser.add_argument("--cluster-spares")
+    parser.add_argument("--top-spares")
+    parser.add_argument("--spares-used")
+    parser.add_argument("--off-chain", nargs="+", default=[], metavar="PATTERN",
+                        help="functional flops allowed off the chains, by instance name")
     args = parser.parse_args()
     if not args.top_def and not args.cluster_def:
         parser.error("give --top-def, --cluster-def or both")
+    if args.cluster_spares and not args.cluster_def or args.top_spares and not args.top_def:
+        parser.error("a spare list needs the DEF of its level")
+    if args.spares_used and not args.top_spares:
+        parser.error("--spares-used needs --top-spares")
+    if args.off_chain and not args.cluster_spares and not args.top_spares:
+        parser.error("--off-chain needs --cluster-spares or --top-spares")
     report = Report()
     try:
         sizes = read_lef_sizes(args.lef)
+        cluster_spares = read_spares(args.cluster_spares) if args.cluster_spares else None
+        top_spares = read_spares(args.top_spares) if args.top_spares else None
+        used = read_used(args.spares_used) if args.spares_used else set()
+        matched = set()
         if args.cluster_def:
             if not args.cluster_report:
                 parser.error("--cluster-def needs --cluster-report")
-            check_cluster(report, args, sizes)
+            matched |= check_cluster(report, args, sizes, cluster_spares)
         if args.top_def:
-            check_top(report, args, sizes)
+            matched |= check_top(report, args, sizes, top_spares, used)
+
+        # an allowance that matches no flop off the chains is stale
+        patterns = args.off_chain
+        if patterns:
+            stale = [pattern for pattern in patterns if pattern not in matched]
+            report.item(not stale, "off-chain allowance",
+                        f"{len(patterns)} pattern{'s' if len(patterns) > 1 else ''}, each matching a flop off the chains"
+                        if not stale else f"{len(stale)} match no flop off the chains, first {stale[0]}")
     except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
         report.item(False, "floorplan check", f"cannot run: {error!r}")
     print(f"{report.passed} passed, {report.failed} failed")
