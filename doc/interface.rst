@@ -405,12 +405,34 @@ effect.
      - ``FEAT_FORMAT``
      - W1C
      - a document's ``s_feat_tlast`` was not on its 16th beat
+   * - 12
+     - ``WRITE_DROPPED``
+     - W1C
+     - a write to ``BASE_SCORE`` or ``NEXT_TAG`` was dropped because ``IDLE`` was 0 (release 1.4 ECO)
+   * - 13
+     - ``ERROR``
+     - RO
+     - 1 while any of bits 8 to 12 is 1 (release 1.4 ECO)
 
 ``IDLE`` rises at most 8 cycles after the last score leaves, when no beat
 has been accepted since. A write to ``BASE_SCORE`` or ``NEXT_TAG`` takes
 effect only where ``IDLE`` is 1 in the cycle that the write is done, and is
 otherwise dropped. Where a feature beat arrives while such a write is
 pending, the order is free: read the register back to see which won.
+
+Bits 12 and 13 exist in release 1.4's ECO'd top only, and read 0 in
+every other release. ``WRITE_DROPPED`` is set by exactly the writes that
+the rule above drops, so that a write to ``BASE_SCORE`` or ``NEXT_TAG``
+either changes the register or sets the bit, never both and never neither.
+It is cleared by a write to ``STATUS`` with bit 12 at 1; a write with bit 12
+at 0 leaves it, as a clear of bits 8 to 11 does. Both events are writes of
+the one port, so they never meet in a cycle, and a read issued after the
+acknowledge of the write that set or cleared the bit returns the new value.
+``ERROR`` is formed from bits 8 to 12 of the same read, so a read in the
+cycle that an error event sets one of bits 8 to 11 returns either both
+bits at 0 or both at 1. ``core_rst_n`` clears both bits. In scan shift the
+``WRITE_DROPPED`` register shifts with its chain like every other register,
+and ``core_rst_n`` clears it again after the shift.
 
 ``ECC_INJECT`` flips up to two bits of one record of the next model beat
 accepted after the write. Bits 5:0 give the first bit position (0 to 38,

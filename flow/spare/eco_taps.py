@@ -1,0 +1,314 @@
+#!/usr/bin/env python3
+"""Choose the base nets that a metal-only change reads and where it joins the
+base's logic. Each input of the change is a function of the base registers,
+given in the taps file; it is read from a net of the routed base whose values
+equal it, or its inverse, over random patterns, and which the base routes in
+M1 to M4 alone. Each register whose next state changes takes the change at a
+single-load net of its cone, in M1 to M4, where an OR or an AND with the
+inverse gives exactly the old next state OR the new term, and no other
+register, port or macro sees a difference."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from netlist_values import MASK, Values  # noqa: E402
+
+HELD = {"M5", "M6", "M7", "M8", "M9"}
+HELD_VIAS = ("VIA45", "VIA56", "VIA67", "VIA78", "VIA89")
+
+
+def fail(message):
+    print(f"eco taps: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+class Registers:
+    """Register outputs by RTL name, as the base's flops give them."""
+
+    def __init__(self, values):
+        self.values = values
+        self.by_name = {}
+        for inst in values.design.components:
+            self.by_name.setdefault(plain(inst).split("$")[0], []).append(inst)
+
+    def instance(self, name):
+        found = self.by_name.get(name, [])
+        if len(found) != 1:
+            fail(f"register {name} matches {len(found)} instances")
+        return found[0]
+
+    def output_net(self, name):
+        inst = self.instance(name)
+        for pin, inverted in (("QN", True), ("Q", False)):
+            net = self.values.pin_net.get((inst, pin))
+            if net:
+                return net, inverted
+        fail(f"register {name} drives no net")
+
+    def value(self, name):
+        net, inverted = self.output_net(name)
+        value = self.values.value(net)
+        return (~value & MASK) if inverted else value
+
+
+def bus_names(text):
+    found = re.fullmatch(r"(.+)\[(\d+):(\d+)\]", text)
+    if not found:
+        return [text]
+    name, high, low = found.group(1), int(found.group(2)), int(found.group(3))
+    return [f"{name}[{bit}]" for bit in range(low, high + 1)]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--taps", required=True, help="the change's inputs and joins")
+    parser.add_argument("--change-top", required=True)
+    parser.add_argument("--wrapper", required=True, help="Verilog of the change with the taps' polarity and joins")
+    parser.add_argument("--out", required=True, help="chosen nets")
+    parser.add_argument("--arrivals", help="latest arrival of each net of the base, in ps")
+    parser.add_argument("--allow-high-joins", action="store_true",
+                        help="let a join take a net routed above M4, the lowest such net first")
+    args = parser.parse_args()
+
+    values = Values(args.def_file, args.liberty)
+    design = values.design
+    registers = Registers(values)
+    text = Path(args.def_file).read_text()
+    high_via_nets = {match.group(1) for match in re.finditer(r"^    - (\S+) [^;]*?;", text, re.M | re.S)
+                     if any(via in match.group(0) for via in HELD_VIAS)}
+
+    def low(net):
+        return net not in high_via_nets and not (design.wire_layers.get(net, set()) & HELD) \
+            and net in design.wire_layers
+
+    def top_layer(net):
+        layers = [int(layer[1:]) for layer in design.wire_layers.get(net, set()) if re.fullmatch(r"M\d", layer)]
+        return max(layers + ([5] if net in high_via_nets else []) + [1])
+
+    wishes = []
+    joins = []
+    defines = {}
+    for line in Path(args.taps).read_text().splitlines():
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        words = line.split(None, 2)
+        if words[0] == "bias":
+            likely = [int(word, 0) for word in words[2].split(",")]
+            values.bias_bus([registers.output_net(name)[0] for name in bus_names(words[1])], likely)
+        elif words[0] == "define":
+            defines[words[1]] = words[2]
+        elif words[0] == "tap":
+            expression, care = (part.strip() for part in (words[2] + ";").split(";")[:2])
+            wishes.append((words[1], expression, care or None))
+        elif words[0] == "join":
+            register, gain, term = [part.strip() for part in words[2].split(";")]
+            joins.append((words[1], register, gain, term))
+        else:
+            fail(f"unknown line: {line}")
+
+    def r(name):
+        return registers.value(name)
+
+    def eq(name, number):
+        result = MASK
+        for bit, each in enumerate(bus_names(name)):
+            value = registers.value(each)
+            result &= value if (number >> bit) & 1 else (~value & MASK)
+        return result
+
+    # the new register's output is free
+    names = {"r": r, "eq": eq, "MASK": MASK, "flag": values.source(("new", "flag"))}
+
+    def evaluate(expression):
+        local = dict(names)
+        for key, body in defines.items():
+            local[key] = eval(body, {}, local)
+        return eval(expression, {}, local) & MASK
+
+    for net in list(design.nets):
+        values.value(net)
+    by_value = {}
+    for net, value in values.values.items():
+        by_value.setdefault(value, []).append(net)
+
+    def ends(net):
+        found = [design.components[inst][1] for inst, pin in design.nets.get(net, []) if inst in design.components]
+        return [(x, y) for x, y, orient in (end for end in found if end)]
+
+    # every tap's candidates, and the median of their ends as the centre, where
+    # most of the change's inputs are found
+    targets = {}
+    candidates = {}
+    for wish, expression, care in wishes:
+        target = evaluate(expression)
+        if target in (0, MASK):
+            fail(f"tap {wish} is constant over the patterns; bias its registers")
+        targets[wish] = target
+        if care is None:
+            candidates[wish] = [(net, False) for net in by_value.get(target, [])] + \
+                [(net, True) for net in by_value.get(~target & MASK, [])]
+            continue
+        # A tap with a care set need only equal its function where the care
+        # set holds, since the change uses it there alone.
+        mask = evaluate(care)
+        if bin(mask & target).count("1") < 64 or bin(mask & ~target & MASK).count("1") < 64:
+            fail(f"tap {wish} is nearly constant within its care set; bias its registers")
+        candidates[wish] = [(net, inverted) for value, nets in by_value.items()
+                            for inverted in (False, True)
+                            if (((~value if inverted else value) ^ target) & mask) == 0 for net in nets]
+    points = [point for found in candidates.values() for net, inverted in found if low(net) for point in ends(net)]
+    if not points:
+        fail("no tap has a net in M1 to M4")
+    centre = (sorted(x for x, y in points)[len(points) // 2], sorted(y for x, y in points)[len(points) // 2])
+
+    # A register's own output is loaded already and starts the register's
+    # paths, so a buffered copy of it is read where one is near.
+    # With the base's arrivals, a tap costs its arrival and 2 ps for each um
+    # from the centre, so that a late net near the centre loses to an early
+    # one a little further off. A register's own output costs 150 ps more,
+    # since a new load there slows every path that the register starts.
+    arrivals = {}
+    if args.arrivals:
+        for line in Path(args.arrivals).read_text().splitlines():
+            name, time = line.split()
+            arrivals[name] = float(time)
+
+    # a net that no gate drives comes from a register, a macro or a port
+    def sequential(net):
+        driver = values.drivers.get(net)
+        return driver is None or driver[0] == "PIN" or not values.is_combinational(driver[0])
+
+    def cost(net):
+        driver = values.drivers.get(net)
+        start = ends(net) if driver is None or driver[0] == "PIN" else [design.components[driver[0]][1][:2]]
+        near = min((abs(x - centre[0]) + abs(y - centre[1]) for x, y in start), default=1e9)
+        if args.arrivals:
+            return arrivals.get(plain(net), 1e6) + 2.0 * near + (150.0 if sequential(net) else 0.0)
+        return near + (30.0 if sequential(net) else 0.0)
+
+    def distance(net):
+        return min((abs(x - centre[0]) + abs(y - centre[1]) for x, y in ends(net)), default=1e9)
+
+    chosen = []
+    for wish, expression, care in wishes:
+        usable = [(cost(net), net, inverted) for net, inverted in candidates[wish] if low(net)]
+        if not usable:
+            fail(f"tap {wish}: no net in M1 to M4 carries it (nets with it: "
+                 f"{', '.join(net for net, inverted in candidates[wish]) or 'none'})")
+        best = min(usable)
+        named = re.findall(r'"([^"]+)"', expression + " " + " ".join(body for key, body in defines.items()
+                                                                    if re.search(rf"\b{key}\b", expression)))
+        if care:
+            named = re.findall(r'"([^"]+)"', expression)
+        sources = sorted({registers.instance(each) for name in named for each in bus_names(name)})
+        chosen.append(("tap", wish, best[1], "inverted" if best[2] else "plain", f"{best[0]:.1f}", ",".join(sources)))
+
+    # joins: single-load nets of the register's next-state cone
+    for join, register, gain_expression, term in joins:
+        extra = evaluate(term)
+        gain = evaluate(gain_expression)
+        inst = registers.instance(register)
+        d_net = values.pin_net.get((inst, "D"))
+        if d_net is None:
+            fail(f"{register} has no D net")
+        base_d = values.value(d_net)
+        reference = dict(values.values)
+        found = []
+        frontier = [d_net]
+        seen = set()
+        for depth in range(12):
+            following = []
+            for net in frontier:
+                if net in seen:
+                    continue
+                seen.add(net)
+                driver = values.drivers.get(net)
+                if driver is None or driver[0] == "PIN" or not values.is_combinational(driver[0]):
+                    continue
+                for pin in values.cells[design.components[driver[0]][0]]["inputs"]:
+                    each = values.pin_net.get((driver[0], pin))
+                    if each:
+                        following.append(each)
+                loads = values.loads.get(net, [])
+                if len(loads) != 1 or (not low(net) and not args.allow_high_joins):
+                    continue
+                for operation in ("or", "and_not"):
+                    values.reset()
+                    values.overrides = {net: (lambda value: value | extra) if operation == "or"
+                                        else (lambda value: value & ~extra & MASK)}
+                    sinks_differ = []
+                    for each, loads_of in values.loads.items():
+                        if each not in reference:
+                            continue
+                        for load_inst, load_pin in loads_of:
+                            if load_inst == "PIN" or not values.is_combinational(load_inst):
+                                if values.value(each) != reference[each] and not (load_inst == inst and load_pin == "D"):
+                                    sinks_differ.append(f"{load_inst}/{load_pin}")
+                    exact = values.value(d_net) == (base_d | gain) & MASK
+                    values.overrides = {}
+                    values.reset()
+                    for each in reference:
+                        values.value(each)
+                    if exact and not sinks_differ:
+                        found.append((top_layer(net), distance(net), net, operation, loads[0]))
+            frontier = following
+        if not found:
+            fail(f"join {join}: no single-load net in M1 to M4 of {register}'s cone takes the term")
+        layer, dist, net, operation, (load_inst, load_pin) = min(found)
+        print(f"eco taps: join {join} has {len(found)} places, {net} up to M{layer}, {dist:.1f} um from the taps' centre")
+        chosen.append(("join", join, net, operation, f"{load_inst} {load_pin} M{layer} {inst}"))
+
+    with open(args.out, "w") as out:
+        out.write("# tap: name net polarity cost registers; join: name net operation load pin top_layer register\n")
+        for entry in chosen:
+            out.write(" ".join(entry) + "\n")
+
+    # the wrapper reads each tap in its polarity and joins each term
+    lines = [f"// written by flow/spare/eco_taps.py from {args.taps}", f"module {args.change_top}_joined ("]
+    ports = [f"  input  logic tap_{wish}" for kind, wish, *rest in chosen if kind == "tap"]
+    ports += ["  input  logic flag_qn", "  output logic flag_d"]
+    ports += [f"  input  logic {join}_old" for kind, join, *rest in chosen if kind == "join"]
+    ports += [f"  output logic {join}_new" for kind, join, *rest in chosen if kind == "join"]
+    lines.append(",\n".join(ports))
+    lines.append(");")
+    lines.append("")
+    for kind, name, net, mode, *rest in chosen:
+        if kind == "tap":
+            lines.append(f"  logic {name};")
+    for kind, name, net, mode, *rest in chosen:
+        if kind == "join":
+            lines.append(f"  logic {name}_term;")
+    lines.append("")
+    for kind, name, net, mode, *rest in chosen:
+        if kind == "tap":
+            lines.append(f"  assign {name} = {'~' if mode == 'inverted' else ''}tap_{name};")
+    for kind, name, net, mode, *rest in chosen:
+        if kind == "join":
+            operator = f"{name}_old | {name}_term" if mode == "or" else f"{name}_old & ~{name}_term"
+            lines.append(f"  assign {name}_new = {operator};")
+    lines.append("")
+    connections = [f"    .{wish} ({wish})" for kind, wish, *rest in chosen if kind == "tap"]
+    connections += ["    .flag_qn (flag_qn)", "    .flag_d (flag_d)"]
+    connections += [f"    .{join}_term ({join}_term)" for kind, join, *rest in chosen if kind == "join"]
+    lines.append(f"  {args.change_top} u_change (")
+    lines.append(",\n".join(connections))
+    lines.append("  );")
+    lines.append("")
+    lines.append("endmodule")
+    Path(args.wrapper).write_text("\n".join(lines) + "\n")
+    for entry in chosen:
+        print(" ".join(entry))
+
+
+if __name__ == "__main__":
+    main()
