@@ -38,9 +38,24 @@ ci_step_speed_floorplan = $(MAKE) speed-cluster-detail && python3 flow/check/flo
 	--cluster-def build/score_cluster_speed/detail.def --cluster-report build/score_cluster_speed/floorplan.rpt \
 	--cluster-settings flow/cluster/settings.tcl flow/cluster/speed.tcl
 
+# Release 1.4: the ECO's patched bench and its mutants, which no other step
+# runs, and the spare cluster through global placement, its early sign-off,
+# and its floorplan and spare check with the spare check's bad cases. The
+# spare base's top RTL and bench are the ECO's of release 1.1.
+ci_step_write_dropped_function = $(MAKE) write-dropped-sources && signoff run signoff/$(TOP)_$(WD).toml \
+	--only $(SIGNOFF_FUNCTION) --out $(CI_DIR)/signoff_write_dropped
+ci_step_spare_cluster_flow = $(MAKE) spare-ci-cluster
+ci_step_spare_cluster_early = $(MAKE) spare-cluster-place && signoff run signoff/score_cluster_spare.toml \
+	--early build/score_cluster_spare/place.def --out $(CI_DIR)/early_cluster_spare
+ci_step_spare_floorplan = $(MAKE) spare-cluster-detail && python3 flow/check/floorplan_check.py --lef $(CHECK_LEFS) \
+	--cluster-def build/score_cluster_spare/detail.def --cluster-report build/score_cluster_spare/floorplan.rpt \
+	--cluster-settings flow/cluster/settings.tcl flow/cluster/spare.tcl --cluster-spares build/score_cluster_spare/spares.txt \
+	&& $(MAKE) spare-scan-check-bad
+
 CI_STEPS := model cluster_function top_function eco_function cluster_flow equivalence cluster_early top_early floorplan floorplan_bad \
 	compact_cluster_function compact_cluster_flow compact_cluster_early compact_floorplan \
-	speed_cluster_flow speed_cluster_early speed_floorplan
+	speed_cluster_flow speed_cluster_early speed_floorplan \
+	write_dropped_function spare_cluster_flow spare_cluster_early spare_floorplan
 
 .PHONY: ci
 ci:
