@@ -31,7 +31,7 @@ signoff_step_write_dropped_signoff = signoff run signoff/$(TOP)_$(WD).toml
 signoff_step_floorplan = $(MAKE) floorplan-check eco-floorplan-check compact-floorplan-check compact-floorplan-check-bad \
 	speed-floorplan-check spare-floorplan-check-spares spare-write-dropped-floorplan-check spare-scan-check-bad clock-pairs-check-bad
 signoff_step_checks = $(MAKE) checks eco-checks compact-checks speed-checks spare-checks write-dropped-checks
-signoff_step_scan = $(MAKE) scan-sim eco-scan-sim compact-scan-sim speed-scan-sim spare-scan-sim write-dropped-scan-sim
+signoff_step_scan = $(MAKE) scan-sim eco-scan-sim compact-scan-sim speed-scan-sim spare-scan-sim write-dropped-scan-sim spare-scan-sim-bad
 signoff_step_reset = $(MAKE) reset-sim eco-reset-sim compact-reset-sim speed-reset-sim spare-reset-sim write-dropped-reset-sim
 
 SIGNOFF_STEPS := cluster_layout cluster_signoff top_layout top_signoff eco_layout eco_signoff \

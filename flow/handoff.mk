@@ -1,10 +1,14 @@
 # views of release 1.1 for the chip: the cluster, and the top after the ECO;
-# and of the compact derivative (VARIANT=compact) and the speed grade
-# (VARIANT=speed), each in a folder of its own
-HANDOFF_DIR ?= build/handoff$(if $(VARIANT),/$(VARIANT))
-HANDOFF_TOP_DIR = $(if $(VARIANT),$(TOP_DIR),$(ECO_DIR))
-HANDOFF_TOP_ENV = $(if $(VARIANT),$(top_env),$(eco_env))
-HANDOFF_TOP_LAYOUT = $(if $(VARIANT),top-gds top-final top-final-timing,eco-gds eco-final eco-final-timing)
+# and of the compact derivative (VARIANT=compact), the speed grade
+# (VARIANT=speed) and release 1.4's spare base (VARIANT=spare) and its top
+# after the metal-only ECO, each in a folder of its own
+# Release 1.4's top after its metal-only ECO takes HANDOFF_CHANGE=write_dropped
+# with VARIANT=spare, and a folder of its own.
+HANDOFF_DIR ?= build/handoff$(if $(VARIANT),/$(VARIANT))$(if $(HANDOFF_CHANGE),_$(HANDOFF_CHANGE))
+HANDOFF_TOP_DIR = $(if $(HANDOFF_CHANGE),$(WD_DIR),$(if $(VARIANT),$(TOP_DIR),$(ECO_DIR)))
+HANDOFF_TOP_ENV = $(if $(HANDOFF_CHANGE),$(wd_env),$(if $(VARIANT),$(top_env),$(eco_env)))
+HANDOFF_TOP_LAYOUT = $(if $(HANDOFF_CHANGE),write-dropped-gds write-dropped-final write-dropped-final-timing,\
+	$(if $(VARIANT),top-gds top-final top-final-timing,eco-gds eco-final eco-final-timing))
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -53,3 +57,5 @@ handoff: cluster-gds cluster-abstract $(HANDOFF_TOP_LAYOUT)
 	@ls -l $(HANDOFF_CLUSTER) $(HANDOFF_TOP)
 	$(if $(VARIANT),,$(COMPACT_MAKE) handoff)
 	$(if $(VARIANT),,$(SPEED_MAKE) handoff)
+	$(if $(VARIANT),,$(SPARE_MAKE) handoff)
+	$(if $(VARIANT),,$(SPARE_MAKE) handoff HANDOFF_CHANGE=write_dropped)

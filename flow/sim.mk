@@ -16,7 +16,7 @@ SCAN_TOP_PLACED = $(SIM_DIR)/placed/$(TOP).v
 define scan_sim
 	@mkdir -p $(SIM_DIR)/scan/$(1)
 	@python3 tests/scan/scan_sim.py prepare --level $(2) --netlist $(3) --cluster-netlist $(SCAN_CLUSTER_VIEW) \
-		--kit $(SIM_KIT) --models $(4) --out $(SIM_DIR)/scan/$(1) $(5) > $(SIM_DIR)/scan/$(1)/prepare.log 2>&1 \
+		--kit $(SIM_KIT) --models $(4) --out $(SIM_DIR)/scan/$(1) $(SCAN_SPARE_OPTIONS) $(5) > $(SIM_DIR)/scan/$(1)/prepare.log 2>&1 \
 		|| { cat $(SIM_DIR)/scan/$(1)/prepare.log; exit 1; }
 	@$(call sim_netlist_run,$(SIM_DIR)/scan/$(1)/files.f,scan_tb,$(SIM_DIR)/scan/$(1)/sim.log); \
 	python3 tests/scan/scan_sim.py check --out $(SIM_DIR)/scan/$(1) --status $$? --label "scan $(1)"

@@ -162,3 +162,47 @@ write-dropped-final-timing: write-dropped-final
 # Every tap and join is on a net that the base routes in M1 to M4, so the
 # changed nets are routed up to M4 and M5 and up keep their masks.
 WD_TOP_LAYER ?= M4
+
+# the masks that the change costs, from the base's and the change's GDS
+.PHONY: write-dropped-masks
+write-dropped-masks:
+	$(SPARE_MAKE) write-dropped-gds
+	klayout -b -r flow/spare/gds_layers.py -rd base=build/$(TOP)_spare/final.gds -rd changed=$(WD_DIR)/final.gds \
+		-rd top=$(TOP) -rd out=$(WD_DIR)/masks.txt > $(WD_DIR)/masks.log 2>&1
+	cat $(WD_DIR)/masks.txt
+
+# unused spare flops stay off the chains, and the scan simulation leaves them out
+ifeq ($(VARIANT),spare)
+SCAN_SPARE_OPTIONS = --cluster-spares $(CLUSTER_DIR)/spares.txt --top-spares $(TOP_DIR)/spares.txt
+endif
+
+# the project's own checks on the top after the change, its new register
+# pairs in the clock check, and its scan and reset simulations
+WD_CHECKS = CHECK_SET=$(WD) CHECK_TOP_DEF=$(WD_DIR)/final.def CLOCK_PAIRS=$(WD_DIR)/pairs.txt
+WD_SIM_TOP_RTL = $(WD_TOP_RTL) $(WD_CLUSTER_RTL)
+
+.PHONY: write-dropped-checks write-dropped-scan-sim write-dropped-reset-sim write-dropped-scan-sim-run write-dropped-reset-sim-run
+write-dropped-checks:
+	@$(SPARE_MAKE) checks $(WD_CHECKS)
+
+write-dropped-scan-sim:
+	$(SPARE_MAKE) write-dropped-scan-sim-run
+
+write-dropped-reset-sim:
+	$(SPARE_MAKE) write-dropped-reset-sim-run
+
+write-dropped-scan-sim-run:
+	$(call scan_sim,$(WD)_routed,top,$(WD_DIR)/final.v,$(TOP_MODELS))
+
+write-dropped-reset-sim-run:
+	$(call reset_sim,$(WD)_rtl,top,--sources $(sort $(WD_SIM_TOP_RTL)) --models $(TOP_MODELS) $(RESET_ICG),sim_rtl_run)
+	$(call reset_sim,$(WD)_synth,top,--netlists $(CLUSTER_DIR)/synth.v $(WD_DIR)/synth.v --models $(TOP_MODELS) --kit $(SIM_KIT),sim_netlist_run)
+	$(call reset_sim,$(WD)_routed,top,--netlists $(SCAN_CLUSTER_VIEW) $(WD_DIR)/final.v --models $(TOP_MODELS) --kit $(SIM_KIT),sim_netlist_run)
+
+# a picture of the area that the change uses, its spares in red, drawn from
+# the final DEF in KLayout
+.PHONY: write-dropped-picture
+write-dropped-picture:
+	$(SPARE_MAKE) write-dropped-final
+	$(PYTHON_EXE) flow/eco/picture.py --def $(WD_DIR)/final.def --lef $(CHECK_LEFS) build/score_cluster_spare/views/$(CLUSTER).lef \
+		--cells $(WD_DIR)/spares_used.txt --out runs/write_dropped_area.png --width 900 > $(WD_DIR)/picture.log 2>&1

@@ -78,6 +78,7 @@ def trace(netlist, chains, clusters=None):
         inverted = 0
         through = []
         fault = None
+        members = set()
         while fault is None:
             hops = next_hops(netlist, net)
             if len(hops) != 1:
@@ -90,6 +91,7 @@ def trace(netlist, chains, clusters=None):
                     fault = f"ends at scan_out[{hop[1]}]"
                 break
             if hop[0] == "flop":
+                members.add(hop[1])
                 own += 1
                 length += 1
                 inverted ^= 1
@@ -106,5 +108,5 @@ def trace(netlist, chains, clusters=None):
             if own > len(netlist.cells):
                 fault = "loops"
         results.append({"chain": chain, "length": -1 if fault else length, "invert": inverted,
-                        "own": own, "through": through, "fault": fault})
+                        "own": own, "through": through, "fault": fault, "members": members})
     return results

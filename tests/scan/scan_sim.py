@@ -30,7 +30,24 @@ def read_netlist(path):
     return netlist
 
 
-def chain_lines(level, netlist, results, clusters=None):
+def read_spares(path):
+    """Flop instances of a spare list; a spare off the chains holds its tied value and is not shifted."""
+    if path is None:
+        return set()
+    if not os.path.exists(path):
+        cannot_run(f"no spare list {path}")
+    names = set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and not line.startswith("#") and words[1].startswith("SDF"):
+                names.add(words[0])
+    if not names:
+        cannot_run(f"no spare flops in {path}")
+    return names
+
+
+def chain_lines(level, netlist, results, clusters=None, spares=frozenset()):
     lines = []
     own = sum(result["own"] for result in results)
     for result in results:
@@ -40,7 +57,14 @@ def chain_lines(level, netlist, results, clusters=None):
         else:
             polarity = "inverted" if result["invert"] else "true"
             lines.append(f"trace {level} chain {result['chain']}: {result['length']} flops, {polarity}{through}")
-    flops = len(netlist.scan_flops())
+    chained = set().union(*(result["members"] for result in results)) if results else set()
+    idle = [name for name in netlist.scan_flops() if name in spares and name not in chained]
+    if spares:
+        missing = sorted(name for name in spares if name not in netlist.cells)
+        if missing:
+            lines.append(f"FAIL trace {level}: {len(missing)} listed spare flops not in the netlist, first {missing[0]}")
+        lines.append(f"trace {level}: {len(idle)} spare flops off the chains, not shifted")
+    flops = len(netlist.scan_flops()) - len(idle)
     lines.append(f"trace {level}: {flops} scan flops, {own} of them on the traced chains")
     if own != flops:
         lines.append(f"FAIL trace {level}: {flops - own} scan flops on no chain")
@@ -89,12 +113,14 @@ def prepare(args):
     cluster_path = args.netlist if args.level == "cluster" else args.cluster_netlist
     cluster = read_netlist(cluster_path)
     cluster_results = trace(cluster, CLUSTER_CHAINS)
-    lines = [f"netlist cluster: {cluster_path}"] + chain_lines("cluster", cluster, cluster_results)
+    lines = [f"netlist cluster: {cluster_path}"] + chain_lines("cluster", cluster, cluster_results,
+                                                                 spares=read_spares(args.cluster_spares))
     results = cluster_results
     if args.level == "top":
         top = read_netlist(args.netlist)
         results = trace(top, TOP_CHAINS, cluster_results)
-        lines += [f"netlist top: {args.netlist}"] + chain_lines("top", top, results, cluster_results)
+        lines += [f"netlist top: {args.netlist}"] + chain_lines("top", top, results, cluster_results,
+                                                                read_spares(args.top_spares))
 
     # the edits inject a fault into the simulated copy only; the expected chains stay those of the netlist
     netlists = [args.netlist] if args.level == "cluster" else [args.cluster_netlist, args.netlist]
@@ -107,7 +133,7 @@ def prepare(args):
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
     with open(os.path.join(args.out, "chains.json"), "w") as handle:
-        json.dump(results, handle, indent=1)
+        json.dump([{key: value for key, value in result.items() if key != "members"} for result in results], handle, indent=1)
     with open(os.path.join(args.out, "chains.svh"), "w") as handle:
         handle.write(f"localparam int CHAINS = {len(results)};\n")
         handle.write("localparam int LENGTH [CHAINS] = '{%s};\n" % ", ".join(str(r["length"]) for r in results))
@@ -169,6 +195,8 @@ def main():
     first.add_argument("--kit", required=True, help="the kit's verilog/stdcell folder")
     first.add_argument("--models", nargs="*", default=[])
     first.add_argument("--edit")
+    first.add_argument("--cluster-spares", help="spare list of the cluster, whose unused flops stay off the chains")
+    first.add_argument("--top-spares", help="spare list of the top")
     first.add_argument("--out", required=True)
     second = commands.add_parser("check")
     second.add_argument("--out", required=True)
