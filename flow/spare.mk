@@ -102,7 +102,7 @@ write-dropped-arrivals: top-final-timing
 # the read data registers, found by their values on the routed base
 WD_LIBERTY = $(foreach family,AO INVBUF OA SIMPLE,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_$(family)_[RL]VT_SS_nldm_2*))
 write-dropped-taps: top-final write-dropped-arrivals
-	$(call wd_stage,taps,$(TOP_DIR)/final.def $(WD_DIR)/arrivals.txt flow/spare/$(WD)_taps.txt flow/spare/eco_taps.py flow/spare/netlist_values.py flow/check/floorplan_check.py flow/spare.mk, \
+	$(call wd_stage,taps,$(TOP_DIR)/final.def $(WD_DIR)/arrivals.txt $(WD_LIBERTY) flow/spare/$(WD)_taps.txt flow/spare/eco_taps.py flow/spare/netlist_values.py flow/check/floorplan_check.py flow/spare.mk, \
 		$(WD_DIR)/taps.txt $(WD_DIR)/joined.v, \
 		python3 flow/spare/eco_taps.py --def $(TOP_DIR)/final.def --liberty $(WD_LIBERTY) --taps flow/spare/$(WD)_taps.txt \
 			--arrivals $(WD_DIR)/arrivals.txt --change-top $(WD)_change --wrapper $(WD_DIR)/joined.v --out $(WD_DIR)/taps.txt \

@@ -17,7 +17,7 @@ gds = "build/score_cluster_spare/final.gds"
 lib = { slow = "build/score_cluster_spare/views/score_cluster_SS.lib", typical = "build/score_cluster_spare/views/score_cluster_TT.lib", fast = "build/score_cluster_spare/views/score_cluster_FF.lib" }
 
 # The start DEF is the spare base as the ECO stage read it. Every net that
-# the change touches is routed in M1 to M4, so M5 and up and the cuts from V4
+# the change touches is routed in M2 to M4, so M5 and up and the cuts from V4
 # up keep their masks.
 [frozen]
 start = "build/tree_scorer_write_dropped/start.def"
@@ -25,8 +25,6 @@ keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 reason = "a metal-only change from the spare cells of the base: no cell is added, removed, moved or resized, fill stays, and only M1 to M4 and their cuts change"
 
-# 56 new nets, the 41 tapped nets, the tie nets of the 14 groups used and the
-# scan link's net
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -39,6 +37,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The plan's bound on nets routed again: the change's new nets, the tapped
+# and joined nets, the tie nets of the groups used and the scan links (76 in
+# the first plan of the change).
 [[goal]]
 figure = "nets_rerouted"
 max = 120

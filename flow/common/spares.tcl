@@ -203,11 +203,12 @@ proc add_spares {spread bins regions clock_net list_file} {
   set boxes [spare_obstacles $block]
   set targets {}
   foreach target [spare_spread_targets $block $cells $spread $bins] { lappend targets [list logic $target] }
+  # A region may name a shorter group, for a channel too narrow for a whole one.
   foreach region $regions {
-    lassign $region name pattern count
+    lassign $region name pattern count gates
     lassign [spare_region_targets $cells $pattern $count] members region_targets
     puts "spares: region $name from $members cells, $count groups"
-    foreach target $region_targets { lappend targets [list $name $target] }
+    foreach target $region_targets { lappend targets [list $name $target $gates] }
   }
 
   set list [open $list_file w]
@@ -216,13 +217,17 @@ proc add_spares {spread bins regions clock_net list_file} {
   set placed 0
   set area 0.0
   foreach entry $targets {
-    lassign $entry region target
+    lassign $entry region target gates
     lassign $target x y
     set group spare_${region}_$index
     set flavour [spare_flavour $cells $x $y [to_dbu 10.0]]
     set masters [list [list tie TIELOx1_ASAP7_75t_R]]
-    foreach {kind base} $::spare_gates { lappend masters [list $kind ${base}_ASAP7_75t_$flavour] }
-    lappend masters [list flop $::spare_flop]
+    if {$gates eq ""} {
+      foreach {kind base} $::spare_gates { lappend masters [list $kind ${base}_ASAP7_75t_$flavour] }
+      lappend masters [list flop $::spare_flop]
+    } else {
+      foreach {kind base} $gates { lappend masters [list $kind ${base}_ASAP7_75t_$flavour] }
+    }
     set width 0
     foreach pair $masters {
       set master [$db findMaster [lindex $pair 1]]

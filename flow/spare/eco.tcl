@@ -27,7 +27,8 @@ proc find_pin {inst pin} {
   return $iterm
 }
 
-# edits from the plan, in its order
+# edits from the plan, in its order; they connect pins alone
+set cells_before [llength [$block getInsts]]
 set file [open $::env(ECO_EDITS)]
 set count 0
 foreach line [split [read $file] \n] {
@@ -46,10 +47,9 @@ foreach line [split [read $file] \n] {
 close $file
 puts "eco: $count edits"
 
-# no cell may be added, removed or moved
-set cells 0
-foreach inst [$block getInsts] { incr cells }
-puts "eco: $cells cells"
+set cells [llength [$block getInsts]]
+if {$cells != $cells_before} { error "the edits changed the cell count from $cells_before to $cells" }
+puts "eco: $cells cells, as in the base"
 
 write_db $build_dir/edit.odb
 write_def $build_dir/edit.def

@@ -82,6 +82,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--pairs", required=True, help="launch and capture registers of the new paths")
     parser.add_argument("--buffer-span", type=float, default=30.0, help="um from a driver past which a net is buffered")
+    parser.add_argument("--relay-span", type=float, default=100.0, help="um of scan link past which a second buffer relays it")
     parser.add_argument("--allow-high-taps", action="store_true",
                         help="route changed nets whose base wiring reaches above M4 again, on those layers too")
     args = parser.parse_args()
@@ -148,6 +149,8 @@ def main():
     centre = (sum(x for x, y in anchors.values()) / len(anchors), sum(y for x, y in anchors.values()) / len(anchors))
     used = set()
 
+    # Each spare already used in a group counts as 5 um more, so that the
+    # change's nets do not crowd one group's pins on M2.
     def nearest(kind, point, groups=None):
         best = None
         for spare in spares:
@@ -155,7 +158,8 @@ def main():
                 continue
             if groups and not re.fullmatch(groups, spare["group"]):
                 continue
-            distance = abs(spare["x"] - point[0]) + abs(spare["y"] - point[1])
+            crowd = sum(1 for other in spares if other["group"] == spare["group"] and other["inst"] in used)
+            distance = abs(spare["x"] - point[0]) + abs(spare["y"] - point[1]) + 5.0 * crowd
             if best is None or distance < best[0]:
                 best = (distance, spare)
         if best is None:
@@ -203,15 +207,15 @@ def main():
             if loads and name not in level:
                 level[name] = 1 + min(level[other] for other in loads)
 
+    def sequential_tap(net):
+        return any(pin in ("QN", "Q") for inst, pin in design.nets.get(net, []))
+
     choice = {}
     for name, kind, connections in sorted(gates, key=lambda gate: level.get(gate[0], len(gates))):
         points = reached_outputs(connections["Y"])
         target = (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points)) if points \
             else centre
         choice[name] = nearest(kind, target)
-
-    def sequential_tap(net):
-        return any(pin in ("QN", "Q") for inst, pin in design.nets.get(net, []))
 
     # A net that spans more than the buffer span from its driver gets a spare
     # buffer beside the driver, since an x1 gate or a register's own output
@@ -310,25 +314,49 @@ def main():
         for member in members:
             x, y = place(member)
             si_net = pins.get((member, "SI"))
-            se_net = pins.get((member, "SE"))
-            if si_net is None or se_net is None or not on_low_layers(si_net) or not on_low_layers(se_net):
+            if si_net is None or not on_low_layers(si_net):
                 continue
             distance = abs(x - flop["x"]) + abs(y - flop["y"])
             if best is None or distance < best[0]:
-                best = (distance, port, member, si_net, se_net, length)
+                best = (distance, port, member, si_net, length)
     if best is None:
         fail("no member of a shortest top chain has its scan nets in M1 to M4")
-    distance, chain_port, follower, si_net, se_net, length = best
-    edits.append(f"connect_pin {flop['inst']} SI {si_net}")
+    distance, chain_port, follower, si_net, length = best
+
+    # Spare buffers drive the links into and out of the new register: one
+    # beside the driving register, so that its own output keeps a short wire,
+    # and one more halfway along a link longer than the relay span.
+    def relay(source, start, end, name):
+        net = source
+        stages = [start]
+        if abs(start[0] - end[0]) + abs(start[1] - end[1]) > args.relay_span:
+            stages.append(((start[0] + end[0]) / 2, (start[1] + end[1]) / 2))
+        for index, point in enumerate(stages):
+            buffer = nearest("buf", point)
+            placed.append((f"{name}{index}", buffer))
+            edits.append(f"connect_pin {buffer['inst']} A {net}")
+            net = net_for(f"{name}{index}")
+            edits.append(f"connect_pin {buffer['inst']} Y {net}")
+        return net
+
+    ahead = next((place(inst) for inst, pin in design.nets.get(si_net, []) if pin in ("QN", "Q", "Y")
+                  and inst in design.components), (flop["x"], flop["y"]))
+    edits.append(f"connect_pin {flop['inst']} SI {relay(si_net, ahead, (flop['x'], flop['y']), 'scan_entry')}")
+    # scan enable from the nearest scan flop whose enable net stays in M1 to M4
+    enables = []
+    for inst, (master, where) in design.components.items():
+        if not master.startswith("SDF") or where is None or inst == flop["inst"]:
+            continue
+        net = pins.get((inst, "SE"))
+        if net and on_low_layers(net) and not net.endswith("_low"):
+            enables.append((abs(where[0] - flop["x"]) + abs(where[1] - flop["y"]), net))
+    if not enables:
+        fail("no scan enable net in M1 to M4")
+    se_net = min(enables)[1]
     edits.append(f"connect_pin {flop['inst']} SE {se_net}")
-    # The link to the chain can be long, so a spare buffer beside the new
-    # register drives it, and the register's own output stays short.
-    link = nearest("buf", (flop["x"], flop["y"]))
-    placed.append(("scan_link", link))
-    edits.append(f"connect_pin {link['inst']} A {net_for('flag_qn')}")
-    edits.append(f"connect_pin {link['inst']} Y {net_for('scan_link')}")
+    link = relay(net_for("flag_qn"), (flop["x"], flop["y"]), place(follower), "scan_link")
     edits.append(f"disconnect_pin {follower} SI")
-    edits.append(f"connect_pin {follower} SI {net_for('scan_link')}")
+    edits.append(f"connect_pin {follower} SI {link}")
     changed.update([si_net, se_net])
 
     # every used spare leaves its tie; the tie nets lose pins

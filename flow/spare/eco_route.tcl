@@ -50,7 +50,13 @@ set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 global_route -verbose
 set marker_file [file rootname $::env(ECO_ROUTED)]_drc.rpt
 source $::env(LAYOUT_HOOKS)
+# A call that leaves markers is followed by up to two more, each going on
+# from the wires of the one before.
 route_between_held $marker_file M2 $top_layer $route_iterations
+for {set round 1} {$round < 3 && [file size $marker_file] > 0} {incr round} {
+  puts "eco route: markers left, routing again"
+  route_between_held $marker_file M2 $top_layer $route_iterations
+}
 if {[file size $marker_file] > 0} { error "the router left markers in $marker_file" }
 
 write_def $::env(ECO_ROUTED)

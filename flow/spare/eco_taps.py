@@ -193,7 +193,9 @@ def main():
         start = ends(net) if driver is None or driver[0] == "PIN" else [design.components[driver[0]][1][:2]]
         near = min((abs(x - centre[0]) + abs(y - centre[1]) for x, y in start), default=1e9)
         if args.arrivals:
-            return arrivals.get(plain(net), 1e6) + 2.0 * near + (150.0 if sequential(net) else 0.0)
+            if plain(net) not in arrivals:
+                fail(f"no arrival for {net} in {args.arrivals}")
+            return arrivals[plain(net)] + 2.0 * near + (150.0 if sequential(net) else 0.0)
         return near + (30.0 if sequential(net) else 0.0)
 
     def distance(net):

@@ -1,7 +1,7 @@
 """Random-pattern values of every net of a placed DEF, from the cells' Liberty
 functions, with every register, macro and input port as a free source. Two
-nets with equal values over a few hundred patterns are taken as equal
-functions; sign-off's equivalence check proves the result."""
+nets with equal values over 16,384 patterns are taken as equal functions;
+sign-off's equivalence check proves the result."""
 
 import gzip
 import random

@@ -62,7 +62,7 @@ foreach iterm [$clock_net getITerms] {
     set side [lindex [split [$group getName] _] 0]
     set kind [expr {[$inst getName] in $output_registers ? "out" : "in"}]
     dict lappend sinks ${side}_$kind $iterm
-  } elseif {[$inst getName] in $feed_registers || ([info exists spare_feed_pattern] && [string match $spare_feed_pattern [$inst getName]])} {
+  } elseif {[$inst getName] in $feed_registers || ([info exists spare_feed_pattern] && [llength [lmap pattern $spare_feed_pattern { expr {[string match $pattern [$inst getName]] ? 1 : [continue]} }]])} {
     dict lappend sinks feed $iterm
   } elseif {[string match $cluster_port_registers [$inst getName]]} {
     dict lappend sinks spine $iterm
