@@ -75,6 +75,8 @@ def main():
     parser.add_argument("--wrapper", required=True, help="Verilog of the change with the taps' polarity and joins")
     parser.add_argument("--out", required=True, help="chosen nets")
     parser.add_argument("--arrivals", help="latest arrival of each net of the base, in ps")
+    parser.add_argument("--register-reach", type=float, default=0.0,
+                        help="um from the centre beyond which a register's own output is a last resort; 0 for none")
     parser.add_argument("--allow-high-joins", action="store_true",
                         help="let a join take a net routed above M4, the lowest such net first")
     args = parser.parse_args()
@@ -176,7 +178,10 @@ def main():
     # With the base's arrivals, a tap costs its arrival and 2 ps for each um
     # from the centre, so that a late net near the centre loses to an early
     # one a little further off. A register's own output costs 150 ps more,
-    # since a new load there slows every path that the register starts.
+    # since a new load there slows every path that the register starts, and
+    # beyond the register reach, if one is given, it serves only where
+    # nothing else does, since its x1 output cannot drive so long a wire
+    # within the slew limit.
     arrivals = {}
     if args.arrivals:
         for line in Path(args.arrivals).read_text().splitlines():
@@ -195,7 +200,8 @@ def main():
         if args.arrivals:
             if plain(net) not in arrivals:
                 fail(f"no arrival for {net} in {args.arrivals}")
-            return arrivals[plain(net)] + 2.0 * near + (150.0 if sequential(net) else 0.0)
+            far = args.register_reach and sequential(net) and near > args.register_reach
+            return arrivals[plain(net)] + 2.0 * near + (150.0 if sequential(net) else 0.0) + (1e4 if far else 0.0)
         return near + (30.0 if sequential(net) else 0.0)
 
     def distance(net):

@@ -4,16 +4,13 @@
 
 # spare groups
 # About 2% of the routed release 1.1 top's 23,939 logic cells, at 12 cells a
-# group, plus groups where control changes land. The status registers stand
-# in the channels between the store memories, too narrow for a whole group,
-# so each of them gets a buffer and an inverter beside it.
+# group, plus groups where control changes land.
 set spare_groups 26
 set spare_bins 6
 set spare_regions {
   {register_port {u_register_port.* u_register_slice.*} 8}
   {collector {u_score_collector.*} 3}
   {sequencer {u_tree_sequencer.*} 3}
-  {status {u_register_port.ecc_double_q* u_register_port.step_bound_q* u_register_port.model_format_q* u_register_port.feat_format_q*} 4 {buf BUFx4f inv INVx1}}
 }
 set spare_gates {nand2 NAND2x1 nand2 NAND2x1 nor2 NOR2x1 nor2 NOR2x1 inv INVx1 inv INVx1 aoi22 AOI22x1 oai22 OAI22x1 xnor2 XNOR2x1 buf BUFx4f}
 set spare_flop SDFHx1_ASAP7_75t_R
