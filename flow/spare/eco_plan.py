@@ -401,6 +401,21 @@ def main():
                 pairs.update((launch, capture) for launch in sources.get(port[4:], []))
         if port == "flag_qn":
             pairs.update((flop["inst"], capture) for capture in reached(port))
+    # the shift paths of the scan links into and out of the new register
+    ahead_register = None
+    net = si_net
+    for hop in range(4):
+        drivers = [(inst, pin) for inst, pin in design.nets.get(net, []) if pin in ("QN", "Q", "Y")]
+        if not drivers:
+            break
+        inst, pin = drivers[0]
+        if pin != "Y":
+            ahead_register = inst
+            break
+        net = pins.get((inst, "A"))
+    if ahead_register:
+        pairs.add((ahead_register, flop["inst"]))
+    pairs.add((flop["inst"], follower))
     Path(args.pairs).write_text("".join(f"{launch} {capture}\n" for launch, capture in sorted(pairs)))
 
     Path(args.edits).write_text("\n".join(header + edits) + "\n")
