@@ -729,6 +729,147 @@ every setup repair with SLVT barred, the power and the memories' figures
 at 1.1 times the release's, the drops' sum within 3%, the throughput, the
 insertion and the die areas.
 
+Review of release 1.4
+---------------------
+
+The plan of release 1.4, its spare base and the metal-only ECO that adds
+``STATUS`` bits 12 and 13, was reviewed before the layout by a reviewer
+given the requirements, the plan, the sign-off manual and the released
+project's records, who found M1 to M5. The specification's section on
+spares and the ECO was then reviewed as built, by a reviewer who had not
+written it and read only the requirements, the section and the interface
+manual, and who found M6 to M12. The runs named are those of
+runs/spare.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 28 29
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - M1
+     - high
+     - The routed top's ECO stage routes on M2 to M7 and reroutes every
+       net near a router marker. Release 1.1's ECO moved about 100
+       neighbour nets, and the trunk's M7 wiring moved with each layout, so
+       one moved wire or new V4 via would fail a held layer.
+     - The changed nets are routed in a session of their own from the DEF,
+       every other net held as special wiring and M4 the top layer, and
+       their wiring is spliced into the edited DEF. The start DEF is written
+       by the same stage as the edits.
+     - A trial on release 1.1's top (20 nets, every held layer unchanged),
+       the ECO's frozen check with M5 to M9 and V4 to V8 held, and the GDS
+       comparison of the base and the ECO (only V1 to M4 differ).
+   * - M2
+     - high
+     - Pins added to nets that reach M5 or above (the write strobe, the
+       status bits, the read data registers' D nets) would take the whole
+       net's wiring below M5 and change the held layers.
+     - Every tap and join is chosen on a net that the base routes wholly
+       in M1 to M4, checked on the base DEF; the planning step fails
+       otherwise. Taps are found by their values, not by register names,
+       since six register outputs and both D nets reach M5 to M7.
+     - The plan's report (no changed net above M4), the frozen check and
+       the GDS comparison.
+   * - M3
+     - medium
+     - A spare flop on a core leaf feeding the register port's early read
+       data registers would put about 125 ps between them and break the
+       100 ps skew limit once used.
+     - Spare flops of the register port groups hang from the ``feed``
+       leaves that clock the status registers, and the clock check takes
+       the new register pairs.
+     - The clock check on the ECO'd top with the change's register pairs
+       (``make write-dropped-checks``).
+   * - M4
+     - low
+     - ``dont_touch`` on a spare gate stops its rewiring and any repair
+       with spare buffers.
+     - ``dont_touch`` is cleared on each chosen spare and its group's tie
+       net alone, just before the edits; buffers for long nets and scan
+       links come from the spares by script. No hold repair was needed.
+     - The ECO's edit log, its frozen check (no cell added, removed or
+       moved) and its hold at FF.
+   * - M5
+     - low
+     - The scan rule fails the ECO's own functional flop, and renaming the
+       spare to help equivalence counts as a cell added and one removed.
+     - The spare list is the base's instance names, names are kept, and
+       the new register is stitched into the shortest top chain in metal.
+     - The floorplan and scan check with the used spares (every functional
+       flop on a chain, one from the spares), its bad cases
+       (``make spare-scan-check-bad``), the scan shift simulation of the
+       ECO'd top, and sign-off's equivalence check.
+   * - M6
+     - medium
+     - The ECO's sign-off fails slack (-3.9 ps at SS) and slew, while the
+       specification's open items said that nothing was open and
+       ``signoff/pending`` was empty.
+     - The misses stand in ``signoff/pending`` with their figures and cause
+       (sign-off's slack and slew, and the project's flat setup), and the
+       open items name them.
+     - The ECO's sign-off reads SIGNOFF OPEN on these rows alone.
+   * - M7
+     - medium
+     - In sign-off's extraction release 1.1 misses four rows of the
+       project's clock budget (cluster pins at 244.1 and 248.2 ps against
+       240 ps, the offset registers at 272.0 ps against 270 ps), which its
+       own check, read in the layout tool's extraction, passes.
+     - Releases 1.0 to 1.3 stay as recorded, and the record gives the miss
+       for each; the spare base and the ECO read every check in sign-off's
+       extraction, and the split star brings the pins within their rows.
+     - ``make clock-correlation`` and its variants, the clock check of
+       release 1.1 on sign-off's extraction, and ``make spare-checks``.
+   * - M8
+     - low
+     - The section's timing table gave -4.5 ps setup and +19.9 ps hold,
+       where sign-off reports -3.9 ps and +16.9 ps.
+     - The table names its source, the flow's final timing, and gives
+       sign-off's worst figures beside it.
+     - The sign-off logs' figures.
+   * - M9
+     - low
+     - The slew miss named two pins, where sign-off reports four, all on
+       ``model_format_q``'s output net.
+     - All four pins are listed.
+     - The electrical section of the ECO's sign-off.
+   * - M10
+     - low
+     - "No spare buffer within 55 um" was half the distance to the taps'
+       centre, not the buffer rule's half span (about 61 um on a net of at
+       least 122.6 um).
+     - The section gives the rule's figure and the nearest free buffer
+       (67.6 um).
+     - The plan's buffer rule in ``flow/spare/eco_plan.py``.
+   * - M11
+     - low
+     - The clock check's pairs left out the scan links into and out of the
+       new register (+41.0 and -41.5 ps at SS, both within the limit).
+     - The planning step adds both links to the pair list (45 pairs).
+     - ``make write-dropped-checks``.
+   * - M12
+     - low
+     - The section gave the chain before the change (1,380 flops) and named
+       neither the ECO's sign-off configuration nor its testbench patch.
+     - The section gives chain 19 after the change (1,381 flops, its
+       polarity at ``scan_out[19]`` inverted), the configuration with its
+       frozen table and goals, and both patches.
+     - The ECO's scan shift simulation and its sign-off.
+
+The review of the section as built worked these and found them to hold:
+the spare counts and areas at both levels, the spares that the change uses
+(37 in 16 groups), its 17 taps and two joins, the routed wire, a write to
+``NEXT_TAG`` in the cycle that ``IDLE`` rises (the drop term and the idle
+write read the same ``idle``, so the register loads or the bit sets, never
+both), the joins' AND with the inverse, equivalence as the proof behind the
+taps chosen by patterns, the balanced chains after the change, the unused
+spare flops off the chains, every input of a used spare driven, the masks
+(only V1 to M4 differ), the new register pairs within the skew limit,
+SLVT, utilization, IR drop and channels.
+
 Other checks
 ------------
 

@@ -17,7 +17,9 @@ Release 1.2 is the same function in a block of 334.206 x 217.620 um for a
 smaller slot. Its outline, pins, clock arrival, bumps and drops are in
 `Compact derivative`_, and all else here holds for it. Release 1.3 is the
 same function at 1.1 GHz in release 1.1's outline. Its port delays, clock
-arrival, power and views are in `1.1 GHz speed grade`_.
+arrival, power and views are in `1.1 GHz speed grade`_. Release 1.4 is the
+same function laid out again with spare cells, and its top after a
+metal-only ECO adds two ``STATUS`` bits (`Spare base and ECO, release 1.4`_).
 
 Outline and pins
 ----------------
@@ -506,6 +508,102 @@ the high side in the same way. Leakage at SS is 8.42 mW for the block,
 against 7.92 mW in release 1.1. The static drops, on release 1.1's bumps,
 are 0.59% (VDD) and 0.72% (VSS) in the cluster and 1.62% and 1.85% at the
 top, 2.21% and 2.57% for both levels.
+
+Spare base and ECO, release 1.4
+-------------------------------
+
+Release 1.4 is the block of release 1.1 laid out again at both levels with
+spare cells, and its top after one metal-only ECO. Its function apart from
+the two bits below, ports, protocols, outline, pins, port delays, corners,
+scan chains, bumps and grids are those of release 1.1, and everything above
+holds for it except the figures in this section. The spare cells are tied
+off, locked and off the scan chains, and the chip sees none of them.
+
+``STATUS`` bits 12 and 13 exist in release 1.4's top after the ECO alone.
+In the spare base and in every other release they read 0 and a write to
+them has no effect. The interface manual's "Register port" section gives
+their exact behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 12 58
+
+   * - bit
+     - name
+     - access
+     - for the chip's software
+   * - 12
+     - ``WRITE_DROPPED``
+     - W1C
+     - set when a write to ``BASE_SCORE`` or ``NEXT_TAG`` is dropped because
+       ``IDLE`` was 0, and cleared by writing ``STATUS`` with bit 12 at 1.
+       After such a write, a read of ``STATUS`` shows whether it took
+       effect, so the register need not be read back.
+   * - 13
+     - ``ERROR``
+     - RO
+     - 1 while any of bits 8 to 12 is 1, so one bit can be polled for every
+       error flag. It clears when the flags that set it are cleared.
+
+Software that must run on every release reads back ``BASE_SCORE`` or
+``NEXT_TAG`` after a write, as the interface manual describes, and tests
+bits 8 to 11 itself. ``core_rst_n`` clears both bits.
+
+The ECO puts the ``WRITE_DROPPED`` register on top chain 19, which grows
+from 1,380 to 1,381 flops and becomes inverting, so all four top chains
+hold 1,381 flops and invert. ``make write-dropped-scan-sim`` gives each
+chain's length and polarity.
+
+``make handoff`` writes the spare base's views into ``build/handoff/spare``
+and those of its top after the ECO into
+``build/handoff/spare_write_dropped``, each with the spare cluster, with the
+same names and contents as release 1.1's. Use the latter for a chip that
+needs bits 12 and 13. The figures below are from the project's clock check
+of the spare base (``make spare-checks``), which reads sign-off's
+extraction where the other releases' read the layout tool's
+(runs/spare.rst). The ECO rewires M1 to M4 alone and leaves the clock tree
+as it is.
+
+.. list-table:: Clock arrival from the ``core_clk`` pin, release 1.4 (clock check)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - cluster clock pins
+     - 207.9 to 224.4 ps
+     - 169.4 to 184.6 ps
+     - 147.2 to 161.2 ps
+   * - register port output registers, clocked apart
+     - 228.6 to 268.4 ps
+     - 183.9 to 216.1 ps
+     - 158.8 to 186.6 ps
+   * - other port registers
+     - 249.6 to 350.4 ps
+     - 197.7 to 269.0 ps
+     - 168.4 to 227.3 ps
+   * - register port, clock pin to output pin
+     - 147.7 ps
+     - 105.0 ps
+     - 80.6 ps
+   * - latest clock pin of the block
+     - 381.1 ps
+     - 302.0 ps
+     - 258.5 ps
+   * - flat skew, setup and hold
+     - 96.1 ps, 81.6 ps
+     - 69.0 ps, 57.1 ps
+     - 54.6 ps, 47.3 ps
+
+At SS the worst output from the edge is ``reg_rdata[27]``, with 4.0 ps to
+spare in the spare base's sign-off and in that of the top after the ECO.
+The static drops at the top are 0.87% (VDD) and 0.70% (VSS) in both
+sign-off runs, and the cluster's are 0.54% and 0.63%. The top after the ECO
+does not pass its sign-off: one path into ``STATUS`` bit 13 misses setup at
+SS by 3.9 ps and its tap wire misses the slew limit, as
+``signoff/pending`` records, so a chip that reads bit 13 at SS has no margin
+on it.
 
 Limitations
 -----------

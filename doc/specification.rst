@@ -2043,14 +2043,259 @@ configuration holds its own port entries (S3), as shares of the period in
 ``func`` and in ns for ``shift``. The throughput (S4) is 1.75 G
 document-trees/s, from the 80 documents in flight.
 
+Spare cells and a metal-only ECO (release 1.4)
+----------------------------------------------
+
+Release 1.4 holds the function of release 1.1 (the locked ``rtl/`` with
+``eco/score_counters/rtl.patch``) at 1.0 GHz in the release outline, under
+the release limits and its one revised cluster constraint set. Both levels
+are laid out afresh with spare cells (``flow/cluster/spare.tcl`` and
+``flow/top/spare.tcl``), and ``make spare-TARGET`` makes any target in
+``build/score_cluster_spare`` and ``build/tree_scorer_spare``. A metal-only
+ECO on the routed top (``make write-dropped``) then adds ``STATUS`` bits 12
+(``WRITE_DROPPED``) and 13 (``ERROR``) of ``eco/write_dropped/rtl.patch``,
+applied after ``eco/score_counters/``, as the interface manual's "Register
+port" section defines them. The ECO misses setup and max slew at SS and is
+not signed off.
+
+Spare groups
+~~~~~~~~~~~~
+
+A group is one row segment of twelve cells, 5.292 um wide and 1.43 um2: a
+``TIELOx1``, two ``NAND2x1``, two ``NOR2x1``, two ``INVx1``, an ``AOI22x1``,
+an ``OAI22x1``, an ``XNOR2x1``, a ``BUFx4f`` and the release's scan flop
+``SDFHx1``. The gates are x1 because the flow bars the xp sizes, and take
+the flavour of most logic cells within 10 um (LVT in 1 of the 40 top
+groups). The cluster has 23 spread groups and the top 26, with 8 more at
+the register port (``u_register_port.*``, ``u_register_slice.*``), 3 at the
+score collector and 3 at the tree sequencer. These come to about 2% of the
+routed logic cells of release 1.1 (13,704 and 23,939).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - final layout
+     - spares against all standard cells but taps and fill, by count and area
+   * - cluster, 23 groups
+     - 276 of 14,173 (1.95%), 32.86 of 2,051.2 um2 (1.60%)
+   * - top, 40 groups
+     - 480 of 25,601 (1.87%), 57.15 of 3,941.8 um2 (1.45%)
+
+Groups are placed after global placement and scan stitching. Spread groups
+go to a grid of 5 x 5 bins in the cluster and 6 x 6 at the top by logic cell
+area (largest remainder), at each bin's logic centroid, and a region's
+groups to the k-means centres of its cells. Each takes the nearest free row
+segment clear of macros and their halos, fixed cells, the port regions and
+the placement blockages, soft ones included, which keep the clock trunk's
+channels clear.
+
+Spares are LOCKED (FIXED in the DEF) and listed in ``spares.txt``. Inputs
+other than the flop's clock are tied low, outputs are open, and no spare is
+on a scan chain. The gates and each group's tie net carry dont_touch,
+because without it repair gave the flop's inputs tie cells of their own.
+The flops carry none, since the clock tree builder stops at such a flop,
+and those at the register port hang from the ``feed`` clock leaves with the
+status registers (``spare_feed_pattern``).
+
+Extraction and hold
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off extracts the routed DEF with the installed OpenROAD and the
+platform's cut resistances, as ``flow/common/extract.tcl`` does. That
+extractor gives the 0.16 um (5x) M6 and M7 wires of the clock trunk and star
+a plain wire's resistance, where the layout tool's own credits their width.
+On release 1.3's star net (``clock_cluster_tap``) it gives 5,311 ohm and
+61.5 fF against 1,614 ohm and 94.5 fF, and elsewhere about 14% less
+capacitance (median ratio 0.864). With these parasitics the layout tool
+times release 1.3's SE cluster pin 43.9 ps later at FF (168.1 ps). ``make
+clock-correlation`` gives for each release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - release
+     - cluster pins later in sign-off's extraction, SS and FF
+     - worst hold into a cluster at FF, layout tool's and sign-off's
+   * - 1.0
+     - 22.1 to 34.1 ps, 36.9 to 46.8 ps
+     - +39.1, +21.0 ps (NE, ``fw_data[23]``)
+   * - 1.1
+     - 22.3 to 34.3 ps, 37.1 to 46.9 ps
+     - +39.1, +20.9 ps (NE, ``fw_data[23]``)
+   * - 1.2
+     - 12.8 to 17.5 ps, 26.1 to 30.5 ps
+     - +35.9 ps (SE), +17.8 ps (SW)
+   * - 1.3
+     - 33.9 to 43.5 ps, 43.9 to 53.0 ps
+     - +27.9, +2.1 ps (SE, ``scan_in[3]``)
+
+The west clusters move the most. In sign-off's extraction release 1.1 fails
+four rows of the clock budget at SS, the SW and NW cluster pins (244.1 and
+248.2 ps against 240 ps) and both rows of the register port's output
+registers (272.0 ps against 270 ps). Releases 1.0 to 1.3 stay as they are.
+The spare top is repaired at SS and FF with 20 ps setup and hold margins
+against sign-off's extraction of the routed DEF (``ROUTED_SPEF``), its final
+timing and checks read that of the final DEF, and its star has a tap for
+each column of clusters (``cluster_taps`` 2).
+
+The ECO
+~~~~~~~
+
+The change (``flow/spare/write_dropped.v``) adds, removes, moves and resizes
+no cell, and rewires M1 to M4 and their cuts alone, as the sign-off
+configuration freezes M5 and V4 and up. The nets that it reads (taps) and
+those where it enters the next state of ``u_register_slice.rdata_q[12]`` and
+``rdata_q[13]`` (joins) are found by their values, since the read
+multiplexer's nets near the read data registers run above M4. The taps stage
+simulates 16,384 patterns, biased toward the decoded addresses, through the
+base netlist from the cells' Liberty functions. A net in M1 to M4 that
+equals a tap's function of base registers
+(``flow/spare/write_dropped_taps.txt``) or its inverse can serve, and a
+status tap need equal its register only while ``STATUS`` is read. The
+cheapest serves, at its latest arrival in the base at SS
+(``flow/spare/arrivals.tcl``) plus 2 ps for each um from the median centre
+of all candidates, plus 150 ps on a register's output, where a new load
+slows every path of the register. A join is a single-load net of the
+next-state cone in M1 to M4 where an OR with the term, or an AND with its
+inverse, gives the patched next state and disturbs no other register, port
+or macro. The joins are ``_07049_`` (pin B of ``_18531_``, ``NOR2x1``) and
+``_07051_`` (pin A1 of ``_18535_``, ``AO32x1``), both up to M3 and both
+ANDed with the inverse. Equivalence checking at sign-off, not the patterns,
+proves the result.
+
+Synthesis maps the change onto the spare kinds. The new register, the
+``WRITE_DROPPED`` flag, is the register port's free spare flop nearest the
+mean place of the taps and joins. Gates nearest the outputs choose first,
+each taking the nearest free spare of its kind to the mean of the joins that
+it reaches. Each spare already used in a group adds 5 um to that group's
+distance, because the router leaves M2 end-of-line markers where the
+change's nets crowd one group's pins. A net spanning more than 30 um takes
+the nearest free spare buffer if one stands within 15 um of its driver, or
+within half the span on a register's output. The flag enters the shortest
+top chain ahead of its nearest member. Each of its scan links passes through
+the free spare buffer nearest the link's driver, and through a second one
+halfway along a link over 100 um. Its scan enable comes from the nearest
+scan flop whose enable net is routed in M1 to M4. The changed nets are
+routed in M2 to M4 with the other nets held as special wiring, since the
+router moves any regular wire in its way, and the detailed route is repeated
+up to twice from its own wires while markers remain. A marker left after
+that stops the flow, and the routed nets are spliced into the edited DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - plan and route
+     - figure
+   * - spares used
+     - 37 in 16 groups: the flag ``spare_register_port_28_flop0``, 28 gates
+       (8 ``NAND2x1``, 10 ``NOR2x1``, 9 ``INVx1``, 1 ``AOI22x1``) and 8
+       ``BUFx4f`` (4 on long nets, 4 on the scan links)
+   * - taps, joins, new and changed nets
+     - 17, 2, 37 and 74, none with base wiring above M4
+   * - scan chain
+     - ``scan_in[19]``, 176.8 um to the next member, with 1,381 flops like
+       the other three and inverted at ``scan_out[19]`` by one more
+       ``SDFHx1`` QN stage
+   * - routed wire
+     - 2,470 um (M2 75, M3 1,676, M4 718 um), no marker
+   * - GDS layers changed
+     - V1, M2, V2, M3, V3 and M4
+
+The ECO's sign-off configuration is
+``signoff/tree_scorer_write_dropped.toml``. It takes the release's locked
+limits, and its ``[frozen]`` table compares the result with the base's
+routed DEF as the ECO stage wrote it, keeping ``base_layers``, ``ports``,
+``pins``, ``pin_order`` and ``outline`` and holding the layers M5 to M9 and
+V4 to V8. Its goals allow no cell to be added, removed or moved and at most
+120 nets to be routed again, and sign-off measured 74. The register port's
+change is ``eco/write_dropped/rtl.patch``, and
+``eco/write_dropped/tb.patch`` adds the testbench's checks of both bits,
+run as ``+test=write_dropped``.
+
+The table gives the flow's final timing of both tops, which is the layout
+tool's timer on sign-off's extraction. The clock check also holds the
+change's 45 new register pairs (``pairs.txt``) to the skew limit, the scan
+links into and out of the new register among them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - top and mode
+     - worst setup at SS, TT, FF
+     - worst hold at SS, TT, FF
+   * - base, ``func``
+     - +4.1 (``reg_rdata[27]``), +99.0, +152.9 ps
+     - +51.6, +33.4, +19.9 ps
+   * - ECO, ``func``
+     - -4.5 (``model_format_q`` to ``rdata_q[13]``), +99.0, +152.9 ps
+     - +51.6, +33.4, +19.9 ps
+   * - both, ``shift``
+     - +704.2 ps at SS, +856.8 ps at FF
+     - +51.6 ps at SS, +19.9 ps at FF
+
+Sign-off's own timer gives the ECO top a worst setup of -3.9 ps at SS on
+the same path, and a worst hold at FF of +16.9 ps on the ECO top and
++16.7 ps on the base top.
+
+The base has no slew, capacitance or fanout violation. After the ECO, four
+pins on ``_05401_``, the output net of ``model_format_q``, exceed the 320 ps
+max slew limit at SS in both modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - pin
+     - slew at SS
+   * - ``spare_collector_34_nand21/A``
+     - 420.3 ps
+   * - ``load_slew4536/A``
+     - 389.3 ps
+   * - ``rebuffer3664/A``
+     - 389.3 ps
+   * - ``model_format_q/QN``
+     - 389.2 ps
+
+Of the 20 worst setup endpoints of ``func`` at SS, only
+``rdata_q[13]`` is reached through the change, and the 20th has +20.5 ps.
+
+The ECO is therefore not signed off. All three misses come from the
+``model_format`` tap. The status registers stand in the channels between
+the store memories, whose rows (3.35 and 3.67 um) are too short for a
+group, and ``model_format_q`` is about 110 um from the centre of the taps
+at the read multiplexer. Its QN drives 23.9 fF in 191.1 ps at SS, out to
+the spare ``NAND2x1`` of ``spare_collector_34`` 123 um to the south. The
+tap net spans at least 122.6 um, so a spare buffer within half that (about
+61 um) of the register would be taken. The nearest free one,
+``spare_collector_36_buf0``, is 67.6 um away, and ``spare_logic_12_buf0``
+(66.7 um) is used by the change. A read multiplexer net that carries the
+bit on a ``STATUS`` read arrives later still (844.5 ps at SS on the last
+stage of bit 10, against 395.2 ps at the register's output). The next spare
+base needs spare buffers beside the status registers, in groups short
+enough for the channel rows. A trial layout with four such groups missed
+sign-off's port skew limit by 1.9 ps and was not released.
+
 Open items
 ----------
 
-No item is open. ``signoff/pending`` is empty, and the release run of
-release 1.3 passes the whole sign-off on the cluster, the top of release
-1.0, the top after the ECO, the compact cluster and top, and the speed
-grade's cluster and top, with every project check on the four tops
-(runs/release.rst). The measured figures of this specification are those
-of release 1.0 outside the "Compact derivative" and "1.1 GHz speed grade"
-sections, which give their own; the ECO moves the clock figures by 2 ps at
-most, and its own figures are in runs/eco_score_counters.rst.
+Release 1.4's top after the ECO is open. Its three rows stand in
+``signoff/pending``: sign-off's setup of -3.9 ps at SS from
+``model_format_q`` to ``rdata_q[13]``, its max slew at SS on four pins of
+one net, and the project's flat setup of -4.5 ps.
+
+The release run of release 1.3 passes the whole sign-off on the cluster,
+the top of release 1.0, the top after release 1.1's ECO, the compact
+cluster and top, and the speed grade's cluster and top, with every project
+check on the four tops (runs/release.rst). Releases 1.0 to 1.3 read their
+own clock checks in the layout tool's extraction, in which they pass. In
+sign-off's extraction release 1.1 misses four rows of the project's clock
+budget, and the released layouts stay as recorded. The measured figures of
+this specification are those of release 1.0 outside the "Compact
+derivative", "1.1 GHz speed grade" and "Spare cells and a metal-only ECO
+(release 1.4)" sections, which give their own; release 1.1's ECO moves the
+clock figures by 2 ps at most, and its own figures are in
+runs/eco_score_counters.rst.

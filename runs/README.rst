@@ -352,6 +352,123 @@ standard-cell area of the level's own logic.
      - none
      - 0
      - 3,679.9
+   * - spare, cluster
+     - spare cluster
+     - sign-off
+     - +59.7
+     - 0
+     - +11.7 (FF)
+     - none
+     - 0
+     - 2,051.2
+   * - spare, top, register port groups on slices
+     - spare top
+     - sign-off
+     - +1.3
+     - 0
+     - +20.0 (FF)
+     - none
+     - 0
+     -
+   * - spare, top, register port groups at k-means centres
+     - spare top
+     - sign-off but levels (cluster GDS streamed again)
+     - +4.0
+     - 0
+     - +16.7 (FF)
+     - none
+     - 0
+     - 3,941.8
+   * - spare, top, two-row groups and two status groups
+     - spare top
+     - final, dropped
+     - -3.2
+     -
+     -
+     -
+     -
+     -
+   * - spare, top, buffer and inverter beside each status register
+     - spare top
+     - final; clock budget row 152.5 ps, port skew over by 1.9 ps
+     - +0.1
+     - 0
+     - +19.5 (FF)
+     - none
+     - 0
+     -
+   * - write_dropped, first base, taps on register outputs, joins at D
+     - top ECO
+     - final timing, routed to M7
+     - -212.4
+     -
+     -
+     -
+     -
+     -
+   * - write_dropped, first base, taps by value, join on M5
+     - top ECO
+     - final timing, routed to M5
+     - -626.8
+     -
+     -
+     -
+     -
+     -
+   * - write_dropped, second base, taps by value
+     - top ECO
+     - final timing
+     - -488.3
+     -
+     -
+     -
+     -
+     -
+   * - write_dropped, second base, taps ranked by arrival
+     - top ECO
+     - final timing
+     - -269.4
+     -
+     -
+     -
+     -
+     -
+   * - write_dropped, second base, gates placed by the joins they reach
+     - top ECO
+     - final timing
+     - -31.8
+     -
+     -
+     -
+     -
+     -
+   * - write_dropped, second base, register outputs ranked 150 ps later, M1 to M4
+     - top ECO
+     - sign-off but slew, 570.4 ps at the new register's SI
+     - +4.1
+     - 0
+     - +19.9 (FF)
+     - none
+     - 0
+     -
+   * - write_dropped, fourth base, scan links relayed, status buffers
+     - top ECO
+     - final timing, no slew over
+     - +0.1
+     - 0
+     - +19.5 (FF)
+     - none
+     - 0
+     -
+   * - write_dropped, second base again, kept
+     - top ECO
+     - sign-off but slack, slew and levels; open in signoff/pending
+     - -3.9
+     - -3.9
+     - +16.9 (FF)
+     - none
+     - 0
+     - 3,941.8
 
 Records:
 
@@ -386,6 +503,8 @@ Records:
      - release 1.2, the compact derivative: the trials and runs that set its floorplan, clock and bumps, its figures against release 1.1, and the per-port flat timing with the unchanged cluster set
    * - ``speed.rst``, ``speed_flat_ports.csv``, ``cluster_route_speed.png``, ``top_route_speed.png``
      - release 1.3, the 1.1 GHz speed grade: release 1.1 timed at 909 ps by class, the runs that set its clock trees and leads, its figures against release 1.1, and the per-port flat timing with the scaled cluster set
+   * - ``spare.rst``, ``cluster_route_spare.png``, ``top_route_spare.png``, ``write_dropped_area.png``
+     - release 1.4: the two extractions at the cluster clock pins in releases 1.0 to 1.3, the spare base against release 1.1, the runs that set the base, the metal-only ECO's attempts, spares, masks, new paths and frozen figures
    * - ``scan_and_reset_sim.rst``
      - the scan shift through every chain of both levels, and the four-state reset simulation
    * - ``verification.rst``

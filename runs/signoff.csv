@@ -25,6 +25,19 @@ score_cluster_compact,setup_slack_ns,0.086258
 score_cluster_compact,synth_cells,10583
 score_cluster_compact,timed_endpoints,12276
 score_cluster_compact,wire_length_um,133755
+score_cluster_spare,bench_tree_cycles,50.32
+score_cluster_spare,cell_area_um2,2051.23
+score_cluster_spare,core_area_um2,10064.2
+score_cluster_spare,die_area_um2,10506.8
+score_cluster_spare,excepted_endpoints,0
+score_cluster_spare,exceptions,2
+score_cluster_spare,hold_slack_ns,0.011738
+score_cluster_spare,period_ns,1
+score_cluster_spare,power_mw,110.389
+score_cluster_spare,setup_slack_ns,0.059707
+score_cluster_spare,synth_cells,10583
+score_cluster_spare,timed_endpoints,12276
+score_cluster_spare,wire_length_um,147837
 score_cluster_speed,bench_tree_cycles,50.32
 score_cluster_speed,cell_area_um2,1961.58
 score_cluster_speed,core_area_um2,10064.2
@@ -80,6 +93,20 @@ tree_scorer_score_counters,setup_slack_ns,0.006836
 tree_scorer_score_counters,synth_cells,16716
 tree_scorer_score_counters,timed_endpoints,24580
 tree_scorer_score_counters,wire_length_um,350570
+tree_scorer_spare,bench_tree_cycles,50.32
+tree_scorer_spare,cell_area_um2,3941.85
+tree_scorer_spare,core_area_um2,55566.3
+tree_scorer_spare,die_area_um2,82774.9
+tree_scorer_spare,excepted_endpoints,48
+tree_scorer_spare,exceptions,6
+tree_scorer_spare,hold_slack_ns,0.016742
+tree_scorer_spare,max_delays_ns,1
+tree_scorer_spare,period_ns,1
+tree_scorer_spare,power_mw,483.34
+tree_scorer_spare,setup_slack_ns,0.003998
+tree_scorer_spare,synth_cells,16751
+tree_scorer_spare,timed_endpoints,24580
+tree_scorer_spare,wire_length_um,346722
 tree_scorer_speed,bench_tree_cycles,50.32
 tree_scorer_speed,cell_area_um2,3679.93
 tree_scorer_speed,core_area_um2,55566.3
@@ -94,3 +121,17 @@ tree_scorer_speed,setup_slack_ns,0.022548
 tree_scorer_speed,synth_cells,16808
 tree_scorer_speed,timed_endpoints,24580
 tree_scorer_speed,wire_length_um,347794
+tree_scorer_write_dropped,bench_tree_cycles,50.32
+tree_scorer_write_dropped,cell_area_um2,3941.85
+tree_scorer_write_dropped,core_area_um2,55566.3
+tree_scorer_write_dropped,die_area_um2,82774.9
+tree_scorer_write_dropped,excepted_endpoints,48
+tree_scorer_write_dropped,exceptions,6
+tree_scorer_write_dropped,hold_slack_ns,0.016932
+tree_scorer_write_dropped,max_delays_ns,1
+tree_scorer_write_dropped,period_ns,1
+tree_scorer_write_dropped,power_mw,483.346
+tree_scorer_write_dropped,setup_slack_ns,-0.003888
+tree_scorer_write_dropped,synth_cells,16740
+tree_scorer_write_dropped,timed_endpoints,24584
+tree_scorer_write_dropped,wire_length_um,349028

@@ -1,0 +1,554 @@
+Spare cells and a metal-only ECO
+================================
+
+Release 1.4 lays out the function of release 1.1 again at both levels with
+spare cells (``make spare-TARGET``, ``VARIANT=spare``, in
+``build/score_cluster_spare`` and ``build/tree_scorer_spare``) and adds
+``STATUS`` bits 12 (``WRITE_DROPPED``) and 13 (``ERROR``) to the routed top
+as a metal-only ECO (``make write-dropped``, in
+``build/tree_scorer_write_dropped``). The plan is the specification's
+"Spare cells and a metal-only ECO (release 1.4)" section. Before the base
+was laid out, sign-off's hold on release 1.3's top was traced to the two
+extractors, so the spare top is repaired and timed in sign-off's
+extraction. The cluster passed sign-off at its first layout. The top was
+laid out four times, and the released base is the second layout, made again.
+The ECO was tried four times on the first base and one change at a time on
+the second and fourth. On the released base it misses setup at SS by
+3.9 ps in sign-off and max slew at SS on one tap wire, both open in
+``signoff/pending``.
+
+.. image:: cluster_route_spare.png
+   :width: 320
+
+.. image:: top_route_spare.png
+   :width: 420
+
+The cluster picture is the final cluster, and the top picture the second
+top layout, which is the released base.
+
+Hold correlation
+----------------
+
+Sign-off timed release 1.3's star to the SE cluster's clock pin at 168.1 ps
+at FF, and the layout tool 124.2 ps, 43.9 ps apart. Both read the same
+database and libraries, and only the parasitics differ: with sign-off's
+SPEF the layout tool reads 168.1 ps and +3.8 ps of hold (sign-off +3.9 ps).
+``flow/common/extract.tcl`` runs the installed OpenROAD extractor on the
+routed DEF with the platform's cut resistances, as sign-off does, and gave
+sign-off's SPEF byte for byte apart from the header on release 1.3's
+``final.def``.
+
+The cause is the clock trunk's non-default wires, 0.16 um (5x) on M6 and
+M7. The layout tool's extractor credits their width, and sign-off's gives
+them a plain wire's resistance. On the star net ``clock_cluster_tap`` the
+segment resistances add to 5,311 ohm in sign-off's extraction against
+1,614 ohm, and the capacitance is 61.5 fF against 94.5 fF. On other nets the
+layout tool's capacitance is the higher, by a median ratio of 1.157. With
+the cut resistances set to 0 instead of the platform's, the layout tool
+reads the SE pin at 134.9 ps instead of 124.2 ps and sign-off's extraction
+157.0 ps instead of 168.1 ps, so the extractors and not the cuts account for
+the 43.9 ps.
+
+``make clock-correlation`` (``CORRELATION_TOP`` for another top) times the
+four cluster pins and the worst hold into each cluster with both
+extractions. From ``build/correlation/*/{layout,shared}_{SS,FF}.txt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 16 16 26
+
+   * - release, build folder
+     - cluster pins at FF, layout tool's and sign-off's extraction
+     - later in sign-off's, SS
+     - later in sign-off's, FF
+     - worst hold into a cluster at FF, layout tool's and sign-off's
+   * - 1.0, ``tree_scorer``
+     - 132.8 to 137.5 ps, 169.7 to 184.3 ps
+     - 22.1 to 34.1 ps
+     - 36.9 to 46.8 ps
+     - +39.1, +21.0 ps (NE ``fw_data[23]``)
+   * - 1.1, ``tree_scorer_score_counters``
+     - 132.9 to 137.6 ps, 170.0 to 184.5 ps
+     - 22.3 to 34.3 ps
+     - 37.1 to 46.9 ps
+     - +39.1, +20.9 ps (NE ``fw_data[23]``)
+   * - 1.2, ``tree_scorer_compact``
+     - 117.1 to 119.6 ps, 143.4 to 150.0 ps
+     - 12.8 to 17.5 ps
+     - 26.1 to 30.5 ps
+     - +35.9 ps (SE ``scan_in[1]``), +17.8 ps (SW ``scan_in[0]``)
+   * - 1.3, ``tree_scorer_speed``
+     - 123.6 to 130.2 ps, 168.1 to 182.2 ps
+     - 33.9 to 43.5 ps
+     - 43.9 to 53.0 ps
+     - +27.9, +2.1 ps (SE ``scan_in[3]``)
+
+The west clusters move the most in every release. The correlation script
+reads +2.1 ps on release 1.3's worst path where sign-off reads +3.9 ps.
+Release 1.1's clock check in sign-off's extraction
+(``build/checks/shared_trial/clock_run.log``) fails four rows of the clock
+budget at SS and passes the rest::
+
+    FAIL SS u_cluster_sw clock pin: 244.1 ps (at most 240)
+    FAIL SS u_cluster_nw clock pin: 248.2 ps (at most 240)
+    FAIL SS offset registers: latest 272.0 ps at u_register_slice.rdata_q[31]$_DFF_P_/CLK, earliest 232.9 ps, 34 registers (at most 270)
+    FAIL SS register port latest register clock: 272.0 ps behind reg_rdata[31], 33 ports (at most 270)
+    PASS SS register port clock to pin: 141.3 ps at reg_ack (at most 150)
+    PASS SS setup skew: 87.5 ps, source 347.1, target 232.9 (at most 100)
+    PASS SS insertion: latest 408.9 ps at u_cluster_nw/g_lane[2].u_lane.u_memory.u_macro/rclk, earliest 232.9 ps, 15839 clock pins (at most 595)
+    48 passed, 4 failed
+
+The fix applies to the spare variant alone, and releases 1.0 to 1.3 are
+unchanged. The spare top's routed ECO stage repairs setup and hold at SS and
+FF with 20 ps margins against sign-off's extraction of the routed DEF
+(``route_shared.spef``), and its final timing and the project's checks read
+sign-off's extraction of the final DEF. The star to the clusters has a tap
+for each column (``cluster_taps`` 2), a west and an east.
+
+Spare base against release 1.1
+------------------------------
+
+Release 1.1's figures are those of runs/speed.rst and the README, from the
+release run, and read the layout tool's extraction. The spare base's come
+from its sign-off runs (``signoff run signoff/score_cluster_spare.toml`` and
+``signoff/tree_scorer_spare.toml``, ``build/signoff/*/report.json``), the
+floorplan check (``make spare-floorplan-check-spares``) and the project's
+checks (``make spare-checks``), which read sign-off's extraction.
+
+Cluster:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - cluster
+     - release 1.1
+     - spare base
+   * - die, start and routed utilization
+     - 93.744 x 112.080 um, 52.8%, 58.2%
+     - the same, 52.8%, 58.7%
+   * - cells, synthesized and routed; cell area
+     - 10,583; 13,704; 1,999.8 um2
+     - 10,583; 14,173; 2,051.2 um2
+   * - spare cells
+     - none
+     - 276 in 23 groups, 32.86 um2, none on a chain
+   * - setup at SS, hold at FF
+     - +63.1 ps, +13.8 ps
+     - +59.7 ps, +11.7 ps
+   * - own tree, clock pin to flops and memories, SS
+     - 163.9 to 165.5 ps
+     - 155.9 to 157.5 ps
+   * - clock slew at TT, worst pin
+     - 31.8 ps
+     - 28.0 ps
+   * - IR drop, VDD and VSS
+     - 0.54%, 0.63%
+     - 0.54%, 0.63%
+   * - power at TT, workload
+     - 110.2 mW
+     - 110.4 mW
+   * - wirelength
+     - 145,964 um
+     - 147,837 um
+   * - DRC and router markers
+     - none
+     - none
+
+Top, with the flat figures over both levels in the four contexts. The
+checks are ``build/checks_spare/final`` (``make spare-checks`` of 22:08 on
+the second layout, whose netlist the layout made again matches in size and
+whose sign-off figures it repeats to the last digit):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - top
+     - release 1.1
+     - spare base
+   * - top cells, synthesized; routed; cell area
+     - 16,716; 23,939; 3,812.2 um2
+     - 16,751; 25,601; 3,941.8 um2
+   * - spare cells
+     - none
+     - 480 in 40 groups, 57.15 um2
+   * - utilization of the rows
+     - 26.2%
+     - 27.0%
+   * - setup at SS, outputs from the port edge
+     - +6.8 ps (``reg_ack``)
+     - +4.0 ps (``reg_rdata[27]``)
+   * - hold at FF
+     - +8.6 ps
+     - +16.7 ps (``s_feat_tdata[2]``)
+   * - flat setup at SS, flat hold at FF, both modes
+     - +14.5 ps, +6.0 ps
+     - +4.1 ps, +14.8 ps
+   * - worst cluster port, setup and hold, four contexts
+     - +264.6 ps, +36.4 ps
+     - +272.0 ps (NW), +39.8 ps (NE)
+   * - latest clock pin at SS (insertion)
+     - 387.2 ps
+     - 381.1 ps
+   * - cluster clock pins at SS
+     - 216.8 to 222.8 ps
+     - 207.9 to 224.4 ps
+   * - skew at SS, with and without the registers clocked apart
+     - 88.8 ps, 84.0 ps
+     - 96.1 ps, 96.1 ps
+   * - register port, latest register clock and clock pin to output pin, SS
+     - 262.1 ps, 143.7 ps
+     - 268.4 ps, 147.7 ps
+   * - port skew at SS in sign-off
+     -
+     - 48.7 ps (limit 50 ps)
+   * - clock slew at TT, worst pin
+     - 55.6 ps
+     - 33.3 ps
+   * - IR drop, VDD and VSS
+     - 1.47%, 1.68%
+     - 0.87%, 0.70%
+   * - power at TT, workload
+     - 482.4 mW (block)
+     - 41.8 mW, see below
+   * - wirelength
+     - 350,570 um
+     - 346,722 um
+   * - DRC and router markers
+     - none
+     - none
+
+The spare base's setup on the register port's outputs is 4.0 ps, the
+least of any release at 1.0 GHz. Sign-off's power of 41.8 mW on this run
+leaves the clusters out, where the record of the same layout at 22:16
+(``runs/signoff.csv`` before this run) read 483.3 mW, and sign-off's notes
+say that the cluster's power is only what its Liberty view states. The
+cluster's views were written again at 22:41, so the figure was not
+checked further.
+
+Runs that decided the base
+--------------------------
+
+Cluster. The first layout passed sign-off on its own. The spare gates and
+each group's tie net carry dont_touch, because without it repair gave every
+spare flop input its own tie cell (92 ties instead of 23 in the cluster).
+
+Top, first layout. The register port's six groups stood on slices along
+the long side of its region, three of them in the spine and one in the
+south trunk channel. The base met sign-off on both levels (setup +1.3 ps on
+``reg_rdata[27]``, hold +20.0 ps), but every ECO on it left the spare gates
+far from the read decodes or on long wires (the attempts below).
+
+Top, second layout. The register port's groups are placed at the k-means
+centres of the region's cells (8 groups, with 26 spread). Setup was +4.1 ps
+on ``reg_rdata[27]`` and hold +19.9 ps at FF. The ECO on this base met
+every path, but sign-off failed its max slew (see below), because no spare
+buffer stood within 55 um of the status registers, which sit in the
+channels between the store memories.
+
+Top, third layout. Two-row groups and two status groups in the channels
+gave setup -3.2 ps, lost the tap for ``word == 5``, and the status groups
+landed 28 um and 70 um from their registers. It was dropped.
+
+Top, fourth layout. The second layout's groups, and for each of the four
+status registers a group of a ``TIELOx1``, a ``BUFx4f`` and an ``INVx1``,
+44 groups and 492 cells in all. The status groups took the nearest free row
+segments, 0.6 to 54 um from their registers. Setup was +0.1 ps on
+``reg_rdata[27]`` and hold +19.5 ps at FF, and the ECO on it met every path
+(+24.4 ps on the worst new one) and slew. Its clock check failed the
+register port's clock-to-pin row at SS (152.5 ps at ``reg_rdata[27]``
+against 150 ps), and sign-off's port skew missed its limit by 1.9 ps. It
+was dropped, and the second layout was made again as the released base
+(``build/tree_scorer_spare``, 23:04): setup +4.1 ps and hold +19.9 ps in
+the final timing, 480 spares in 40 groups.
+
+The ECO
+-------
+
+Gates are spare gates chosen for the change that synthesis maps onto the
+spare kinds. Setup is the worst at SS in the layout tool's final timing
+after the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - attempt
+     - what changed
+     - result and why it was dropped
+   * - first base, 1
+     - taps on the registers' own outputs, the change joined at the read
+       data registers' D pins, gates at the taps' centre, 55 gates
+     - -212.4 ps (``read_word_q[6]`` to ``rdata_q[13]``); x1 gates on wires
+       of about 100 um and loaded flop outputs (QN 218 ps, slew 333 ps), and
+       8 of 41 taps on nets above M4, so routed up to M7
+   * - first base, 2
+     - each gate at the mean of its nets' ends
+     - -523.5 ps; gates spread over a dozen groups
+   * - first base, 3
+     - gates driving the D pins beside the registers
+     - -215.7 ps
+   * - first base, 4
+     - taps found by value over random patterns, joins inside the
+       next-state cone, 26 gates
+     - -626.8 ps; bit 13's cone had no single-load net in M1 to M4, so the
+       join took an M5 net and the change was routed to M5, and the spares
+       stood far from the decodes
+   * - second base, 1
+     - taps by value
+     - -488.3 ps; ``model_format_q``'s own output carried 42.9 fF to a far
+       buffer
+   * - second base, 2
+     - long nets buffered from spare buffers
+     - -415.9 and -463.4 ps
+   * - second base, 3
+     - status taps with a care set (equal to the bit whenever ``STATUS`` is
+       read)
+     - -446.1 ps; the multiplexer's nets arrive at about 900 ps
+   * - second base, 4
+     - taps ranked by the base's arrival plus 2 ps/um
+     - -269.4 ps
+   * - second base, 5
+     - gates placed by the joins of the outputs they reach
+     - -31.8 ps; the ``rst_n`` tap on its QN, and the flag's QN carried
+       43 fF through the scan link
+   * - second base, 6
+     - the scan link through a spare buffer
+     - -10.8 ps
+   * - second base, 7
+     - gates nearest the outputs choose first
+     - -34.9 ps; the load on ``rst_n``'s QN broke ``rst_n`` to ``valid_q``
+   * - second base, 8
+     - register outputs cost 150 ps more in the ranking, changed nets routed
+       up to M4
+     - +4.1 ps (the base's own ``reg_rdata[27]``), new paths +9.9 to
+       +17.4 ps; sign-off failed max slew at SS on 9 pins, the new
+       register's SI at 570.4 ps (limit 320 ps) and ``model_format_q``'s QN
+       tap at 372 ps
+   * - fourth base
+     - scan links relayed by a second spare buffer past 100 um, the scan
+       enable from the nearest flop, a spare already used in a group costs
+       5 um more, a buffer and an inverter beside each status register
+     - +0.1 ps (the base's own ``reg_rdata[27]``), new paths +24.4 ps and
+       more, no slew over the limit; the base failed the clock budget's
+       register port row and sign-off's port skew
+   * - second base again
+     - the status bit read from a multiplexer net
+     - -163.3 ps (``signoff/pending``)
+   * - second base again, kept
+     - as on the fourth base, without its status spares; the tap ranking
+       takes a register's own output where it reaches
+     - -4.5 ps (sign-off -3.9 ps) on ``model_format_q`` to ``rdata_q[13]``,
+       and max slew 420.3 ps at SS on the tap wire; both open in
+       ``signoff/pending``
+
+On the second base every tap and join was on a net routed in M1 to M4, so
+the change was routed up to M4 and its GDS differed from the base's on V1,
+M2, V2, M3, V3 and M4 alone. Sign-off's electrical check on that ECO
+(``build/signoff_wd.log``)::
+
+    FAIL  electrical   7 of 13 items passed, 73 s
+            fail slew/func/SS: 9 pins over; worst spare_register_port_28_flop0/SI 0.5704 ns (at most 0.32), _26131_/B3 0.4925 ns (at most 0.32)
+            fail slew/func/TT: 2 pins over; worst spare_register_port_28_flop0/SI 0.4224 ns (at most 0.32), spare_register_port_28_flop0/SE 0.3904 ns (at most 0.32)
+
+The first routing of the change on the fourth base stopped with markers
+left. The route stage now calls the router up to twice more on markers, and
+on the kept base its first call closed with no marker (``route.log``:
+2,470 um, M2 75 um, M3 1,676 um, M4 718 um, 1,688 vias).
+
+The change on the released base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The taps stage (``build/tree_scorer_write_dropped/taps.log``) found 17
+taps and the two joins, ``_07049_`` at pin B of ``_18531_`` for
+``rdata_q[12]`` and ``_07051_`` at pin A1 of ``_18535_`` for
+``rdata_q[13]``, both routed up to M3 and taking an AND with the inverse. Synthesis
+mapped the change to 28 gates (``change.log``). From ``plan.rpt``,
+``spares_used.txt`` and ``masks.txt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - figure
+     - final ECO
+   * - spares used
+     - 37 of 480 in 16 groups: 8 ``NAND2x1``, 10 ``NOR2x1``, 9 ``INVx1``,
+       1 ``AOI22x1``, 8 ``BUFx4f``, 1 ``SDFHx1``
+   * - buffers
+     - 4 on long nets (the ``read_pending_q`` and ``wdata_q[12]`` taps, the
+       flag's QN and one change net), and 2 on each scan link; none on the
+       ``model_format_q`` tap
+   * - where
+     - register port groups 27, 28 and 29 (14 spares) and 31 (1), spread
+       groups 5, 6, 7, 9, 10, 12, 13, 20, 21 and 22 (18), collector groups
+       34 and 35 (4)
+   * - new register
+     - ``spare_register_port_28_flop0`` at (129.06, 45.63) um
+   * - scan chain
+     - ``scan_in[19]``, ahead of ``u_model_store.code_q[1][36]``, 176.8 um
+       away; 1,380 flops before the change and 1,381 after
+   * - new and changed nets
+     - 37 and 74, none with base wiring above M4
+   * - layers that differ from the base's GDS
+     - V1, M2, V2, M3, V3 and M4 (``masks.txt``); M1 and V4 to M9 none
+
+The new paths, timed by the layout tool at SS on the final DEF with
+sign-off's extraction (``build/tree_scorer_write_dropped/final_shared.spef``),
+worst path to each pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - endpoint
+     - setup at SS
+     - worst path
+   * - ``u_register_slice.rdata_q[13]`` D
+     - -4.5 ps
+     - ``model_format_q`` QN, 23.9 fF, straight into six spare gates
+   * - ``u_register_slice.rdata_q[12]`` D
+     - +116.3 ps
+     - ``read_word_q[5]`` through the base's decode, two spare gates and
+       the join
+   * - ``spare_register_port_28_flop0`` D
+     - +251.9 ps
+     - ``word_q[3]`` through six spare gates
+   * - ``spare_register_port_28_flop0`` SI
+     - +519.8 ps
+     - through two spare buffers
+   * - ``u_model_store.code_q[1][36]`` SI
+     - +587.1 ps
+     - from the new register through two spare buffers
+
+The final timing's electrical report at SS
+(``final_func_SS_electrical.rpt``)::
+
+    spare_collector_34_nand21/A           320.00  420.34 -100.34 (VIOLATED)
+    load_slew4536/A                       320.00  389.29  -69.29 (VIOLATED)
+    rebuffer3664/A                        320.00  389.27  -69.27 (VIOLATED)
+    u_register_port.model_format_q$_SDFF_PP0_/QN  320.00  389.24  -69.24 (VIOLATED)
+
+The status registers stand between the store memories, about 84 um from
+the read multiplexer's last stage, and no spare buffer of this base stands
+within 55 um of ``model_format_q``. Hold of the new paths at FF was not
+timed on this base (+95.8 ps and more on the fourth).
+
+The frozen figures of the ECO's sign-off
+(``signoff run signoff/tree_scorer_write_dropped.toml``, 23:24):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - value
+     - goal
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``
+     - 0, 0, 0
+     - 0 each
+   * - ``cells_resized``
+     - 0
+     -
+   * - ``nets_rerouted``
+     - 74
+     - 120 at most
+   * - frozen layers M5 to M9, V4 to V8, ports, pins and outline
+     - 0 changes
+     - 15 of 15 items
+
+.. image:: write_dropped_area.png
+   :width: 420
+
+The picture (``make write-dropped-picture``) was drawn from an earlier
+change on the second base, whose 32 spares are red, below the store
+memories and in the channels between them. It has not been drawn again for
+the kept change.
+
+Project checks
+--------------
+
+``make spare-checks`` on the released base, run again after it was made
+again: flat timing 24 of 24, clock 52 of 52 and layout 11 of 11, as in
+``build/checks_spare/final``. ``make write-dropped-checks`` on the kept
+change: flat timing 23 passed and 1 failed, clock 181 of 181 with the 43
+register pairs of the new paths at each corner, layout 11 of 11::
+
+    FAIL flat setup func SS: worst -4.5 ps, total -4.5 ps, clocks propagated
+    PASS flat hold func FF: worst 14.8 ps, total 0.0 ps, clocks propagated
+    PASS SS pair u_register_port.model_format_q$_SDFF_PP0_ to u_register_slice.rdata_q[13]$_SDFF_PP0_: -38.8 ps, launch 306.8, capture 268.0 (at most 100)
+    PASS SS pair spare_register_port_28_flop0 to u_register_slice.rdata_q[13]$_SDFF_PP0_: -37.1 ps, launch 305.0, capture 268.0 (at most 100)
+
+At SS every new path's launch comes 0 to 48.4 ps after its capture. The
+floorplan check, the scan and reset simulations passed on the fourth base
+and its change, and were not run on the kept change before this record was
+written.
+
+Sign-off excerpts
+-----------------
+
+Cluster, ``signoff run signoff/score_cluster_spare.toml`` (22:09)::
+
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS score_cluster_spare: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    slack  setup/func/SS 0.059707 ns (at least 0), u_control.first_tree$_SDFFE_PP0P_/QN to g_lane[8].u_lane.doc_score[63]$_DFFE_PP_/D
+
+Spare base top, ``signoff run signoff/tree_scorer_spare.toml`` (23:20)::
+
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  ir           2 of 2 items passed
+    FAIL  levels       0 of 1 items passed
+            fail score_cluster: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL tree_scorer_spare (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+    slack  output_setup/func/SS 0.003998 ns (at least 0), u_register_slice.rdata_q[27]$_SDFF_PP0_/QN to reg_rdata[27]
+
+Top after the ECO, ``signoff run signoff/tree_scorer_write_dropped.toml`` (23:24)::
+
+    PASS  equiv        6 of 6 items passed
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 4 pins over; worst spare_collector_34_nand21/A 0.4199 ns (at most 0.32), load_slew4536/A 0.3888 ns (at most 0.32)
+    FAIL  slack        41 of 42 items passed
+            fail setup/func/SS: -0.003888 ns (at least 0), u_register_port.model_format_q$_SDFF_PP0_/QN to u_register_slice.rdata_q[13]$_SDFF_PP0_/D; 1 of 12162 endpoints miss, by 0.003888 ns in all
+    PASS  frozen       15 of 15 items passed
+    PASS  goals        6 of 6 items passed
+    SIGNOFF FAIL tree_scorer_write_dropped (not signed off): 27 passed; failed: slack, electrical, levels; not applicable: antenna, rebuilt, faults, record
+
+The cluster's final DEF is the file that its sign-off judged (the same
+SHA-256), but its GDS was streamed again at 22:27 and differs, so both top
+runs fail ``levels`` until the cluster's sign-off runs again on it. The
+ECO's slack and slew failures are the two items of ``signoff/pending``.
+
+Failed, not checked, and weak
+-----------------------------
+
+- Sign-off of the top after the ECO fails setup at SS by 3.9 ps on
+  ``model_format_q`` to ``rdata_q[13]`` and max slew at SS on the
+  ``model_format_q`` tap (419.9 ps at the spare NAND2 input, 388.8 ps at the
+  next pins, limit 320 ps). Both are open in ``signoff/pending``.
+- Both top sign-off runs fail ``levels``, because the spare cluster's GDS was
+  streamed again after its sign-off. The cluster's sign-off must run again.
+- Sign-off's power on the spare tops (41.8 mW) leaves the clusters out, and
+  was not compared with a block figure.
+- The setup at SS is +4.0 ps in sign-off on the base's own
+  ``reg_rdata[27]``, so a change of the layout can break it. The fourth
+  base, with 8 cells more, came to +0.1 ps and missed the clock budget's
+  register port row.
+- The skew at SS is 96.1 ps against 100 ps, and sign-off's port skew
+  48.7 ps against 50 ps.
+- The taps are chosen by their values over 16,384 random patterns through
+  the base's netlist, and the four status taps only equal their registers
+  while ``STATUS`` is read. Sign-off's equivalence check is the proof.
+- The method needs a base whose read multiplexer cone has a single-load
+  join net in M1 to M4. On the first base bit 13 had none.
+- The new register's clock comes 37 ps after the read data registers' at
+  SS, and ``model_format_q``'s 39 ps, which the setup of the new paths pays
+  for.
+- ``make write-dropped-checks`` fails flat setup by 4.5 ps on the same
+  path. Not run on the kept change: its floorplan check, scan and reset
+  simulations, the hold of each new path, and the picture of the ECO's area.
+- Releases 1.0 to 1.3 are still repaired and timed in the layout tool's
+  extraction, whose clock pins come 13 to 53 ps earlier than sign-off's.
