@@ -598,12 +598,13 @@ as it is.
 
 At SS the worst output from the edge is ``reg_rdata[27]``, with 4.0 ps to
 spare in the spare base's sign-off and in that of the top after the ECO.
-The static drops at the top are 0.87% (VDD) and 0.70% (VSS) in both
-sign-off runs, and the cluster's are 0.54% and 0.63%. The top after the ECO
-does not pass its sign-off: one path into ``STATUS`` bit 13 misses setup at
-SS by 3.9 ps and its tap wire misses the slew limit, as
-``signoff/pending`` records, so a chip that reads bit 13 at SS has no margin
-on it.
+The static drops at the top are 1.48% (VDD) and 1.68% (VSS) in both
+sign-off runs, and the cluster's are 0.54% and 0.63%. The block's power at
+TT on the workload is 483.3 mW. The spare base is signed off at both
+levels. The top after the ECO is not: one path into ``STATUS`` bit 13
+misses setup at SS by 3.9 ps in sign-off and by 4.5 ps in the flat timing,
+and its tap wire misses the slew limit at SS, as ``signoff/pending``
+records. A chip that reads bit 13 at SS therefore has no margin on it.
 
 Limitations
 -----------
@@ -626,8 +627,9 @@ The equivalence proofs compared both levels with ``scan_en`` at 0 and left
 ``scan_out`` out. At the top, 135 of 17,543 compare points, the model
 store's decoded words, rest on 20,000 random cycles rather than a proof.
 
-No item of the sign-off configuration is open (``signoff/pending``); the
-README gives the state of each release. The limitations above hold for the
+Only release 1.4's top after the ECO has open items of the sign-off
+configuration (``signoff/pending``), and the README gives the state of each
+release. The limitations above hold for the
 derivative and the speed grade too, with their own counts of DRC windows.
 
 The DRC deck ran on 173 of the top die's 864 windows and 36 of the cluster's

@@ -372,7 +372,7 @@ standard-cell area of the level's own logic.
      -
    * - spare, top, register port groups at k-means centres
      - spare top
-     - sign-off but levels (cluster GDS streamed again)
+     - sign-off
      - +4.0
      - 0
      - +16.7 (FF)
@@ -462,7 +462,7 @@ standard-cell area of the level's own logic.
      -
    * - write_dropped, second base again, kept
      - top ECO
-     - sign-off but slack, slew and levels; open in signoff/pending
+     - sign-off but slack and slew; open in signoff/pending
      - -3.9
      - -3.9
      - +16.9 (FF)

@@ -13,9 +13,10 @@ extractors, so the spare top is repaired and timed in sign-off's
 extraction. The cluster passed sign-off at its first layout. The top was
 laid out four times, and the released base is the second layout, made again.
 The ECO was tried four times on the first base and one change at a time on
-the second and fourth. On the released base it misses setup at SS by
-3.9 ps in sign-off and max slew at SS on one tap wire, both open in
-``signoff/pending``.
+the second and fourth. The released base passes sign-off at both levels.
+The ECO on it misses setup at SS by 3.9 ps in sign-off, max slew at SS on
+one tap wire and the project's flat setup by 4.5 ps, and these three stay
+open in ``signoff/pending``.
 
 .. image:: cluster_route_spare.png
    :width: 320
@@ -138,7 +139,7 @@ Cluster:
      - +59.7 ps, +11.7 ps
    * - own tree, clock pin to flops and memories, SS
      - 163.9 to 165.5 ps
-     - 155.9 to 157.5 ps
+     - 155.7 to 156.7 ps
    * - clock slew at TT, worst pin
      - 31.8 ps
      - 28.0 ps
@@ -156,9 +157,8 @@ Cluster:
      - none
 
 Top, with the flat figures over both levels in the four contexts. The
-checks are ``build/checks_spare/final`` (``make spare-checks`` of 22:08 on
-the second layout, whose netlist the layout made again matches in size and
-whose sign-off figures it repeats to the last digit):
+checks are ``make spare-checks`` on the released layout, in
+``build/checks_spare/final``:
 
 .. list-table::
    :header-rows: 1
@@ -208,10 +208,10 @@ whose sign-off figures it repeats to the last digit):
      - 33.3 ps
    * - IR drop, VDD and VSS
      - 1.47%, 1.68%
-     - 0.87%, 0.70%
-   * - power at TT, workload
-     - 482.4 mW (block)
-     - 41.8 mW, see below
+     - 1.48%, 1.68%
+   * - power at TT, workload, block
+     - 482.4 mW
+     - 483.3 mW
    * - wirelength
      - 350,570 um
      - 346,722 um
@@ -220,12 +220,8 @@ whose sign-off figures it repeats to the last digit):
      - none
 
 The spare base's setup on the register port's outputs is 4.0 ps, the
-least of any release at 1.0 GHz. Sign-off's power of 41.8 mW on this run
-leaves the clusters out, where the record of the same layout at 22:16
-(``runs/signoff.csv`` before this run) read 483.3 mW, and sign-off's notes
-say that the cluster's power is only what its Liberty view states. The
-cluster's views were written again at 22:41, so the figure was not
-checked further.
+least of any release at 1.0 GHz. The top's sign-off counts each cluster at
+the 110.4 mW of the cluster's own run.
 
 Runs that decided the base
 --------------------------
@@ -345,8 +341,7 @@ after the change.
 
 On the second base every tap and join was on a net routed in M1 to M4, so
 the change was routed up to M4 and its GDS differed from the base's on V1,
-M2, V2, M3, V3 and M4 alone. Sign-off's electrical check on that ECO
-(``build/signoff_wd.log``)::
+M2, V2, M3, V3 and M4 alone. Sign-off's electrical check on that ECO read::
 
     FAIL  electrical   7 of 13 items passed, 73 s
             fail slew/func/SS: 9 pins over; worst spare_register_port_28_flop0/SI 0.5704 ns (at most 0.32), _26131_/B3 0.4925 ns (at most 0.32)
@@ -431,12 +426,16 @@ The final timing's electrical report at SS
     u_register_port.model_format_q$_SDFF_PP0_/QN  320.00  389.24  -69.24 (VIOLATED)
 
 The status registers stand between the store memories, about 84 um from
-the read multiplexer's last stage, and no spare buffer of this base stands
-within 55 um of ``model_format_q``. Hold of the new paths at FF was not
-timed on this base (+95.8 ps and more on the fourth).
+the read multiplexer's last stage. The tap net spans at least 122.6 um, and
+the nearest free spare buffer, ``spare_collector_36_buf0``, is 67.6 um from
+``model_format_q``, beyond half that span (about 61 um), so the tap is not
+buffered. The hold of the new paths at FF was not reported path by path,
+and sign-off's worst hold at FF over the whole top after the ECO is
++16.9 ps, on ``s_feat_tdata[2]``.
 
 The frozen figures of the ECO's sign-off
-(``signoff run signoff/tree_scorer_write_dropped.toml``, 23:24):
+(``signoff run signoff/tree_scorer_write_dropped.toml``,
+``build/signoff_wd.log``):
 
 .. list-table::
    :header-rows: 1
@@ -469,73 +468,86 @@ the kept change.
 Project checks
 --------------
 
-``make spare-checks`` on the released base, run again after it was made
-again: flat timing 24 of 24, clock 52 of 52 and layout 11 of 11, as in
-``build/checks_spare/final``. ``make write-dropped-checks`` on the kept
-change: flat timing 23 passed and 1 failed, clock 181 of 181 with the 43
-register pairs of the new paths at each corner, layout 11 of 11::
+``make spare-checks`` on the released base: flat timing 24 of 24, clock 52
+of 52 and layout 11 of 11 (``build/checks_spare/final``). ``make
+write-dropped-checks`` on the kept change: flat timing 23 passed and 1
+failed, clock 181 of 181 with 43 register pairs of the new paths at each
+corner, layout 11 of 11 (``build/checks_spare/write_dropped``)::
 
     FAIL flat setup func SS: worst -4.5 ps, total -4.5 ps, clocks propagated
     PASS flat hold func FF: worst 14.8 ps, total 0.0 ps, clocks propagated
     PASS SS pair u_register_port.model_format_q$_SDFF_PP0_ to u_register_slice.rdata_q[13]$_SDFF_PP0_: -38.8 ps, launch 306.8, capture 268.0 (at most 100)
     PASS SS pair spare_register_port_28_flop0 to u_register_slice.rdata_q[13]$_SDFF_PP0_: -37.1 ps, launch 305.0, capture 268.0 (at most 100)
 
-At SS every new path's launch comes 0 to 48.4 ps after its capture. The
-floorplan check, the scan and reset simulations passed on the fourth base
-and its change, and were not run on the kept change before this record was
-written.
+At SS every new path's launch comes 0 to 48.4 ps after its capture.
+``pairs.txt`` now lists 45 pairs, with the two scan links into and out of
+the new register (from ``u_model_slice.u_queue.entry_q[3][108]`` and to
+``u_model_store.code_q[1][36]``). It was written after that clock check,
+so the two scan link pairs have not been held to the skew limit. On the
+kept change the floorplan check passed 49 of 49, with chain 19 at 1,381
+flops and 37 of 480 spares used, and the scan and reset simulations
+passed.
 
 Sign-off excerpts
 -----------------
 
-Cluster, ``signoff run signoff/score_cluster_spare.toml`` (22:09)::
+Cluster, ``signoff run signoff/score_cluster_spare.toml``
+(``build/signoff_cluster_spare.log``)::
 
-    PASS  slack        36 of 36 items passed
-    PASS  ir           2 of 2 items passed
-    PASS  drc          3 of 3 items passed
+    PASS  slack        36 of 36 items passed, 38 s
+    PASS  power        3 of 3 items passed, 163 s
+    PASS  ir           2 of 2 items passed, 178 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    figures: bench_tree_cycles=50.32 synth_cells=10583 die_area_um2=10507 core_area_um2=10064 cell_area_um2=2051.2 wire_length_um=1.4784e+05 power_mw=110.39 period_ns=1 setup_slack_ns=0.059707 hold_slack_ns=0.011738 timed_endpoints=12276 exceptions=2 excepted_endpoints=0
     SIGNOFF PASS score_cluster_spare: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    slack  setup/func/SS 0.059707 ns (at least 0), u_control.first_tree$_SDFFE_PP0P_/QN to g_lane[8].u_lane.doc_score[63]$_DFFE_PP_/D
 
-Spare base top, ``signoff run signoff/tree_scorer_spare.toml`` (23:20)::
+Spare base top, ``signoff run signoff/tree_scorer_spare.toml``
+(``build/signoff_top_spare.log``)::
 
-    PASS  slack        42 of 42 items passed
-    PASS  clocks       10 of 10 items passed
-    PASS  ir           2 of 2 items passed
-    FAIL  levels       0 of 1 items passed
-            fail score_cluster: no run of its own has judged this GDS; see 'signoff help levels'
-    SIGNOFF FAIL tree_scorer_spare (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
-    slack  output_setup/func/SS 0.003998 ns (at least 0), u_register_slice.rdata_q[27]$_SDFF_PP0_/QN to reg_rdata[27]
+    PASS  slack        42 of 42 items passed, 79 s
+    PASS  power        3 of 3 items passed, 185 s
+            note: each score_cluster counts with the 110.4 mW of its own run
+    PASS  clocks       10 of 10 items passed, 195 s
+    PASS  ir           2 of 2 items passed, 329 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: bench_tree_cycles=50.32 synth_cells=16751 die_area_um2=82775 core_area_um2=55566 cell_area_um2=3941.8 wire_length_um=3.4672e+05 power_mw=483.34 period_ns=1 setup_slack_ns=0.003998 hold_slack_ns=0.016742 timed_endpoints=24580 exceptions=6 excepted_endpoints=48 max_delays_ns=1
+    SIGNOFF PASS tree_scorer_spare: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Top after the ECO, ``signoff run signoff/tree_scorer_write_dropped.toml`` (23:24)::
+Its report (``build/signoff/tree_scorer_spare/report.json``) gives drops of
+1.48% on VDD at ``u_cluster_se`` and 1.68% on VSS at ``u_cluster_ne``, and
+a port skew at SS of 48.7 ps on ``u_score_slice.sent``, with none of the 394
+port registers over.
 
-    PASS  equiv        6 of 6 items passed
-    FAIL  electrical   11 of 13 items passed
+Top after the ECO, ``signoff run signoff/tree_scorer_write_dropped.toml``
+(``build/signoff_wd.log``)::
+
+    OPEN  electrical   11 of 13 items passed, 74 s
             fail slew/func/SS: 4 pins over; worst spare_collector_34_nand21/A 0.4199 ns (at most 0.32), load_slew4536/A 0.3888 ns (at most 0.32)
-    FAIL  slack        41 of 42 items passed
+            fail slew/shift/SS: 4 pins over; worst spare_collector_34_nand21/A 0.4199 ns (at most 0.32), load_slew4536/A 0.3888 ns (at most 0.32)
+    OPEN  slack        41 of 42 items passed, 80 s
             fail setup/func/SS: -0.003888 ns (at least 0), u_register_port.model_format_q$_SDFF_PP0_/QN to u_register_slice.rdata_q[13]$_SDFF_PP0_/D; 1 of 12162 endpoints miss, by 0.003888 ns in all
-    PASS  frozen       15 of 15 items passed
-    PASS  goals        6 of 6 items passed
-    SIGNOFF FAIL tree_scorer_write_dropped (not signed off): 27 passed; failed: slack, electrical, levels; not applicable: antenna, rebuilt, faults, record
+    PASS  frozen       15 of 15 items passed, 91 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    figures: bench_tree_cycles=50.32 synth_cells=16740 die_area_um2=82775 core_area_um2=55566 cell_area_um2=3941.8 wire_length_um=3.4903e+05 power_mw=483.35 period_ns=1 setup_slack_ns=-0.003888 hold_slack_ns=0.016932 timed_endpoints=24584 exceptions=6 excepted_endpoints=48 max_delays_ns=1
+    SIGNOFF OPEN tree_scorer_write_dropped (not signed off): 28 passed; open: slack, electrical; not applicable: antenna, rebuilt, faults, record
 
-The cluster's final DEF is the file that its sign-off judged (the same
-SHA-256), but its GDS was streamed again at 22:27 and differs, so both top
-runs fail ``levels`` until the cluster's sign-off runs again on it. The
-ECO's slack and slew failures are the two items of ``signoff/pending``.
+Both tops pass ``levels`` against the cluster's run. The change adds
+2,305 um of wire to the base's 346,722 um, the drops are those of the base,
+and the block's power rises by 0.01 mW.
 
 Failed, not checked, and weak
 -----------------------------
 
 - Sign-off of the top after the ECO fails setup at SS by 3.9 ps on
-  ``model_format_q`` to ``rdata_q[13]`` and max slew at SS on the
-  ``model_format_q`` tap (419.9 ps at the spare NAND2 input, 388.8 ps at the
-  next pins, limit 320 ps). Both are open in ``signoff/pending``.
-- Both top sign-off runs fail ``levels``, because the spare cluster's GDS was
-  streamed again after its sign-off. The cluster's sign-off must run again.
-- Sign-off's power on the spare tops (41.8 mW) leaves the clusters out, and
-  was not compared with a block figure.
+  ``model_format_q`` to ``rdata_q[13]`` and max slew at SS, in both modes,
+  on the ``model_format_q`` tap (419.9 ps at the spare NAND2 input, 388.8 ps
+  at the next pins, limit 320 ps), and ``make write-dropped-checks`` fails
+  flat setup by 4.5 ps on the same path. The three are open in
+  ``signoff/pending``, and the ECO is not signed off.
 - The setup at SS is +4.0 ps in sign-off on the base's own
   ``reg_rdata[27]``, so a change of the layout can break it. The fourth
-  base, with 8 cells more, came to +0.1 ps and missed the clock budget's
+  base, with four status groups more, came to +0.1 ps and missed the clock budget's
   register port row.
 - The skew at SS is 96.1 ps against 100 ps, and sign-off's port skew
   48.7 ps against 50 ps.
@@ -547,8 +559,8 @@ Failed, not checked, and weak
 - The new register's clock comes 37 ps after the read data registers' at
   SS, and ``model_format_q``'s 39 ps, which the setup of the new paths pays
   for.
-- ``make write-dropped-checks`` fails flat setup by 4.5 ps on the same
-  path. Not run on the kept change: its floorplan check, scan and reset
-  simulations, the hold of each new path, and the picture of the ECO's area.
+- Not run on the kept change: the clock check of the two scan link pairs
+  that ``pairs.txt`` gained after it, a report of each new path's hold, and
+  the picture of the ECO's area.
 - Releases 1.0 to 1.3 are still repaired and timed in the layout tool's
   extraction, whose clock pins come 13 to 53 ps earlier than sign-off's.
