@@ -496,7 +496,7 @@ Records:
    * - ``clock_plan.rst``
      - the clock trees of both levels for outputs timed from the port edge: groups, leads, trunk and star
    * - ``release.rst``
-     - release 1.0: the clean ``make signoff`` run, its results and the hand-off views
+     - releases 1.0 to 1.4: the clean ``make signoff`` runs, their results and the hand-off views
    * - ``eco_score_counters.rst``, ``eco_area.png``
      - release 1.1: the ECO on the routed top, its figures before and after, and the runs that decided it
    * - ``compact.rst``, ``compact_flat_ports.csv``, ``cluster_route_compact.png``, ``top_route_compact.png``

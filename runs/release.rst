@@ -1,3 +1,63 @@
+Release 1.4
+===========
+
+Release 1.4 is commit ``ce3162a``. A clean clone with its tree (git tree
+``5d98ebd``), with no build folder, ran ``make signoff`` on this machine on
+2026-12-25 from 23:53:13 to 01:16:03 UTC the next day, 82 min 50 s, with the
+flow's fixed CPU sets and thread counts, part of it beside a CI trial, and
+then ``make handoff`` (50 s). The signoff target rebuilt releases 1.0 to 1.3
+as before and release 1.4's spare base at both levels and its metal-only
+ECO, ran the sign-off command on all ten configurations and the project's
+own checks on the six tops. Later commits change documents and run records
+only.
+
+The final DEFs of releases 1.0 to 1.3 in this run are the same files, byte
+for byte, as those of release 1.3's run, and those of release 1.4 the same as
+the layouts of runs/spare.rst. Every configuration's figures match the
+recorded ones (``record``). The GDS files differ only in the date that the
+stream carries.
+
+Result of every step
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what runs
+     - result
+   * - releases 1.0 to 1.3
+     - the layout and sign-off steps of release 1.3's run
+     - passed; SIGNOFF PASS on all seven configurations (29, 30, 31, 29, 30, 29 and 30 checks)
+   * - spare cluster
+     - ``make spare-cluster-gds spare-cluster-abstract``, ``signoff run signoff/score_cluster_spare.toml``
+     - passed; SIGNOFF PASS, 29 checks
+   * - spare top
+     - ``make spare-top``, ``signoff run signoff/tree_scorer_spare.toml``
+     - passed; SIGNOFF PASS, 30 checks
+   * - metal-only ECO
+     - ``make write-dropped``, ``signoff run signoff/tree_scorer_write_dropped.toml``
+     - passed; SIGNOFF OPEN, 29 checks passed, ``slack`` and ``electrical`` open on the rows of ``signoff/pending``
+   * - floorplan and scan targets
+     - release 1.3's targets, ``spare-floorplan-check-spares``, ``spare-write-dropped-floorplan-check``, ``spare-scan-check-bad``, ``clock-pairs-check-bad``
+     - passed; 63 of 63 on the spare base, 49 of 49 on the ECO'd top, both bad cases failed as they must
+   * - flat timing, clock check, layout check
+     - release 1.3's targets, ``spare-checks``, ``write-dropped-checks``
+     - failed on the ECO'd top's flat setup alone (-4.5 ps at SS, the pending row ``write_dropped_flat_timing``); 24, 52 and 11 passed on the spare base, 23 of 24, 187 and 11 on the ECO'd top with its 45 register pairs
+   * - scan shift
+     - release 1.3's targets, ``spare-scan-sim``, ``write-dropped-scan-sim``, ``spare-scan-sim-bad``
+     - passed, the unused spare flops left out, chain 19 of the ECO'd top at 1,381 flops
+   * - four-state reset
+     - release 1.3's targets, ``spare-reset-sim``, ``write-dropped-reset-sim``
+     - passed on the RTL, synthesized and routed netlists of every level
+   * - hand-off views
+     - ``make handoff``
+     - written, release 1.4's in ``build/handoff/spare`` and ``build/handoff/spare_write_dropped``
+
+The run ended ``23 passed, 1 failed``. The failed step is the checks step,
+on the one miss that ``signoff/pending`` lists for the project's own flat
+timing.
+
 Release 1.3
 ===========
 
