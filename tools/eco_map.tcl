@@ -7,6 +7,9 @@ unset_dont_use $::env(SPARE_KINDS)
 set_port_buffer -none
 
 read_rtl -top $::env(CHANGE_TOP) {*}$::env(CHANGE_RTL)
-synthesize -goal area
+read_sdc $::env(CHANGE_SDC)
+
+# fastest against the inputs' arrivals, so that late inputs enter near the outputs
+synthesize -goal speed
 report_results
 write_netlist $::env(CHANGE_NETLIST)

@@ -11,6 +11,7 @@ top_pnr_run = env $(3) THREADS=$(TOP_THREADS) LAYOUT_HOOKS=$(TOP_HOOKS) taskset 
 # equivalence of the cluster's last CI netlist with its RTL: placed database, synthesis stages, RTL
 equiv_cluster_run = THREADS=$(TOP_THREADS) taskset -c $(TOP_CPUS) sh tools/eqcheck_cluster.sh $(1) $(2) $(3)
 
-# a change mapped onto the spare cells' kinds: folder, top module, source, kinds
-change_map_run = SPARE_KINDS="$(4)" CHANGE_TOP=$(2) CHANGE_RTL="$(3)" CHANGE_NETLIST=$(1)/change.v \
+# a change mapped onto the spare cells' kinds: folder, top module, source, kinds,
+# constraints with the inputs' arrivals
+change_map_run = SPARE_KINDS="$(4)" CHANGE_TOP=$(2) CHANGE_RTL="$(3)" CHANGE_SDC=$(5) CHANGE_NETLIST=$(1)/change.v \
 	taskset -c $(TOP_CPUS) $(SYNTH) tools/eco_map.tcl > $(1)/change.log 2>&1
