@@ -100,28 +100,34 @@ write-dropped-arrivals: top-final-timing
 
 # the base nets that the change reads and where it joins the next state of
 # the read data registers, found by their values on the routed base
+# A register's own x1 output on a wire of 122 um broke the slew limit
+# (model_format_q's QN at 389 ps against 320 ps), so past 75 um from the
+# taps' centre it serves only where no other net carries the tap.
+WD_TAPS_OPTIONS ?= --register-reach 75
 WD_LIBERTY = $(foreach family,AO INVBUF OA SIMPLE,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_$(family)_[RL]VT_SS_nldm_2*))
 write-dropped-taps: top-final write-dropped-arrivals
 	$(call wd_stage,taps,$(TOP_DIR)/final.def $(WD_DIR)/arrivals.txt $(WD_LIBERTY) flow/spare/$(WD)_taps.txt flow/spare/eco_taps.py flow/spare/netlist_values.py flow/check/floorplan_check.py flow/spare.mk, \
-		$(WD_DIR)/taps.txt $(WD_DIR)/joined.v, \
+		$(WD_DIR)/taps.txt $(WD_DIR)/joined.v $(WD_DIR)/change.sdc, \
 		python3 flow/spare/eco_taps.py --def $(TOP_DIR)/final.def --liberty $(WD_LIBERTY) --taps flow/spare/$(WD)_taps.txt \
 			--arrivals $(WD_DIR)/arrivals.txt --change-top $(WD)_change --wrapper $(WD_DIR)/joined.v --out $(WD_DIR)/taps.txt \
+			--sdc $(WD_DIR)/change.sdc \
 			$(WD_TAPS_OPTIONS) > $(WD_DIR)/taps.log 2>&1)
 
-# the change with its joins, mapped onto the spare kinds
+# the change with its joins, mapped onto the spare kinds against the taps' arrivals
 write-dropped-map: write-dropped-taps
-	$(call wd_stage,map,flow/spare/$(WD).v $(WD_DIR)/joined.v tools/eco_map.tcl flow/common/platform.tcl, \
+	$(call wd_stage,map,flow/spare/$(WD).v $(WD_DIR)/joined.v $(WD_DIR)/change.sdc tools/eco_map.tcl flow/common/platform.tcl, \
 		$(WD_DIR)/change.v, \
-		$(call change_map_run,$(WD_DIR),$(WD)_change_joined,flow/spare/$(WD).v $(WD_DIR)/joined.v,$(foreach kind,$(WD_KINDS),$(kind)_ASAP7_75t_R)))
+		$(call change_map_run,$(WD_DIR),$(WD)_change_joined,flow/spare/$(WD).v $(WD_DIR)/joined.v,$(foreach kind,$(WD_KINDS),$(kind)_ASAP7_75t_R),$(WD_DIR)/change.sdc))
 
 # spares and scan link chosen on the base's routed DEF
 write-dropped-plan: write-dropped-map top-final
 	$(call wd_stage,plan,$(WD_DIR)/change.v $(WD_DIR)/taps.txt $(TOP_DIR)/final.def $(TOP_DIR)/spares.txt flow/spare/eco_plan.py flow/check/floorplan_check.py flow/spare.mk, \
-		$(WD_DIR)/edits.txt $(WD_DIR)/nets.txt $(WD_DIR)/spares_used.txt $(WD_DIR)/pairs.txt, \
+		$(WD_DIR)/edits.txt $(WD_DIR)/nets.txt $(WD_DIR)/spares_used.txt $(WD_DIR)/pairs.txt $(WD_DIR)/branches.txt, \
 		python3 flow/spare/eco_plan.py --def $(TOP_DIR)/final.def --spares $(TOP_DIR)/spares.txt --change $(WD_DIR)/change.v \
 			--taps $(WD_DIR)/taps.txt --flop-group '$(WD_FLOP_GROUPS)' --top-chains 16 4 --prefix $(WD) \
 			--edits $(WD_DIR)/edits.txt --nets $(WD_DIR)/nets.txt --used $(WD_DIR)/spares_used.txt \
-			--report $(WD_DIR)/plan.rpt --pairs $(WD_DIR)/pairs.txt $(WD_PLAN_OPTIONS) > $(WD_DIR)/plan.log 2>&1)
+			--report $(WD_DIR)/plan.rpt --pairs $(WD_DIR)/pairs.txt --branches $(WD_DIR)/branches.txt \
+			$(WD_PLAN_OPTIONS) > $(WD_DIR)/plan.log 2>&1)
 
 # the edits on the routed base; the start DEF comes from the same session
 write-dropped-edit: write-dropped-plan
@@ -130,15 +136,16 @@ write-dropped-edit: write-dropped-plan
 		$(call top_pnr_run,flow/spare/eco.tcl,$(WD_DIR)/edit.log,$(wd_env) BASE_DB=$(TOP_DIR)/final.odb ECO_EDITS=$(WD_DIR)/edits.txt) \
 		&& $(call log_check,$(WD_DIR)/edit.log))
 
-# the changed nets routed with every other net held, then spliced into the edited DEF
+# the changed nets and the branches routed with every other net held, then
+# spliced into the edited DEF
 write-dropped-route: write-dropped-edit
-	$(call wd_stage,route,$(WD_DIR)/edit.def $(WD_DIR)/nets.txt flow/spare/eco_route.tcl flow/spare/splice_def.py $(TOP_HOOKS) flow/spare.mk, \
+	$(call wd_stage,route,$(WD_DIR)/edit.def $(WD_DIR)/nets.txt $(WD_DIR)/branches.txt flow/spare/eco_route.tcl flow/spare/splice_def.py $(TOP_HOOKS) flow/spare.mk, \
 		$(WD_DIR)/final.def, \
 		$(call top_pnr_run,flow/spare/eco_route.tcl,$(WD_DIR)/route.log,ECO_LEFS="$(TOP_GDS_LEFS)" ECO_DEF=$(WD_DIR)/edit.def \
-			ECO_NETS=$(WD_DIR)/nets.txt ECO_ROUTED=$(WD_DIR)/routed.def ECO_TOP_LAYER=$(WD_TOP_LAYER)) \
+			ECO_NETS=$(WD_DIR)/nets.txt ECO_BRANCHES=$(WD_DIR)/branches.txt ECO_ROUTED=$(WD_DIR)/routed.def ECO_TOP_LAYER=$(WD_TOP_LAYER)) \
 		&& $(call log_check,$(WD_DIR)/route.log) \
 		&& python3 flow/spare/splice_def.py --def $(WD_DIR)/edit.def --routed $(WD_DIR)/routed.def --nets $(WD_DIR)/nets.txt \
-			--out $(WD_DIR)/final.def > $(WD_DIR)/splice.log 2>&1)
+			--branches $(WD_DIR)/branches.txt --out $(WD_DIR)/final.def > $(WD_DIR)/splice.log 2>&1)
 
 write-dropped-final: write-dropped-route
 	$(call wd_stage,final,$(WD_DIR)/final.def flow/spare/eco_final.tcl, \
@@ -153,11 +160,12 @@ write-dropped-gds: write-dropped-final
 		-rd design=$(TOP) -rd empty="fake.*" -rd out_file=$(WD_DIR)/final.gds > $(WD_DIR)/gds.log 2>&1)
 
 write-dropped-final-timing: write-dropped-final
-	$(call wd_stage,final_timing,$(WD_DIR)/final.odb $(TOP_TCL) $(TOP_SDC) $(TOP_CLUSTER_VIEWS) $(CLUSTER_LIB_TT) $(CLUSTER_LIB_FF) flow/top/timing.tcl, \
+	$(call wd_stage,final_timing,$(WD_DIR)/final.odb $(WD_DIR)/pairs.txt $(TOP_TCL) $(TOP_SDC) $(TOP_CLUSTER_VIEWS) $(CLUSTER_LIB_TT) $(CLUSTER_LIB_FF) flow/top/timing.tcl, \
 		$(foreach run,$(TOP_TIMING_RUNS),$(WD_DIR)/final_$(subst /,_,$(run)).rpt), \
 		$(call shared_extraction,$(WD_DIR)/final.def,$(TOP_GDS_LEFS),$(WD_DIR)/final_shared.spef,$(WD_DIR)/final_extract.log) \
 		$(foreach run,$(TOP_TIMING_RUNS), && $(call top_pnr_run,flow/top/timing.tcl,$(WD_DIR)/final_$(subst /,_,$(run)).log,\
-		$(wd_env) ROUTED_SPEF=$(WD_DIR)/final_shared.spef STAGE=final MODE=$(word 1,$(subst /, ,$(run))) CORNER=$(word 2,$(subst /, ,$(run))))))
+		$(wd_env) ROUTED_SPEF=$(WD_DIR)/final_shared.spef NEW_PATHS=$(WD_DIR)/pairs.txt \
+		STAGE=final MODE=$(word 1,$(subst /, ,$(run))) CORNER=$(word 2,$(subst /, ,$(run))))))
 
 # Every tap and join is on a net that the base routes in M1 to M4, so the
 # changed nets are routed up to M4 and M5 and up keep their masks.

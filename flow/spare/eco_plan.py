@@ -54,17 +54,21 @@ def read_taps(path):
     joins = {}
     sources = {}
     registers = {}
+    branches = {}
     for line in Path(path).read_text().splitlines():
         if line.startswith("#") or not line.strip():
             continue
         words = line.split()
         if words[0] == "tap":
             taps[words[1]] = words[2]
-            sources[words[1]] = words[5].split(",") if len(words) > 5 and words[5] else []
+            sources[words[1]] = words[5].split(",") if len(words) > 5 and words[5] != "-" else []
+            if "branch" in words[6:]:
+                at = words.index("branch", 6)
+                branches[words[1]] = (words[at + 1], words[at + 2])
         elif words[0] == "join":
             joins[words[1]] = (words[2], words[4], words[5])
             registers[words[1]] = words[7]
-    return taps, joins, sources, registers
+    return taps, joins, sources, registers, branches
 
 
 def main():
@@ -81,6 +85,8 @@ def main():
     parser.add_argument("--used", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--pairs", required=True, help="launch and capture registers of the new paths")
+    parser.add_argument("--branches", required=True,
+                        help="nets read by a branch: net, load pin where the branch starts, new pins")
     parser.add_argument("--buffer-span", type=float, default=30.0, help="um from a driver past which a net is buffered")
     parser.add_argument("--relay-span", type=float, default=100.0, help="um of scan link past which a second buffer relays it")
     parser.add_argument("--allow-high-taps", action="store_true",
@@ -116,7 +122,7 @@ def main():
             fail(f"spare {spare['inst']} is not in the base")
 
     ports, gates = read_change(args.change)
-    taps, joins, sources, join_registers = read_taps(args.taps)
+    taps, joins, sources, join_registers, branch_taps = read_taps(args.taps)
 
     def net_place(net):
         ends = [place(inst) for inst, pin in design.nets.get(net, []) if inst in design.components]
@@ -138,7 +144,7 @@ def main():
             name = port[4:]
             if name not in taps:
                 fail(f"change port {port} has no tap")
-            anchors[port] = driver_place(taps[name])
+            anchors[port] = place(branch_taps[name][0]) if name in branch_taps else driver_place(taps[name])
         elif port.endswith("_old") or port.endswith("_new"):
             join = port[:-4]
             if join not in joins:
@@ -288,7 +294,9 @@ def main():
         for pin, net in connections.items():
             target = net_for(net)
             edits.append(f"connect_pin {spare['inst']} {pin} {target}")
-    changed.update(taps[port[4:]] for port in ports if port.startswith("tap_"))
+    # a branch keeps its net's wiring and is routed from its load pin on
+    branch_nets = {taps[name]: anchor for name, anchor in branch_taps.items()}
+    changed.update(taps[port[4:]] for port in ports if port.startswith("tap_") and taps[port[4:]] not in branch_nets)
     for join, (net, load, pin) in joins.items():
         changed.add(net)
         edits.append(f"disconnect_pin {load} {pin}")
@@ -418,6 +426,12 @@ def main():
     pairs.add((flop["inst"], follower))
     Path(args.pairs).write_text("".join(f"{launch} {capture}\n" for launch, capture in sorted(pairs)))
 
+    branch_lines = []
+    for net, (inst, pin) in sorted(branch_nets.items()):
+        new_pins = [f"{words[1]} {words[2]}" for words in (edit.split() for edit in edits)
+                    if words[0] == "connect_pin" and words[3] == net]
+        branch_lines.append(" ".join([net, inst, pin] + new_pins))
+    Path(args.branches).write_text("".join(line + "\n" for line in branch_lines))
     Path(args.edits).write_text("\n".join(header + edits) + "\n")
     Path(args.nets).write_text("\n".join(sorted(changed)) + "\n")
     Path(args.used).write_text("\n".join(spare["inst"] for spare in used_spares) + "\n")
@@ -435,6 +449,7 @@ def main():
                     wire += abs(choice[name]["x"] - anchors[net][0]) + abs(choice[name]["y"] - anchors[net][1])
         report.write(f"gate_to_base_um {wire:.1f}\n")
         report.write(f"taps {len(taps)}\n")
+        report.write(f"branches {len(branch_nets)}\n")
         report.write(f"joins {len(joins)}\n")
         report.write(f"scan_chain scan_in[{chain_port}] {length} flops, before {follower}, {distance:.1f} um\n")
         report.write(f"new_nets {len(new_nets)}\n")

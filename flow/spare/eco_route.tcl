@@ -18,6 +18,10 @@ foreach name $changed {
 # every other net is held as a special net with its wiring as special wires.
 proc hold_net {net} {
   $net setSpecial
+  hold_wiring $net
+}
+
+proc hold_wiring {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} return
   set swire [odb::dbSWire_create $net FIXED]
@@ -36,13 +40,90 @@ proc hold_net {net} {
   odb::dbWire_destroy $wire
 }
 
+proc find_iterm {name} {
+  set at [string last / $name]
+  set inst_name [string range $name 0 [expr {$at - 1}]]
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {\\ {}} $inst_name]] }
+  if {$inst eq "NULL"} { error "no instance $inst_name" }
+  set iterm [$inst findITerm [string range $name [expr {$at + 1}] end]]
+  if {$iterm eq "NULL"} { error "no pin $name" }
+  return $iterm
+}
+
+# A branch net keeps its wiring as fixed shapes of its own. Only the load
+# pin where the branch starts and the new pins stay on it, so that the
+# router lays the branch alone; the others are joined again afterwards.
+set branch_nets {}
+set cut_pins {}
+if {[info exists ::env(ECO_BRANCHES)]} {
+  set file [open $::env(ECO_BRANCHES)]
+  foreach line [split [string trim [read $file]] \n] {
+    if {$line eq ""} continue
+    set words [split $line]
+    set net [$block findNet [lindex $words 0]]
+    if {$net eq "NULL"} { error "branch net [lindex $words 0] is not in $::env(ECO_DEF)" }
+    set keep {}
+    foreach {inst pin} [lrange $words 1 end] { lappend keep [find_iterm $inst/$pin] }
+    if {[llength $keep] < 2} { error "branch of [$net getName] has no new pin" }
+    hold_wiring $net
+    foreach iterm [$net getITerms] {
+      if {[lsearch -exact $keep $iterm] >= 0} continue
+      lappend cut_pins [list $iterm $net]
+      $iterm disconnect
+    }
+    lappend branch_nets [$net getName]
+  }
+  close $file
+}
+
 set held 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [lsearch -sorted -exact $changed [$net getName]] >= 0} continue
+  if {[$net isSpecial] || [lsearch -sorted -exact $changed [$net getName]] >= 0
+      || [lsearch -exact $branch_nets [$net getName]] >= 0} continue
   hold_net $net
   incr held
 }
-puts "eco route: [llength $changed] nets to route, $held held"
+puts "eco route: [llength $changed] nets to route, [llength $branch_nets] branches, $held held"
+
+# Markers between a branch net's own shapes and the pins cut off it, within
+# those pins' cells, are of this session alone: the pins join the net again.
+proc unexpected_markers {marker_file} {
+  global cut_pins branch_nets
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
+  set allowed_sources {}
+  set boxes {}
+  foreach cut $cut_pins {
+    lassign $cut iterm net
+    lappend allowed_sources "iterm:[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" "net:[$net getName]"
+    set box [[$iterm getInst] getBBox]
+    lappend boxes [list [expr {double([$box xMin]) / $scale}] [expr {double([$box yMin]) / $scale}] \
+      [expr {double([$box xMax]) / $scale}] [expr {double([$box yMax]) / $scale}]]
+  }
+  set file [open $marker_file]
+  set text [read $file]
+  close $file
+  set count 0
+  foreach {all sources x0 y0 x1 y1} [regexp -all -inline {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    set expected [expr {[llength $boxes] > 0}]
+    foreach source $sources {
+      if {[lsearch -exact $allowed_sources $source] < 0} { set expected 0 }
+    }
+    set inside 0
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$x0 >= $bx0 && $y0 >= $by0 && $x1 <= $bx1 && $y1 <= $by1} { set inside 1 }
+    }
+    if {!$expected || !$inside} {
+      puts "eco route: marker $sources at ($x0, $y0) - ($x1, $y1)"
+      incr count
+    }
+  }
+  set markers [regexp -all {violation type:} $text]
+  if {$markers != [regexp -all {srcs:} $text]} { error "unparsed markers in $marker_file" }
+  puts "eco route: $markers markers, $count not of the cut pins"
+  return $count
+}
 
 # Changed nets stay on M2 to M4, so that M5 and up keep their masks.
 set top_layer [expr {[info exists ::env(ECO_TOP_LAYER)] ? $::env(ECO_TOP_LAYER) : "M4"}]
@@ -53,10 +134,14 @@ source $::env(LAYOUT_HOOKS)
 # A call that leaves markers is followed by up to two more, each going on
 # from the wires of the one before.
 route_between_held $marker_file M2 $top_layer $route_iterations
-for {set round 1} {$round < 3 && [file size $marker_file] > 0} {incr round} {
+for {set round 1} {$round < 3 && [unexpected_markers $marker_file] > 0} {incr round} {
   puts "eco route: markers left, routing again"
   route_between_held $marker_file M2 $top_layer $route_iterations
 }
-if {[file size $marker_file] > 0} { error "the router left markers in $marker_file" }
+if {[unexpected_markers $marker_file] > 0} { error "the router left markers in $marker_file" }
 
+foreach cut $cut_pins {
+  lassign $cut iterm net
+  $iterm connect $net
+}
 write_def $::env(ECO_ROUTED)

@@ -3,10 +3,12 @@
 base's logic. Each input of the change is a function of the base registers,
 given in the taps file; it is read from a net of the routed base whose values
 equal it, or its inverse, over random patterns, and which the base routes in
-M1 to M4 alone. Each register whose next state changes takes the change at a
-single-load net of its cone, in M1 to M4, where an OR or an AND with the
-inverse gives exactly the old next state OR the new term, and no other
-register, port or macro sees a difference."""
+M1 to M4 alone, or where the taps file allows it, from a branch in M1 to M4
+off one load pin of a net routed higher. Each register whose next state
+changes takes the change at a single-load net of its cone, in M1 to M4, where
+an OR or an AND with the inverse gives exactly the old next state OR the new
+term (with its qualifying taps), and no other register, port or macro sees a
+difference."""
 
 import argparse
 import re
@@ -79,6 +81,9 @@ def main():
                         help="um from the centre beyond which a register's own output is a last resort; 0 for none")
     parser.add_argument("--allow-high-joins", action="store_true",
                         help="let a join take a net routed above M4, the lowest such net first")
+    parser.add_argument("--sdc", help="constraints that give synthesis each input's arrival at the change")
+    parser.add_argument("--flag-arrival", type=float, default=400.0,
+                        help="ps at which the new register's output is expected, from the spare flops' clock")
     args = parser.parse_args()
 
     values = Values(args.def_file, args.liberty)
@@ -97,6 +102,7 @@ def main():
         return max(layers + ([5] if net in high_via_nets else []) + [1])
 
     wishes = []
+    branch_wishes = set()
     joins = []
     defines = {}
     for line in Path(args.taps).read_text().splitlines():
@@ -107,14 +113,17 @@ def main():
         if words[0] == "bias":
             likely = [int(word, 0) for word in words[2].split(",")]
             values.bias_bus([registers.output_net(name)[0] for name in bus_names(words[1])], likely)
+        elif words[0] == "branch":
+            branch_wishes.add(words[1])
         elif words[0] == "define":
             defines[words[1]] = words[2]
         elif words[0] == "tap":
             expression, care = (part.strip() for part in (words[2] + ";").split(";")[:2])
             wishes.append((words[1], expression, care or None))
         elif words[0] == "join":
-            register, gain, term = [part.strip() for part in words[2].split(";")]
-            joins.append((words[1], register, gain, term))
+            parts = [part.strip() for part in words[2].split(";")]
+            register, gain, term = parts[:3]
+            joins.append((words[1], register, gain, term, parts[3].split() if len(parts) > 3 else []))
         else:
             fail(f"unknown line: {line}")
 
@@ -186,44 +195,80 @@ def main():
     if args.arrivals:
         for line in Path(args.arrivals).read_text().splitlines():
             name, time = line.split()
-            arrivals[name] = float(time)
+            arrivals[plain(name)] = float(time)
 
     # a net that no gate drives comes from a register, a macro or a port
     def sequential(net):
         driver = values.drivers.get(net)
         return driver is None or driver[0] == "PIN" or not values.is_combinational(driver[0])
 
-    def cost(net):
+    # the expected arrival at the change, which synthesis also maps against
+    def estimate(net):
         driver = values.drivers.get(net)
         start = ends(net) if driver is None or driver[0] == "PIN" else [design.components[driver[0]][1][:2]]
         near = min((abs(x - centre[0]) + abs(y - centre[1]) for x, y in start), default=1e9)
         if args.arrivals:
             if plain(net) not in arrivals:
                 fail(f"no arrival for {net} in {args.arrivals}")
-            far = args.register_reach and sequential(net) and near > args.register_reach
-            return arrivals[plain(net)] + 2.0 * near + (150.0 if sequential(net) else 0.0) + (1e4 if far else 0.0)
-        return near + (30.0 if sequential(net) else 0.0)
+            return arrivals[plain(net)] + 2.0 * near + (150.0 if sequential(net) else 0.0), near
+        return near + (30.0 if sequential(net) else 0.0), near
+
+    def cost(net):
+        expected, near = estimate(net)
+        far = args.arrivals and args.register_reach and sequential(net) and near > args.register_reach
+        return expected + (1e4 if far else 0.0)
 
     def distance(net):
         return min((abs(x - centre[0]) + abs(y - centre[1]) for x, y in ends(net)), default=1e9)
 
+    # A branch is new wiring in M1 to M4 from one load pin of a net that the
+    # base routes higher, which keeps that net's own wiring. It costs the
+    # arrival at the load and 2 ps for each um from the load to the centre.
+    def branches(net):
+        found = []
+        for inst, pin in values.loads.get(net, []):
+            if inst == "PIN" or inst not in design.components or design.components[inst][1] is None:
+                continue
+            name = f"{plain(inst)}/{pin}"
+            if name not in arrivals:
+                fail(f"no arrival for load {name} of {net} in {args.arrivals}")
+            x, y = design.components[inst][1][:2]
+            found.append((arrivals[name] + 2.0 * (abs(x - centre[0]) + abs(y - centre[1])), inst, pin))
+        return found
+
     chosen = []
+    expected = {}
     for wish, expression, care in wishes:
-        usable = [(cost(net), net, inverted) for net, inverted in candidates[wish] if low(net)]
+        usable = [(cost(net), net, inverted, None) for net, inverted in candidates[wish] if low(net)]
+        if wish in branch_wishes:
+            if not args.arrivals:
+                fail(f"tap {wish}: a branch needs --arrivals")
+            usable += [(each, net, inverted, (inst, pin)) for net, inverted in candidates[wish] if not low(net)
+                       and net in design.wire_layers for each, inst, pin in branches(net)]
         if not usable:
             fail(f"tap {wish}: no net in M1 to M4 carries it (nets with it: "
                  f"{', '.join(net for net, inverted in candidates[wish]) or 'none'})")
-        best = min(usable)
+        best = min(usable, key=lambda entry: entry[:3])
+        expected[wish] = best[0] if best[3] else estimate(best[1])[0]
         named = re.findall(r'"([^"]+)"', expression + " " + " ".join(body for key, body in defines.items()
                                                                     if re.search(rf"\b{key}\b", expression)))
         if care:
             named = re.findall(r'"([^"]+)"', expression)
         sources = sorted({registers.instance(each) for name in named for each in bus_names(name)})
-        chosen.append(("tap", wish, best[1], "inverted" if best[2] else "plain", f"{best[0]:.1f}", ",".join(sources)))
+        entry = ("tap", wish, best[1], "inverted" if best[2] else "plain", f"{best[0]:.1f}", ",".join(sources) or "-")
+        chosen.append(entry + (("branch",) + best[3] if best[3] else ()))
 
     # joins: single-load nets of the register's next-state cone
-    for join, register, gain_expression, term in joins:
+    join_qualifiers = {}
+    # A join nearer the register leaves fewer base gates behind both the old
+    # next state and the term. Taps that qualify the term stand for the
+    # conditions that the base applies between such a join and the register.
+    for join, register, gain_expression, term, qualifiers in joins:
         extra = evaluate(term)
+        for qualifier in qualifiers:
+            if qualifier not in targets:
+                fail(f"join {join}: qualifier {qualifier} is no tap")
+            extra &= targets[qualifier]
         gain = evaluate(gain_expression)
         inst = registers.instance(register)
         d_net = values.pin_net.get((inst, "D"))
@@ -268,16 +313,38 @@ def main():
                     for each in reference:
                         values.value(each)
                     if exact and not sinks_differ:
-                        found.append((top_layer(net), distance(net), net, operation, loads[0]))
+                        found.append((top_layer(net), depth, distance(net), net, operation, loads[0]))
             frontier = following
         if not found:
             fail(f"join {join}: no single-load net in M1 to M4 of {register}'s cone takes the term")
-        layer, dist, net, operation, (load_inst, load_pin) = min(found)
-        print(f"eco taps: join {join} has {len(found)} places, {net} up to M{layer}, {dist:.1f} um from the taps' centre")
+        layer, depth, dist, net, operation, (load_inst, load_pin) = min(found)
+        print(f"eco taps: join {join} has {len(found)} places, {net} up to M{layer}, {depth} nets from the register, "
+              f"{dist:.1f} um from the taps' centre")
         chosen.append(("join", join, net, operation, f"{load_inst} {load_pin} M{layer} {inst}"))
+        join_qualifiers[join] = qualifiers
+
+    # Synthesis maps the change against these arrivals, so that the latest
+    # and farthest taps enter nearest the joins. A tap arrives at its cost,
+    # and the old next state at the join net's arrival in the base.
+    if args.sdc:
+        if not args.arrivals:
+            fail("--sdc needs --arrivals")
+        lines = [f"# written by flow/spare/eco_taps.py from {args.taps} and the base's arrivals",
+                 "create_clock -name core_clk -period 1000"]
+        for kind, name, net, *rest in chosen:
+            if kind == "tap":
+                lines.append(f"set_input_delay -clock core_clk {expected[name]:.1f} [get_ports tap_{name}]")
+            elif plain(net) not in arrivals:
+                fail(f"no arrival for join net {net}")
+            else:
+                lines.append(f"set_input_delay -clock core_clk {arrivals[plain(net)]:.1f} [get_ports {name}_old]")
+        lines.append(f"set_input_delay -clock core_clk {args.flag_arrival:.1f} [get_ports flag_qn]")
+        lines.append("set_output_delay -clock core_clk 0 [all_outputs]")
+        Path(args.sdc).write_text("\n".join(lines) + "\n")
 
     with open(args.out, "w") as out:
-        out.write("# tap: name net polarity cost registers; join: name net operation load pin top_layer register\n")
+        out.write("# tap: name net polarity cost registers [branch load pin]; "
+                  "join: name net operation load pin top_layer register\n")
         for entry in chosen:
             out.write(" ".join(entry) + "\n")
 
@@ -302,10 +369,13 @@ def main():
             lines.append(f"  assign {name} = {'~' if mode == 'inverted' else ''}tap_{name};")
     for kind, name, net, mode, *rest in chosen:
         if kind == "join":
-            operator = f"{name}_old | {name}_term" if mode == "or" else f"{name}_old & ~{name}_term"
+            term = " & ".join([f"{name}_term"] + join_qualifiers[name])
+            term = f"({term})" if join_qualifiers[name] else term
+            operator = f"{name}_old | {term}" if mode == "or" else f"{name}_old & ~{term}"
             lines.append(f"  assign {name}_new = {operator};")
     lines.append("")
-    connections = [f"    .{wish} ({wish})" for kind, wish, *rest in chosen if kind == "tap"]
+    only_qualifiers = {each for qualifiers in join_qualifiers.values() for each in qualifiers}
+    connections = [f"    .{wish} ({wish})" for kind, wish, *rest in chosen if kind == "tap" and wish not in only_qualifiers]
     connections += ["    .flag_qn (flag_qn)", "    .flag_d (flag_d)"]
     connections += [f"    .{join}_term ({join}_term)" for kind, join, *rest in chosen if kind == "join"]
     lines.append(f"  {args.change_top} u_change (")

@@ -47,12 +47,16 @@ parser = argparse.ArgumentParser(description="Replace the wiring of some nets in
 parser.add_argument("--def", dest="base", required=True, help="DEF that takes the new wiring")
 parser.add_argument("--routed", required=True, help="DEF from the router's session")
 parser.add_argument("--nets", required=True, help="file of net names, one a line")
+parser.add_argument("--branches", help="file of branch nets, first word a line, whose new wiring joins their old")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
 base = read(args.base)
 routed = read(args.routed)
-names = sorted(set(read(args.nets).split()))
+branch_names = set()
+if args.branches:
+    branch_names = {line.split()[0] for line in read(args.branches).splitlines() if line.strip()}
+names = sorted(set(read(args.nets).split()) | branch_names)
 base_nets = statements(base, "NETS")
 routed_nets = statements(routed, "NETS")
 
@@ -73,6 +77,12 @@ for name in names:
     kept = [part for part in parts(body) if not is_wiring(part)]
     old = [index for index, part in enumerate(parts(body)) if is_wiring(part)]
     at = old[0] if old else len(kept)
+    # a branch's wiring follows the net's own, whose shapes stay as they were
+    if name in branch_names:
+        own = "".join(part for part in parts(body) if is_wiring(part))
+        if not own or not wiring or not re.match(r"\s*\+ ROUTED ", wiring) or re.search(r"\+ (FIXED|COVER)", wiring):
+            sys.exit(f"splice_def: branch net {name} needs routed wiring in both DEFs")
+        wiring = own + re.sub(r"^\s*\+ ROUTED ", "\n      NEW ", wiring, count=1)
     edits.append((base_nets[name], "".join(kept[:at]) + wiring + "".join(kept[at:])))
 
 # Vias that the router defined in its session and the DEF lacks are added,

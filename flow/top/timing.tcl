@@ -37,6 +37,25 @@ close $summary
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > ${prefix}_setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > ${prefix}_hold_paths.rpt
+
+# the worst setup and hold of each register pair named, such as a change's new paths
+if {[info exists ::env(NEW_PATHS)]} {
+  set pairs [open $::env(NEW_PATHS)]
+  set report [open ${prefix}_new_paths.rpt w]
+  puts $report "launch capture setup_ps hold_ps"
+  foreach line [split [string trim [read $pairs]] \n] {
+    lassign $line launch capture
+    set slacks {}
+    foreach delay {max min} {
+      set path [find_timing_paths -from [get_cells $launch] -to [get_cells $capture] -path_delay $delay]
+      if {[llength $path] == 0} { error "no path from $launch to $capture" }
+      lappend slacks [format %.1f [get_property [lindex $path 0] slack]]
+    }
+    puts $report "$launch $capture [join $slacks]"
+  }
+  close $pairs
+  close $report
+}
 if {$stage ne "place"} {
   report_clock_skew > ${prefix}_skew.rpt
   report_clock_latency -include_internal_latency >> ${prefix}_skew.rpt
