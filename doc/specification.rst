@@ -2055,8 +2055,8 @@ are laid out afresh with spare cells (``flow/cluster/spare.tcl`` and
 ECO on the routed top (``make write-dropped``) then adds ``STATUS`` bits 12
 (``WRITE_DROPPED``) and 13 (``ERROR``) of ``eco/write_dropped/rtl.patch``,
 applied after ``eco/score_counters/``, as the interface manual's "Register
-port" section defines them. The ECO misses setup and max slew at SS and is
-not signed off.
+port" section defines them. Release 1.4.1 is the same base with the ECO
+closed, and both tops are signed off.
 
 Spare groups
 ~~~~~~~~~~~~
@@ -2157,31 +2157,62 @@ status tap need equal its register only while ``STATUS`` is read. The
 cheapest serves, at its latest arrival in the base at SS
 (``flow/spare/arrivals.tcl``) plus 2 ps for each um from the median centre
 of all candidates, plus 150 ps on a register's output, where a new load
-slows every path of the register. A join is a single-load net of the
-next-state cone in M1 to M4 where an OR with the term, or an AND with its
-inverse, gives the patched next state and disturbs no other register, port
-or macro. The joins are ``_07049_`` (pin B of ``_18531_``, ``NOR2x1``) and
-``_07051_`` (pin A1 of ``_18535_``, ``AO32x1``), both up to M3 and both
-ANDed with the inverse. Equivalence checking at sign-off, not the patterns,
-proves the result.
+slows every path of the register. A register's output more than 75 um from
+the centre serves only where no other net carries the tap, since its x1
+output cannot drive that much wire within the slew limit.
 
-Synthesis maps the change onto the spare kinds. The new register, the
-``WRITE_DROPPED`` flag, is the register port's free spare flop nearest the
-mean place of the taps and joins. Gates nearest the outputs choose first,
-each taking the nearest free spare of its kind to the mean of the joins that
-it reaches. Each spare already used in a group adds 5 um to that group's
-distance, because the router leaves M2 end-of-line markers where the
-change's nets crowd one group's pins. A net spanning more than 30 um takes
-the nearest free spare buffer if one stands within 15 um of its driver, or
-within half the span on a register's output. The flag enters the shortest
-top chain ahead of its nearest member. Each of its scan links passes through
-the free spare buffer nearest the link's driver, and through a second one
-halfway along a link over 100 um. Its scan enable comes from the nearest
-scan flop whose enable net is routed in M1 to M4. The changed nets are
-routed in M2 to M4 with the other nets held as special wiring, since the
-router moves any regular wire in its way, and the detailed route is repeated
-up to twice from its own wires while markers remain. A marker left after
-that stops the flow, and the routed nets are spliced into the edited DEF.
+Where the taps file allows it (``branch``), a tap may also be a branch:
+new wiring in M1 to M4 from one load pin of a net that the base routes
+higher, which keeps all of that net's own wiring. A branch costs the arrival
+at that load pin plus 2 ps for each um from the pin to the centre. The
+``model_format`` tap is such a branch. ``model_format_q`` stands in the
+7.7 um channel between store memories 1 and 2, which M1 to M4 wiring leaves
+only at its ends, 64 um to the north or 102 um to the south, and no spare
+stands in the channel. Its buffered copy ``net3664`` (``rebuffer3664``,
+``BUFx2``) runs on M5 to M7 to the read multiplexer, and the branch starts
+at its load ``_18516_/A2`` beside the joins.
+
+A join is a single-load net of the next-state cone in M1 to M4 where an OR
+with the term, or an AND with its inverse, gives the patched next state and
+disturbs no other register, port or macro. A join may take its term
+qualified by taps that stand for the conditions that the base applies
+between the join and the register, and the join nearest the register is
+taken, since fewer base gates then follow both the old next state and the
+term. Bit 12 joins at ``_07049_`` (pin B of ``_18531_``, ``NOR2x1``, an AND
+with the inverse). Bit 13's term is qualified by the read acknowledge and
+the port's reset synchronizer, and it joins at ``_07055_`` (pin A of
+``rebuffer4000``, an OR), past the read multiplexer's last ``AO32x1`` and
+inverter. Both are routed up to M3. Equivalence checking at sign-off, not
+the patterns, proves the result.
+
+Synthesis maps the change onto the spare kinds against the taps' costs as
+input arrivals (``change.sdc``), building for speed, so that the latest
+inputs enter nearest the joins. The new register, the ``WRITE_DROPPED``
+flag, is the register port's free spare flop nearest the mean place of the
+taps and joins. Gates nearest the outputs choose first, each taking the
+nearest free spare of its kind to the mean of the joins that it reaches.
+Each spare already used in a group adds 5 um to that group's distance,
+because the router leaves M2 end-of-line markers where the change's nets
+crowd one group's pins. A net spanning more than 30 um takes the nearest
+free spare buffer if one stands within 15 um of its driver, or within half
+the span on a register's output. The flag enters the shortest top chain
+ahead of its nearest member. Each of its scan links passes through the free
+spare buffer nearest the link's driver, and through a second one halfway
+along a link over 100 um. Its scan enable comes from the nearest scan flop
+whose enable net is routed in M1 to M4.
+
+The changed nets are routed in M2 to M4 with the other nets held as special
+wiring, since the router moves any regular wire in its way. A branch net
+keeps its wiring as fixed shapes of its own, and for the session only its
+starting pin and its new pins stay on it, so that the router lays the
+branch alone. Left with its whole wiring and M7 as the top layer, the
+router laid the branch on M5 to M7 and moved the net's M3 wire, and held to
+M2 to M4 it routed the whole net again. The pins cut off return after the
+route, and the markers between the net's own shapes and those pins inside
+their cells are of the session alone. The detailed route is repeated up to
+twice from its own wires while other markers remain, a marker left after
+that stops the flow, and the routed nets are spliced into the edited DEF, a
+branch's wiring after its net's own.
 
 .. list-table::
    :header-rows: 1
@@ -2190,17 +2221,18 @@ that stops the flow, and the routed nets are spliced into the edited DEF.
    * - plan and route
      - figure
    * - spares used
-     - 37 in 16 groups: the flag ``spare_register_port_28_flop0``, 28 gates
-       (8 ``NAND2x1``, 10 ``NOR2x1``, 9 ``INVx1``, 1 ``AOI22x1``) and 8
-       ``BUFx4f`` (4 on long nets, 4 on the scan links)
-   * - taps, joins, new and changed nets
-     - 17, 2, 37 and 74, none with base wiring above M4
+     - 42 in 18 groups: the flag ``spare_register_port_28_flop0``, 31 gates
+       (13 ``NAND2x1``, 7 ``NOR2x1``, 10 ``INVx1``, 1 ``OAI22x1``) and 10
+       ``BUFx4f`` (6 on long nets, 4 on the scan links)
+   * - taps, branches, joins, new and changed nets
+     - 19, 1, 2, 42 and 82, none rerouted with base wiring above M4
    * - scan chain
      - ``scan_in[19]``, 176.8 um to the next member, with 1,381 flops like
        the other three and inverted at ``scan_out[19]`` by one more
        ``SDFHx1`` QN stage
    * - routed wire
-     - 2,470 um (M2 75, M3 1,676, M4 718 um), no marker
+     - 2,796 um (M2 85, M3 1,761, M4 949 um), no marker but the session's
+       four at the branch's cut pins
    * - GDS layers changed
      - V1, M2, V2, M3, V3 and M4
 
@@ -2210,14 +2242,14 @@ limits, and its ``[frozen]`` table compares the result with the base's
 routed DEF as the ECO stage wrote it, keeping ``base_layers``, ``ports``,
 ``pins``, ``pin_order`` and ``outline`` and holding the layers M5 to M9 and
 V4 to V8. Its goals allow no cell to be added, removed or moved and at most
-120 nets to be routed again, and sign-off measured 74. The register port's
+120 nets to be routed again, and sign-off measured 83. The register port's
 change is ``eco/write_dropped/rtl.patch``, and
 ``eco/write_dropped/tb.patch`` adds the testbench's checks of both bits,
 run as ``+test=write_dropped``.
 
 The table gives the flow's final timing of both tops, which is the layout
 tool's timer on sign-off's extraction. The clock check also holds the
-change's 45 new register pairs (``pairs.txt``) to the skew limit, the scan
+change's 49 new register pairs (``pairs.txt``) to the skew limit, the scan
 links into and out of the new register among them.
 
 .. list-table::
@@ -2227,65 +2259,50 @@ links into and out of the new register among them.
    * - top and mode
      - worst setup at SS, TT, FF
      - worst hold at SS, TT, FF
-   * - base, ``func``
+   * - base and ECO, ``func``
      - +4.1 (``reg_rdata[27]``), +99.0, +152.9 ps
      - +51.6, +33.4, +19.9 ps
-   * - ECO, ``func``
-     - -4.5 (``model_format_q`` to ``rdata_q[13]``), +99.0, +152.9 ps
-     - +51.6, +33.4, +19.9 ps
-   * - both, ``shift``
+   * - base and ECO, ``shift``
      - +704.2 ps at SS, +856.8 ps at FF
      - +51.6 ps at SS, +19.9 ps at FF
 
-Sign-off's own timer gives the ECO top a worst setup of -3.9 ps at SS on
-the same path, and a worst hold at FF of +16.9 ps on the ECO top and
-+16.7 ps on the base top.
-
-The base has no slew, capacitance or fanout violation. After the ECO, four
-pins on ``_05401_``, the output net of ``model_format_q``, exceed the 320 ps
-max slew limit at SS in both modes:
+The new paths, worst pair into each register (``final_func_SS_new_paths.rpt``
+and ``final_func_FF_new_paths.rpt``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 30 30
 
-   * - pin
-     - slew at SS
-   * - ``spare_collector_34_nand21/A``
-     - 420.3 ps
-   * - ``load_slew4536/A``
-     - 389.3 ps
-   * - ``rebuffer3664/A``
-     - 389.3 ps
-   * - ``model_format_q/QN``
-     - 389.2 ps
+   * - capture register
+     - setup at SS
+     - hold at FF
+   * - ``rdata_q[13]``
+     - +55.5 ps from ``read_word_q[5]``
+     - +257.5 ps from ``u_reset_sync_port.sync_q``
+   * - ``rdata_q[12]``
+     - +48.3 ps from ``read_word_q[5]``
+     - +211.3 ps from ``read_pending_q``
+   * - ``spare_register_port_28_flop0``
+     - +141.6 ps from ``word_q[2]``
+     - +101.5 ps from itself
+   * - ``u_model_store.code_q[1][36]`` (scan link out)
+     - +582.5 ps
+     - +148.5 ps
 
-Of the 20 worst setup endpoints of ``func`` at SS, only
-``rdata_q[13]`` is reached through the change, and the 20th has +20.5 ps.
+``model_format_q`` to ``rdata_q[13]`` meets setup by +89.1 ps. Sign-off's
+own timer gives the ECO top a worst setup of +4.0 ps at SS on the base's
+``reg_rdata[27]`` and a worst hold at FF of +16.9 ps, and finds no slew,
+capacitance or fanout violation at either top. The branch leaves
+``model_format_q``'s QN at the base's 38.8 ps of slew and raises
+``rebuffer3664``'s output from 114.0 to 178.1 ps at SS.
 
-The ECO is therefore not signed off. All three misses come from the
-``model_format`` tap. The status registers stand in the channels between
-the store memories, whose rows (3.35 and 3.67 um) are too short for a
-group, and ``model_format_q`` is about 110 um from the centre of the taps
-at the read multiplexer. Its QN drives 23.9 fF in 191.1 ps at SS, out to
-the spare ``NAND2x1`` of ``spare_collector_34`` 123 um to the south. The
-tap net spans at least 122.6 um, so a spare buffer within half that (about
-61 um) of the register would be taken. The nearest free one,
-``spare_collector_36_buf0``, is 67.6 um away, and ``spare_logic_12_buf0``
-(66.7 um) is used by the change. A read multiplexer net that carries the
-bit on a ``STATUS`` read arrives later still (844.5 ps at SS on the last
-stage of bit 10, against 395.2 ps at the register's output). The next spare
-base needs spare buffers beside the status registers, in groups short
-enough for the channel rows. A trial layout with four such groups missed
-sign-off's port skew limit by 1.9 ps and was not released.
+Release 1.4's change read ``model_format_q``'s QN net itself, with an area
+mapping that put it at the far end of six gates. That missed setup by
+3.9 ps in sign-off and max slew on four pins of the QN net (420.3 ps
+against 320 ps), and release 1.4.1 replaced it (runs/spare.rst).
 
 Open items
 ----------
-
-Release 1.4's top after the ECO is open. Its three rows stand in
-``signoff/pending``: sign-off's setup of -3.9 ps at SS from
-``model_format_q`` to ``rdata_q[13]``, its max slew at SS on four pins of
-one net, and the project's flat setup of -4.5 ps.
 
 The release run of release 1.3 passes the whole sign-off on the cluster,
 the top of release 1.0, the top after release 1.1's ECO, the compact

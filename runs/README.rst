@@ -460,11 +460,47 @@ standard-cell area of the level's own logic.
      - none
      - 0
      -
-   * - write_dropped, second base again, kept
+   * - write_dropped, second base again, release 1.4
      - top ECO
-     - sign-off but slack and slew; open in signoff/pending
+     - sign-off but slack and slew
      - -3.9
      - -3.9
+     - +16.9 (FF)
+     - none
+     - 0
+     - 3,941.8
+   * - write_dropped 1.4.1, mapped by arrival, register output buffered within 75 um
+     - top ECO
+     - final timing, slew 595 ps
+     - -161.7
+     - -161.7
+     - +19.9 (FF)
+     - none
+     - 0
+     -
+   * - write_dropped 1.4.1, register output past 75 um a last resort
+     - top ECO
+     - final timing
+     - -135.3
+     - -135.3
+     - +19.9 (FF)
+     - none
+     - 0
+     -
+   * - write_dropped 1.4.1, branch off the buffered copy
+     - top ECO
+     - final timing
+     - -22.2
+     - -22.2
+     - +19.9 (FF)
+     - none
+     - 0
+     -
+   * - write_dropped 1.4.1, bit 13 joined past the multiplexer, kept
+     - top ECO
+     - sign-off passes
+     - +4.0
+     - 0
      - +16.9 (FF)
      - none
      - 0
@@ -504,7 +540,7 @@ Records:
    * - ``speed.rst``, ``speed_flat_ports.csv``, ``cluster_route_speed.png``, ``top_route_speed.png``
      - release 1.3, the 1.1 GHz speed grade: release 1.1 timed at 909 ps by class, the runs that set its clock trees and leads, its figures against release 1.1, and the per-port flat timing with the scaled cluster set
    * - ``spare.rst``, ``cluster_route_spare.png``, ``top_route_spare.png``, ``write_dropped_area.png``
-     - release 1.4: the two extractions at the cluster clock pins in releases 1.0 to 1.3, the spare base against release 1.1, the runs that set the base, the metal-only ECO's attempts, spares, masks, new paths and frozen figures
+     - release 1.4: the two extractions at the cluster clock pins in releases 1.0 to 1.3, the spare base against release 1.1, the runs that set the base, the metal-only ECO's attempts, spares, masks, new paths and frozen figures; release 1.4.1: the ECO's path read stage by stage, its runs, the branch and the join past the multiplexer, and the path and slew pins before and after
    * - ``scan_and_reset_sim.rst``
      - the scan shift through every chain of both levels, and the four-state reset simulation
    * - ``verification.rst``

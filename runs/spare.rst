@@ -14,9 +14,11 @@ extraction. The cluster passed sign-off at its first layout. The top was
 laid out four times, and the released base is the second layout, made again.
 The ECO was tried four times on the first base and one change at a time on
 the second and fourth. The released base passes sign-off at both levels.
-The ECO on it misses setup at SS by 3.9 ps in sign-off, max slew at SS on
-one tap wire and the project's flat setup by 4.5 ps, and these three stay
-open in ``signoff/pending``.
+Release 1.4's ECO on it missed setup at SS by 3.9 ps in sign-off, max slew
+at SS on one tap wire and the project's flat setup by 4.5 ps. Release 1.4.1
+makes the change again on the same base, reading that register from a
+branch off its buffered copy and joining bit 13 past the read multiplexer,
+and the ECO'd top passes sign-off.
 
 .. image:: cluster_route_spare.png
    :width: 320
@@ -352,15 +354,211 @@ left. The route stage now calls the router up to twice more on markers, and
 on the kept base its first call closed with no marker (``route.log``:
 2,470 um, M2 75 um, M3 1,676 um, M4 718 um, 1,688 vias).
 
-The change on the released base
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.4.1: the change closed on the released base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The taps stage (``build/tree_scorer_write_dropped/taps.log``) found 17
-taps and the two joins, ``_07049_`` at pin B of ``_18531_`` for
-``rdata_q[12]`` and ``_07051_`` at pin A1 of ``_18535_`` for
-``rdata_q[13]``, both routed up to M3 and taking an AND with the inverse. Synthesis
-mapped the change to 28 gates (``change.log``). From ``plan.rpt``,
-``spares_used.txt`` and ``masks.txt``:
+Release 1.4.1 keeps the released base as it stands (its DEFs, sign-off and
+figures) and makes the change again. Sign-off's path at SS on release 1.4
+(``timing/func/SS/setup.rpt`` of its ECO run), stage by stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - stage
+     - ps
+     - note
+   * - launch clock after capture clock, less the common path
+     - 54.9
+     - 306.7 against 229.6 ps, 22.2 ps of pessimism removed
+   * - ``model_format_q`` QN
+     - 190.7
+     - 23.9 fF: its two base buffers and 122 um of tap wire
+   * - tap wire and the first spare ``NAND2x1``
+     - 131.2
+     - 420 ps of slew at the gate's input
+   * - five more spare gates (INV, NAND2, three NOR2)
+     - 280.3
+     - the area mapping put this input at the far end
+   * - the join, the base's ``AO32x1`` and inverter
+     - 85.9
+     -
+   * - the base's four buffers to the D pin
+     - 199.5
+     - the read multiplexer's wire back to the register slice
+   * - setup time and uncertainty
+     - 61.5
+     -
+   * - slack
+     - -3.9
+     -
+
+The flop's x1 output drove the whole tap wire, which cost about 230 ps in
+the first two stages and alone gave the slew rows. ``model_format_q``
+stands in the 7.7 um channel between store memories 1 and 2, which M1 to M4
+wiring leaves only at its ends (64 um north, 102 um south, where the join
+is), and no spare stands in the channel. Mapping by arrival gains on the
+gate count, for setup alone. Taking the load off the QN net gains on the
+first two stages and is the only fix of the slew rows. The flat setup row
+is the same path. Reading the base buffer's output instead of the QN net
+needs a branch, since both buffered copies of the QN net (``net3664`` and
+``net4532``) run on M5 to M7.
+
+Both fixes went into each run, and the last added what its predecessor's
+worst path showed. Setup is the layout tool's final timing at SS on
+sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - run
+     - what changed
+     - result and why it was dropped
+   * - 1.4.1, 1
+     - mapping by arrival (``change.sdc``), and a register's own output
+       over 75 um buffered by the nearest free buffer within 75 um
+     - -161.7 ps; the buffer (``spare_logic_12_buf0``, 66.7 um by
+       distance) stands west of store memory 0, the wire left the channel
+       northward, 31.6 fF on QN and 595 ps of slew
+   * - 1.4.1, 2
+     - mapping by arrival, and a register's output over 75 um from the
+       taps' centre a last resort (``--register-reach 75``)
+     - -135.3 ps; the tap moved to the read multiplexer net ``_07035_``
+       beside the join, which carries the ``STATUS`` select and arrives at
+       834 ps
+   * - 1.4.1, 3
+     - the tap as a branch off ``net3664`` at ``_18516_/A2``
+     - -22.2 ps from ``read_word_q[5]``: the old next state's ``OA332x1``
+       now drove 32 um down to the spare groups and back up to the join
+   * - 1.4.1, 4, kept
+     - bit 13's term qualified by the read acknowledge and the port's
+       reset, joining at ``_07055_`` past the multiplexer's ``AO32x1`` and
+       inverter, beside the spare groups
+     - +4.1 ps (the base's ``reg_rdata[27]``), new paths +48.3 ps and more,
+       no slew over the limit; sign-off passes
+
+Two trials on the base routed a branch off ``net3664`` without the route
+stage's holding. Left with its wiring and M7 as the top layer, the router
+laid the branch on M5 to M7 and moved the net's M3 wire. Held to M2 to M4
+by ``set_net_routing``, it routed the whole net again in M2 to M4 and
+dropped its M5 to M7 wiring. Both change held masks. The route stage now
+keeps a branch net's wiring as fixed shapes of its own and leaves only the
+starting pin and the new pins on it for the session; the router then laid
+a branch of 25 um of M3. The markers between the net's shapes and the pins
+cut off it are excused inside those pins' cells, and every other marker
+stops the stage. A route with one tie net held by mistake
+(``spare_logic_20_low`` left out of the changed nets) stopped on nine
+markers not of the cut pins, with the four of the cut pins excused.
+
+The kept change (``build/tree_scorer_write_dropped``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - figure
+     - release 1.4.1
+   * - taps, branches and joins
+     - 19 (``read_ack`` and ``port_reset_n`` new), 1 (``net3664`` from
+       ``_18516_/A2``), 2 (``_07049_`` for bit 12 as before, ``_07055_``
+       at pin A of ``rebuffer4000`` for bit 13, an OR)
+   * - mapped change
+     - 31 gates (``change.log``); ``model_format`` now enters seven gates
+       ahead of the join, since at 544.4 ps it is no longer the latest
+       input, and the qualifiers and ``step_bound`` enter last
+   * - spares used
+     - 42 of 480 in 18 groups: 13 ``NAND2x1``, 7 ``NOR2x1``, 10 ``INVx1``,
+       1 ``OAI22x1``, 10 ``BUFx4f`` (6 on long nets, 4 on the scan links),
+       1 ``SDFHx1``
+   * - new register and scan chain
+     - ``spare_register_port_28_flop0``, ahead of
+       ``u_model_store.code_q[1][36]`` on ``scan_in[19]``, 1,381 flops
+   * - new and changed nets
+     - 42 and 82, and the branch; nets routed again at sign-off 83
+   * - routed wire
+     - 2,796 um (M2 85, M3 1,761, M4 949 um), 1,806 vias
+   * - layers that differ from the base's GDS
+     - V1, M2, V2, M3, V3 and M4 (``masks.txt``); M1 and V4 to M9 none
+
+Before and after on the path and the slew pins, at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - release 1.4
+     - release 1.4.1
+   * - ``model_format_q`` to ``rdata_q[13]``, final timing
+     - -4.5 ps
+     - +89.1 ps
+   * - sign-off's worst setup of the top
+     - -3.9 ps (this path)
+     - +4.0 ps (the base's ``reg_rdata[27]``)
+   * - load on ``model_format_q`` QN
+     - 23.9 fF
+     - 1.3 fF, the base's
+   * - slew at QN, ``load_slew4536/A`` and ``rebuffer3664/A``
+     - 389.2 to 389.3 ps
+     - 38.8 ps
+   * - slew at the change's first input from ``model_format_q``
+     - 420.3 ps (``spare_collector_34_nand21/A``)
+     - 200.8 ps (``spare_logic_20_nand20/B``, on the branch)
+   * - slew at ``rebuffer3664/Y``
+     - 114.0 ps (the base's)
+     - 178.1 ps
+   * - flat setup at SS
+     - -4.5 ps
+     - +4.1 ps
+
+On release 1.4.1 the path runs from QN (88.4 ps) through ``rebuffer3664``
+(77.8 ps) and 34.5 ps of branch wire to seven spare gates (389.0 ps with
+their wires) and the base's four buffers (203.7 ps).
+
+The new paths, worst pair into each register, from the final timing's
+``final_func_SS_new_paths.rpt`` and ``final_func_FF_new_paths.rpt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - capture register
+     - setup at SS
+     - hold at FF
+   * - ``rdata_q[13]``
+     - +55.5 ps from ``read_word_q[5]``
+     - +257.5 ps from ``u_reset_sync_port.sync_q``
+   * - ``rdata_q[12]``
+     - +48.3 ps from ``read_word_q[5]``
+     - +211.3 ps from ``read_pending_q``
+   * - ``spare_register_port_28_flop0``
+     - +141.6 ps from ``word_q[2]``
+     - +101.5 ps from itself
+   * - ``u_model_store.code_q[1][36]``, the scan link out
+     - +582.5 ps
+     - +148.5 ps
+
+Sign-off's frozen figures for release 1.4.1: 0 cells added, removed, moved
+and resized, 83 nets routed again against a bound of 120, and 15 of 15
+frozen items (M5 to M9, V4 to V8, ports, pins and outline unchanged).
+
+.. image:: write_dropped_area.png
+   :width: 420
+
+The picture (``make write-dropped-picture``) shows the kept change's 42
+spares in red, most in the row under the store memories at about
+y = 46 um, between the join and the decodes.
+
+Release 1.4's change
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's run of the stages (commit ``ce3162a``, whose build files
+release 1.4.1 replaces) found 17 taps and the two joins, ``_07049_`` at pin
+B of ``_18531_`` for ``rdata_q[12]`` and ``_07051_`` at pin A1 of
+``_18535_`` for ``rdata_q[13]``, both routed up to M3 and taking an AND with
+the inverse. Synthesis mapped the change for area to 28 gates. From its
+plan, spare list and GDS comparison:
 
 .. list-table::
    :header-rows: 1
@@ -390,8 +588,7 @@ mapped the change to 28 gates (``change.log``). From ``plan.rpt``,
      - V1, M2, V2, M3, V3 and M4 (``masks.txt``); M1 and V4 to M9 none
 
 The new paths, timed by the layout tool at SS on the final DEF with
-sign-off's extraction (``build/tree_scorer_write_dropped/final_shared.spef``),
-worst path to each pin:
+sign-off's extraction, worst path to each pin:
 
 .. list-table::
    :header-rows: 1
@@ -417,8 +614,7 @@ worst path to each pin:
      - +587.1 ps
      - from the new register through two spare buffers
 
-The final timing's electrical report at SS
-(``final_func_SS_electrical.rpt``)::
+The final timing's electrical report at SS::
 
     spare_collector_34_nand21/A           320.00  420.34 -100.34 (VIOLATED)
     load_slew4536/A                       320.00  389.29  -69.29 (VIOLATED)
@@ -430,12 +626,11 @@ the read multiplexer's last stage. The tap net spans at least 122.6 um, and
 the nearest free spare buffer, ``spare_collector_36_buf0``, is 67.6 um from
 ``model_format_q``, beyond half that span (about 61 um), so the tap is not
 buffered. The hold of the new paths at FF was not reported path by path,
-and sign-off's worst hold at FF over the whole top after the ECO is
+and sign-off's worst hold at FF over the whole top after the ECO was
 +16.9 ps, on ``s_feat_tdata[2]``.
 
-The frozen figures of the ECO's sign-off
-(``signoff run signoff/tree_scorer_write_dropped.toml``,
-``build/signoff_wd.log``):
+The frozen figures of release 1.4's ECO sign-off
+(``signoff run signoff/tree_scorer_write_dropped.toml``):
 
 .. list-table::
    :header-rows: 1
@@ -457,36 +652,32 @@ The frozen figures of the ECO's sign-off
      - 0 changes
      - 15 of 15 items
 
-.. image:: write_dropped_area.png
-   :width: 420
-
-The picture (``make write-dropped-picture``) was drawn from an earlier
-change on the second base, whose 32 spares are red, below the store
-memories and in the channels between them. It has not been drawn again for
-the kept change.
 
 Project checks
 --------------
 
 ``make spare-checks`` on the released base: flat timing 24 of 24, clock 52
 of 52 and layout 11 of 11 (``build/checks_spare/final``). ``make
-write-dropped-checks`` on the kept change: flat timing 23 passed and 1
-failed, clock 181 of 181 with 43 register pairs of the new paths at each
-corner, layout 11 of 11 (``build/checks_spare/write_dropped``)::
+write-dropped-checks`` on release 1.4.1's change: flat timing 24 of 24,
+clock 199 of 199 with the change's 49 register pairs at each corner (the two
+scan links of the new register among them), layout 11 of 11
+(``build/checks_spare/write_dropped``)::
 
-    FAIL flat setup func SS: worst -4.5 ps, total -4.5 ps, clocks propagated
+    PASS flat setup func SS: worst 4.1 ps, total 0.0 ps, clocks propagated
     PASS flat hold func FF: worst 14.8 ps, total 0.0 ps, clocks propagated
-    PASS SS pair u_register_port.model_format_q$_SDFF_PP0_ to u_register_slice.rdata_q[13]$_SDFF_PP0_: -38.8 ps, launch 306.8, capture 268.0 (at most 100)
-    PASS SS pair spare_register_port_28_flop0 to u_register_slice.rdata_q[13]$_SDFF_PP0_: -37.1 ps, launch 305.0, capture 268.0 (at most 100)
+    PASS FF pair u_reset_sync_port.sync_q$_DFF_PN0_ to u_register_slice.rdata_q[13]$_SDFF_PP0_: -13.2 ps, launch 199.4, capture 186.2 (at most 100)
 
-At SS every new path's launch comes 0 to 48.4 ps after its capture.
-``pairs.txt`` now lists 45 pairs, with the two scan links into and out of
-the new register (from ``u_model_slice.u_queue.entry_q[3][108]`` and to
-``u_model_store.code_q[1][36]``). It was written after that clock check,
-so the two scan link pairs have not been held to the skew limit. On the
-kept change the floorplan check passed 49 of 49, with chain 19 at 1,381
-flops and 37 of 480 spares used, and the scan and reset simulations
-passed.
+On the same change the floorplan and scan check passed 49 of 49, with
+chain 19 at 1,381 flops and 42 of 480 spares used, and the scan shift
+simulation and the reset simulations of the patched RTL, its synthesized
+netlist and the routed netlist passed. Sign-off's ``gatesim`` runs the
+patched testbench on the ECO'd top's final netlist (24 of 24). The RTL
+patch did not change, so its bench, coverage and mutant results stand, and
+sign-off ran them again (``bench``, ``coverage`` and ``mutants`` passed).
+
+Release 1.4's change failed flat setup by 4.5 ps on the
+``model_format_q`` path, and its ``pairs.txt`` gained the two scan link
+pairs after its clock check had run.
 
 Sign-off excerpts
 -----------------
@@ -539,12 +730,10 @@ and the block's power rises by 0.01 mW.
 Failed, not checked, and weak
 -----------------------------
 
-- Sign-off of the top after the ECO fails setup at SS by 3.9 ps on
-  ``model_format_q`` to ``rdata_q[13]`` and max slew at SS, in both modes,
-  on the ``model_format_q`` tap (419.9 ps at the spare NAND2 input, 388.8 ps
-  at the next pins, limit 320 ps), and ``make write-dropped-checks`` fails
-  flat setup by 4.5 ps on the same path. The three are open in
-  ``signoff/pending``, and the ECO is not signed off.
+- Release 1.4's ECO failed sign-off on setup (-3.9 ps) and max slew at SS,
+  and the project's flat setup (-4.5 ps), all on the ``model_format_q``
+  tap. Release 1.4.1 replaced that change, and the three rows left
+  ``signoff/pending``.
 - The setup at SS is +4.0 ps in sign-off on the base's own
   ``reg_rdata[27]``, so a change of the layout can break it. The fourth
   base, with four status groups more, came to +0.1 ps and missed the clock budget's
@@ -553,14 +742,19 @@ Failed, not checked, and weak
   48.7 ps against 50 ps.
 - The taps are chosen by their values over 16,384 random patterns through
   the base's netlist, and the four status taps only equal their registers
-  while ``STATUS`` is read. Sign-off's equivalence check is the proof.
+  while ``STATUS`` is read. The join of bit 13 and its two qualifiers are
+  found the same way. Sign-off's equivalence check is the proof.
+- The branch raises the slew at ``rebuffer3664``'s output from 114.0 to
+  178.1 ps and slows the base's own paths through that net by 26 to 34 ps
+  at SS (into ``rdata_q[10]`` from +383.0 to +348.7 ps, into
+  ``model_format_q`` from +702.0 to +675.6 ps).
+- The route stage excuses the markers between a branch net's own shapes
+  and the pins cut off it inside those pins' cells. Sign-off's routing,
+  DRC and LVS checks of the result passed, and they are the check of the
+  joined wiring.
 - The method needs a base whose read multiplexer cone has a single-load
   join net in M1 to M4. On the first base bit 13 had none.
 - The new register's clock comes 37 ps after the read data registers' at
-  SS, and ``model_format_q``'s 39 ps, which the setup of the new paths pays
-  for.
-- Not run on the kept change: the clock check of the two scan link pairs
-  that ``pairs.txt`` gained after it, a report of each new path's hold, and
-  the picture of the ECO's area.
+  SS, which the setup of its paths into them pays for.
 - Releases 1.0 to 1.3 are still repaired and timed in the layout tool's
   extraction, whose clock pins come 13 to 53 ps earlier than sign-off's.
