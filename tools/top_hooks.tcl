@@ -11,3 +11,8 @@ proc route_between_held {marker_file bottom top iterations} {
   detailed_route -output_drc $marker_file -bottom_routing_layer $bottom -top_routing_layer $top \
     -verbose 1 -droute_end_iter $iterations -no_timing -bridge_antennas
 }
+
+# the violations of the wiring as it stands, with nothing routed
+proc check_routing {marker_file} {
+  detailed_route -output_drc $marker_file -check_only -verbose 0
+}
