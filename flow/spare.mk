@@ -148,7 +148,7 @@ write-dropped-route: write-dropped-edit
 			--branches $(WD_DIR)/branches.txt --out $(WD_DIR)/final.def > $(WD_DIR)/splice.log 2>&1)
 
 write-dropped-final: write-dropped-route
-	$(call wd_stage,final,$(WD_DIR)/final.def flow/spare/eco_final.tcl, \
+	$(call wd_stage,final,$(WD_DIR)/final.def flow/spare/eco_final.tcl $(TOP_HOOKS), \
 		$(WD_DIR)/final.odb $(WD_DIR)/final.v, \
 		$(call top_pnr_run,flow/spare/eco_final.tcl,$(WD_DIR)/final.log,$(wd_env)) && $(call log_check,$(WD_DIR)/final.log))
 

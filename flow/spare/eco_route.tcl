@@ -86,41 +86,37 @@ foreach net [$block getNets] {
 }
 puts "eco route: [llength $changed] nets to route, [llength $branch_nets] branches, $held held"
 
-# Markers between a branch net's own shapes and the pins cut off it, within
-# those pins' cells, are of this session alone: the pins join the net again.
+# Markers on M1 between a branch net's own shapes and a pin cut off it,
+# inside that pin's cell, are of this session alone: the pin joins the net
+# again, and the final stage checks the spliced wiring whole.
 proc unexpected_markers {marker_file} {
-  global cut_pins branch_nets
+  global cut_pins
   set scale [[ord::get_db_block] getDbUnitsPerMicron]
-  set allowed_sources {}
-  set boxes {}
-  foreach cut $cut_pins {
-    lassign $cut iterm net
-    lappend allowed_sources "iterm:[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" "net:[$net getName]"
-    set box [[$iterm getInst] getBBox]
-    lappend boxes [list [expr {double([$box xMin]) / $scale}] [expr {double([$box yMin]) / $scale}] \
-      [expr {double([$box xMax]) / $scale}] [expr {double([$box yMax]) / $scale}]]
-  }
   set file [open $marker_file]
   set text [read $file]
   close $file
   set count 0
-  foreach {all sources x0 y0 x1 y1} [regexp -all -inline {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-    set expected [expr {[llength $boxes] > 0}]
-    foreach source $sources {
-      if {[lsearch -exact $allowed_sources $source] < 0} { set expected 0 }
+  foreach {all sources x0 y0 x1 y1 layer} [regexp -all -inline {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    set expected 0
+    foreach cut $cut_pins {
+      lassign $cut iterm net
+      set pin "iterm:[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set box [[$iterm getInst] getBBox]
+      set inside [expr {$x0 >= double([$box xMin]) / $scale && $y0 >= double([$box yMin]) / $scale
+        && $x1 <= double([$box xMax]) / $scale && $y1 <= double([$box yMax]) / $scale}]
+      set own 1
+      foreach source $sources {
+        if {$source ne "net:[$net getName]" && $source ne $pin} { set own 0 }
+      }
+      if {$layer eq "M1" && $inside && $own} { set expected 1 }
     }
-    set inside 0
-    foreach box $boxes {
-      lassign $box bx0 by0 bx1 by1
-      if {$x0 >= $bx0 && $y0 >= $by0 && $x1 <= $bx1 && $y1 <= $by1} { set inside 1 }
-    }
-    if {!$expected || !$inside} {
-      puts "eco route: marker $sources at ($x0, $y0) - ($x1, $y1)"
+    if {!$expected} {
+      puts "eco route: marker $sources at ($x0, $y0) - ($x1, $y1) on $layer"
       incr count
     }
   }
   set markers [regexp -all {violation type:} $text]
-  if {$markers != [regexp -all {srcs:} $text]} { error "unparsed markers in $marker_file" }
+  if {$markers != [llength [regexp -all -inline {on Layer} $text]]} { error "unparsed markers in $marker_file" }
   puts "eco route: $markers markers, $count not of the cut pins"
   return $count
 }

@@ -140,6 +140,16 @@ def main():
     # the new register's output is free
     names = {"r": r, "eq": eq, "MASK": MASK, "flag": values.source(("new", "flag"))}
 
+    # an expression with its defines written out, down to register names
+    def expanded(expression):
+        for depth in range(len(defines) + 1):
+            found = [key for key in defines if re.search(rf"\b{key}\b", expression)]
+            if not found:
+                return expression
+            for key in found:
+                expression = re.sub(rf"\b{key}\b", lambda match: f"({defines[key]})", expression)
+        fail(f"defines refer to each other without end in {args.taps}")
+
     def evaluate(expression):
         local = dict(names)
         for key, body in defines.items():
@@ -250,10 +260,7 @@ def main():
                  f"{', '.join(net for net, inverted in candidates[wish]) or 'none'})")
         best = min(usable, key=lambda entry: entry[:3])
         expected[wish] = best[0] if best[3] else estimate(best[1])[0]
-        named = re.findall(r'"([^"]+)"', expression + " " + " ".join(body for key, body in defines.items()
-                                                                    if re.search(rf"\b{key}\b", expression)))
-        if care:
-            named = re.findall(r'"([^"]+)"', expression)
+        named = re.findall(r'"([^"]+)"', expanded(expression))
         sources = sorted({registers.instance(each) for name in named for each in bus_names(name)})
         entry = ("tap", wish, best[1], "inverted" if best[2] else "plain", f"{best[0]:.1f}", ",".join(sources) or "-")
         chosen.append(entry + (("branch",) + best[3] if best[3] else ()))
