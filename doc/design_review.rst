@@ -870,6 +870,78 @@ spare flops off the chains, every input of a used spare driven, the masks
 (only V1 to M4 differ), the new register pairs within the skew limit,
 SLVT, utilization, IR drop and channels.
 
+Review of release 1.4.1
+-----------------------
+
+Release 1.4.1 changes the ECO's method where row M2 had fixed it: a tap may
+branch off a net routed above M4, and bit 13's term, qualified by two more
+taps, joins past the read multiplexer. The method, its scripts and the
+results of its first complete run were reviewed by a reviewer who had no
+part in them, given the requirements, the specification's section, the
+earlier rows, the stage scripts and the run's files. The reviewer found E1
+to E4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 28 29
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - low
+     - The taps stage wrote out one level of defines when it collected a
+       tap's registers, so ``accept`` inside ``write`` was never read, and
+       ``pairs.txt`` missed eight launch registers of the flag
+       (``req_q``, ``wake_q[0]`` to ``wake_q[3]``, ``phase_q[0]`` to
+       ``phase_q[2]``), which the clock check never saw.
+     - Defines are written out fully before the registers are collected.
+       ``pairs.txt`` holds 57 pairs.
+     - ``make write-dropped-checks``: the eight pairs at -40.5 to +1.6 ps
+       of skew, 223 of 223.
+   * - E2
+     - medium
+     - The section said that the top after the ECO was signed off, while
+       the run behind it read SIGNOFF FAIL on two pending rows that no
+       longer failed, and the run after their removal ran two checks.
+     - The claim rests on the release run's whole sign-off of the
+       configuration.
+     - The release run of release 1.4.1 (runs/release.rst).
+   * - E3
+     - low
+     - The route stage excused markers against one list of sources and
+       cells over all branches, on any layer, so with two branch nets a
+       short between them inside a cut pin's cell, or a marker on M2 to M4
+       of a branch net, would have been excused.
+     - A marker is excused only on M1, with the branch net and its own cut
+       pin as its sources, inside that pin's cell. The final stage checks
+       the spliced wiring whole with the router's rule check and stops on
+       any marker.
+     - The route with a tie net held by mistake (10 markers, stopped), the
+       final stage on a copy with a moved branch segment (3,197 markers,
+       stopped), and the kept change (0).
+   * - E4
+     - low
+     - Three sentences disagreed with the code and logs: the join's choice
+       (lowest top layer first), the branch net among the nets routed again,
+       and release 1.4's slew in sign-off (419.9 ps, not the layout tool's
+       420.3 ps).
+     - The sentences are corrected.
+     - The section read against ``eco_taps.py``, ``splice.log`` and the
+       sign-off log.
+
+The review worked these and found them to hold: the branch net's base
+wiring unchanged in the final DEF, with only M2 to M4 and a second V1 on
+``_18516_/A2`` added; the four excused markers on M1 at the base's vias
+over the cut pins; bit 13's OR past the multiplexer exact in every state,
+reset and the cycle after it included; equivalence over all 5,536 register
+next states; the base's paths through the branched net slower by 26 to
+34 ps with +348.7 ps left; the new paths' hold at FF of +101.5 ps or more;
+and the section's counts, wire lengths and timing tables against the
+result files.
+
 Other checks
 ------------
 

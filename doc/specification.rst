@@ -2176,9 +2176,9 @@ A join is a single-load net of the next-state cone in M1 to M4 where an OR
 with the term, or an AND with its inverse, gives the patched next state and
 disturbs no other register, port or macro. A join may take its term
 qualified by taps that stand for the conditions that the base applies
-between the join and the register, and the join nearest the register is
-taken, since fewer base gates then follow both the old next state and the
-term. Bit 12 joins at ``_07049_`` (pin B of ``_18531_``, ``NOR2x1``, an AND
+between the join and the register. Of the joins on the lowest top layer,
+the one nearest the register is taken, since fewer base gates then follow
+both the old next state and the term. Bit 12 joins at ``_07049_`` (pin B of ``_18531_``, ``NOR2x1``, an AND
 with the inverse). Bit 13's term is qualified by the read acknowledge and
 the port's reset synchronizer, and it joins at ``_07055_`` (pin A of
 ``rebuffer4000``, an OR), past the read multiplexer's last ``AO32x1`` and
@@ -2208,11 +2208,13 @@ starting pin and its new pins stay on it, so that the router lays the
 branch alone. Left with its whole wiring and M7 as the top layer, the
 router laid the branch on M5 to M7 and moved the net's M3 wire, and held to
 M2 to M4 it routed the whole net again. The pins cut off return after the
-route, and the markers between the net's own shapes and those pins inside
-their cells are of the session alone. The detailed route is repeated up to
-twice from its own wires while other markers remain, a marker left after
-that stops the flow, and the routed nets are spliced into the edited DEF, a
-branch's wiring after its net's own.
+route, and markers on M1 between the net's own shapes and one of its cut
+pins, inside that pin's cell, are of the session alone. The detailed route
+is repeated up to twice from its own wires while other markers remain, a
+marker left after that stops the flow, and the routed nets are spliced into
+the edited DEF, a branch's wiring after its net's own. The final stage then
+checks the spliced wiring whole with the router's own rule check and stops
+on any marker.
 
 .. list-table::
    :header-rows: 1
@@ -2225,7 +2227,8 @@ branch's wiring after its net's own.
        (13 ``NAND2x1``, 7 ``NOR2x1``, 10 ``INVx1``, 1 ``OAI22x1``) and 10
        ``BUFx4f`` (6 on long nets, 4 on the scan links)
    * - taps, branches, joins, new and changed nets
-     - 19, 1, 2, 42 and 82, none rerouted with base wiring above M4
+     - 19, 1, 2, 42 and 82; none of the 82 has base wiring above M4, and
+       the branch net keeps its M5 to M7 wiring
    * - scan chain
      - ``scan_in[19]``, 176.8 um to the next member, with 1,381 flops like
        the other three and inverted at ``scan_out[19]`` by one more
@@ -2249,7 +2252,7 @@ run as ``+test=write_dropped``.
 
 The table gives the flow's final timing of both tops, which is the layout
 tool's timer on sign-off's extraction. The clock check also holds the
-change's 49 new register pairs (``pairs.txt``) to the skew limit, the scan
+change's 57 new register pairs (``pairs.txt``) to the skew limit, the scan
 links into and out of the new register among them.
 
 .. list-table::
@@ -2298,7 +2301,7 @@ capacitance or fanout violation at either top. The branch leaves
 
 Release 1.4's change read ``model_format_q``'s QN net itself, with an area
 mapping that put it at the far end of six gates. That missed setup by
-3.9 ps in sign-off and max slew on four pins of the QN net (420.3 ps
+3.9 ps in sign-off and max slew on four pins of the QN net (419.9 ps
 against 320 ps), and release 1.4.1 replaced it (runs/spare.rst).
 
 Open items

@@ -445,11 +445,14 @@ by ``set_net_routing``, it routed the whole net again in M2 to M4 and
 dropped its M5 to M7 wiring. Both change held masks. The route stage now
 keeps a branch net's wiring as fixed shapes of its own and leaves only the
 starting pin and the new pins on it for the session; the router then laid
-a branch of 25 um of M3. The markers between the net's shapes and the pins
-cut off it are excused inside those pins' cells, and every other marker
+a branch of 25 um of M3. Markers on M1 between the net's shapes and one of
+its cut pins are excused inside that pin's cell, and every other marker
 stops the stage. A route with one tie net held by mistake
-(``spare_logic_20_low`` left out of the changed nets) stopped on nine
-markers not of the cut pins, with the four of the cut pins excused.
+(``spare_logic_20_low`` left out of the changed nets) stopped on ten
+markers not of the cut pins, with the four of the cut pins excused. The
+final stage checks the spliced wiring whole with the router's own rule
+check: 0 markers on the kept change, and 3,197 on a copy whose branch had
+one M3 segment moved by 0.144 um, which stopped the stage.
 
 The kept change (``build/tree_scorer_write_dropped``):
 
@@ -659,7 +662,7 @@ Project checks
 ``make spare-checks`` on the released base: flat timing 24 of 24, clock 52
 of 52 and layout 11 of 11 (``build/checks_spare/final``). ``make
 write-dropped-checks`` on release 1.4.1's change: flat timing 24 of 24,
-clock 199 of 199 with the change's 49 register pairs at each corner (the two
+clock 223 of 223 with the change's 57 register pairs at each corner (the two
 scan links of the new register among them), layout 11 of 11
 (``build/checks_spare/write_dropped``)::
 
