@@ -513,13 +513,14 @@ Spare base and ECO, release 1.4
 -------------------------------
 
 Release 1.4 is the block of release 1.1 laid out again at both levels with
-spare cells, and its top after one metal-only ECO. Its function apart from
+spare cells, and its top after one metal-only ECO, which release 1.4.1 makes
+again on the same base. Its function apart from
 the two bits below, ports, protocols, outline, pins, port delays, corners,
 scan chains, bumps and grids are those of release 1.1, and everything above
 holds for it except the figures in this section. The spare cells are tied
 off, locked and off the scan chains, and the chip sees none of them.
 
-``STATUS`` bits 12 and 13 exist in release 1.4's top after the ECO alone.
+``STATUS`` bits 12 and 13 exist in release 1.4.1's top after the ECO alone.
 In the spare base and in every other release they read 0 and a write to
 them has no effect. The interface manual's "Register port" section gives
 their exact behaviour.
@@ -601,10 +602,11 @@ spare in the spare base's sign-off and in that of the top after the ECO.
 The static drops at the top are 1.48% (VDD) and 1.68% (VSS) in both
 sign-off runs, and the cluster's are 0.54% and 0.63%. The block's power at
 TT on the workload is 483.3 mW. The spare base is signed off at both
-levels. The top after the ECO is not: one path into ``STATUS`` bit 13
-misses setup at SS by 3.9 ps in sign-off and by 4.5 ps in the flat timing,
-and its tap wire misses the slew limit at SS, as ``signoff/pending``
-records. A chip that reads bit 13 at SS therefore has no margin on it.
+levels, and release 1.4.1's top after the ECO is signed off too. The new
+paths into ``STATUS`` bits 12 and 13 meet setup at SS by +48.3 ps or more
+and hold at FF by +101.5 ps or more. Release 1.4's own ECO missed setup at
+SS by 3.9 ps on bit 13 and the slew limit on one net, so use release
+1.4.1's views.
 
 Limitations
 -----------
@@ -627,8 +629,8 @@ The equivalence proofs compared both levels with ``scan_en`` at 0 and left
 ``scan_out`` out. At the top, 135 of 17,543 compare points, the model
 store's decoded words, rest on 20,000 random cycles rather than a proof.
 
-Only release 1.4's top after the ECO has open items of the sign-off
-configuration (``signoff/pending``), and the README gives the state of each
+No release has open items of its sign-off configuration
+(``signoff/pending`` is empty), and the README gives the state of each
 release. The limitations above hold for the
 derivative and the speed grade too, with their own counts of DRC windows.
 
