@@ -474,6 +474,10 @@ The kept change (``build/tree_scorer_write_dropped``):
      - 42 of 480 in 18 groups: 13 ``NAND2x1``, 7 ``NOR2x1``, 10 ``INVx1``,
        1 ``OAI22x1``, 10 ``BUFx4f`` (6 on long nets, 4 on the scan links),
        1 ``SDFHx1``
+   * - spares left at the top
+     - 398 of 440 besides the 40 tie cells: 67 ``NAND2x1``, 73
+       ``NOR2x1``, 70 ``INVx1``, 40 ``AOI22x1``, 39 ``OAI22x1``, 40
+       ``XNOR2x1``, 30 ``BUFx4f``, 39 ``SDFHx1`` (by group in the README)
    * - new register and scan chain
      - ``spare_register_port_28_flop0``, ahead of
        ``u_model_store.code_q[1][36]`` on ``scan_in[19]``, 1,381 flops
