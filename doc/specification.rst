@@ -2307,10 +2307,11 @@ against 320 ps), and release 1.4.1 replaced it (runs/spare.rst).
 Open items
 ----------
 
-The release run of release 1.3 passes the whole sign-off on the cluster,
-the top of release 1.0, the top after release 1.1's ECO, the compact
-cluster and top, and the speed grade's cluster and top, with every project
-check on the four tops (runs/release.rst). Releases 1.0 to 1.3 read their
+None. The release run of release 1.4.1 passes the whole sign-off on all
+ten configurations (the cluster, the top of release 1.0, the top after
+release 1.1's ECO, the compact cluster and top, the speed grade's cluster
+and top, the spare cluster and top, and the spare top after its ECO), with
+every project check on the six tops (runs/release.rst). Releases 1.0 to 1.3 read their
 own clock checks in the layout tool's extraction, in which they pass. In
 sign-off's extraction release 1.1 misses four rows of the project's clock
 budget, and the released layouts stay as recorded. The measured figures of

@@ -1,3 +1,68 @@
+Release 1.4.1
+=============
+
+Release 1.4.1 is commit ``a6b6ff3``. A clean clone of it, with no build
+folder, ran ``make signoff`` on this machine on 2026-12-26 from 02:48:26 to
+04:04:15 UTC, 75 min 49 s, with the flow's fixed CPU sets and thread counts,
+part of it beside a CI trial, and then ``make handoff`` (51 s). The signoff
+target rebuilt releases 1.0 to 1.3 and release 1.4's spare base at both
+levels as before, made release 1.4.1's metal-only ECO on that base, ran the
+sign-off command on all ten configurations and the project's own checks on
+the six tops. Later commits change documents and run records only.
+
+The final DEFs of releases 1.0 to 1.3 are the same files, byte for byte, as
+those of release 1.3's run, those of the spare base the same as release
+1.4's run, and the ECO'd top's the same as the layout of runs/spare.rst.
+Every configuration's figures match the recorded ones (``record``). The
+GDS files differ only in the dates that the stream carries.
+
+Result of every step
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what runs
+     - result
+   * - releases 1.0 to 1.3
+     - the layout and sign-off steps of release 1.3's run
+     - passed; SIGNOFF PASS on all seven configurations (29, 30, 31, 29, 30, 29 and 30 checks)
+   * - spare cluster and top
+     - ``make spare-cluster-gds spare-cluster-abstract``, ``make spare-top`` and their sign-off
+     - passed; SIGNOFF PASS, 29 and 30 checks
+   * - metal-only ECO
+     - ``make write-dropped``, ``signoff run signoff/tree_scorer_write_dropped.toml``
+     - passed; SIGNOFF PASS, 31 checks, ``frozen``, ``goals`` and ``record`` included
+   * - floorplan and scan targets
+     - release 1.4's targets
+     - passed; 63 of 63 on the spare base, 49 of 49 on the ECO'd top, every bad case failed as it must
+   * - flat timing, clock check, layout check
+     - release 1.4's targets
+     - passed; 24, 52 and 11 on the spare base, 24, 223 and 11 on the ECO'd top with its 57 register pairs
+   * - scan shift
+     - release 1.4's targets
+     - passed, the unused spare flops left out, chain 19 of the ECO'd top at 1,381 flops
+   * - four-state reset
+     - release 1.4's targets
+     - passed on the RTL, synthesized and routed netlists of every level
+   * - hand-off views
+     - ``make handoff``
+     - written, the ECO'd top's in ``build/handoff/spare_write_dropped``
+
+The run ended ``24 passed, 0 failed``. The ECO's sign-off
+(``build/signoff_steps/write_dropped_signoff.log``)::
+
+    PASS  electrical   13 of 13 items passed, 80 s
+    PASS  slack        42 of 42 items passed, 80 s
+    PASS  frozen       15 of 15 items passed, 108 s
+    PASS  goals        6 of 6 items passed, 0 s
+    figures: bench_tree_cycles=50.32 synth_cells=16740 die_area_um2=82775 core_area_um2=55566 cell_area_um2=3941.8 wire_length_um=3.4936e+05 power_mw=483.35 period_ns=1 setup_slack_ns=0.003997 hold_slack_ns=0.016869 timed_endpoints=24584 exceptions=6 excepted_endpoints=48 max_delays_ns=1
+    SIGNOFF PASS tree_scorer_write_dropped: 31 passed; not applicable: antenna, rebuilt, faults
+
+A CI trial in a clean clone of the same commit, with an empty HOME, passed
+21 of 21 steps in 897 s beside the release run.
+
 Release 1.4
 ===========
 

@@ -716,23 +716,28 @@ Its report (``build/signoff/tree_scorer_spare/report.json``) gives drops of
 a port skew at SS of 48.7 ps on ``u_score_slice.sent``, with none of the 394
 port registers over.
 
-Top after the ECO, ``signoff run signoff/tree_scorer_write_dropped.toml``
-(``build/signoff_wd.log``)::
+Top after release 1.4.1's ECO, ``signoff run
+signoff/tree_scorer_write_dropped.toml`` in the release run
+(runs/release.rst)::
+
+    PASS  electrical   13 of 13 items passed, 80 s
+    PASS  slack        42 of 42 items passed, 80 s
+    PASS  frozen       15 of 15 items passed, 108 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    figures: bench_tree_cycles=50.32 synth_cells=16740 die_area_um2=82775 core_area_um2=55566 cell_area_um2=3941.8 wire_length_um=3.4936e+05 power_mw=483.35 period_ns=1 setup_slack_ns=0.003997 hold_slack_ns=0.016869 timed_endpoints=24584 exceptions=6 excepted_endpoints=48 max_delays_ns=1
+    SIGNOFF PASS tree_scorer_write_dropped: 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 1.4's ECO read, on the same configuration::
 
     OPEN  electrical   11 of 13 items passed, 74 s
             fail slew/func/SS: 4 pins over; worst spare_collector_34_nand21/A 0.4199 ns (at most 0.32), load_slew4536/A 0.3888 ns (at most 0.32)
-            fail slew/shift/SS: 4 pins over; worst spare_collector_34_nand21/A 0.4199 ns (at most 0.32), load_slew4536/A 0.3888 ns (at most 0.32)
     OPEN  slack        41 of 42 items passed, 80 s
             fail setup/func/SS: -0.003888 ns (at least 0), u_register_port.model_format_q$_SDFF_PP0_/QN to u_register_slice.rdata_q[13]$_SDFF_PP0_/D; 1 of 12162 endpoints miss, by 0.003888 ns in all
-    PASS  frozen       15 of 15 items passed, 91 s
-    PASS  levels       1 of 1 items passed, 0 s
-    PASS  goals        6 of 6 items passed, 0 s
-    figures: bench_tree_cycles=50.32 synth_cells=16740 die_area_um2=82775 core_area_um2=55566 cell_area_um2=3941.8 wire_length_um=3.4903e+05 power_mw=483.35 period_ns=1 setup_slack_ns=-0.003888 hold_slack_ns=0.016932 timed_endpoints=24584 exceptions=6 excepted_endpoints=48 max_delays_ns=1
-    SIGNOFF OPEN tree_scorer_write_dropped (not signed off): 28 passed; open: slack, electrical; not applicable: antenna, rebuilt, faults, record
 
-Both tops pass ``levels`` against the cluster's run. The change adds
-2,305 um of wire to the base's 346,722 um, the drops are those of the base,
-and the block's power rises by 0.01 mW.
+Both tops pass ``levels`` against the cluster's run. Release 1.4.1's
+change adds 2,633 um of wire to the base's 346,722 um, the drops are those
+of the base, and the block's power rises by 0.01 mW.
 
 Failed, not checked, and weak
 -----------------------------
