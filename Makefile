@@ -20,6 +20,8 @@ include tools/tools.mk
 -include flow/speed.mk
 -include flow/spare.mk
 -include flow/spare_checks.mk
+-include flow/power.mk
+-include flow/power_checks.mk
 include ci.mk
 include signoff.mk
 
