@@ -30,10 +30,10 @@ clock-correlation:
 		> $(CORRELATION_DIR)/$(source)_$(corner).log 2>&1 && $(call log_check,$(CORRELATION_DIR)/$(source)_$(corner).log) &&)) true
 	cat $(CORRELATION_DIR)/*_SS.txt $(CORRELATION_DIR)/*_FF.txt
 
-# the spare base's routed top is repaired and timed in sign-off's extraction,
-# and so are the project's checks on both levels
+# the routed top of the spare base and of release 1.5 is repaired and timed
+# in sign-off's extraction, and so are the project's checks on both levels
 CLUSTER_EXTRACT_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(CHECK_LEFS)
-ifeq ($(VARIANT),spare)
+ifneq ($(filter spare power,$(VARIANT)),)
 TOP_ECO_PREPARE = $(call shared_extraction,$(TOP_DIR)/route.def,$(TOP_GDS_LEFS),$(TOP_DIR)/route_shared.spef,$(TOP_DIR)/route_extract.log) &&
 TOP_ECO_ENV = CORNERS="SS FF" ROUTED_SPEF=$(TOP_DIR)/route_shared.spef
 TOP_FINAL_PREPARE = && $(call shared_extraction,$(TOP_DIR)/final.def,$(TOP_GDS_LEFS),$(TOP_DIR)/final_shared.spef,$(TOP_DIR)/final_extract.log)

@@ -56,7 +56,7 @@ top-synth: cluster-abstract $(TOP_SOURCES)
 		rm -f $(TOP_DIR)/synth.record && $(call top_synth_run,$(TOP_DIR),$(TOP_RTL),$(call func_sdc,$(TOP)),$(TOP_MACROS),$(CLUSTER_LIB_SS),$(CLUSTER_LEF)))
 
 top-floorplan: top-synth
-	$(call top_stage,floorplan,$(TOP_DIR)/synth.v $(TOP_CLUSTER_VIEWS) $(TOP_TCL) flow/top/floorplan.tcl flow/top/power.tcl, \
+	$(call top_stage,floorplan,$(TOP_DIR)/synth.v $(TOP_CLUSTER_VIEWS) $(TOP_TCL) flow/top/floorplan.tcl flow/top/grid.tcl, \
 		$(TOP_DIR)/floorplan.odb,$(call top_layout,floorplan) && $(call log_check,$(TOP_DIR)/floorplan.log))
 
 top-scan: top-floorplan

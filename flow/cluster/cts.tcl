@@ -15,11 +15,33 @@ set block [ord::get_db_block]
 # pins instead, and the tree balances through that buffer like through any
 # other cell of the design.
 set clock_net [[$block findBTerm core_clk] getNet]
+set memory_clock_cells {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pins [lmap pin $macro_clock_pins { [$inst findITerm $pin] getBBox }]
     set x [expr {([[lindex $pins 0] xCenter] + [[lindex $pins 1] xCenter]) / 2}]
     set y [expr {([[lindex $pins 0] yCenter] + [[lindex $pins 1] yCenter]) / 2}]
+    set outside [expr {$x < [[$inst getBBox] xCenter] ? -[to_dbu 3.5] : [to_dbu 2.5]}]
+
+    # A memory clocked by access keeps its clock gates, each moved beside its
+    # own pin, and the tree balances through the gates.
+    set gated [lmap pin $macro_clock_pins { expr {[[$inst findITerm $pin] getNet] ne $clock_net} }]
+    if {0 ni $gated} {
+        foreach pin $macro_clock_pins box $pins {
+            set net [[$inst findITerm $pin] getNet]
+            set gate [[$net getFirstOutput] getInst]
+            if {[[$gate findITerm CLK] getNet] ne $clock_net} { error "[$inst getName]/$pin is not gated from core_clk" }
+            $gate swapMaster [[ord::get_db] findMaster $memory_clock_gate]
+            $gate setLocation [expr {[$box xCenter] + $outside}] [expr {[$box yCenter] - [to_dbu 0.5]}]
+            $gate setPlacementStatus PLACED
+            $gate setDoNotTouch 1
+            $net setDoNotTouch 1
+            lappend memory_clock_cells $gate
+        }
+        continue
+    }
+    if {1 in $gated} { error "[$inst getName] has one clock pin gated and one free" }
+
     regsub -all {[^A-Za-z0-9_]} [$inst getName] _ stem
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] memory_clock_buffer_$stem]
     set net [odb::dbNet_create $block memory_clock_$stem]
@@ -28,11 +50,9 @@ foreach inst [$block getInsts] {
     [$buffer findITerm Y] connect $net
     foreach pin $macro_clock_pins {
         set iterm [$inst findITerm $pin]
-        if {[$iterm getNet] ne $clock_net} { error "[$inst getName]/$pin is not on core_clk" }
         $iterm disconnect
         $iterm connect $net
     }
-    set outside [expr {$x < [[$inst getBBox] xCenter] ? -[to_dbu 3.5] : [to_dbu 2.5]}]
     $buffer setLocation [expr {$x + $outside}] [expr {$y - [to_dbu 0.5]}]
     $buffer setPlacementStatus PLACED
 }
@@ -48,9 +68,11 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
 }
 detailed_placement
+if {[llength [get_cells -quiet memory_clock_buffer_*]]} {
+    set memory_clock_cells [lmap buffer [get_cells memory_clock_buffer_*] { $block findInst [get_full_name $buffer] }]
+}
 set pockets {}
-foreach buffer [get_cells memory_clock_buffer_*] {
-    set inst [$block findInst [get_full_name $buffer]]
+foreach inst $memory_clock_cells {
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     lappend pockets [list [to_microns [$box xMin]] [to_microns [$box yMin]] [to_microns [$box xMax]] [to_microns [$box yMax]]]
@@ -68,8 +90,10 @@ foreach channel $channels {
 }
 
 # untouched, or the builder grows a tree of its own behind each of them
-set_dont_touch [get_cells memory_clock_buffer_*]
-set_dont_touch [get_nets memory_clock_*]
+if {[llength [get_cells -quiet memory_clock_buffer_*]]} {
+    set_dont_touch [get_cells memory_clock_buffer_*]
+    set_dont_touch [get_nets memory_clock_*]
+}
 # the tree may take a flavour that the rest of the design may not
 unset_dont_use [concat $clock_buffers $clock_root_buffer]
 build_clock_tree $clock_buffers $clock_root_buffer $clock_max_skew

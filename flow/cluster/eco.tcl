@@ -33,6 +33,15 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_setup $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# The test enable is a constant in both modes, so the timer gives its net no
+# slew. Where it also reaches the memories' clock gates at the macro edges,
+# its slew is repaired on the extracted wires with the constant lifted.
+if {[info exists test_enable_repair]} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+}
 detailed_placement
 check_placement
 

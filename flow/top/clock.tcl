@@ -44,6 +44,16 @@ proc add_tap {group x y input} {
   return [add_clock_buffer clock_${group}_tap $::tap_buffer $x $y $input]
 }
 
+# the store clock pin behind a clock gate, or none
+proc gated_store_pin {inst} {
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} { return "" }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $::store_master} { return $iterm }
+  }
+  return ""
+}
+
 # sinks by group, the registers of the output ports apart from those of the inputs
 set clock_net [[$block findBTerm core_clk] getNet]
 set output_registers [output_port_registers $early_outputs]
@@ -56,7 +66,7 @@ foreach iterm [$clock_net getITerms] {
   set group [$inst getGroup]
   if {$master eq $cluster_master} {
     dict lappend sinks cluster $iterm
-  } elseif {$master eq $store_master} {
+  } elseif {$master eq $store_master || [gated_store_pin $inst] ne ""} {
     dict lappend sinks store $iterm
   } elseif {$group ne "NULL" && [$group getName] in {west_ports south_ports}} {
     set side [lindex [split [$group getName] _] 0]
@@ -220,7 +230,9 @@ foreach net [$block getNets] {
 }
 set index 0
 foreach iterm [dict get $sinks store] {
-  lassign [$iterm getAvgXY] found x y
+  set pin [gated_store_pin [$iterm getInst]]
+  if {$pin eq ""} { set pin $iterm }
+  lassign [$pin getAvgXY] found x y
   set best ""
   set best_distance 1e12
   foreach leaf $leaves {
@@ -232,9 +244,21 @@ foreach iterm [dict get $sinks store] {
     }
   }
   set feed [[$best findITerm A] getNet]
-  set side [expr {[[$iterm getInst] getOrient] eq "MY" ? 1.0 : -1.0}]
-  set net [add_clock_buffer clock_store_$index [[$best getMaster] getName] \
-    [expr {[to_microns $x] + $side * ($macro_halo + 1.5)}] [to_microns $y] $feed]
+  set side [expr {[[$pin getInst] getOrient] eq "MY" ? 1.0 : -1.0}]
+  set driver_x [expr {[to_microns $x] + $side * ($macro_halo + 1.5)}]
+
+  # A store clocked by access keeps its gate, which takes the buffer's place.
+  if {$pin ne $iterm} {
+    set gate [$iterm getInst]
+    $gate swapMaster [$db findMaster $store_clock_gate]
+    $gate setLocation [to_dbu [snap $driver_x 0.054]] [to_dbu [snap [to_microns $y] 0.27]]
+    $gate setPlacementStatus PLACED
+    $iterm connect $feed
+    puts "store clock [[$pin getInst] getName] gated by [$gate getName] beside [$best getName], [format %.1f [to_microns $best_distance]] um away"
+    incr index
+    continue
+  }
+  set net [add_clock_buffer clock_store_$index [[$best getMaster] getName] $driver_x [to_microns $y] $feed]
   $iterm connect $net
   puts "store clock [[$iterm getInst] getName] beside [$best getName], [format %.1f [to_microns $best_distance]] um away"
   incr index

@@ -101,7 +101,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 set_routing_layers -signal M2-$top_signal_layer
 
-source flow/top/power.tcl
+source flow/top/grid.tcl
 
 # Logic belongs in the spine and the west band. Soft blockages keep the placer
 # out of the west margins and the south channel, which the clock tree still
