@@ -52,10 +52,26 @@ ci_step_spare_floorplan = $(MAKE) spare-cluster-detail && python3 flow/check/flo
 	--cluster-settings flow/cluster/settings.tcl flow/cluster/spare.tcl --cluster-spares build/score_cluster_spare/spares.txt \
 	&& $(MAKE) spare-scan-check-bad
 
+# Release 1.5: both levels' patched RTL with the bench of release 1.4.1, and
+# the cluster through global placement, its early sign-off and its floorplan
+# check.
+ci_step_power_cluster_function = $(MAKE) power-sources && signoff run signoff/score_cluster_power.toml \
+	--only $(SIGNOFF_FUNCTION) --out $(CI_DIR)/signoff_cluster_power
+ci_step_power_top_function = $(MAKE) power-sources && signoff run signoff/tree_scorer_power.toml \
+	--only $(SIGNOFF_FUNCTION) --out $(CI_DIR)/signoff_top_power
+ci_step_power_cluster_flow = $(MAKE) power-ci-cluster
+ci_step_power_cluster_early = $(MAKE) power-cluster-place && signoff run signoff/score_cluster_power.toml \
+	--early build/score_cluster_power/place.def --out $(CI_DIR)/early_cluster_power
+ci_step_power_floorplan = $(MAKE) power-cluster-detail && python3 flow/check/floorplan_check.py --lef $(CHECK_LEFS) \
+	--cluster-def build/score_cluster_power/detail.def --cluster-report build/score_cluster_power/floorplan.rpt \
+	--cluster-settings flow/cluster/settings.tcl flow/cluster/power.tcl
+ci_step_power_gate = $(MAKE) power-gate-sim power-gate-sim-bad
+
 CI_STEPS := model cluster_function top_function eco_function cluster_flow equivalence cluster_early top_early floorplan floorplan_bad \
 	compact_cluster_function compact_cluster_flow compact_cluster_early compact_floorplan \
 	speed_cluster_flow speed_cluster_early speed_floorplan \
-	write_dropped_function spare_cluster_flow spare_cluster_early spare_floorplan
+	write_dropped_function spare_cluster_flow spare_cluster_early spare_floorplan \
+	power_cluster_function power_top_function power_cluster_flow power_cluster_early power_floorplan power_gate
 
 .PHONY: ci
 ci:

@@ -1,10 +1,10 @@
 # whole sign-off: both levels to GDS and the release 1.1 ECO on the top, the
-# compact derivative's two levels, the speed grade's, and release 1.4's spare
-# base and its metal-only ECO, the sign-off command
+# compact derivative's two levels, the speed grade's, release 1.4's spare
+# base and its metal-only ECO, and release 1.5's two levels, the sign-off command
 # at each (a cluster before its top, since the top's levels check reads the
 # cluster's run), then the project's own checks on the release top, the top
 # after the ECO, the derivative, the speed grade, the spare base and the top
-# after its ECO; every step runs and the
+# after its ECO and release 1.5; every step runs and the
 # last line counts them
 SIGNOFF_DIR := build/signoff_steps
 
@@ -28,16 +28,24 @@ signoff_step_spare_top_layout = $(MAKE) spare-top
 signoff_step_spare_top_signoff = signoff run signoff/tree_scorer_spare.toml
 signoff_step_write_dropped_layout = $(MAKE) write-dropped
 signoff_step_write_dropped_signoff = signoff run signoff/$(TOP)_$(WD).toml
+signoff_step_power_cluster_layout = $(MAKE) power-cluster-gds power-cluster-abstract
+signoff_step_power_cluster_signoff = signoff run signoff/score_cluster_power.toml
+signoff_step_power_top_layout = $(MAKE) power-top
+signoff_step_power_top_signoff = signoff run signoff/tree_scorer_power.toml
 signoff_step_floorplan = $(MAKE) floorplan-check eco-floorplan-check compact-floorplan-check compact-floorplan-check-bad \
-	speed-floorplan-check spare-floorplan-check-spares spare-write-dropped-floorplan-check spare-scan-check-bad clock-pairs-check-bad
-signoff_step_checks = $(MAKE) checks eco-checks compact-checks speed-checks spare-checks write-dropped-checks
-signoff_step_scan = $(MAKE) scan-sim eco-scan-sim compact-scan-sim speed-scan-sim spare-scan-sim write-dropped-scan-sim spare-scan-sim-bad
-signoff_step_reset = $(MAKE) reset-sim eco-reset-sim compact-reset-sim speed-reset-sim spare-reset-sim write-dropped-reset-sim
+	speed-floorplan-check spare-floorplan-check-spares spare-write-dropped-floorplan-check spare-scan-check-bad clock-pairs-check-bad \
+	power-floorplan-check
+signoff_step_checks = $(MAKE) checks eco-checks compact-checks speed-checks spare-checks write-dropped-checks power-checks
+signoff_step_scan = $(MAKE) scan-sim eco-scan-sim compact-scan-sim speed-scan-sim spare-scan-sim write-dropped-scan-sim spare-scan-sim-bad \
+	power-scan-sim
+signoff_step_reset = $(MAKE) reset-sim eco-reset-sim compact-reset-sim speed-reset-sim spare-reset-sim write-dropped-reset-sim \
+	power-reset-sim power-gate-sim power-gate-sim-bad
 
 SIGNOFF_STEPS := cluster_layout cluster_signoff top_layout top_signoff eco_layout eco_signoff \
 	compact_cluster_layout compact_cluster_signoff compact_top_layout compact_top_signoff \
 	speed_cluster_layout speed_cluster_signoff speed_top_layout speed_top_signoff \
 	spare_cluster_layout spare_cluster_signoff spare_top_layout spare_top_signoff write_dropped_layout write_dropped_signoff \
+	power_cluster_layout power_cluster_signoff power_top_layout power_top_signoff \
 	floorplan checks scan reset
 
 .PHONY: signoff

@@ -1,7 +1,8 @@
 # views of release 1.1 for the chip: the cluster, and the top after the ECO;
 # and of the compact derivative (VARIANT=compact), the speed grade
-# (VARIANT=speed) and release 1.4's spare base (VARIANT=spare) and its top
-# after the metal-only ECO, each in a folder of its own
+# (VARIANT=speed), release 1.4's spare base (VARIANT=spare) and its top
+# after the metal-only ECO, and release 1.5 (VARIANT=power), each in a folder
+# of its own
 # Release 1.4's top after its metal-only ECO takes HANDOFF_CHANGE=write_dropped
 # with VARIANT=spare, and a folder of its own.
 HANDOFF_DIR ?= build/handoff$(if $(VARIANT),/$(VARIANT))$(if $(HANDOFF_CHANGE),_$(HANDOFF_CHANGE))
@@ -59,3 +60,4 @@ handoff: cluster-gds cluster-abstract $(HANDOFF_TOP_LAYOUT)
 	$(if $(VARIANT),,$(SPEED_MAKE) handoff)
 	$(if $(VARIANT),,$(SPARE_MAKE) handoff)
 	$(if $(VARIANT),,$(SPARE_MAKE) handoff HANDOFF_CHANGE=write_dropped)
+	$(if $(VARIANT),,$(POWER_MAKE) handoff)
