@@ -39,7 +39,7 @@ signoff_step_checks = $(MAKE) checks eco-checks compact-checks speed-checks spar
 signoff_step_scan = $(MAKE) scan-sim eco-scan-sim compact-scan-sim speed-scan-sim spare-scan-sim write-dropped-scan-sim spare-scan-sim-bad \
 	power-scan-sim
 signoff_step_reset = $(MAKE) reset-sim eco-reset-sim compact-reset-sim speed-reset-sim spare-reset-sim write-dropped-reset-sim \
-	power-reset-sim power-gate-sim power-gate-sim-bad
+	power-reset-sim power-reset-sim-bad power-gate-sim power-gate-sim-bad
 
 SIGNOFF_STEPS := cluster_layout cluster_signoff top_layout top_signoff eco_layout eco_signoff \
 	compact_cluster_layout compact_cluster_signoff compact_top_layout compact_top_signoff \

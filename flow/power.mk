@@ -40,4 +40,26 @@ CLUSTER_RTL = $(POWER_CLUSTER_RTL)
 TOP_RTL = $(POWER_TOP_RTL)
 cluster-synth: power-sources
 top-synth: power-sources
+
+# the reset simulations also hold every memory clock pin known after reset
+RESET_CHECKS := tests/reset/gated_clock_check.sv
 endif
+
+# A gate's enable without a reset must leave its memory clock unknown: the
+# crossbar's gather flags lose theirs, and the lane memories' read clocks fail.
+.PHONY: power-reset-sim-bad
+power-reset-sim-bad:
+	@mkdir -p build/sim_power
+	@if $(POWER_MAKE) reset-sim-case-gated > build/sim_power/reset_gated_bad.log 2>&1; then \
+		cat build/sim_power/reset_gated_bad.log; echo "reset bad_unreset_gather: passed a bad case"; exit 1; \
+	elif grep -q 'cannot run' build/sim_power/reset_gated_bad.log \
+		|| ! grep -q '^FAIL unknown .*u_lane.u_memory.u_macro.u_read_clock_known' build/sim_power/reset_gated_bad.log; then \
+		cat build/sim_power/reset_gated_bad.log; echo "reset bad_unreset_gather: did not fail by the expected miss"; exit 1; \
+	else \
+		grep '^FAIL\|^edit' build/sim_power/reset_gated_bad.log | head -5; echo "reset bad_unreset_gather: failed, as expected"; \
+	fi
+
+.PHONY: reset-sim-case-gated
+reset-sim-case-gated:
+	$(call reset_sim,bad_unreset_gather,cluster,--sources $(RESET_CLUSTER_RTL) --models $(CLUSTER_MODELS) $(RESET_CHECKS) $(RESET_ICG) \
+		--edit tests/cases/reset_bad/unreset_gather.txt,sim_rtl_run)

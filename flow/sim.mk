@@ -66,6 +66,8 @@ scan-sim-case:
 RESET_CLUSTER_RTL = $(CLUSTER_RTL)
 RESET_TOP_RTL = $(TOP_RTL) $(CLUSTER_RTL)
 RESET_ICG := rtl/models/ICGx1_ASAP7_75t_R.sv
+# checks that a variant adds to the bench, such as its gated memory clocks
+RESET_CHECKS ?=
 RESET_RUNS := rtl synth routed
 
 # $(call reset_sim,label,level,prepare options,simulator run)
@@ -84,16 +86,16 @@ reset-sim:
 	done; exit $$status
 
 reset-sim-rtl:
-	$(call reset_sim,cluster_rtl,cluster,--sources $(RESET_CLUSTER_RTL) --models $(CLUSTER_MODELS) $(RESET_ICG),sim_rtl_run)
-	$(call reset_sim,top_rtl,top,--sources $(RESET_TOP_RTL) --models $(TOP_MODELS) $(RESET_ICG),sim_rtl_run)
+	$(call reset_sim,cluster_rtl,cluster,--sources $(RESET_CLUSTER_RTL) --models $(CLUSTER_MODELS) $(RESET_CHECKS) $(RESET_ICG),sim_rtl_run)
+	$(call reset_sim,top_rtl,top,--sources $(RESET_TOP_RTL) --models $(TOP_MODELS) $(RESET_CHECKS) $(RESET_ICG),sim_rtl_run)
 
 reset-sim-synth:
-	$(call reset_sim,cluster_synth,cluster,--netlists $(CLUSTER_DIR)/synth.v --models $(CLUSTER_MODELS) --kit $(SIM_KIT),sim_netlist_run)
-	$(call reset_sim,top_synth,top,--netlists $(CLUSTER_DIR)/synth.v $(TOP_DIR)/synth.v --models $(TOP_MODELS) --kit $(SIM_KIT),sim_netlist_run)
+	$(call reset_sim,cluster_synth,cluster,--netlists $(CLUSTER_DIR)/synth.v --models $(CLUSTER_MODELS) $(RESET_CHECKS) --kit $(SIM_KIT),sim_netlist_run)
+	$(call reset_sim,top_synth,top,--netlists $(CLUSTER_DIR)/synth.v $(TOP_DIR)/synth.v --models $(TOP_MODELS) $(RESET_CHECKS) --kit $(SIM_KIT),sim_netlist_run)
 
 reset-sim-routed:
-	$(call reset_sim,cluster_routed,cluster,--netlists $(SCAN_CLUSTER_ROUTED) --models $(CLUSTER_MODELS) --kit $(SIM_KIT),sim_netlist_run)
-	$(call reset_sim,top_routed,top,--netlists $(SCAN_CLUSTER_VIEW) $(SCAN_TOP_ROUTED) --models $(TOP_MODELS) --kit $(SIM_KIT),sim_netlist_run)
+	$(call reset_sim,cluster_routed,cluster,--netlists $(SCAN_CLUSTER_ROUTED) --models $(CLUSTER_MODELS) $(RESET_CHECKS) --kit $(SIM_KIT),sim_netlist_run)
+	$(call reset_sim,top_routed,top,--netlists $(SCAN_CLUSTER_VIEW) $(SCAN_TOP_ROUTED) --models $(TOP_MODELS) $(RESET_CHECKS) --kit $(SIM_KIT),sim_netlist_run)
 
 reset-sim-bad:
 	@mkdir -p $(SIM_DIR)
