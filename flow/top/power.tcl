@@ -14,3 +14,15 @@ set store_clock_gate ICGx8DC_ASAP7_75t_SL
 # routed repair, against sign-off's extraction of the routed DEF
 set eco_setup_margin 20
 set eco_hold_margin 20
+
+# group leads on the clusters' registers, in ps
+# The SLVT tree brings the clusters' registers 13 ps earlier than in the spare
+# base, and at the release's leads the south inputs lost their pads and stood
+# 63 ps ahead of the mean port register at SS, against sign-off's 50 ps. Each
+# lead is the release's less those 13 ps, so that every group keeps the
+# spare base's place.
+set core_lead 47.0
+set feed_lead 82.0
+set spine_lead 32.0
+set port_in_lead 82.0
+set port_out_lead 122.0
