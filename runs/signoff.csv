@@ -25,6 +25,19 @@ score_cluster_compact,setup_slack_ns,0.086258
 score_cluster_compact,synth_cells,10583
 score_cluster_compact,timed_endpoints,12276
 score_cluster_compact,wire_length_um,133755
+score_cluster_power,bench_tree_cycles,50.32
+score_cluster_power,cell_area_um2,1980.17
+score_cluster_power,core_area_um2,10064.2
+score_cluster_power,die_area_um2,10506.8
+score_cluster_power,excepted_endpoints,0
+score_cluster_power,exceptions,2
+score_cluster_power,hold_slack_ns,0.01205
+score_cluster_power,period_ns,1
+score_cluster_power,power_mw,50.0076
+score_cluster_power,setup_slack_ns,0.129777
+score_cluster_power,synth_cells,10652
+score_cluster_power,timed_endpoints,12332
+score_cluster_power,wire_length_um,144194
 score_cluster_spare,bench_tree_cycles,50.32
 score_cluster_spare,cell_area_um2,2051.23
 score_cluster_spare,core_area_um2,10064.2
