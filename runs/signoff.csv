@@ -92,6 +92,20 @@ tree_scorer_compact,setup_slack_ns,0.014046
 tree_scorer_compact,synth_cells,16739
 tree_scorer_compact,timed_endpoints,24580
 tree_scorer_compact,wire_length_um,352555
+tree_scorer_power,bench_tree_cycles,50.32
+tree_scorer_power,cell_area_um2,3908.14
+tree_scorer_power,core_area_um2,55566.3
+tree_scorer_power,die_area_um2,82774.9
+tree_scorer_power,excepted_endpoints,48
+tree_scorer_power,exceptions,6
+tree_scorer_power,hold_slack_ns,0.020459
+tree_scorer_power,max_delays_ns,1
+tree_scorer_power,period_ns,1
+tree_scorer_power,power_mw,237.745
+tree_scorer_power,setup_slack_ns,0.039765
+tree_scorer_power,synth_cells,16755
+tree_scorer_power,timed_endpoints,24592
+tree_scorer_power,wire_length_um,356376
 tree_scorer_score_counters,bench_tree_cycles,50.32
 tree_scorer_score_counters,cell_area_um2,3812.2
 tree_scorer_score_counters,core_area_um2,55566.3
