@@ -23,12 +23,6 @@ set_reset_inputs core_rst_n
 read_rtl -top $top {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# Register enables shared by enough bits become library clock gates where a
-# variant asks for them. Synthesis ties their test enables low, and the scan
-# stage moves them to scan_en.
-if {[info exists ::env(SYNTH_CLOCK_GATING)]} {
-    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $::env(SYNTH_CLOCK_GATING)
-}
 synthesize -stages $out_dir/stages
 report_results
 write_netlist $out_dir/synth.v

@@ -8,9 +8,8 @@ PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
 
-# synthesis: the script reads its inputs from the environment; CLOCK_GATING_BITS
-# turns register enables shared by that many bits into clock gates
-synth_run = $(if $(CLOCK_GATING_BITS),SYNTH_CLOCK_GATING=$(CLOCK_GATING_BITS)) SYNTH_TOP=$(1) SYNTH_DIR=$(2) SYNTH_RTL="$(3)" SYNTH_SDC=$(4) SYNTH_MACROS="$(5)" THREADS=$(THREADS) \
+# synthesis: the script reads its inputs from the environment
+synth_run = SYNTH_TOP=$(1) SYNTH_DIR=$(2) SYNTH_RTL="$(3)" SYNTH_SDC=$(4) SYNTH_MACROS="$(5)" THREADS=$(THREADS) \
 	taskset -c $(CLUSTER_CPUS) $(SYNTH) --run-record $(2)/synth.record tools/synth.tcl > $(2)/synth.log 2>&1
 
 # one layout stage: script, log, then extra environment words; the hooks file
