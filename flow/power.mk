@@ -63,3 +63,25 @@ power-reset-sim-bad:
 reset-sim-case-gated:
 	$(call reset_sim,bad_unreset_gather,cluster,--sources $(RESET_CLUSTER_RTL) --models $(CLUSTER_MODELS) $(RESET_CHECKS) $(RESET_ICG) \
 		--edit tests/cases/reset_bad/unreset_gather.txt,sim_rtl_run)
+
+# Power of the kept design by group, unit, memory pin and register bank, from
+# both levels' sign-off runs, and the layout tool's estimate of a stage
+# database with the Liberty and activity of a sign-off run (ESTIMATE_RUN,
+# ESTIMATE_DB, and ESTIMATE_SPEF for a routed one).
+.PHONY: power-tables power-estimate
+power-tables:
+	@mkdir -p $(POWER_DIR)
+	python3 flow/check/power_table.py --run build/signoff/$(CLUSTER)_power --level cluster \
+		--limits signoff/$(CLUSTER)_power.limits.toml > $(POWER_DIR)/cluster_tables.rst
+	python3 flow/check/power_table.py --run build/signoff/$(TOP)_power --level top \
+		--limits signoff/$(TOP)_power.limits.toml --cluster build/signoff/$(CLUSTER)_power > $(POWER_DIR)/top_tables.rst
+
+ESTIMATE_RUN ?= build/signoff/$(CLUSTER)_power
+ESTIMATE_DB ?= build/$(CLUSTER)_power/cts.odb
+power-estimate:
+	@mkdir -p $(POWER_DIR)
+	ESTIMATE_DB=$(ESTIMATE_DB) ESTIMATE_SPEF=$(ESTIMATE_SPEF) ESTIMATE_ACTIVITY=$(ESTIMATE_RUN)/activity/activity.tcl \
+		ESTIMATE_LIBS="$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $(ESTIMATE_RUN)/power/power.tcl | tr -d '"')" \
+		ESTIMATE_OUT=$(POWER_DIR)/estimate.txt taskset -c $(CHECK_CPUS) $(PNR) -no_splash -threads $(CHECK_THREADS) -exit \
+		flow/check/power_estimate.tcl > $(POWER_DIR)/estimate.log 2>&1 && $(call log_check,$(POWER_DIR)/estimate.log)
+	grep '^estimate_mw' $(POWER_DIR)/estimate.txt
