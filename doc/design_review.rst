@@ -942,6 +942,62 @@ next states; the base's paths through the branched net slower by 26 to
 and the section's counts, wire lengths and timing tables against the
 result files.
 
+Review of release 1.5
+---------------------
+
+The plan of release 1.5 was reviewed once, by a reviewer who had no part in
+it, given the requirements, the plan, the sign-off and synthesis manuals,
+the kit's Liberty views and the released project's records. The first plan
+set goals of 99.0 and 435.0 mW and relied on register clock gating in
+synthesis. The reviewer found P1 to P3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 28 29
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - high
+     - The kit's memory views charge 1.345 pJ on every edge of ``rclk``
+       and ``wclk``, which the wrappers tied to the free-running clock:
+       28 pins at 2.69 mW draw 75.3 mW of the cluster's 110.2 mW, beside
+       26.0 mW of the specification's figures, 1.8 mW of memory leakage and
+       about 7.1 mW for every standard cell. Register gating alone could
+       not take 11.2 mW off the cluster.
+     - Each memory clock pin is gated by access in the wrappers (the patch
+       in ``eco/power/``), each gate enabled from early signals, and the
+       goals were set from the access rates.
+     - The breakdown of release 1.4.1 (75.320 mW at the 28 pins,
+       6.971 mW of standard cells) and sign-off's power check of the
+       release 1.5 cluster (50.0 mW, 15.2 mW at the 28 pins).
+   * - P2
+     - high
+     - The store's four clock pins draw 10.8 mW beside their 16.0 mW, so
+       with every standard cell at zero the top still drew 4 x 103.1 +
+       27.3 = 439.7 mW against the first goal of 435.0 mW.
+     - The store's clock is gated on its enable too, and the goals are
+       75.0 and 340.0 mW.
+     - Sign-off's power check of the release 1.5 top (237.7 mW, with the
+       store's four pins at 6.5 mW).
+   * - P3
+     - medium
+     - The score slice's ``out_data_q`` loads on one enable and would be
+       gated by synthesis. The clock script sorts sinks by port register
+       and region, so that gate would fall into the core group and move
+       the score stream's data registers from 277.3 to 322.6 ps (about
+       25 ps short), and a gate ahead of the feed group would take the
+       worst pair from 84.1 ps to 114 to 144 ps.
+     - No register is gated by synthesis in release 1.5, so no gate falls
+       into a port group. A trial that gated the cluster's registers saved
+       0.75 mW a cluster but moved the top's skew to 110.8 ps, and was not
+       kept (runs/power.rst).
+     - The top's sign-off (port skew 44.9 ps of 50 at SS) and the clock
+       check (skew 93.3 ps at SS).
+
 Other checks
 ------------
 

@@ -608,6 +608,83 @@ and hold at FF by +101.5 ps or more. Release 1.4's own ECO missed setup at
 SS by 3.9 ps on bit 13 and the slew limit on one net, so use release
 1.4.1's views.
 
+Power recovery (release 1.5)
+----------------------------
+
+Release 1.5 is release 1.4.1's function with each memory clock gated by
+access, laid out again at both levels in the release outline. Its ports,
+registers, pins, outline, grid and bump pads are those of the release, and
+``make handoff`` writes its views into ``build/handoff/power`` with the
+same names as release 1.1's. The figures below are from its sign-off runs
+and the project's clock check (``make power-checks``), which reads
+sign-off's extraction as the spare base's does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4.1
+     - release 1.5
+   * - block at TT on the workload
+     - 483.3 mW
+     - 237.7 mW
+   * - each cluster
+     - 110.4 mW
+     - 50.0 mW
+   * - static drop at the top, VDD and VSS
+     - 1.48%, 1.68%
+     - 0.71%, 0.76%
+   * - static drop in a cluster, VDD and VSS
+     - 0.54%, 0.63%
+     - 0.42%, 0.52%
+   * - SLVT share, cluster and top
+     - 0%, 0%
+     - 10.5%, 4.5%
+
+The memory clock pins draw power only on the edges that their gates pass,
+so the block's power follows its traffic more closely than before. The
+specification's memory figures (26 mW a cluster, 16 mW in the store) are
+counted at any traffic. The memory figures rest on the kit's memory views
+and are estimates. SLVT cells hold the cluster's clock tree and some of both
+levels' setup repairs, and their leakage is counted in the figures.
+
+.. list-table:: Clock arrival from the ``core_clk`` pin, release 1.5 (clock check)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - cluster clock pins
+     - 206.2 to 218.4 ps
+     - 167.7 to 178.0 ps
+     - 145.5 to 154.6 ps
+   * - register port output registers, clocked apart
+     - 229.7 to 270.3 ps
+     - 183.8 to 216.8 ps
+     - 158.3 to 186.7 ps
+   * - other port registers
+     - 246.3 to 340.3 ps
+     - 194.0 to 267.1 ps
+     - 164.6 to 225.7 ps
+   * - register port, clock pin to output pin
+     - 109.9 ps
+     - 79.3 ps
+     - 63.0 ps
+   * - latest clock pin of the block
+     - 354.6 ps
+     - 285.8 ps
+     - 248.6 ps
+   * - flat skew, setup and hold
+     - 93.3 ps, 78.6 ps
+     - 65.0 ps, 56.7 ps
+     - 55.4 ps, 50.1 ps
+
+At SS the worst output from the edge is ``reg_ack``, with 39.8 ps to spare
+in sign-off. The memories are clocked in shift, with their enables held
+low, and the chains have release 1.4.1's lengths: the four top chains hold
+1,381 flops each and invert.
+
 Limitations
 -----------
 

@@ -8,6 +8,9 @@ score stream and the register port. This manual gives what is seen at the
 ports of ``tree_scorer`` and of the hardened cluster ``score_cluster``. The
 design itself is described in the specification.
 
+Release 1.5 has the ports, registers and behaviour of release 1.4.1. Its
+memory clock gates are not seen at the ports.
+
 Every port of ``tree_scorer`` is sampled and driven on the rising edge of
 ``core_clk``. The streams follow the AXI4-Stream handshake: a beat is
 transferred in a cycle in which both ``tvalid`` and ``tready`` are high, and
@@ -420,8 +423,8 @@ effect only where ``IDLE`` is 1 in the cycle that the write is done, and is
 otherwise dropped. Where a feature beat arrives while such a write is
 pending, the order is free: read the register back to see which won.
 
-Bits 12 and 13 exist in release 1.4's ECO'd top only, and read 0 in
-every other release. ``WRITE_DROPPED`` is set by exactly the writes that
+Bits 12 and 13 exist in release 1.4's ECO'd top and in release 1.5 only,
+and read 0 in every other release. ``WRITE_DROPPED`` is set by exactly the writes that
 the rule above drops, so that a write to ``BASE_SCORE`` or ``NEXT_TAG``
 either changes the register or sets the bit, never both and never neither.
 It is cleared by a write to ``STATUS`` with bit 12 at 1; a write with bit 12

@@ -2304,6 +2304,253 @@ mapping that put it at the far end of six gates. That missed setup by
 3.9 ps in sign-off and max slew on four pins of the QN net (419.9 ps
 against 320 ps), and release 1.4.1 replaced it (runs/spare.rst).
 
+Power recovery (release 1.5)
+----------------------------
+
+Release 1.5 holds the function of release 1.4.1 and clocks each memory port
+only in cycles that may use it. The kit's memory views charge 1.345 pJ on
+every edge of a memory clock pin, accessed or not, so in release 1.4.1 the
+28 clock pins of a cluster drew 75.3 of its 110.2 mW and the store's four
+10.8 mW. The change is the patch in ``eco/power/``, applied after those of
+releases 1.1 and 1.4.1. It is built as ``VARIANT=power`` (``make
+power-TARGET``) in the release outline, with the release's one cluster
+constraint set, and signed off by ``signoff/score_cluster_power.toml`` and
+``signoff/tree_scorer_power.toml``. The ports, the registers and the
+interface manual are unchanged.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+``lane_memory`` and ``node_bank`` take a clock enable for each port, and
+``store_memory`` one for its port. Each macro clock pin is driven through
+the ``clock_gate`` wrapper, whose test enable is ``scan_en``, so the
+memories are clocked in shift while their own enables stay held low, as
+before. A gate latches its enable ahead of the macro's edge, so each enable
+is an early term, which may cover more cycles than the access. The macro's
+own enable still selects the access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 26 26 10 10
+
+   * - memory
+     - pin
+     - gate enable
+     - macro enable
+     - gate duty
+     - pin, mW
+   * - lane memory (10 a cluster)
+     - ``rclk``
+     - ``gather_valid``
+     - ``gather_valid && !record_leaf``
+     - 23.4%
+     - 0.630
+   * - lane memory
+     - ``wclk``
+     - ``write_here``
+     - the same
+     - 1.7%
+     - 0.045
+   * - node bank (4 a cluster)
+     - ``rclk``
+     - the bank's bit of any lane's ``request_bank``
+     - the same
+     - 23.2 to 25.7%
+     - 0.623 to 0.691
+   * - node bank
+     - ``wclk``
+     - ``bc_valid_q``
+     - the same
+     - 53.6%
+     - 1.443
+   * - store memory (4 at the top)
+     - ``clk``
+     - ``port_enable_q``
+     - the same
+     - 60.3%
+     - 1.623
+
+The duties are those of the workload run (``+test=workload``), from the
+pins' power at sign-off, 2.69 mW being 100%. The lane memory's read enable
+reads the gathered record of the same cycle, which comes from the bank's
+read data, so its gate opens on ``gather_valid`` alone, and is open 3.3%
+of cycles longer than the reads in cycles that gather a leaf. A bank's read
+gate opens on the lanes' registered requests, not on the arbitration
+result, and the tree-level loop gains no gate on its data path.
+
+The memory wrappers assert that every access has its clock enable and that
+each gated clock pulses only on its enable or in shift. The design's
+testbench may not reach inside the design, so these assertions fire in
+each of its runs on RTL. ``make power-gate-sim`` runs them in a unit bench
+of the three wrappers, and ``make power-gate-sim-bad`` sees them fire on an
+access without its clock enable and on a gate that passes every edge. The
+four-state reset simulations also hold every memory clock pin known after
+reset (``make power-reset-sim``), and fail when the crossbar's gather flags
+lose their reset (``make power-reset-sim-bad``).
+
+Clock trees
+~~~~~~~~~~~
+
+In the cluster each gate takes the place of the memory clock buffer beside
+its macro's clock pins, and the tree balances through it. A memory clock
+pin loads 25 fF, so the gate is swapped to ``ICGx8DC``, whose clock pin in
+turn loads the tree with 5.7 fF. With 28 of them the LVT tree left the
+registers 22 ps later than in the spare base and the flat skew at 108.9 ps,
+so the cluster's tree takes SLVT buffers, as the speed grade's does: 136.4
+to 144.8 ps at SS after the tree, and 135.5 to 136.2 ps past the cluster
+pin on the routed layout. At the top each store gate takes the place of the
+store's clock buffer, fed from the net ahead of the nearest register leaf.
+Every group lead of the top is 13 ps shorter than the release's, by which
+the SLVT tree brings the clusters' registers earlier, so that the groups
+keep the spare base's places. The test enable now also reaches the gates
+at the macro edges, and the routed repair lifts its constant once to repair
+its slew. SLVT is read for setup repair and the clock trees only, as in the
+speed grade.
+
+The register port's output registers stand at 270.3 ps at SS and their way
+out takes 109.9 ps, so release 1.5's clock budget splits the port's 420 ps
+as 285 + 135 ps (``flow/check/clock_budget_power.toml``).
+
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Every register enable of both levels stays a multiplexer. Gating the
+cluster's enables shared by 8 bits or more in synthesis (99 gates for 782
+bits) saved 0.75 mW a cluster at sign-off, but the top's clock check then
+read 110.8 ps of skew, and the release keeps the memory gates alone. At the
+top the feed, west and south groups, the ``timing.offset`` list and the
+reset synchronizers must stay ungated, since a gate made by synthesis would
+fall into the core group and move them. The largest bank outside them, the
+score collector's queue, draws 1.24 mW.
+
+Power
+~~~~~
+
+Sign-off's power at TT on the workload run, with the same settings as the
+releases, before (release 1.4.1) and after (runs/power.rst). The memory
+figures rest on the kit's memory views and the specification's figures,
+and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14
+
+   * - group, mW
+     - cluster, 1.4.1
+     - cluster, 1.5
+     - top, 1.4.1
+     - top, 1.5
+   * - clock
+     - 1.650
+     - 1.599
+     - 3.797
+     - 3.705
+   * - sequential
+     - 3.414
+     - 3.492
+     - 7.348
+     - 7.423
+   * - combinational
+     - 1.906
+     - 1.853
+     - 3.336
+     - 3.534
+   * - macro (memories, their figures and the clusters)
+     - 103.219
+     - 43.064
+     - 468.867
+     - 223.083
+   * - total
+     - 110.190
+     - 50.008
+     - 483.347
+     - 237.745
+   * - goal
+     -
+     - 75.0
+     -
+     - 340.0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14
+
+   * - unit, mW
+     - cluster, 1.4.1
+     - cluster, 1.5
+     - top, 1.4.1
+     - top, 1.5
+   * - memory clock pins
+     - 75.320
+     - 15.165
+     - 10.760
+     - 6.490
+   * - other memory power and the specification's figures
+     - 27.899
+     - 27.899
+     - 16.551
+     - 16.562
+   * - four clusters
+     -
+     -
+     - 441.556
+     - 200.032
+   * - clock tree and clock gates
+     - 1.651
+     - 1.599
+     - 3.797
+     - 3.706
+   * - document lanes
+     - 2.652
+     - 2.716
+     -
+     -
+   * - other standard cells
+     - 2.668
+     - 2.629
+     - 10.683
+     - 10.955
+   * - total
+     - 110.190
+     - 50.008
+     - 483.347
+     - 237.745
+
+The lanes' memories draw 28.115 mW of the cluster (6.781 mW internal, most
+of it at the read pins, 1.289 mW of leakage and 20.0 mW of figures) and the
+window's banks 14.949 mW. The top of release 1.4.1 holds the spare cluster
+at 110.39 mW and the spare cells.
+
+Timing and checks
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - cluster
+     - top
+   * - setup at SS, hold at FF (sign-off)
+     - +129.8 ps, +12.0 ps
+     - +39.8 ps (``reg_ack``), +20.5 ps
+   * - flat, four contexts, both modes
+     -
+     - +39.8 ps setup, +12.1 ps hold; ports +331.9 ps, +35.9 ps
+   * - insertion, skew (SS)
+     - 136.2 ps past the pin
+     - 354.6 ps, 93.3 ps
+   * - sign-off port skew (SS)
+     - 6.5 ps
+     - 44.9 ps of 50
+   * - SLVT share
+     - 10.5%
+     - 4.5%
+   * - static IR drop, VDD and VSS
+     - 0.42%, 0.52%
+     - 0.71%, 0.76%
+
+
 Open items
 ----------
 

@@ -505,6 +505,96 @@ standard-cell area of the level's own logic.
      - none
      - 0
      - 3,941.8
+   * - power, cluster, the wrappers' x1 gates at the memory pins
+     - power cluster
+     - clock tree, 390 ps slew at the pins
+     - +58.2
+     - 0
+     - +3.8 (FF)
+     -
+     -
+     -
+   * - power, cluster, strongest LVT gates beside the pins
+     - power cluster
+     - sign-off passes after the test enable repair
+     - +75.0
+     - 0
+     - +11.9 (FF)
+     - none
+     - 0
+     - 2,036.7
+   * - power, cluster, x1 gates with a buffer behind each
+     - power cluster
+     - routed, dropped for the tree's latency
+     - +72.3
+     - 0
+     - +15.2 (FF)
+     - none
+     - 0
+     -
+   * - power, cluster, SLVT gates and tree, kept
+     - power cluster
+     - sign-off passes
+     - +129.8
+     - 0
+     - +12.0 (FF)
+     - none
+     - 0
+     - 1,980.2
+   * - power, cluster, register enables gated by synthesis
+     - power cluster
+     - routed, sign-off's power 49.26 mW
+     - +93.0
+     - 0
+     - +11.8 (FF)
+     - none
+     - 0
+     -
+   * - power, top, around the LVT-gate cluster
+     - power top
+     - sign-off but output setup
+     - -7.5
+     - -7.5
+     - +19.5 (FF)
+     - none
+     - 0
+     -
+   * - power, top, trunk buffers held while legalizing
+     - power top
+     - clock tree, legalizing failed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - power, top, around the SLVT cluster
+     - power top
+     - sign-off but port skew (63.0 ps)
+     - +26.7
+     - 0
+     - +20.1 (FF)
+     - none
+     - 0
+     -
+   * - power, top, group leads 13 ps shorter, kept
+     - power top
+     - sign-off passes
+     - +39.8
+     - 0
+     - +20.5 (FF)
+     - none
+     - 0
+     - 3,908.1
+   * - power, top, around the register-gated cluster
+     - power top
+     - final timing, clock check skew 110.8 ps
+     - +36.4
+     - 0
+     - +20.1 (FF)
+     - none
+     -
+     -
 
 Records:
 
@@ -513,6 +603,10 @@ Records:
 
    * - record
      - about
+   * - ``power.rst``
+     - release 1.5: the power breakdown before and after, the memory clock
+       gates, the runs that chose the gates, trees and leads, and the
+       register gating trial
    * - ``model_throughput.rst``
      - the cycle model: bank mapping, issue phases, cycles per tree by LANES
    * - ``cluster_trial.rst``
