@@ -115,8 +115,8 @@ flat-timing-bad: checks-placed-views
 	@$(call expect_failure,$(MAKE) --no-print-directory flat-timing CHECK_SET=placed FLAT_OUT=$(CHECK_DIR)/bad \
 		EXTRA_SDC=tests/cases/flat_timing_bad/no_room.sdc,$(CHECK_DIR)/flat_timing_bad.log,flat timing,^FAIL flat setup func SS)
 
-# a tree past its limits, a group's output past its row, and a row whose two
-# bounds overrun the due time
+# a tree past its limits, a group's output past its row, a row whose two
+# bounds overrun the due time, and a clock gate's pin past the slew limit
 clock-check-bad:
 	@mkdir -p $(CHECK_DIR)
 	@$(call expect_failure,python3 flow/check/clock_check.py --budget flow/check/clock_budget.toml \
@@ -125,6 +125,8 @@ clock-check-bad:
 		tests/cases/clock_budget_bad/clock_SS.txt,$(CHECK_DIR)/clock_row_bad.log,clock check,^FAIL SS score stream clock to pin)
 	@$(call expect_failure,python3 flow/check/clock_check.py --budget tests/cases/clock_budget_bad/over_due.toml \
 		tests/cases/clock_budget_bad/clock_SS.txt,$(CHECK_DIR)/clock_budget_bad.log,clock check,^FAIL budget score stream)
+	@$(call expect_failure,python3 flow/check/clock_check.py --budget flow/check/clock_budget_power.toml \
+		tests/cases/clock_slew_bad/clock_SS.txt,$(CHECK_DIR)/clock_slew_bad.log,clock check,^FAIL SS clock slew)
 
 layout-check-bad:
 	@mkdir -p $(CHECK_DIR)

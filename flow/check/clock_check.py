@@ -27,6 +27,10 @@ def read_budget(path):
         if not number(tree.get(key)):
             raise CheckError(f"{path}: no {key.replace('_', ' ')} limit under [tree]")
         limits[key] = float(tree[key])
+    if "clock_slew" in tree:
+        if not number(tree["clock_slew"]):
+            raise CheckError(f"{path}: the clock slew limit under [tree] is not a number")
+        limits["clock_slew"] = float(tree["clock_slew"])
 
     rows = []
     for index, entry in enumerate(budget.get("output", []), 1):
@@ -82,7 +86,8 @@ def read_session(path):
             if kind in ("corner", "mode", "clocks"):
                 session[kind] = words[1]
             elif kind == "sink":
-                session["sinks"].append((words[1], words[2], words[3], float(words[4]), float(words[5])))
+                slew = float(words[6]) if len(words) > 6 else None
+                session["sinks"].append((words[1], words[2], words[3], float(words[4]), float(words[5]), slew))
             elif kind == "cluster_pin":
                 session["cluster_pins"].setdefault(words[1], []).append(float(words[4]))
             elif kind == "output":
@@ -160,19 +165,28 @@ def main():
             corner = session["corner"]
             item(session["clocks"] == "propagated", f"{corner} clocks", f"{session['clocks']} (a built tree is timed propagated)")
 
-            # insertion to every flop and macro clock pin
-            sinks = [sink for sink in session["sinks"] if sink[1] in ("flop", "macro")]
+            # insertion to every flop, clock gate and macro clock pin
+            sinks = [sink for sink in session["sinks"] if sink[1] in ("flop", "gate", "macro")]
             latest = max(sinks, key=lambda sink: sink[4])
             earliest = min(sinks, key=lambda sink: sink[3])
             item(latest[4] <= limits["insertion"], f"{corner} insertion",
                  f"latest {latest[4]:.1f} ps at {latest[2]}, earliest {earliest[3]:.1f} ps, {len(sinks)} clock pins "
                  f"(at most {limits['insertion']:g})")
             for level in ("top",) + CONTEXTS:
-                for kind in ("flop", "macro"):
+                for kind in ("flop", "gate", "macro"):
                     group = [sink for sink in sinks if sink[0] == level and sink[1] == kind]
                     if group:
                         print(f"  {level:13} {kind:5} {len(group):6} pins, "
                               f"{min(sink[3] for sink in group):7.1f} to {max(sink[4] for sink in group):7.1f} ps")
+
+            # clock slew at every one of those pins, where the budget limits it
+            if "clock_slew" in limits:
+                unread = [sink[2] for sink in sinks if sink[5] is None]
+                if unread:
+                    raise CheckError(f"{path}: no slew at {unread[0]} and {len(unread) - 1} more clock pins")
+                slowest = max(sinks, key=lambda sink: sink[5])
+                item(slowest[5] <= limits["clock_slew"], f"{corner} clock slew",
+                     f"{slowest[5]:.1f} ps at {slowest[2]}, {len(sinks)} clock pins (at most {limits['clock_slew']:g})")
 
             # each copy's clock pin and its own tree
             for instance in CONTEXTS:
@@ -228,7 +242,7 @@ def main():
             # Named register pairs. Both clock pins are read at their late
             # arrival, so the common part of the tree cancels without a CRPR term.
             arrivals = {}
-            for _, _, pin, _, late in session["sinks"]:
+            for _, _, pin, _, late, _ in session["sinks"]:
                 arrivals[pin.rsplit("/", 1)[0]] = late
             for launch, capture in pairs:
                 name = f"{corner} pair {launch} to {capture}"

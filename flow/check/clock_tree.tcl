@@ -18,8 +18,23 @@ proc clock_pin {instance} {
     error "no clock pin on [get_full_name $instance]"
 }
 
-# every flop, clock gate and macro clock pin
-foreach pin [all_registers -clock_pins] {
+# Every flop, clock gate and macro clock pin, with its slew. The timer's list
+# of register clock pins leaves out the clock gates and the memories' write
+# clocks, which are added by name.
+set sink_pins [all_registers -clock_pins]
+set listed {}
+foreach pin $sink_pins { dict set listed [get_full_name $pin] 1 }
+foreach pattern {fake* ICG*} {
+    foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ $pattern" *] {
+        foreach name {rclk wclk clk CLK} {
+            set pin [get_pins -quiet [get_full_name $cell]/$name]
+            if {![llength $pin] || [dict exists $listed [get_full_name $pin]]} continue
+            dict set listed [get_full_name $pin] 1
+            lappend sink_pins $pin
+        }
+    }
+}
+foreach pin $sink_pins {
     set kind [expr {[is_macro $pin] ? "macro" : ([is_clock_sink $pin] ? "flop" : "gate")}]
     set level top
     foreach instance $clusters {
@@ -27,7 +42,7 @@ foreach pin [all_registers -clock_pins] {
             set level $instance
         }
     }
-    puts $output "sink $level $kind [get_full_name $pin] [arrivals $pin]"
+    puts $output "sink $level $kind [get_full_name $pin] [arrivals $pin] [format %.2f [get_property $pin slew_max_rise]]"
 }
 
 # each copy's clock pin, read at the pin itself
