@@ -66,12 +66,14 @@ ci_step_power_floorplan = $(MAKE) power-cluster-detail && python3 flow/check/flo
 	--cluster-def build/score_cluster_power/detail.def --cluster-report build/score_cluster_power/floorplan.rpt \
 	--cluster-settings flow/cluster/settings.tcl flow/cluster/power.tcl
 ci_step_power_gate = $(MAKE) power-gate-sim power-gate-sim-bad
+ci_step_clock_check_bad = $(MAKE) clock-check-bad
 
 CI_STEPS := model cluster_function top_function eco_function cluster_flow equivalence cluster_early top_early floorplan floorplan_bad \
 	compact_cluster_function compact_cluster_flow compact_cluster_early compact_floorplan \
 	speed_cluster_flow speed_cluster_early speed_floorplan \
 	write_dropped_function spare_cluster_flow spare_cluster_early spare_floorplan \
-	power_cluster_function power_top_function power_cluster_flow power_cluster_early power_floorplan power_gate
+	power_cluster_function power_top_function power_cluster_flow power_cluster_early power_floorplan power_gate \
+	clock_check_bad
 
 .PHONY: ci
 ci:

@@ -34,7 +34,7 @@ signoff_step_power_top_layout = $(MAKE) power-top
 signoff_step_power_top_signoff = signoff run signoff/tree_scorer_power.toml
 signoff_step_floorplan = $(MAKE) floorplan-check eco-floorplan-check compact-floorplan-check compact-floorplan-check-bad \
 	speed-floorplan-check spare-floorplan-check-spares spare-write-dropped-floorplan-check spare-scan-check-bad clock-pairs-check-bad \
-	power-floorplan-check
+	power-floorplan-check clock-check-bad
 signoff_step_checks = $(MAKE) checks eco-checks compact-checks speed-checks spare-checks write-dropped-checks power-checks
 signoff_step_scan = $(MAKE) scan-sim eco-scan-sim compact-scan-sim speed-scan-sim spare-scan-sim write-dropped-scan-sim spare-scan-sim-bad \
 	power-scan-sim

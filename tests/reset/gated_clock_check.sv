@@ -1,3 +1,5 @@
+`timescale 1ns/10ps
+
 // Each memory clock pin is checked as a control output: once the reset has
 // ended, it must be known while the core clock is high, when a gate passes it.
 module gated_clock_check (
