@@ -2427,7 +2427,9 @@ Power
 ~~~~~
 
 Sign-off's power at TT on the workload run, with the same settings as the
-releases, before (release 1.4.1) and after (runs/power.rst). The memory
+releases, before and after (runs/power.rst). Before is release 1.1's
+cluster (the function's cluster of release 1.4.1) and release 1.4.1's top,
+which holds the spare cluster at 110.39 mW. The memory
 figures rest on the kit's memory views and the specification's figures,
 and are estimates.
 
@@ -2436,7 +2438,7 @@ and are estimates.
    :widths: 30 14 14 14 14
 
    * - group, mW
-     - cluster, 1.4.1
+     - cluster, 1.1
      - cluster, 1.5
      - top, 1.4.1
      - top, 1.5
@@ -2476,7 +2478,7 @@ and are estimates.
    :widths: 30 14 14 14 14
 
    * - unit, mW
-     - cluster, 1.4.1
+     - cluster, 1.1
      - cluster, 1.5
      - top, 1.4.1
      - top, 1.5
@@ -2518,8 +2520,8 @@ and are estimates.
 
 The lanes' memories draw 28.115 mW of the cluster (6.781 mW internal, most
 of it at the read pins, 1.289 mW of leakage and 20.0 mW of figures) and the
-window's banks 14.949 mW. The top of release 1.4.1 holds the spare cluster
-at 110.39 mW and the spare cells.
+window's banks 14.949 mW. The top of release 1.4.1 also holds the spare
+cells.
 
 Timing and checks
 ~~~~~~~~~~~~~~~~~
