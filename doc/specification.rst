@@ -2542,6 +2542,10 @@ Timing and checks
    * - insertion, skew (SS)
      - 136.2 ps past the pin
      - 354.6 ps, 93.3 ps
+   * - clock slew at every gate, register and memory clock pin, both
+       levels (clock check, 60 ps at every corner)
+     -
+     - 48.9 ps at SS, at a store gate
    * - sign-off port skew (SS)
      - 6.5 ps
      - 44.9 ps of 50
