@@ -265,31 +265,62 @@ module memory_gate_tb;
     cycle++;
   endtask
 
-  // accesses without their clock enables
+  task automatic start_cycle();
+    @(negedge clk);
+    check_outputs();
+    clear_inputs();
+  endtask
+
+  // accesses without their clock enables, one port a cycle
   // Each lost access is chosen to change the data that the bench sees, so the
-  // bench fails on its own as well as by the wrappers' assertions.
+  // bench fails on its own as well as by the wrappers' assertions. The ports
+  // are accessed in separate cycles, and all five access assertions must fire.
   task automatic unclocked_accesses();
     int address;
 
-    @(negedge clk);
-    check_outputs();
+    // lane read
+    start_cycle();
     scan_en = 1'b0;
-    clear_inputs();
-
     do address = $urandom_range(127);
     while ($isunknown(lane_model[address]) || lane_model[address] === lane_expected);
     lane_read_enable = 1'b1;
     lane_read_address = 7'(address);
     lane_edge();
+    cycle++;
 
+    // lane write
+    start_cycle();
+    do address = $urandom_range(127);
+    while ($isunknown(lane_model[address]));
+    lane_write_enable = 1'b1;
+    lane_write_address = 7'(address);
+    lane_write_data = ~lane_model[address];
+    lane_write_mask = '1;
+    lane_edge();
+    cycle++;
+
+    // node bank read
+    start_cycle();
+    do address = $urandom_range(63);
+    while ($isunknown(bank_model[address]) || bank_model[address] === bank_expected);
+    bank_read_enable = 1'b1;
+    bank_read_address = 6'(address);
+    bank_edge();
+    cycle++;
+
+    // node bank write
+    start_cycle();
     do address = $urandom_range(63);
     while ($isunknown(bank_model[address]));
     bank_write_enable = 1'b1;
     bank_write_address = 6'(address);
-    bank_write_data = ~bank_model[bank_write_address];
+    bank_write_data = ~bank_model[address];
     bank_write_mask = '1;
     bank_edge();
+    cycle++;
 
+    // store read
+    start_cycle();
     do address = store_written[$urandom_range(store_written.size() - 1)];
     while (store_model[address] === store_expected);
     store_enable = 1'b1;
@@ -297,16 +328,18 @@ module memory_gate_tb;
     store_address = 11'(address);
     store_edge();
     cycle++;
-    $display("case: unclocked lane read of %0d, node bank write of %0d, store read of %0d",
-             lane_read_address, bank_write_address, store_address);
+    $display("case: unclocked lane read of %0d, lane write of %0d, node bank read of %0d, node bank write of %0d, store read of %0d",
+             lane_read_address, lane_write_address, bank_read_address, bank_write_address, store_address);
 
-    // the bank word written without a clock is read back
-    @(negedge clk);
-    check_outputs();
-    clear_inputs();
+    // words written without a clock, read back
+    start_cycle();
+    lane_read_clock_enable = 1'b1;
+    lane_read_enable = 1'b1;
+    lane_read_address = lane_write_address;
     bank_read_clock_enable = 1'b1;
     bank_read_enable = 1'b1;
     bank_read_address = bank_write_address;
+    lane_edge();
     bank_edge();
     cycle++;
   endtask
