@@ -998,6 +998,81 @@ synthesis. The reviewer found P1 to P3.
      - The top's sign-off (port skew 44.9 ps of 50 at SS) and the clock
        check (skew 93.3 ps at SS).
 
+The release as built, its scripts, checks and records were then reviewed by
+a reviewer who had no part in them, given the requirements, the plan's
+section, the patch, the flow changes and the runs' reports. The reviewer
+found Q1 to Q7, and worked the five gates through reset, shift, the first
+cycle after reset and the crossbar's retries without a functional fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 28 29
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - Q1
+     - medium
+     - The gate bench's bad cases matched the assertions by name alone and
+       left two ports unaccessed, so a wrapper without its read or write
+       access assertion, or without a clock assertion, still passed them
+       (four such copies did).
+     - Every port takes an access without its clock enable, and the fired
+       assertions are matched by instance.
+     - ``make power-gate-sim-bad``, and the four copies, which now fail it.
+   * - Q2
+     - low
+     - The clock check took its pins from the timer's register list, which
+       leaves out the clock gates and the memories' write clocks (176 pins
+       in release 1.5), so their insertion was never read.
+     - Gates and every memory clock pin are added by name, each with its
+       slew, and release 1.5's budget limits clock slew to 60 ps at every
+       corner.
+     - ``make power-checks`` (16,016 pins, slew 48.9 ps at SS) and
+       ``make clock-check-bad`` (a gate at 75.2 ps fails).
+   * - Q3
+     - low
+     - The power tables called release 1.1's cluster (110.19 mW) release
+       1.4.1's, whose top holds the spare cluster (110.39 mW).
+     - The columns name release 1.1's cluster.
+     - The specification's tables and runs/power.rst.
+   * - Q4
+     - low
+     - The reset simulation's memory clock check had no time unit, so in RTL
+       its 0.1 ns wait after the edge was rounded to 0.
+     - The check has its own time unit.
+     - ``make power-reset-sim`` and ``make power-reset-sim-bad``.
+   * - Q5
+     - low
+     - The records named a release run of release 1.5 that had not been
+       made.
+     - The release run is made and recorded.
+     - runs/release.rst.
+   * - Q6
+     - low
+     - The record gave the memories' leakage (1.8 and 0.5 mW) as the
+       standard cells'.
+     - Standard-cell leakage is given apart (0.019 and 0.024 mW).
+     - runs/power.rst.
+   * - Q7
+     - low
+     - The two run records disagreed on the third cluster run (dropped at
+       the tree, or routed), and quoted one copy's tree (178.4 ps) where
+       the worst read 179.3 ps.
+     - Both records say it was routed and dropped, and the worst copy is
+       quoted.
+     - runs/power.rst and runs/README.rst.
+
+The review worked these and found them to hold: each gate's enable equal to
+its macro enable or a superset of it in every cycle; every gate source a
+reset register; the gates' enables meeting setup at SS by +321.2 ps or more
+and hold at FF by +75.2 ps or more in sign-off; the duties, pin powers and
+totals recomputed from ``power/instances.tsv`` and the activity; the timing,
+clock, drop and SLVT figures against the reports; and the register port's
+due time of 420 ps, which the re-split keeps.
+
 Other checks
 ------------
 
