@@ -2560,16 +2560,18 @@ Timing and checks
 Open items
 ----------
 
-None. The release run of release 1.4.1 passes the whole sign-off on all
-ten configurations (the cluster, the top of release 1.0, the top after
+None. The release run of release 1.5 passes the whole sign-off on all
+twelve configurations (the cluster, the top of release 1.0, the top after
 release 1.1's ECO, the compact cluster and top, the speed grade's cluster
-and top, the spare cluster and top, and the spare top after its ECO), with
-every project check on the six tops (runs/release.rst). Releases 1.0 to 1.3 read their
+and top, the spare cluster and top, the spare top after its ECO, and
+release 1.5's cluster and top), with every project check on the seven tops
+(runs/release.rst). Releases 1.0 to 1.3 read their
 own clock checks in the layout tool's extraction, in which they pass. In
 sign-off's extraction release 1.1 misses four rows of the project's clock
 budget, and the released layouts stay as recorded. The measured figures of
 this specification are those of release 1.0 outside the "Compact
-derivative", "1.1 GHz speed grade" and "Spare cells and a metal-only ECO
-(release 1.4)" sections, which give their own; release 1.1's ECO moves the
+derivative", "1.1 GHz speed grade", "Spare cells and a metal-only ECO
+(release 1.4)" and "Power recovery (release 1.5)" sections, which give
+their own; release 1.1's ECO moves the
 clock figures by 2 ps at most, and its own figures are in
 runs/eco_score_counters.rst.

@@ -1,3 +1,73 @@
+Release 1.5
+===========
+
+Release 1.5 is commit ``9641d10``. A clean clone of it, with no build
+folder, ran ``make signoff`` on this machine on 2026-12-26 from 06:27:12 to
+08:00:21 UTC, 93 min 9 s, with the flow's fixed CPU sets and thread counts,
+part of it beside a CI trial, and then ``make handoff`` (63 s). The signoff
+target rebuilt releases 1.0 to 1.4.1 as before, laid out release 1.5 at
+both levels, ran the sign-off command on all twelve configurations and the
+project's own checks on the seven tops. Later commits change documents, run
+records and the tools' README only.
+
+The final DEFs of releases 1.0 to 1.3, of release 1.4's spare base and of
+release 1.4.1's ECO'd top are the same files, byte for byte, as those of
+release 1.4.1's run. Those of release 1.5 are the same as the development
+build that runs/power.rst records. Every configuration's figures match the
+recorded ones (``record``).
+
+Result of every step
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what runs
+     - result
+   * - releases 1.0 to 1.4.1
+     - the layout and sign-off steps of release 1.4.1's run
+     - passed; SIGNOFF PASS on all ten configurations
+   * - release 1.5, cluster and top
+     - ``make power-cluster-gds power-cluster-abstract``, ``make power-top`` and their sign-off
+     - passed; SIGNOFF PASS, 29 and 30 checks, the power goals and ``record`` included
+   * - floorplan and scan targets
+     - every release's targets, and the clock check's bad cases
+     - passed; 58 of 58 on release 1.5, every bad case failed as it must
+   * - flat timing, clock check, layout check
+     - every release's targets
+     - passed; 24, 55 and 11 on release 1.5, with every clock gate and memory clock pin and its slew
+   * - scan shift
+     - every release's targets
+     - passed; release 1.5's 20 chains at both levels, placed and routed, with the gated clocks
+   * - four-state reset and gate bench
+     - every release's targets, and release 1.5's memory clocks, unit bench and bad cases
+     - passed on the RTL, synthesized and routed netlists of every level; the bad cases failed as they must
+   * - hand-off views
+     - ``make handoff``
+     - written, release 1.5's in ``build/handoff/power``
+
+The run ended ``28 passed, 0 failed``. Release 1.5's top sign-off
+(``build/signoff_steps/power_top_signoff.log``)::
+
+    PASS  slack        42 of 42 items passed, 74 s
+    PASS  clocks       10 of 10 items passed, 188 s
+    PASS  power        3 of 3 items passed, 205 s
+    PASS  ir           2 of 2 items passed, 351 s
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: bench_tree_cycles=50.32 synth_cells=16755 die_area_um2=82775 core_area_um2=55566 cell_area_um2=3908.1 wire_length_um=3.5638e+05 power_mw=237.74 period_ns=1 setup_slack_ns=0.039765 hold_slack_ns=0.020459 timed_endpoints=24592 exceptions=6 excepted_endpoints=48 max_delays_ns=1
+    SIGNOFF PASS tree_scorer_power: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+and the cluster's ends::
+
+    figures: bench_tree_cycles=50.32 synth_cells=10652 die_area_um2=10507 core_area_um2=10064 cell_area_um2=1980.2 wire_length_um=1.4419e+05 power_mw=50.008 period_ns=1 setup_slack_ns=0.12978 hold_slack_ns=0.01205 timed_endpoints=12332 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS score_cluster_power: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A CI trial in a clean clone of commit ``5c13a3a``, which adds only
+documents and the tools' README to the release commit, with an empty HOME,
+passed 28 of 28 steps in 1,043 s, alone on the machine. An earlier trial of
+commit ``8c416bb`` passed 27 of 27 in 1,220 s beside a release run.
+
 Release 1.4.1
 =============
 
