@@ -68,6 +68,16 @@ documents and the tools' README to the release commit, with an empty HOME,
 passed 28 of 28 steps in 1,043 s, alone on the machine. An earlier trial of
 commit ``8c416bb`` passed 27 of 27 in 1,220 s beside a release run.
 
+CI on commit ``ce10dc3`` then failed one step of 28 after 1,092 s. The
+mutant runs of ``power_top_function`` stopped while compiling the bench's
+precompiled header (``Vbench__pch.h.slow.gch``, error 1, no other message),
+and the disk held 2.0 GB free after the step, with old trial build folders
+still on it. A CI run takes 2.0 GB at most in its checkout. With 58 GB
+free, a trial in a clean clone of ``ce10dc3`` passed 28 of 28 in 1,105 s.
+``.ci/run`` now stops at once, with the free space in its message, where
+its checkout or ``/tmp`` has less than 6 GB free (``CI_MIN_FREE_GB``). Run
+with a limit of 100,000 GB it fails, and with the default it goes on.
+
 Release 1.4.1
 =============
 
