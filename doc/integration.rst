@@ -20,6 +20,8 @@ same function at 1.1 GHz in release 1.1's outline. Its port delays, clock
 arrival, power and views are in `1.1 GHz speed grade`_. Release 1.4 is the
 same function laid out again with spare cells, and its top after a
 metal-only ECO adds two ``STATUS`` bits (`Spare base and ECO, release 1.4`_).
+Release 1.5 is the function of release 1.4.1 with each memory clock gated by
+access (`Power recovery (release 1.5)`_).
 
 Outline and pins
 ----------------
@@ -607,6 +609,79 @@ paths into ``STATUS`` bits 12 and 13 meet setup at SS by +48.3 ps or more
 and hold at FF by +101.5 ps or more. Release 1.4's own ECO missed setup at
 SS by 3.9 ps on bit 13 and the slew limit on one net, so use release
 1.4.1's views.
+
+Spares for later ECOs
+~~~~~~~~~~~~~~~~~~~~~
+
+The spares below are left at the top of release 1.4.1 for later ECOs,
+counted from the spare lists against those that the ECO used
+(``spares_used.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 9 9 9 9 9 9 9 9
+
+   * - groups
+     - NAND2
+     - NOR2
+     - INV
+     - AOI22
+     - OAI22
+     - XNOR2
+     - BUF
+     - flop
+   * - cluster, 23 spread (each copy)
+     - 46
+     - 46
+     - 46
+     - 23
+     - 23
+     - 23
+     - 23
+     - 23
+   * - top, 26 spread
+     - 45
+     - 48
+     - 49
+     - 26
+     - 26
+     - 26
+     - 18
+     - 26
+   * - top, 8 at the register port
+     - 12
+     - 13
+     - 11
+     - 8
+     - 7
+     - 8
+     - 6
+     - 7
+   * - top, 3 at the score collector
+     - 4
+     - 6
+     - 4
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+   * - top, 3 at the tree sequencer
+     - 6
+     - 6
+     - 6
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+
+Every group keeps its tie cell. The register port's groups 26, 30, 32 and
+33 are untouched, at (102.6, 3.8), (96.6, 128.0), (79.7, 121.0) and
+(33.2, 121.2) um. Its groups 27, 28 and 29, at about y = 46 um where the
+change stands, keep 7, 5 and 6 of their 11 gates and flop, group 28
+without its flop, and group 31 has lost its buffer. No spare stands in the
+channels between the store memories, where the status registers are.
 
 Power recovery (release 1.5)
 ----------------------------

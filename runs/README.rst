@@ -626,7 +626,7 @@ Records:
    * - ``clock_plan.rst``
      - the clock trees of both levels for outputs timed from the port edge: groups, leads, trunk and star
    * - ``release.rst``
-     - releases 1.0 to 1.4: the clean ``make signoff`` runs, their results and the hand-off views
+     - every release: what it is and how it is built, its targets against its figures, its weaknesses, and the clean ``make signoff`` run of each with its results and hand-off views
    * - ``eco_score_counters.rst``, ``eco_area.png``
      - release 1.1: the ECO on the routed top, its figures before and after, and the runs that decided it
    * - ``compact.rst``, ``compact_flat_ports.csv``, ``cluster_route_compact.png``, ``top_route_compact.png``
@@ -641,3 +641,136 @@ Records:
      - the testbench's runs, the second review's directed cases, mutants, coverage and gate simulation
    * - ``signoff.csv``
      - the main figures of the last recorded whole sign-off run of each level, written by the sign-off command
+
+Continuous integration
+----------------------
+
+The test command is ``make ci``. ``.ci/run`` calls it after a check of free
+space, which stops at once, with the figure in its message, where the
+checkout or ``/tmp`` has less than 6 GB free (``CI_MIN_FREE_GB``), because a
+full disk stops the mutant runs' compiles without a message of their own.
+Every step runs and is reported, and the last line counts the passed and
+failed steps. A trial in a clean clone of commit ``ce10dc3`` took 1,105 s
+(runs/release.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - steps
+     - what runs
+   * - 1.0
+     - ``model``, ``cluster_function``, ``top_function``, ``cluster_flow``,
+       ``equivalence``, ``cluster_early``, ``top_early``, ``floorplan``,
+       ``floorplan_bad``
+     - the model's tests, the sign-off function checks (lock, design, bench,
+       mutants, coverage) of the cluster and the top, the cluster's flow
+       through global placement with its constraint, macro and supply
+       checks, the equivalence proof of that netlist against the RTL, the
+       early constraint checks of the cluster and the top, and the floorplan
+       and scan check with its bad case
+   * - 1.1
+     - ``eco_function``
+     - the function checks of the ECO's patched top
+   * - 1.2
+     - ``compact_cluster_function``, ``compact_cluster_flow``,
+       ``compact_cluster_early``, ``compact_floorplan``
+     - the compact cluster's function checks, its flow through global
+       placement, its early sign-off checks, and its floorplan check with a
+       bad case (the release cluster, whose start is 53%)
+   * - 1.3
+     - ``speed_cluster_flow``, ``speed_cluster_early``, ``speed_floorplan``
+     - the same three steps for the speed grade's cluster
+   * - 1.4
+     - ``write_dropped_function``, ``spare_cluster_flow``,
+       ``spare_cluster_early``, ``spare_floorplan``
+     - the function checks of the ECO's patched top with its bench and
+       mutants, the spare cluster's flow through global placement, its early
+       sign-off checks, and its floorplan check with the spare lists and the
+       spare scan check's bad cases
+   * - 1.5
+     - ``power_cluster_function``, ``power_top_function``,
+       ``power_cluster_flow``, ``power_cluster_early``, ``power_floorplan``,
+       ``power_gate``, ``clock_check_bad``
+     - the function checks of both levels' patched RTL with release 1.4.1's
+       testbench, the cluster's flow through global placement, its early
+       sign-off checks and its floorplan check, the unit bench of the gated
+       memory wrappers with its bad cases, and the clock check's bad cases
+
+The compact top's RTL and testbench are the ECO's, file for file, so its
+function checks rest on the ECO's step. The compact cluster joins the release
+cluster's RTL to the ECO's testbench and has a step of its own, which also
+covers the speed grade's cluster, the same RTL and testbench.
+
+Whole sign-off
+--------------
+
+``make signoff`` rebuilds both levels of release 1.0 to GDS, the ECO's top of
+release 1.1, both levels of the compact derivative, of the speed grade, of
+the spare base and of release 1.5, and release 1.4.1's ECO on the spare
+base. It runs the
+sign-off command on all twelve configurations, each cluster before its top
+because the top's levels check reads the cluster's run. Then it runs the
+project's own checks on the seven tops, the spare checks, and release 1.5's
+gate bench and reset checks with their bad cases. Each step's log is in
+``build/signoff_steps``, and the last line counts the steps as in CI.
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make cluster-gds cluster-abstract``
+     - the cluster routed to GDS, and its LEF, Liberty, netlist and SPEF views for the top
+   * - ``make top``
+     - the top of release 1.0 routed to GDS with its final timing, in ``build/tree_scorer``
+   * - ``make eco``
+     - release 1.1: the patched copy, its resynthesis, the ECO stage on the routed top of release 1.0, GDS and final timing, in ``build/tree_scorer_score_counters``
+   * - ``make eco-checks``, ``make eco-scan-sim``, ``make eco-reset-sim``, ``make eco-floorplan-check``
+     - the project's own checks on the top after the ECO
+   * - ``make equiv-cluster``
+     - the placed cluster proved equal to its RTL
+   * - ``make floorplan-check``
+     - the floorplan and scan targets of both placed levels
+   * - ``make checks``
+     - flat timing across both levels in all four contexts, insertion, skew and each output group's row of the clock budget, SLVT share, outlines and channels
+   * - ``make scan-sim``, ``make reset-sim``
+     - a shift through every chain of both placed and routed levels, and the four-state reset simulation on the RTL and the netlists
+   * - ``make compact-TARGET``
+     - any target above for the compact derivative, for example ``compact-top``, ``compact-checks``, ``compact-floorplan-check``, ``compact-scan-sim``, ``compact-reset-sim``
+   * - ``make compact-bumps``, ``make compact-flat-record``
+     - the derivative's bump feed points for its sign-off configuration, and its per-port flat timing record
+   * - ``make speed-TARGET``
+     - any target above for the speed grade, for example ``speed-top``, ``speed-checks``, ``speed-floorplan-check``, ``speed-scan-sim``, ``speed-reset-sim``, ``speed-flat-record``, ``speed-leakage``
+   * - ``make spare-TARGET``
+     - any target above for release 1.4's spare base, for example ``spare-cluster-gds``, ``spare-top``, ``spare-checks``, ``spare-scan-sim``, ``spare-reset-sim``, ``spare-floorplan-check-spares``
+   * - ``make power-TARGET``
+     - any target above for release 1.5, for example ``power-cluster-gds``, ``power-top``, ``power-checks``, ``power-floorplan-check``, ``power-scan-sim``, ``power-reset-sim``
+   * - ``make power-gate-sim``, ``make power-gate-sim-bad``, ``make power-reset-sim-bad``
+     - the unit bench of release 1.5's gated memory wrappers and its bad cases, and the reset simulation's bad case of an unreset gate enable
+   * - ``make power-tables``, ``make power-estimate``
+     - release 1.5's power by group, unit, memory pin and register bank from both levels' sign-off runs, and the layout tool's estimate of a stage database (``ESTIMATE_DB``) with a sign-off run's Liberty and activity (``ESTIMATE_RUN``), in ``build/power``
+   * - ``make write-dropped``
+     - release 1.4.1's metal-only ECO on the spare base's routed top: the patched copy and its resynthesis, the taps, branches and joins, the change mapped onto the spare kinds against the taps' arrivals, the plan, the edits, the changed nets and the branches routed in M2 to M4 and checked whole, GDS and final timing with each new register pair's setup and hold, in ``build/tree_scorer_write_dropped``
+   * - ``make write-dropped-checks``, ``make write-dropped-scan-sim``, ``make write-dropped-reset-sim``
+     - the project's own checks on the top after the ECO, with the new paths' register pairs in the clock check
+   * - ``make write-dropped-masks``
+     - the layers on which the ECO's GDS differs from the base's, in ``masks.txt``
+   * - ``make write-dropped-picture``
+     - the picture of the ECO's area with its spares in red, ``runs/write_dropped_area.png``
+   * - ``make clock-correlation``
+     - the cluster clock pins and the worst hold and setup into each cluster in the layout tool's extraction and in sign-off's, at SS and FF, in ``build/correlation`` (``CORRELATION_TOP`` names another top's folder)
+   * - ``make leakage``
+     - leakage at SS of each level's own cells and memories
+   * - ``make handoff``
+     - the views of release 1.1 for the chip in ``build/handoff``, the cluster and the top after the ECO, those of release 1.2 in ``build/handoff/compact``, those of release 1.3 in ``build/handoff/speed``, those of release 1.4 in ``build/handoff/spare`` (the spare base) and ``build/handoff/spare_write_dropped`` (its top after the ECO), and those of release 1.5 in ``build/handoff/power``: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner and SDC by mode
+   * - ``make rebudget``
+     - the top-side shares of the cluster ports from the first flat timing's per-port table
+   * - ``make size-units``
+     - cell counts by unit at both levels
+
+Each stage saves its database and runs again only when the content of its
+inputs changes.

@@ -1,3 +1,389 @@
+Releases
+========
+
+Every release builds from this checkout. The RTL of release 1.0 stays in
+``rtl/``, and each later release applies patches to a copy of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - what it is
+     - how it is built
+   * - 1.0
+     - the cluster (10 lanes) and the top, from ``rtl/``
+     - ``make cluster-gds cluster-abstract`` and ``make top``, in
+       ``build/score_cluster`` and ``build/tree_scorer``
+   * - 1.1
+     - release 1.0 with one functional ECO on its routed top, which adds the
+       score stream counters and fixes a late flush
+       (runs/eco_score_counters.rst)
+     - ``make eco``, which applies the patches in ``eco/score_counters/`` to
+       a copy and runs the ECO stage on the routed top of release 1.0, in
+       ``build/tree_scorer_score_counters``
+   * - 1.2
+     - the compact derivative, the function of release 1.1 laid out again at
+       both levels in a cluster of 9,140 um2 and a top of 72,730 um2
+       (runs/compact.rst)
+     - ``make compact-cluster-gds compact-cluster-abstract`` and
+       ``make compact-top``, the same scripts with ``flow/cluster/compact.tcl``
+       and ``flow/top/compact.tcl`` on the RTL of release 1.1, in
+       ``build/score_cluster_compact`` and ``build/tree_scorer_compact``
+   * - 1.3
+     - the 1.1 GHz speed grade, the function of release 1.1 laid out again at
+       both levels at a 909 ps period in the release outline, with SLVT cells
+       for setup repair and the clock trees (runs/speed.rst)
+     - ``make speed-cluster-gds speed-cluster-abstract`` and
+       ``make speed-top``, the same scripts with ``flow/cluster/speed.tcl``,
+       ``flow/top/speed.tcl`` and each level's ``func_speed.sdc`` on the RTL
+       of release 1.1, in ``build/score_cluster_speed`` and
+       ``build/tree_scorer_speed``
+   * - 1.4
+     - the spare base, the function of release 1.1 laid out again at both
+       levels in the release outline with spare cells (23 groups in the
+       cluster, 40 at the top), and one metal-only ECO on its routed top that
+       makes ``STATUS`` bits 12 (``WRITE_DROPPED``) and 13 (``ERROR``) from
+       spare cells with M1 to M4 and their cuts alone (runs/spare.rst)
+     - ``make spare-cluster-gds spare-cluster-abstract`` and
+       ``make spare-top``, the same scripts with ``flow/cluster/spare.tcl``
+       and ``flow/top/spare.tcl`` on the RTL of release 1.1, in
+       ``build/score_cluster_spare`` and ``build/tree_scorer_spare``. Its own
+       ECO is not built again, since ``make write-dropped`` makes release
+       1.4.1's.
+   * - 1.4.1
+     - release 1.4's spare base as released, with the metal-only ECO made
+       again. ``model_format_q`` is read from a branch off its buffered copy,
+       bit 13 is joined past the read multiplexer, and the change is mapped
+       by arrival (runs/spare.rst).
+     - ``make write-dropped``, which applies the patches in
+       ``eco/write_dropped/`` after those of release 1.1, maps the change onto
+       the base's spares and routes it, in ``build/tree_scorer_write_dropped``
+   * - 1.5
+     - power recovery, the function of release 1.4.1 laid out again at both
+       levels in the release outline, with each memory clock pin driven
+       through a clock gate enabled by its port's access, 50.0 mW a cluster
+       and 237.7 mW for the block (runs/power.rst)
+     - ``make power-cluster-gds power-cluster-abstract`` and
+       ``make power-top``, the same scripts with ``flow/cluster/power.tcl``
+       and ``flow/top/power.tcl`` on the patches of releases 1.1 and 1.4.1
+       and then ``eco/power/rtl.patch``, in ``build/score_cluster_power`` and
+       ``build/tree_scorer_power``
+
+``make top``, ``make eco`` and ``make compact-top`` still rebuild releases
+1.0, 1.1 and 1.2 exactly, and the sign-off record check holds them to their
+recorded figures. The RTL and testbench changes of release 1.1's ECO are the
+patches in ``eco/score_counters/``, which the compact derivative, the speed
+grade and the spare base apply in the same way. Release 1.4's metal-only ECO
+applies the patches in ``eco/write_dropped/`` after them, and its stages are
+in ``flow/spare/``. The compact cluster and the spare cluster are hardened
+with release 1.0's cluster constraint set after its one revision, unchanged.
+The speed grade's cluster takes the same set with each top-side share kept
+as its fraction of the 909 ps period.
+
+Release 1.0 gives a job's last score no ``m_score_tlast`` where a flush comes
+while that score still waits in the block, against the interface manual.
+Release 1.1 fixes it, and the later releases keep the fix.
+
+Targets and figures
+===================
+
+The figures of releases 1.1 to 1.3 come from release 1.3's run (commit
+``1f082df``, 45 min 57 s), those of release 1.4.1 from its release run and
+runs/spare.rst, and those of release 1.5 from its release run of commit
+``9641d10``. Release 1.0's figures are in its own section below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.1
+     - release 1.2 (compact)
+     - release 1.3 (speed)
+     - release 1.4.1 (spare)
+     - release 1.5 (power)
+     - run
+   * - clock
+     - 1.0 GHz (1.1, 1.2, 1.4); 1.1 GHz, 909 ps (1.3)
+     - 1000 ps
+     - 1000 ps
+     - 909 ps
+     - 1000 ps
+     - 1000 ps
+     - sign-off
+   * - tree cycles per cluster, reference workload
+     - 56 at most
+     - 50.32 (testbench), 50.30 (cycle model)
+     - 50.32
+     - 50.32; 1.75 G document-trees/s
+     - 50.32
+     - 50.32
+     - ``+test=workload``
+   * - cells per cluster, synthesized
+     - 72,000 at most (locked 48,000, planned 24,000)
+     - 10,583 (lanes 70%)
+     - 10,583
+     - 10,732
+     - 10,583
+     - 10,652
+     - runs/size.rst
+   * - top cells, synthesized
+     - 42,000 at most (locked 28,000, planned 14,000)
+     - 16,716
+     - 16,739
+     - 16,808
+     - 16,751
+     - 16,755
+     - sign-off
+   * - die area, cluster and top
+     - 10,507 and 82,775 um2 (1.1, 1.3, 1.4); 9,200 and 74,000 um2 (1.2)
+     - 10,506.8 and 82,774.9 um2
+     - 9,140.2 and 72,730 um2
+     - 10,506.8 and 82,774.9 um2
+     - 10,506.8 and 82,774.9 um2
+     - 10,506.8 and 82,774.9 um2
+     - sign-off goals
+   * - outline, cluster and top
+     - near square, 1.0 to 1.3
+     - 93.744 x 112.080 um, 313.47 x 264.06 um
+     - 104.112 x 87.792 um (1.19 by its sides), 334.206 x 217.620 um
+     - as 1.1
+     - as 1.1
+     - as 1.1
+     - floorplan checks
+   * - cluster starting utilization
+     - 53% (1.1, 1.3, 1.4), 61% (1.2)
+     - 52.8%
+     - 60.9%
+     - 53.0%
+     - 52.8%
+     - 52.9%
+     - floorplan checks
+   * - ECO: cells added, removed and moved, nets routed again
+     - 1,000, 3, 0, 1,200 (1.1); 0, 0, 0, 120 (1.4); goals from the plans
+     - 784, 3, 0, 1,074
+     -
+     -
+     - 0, 0, 0, 83
+     -
+     - runs/eco_score_counters.rst, runs/spare.rst
+   * - spare cells, cluster and top; used by the ECO
+     - about 2% of the logic cells
+     -
+     -
+     -
+     - 276 and 480; 42 at the top
+     -
+     - floorplan checks
+   * - setup at SS, hold at FF, cluster
+     - 0 ps or better
+     - +63.1 ps, +13.8 ps
+     - +86.3 ps, +14.4 ps
+     - +90.8 ps, +10.0 ps
+     - +59.7 ps, +11.7 ps
+     - +129.8 ps, +12.0 ps
+     - sign-off
+   * - setup at SS, hold at FF, top, outputs from the port edge
+     - 0 ps or better
+     - +6.8 ps (``reg_ack``), +8.6 ps
+     - +14.0 ps (``reg_ack``), +14.9 ps
+     - +22.5 ps (``reg_ack``), +3.9 ps
+     - +4.0 ps (``reg_rdata[27]``), +16.7 ps; after the ECO +4.0 ps, +16.9 ps
+     - +39.8 ps (``reg_ack``), +20.5 ps
+     - sign-off
+   * - flat timing over both levels, four contexts, both modes
+     - 0 ps or better at every cluster port
+     - +14.5 ps setup, +6.0 ps hold; ports +264.6 ps, +36.4 ps
+     - +17.9 ps setup, +14.1 ps hold; ports +278.0 ps, +36.9 ps
+     - +30.5 ps setup, +10.4 ps hold; ports +191.2 ps, +38.2 ps
+     - +4.1 ps setup, +14.8 ps hold; ports +272.0 ps, +39.8 ps; the same after the ECO
+     - +39.8 ps setup, +12.1 ps hold; ports +331.9 ps, +35.9 ps
+     - checks
+   * - insertion delay to every flop and macro clock pin
+     - 595 ps
+     - 387.2 ps at SS
+     - 359.6 ps at SS
+     - 330.6 ps at SS
+     - 381.1 ps at SS
+     - 354.6 ps at SS
+     - checks
+   * - skew across both levels, with and without the registers clocked apart
+     - 100 ps
+     - 88.8 ps and 84.0 ps at SS
+     - 76.0 ps and 76.0 ps at SS
+     - 80.4 ps and 75.9 ps at SS
+     - 96.1 ps and 96.1 ps at SS
+     - 93.3 ps and 93.3 ps at SS
+     - checks
+   * - register port, clock pin to output pin
+     - 150 ps (1.1, 1.2, 1.4); 124 ps (1.3); 135 ps (1.5), clock budget
+     - 143.7 ps
+     - 146.9 ps
+     - 110.9 ps
+     - 147.7 ps
+     - 109.9 ps
+     - checks
+   * - static IR drop, cluster and top (VDD, VSS)
+     - 1.0% and 2.0% (3% in all)
+     - 0.54%, 0.63%; 1.47%, 1.68%
+     - 0.54%, 0.58%; 1.61%, 1.89%
+     - 0.59%, 0.72%; 1.62%, 1.85%
+     - 0.54%, 0.63%; 1.48%, 1.68%
+     - 0.42%, 0.52%; 0.71%, 0.76%
+     - sign-off
+   * - power at TT on the workload, block
+     - 340.0 mW (1.5)
+     - 482.4 mW
+     - 481.6 mW
+     - 529.9 mW
+     - 483.3 mW
+     - 237.7 mW
+     - sign-off
+   * - power at TT on the workload, cluster
+     - 75.0 mW (1.5)
+     - 110.2 mW
+     - 110.1 mW
+     - 121.0 mW
+     - 110.4 mW
+     - 50.0 mW
+     - sign-off
+   * - SLVT share per level (cluster; top)
+     - 25%
+     - 0%
+     - 0%
+     - 11.0%; 8.0%
+     - 0%
+     - 10.5%; 4.5%
+     - checks
+   * - plain channels, south and between SE and NE
+     - 12 um
+     - 5.95 and 10.2 um
+     - 5.95 and 10.3 um
+     - 5.95 and 10.2 um
+     - 5.95 and 10.2 um
+     - 5.95 and 10.2 um
+     - checks
+   * - router and DRC markers
+     - none
+     - none at both levels
+     - none at both levels
+     - none at both levels
+     - none at both levels
+     - none at both levels
+     - sign-off
+   * - mutants caught, all and control (cluster; top)
+     - 26 of 30, 14 of 20
+     - 28, 20; 30, 18
+     - 28, 20; 30, 18
+     - 28, 20; 30, 18
+     - 28, 20; 30, 18
+     - 28, 20; 29, 18
+     - sign-off
+   * - line and branch coverage (cluster; top)
+     - 90%
+     - 100%, 98.98%; 100%, 99.51%
+     - 100%, 98.98%; 100%, 99.51%
+     - 100%, 98.98%; 100%, 99.51%
+     - 100%, 98.98%; 100%, 99.51%
+     - 100%, 98.98%; 100%, 99.51%
+     - sign-off
+
+In the table, "checks" is ``make eco-checks`` for release 1.1,
+``make compact-checks`` for release 1.2, ``make speed-checks`` for release
+1.3, ``make spare-checks`` for release 1.4 (``make write-dropped-checks``
+after the ECO) and ``make power-checks`` for release 1.5. "Floorplan checks"
+is the floorplan check of each, with its own start and reading of the
+near-square rule, and "sign-off" the sign-off command on each level's
+configuration. Release 1.4.1's figures are those of the spare base, with the
+top after the ECO named where it differs. Its checks and those of release
+1.5 read sign-off's extraction where the other releases' read the layout
+tool's (runs/spare.rst).
+
+The one rebudget of the cluster ports is applied in all five releases of the
+table. The per-port flat timing of the derivative and of the speed grade with
+that set is kept as a budget record beside release 1.0's (runs/compact.rst,
+runs/speed.rst). The top's outputs meet their delays from the ``core_clk``
+edge at the pin, with the register port's output registers clocked ahead of
+the others (runs/clock_plan.rst). In the speed grade every output group is
+held to its own row of the clock budget.
+
+Weaknesses
+==========
+
+These weaknesses are known, and none is open in ``signoff/pending``. The
+first four hold for several releases.
+
+- The memories ship typical views only, so every figure through them, their
+  power and the static drops are estimates. Sign-off counts each memory's
+  Liberty power, 103 mW a cluster against the specification's 26 mW, so the
+  drops are on the high side.
+- The DRC deck samples windows of each die (173 of release 1.1's top's 864,
+  36 of its cluster's 120).
+- Mutants survive with no port-level test that reaches them: cluster 4 and
+  23, top 101 and 105 of the ECO's draw (lost resets of ``bc_owner_next_q``
+  and ``pass_done``), the same in releases 1.2 and 1.3, and six of fifteen
+  hand mutants of the flush fix that need states no test reaches
+  (runs/verification.rst).
+- Releases 1.0 to 1.3 are still repaired and timed in the layout tool's
+  extraction, which puts the cluster clock pins 13 to 53 ps earlier than
+  sign-off's. In sign-off's extraction release 1.1 misses four rows of the
+  clock budget at SS by up to 8.2 ps (runs/spare.rst).
+- Release 1.5's register port stands at 270.3 ps at SS, behind a trunk foot
+  that legalizing moved 9.5 um out of its column, and its row of the clock
+  budget is split 285 + 135 ps where the other releases' is 270 + 150 ps.
+  Its sign-off port skew is 44.9 ps against 50 ps.
+- Release 1.5 keeps every register enable as a multiplexer. Gating the
+  cluster's registers in synthesis saved 0.75 mW a cluster but moved the
+  top's skew past 100 ps, and the top's own candidates (about 1.7 mW) were
+  not tried (runs/power.rst).
+- Release 1.5's lane read gates open on ``gather_valid`` alone, 3.3% of
+  cycles more than the reads, and its memory power rests on the kit's
+  memory views.
+- Release 1.4.1 reads ``model_format_q`` from a branch off its buffered
+  copy, which slows the base's own paths through that net by up to 34 ps
+  at SS (they keep +348.7 ps and more). The route stage excuses the
+  markers between the branch net's own shapes and the pins that it cuts
+  off for the session, and sign-off's routing, DRC and LVS checks are the
+  check of the joined wiring.
+- The metal-only ECO needs a base whose read multiplexer cone has a
+  single-load join net in M1 to M4. The first spare base had none for
+  bit 13, and its change had to be routed up to M5.
+- The ECO's new register hangs from a ``feed`` leaf and is clocked 37 ps
+  after the read data registers at SS, which its paths into
+  ``reg_rdata[12]`` and ``reg_rdata[13]`` pay for.
+- The ECO's taps are chosen by their values over 16,384 random patterns
+  through the base's netlist, and the four status taps equal their
+  registers only while ``STATUS`` is read. Sign-off's equivalence check is
+  the only proof of the change.
+- Release 1.4's setup at SS is +4.0 ps in sign-off on the base's own
+  ``reg_rdata[27]``, so any change of the layout, an ECO's included, can
+  break it. Its skew at SS is 96.1 ps against 100 ps in the spare base's
+  clock check, and sign-off's port skew 48.7 ps against 50 ps.
+- Release 1.3's top meets hold at FF by +3.9 ps in sign-off, on a scan
+  input into the SE cluster that carries the chain in shift (+10.4 ps is
+  the flat figure). Sign-off times the star to the cluster clock pins about
+  44 ps later at FF than the layout tool, whose 20 ps hold margin therefore
+  covers paths into a cluster by less (runs/speed.rst).
+- Release 1.3's register port meets setup by +22.5 ps, and the lead of its
+  output registers trades that against the skew (80.4 ps at SS).
+- Release 1.3 takes SLVT where setup repair chooses it (11.0% and 8.0% of
+  the cells), so the share follows each layout's margins rather than a
+  fixed list of cones.
+- Release 1.2's top meets setup at SS by +14.0 ps on ``reg_ack``, and its
+  register port's clock-to-pin path is 146.9 ps against the 150 ps of the
+  clock budget. A layout change can break either, and sign-off or the clock
+  check would then fail.
+- Release 1.2's top VSS drop is 1.89% against its 2.0% share. The drop at
+  each cluster's supply pins follows the distance to the nearest pads, and
+  three of five pad grids tried missed on VDD (runs/compact.rst).
+- Release 1.1's top meets setup at SS by +6.8 ps on ``reg_ack``, and a
+  layout change can break it in the same way.
+- Release 1.1's counters load the ``feed`` leaf that also clocks the second
+  flop of the register port's reset synchronizer, whose hold at FF is
+  +8.6 ps at the top and +6.0 ps flat.
+- The ECO's flush tests of release 1.1 run in one run with one seed, and the
+  scan behaviour of the counters is covered by the scan shift alone.
+
 Release 1.5
 ===========
 
@@ -201,7 +587,10 @@ Result of every step
 
 The run ended ``23 passed, 1 failed``. The failed step is the checks step,
 on the one miss that ``signoff/pending`` lists for the project's own flat
-timing.
+timing. The ECO's sign-off was open on setup at SS (-3.9 ps from
+``model_format_q`` to ``rdata_q[13]``) and on the max slew at SS on that
+register's tap wire (419.9 ps against 320 ps). Release 1.4.1 closes all
+three misses (runs/spare.rst).
 
 Release 1.3
 ===========
@@ -531,10 +920,11 @@ What stands
 
 No item is open in ``signoff/pending``. The top's setup at SS leaves
 6.8 ps, the flat skew is 11.2 ps inside its limit, the port reset
-synchronizer's hold is +8.6 ps, and the weaknesses in the README remain.
+synchronizer's hold is +8.6 ps, and the weaknesses listed under
+`Weaknesses`_ remain.
 
 Release 1.0
------------
+===========
 
 Release 1.0 is commit ``55b9392``. A clean clone of it, with no build
 folder, ran ``make signoff`` and then ``make handoff`` on this machine on
@@ -553,7 +943,7 @@ same figures and the same per-port table.
    :width: 200
 
 Steps of release 1.0
-~~~~~~~~~~~~~~~~~~~~
+--------------------
 
 .. list-table::
    :header-rows: 1
@@ -593,7 +983,7 @@ The summary line of the run was ``8 passed, 0 failed``. The flat per-port
 table that the run wrote is byte for byte ``flat_timing_ports_after.csv``.
 
 Sign-off of release 1.0
-~~~~~~~~~~~~~~~~~~~~~~~
+-----------------------
 
 .. code-block:: text
 
@@ -651,7 +1041,7 @@ Sign-off of release 1.0
      - 0, 0
 
 Checks of release 1.0
-~~~~~~~~~~~~~~~~~~~~~
+---------------------
 
 .. code-block:: text
 
@@ -668,7 +1058,7 @@ Checks of release 1.0
    PASS east channel: 10.224 um between u_cluster_se and u_cluster_ne (at most 12)
 
 Views of release 1.0
-~~~~~~~~~~~~~~~~~~~~
+--------------------
 
 ``make handoff`` wrote into ``build/handoff``, for each level: the GDS (the
 top's with the four cluster copies merged in and the memories as empty
@@ -677,9 +1067,10 @@ corner, and the SDC of ``func`` and ``shift`` written out on the final
 layout. The top's GDS is 86.3 MB and the cluster's 23.7 MB.
 
 What stood in release 1.0
-~~~~~~~~~~~~~~~~~~~~~~~~~
+-------------------------
 
 No item is open in ``signoff/pending``. The top's setup at SS leaves
-6.8 ps, the flat skew is 11.2 ps inside its limit, and the weaknesses in the README remain:
-memory figures from typical views, memory power counted from Liberty, the
-deck's sampled windows, and four mutants that no port-level test reaches.
+6.8 ps, the flat skew is 11.2 ps inside its limit, and the weaknesses that
+several releases share remain (`Weaknesses`_): memory figures from typical
+views, memory power counted from Liberty, the deck's sampled windows, and
+four mutants that no port-level test reaches.
