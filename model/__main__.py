@@ -8,9 +8,9 @@ import numpy as np
 from . import cycles, ugento, workload
 
 
-def reference(seed, documents):
+def reference(seed, documents, count=workload.TREES):
     rng = np.random.default_rng(seed)
-    trees = workload.make_trees(rng)
+    trees = workload.make_trees(rng, count)
     bins = workload.make_documents(rng, documents)
     return trees, bins
 
@@ -30,7 +30,11 @@ def table(header, rows):
 
 
 def throughput(args):
-    trees, bins = reference(args.seed, args.passes * 4 * 2 * max(args.lanes))
+    if args.trees > args.max_trees:
+        print(f"FAIL: {args.trees} trees over the tree limit of {args.max_trees}")
+        return 1
+
+    trees, bins = reference(args.seed, args.passes * 4 * 2 * max(args.lanes), args.trees)
     paths, lengths = workload.paths(trees, bins)
     timing = cycles.RTL_TIMING if args.rtl_timing else cycles.Timing()
     if args.turnaround is not None:
@@ -39,11 +43,11 @@ def throughput(args):
         timing = dataclasses.replace(timing, broadcast_tail=args.broadcast_tail)
 
     def run(lanes, mapping, phase, policy):
-        settings = cycles.Settings(lanes, mapping, phase, policy, timing)
+        settings = cycles.Settings(lanes, mapping, phase, policy, timing, args.max_trees)
         return cycles.simulate(paths, lengths, settings, args.passes)
 
     print(f"seed {args.seed}, {args.passes} passes of 4 x 2 x LANES documents, "
-          f"{len(trees)} trees, phase {args.phase}, arbitration {args.policy}")
+          f"{len(trees)} trees of at most {args.max_trees}, phase {args.phase}, arbitration {args.policy}")
     print()
 
     rows = []
@@ -111,6 +115,8 @@ def main(argv=None):
     run = commands.add_parser("throughput", help="cycle model on the reference workload")
     run.add_argument("--seed", type=int, default=1)
     run.add_argument("--passes", type=int, default=16)
+    run.add_argument("--trees", type=int, default=workload.TREES)
+    run.add_argument("--max-trees", type=int, default=ugento.MAX_TREES, help="64, or 128 for the large-model derivative")
     run.add_argument("--lanes", type=int, nargs="+", default=[6, 7, 8, 9, 10])
     run.add_argument("--mappings", nargs="+", default=list(cycles.MAPPINGS), choices=list(cycles.MAPPINGS))
     run.add_argument("--mapping", default="modulo", choices=list(cycles.MAPPINGS))

@@ -1,5 +1,7 @@
 from dataclasses import dataclass, field
 
+from . import ugento
+
 BANKS = 4
 
 
@@ -58,6 +60,7 @@ class Settings:
     phase: int = 1
     policy: str = "retry"
     timing: Timing = field(default_factory=Timing)
+    max_trees: int = ugento.MAX_TREES
 
 
 @dataclass
@@ -180,6 +183,8 @@ def run_pass(scoring, start, loaded, settings):
     timing = settings.timing
     clusters = len(scoring)
     trees = len(scoring[0])
+    if trees > settings.max_trees:
+        raise ValueError(f"{trees} trees in a pass, over the limit of {settings.max_trees}")
     tail = timing.broadcast - 1 + timing.broadcast_tail
 
     complete = [None] * (trees + 1)

@@ -98,14 +98,16 @@ class LoadedModel:
     format_error: bool
 
 
-def load_model(beats):
+def load_model(beats, max_trees=MAX_TREES):
     """Trees as the block takes them from beats up to and including tlast.
 
     Records that a short model never sent are None, since the block leaves
-    them undefined.
+    them undefined. max_trees is 64 in releases 1.0 to 1.5 and 128 in the
+    large-model derivative.
     """
-    format_error = len(beats) % TREE_BEATS != 0 or len(beats) > MAX_TREES * TREE_BEATS
-    kept = beats[:MAX_TREES * TREE_BEATS]
+    limit = max_trees * TREE_BEATS
+    format_error = len(beats) % TREE_BEATS != 0 or len(beats) > limit
+    kept = beats[:limit]
     count = -(-len(kept) // TREE_BEATS)
     trees = [[None] * SLOTS for _ in range(count)]
     for index, beat in enumerate(kept):

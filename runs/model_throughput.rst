@@ -336,3 +336,86 @@ built, and the testbench's ``FIGURE tree_cycles`` on the RTL replaces the
 model's figure. The model has no back-pressure on the score stream, no
 gaps in the feature stream and no step bound on the reference workload,
 whose trees have no cycles.
+
+Large-model derivative (release 1.6)
+------------------------------------
+
+The cycle model takes the tree limit as a setting (``max_trees``, 64 unless
+given, 128 for the derivative), and the throughput command takes it as
+``--max-trees`` beside the number of reference trees (``--trees``, 64 unless
+given). A pass of more trees than the limit stops the model with an error,
+and the command refuses such a run. No interval of the model depends on the
+limit, because the derivative's read multiplexer stands in the store's
+existing raw capture stage and adds no cycle to a broadcast. At the default
+limit the command gives the figures above unchanged (48.71 and 49.70).
+
+The runs took 6 to 12 s each on one thread, with the output in
+``build/h_spec30``::
+
+   OMP_NUM_THREADS=1 python3 -m model throughput --seed 1 --passes 32 --lanes 8 10 --mappings modulo --max-trees 128 --limit 52
+   OMP_NUM_THREADS=1 python3 -m model throughput --seed 1 --passes 32 --lanes 8 10 --mappings modulo --max-trees 128 --trees 128 --limit 52
+
+and each again with ``--rtl-timing``, and with ``--rtl-timing
+--broadcast-tail 11`` for a register stage in the broadcast. Both limit runs
+ended with a pass::
+
+   PASS: 48.71 cycles per tree at LANES 8, limit 52.0
+   PASS: 48.18 cycles per tree at LANES 8, limit 52.0
+
+.. list-table:: Sustained cycles per tree at the 128-tree limit, modulo mapping
+   :header-rows: 1
+
+   * - trees
+     - intervals
+     - LANES 8
+     - LANES 10
+     - gap at 8 and 10
+   * - 64
+     - planning
+     - 48.71
+     - 49.70
+     - 69, 85
+   * - 64
+     - RTL
+     - 49.30
+     - 50.30
+     - 96, 112
+   * - 64
+     - RTL, broadcast stage
+     - 49.37
+     - 50.37
+     - 96, 112
+   * - 128
+     - planning
+     - 48.18
+     - 49.11
+     - 69, 85
+   * - 128
+     - RTL
+     - 48.55
+     - 49.49
+     - 96, 112
+   * - 128
+     - RTL, broadcast stage
+     - 48.62
+     - 49.56
+     - 96, 112
+
+The reference workload at the 128-tree limit gives release 1.5's figures
+exactly. A model of 128 trees spreads each pass gap over twice the trees,
+so at ``LANES`` = 10 with the RTL's intervals the figure falls from 50.30 to
+49.49. Its slowest cluster takes 49.54 cycles a tree against 49.42, because
+the run draws its documents after 128 trees and so scores other documents
+than the 64-tree run (the first 64 trees are the same). A register stage in
+the broadcast, one more cycle from the last store read to the first issue,
+costs 0.07 cycles a tree at both counts, since the refill of a slot still
+comes before the cluster wants it.
+
+The limit is refused where it should be::
+
+   python3 -m model throughput --seed 1 --passes 4 --lanes 8 --mappings modulo --trees 128
+   FAIL: 128 trees over the tree limit of 64
+
+The model has no store addresses or banks, so bank selection, the switch to
+bank 1 at beat 2,048 and stale bank 1 records are left to the testbench. The
+derivative's testbench figure on its own RTL has not been run.

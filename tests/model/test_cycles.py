@@ -1,4 +1,5 @@
 import numpy as np
+import pytest
 
 from model import cycles, workload
 
@@ -137,3 +138,31 @@ def test_tree_change_waits_for_the_slot():
     third = 1 + timing.broadcast + timing.broadcast_gap + tail
     assert result.trees_done == third + 6
     assert third - (second + 6) > timing.turnaround
+
+
+def test_tree_limit_is_a_setting():
+    scoring = [[40] * 65] * 4
+    with pytest.raises(ValueError):
+        cycles.run_pass(scoring, 0, 0, settings(lanes=8))
+    result = cycles.run_pass(scoring, 0, 0, settings(lanes=8, max_trees=128))
+    assert result.trees_done == 2 + 65 * 40 + 64 * 2
+
+
+def test_full_large_pass_timeline():
+    timing = cycles.Timing()
+    result = cycles.run_pass([[40] * 128] * 4, 0, 0, settings(lanes=8, max_trees=128))
+    # slot 0 holds tree 126 last, so the next tree 0 is read while tree 127 runs
+    assert result.trees_done == 2 + 128 * 40 + 127 * 2
+    assert result.end == result.trees_done + 64 + timing.drain_tail
+
+
+def test_reference_workload_at_128_trees():
+    rng = np.random.default_rng(1)
+    trees = workload.make_trees(rng, 128)
+    bins = workload.make_documents(rng, 2 * 64)
+    paths, lengths = workload.paths(trees, bins)
+    summary = cycles.simulate(paths, lengths, settings(lanes=8, max_trees=128), 2)
+    assert summary.trees == 128
+    assert summary.tree_cycles <= 52
+    with pytest.raises(ValueError):
+        cycles.simulate(paths, lengths, settings(lanes=8), 2)

@@ -173,3 +173,57 @@ def test_vector_walk_matches_reference_walk():
         for t, tree in enumerate(trees):
             walk = ugento.walk(tree, [int(b) for b in bins[d]])
             assert walk.slots == list(paths[d, t, :lengths[d, t]])
+
+
+def test_large_model_format_rule():
+    full = ugento.load_model([0] * (128 * 32), max_trees=128)
+    assert len(full.trees) == 128 and not full.format_error
+
+    over = ugento.load_model([0] * (128 * 32 + 1), max_trees=128)
+    assert len(over.trees) == 128 and over.format_error
+
+    half = ugento.load_model([0] * (64 * 32), max_trees=128)
+    assert len(half.trees) == 64 and not half.format_error
+
+    release = ugento.load_model([0] * (128 * 32))
+    assert len(release.trees) == 64 and release.format_error
+
+
+@pytest.mark.parametrize("count", [65, 128])
+def test_large_models_score_every_tree(count):
+    rng = np.random.default_rng(count)
+    trees = workload.make_trees(rng, count)
+    documents = [[int(b) for b in row] for row in workload.make_documents(rng, 24)]
+    beats = ugento.model_beats(trees)
+
+    loaded = ugento.load_model(beats, max_trees=128)
+    assert loaded.trees == trees and not loaded.format_error
+    passes = ugento.score_stream(ugento.store_model(loaded.trees), [documents], lanes=10)
+    scores = [b.score for p in passes for b in p.beats]
+    expected = [sum(ugento.walk(tree, d).value for tree in trees) & ugento.MASK32 for d in documents]
+    assert scores == expected
+    assert not any(b.error for p in passes for b in p.beats)
+
+    # the release keeps the first 64 trees and flags the model
+    cut = ugento.load_model(beats)
+    assert cut.trees == trees[:64] and cut.format_error
+    first = ugento.score_stream(ugento.store_model(cut.trees), [documents], lanes=10)
+    assert [b.score for p in first for b in p.beats] != scores
+
+
+def test_errors_in_the_upper_trees():
+    trees = [stump(0, 10, 0, 1, 2)] * 128
+    jobs = [[document(f0=5)] * 2]
+
+    single = ugento.store_model(trees, {(64, 0): [17], (127, 2): [38]})
+    result = ugento.score_stream(single, jobs + jobs)
+    assert [b.score for p in result for b in p.beats] == [128] * 4
+    assert not any(p.error for p in result)
+    assert ugento.broadcast_counts(single, 2) == (4, 0)
+
+    double = ugento.store_model(trees, {(100, 1): [0, 33]})
+    marked = ugento.score_stream(double, jobs + jobs)
+    assert all(p.double and p.error for p in marked)
+    # tree 100's left leaf is used as read, with bit 0 flipped to a value of 0
+    assert [b.score for p in marked for b in p.beats] == [127] * 4
+    assert ugento.broadcast_counts(double, 2) == (0, 2)
