@@ -9,7 +9,9 @@ ports of ``tree_scorer`` and of the hardened cluster ``score_cluster``. The
 design itself is described in the specification.
 
 Release 1.5 has the ports, registers and behaviour of release 1.4.1. Its
-memory clock gates are not seen at the ports.
+memory clock gates are not seen at the ports. Release 1.6, the large-model
+derivative, takes models of up to 128 trees, and its own section at the end
+gives the values that differ.
 
 Every port of ``tree_scorer`` is sampled and driven on the rising edge of
 ``core_clk``. The streams follow the AXI4-Stream handshake: a beat is
@@ -423,8 +425,8 @@ effect only where ``IDLE`` is 1 in the cycle that the write is done, and is
 otherwise dropped. Where a feature beat arrives while such a write is
 pending, the order is free: read the register back to see which won.
 
-Bits 12 and 13 exist in release 1.4's ECO'd top and in release 1.5 only,
-and read 0 in every other release. ``WRITE_DROPPED`` is set by exactly the writes that
+Bits 12 and 13 exist in release 1.4's ECO'd top and in releases 1.5 and
+1.6 only, and read 0 in every other release. ``WRITE_DROPPED`` is set by exactly the writes that
 the rule above drops, so that a write to ``BASE_SCORE`` or ``NEXT_TAG``
 either changes the register or sets the bit, never both and never neither.
 It is cleared by a write to ``STATUS`` with bit 12 at 1; a write with bit 12
@@ -707,3 +709,129 @@ top tags each score with the tag of the batch's document 0 plus ``sc_doc``,
 so ``sc_doc`` must be the number of the document that the score belongs to.
 ``sc_error`` holds the pass's step-bound flag from ``st_pass_done`` until the
 last score is sent.
+
+Large-model derivative (release 1.6)
+------------------------------------
+
+Release 1.6 takes models of up to 128 trees. Its model stream limits,
+``CONFIG``, ``TREES``, the rule of ``STATUS.MODEL_FORMAT`` and the cluster's
+``ctl_trees`` are given below, and replace the values of the sections above
+in release 1.6. Every other port and register, and all other behaviour, is
+release 1.5's.
+
+Model stream
+~~~~~~~~~~~~
+
+A model of 1 to 128 whole trees is well formed. The number of trees is the
+number of beats divided by 32 and rounded up, at most 128.
+
+* When ``s_model_tlast`` comes on a beat other than the last of a tree, the
+  model ends there. The tree count is rounded up, the missing records of the
+  last tree are undefined, and ``STATUS.MODEL_FORMAT`` is set.
+* Beats after the 4,096th of a model are accepted and dropped until
+  ``s_model_tlast``, the tree count is 128, and ``STATUS.MODEL_FORMAT`` is
+  set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - beats up to and including ``s_model_tlast``
+     - release 1.5, ``TREES`` and ``MODEL_FORMAT``
+     - release 1.6, ``TREES`` and ``MODEL_FORMAT``
+   * - 2,048
+     - 64, 0
+     - 64, 0
+   * - 2,049
+     - 64, 1
+     - 65, 1
+   * - 2,080
+     - 64, 1
+     - 65, 0
+   * - 4,096
+     - 64, 1
+     - 128, 0
+   * - 4,097
+     - 64, 1
+     - 128, 1
+
+The store holds trees 0 to 63 in one bank and trees 64 to 127 in another,
+and a load writes only the bank of the trees that it sends. The records of
+an earlier model stay where the new one does not overwrite them, as they
+stay through a reset. Only trees 0 to ``TREES - 1`` are ever broadcast, so
+a model of at most 64 trees loaded after a model of 128 reads no record of
+the older model, although the second bank still holds its trees 64 to 127.
+``ECC_INJECT`` applies to the next beat accepted after the write, in
+whichever bank its tree is stored. A reset during a load leaves
+``MODEL_VALID`` and ``TREES`` at 0 until the next complete model, as in
+release 1.5.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 62
+
+   * - address
+     - name
+     - access
+     - meaning in release 1.6
+   * - 0x004
+     - ``CONFIG``
+     - RO
+     - bits 3:0 lanes per cluster (``LANES``), 7:4 clusters (4), 15:8
+       largest tree count (128), 31:16 read 0
+   * - 0x010
+     - ``TREES``
+     - RO
+     - bits 7:0 tree count of the loaded model, 1 to 128, 0 after reset;
+       bits 31:8 read 0
+
+At ``LANES`` = 10, ``CONFIG`` reads 0x0000804A in release 1.6 and
+0x0000404A in release 1.5, whose field is bits 14:8. Bit 15 of ``CONFIG``
+is therefore 1 only where models of up to 128 trees are taken. ``TREES``
+reads 0x80 after a model of 128 trees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 12 58
+
+   * - bit
+     - name
+     - access
+     - meaning in release 1.6
+   * - 10
+     - ``MODEL_FORMAT``
+     - W1C
+     - a model did not end on a tree boundary, or had over 128 trees
+       (over 4,096 beats)
+
+Port timing
+~~~~~~~~~~~
+
+The outputs are due at their pins at the times of release 1.5. The
+registers behind the ports are clocked later than in release 1.5, so the
+input hold window grows. It is planned at about 380 ps at SS and 250 ps at
+FF, against 360 and 230 ps, and these figures are estimates until the
+layout's clock check gives them.
+
+Cluster ports
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - port
+     - dir
+     - width
+     - meaning in release 1.6
+   * - ``ctl_trees``
+     - in
+     - 8
+     - with ``ctl_pass_start``: trees in the pass, 1 to 128
+
+The cluster scores trees 0 to ``ctl_trees - 1`` and takes the low seven
+bits of ``ctl_trees - 1`` as its last tree. Bit 7 of ``ctl_trees`` is 1 only
+for 128 trees and is not read. The cluster's other ports are release 1.5's.

@@ -2556,11 +2556,563 @@ Timing and checks
      - 0.42%, 0.52%
      - 0.71%, 0.76%
 
+Large-model derivative (release 1.6)
+------------------------------------
+
+Release 1.6 scores models of up to 128 trees. It holds the function of
+release 1.5, the locked ``rtl/`` with the patches of
+``eco/score_counters/``, ``eco/write_dropped/`` and ``eco/power/``, with a
+model store of twice the depth, and both levels are laid out afresh at
+1.0 GHz. Its changes are the patches in ``eco/large_model/``, applied to the
+build folder's copy after ``eco/power/``, so ``rtl/``, ``tb/`` and the
+earlier patches stay as locked. It is built as ``VARIANT=large`` (``make
+large-TARGET``) in ``build/score_cluster_large`` and
+``build/tree_scorer_large``, and signed off by
+``signoff/score_cluster_large.toml`` and ``signoff/tree_scorer_large.toml``.
+These include the locked limits of the same names, which are release 1.5's
+limits, power goals of 75.0 and 340.0 mW included, with a die-area goal of
+112,000 um2 for the top in place of 82,775 um2. The cluster keeps the
+release outline (10,507 um2, a 53% start) and the release's one revised
+constraint set.
+
+No layout of the derivative has been made yet. Its figures below are
+planned from release 1.5's measured ones and marked as estimates, except
+where they name a run.
+
+Function
+~~~~~~~~
+
+A model of 1 to 128 whole trees is well formed. Beats after the 4,096th
+are accepted and dropped until ``s_model_tlast``, the tree count is 128, and
+``STATUS.MODEL_FORMAT`` is set, as the 2,048-beat rule of the release does.
+``TREES`` holds the count in bits 7:0, and ``CONFIG`` gives the largest tree
+count, 128, in bits 15:8, one bit wider than release 1.5's field. The
+interface manual gives both registers in full. Admission, the pass, the
+broadcast and slot release, ECC, ``ECC_INJECT`` and the rest of the register
+port are release 1.5's.
+
+Beat ``n`` of a model belongs to tree ``n div 32`` as beat ``k = n mod 32``.
+The model slice's beat index is 13 bits wide. It counts the accepted beats
+from 0 and stops at 4,096, where bit 12 marks a beat to drop, so a model of
+4,096 beats ends with index 4,095, 128 trees and no format error, and one of
+4,097 beats ends with index 4,096, 128 trees and ``MODEL_FORMAT``. The tree
+count at ``s_model_tlast`` is 128 for a dropped beat and index bits 11:5
+plus one otherwise, which reads 0x80 in ``TREES`` for 128 trees. ``CONFIG``
+reads 0x0000804A at ``LANES`` = 10, against 0x0000404A in release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 18 18
+
+   * - unit
+     - register or port
+     - release 1.5
+     - release 1.6
+   * - ``model_slice``
+     - beat index (``beat_count_q``)
+     - 12 bits
+     - 13 bits
+   * - ``model_slice``
+     - tree count (``trees_q``, ``TREES``)
+     - 7 bits
+     - 8 bits
+   * - ``model_slice``, ``model_store``
+     - queue entry towards the store, word address in it
+     - 141, 11 bits
+     - 142, 12 bits
+   * - ``model_store``
+     - port address (``port_addr_q``)
+     - 11 bits
+     - 12 bits
+   * - ``model_store``
+     - port enable (``port_enable_q``)
+     - 1 bit
+     - one bit a bank
+   * - ``model_store``
+     - bank bit of a read, port and array stages
+     -
+     - 1 bit each
+   * - ``tree_sequencer``
+     - broadcast tree index (``bc_tree_q``)
+     - 6 bits
+     - 7 bits
+   * - ``tree_sequencer``
+     - schedule index (``schedule_index_q``)
+     - 7 bits
+     - 8 bits
+   * - ``tree_sequencer``
+     - release counts of the four clusters and their lowest (``done_count_q``,
+       ``released_q``)
+     - 7 bits
+     - 8 bits
+   * - ``tree_sequencer``, ``cluster_port``
+     - tree count to the clusters (``ctl_trees``)
+     - 7 bits
+     - 8 bits
+   * - ``score_cluster``
+     - ``ctl_trees`` and its pin register (``ctl_trees_q``)
+     - 7 bits
+     - 8 bits
+   * - ``cluster_control``
+     - last tree index (``last_tree``) and tree index (``tree_index``)
+     - 6 bits
+     - 7 bits
+
+In the cluster the tree count register, the last tree index and the tree
+index that counts up to it widen, and nothing else changes. The last tree
+index is the low seven bits of ``ctl_trees - 1``. Bit 7 of ``ctl_trees`` is
+set only for 128 trees, where the low seven bits of 127 are all it needs,
+so synthesis drops ``ctl_trees_q[7]``. The derivative's cluster
+configuration therefore lists ``ctl_trees[7]`` as its unread input, with
+that reason, in place of release 1.5's ``ctl_trees[6]``.
+
+Store
+~~~~~
+
+The store is eight ``fakeram7_2048x39`` in two banks of four. Bank 0 holds
+trees 0 to 63 and bank 1 trees 64 to 127. The word address of beat ``k`` of
+tree ``t`` is ``{t[6:0], k[4:0]}``, which equals the beat index ``n``. Bit
+``t[6]`` (address bit 11) selects the bank, and ``{t[5:0], k}`` addresses
+the macro. Record ``4k+b`` of a beat lives in the pair of position ``b``,
+bank 0 or bank 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 23 23
+
+   * - beats of a model
+     - trees
+     - bank
+     - macro words
+   * - 0 to 2,047
+     - 0 to 63
+     - 0
+     - 0 to 2,047
+   * - 2,048 to 4,095
+     - 64 to 127
+     - 1
+     - 0 to 2,047
+   * - 4,096 and later
+     - dropped
+     - none
+     -
+
+A load writes only the addressed bank. The bank is decoded ahead of the port
+register, from address bit 11 of the read or of the encoded beat, and the port
+enable is registered once for each bank. Each macro's enable and its release
+1.5 clock gate both take its own bank's port enable, so the bank that is not
+accessed is not clocked, and the wrappers' assertions of release 1.5 hold
+unchanged. Load beats 2,047 and 2,048 may be written in consecutive cycles, in
+which bank 0's gate closes and bank 1's opens at the same edge. The two banks
+share the address and write data registers. Every gate enable is a reset
+register, so it is 0 after reset and the store is not clocked until its first
+access. A model of 64 trees or fewer never clocks bank 1 after its load, and a
+load of such a model does not clock bank 1 at all.
+
+A broadcast reads the 32 words of one tree from one bank. The bank bit of
+the read is registered with the port register and again in the array stage,
+beside the read's other tracking bits, so that it reaches the macros' read
+data in the cycle of their clock-to-output. There a 2:1 multiplexer for
+each record position, in that position's pair channel, feeds the raw
+capture register ahead of the decoder. The bank bits are reset, so the
+select is known from reset on. The store stays single-ported, and a load
+and a broadcast never overlap. Two broadcasts of different banks (trees 63
+and 64) are separated by the 6 idle cycles of the store port between
+broadcasts, though the select travels with each read and would serve
+adjacent reads too.
+
+The multiplexer adds one gate to the raw capture stage, which exists because
+the array's clock-to-output leaves no room for decoding. The planned budget
+of that stage at SS (estimates):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - data from the macro
+     - select from the array stage
+   * - launch
+     - clock to output, 218 ps in the kit's view, 240 ps with the 10% derate
+     - register clock to output, about 60 ps
+   * - wire
+     - pins to the multiplexer in the same channel, under 10 um
+     - one bit to 156 multiplexer inputs in four channels over about 170 um
+   * - multiplexer, setup and uncertainty
+     - about 100 ps
+     - about 100 ps
+   * - left of the 1000 ps period
+     - over 600 ps
+     - about 600 ps
+
+The store's ECC, ``ECC_INJECT`` and the error counts are release 1.5's. An
+injection applies to the next beat accepted after the write, in the bank
+that its tree selects. A reset during a load abandons it as in the release
+(``MODEL_VALID`` and ``TREES`` are 0), and both banks keep their records.
+
+Floorplan
+~~~~~~~~~
+
+The spine holds four face-to-face pairs instead of two. Each pair is the two
+banks of one record position, bank 0 in MY and bank 1 in R0, with their pins
+facing into the pair's 8 um channel, where that position's read multiplexer
+and capture register sit. The pairs stand in the order of the record
+positions from west to east, so the stores in the order of their names
+(position, then bank) take the orientations MY R0 MY R0 MY R0 MY R0 (FN N FN
+N FN N FN N in the DEF). They are centred on the die's horizontal mid-line,
+with the broadcast launch registers at the die centre. Macros stay in R0 or
+MY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - spine, west to east
+     - count
+     - width
+     - total
+   * - side gap to the west column
+     - 1
+     - 4.0 um
+     - 4.0 um
+   * - store macro
+     - 8
+     - 20.33 um
+     - 162.64 um
+   * - pair channel
+     - 4
+     - 8.0 um
+     - 32.0 um
+   * - gaps between pairs, two halos (outer)
+     - 2
+     - 4.32 um
+     - 8.64 um
+   * - gap between pairs, at the die centre
+     - 1
+     - 7.68 um
+     - 7.68 um
+   * - side gap to the east column
+     - 1
+     - 4.0 um
+     - 4.0 um
+   * - spine
+     -
+     -
+     - 218.96 um, about 219 um
+
+The middle gap keeps the release's 7.68 um, which leaves 3.36 um of rows
+between the 2.16 um halos, so that rows remain at the die centre for the
+clock root and the broadcast launch registers. A gap of two halos has no
+rows at all. The die is 6.5 + 93.744 + 218.96 + 93.744 + 6.5 = about
+419.4 um wide and 264.06 um high, about 110,750 um2 against the goal of
+112,000 um2 (estimate until the floorplan is made). The die centre stands at
+about x = 209.7 um, 53 um east of release 1.5's 156.7 um. A spine of
+216 um, with a middle gap of two halos, would have moved it 51 um.
+
+The height, the west band, the south channel, the east channel (10.2 um in
+the release, at most 12 um) and the pin edges are the release's, and the
+east column moves east by the spine's extra 106 um. The cluster outline and
+arrangement are release 1.5's, with one more pin, ``ctl_trees[7]``, on its
+spine-facing edge (274 pins). The floorplan script and the floorplan check
+take the store count (eight) and the orientation order from the
+derivative's settings, and the check also holds rows at the die centre.
+
+Clocking
+~~~~~~~~
+
+The trunk ends at the die centre in the star's ``BUFx24`` and the top's
+root, and the centre moves about 53 um east. The trunk's south run to the
+spine's foot grows by as much, and so does each star arm, since the west
+clusters' pins stay where they were and the east clusters' pins move east by
+twice the centre's shift. Every sink is therefore later, not the east column
+alone. The rows below are derived from release 1.5's measured 0.5 to 0.7 ps
+per um at SS (the upper figure from a 20 um detour of the root's net, which
+cost the register port 14 ps, runs/power.rst), before the first layout. At
+that rate 53 um costs 26.5 to 37.1 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - distance
+     - release 1.5
+     - release 1.6 (planned)
+     - change
+   * - die centre, x
+     - 156.7 um
+     - 209.7 um
+     - +53 um
+   * - south run from the clock pin to the spine's foot
+     - about 149 um
+     - about 202 um
+     - +53 um
+   * - each star arm, die centre to a cluster clock pin
+     -
+     -
+     - +53 um
+   * - die centre to the clusters' inner edges, across
+     - 56.5 um
+     - 109.5 um
+     - +53 um
+
+The south run of about 202 um passes the 150 um that one trunk buffer may
+drive in the release (170 um in the compact derivative). The rows below
+assume that it keeps one buffer. In the compact derivative's trial a second
+buffer on that run made every register about 15 ps later, which would come
+out of the register port's margin below, because the west groups follow the
+core.
+
+A sink that takes its clock through the root is later by the trunk's
+26.5 to 37.1 ps. The clusters' registers and the spine group, the top-side
+registers of the cluster ports, which stand near the clusters' inner
+edges, are later by twice that, 53.0 to 74.2 ps, through the star arms and
+the spine group's longer tree. The core and the south port group stand
+around the spine's middle and south end, which move with the root, so they
+are planned to move by the trunk's share alone. The groups at the west edge
+would move by the full 53.0 to 74.2 ps as well, because the root is 53 um
+farther from them, and that puts ``reg_ack`` at 380.2 + 53.0 to 74.2 =
+433 to 454 ps against its 420 ps due time, 13 to 34 ps late.
+``s_model_tready`` would come to 447.2 + 74.2 = 521.4 ps against 520 ps at
+0.7 ps per um.
+
+The register port's output registers, their neighbours and the west port
+group therefore take their clock from a tap on the trunk's south run west of
+release 1.5's foot (x = 156.7 um), so that none of the 53 um that the trunk
+gains lies ahead of it. Their branch runs north to the west band, and pads
+in front of each group put it at its lead. The groups keep their release 1.5
+steps to the core, which leaves every pair that exchanges data between the
+west groups and the core at its release skew. The leads on the clusters'
+registers, which the flow counts from, grow for every group but the spine
+group by the star's extra 26.5 to 37.1 ps, which the first layout measures.
+The pair that sets release 1.5's skew, a spine register launching into a
+cluster's broadcast clock gate (93.3 ps at SS), keeps its step because both
+ends follow the star, and the steps from the core to the spine group grow
+by the star's share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 19 19
+
+   * - clock budget row, SS
+     - release 1.5, bound and measured
+     - release 1.6, bound
+     - release 1.6, planned
+   * - cluster clock pin, read at the pin
+     - 240, 206.2 to 218.4 ps
+     - 295 ps
+     - 259.2 to 292.6 ps
+   * - inside a cluster, past its pin
+     - 180, 135.5 to 136.2 ps
+     - 180 ps
+     - as release 1.5
+   * - register port, latest register clock (clocked apart)
+     - 285, 270.3 ps
+     - 308 ps
+     - 296.8 to 307.4 ps
+   * - register port, clock pin to output pin
+     - 135, 109.9 ps
+     - 112 ps
+     - 109.9 ps
+   * - any flop, gate or macro clock pin, every copy
+     - 595, 354.6 ps
+     - 595 ps
+     - 407.6 to 428.8 ps
+   * - skew, with and without the registers clocked apart
+     - 100, 93.3 ps
+     - 100 ps
+     - 93.3 ps at the same pair
+   * - clock slew at every clock pin
+     - 60, 48.9 ps
+     - 60 ps
+     -
+
+Release 1.5's figures are those of its clock check (``make power-checks``). The
+register port's row still adds to its 420 ps due time. Its registers come to at
+most 270.3 + 37.1 = 307.4 ps, rounded up to 308 ps, which leaves 112 ps for the
+way out that took 109.9 ps. The margin at ``reg_ack`` is planned at 2.7 to 13.3
+ps, against 39.8 ps in release 1.5. Note that it rests on the core moving by
+the trunk's share alone. A core tree that grows with the wider spine takes the
+west groups later with it, and the clock check's register port row then fails.
+The other output groups are reported as in release 1.5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 28 38
+
+   * - output group
+     - due
+     - release 1.5, latest clock and path
+     - release 1.6, planned latest clock and margin
+   * - register port
+     - 420 ps
+     - 270.3 + 109.9 ps
+     - 296.8 to 307.4 ps, +2.7 to +13.3 ps
+   * - score stream
+     - 470 ps
+     - 290.6 + 111.2 ps
+     - 317.1 to 327.7 ps, +31.1 to +41.7 ps
+   * - ``s_model_tready``
+     - 520 ps
+     - 339.8 + 107.4 ps
+     - 366.3 to 376.9 ps, +35.7 to +46.3 ps
+   * - ``s_feat_tready``
+     - 570 ps
+     - 337.5 + 119.2 ps
+     - 364.0 to 374.6 ps, +76.2 to +86.8 ps
+
+The input registers move with their groups, so the window after the port
+edge for which a sender must hold an input grows by up to 37 ps at SS, and
+the interface manual gives the derivative's window. The cluster's own tree
+is release 1.5's.
+
+Cluster ports
+~~~~~~~~~~~~~
+
+The cluster constraint set is the release's one revised set, unchanged, one
+set for all four copies. Flat timing across both levels must meet setup and
+hold at every cluster port in the four new contexts, in both modes, with it.
+The broadcast's 136 bits reach the clusters' inner edges about 53 um farther
+from the die centre than in the release. At the top-side budget's rate for a
+repeated spine wire (150 ps for 150 um) that costs about 53 ps against
+release 1.5's worst cluster port of +331.9 ps, and the longer wire only adds
+to hold, whose worst port was +35.9 ps at FF. The spine group's clock follows
+the clusters', so the clock share of each port stays as in the release.
+
+A miss at a cluster port is mended at the top, by placement, buffering or a
+register stage in the broadcast, not by a second revision of the set. A
+register stage lengthens each tree's broadcast by one cycle but not its
+rate. The slot of tree ``t+2`` is then complete 45 cycles after the release
+of tree ``t`` instead of 44, still under the reference trees' 48 cycles, and
+the cycle model puts the cost at 0.07 cycles a tree (Throughput model run,
+section "Large-model derivative (release 1.6)", runs/model_throughput.rst).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Sign-off adds 4.0 mW for each store macro, 32.0 mW for the eight (16.0 mW in
+release 1.5). Each macro also draws its clock pin's power on the edges that
+its gate passes and its leakage. On the reference workload (64 trees) bank 1
+is never accessed, so its gates stay closed, and bank 0 sees release 1.5's
+traffic. The memory figures rest on the kit's memory views and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - store at TT on the workload, mW
+     - release 1.5 (4 macros)
+     - bank 0, planned
+     - bank 1, planned
+   * - gate duty
+     - 60.3%
+     - 60.3%
+     - 0%
+   * - clock pins
+     - 6.490
+     - 6.490
+     - 0
+   * - other internal, switching and leakage
+     - 0.562
+     - 0.562
+     - 0.516
+   * - sign-off's figures
+     - 16.000
+     - 16.000
+     - 16.000
+   * - total
+     - 23.052
+     - 23.052
+     - 16.516
+
+Release 1.5's figures are from its sign-off power run (runs/power.rst). The
+top therefore comes to 237.7 + 16.5 = about 254.3 mW before the new cells,
+and the plan allows 237.7 + 16.0 + 2 = 256 mW, the 2 mW covering bank 1's
+leakage and the new cells, against the goal of 340.0 mW. A model of 128
+trees splits the broadcasts between the banks, so the store's clock pin
+power follows the broadcast rate rather than the tree count. The cluster
+stays near release 1.5's 50.0 mW against 75.0 mW, and each of the four
+clusters is counted at its own run's power.
+
+The static drop keeps the shares of 1.0% in the cluster and 2.0% at the
+top. The cluster's grid and current are release 1.5's (0.42% and 0.52%).
+At the top the spine's grid is sized for the store pairs' current. The M5
+straps stand at the 2.16 um pitch over the M4 supply pins of all eight
+macros, the four pair channels take the close pitch that the cluster's pin
+channels need, and the M7 to M9 straps and the bump grid cover the wider
+spine as in the release. The store draws about 40 mW of the block's
+254 mW, and the top's drop is planned near release 1.5's 0.71% and 0.76%.
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.5
+     - release 1.6, planned
+   * - top cells
+     -
+     - about 200 more (four 39-bit multiplexers, the bank bits, wider counters)
+   * - cluster cells
+     -
+     - a few more
+   * - memories in the block
+     - 60
+     - 64 (16 node banks, 40 lane memories, 8 store macros)
+   * - cluster pins
+     - 273
+     - 274
+   * - top die
+     - 313.47 x 264.06 um
+     - about 419.4 x 264.06 um, 110,750 um2
+   * - spine width
+     - 113.0 um
+     - 218.96 um
+
+Releases 1.0 to 1.5 keep building exactly.
+
+Verification
+~~~~~~~~~~~~
+
+The testbench is the locked one with the earlier patches and
+``eco/large_model/tb.patch``. Where the patch changes an expected value from
+64 to 128 (``CONFIG``, ``TREES``, the tree limit, the overflow model and its
+beat count) it gives the reason from this section, and it removes no other
+check. It adds models of 65 and 128 trees scored against the testbench's
+own reference, a model of at most 64 trees loaded after a 128-tree model, ECC
+errors injected into bank 1 records, and a reset in mid-load of bank 1. The
+reference workload and its goal of 56 cycles a tree are unchanged. The new
+cases join existing runs, since sign-off's testbench allows twelve. Mutants
+and coverage are drawn on the derivative's RTL at both levels, and
+equivalence proves each level's netlist against its patched RTL.
+
+The reference model takes the tree limit as a parameter. At the 128-tree
+limit it gives release 1.5's figures on the reference workload (49.70 cycles
+a tree at ``LANES`` = 10 with the planning intervals, 50.30 with the RTL's),
+and 49.49 with the RTL's intervals on a workload of 128 trees (Throughput
+model run, section "Large-model derivative (release 1.6)",
+runs/model_throughput.rst).
+
+Review rows
+~~~~~~~~~~~
+
+The plan's review found four faults, given with what covers them in the
+design review (L1 to L4), and each is met here. The west-edge groups take
+their clock ahead of the spine's foot and the rows are derived from the
+measured delay per um (L1). The middle gap keeps its rows at the die centre
+(L2). The derivative's cluster configuration lists ``ctl_trees[7]`` (L3).
+The block holds 64 memories, and the floorplan script and check take the
+store count and the orientations from the derivative's settings (L4).
 
 Open items
 ----------
 
-None. The release run of release 1.5 passes the whole sign-off on all
+Release 1.6 is planned, and its layouts, sign-off runs and clock check have
+not been made, so its section gives planned figures. Releases 1.0 to 1.5
+have no open items. The release run of release 1.5 passes the whole sign-off on all
 twelve configurations (the cluster, the top of release 1.0, the top after
 release 1.1's ECO, the compact cluster and top, the speed grade's cluster
 and top, the spare cluster and top, the spare top after its ECO, and
@@ -2574,4 +3126,5 @@ derivative", "1.1 GHz speed grade", "Spare cells and a metal-only ECO
 (release 1.4)" and "Power recovery (release 1.5)" sections, which give
 their own; release 1.1's ECO moves the
 clock figures by 2 ps at most, and its own figures are in
-runs/eco_score_counters.rst.
+runs/eco_score_counters.rst. The "Large-model derivative (release 1.6)"
+section quotes release 1.5's measured figures beside its planned ones.
