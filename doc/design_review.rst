@@ -1073,6 +1073,100 @@ totals recomputed from ``power/instances.tsv`` and the activity; the timing,
 clock, drop and SLVT figures against the reports; and the register port's
 due time of 420 ps, which the re-split keeps.
 
+Review of the large-model derivative
+------------------------------------
+
+The plan of release 1.6 was reviewed once, before the layout, by a reviewer
+given the requirements, the plan, the sign-off manual, the kit's store views
+and the released project's records. The reviewer worked the plan in
+ordinary operation, at its limits and mode changes, and against the
+budgets, and found L1 to L4. The runs that cover them belong to the
+derivative's layout and sign-off, which have not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 28 29
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - high
+     - The trunk ends at the die centre in the star's ``BUFx24`` and the
+       top's root. The wider spine moves the centre from x = 156.7 to about
+       208 um, and each star arm and each group's tree from the root grows
+       by about 51 um. At release 1.5's measured 0.5 to 0.7 ps per um at SS
+       (a 20 um detour of the root's net cost the register port 14 ps) the
+       trunk alone makes every top register 26 to 36 ps later. The register
+       port's output registers stand at 270.3 ps with 109.9 ps to the pin,
+       +39.8 ps against the 420 ps due time, so ``reg_ack`` lands at about
+       431 to 452 ps. The skew of 93.3 of 100 ps leaves no room to lead
+       further.
+     - The register port's output registers and their neighbours, and the
+       west port group, take their clock from a tap on the trunk ahead of
+       the spine's foot, padded to their leads. The clock budget rows are
+       derived from the measured delay per um before the first layout, for
+       the final spine's 53 um (the register port's row 308 + 112 ps, the
+       cluster pins 295 ps).
+     - The derivative top's sign-off at SS on ``reg_ack``, ``reg_rdata``
+       and ``s_model_tready``, and the clock check's budget rows.
+   * - L2
+     - medium
+     - The layout cuts every row from a gap of 4.32 um between 2.16 um
+       halos, and the die centre (x = 208.04 um) fell in the middle gap of
+       the first plan's 216 um spine. The root's buffers and the broadcast
+       launch registers would have stood 23 to 30 um away in the pair
+       channels, or 83 um north or south of the stores. In release 1.5 a
+       trunk foot 7.6 um out of its column already cost the register port
+       14 ps.
+     - The middle gap keeps the release's 7.68 um (3.36 um of rows), which
+       gives a spine of about 219 um and a die of about 419 x 264 um,
+       110,750 um2, under the 112,000 um2 goal.
+     - The derivative's floorplan check (rows at the die centre) and its
+       clock check (root position and insertion).
+   * - L3
+     - low
+     - For 1 to 128 trees the last tree index is the low seven bits of
+       ``ctl_trees - 1``, so bit 7 changes nothing and synthesis drops
+       ``ctl_trees_q[7]``. Sign-off's structure check then fails on an
+       unread input that is not listed, and the release's entry for
+       ``ctl_trees[6]`` no longer holds.
+     - The derivative's cluster configuration lists ``ctl_trees[7]`` with
+       that reason in place of ``ctl_trees[6]``.
+     - The derivative cluster's sign-off (structure check).
+   * - L4
+     - low
+     - At ``LANES`` = 10 release 1.5 holds 4 x (10 + 4) + 4 = 60 memories
+       and the derivative 64, not the 64 and 68 that the plan gave. The
+       top's floorplan script stops unless it finds four stores, and the
+       floorplan check expects four in the order FN N FN N.
+     - The counts are corrected, and the floorplan script and check take
+       the store count (eight) and the orientation order (FN N FN N FN N
+       FN N) from the derivative's settings.
+     - The derivative's floorplan and its floorplan check.
+
+The review worked these and found them to hold: the die area (109,870 um2 as
+first planned, 110,750 um2 with L2), the east channel, the west band, the
+south channel and the pin edges, insertion (about 427 ps of 595 ps) and the
+balance of the star arms, and the broadcast to the clusters' edges about 52
+um farther (+331.9 ps at the cluster ports in release 1.5), with a register
+stage in the broadcast if needed (a round trip of 44 to 45 cycles, under the
+reference trees' 48). It also found the widths to hold (a 13-bit beat index,
+4,096 beats giving 128 trees without ``MODEL_FORMAT`` and 4,097 with it,
+``TREES`` and ``CONFIG`` reading 0x80 in their fields), as well as the
+switch of banks between load beats 2,047 and 2,048, reads of different banks
+always a broadcast gap apart, the read multiplexer's select from the array
+stage (about 600 ps left), a model of 64 trees or fewer never reading bank
+1, injection into bank 1, a reset in mid-load and the four-state reset
+(every gate enable 0 after reset), shift, power (about 254.5 mW against
+340.0 mW, with bank 0's gate duty unchanged), the static drop, the cells,
+and the testbench's twelve runs within the 40 s that gate simulation and
+mutants allow. CI's time, 1,043 to 1,105 s of the 1,200 s aim, is left as a
+risk, which moving a released variant whose RTL, testbench and scripts no
+longer change from CI to ``make signoff`` addresses.
+
 Other checks
 ------------
 
