@@ -22,6 +22,7 @@ include tools/tools.mk
 -include flow/spare_checks.mk
 -include flow/power.mk
 -include flow/power_checks.mk
+-include flow/large.mk
 include ci.mk
 include signoff.mk
 

@@ -33,7 +33,7 @@ clock-correlation:
 # the routed top of the spare base and of release 1.5 is repaired and timed
 # in sign-off's extraction, and so are the project's checks on both levels
 CLUSTER_EXTRACT_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(CHECK_LEFS)
-ifneq ($(filter spare power,$(VARIANT)),)
+ifneq ($(filter spare power large,$(VARIANT)),)
 TOP_ECO_PREPARE = $(call shared_extraction,$(TOP_DIR)/route.def,$(TOP_GDS_LEFS),$(TOP_DIR)/route_shared.spef,$(TOP_DIR)/route_extract.log) &&
 TOP_ECO_ENV = CORNERS="SS FF" ROUTED_SPEF=$(TOP_DIR)/route_shared.spef
 TOP_FINAL_PREPARE = && $(call shared_extraction,$(TOP_DIR)/final.def,$(TOP_GDS_LEFS),$(TOP_DIR)/final_shared.spef,$(TOP_DIR)/final_extract.log)

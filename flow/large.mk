@@ -1,0 +1,44 @@
+# release 1.6: the large-model derivative, release 1.5's function with a
+# store of eight macros in two banks for up to 128 trees, laid out again at
+# both levels (make large-TARGET makes TARGET with VARIANT=large)
+LARGE_MAKE = $(MAKE) --no-print-directory VARIANT=large
+
+large-%:
+	$(LARGE_MAKE) $*
+
+# a copy of release 1.5's sources with the derivative's patches after them
+LARGE_DIR := build/large
+LARGE_SRC := $(LARGE_DIR)/src
+LARGE_PATCHES = $(POWER_PATCHES) eco/large_model/rtl.patch $(wildcard eco/large_model/tb.patch)
+LARGE_TOP_RTL = $(sort $(wildcard $(LARGE_SRC)/rtl/top/*.sv)) $(LARGE_SRC)/rtl/lib/store_memory.sv \
+	$(LARGE_SRC)/rtl/lib/reset_sync.sv $(LARGE_SRC)/rtl/lib/clock_gate.sv
+LARGE_CLUSTER_RTL = $(sort $(wildcard $(LARGE_SRC)/rtl/cluster/*.sv)) $(LARGE_SRC)/rtl/lib/node_bank.sv \
+	$(LARGE_SRC)/rtl/lib/lane_memory.sv $(LARGE_SRC)/rtl/lib/clock_gate.sv
+
+.PHONY: large-sources large-lint
+large-sources:
+	@mkdir -p $(LARGE_DIR)
+	@sum=$$(cat $(ECO_RELEASE_SOURCES) $(LARGE_PATCHES) | sha256sum | cut -c1-64); \
+	if [ "$$sum" = "$$(cat $(LARGE_DIR)/sources.stamp 2>/dev/null)" ] && ls $(LARGE_SRC)/rtl/top/model_store.sv >/dev/null 2>&1; then \
+		echo "large sources: up to date"; \
+	else \
+		rm -rf $(LARGE_SRC) && mkdir -p $(LARGE_SRC) && cp -r rtl tb $(LARGE_SRC)/ \
+		&& $(foreach patch,$(LARGE_PATCHES),patch -d $(LARGE_SRC) -p1 --no-backup-if-mismatch -s < $(patch) &&) true \
+		&& echo $$sum > $(LARGE_DIR)/sources.stamp && echo "large sources: done"; \
+	fi
+
+large-lint: large-sources
+	$(call lint_run,$(TOP),$(sort $(LARGE_TOP_RTL) $(LARGE_CLUSTER_RTL)),$(sort $(wildcard $(LARGE_SRC)/rtl/models/*.sv)))
+
+# both levels synthesize the patched copy with release 1.5's cell flavours
+ifeq ($(VARIANT),large)
+export CELL_FLAVOURS := RVT LVT SLVT
+CELL_FLAVOUR_LETTERS := R L SL
+CLUSTER_RTL = $(LARGE_CLUSTER_RTL)
+TOP_RTL = $(LARGE_TOP_RTL)
+cluster-synth: large-sources
+top-synth: large-sources
+
+# the reset simulations also hold every memory clock pin known after reset
+RESET_CHECKS := tests/reset/gated_clock_check.sv
+endif
