@@ -66,6 +66,16 @@ Runs
      - 21,266
      - 321
 
+Sign-off's testbench takes twelve runs at most. Release 1.4.1's bench patch
+adds a thirteenth, ``write_dropped`` (seed 1), so the configurations of
+release 1.4.1's top and of both levels of release 1.5
+(``designs/tree_scorer_write_dropped.json``,
+``designs/score_cluster_power.json`` and ``designs/tree_scorer_power.json``)
+list it in place of ``stalls`` with seed 2, and sign-off does not make that
+run on them. ``make bench-runs`` makes it on each of the three designs in the
+simulator, with the files that each configuration names and the plusargs
+that sign-off would give it. Its figures are under Release 1.5 below.
+
 The workload figure is 50.32 cycles a tree (``FIGURE tree_cycles``), from
 eight passes as the specification's tree cycles section asks. With six
 passes it was 50.26.
@@ -246,6 +256,131 @@ only some 31 final loads later), and a lost reset of ``late_skip_q``, which
 is always written before it is read. Flushes are tested in ``limits``
 alone, with one seed.
 
+Release 1.5
+-----------
+
+Release 1.5 gates each memory clock pin by its port's access and keeps the
+function of release 1.4.1, so its testbench is release 1.4.1's, the locked
+``tb/`` with the bench patches of releases 1.1 and 1.4.1. Sign-off's bench
+and mutant checks were run again at both levels on the patched copy that
+``make power-sources`` writes, with the default draw, and once more at the
+top with a review draw:
+
+.. code-block:: text
+
+   taskset -c 12,13 signoff run signoff/tree_scorer_power.toml --only bench,mutants -j 2 --out build/h_verif29/top_power
+   taskset -c 12,13 signoff run signoff/score_cluster_power.toml --only bench,mutants -j 2 --out build/h_verif29/cluster_power
+   taskset -c 12,13 signoff run signoff/tree_scorer_power.toml --only mutants --seed 2 -j 2 --out build/h_verif29/top_power_seed2
+
+All twelve runs passed at both levels, in 4.9 s of simulation at the top and
+5.3 s at the cluster, and the workload gave 50.32 cycles a tree. Release
+1.4.1's figures are read from its sign-off report
+(``build/signoff/tree_scorer_write_dropped``) and were not run again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 28 38
+
+   * - configuration
+     - draw
+     - mutants, all and control
+     - survivors
+   * - release 1.4.1 top
+     - default
+     - 30 of 30, 18 of 20
+     - top 101 and 105
+   * - release 1.5 top
+     - default
+     - 29 of 30, 18 of 20
+     - top 10, 101 and 105
+   * - release 1.5 cluster
+     - default
+     - 28 of 30, 20 of 20
+     - cluster 4 and 23
+   * - release 1.5 top
+     - ``--seed 2``
+     - 26 of 30, 20 of 20
+     - 11, 20, 23 and 29 of that draw
+
+The default draw is fixed by the configuration and the command, and the run
+above drew the same 30 and 20 mutants as the sign-off run of release 1.5 in
+``build/signoff/tree_scorer_power``, with the same verdicts. Top mutant 10 survives in both. It holds ``SE`` at 1 on
+the write clock gate of lane 1's memory in cluster NW
+(``u_cluster_nw.g_lane[1].u_lane.u_memory.u_write_gate.u_icg``), so that
+memory's write clock pulses in every cycle. The memory writes only when
+``wen_in`` is high, and ``wen_in`` is the gate's own enable with scan off,
+so every added edge meets a memory that does not write, and no port changes.
+A copy of the RTL in a scratch folder with that one pin held at 1 passed all
+thirteen runs in the simulator with assertions left out, as the mutant runs
+leave them out, with the same cycles and scores in every run as the
+unchanged RTL. With assertions kept, ``workload`` failed on the wrapper's
+``write_clock_enabled`` at that instance alone, 30,190 times. The gate
+bench's open gate case (``make power-gate-sim-bad``), a gate that passes
+every edge, fails on the same assertion, so this kind of fault is caught
+there and not at the ports. Its reason is given with the other survivors
+below.
+
+The cluster's survivors are release 1.1's two, mutants 4 and 23, with the
+same reasons. The review draw has four survivors of its own, which were not
+analysed further. They are the value after ``drain_start`` inverted in
+cluster SE's ``draining`` (``score_drain.sv:29``), ``lower_north[0]`` of the
+sequencer stuck at 1 (``tree_sequencer.sv:195``), bit 1 of the constant in
+``wake_q >= 4'd4`` inverted (``tree_scorer.sv:106``), and ``!record_leaf``
+stuck at 1 in the read enable of lane 3's memory in cluster SE
+(``document_lane.sv:162``).
+
+The run that sign-off leaves out, ``stalls`` with seed 2, was made by
+``make bench-runs`` on its own, not yet within a ``make signoff`` run, on
+CPUs 12 and 13:
+
+.. code-block:: text
+
+   taskset -c 12,13 make -f Makefile -f flow/bench_runs.mk SIM_CPUS=12,13 bench-runs bench-runs-bad
+
+.. list-table:: ``+test=stalls +seed=2 +period_ns=1`` in the simulator
+   :header-rows: 1
+   :widths: 28 36 12 10 14
+
+   * - configuration
+     - RTL and bench
+     - cycles
+     - scores
+     - time
+   * - ``tree_scorer_write_dropped``
+     - ``build/tree_scorer_write_dropped/src``
+     - 33,208
+     - 665
+     - 1.4 s
+   * - ``score_cluster_power``
+     - ``build/power/src``
+     - 33,208
+     - 665
+     - 1.5 s
+   * - ``tree_scorer_power``
+     - ``build/power/src``
+     - 33,208
+     - 665
+     - 1.4 s
+
+Each run passed. The time is the simulator's compile and run together. The
+step reads the RTL and bench files from each design file, in its order, and
+adds the memory and clock gate models of ``rtl/models/`` (sign-off makes the
+gate's from Liberty). A run passes when the simulator exits with 0 and the
+log's last line is ``BENCH PASS`` with no ``BENCH FAIL``. It fails when the
+simulator cannot run, a listed file is missing or the pass line is not seen,
+and every design is run before the step fails. ``make bench-runs-bad`` runs
+release 1.5's top with ``tests/cases/bench_bad/event_counter.sv``, a counter
+that wraps past its top instead of holding, and fails unless the bench fails
+on a counter read.
+
+The simulator's traffic for a seed is not Verilator's. Three processes of
+the bench draw from one random generator at each clock edge, and the two
+simulators run them in different orders, which the language allows. Sign-off's
+bench binary of release 1.5's top, run by hand with the same plusargs, passed
+with 726 scores in 33,413 cycles. The step therefore makes the run that the
+seed names on each design, but not the stream of gaps that sign-off's
+simulator would draw for it.
+
 Mutants
 -------
 
@@ -367,6 +502,13 @@ RAM change with no effect, and both were redrawn.
      - the ``pass_done`` capture of cluster port 0 without reset
      - it copies the cluster's ``st_pass_done``, which the cluster reset
        holds low, and the collector is in reset in the cycles between
+   * - top 10, release 1.5
+     - ``SE`` of the write clock gate of lane 1's memory in cluster NW stuck
+       at 1
+     - the added write clock edges all fall in cycles whose ``wen_in`` is low,
+       so the memory's contents never change. Only the wrapper's
+       ``write_clock_enabled`` assertion sees it, and mutant runs leave
+       assertions out.
 
 Top mutant 14 of the earlier draws changed the shared synchronizer of the
 score port, which the RTL no longer has. Coverage and mutants of the last
@@ -443,6 +585,11 @@ RTL were built in a scratch folder, and ``rtl/`` was not changed.
    ERROR cycle 387: bench: the load did not pause after beat 10
    ERROR cycle 9170: bench: the five documents were not loaded while the first pass ran
 
+   release 1.5's top with an event counter that wraps past its top (make bench-runs-bad)
+   ERROR cycle 21492: STALL_COUNT in a long stall is 0x00000012, expected 0xffffffff
+   ERROR cycle 21938: SCORE_COUNT three transfers after 0xfffffffe is 0x00000001, expected 0xffffffff
+   bench run bad_counter: failed, as expected
+
 Under the copy with mutant 95 the single-leaf passes keep 184 and 185
 cycles, because a tree change that waits for its slot goes through
 ``WAIT_TREE`` either way. The exact figures in ``banks`` replace its two
@@ -461,3 +608,9 @@ bounds below 128 are checked. Pass lengths are held exactly only for passes
 that start in an idle block with both streams running freely, and the drain
 of 112 cycles between full passes in ``RTL_TIMING`` was seen at
 ``LANES = 10`` only.
+
+Release 1.5's top meets the bar of all modules with no margin in the review
+draw with seed 2 (26 of 30), and that draw's four survivors have neither a
+test nor a reason yet. The ``stalls`` run with seed 2 of release 1.4.1's top
+and of release 1.5 is made in the simulator alone, with traffic of its own,
+and sign-off's gate simulation and mutants never run it on those designs.
