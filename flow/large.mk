@@ -42,3 +42,26 @@ top-synth: large-sources
 # the reset simulations also hold every memory clock pin known after reset
 RESET_CHECKS := tests/reset/gated_clock_check.sv
 endif
+
+# The placed top with one store turned from R0 to MY must fail the floorplan
+# check by its stores (make large-floorplan-check-turned-store).
+TURNED_STORE := u_model_store.g_memory\\[1\\].g_bank\\[1\\].u_memory.u_ram
+.PHONY: floorplan-check-turned-store
+floorplan-check-turned-store: top-place
+	@mkdir -p $(CHECK_DIR)
+	@awk -v name='$(TURNED_STORE)' 'index($$0, "- " name " ") && / N ;$$/ { sub(/ N ;$$/, " FN ;"); turned++ } { print } \
+		END { exit turned != 1 }' $(TOP_DIR)/place.def > $(CHECK_DIR)/store_turned.def \
+		|| { echo "floorplan check: cannot run, no store $(TURNED_STORE) in R0 in $(TOP_DIR)/place.def"; exit 1; }
+	@$(call expect_failure,python3 flow/check/floorplan_check.py --lef $(CHECK_LEFS) $(CLUSTER_LEF) \
+		--top-def $(CHECK_DIR)/store_turned.def --cluster-def $(CLUSTER_DIR)/detail.def \
+		--cluster-report $(CLUSTER_DIR)/floorplan.rpt $(FLOORPLAN_SETTINGS),$(CHECK_DIR)/floorplan_turned.log, \
+		floorplan check,^FAIL top store SRAMs)
+
+# The derivative's bump feed points for its sign-off configuration, from its
+# routed top, on the release's grid over the wider die.
+LARGE_BUMPS := signoff/tree_scorer_large_bumps.toml
+.PHONY: large-bumps
+large-bumps:
+	$(LARGE_MAKE) top-final
+	{ echo "# written by make large-bumps (flow/top/bumps.py) from the routed large-model top"; echo "[power]"; \
+		python3 flow/top/bumps.py build/$(TOP)_large/final.def --block-lef build/$(CLUSTER)_large/views/$(CLUSTER).lef; } > $(LARGE_BUMPS)

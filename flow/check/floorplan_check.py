@@ -53,6 +53,10 @@ def read_settings_file(path):
         elif line.count("{") > line.count("}"):
             pending, start = line, number
             continue
+        included = re.fullmatch(r"source\s+(\S+)", line)
+        if included:
+            values.update(read_settings_file(included.group(1)))
+            continue
         match = re.fullmatch(r"set\s+(\w+(?:\(\w+\))?)\s+(\{.*\}|\S+)", line)
         if not match:
             raise CheckError(f"{path}:{number}: cannot read '{line}'")
@@ -528,8 +532,10 @@ def check_top(report, args, sizes, spares=None, used=None):
         raise CheckError(f"expected four clusters, found {sorted(clusters)}")
     stores = sorted((name for name, master in masters.items() if master == STORE_MASTER),
                     key=lambda name: design.components[name][1][0])
-    if len(stores) != 4:
-        raise CheckError(f"expected four store SRAMs, found {len(stores)}")
+    # orientations in the order of the stores' names, which is their order from west to east
+    want_orients = [{"R0": "N", "MY": "FN"}[orient] for orient in settings["store_orient"]]
+    if len(stores) != len(want_orients):
+        raise CheckError(f"expected {len(want_orients)} store SRAMs, found {len(stores)}")
     box = {corner: box_of(design, sizes, name) for corner, name in clusters.items()}
     width, height = sizes[settings["cluster_master"]]
     x0, y0, x1, y1 = design.die
@@ -574,8 +580,19 @@ def check_top(report, args, sizes, spares=None, used=None):
     inside = all(box["sw"][2] <= b[0] and b[2] <= box["se"][0] for b in store_boxes)
     middle = (y0 + y1) / 2
     centred = all(abs((b[1] + b[3]) / 2 - middle) <= 0.3 for b in store_boxes)
-    report.item(inside and centred and orients == ["FN", "N", "FN", "N"], "top store SRAMs",
-                f"orientations {' '.join(orients)}, centred {centred}, in the spine {inside}")
+    in_order = stores == sorted(stores)
+    report.item(inside and centred and in_order and orients == want_orients, "top store SRAMs",
+                f"{len(stores)}, orientations {' '.join(orients)} (wanted {' '.join(want_orients)}), "
+                f"in name order from west to east {in_order}, centred {centred}, in the spine {inside}")
+
+    # rows at the die centre, for the clock root and the broadcast launch registers
+    centre_x, centre_y = (x0 + x1) / 2, middle
+    row_height = 0.27
+    at_centre = [row for row in design.rows
+                 if row[2] <= centre_y < row[2] + row_height and row[1] <= centre_x <= row[1] + row[3] * row[4]]
+    report.item(bool(at_centre), "top rows at the die centre",
+                f"{len(at_centre)} row at ({centre_x:.3f}, {centre_y:.3f}) um" if at_centre
+                else f"none at ({centre_x:.3f}, {centre_y:.3f}) um")
     check_orientation(report, "top", design, sizes)
 
     # keep-outs

@@ -91,6 +91,7 @@ foreach inst [$block getInsts] {
   regexp {(sw|nw|se|ne)$} [$inst getName] -> position
   set edge($position) [$inst getBBox]
 }
+set spine_left [to_microns [$edge(sw) xMax]]
 set spine_middle [expr {([to_microns [$edge(sw) xMax]] + [to_microns [$edge(se) xMin]]) / 2.0}]
 set die [$block getDieArea]
 set die_middle [expr {[to_microns [$die yMax]] / 2.0}]
@@ -144,7 +145,16 @@ set west_x [expr {([to_microns [$west_box xMin]] + [to_microns [$west_box xMax]]
 set west_y [expr {([to_microns [$west_box yMin]] + [to_microns [$west_box yMax]]) / 2.0}]
 set south_x [expr {([to_microns [$south_box xMin]] + [to_microns [$south_box xMax]]) / 2.0}]
 set south_y [expr {([to_microns [$south_box yMin]] + [to_microns [$south_box yMax]]) / 2.0}]
-set west [add_trunk_run clock_west $spine_middle $die_middle [expr {$west_x + $trunk_stride / 2.0}] $west_y $root]
+# Where the die centre lies far east of the west edge, the west band's groups
+# leave the trunk ahead of the spine's foot, at the west column's inner edge,
+# and rise there to the band. From the root they would reach the register
+# port's outputs too late for its due time.
+if {$west_clock_from_trunk} {
+  set branch_x [expr {$spine_left - $west_branch_inset}]
+  set west [add_trunk_run clock_west $branch_x $trunk_east_y $branch_x $west_y $start]
+} else {
+  set west [add_trunk_run clock_west $spine_middle $die_middle [expr {$west_x + $trunk_stride / 2.0}] $west_y $root]
+}
 # The south branch runs one M7 strap gap east of the trunk, because a gap
 # holds one wire of the trunk rule and two broke M7 spacing.
 set south_column [expr {$spine_middle + $strap_m7_pitch / 2.0}]
@@ -158,7 +168,11 @@ set tap_net(south_in) [add_tap south_in [expr {$south_x - 1.0}] $south_y $south]
 set tap_net(south_out) [add_tap south_out [expr {$south_x + 1.0}] $south_y $south]
 set tap_net(core) [add_tap core [expr {$spine_middle - 0.6}] [expr {$die_middle + 1.0}] $root]
 set tap_net(spine) [add_tap spine [expr {$spine_middle - 0.6}] [expr {$die_middle - 1.0}] $root]
-set tap_net(feed) [add_tap feed [expr {$spine_middle - 1.8}] [expr {$die_middle - 1.0}] $root]
+if {$west_clock_from_trunk} {
+  set tap_net(feed) [add_tap feed [expr {$branch_x - 1.2}] [expr {$west_y + 1.0}] $west]
+} else {
+  set tap_net(feed) [add_tap feed [expr {$spine_middle - 1.8}] [expr {$die_middle - 1.0}] $root]
+}
 # an edge without early outputs has no tap for them
 set tap_groups {}
 foreach group {core feed spine west_in west_out south_in south_out} {
@@ -253,7 +267,20 @@ foreach iterm [dict get $sinks store] {
     $gate swapMaster [$db findMaster $store_clock_gate]
     $gate setLocation [to_dbu [snap $driver_x 0.054]] [to_dbu [snap [to_microns $y] 0.27]]
     $gate setPlacementStatus PLACED
-    $iterm connect $feed
+    # Where set, the two gates of a pair share a buffer in their channel, so
+    # that the tree's net sees one small input for them. Their clock pins
+    # load 6 fF each, and two pairs on one net of the register tree, up to
+    # 40 um from its driver, slowed its edges past the clock slew limit.
+    if {$store_pair_buffer ne ""} {
+      set channel [format %.3f [snap $driver_x 0.054]]
+      if {![info exists pair_net($channel)]} {
+        set pair_net($channel) [add_clock_buffer clock_store_pair_[array size pair_net] $store_pair_buffer \
+          $driver_x [expr {[to_microns $y] + 1.08}] $feed]
+      }
+      $iterm connect $pair_net($channel)
+    } else {
+      $iterm connect $feed
+    }
     puts "store clock [[$pin getInst] getName] gated by [$gate getName] beside [$best getName], [format %.1f [to_microns $best_distance]] um away"
     incr index
     continue
@@ -319,7 +346,10 @@ set cluster_pins [dict get $sinks cluster]
 # placement estimate, by the lag measured on the extracted layout.
 set cluster_registers [expr {[mean_latency $cluster_pins] + $cluster_branch_lag \
   + [cluster_insertion $::env(CLUSTER_LIB_SS) [mean_slew $cluster_pins]]}]
-foreach {group lead} [list core $core_lead feed $feed_lead spine $spine_lead west_in $port_in_lead south_in $port_in_lead \
+if {![info exists south_in_lead]} {
+  set south_in_lead $port_in_lead
+}
+foreach {group lead} [list core $core_lead feed $feed_lead spine $spine_lead west_in $port_in_lead south_in $south_in_lead \
   west_out $port_out_lead south_out $port_out_lead] {
   if {$group ni $tap_groups} continue
   set target [expr {$cluster_registers - $lead}]

@@ -16,8 +16,8 @@ foreach inst [$block getInsts] {
     lappend stores $inst
   }
 }
-if {[llength $clusters] != 4 || [llength $stores] != 4} {
-  error "expected 4 $cluster_master and 4 $store_master, found [llength $clusters] and [llength $stores]"
+if {[llength $clusters] != 4 || [llength $stores] != [llength $store_orient]} {
+  error "expected 4 $cluster_master and [llength $store_orient] $store_master, found [llength $clusters] and [llength $stores]"
 }
 set cluster_width [expr {double([[[lindex $clusters 0] getMaster] getWidth]) / $dbu}]
 set cluster_height [expr {double([[[lindex $clusters 0] getMaster] getHeight]) / $dbu}]
@@ -65,14 +65,24 @@ set band_high [expr {double([$edge(nw) yMin]) / $dbu + $west_pin_reach}]
 set spine_left [expr {double([$edge(sw) xMax]) / $dbu}]
 set spine_right [expr {double([$edge(se) xMin]) / $dbu}]
 
-# store pairs in the spine, pins facing inwards
+# Store pairs in the spine, pins facing into each pair's channel. The west
+# half of the pairs is placed from the spine's west edge and the east half
+# from its east edge, so that the middle gap stays at the die centre.
 set store_y [snap [expr {$middle - $store_height / 2.0}] 0.27]
-set store_x [list \
-  [expr {$spine_left + $store_side_gap}] \
-  [expr {$spine_left + $store_side_gap + $store_width + $store_pair_channel}] \
-  [expr {$spine_right - $store_side_gap - 2 * $store_width - $store_pair_channel}] \
-  [expr {$spine_right - $store_side_gap - $store_width}]]
-set store_orient {MY R0 MY R0}
+set pairs [expr {[llength $stores] / 2}]
+set pair_step [expr {2 * $store_width + $store_pair_channel + $store_pair_gap}]
+set store_x {}
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  if {$pair < $pairs / 2} {
+    set shift [expr {$pair * $pair_step}]
+    lappend store_x [expr {$spine_left + $store_side_gap + $shift}] \
+      [expr {$spine_left + $store_side_gap + $shift + $store_width + $store_pair_channel}]
+  } else {
+    set shift [expr {($pairs - 1 - $pair) * $pair_step}]
+    lappend store_x [expr {$spine_right - $store_side_gap - 2 * $store_width - $store_pair_channel - $shift}] \
+      [expr {$spine_right - $store_side_gap - $store_width - $shift}]
+  }
+}
 set index 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $stores] {
   place_macro -macro_name [$inst getName] -location [list [snap [lindex $store_x $index] 0.054] $store_y] \

@@ -13,6 +13,9 @@ set store_master fakeram7_2048x39
 set macro_halo 2.16
 set store_side_gap 4.0
 set store_pair_channel 8.0
+set store_pair_gap 4.32
+# store orientations in the order of the stores' names, two to a pair
+set store_orient {MY R0 MY R0}
 
 # pins
 set west_pin_reach 12.0
@@ -62,6 +65,7 @@ set cluster_tap_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set trunk_east_y 2.2
 set trunk_stride 150.0
+set west_clock_from_trunk 0
 
 # group leads on the clusters' registers, in ps
 # Each pair of groups that exchanges data stays within the skew limit with
@@ -85,6 +89,7 @@ set max_pads 24
 set clock_max_skew 30
 set clock_wire_layer M5
 set clock_upsized_trees {}
+set store_pair_buffer {}
 
 # repair after the tree, at the slow and the fast corner
 set cts_setup_margin 30
