@@ -23,6 +23,7 @@ include tools/tools.mk
 -include flow/power.mk
 -include flow/power_checks.mk
 -include flow/large.mk
+-include flow/bench_runs.mk
 include ci.mk
 include signoff.mk
 

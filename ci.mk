@@ -14,43 +14,15 @@ ci_step_floorplan = $(MAKE) cluster-detail && python3 flow/check/floorplan_check
 	--cluster-def $(CLUSTER_DIR)/detail.def --cluster-report $(CLUSTER_DIR)/floorplan.rpt
 ci_step_floorplan_bad = $(MAKE) floorplan-check-bad
 
-# The compact derivative: its top's RTL and bench are the ECO's, file for
-# file, so the ECO's function step covers them. Its cluster joins the
-# release cluster's RTL to the ECO's bench, which no other step runs.
-ci_step_compact_cluster_function = $(MAKE) eco-sources && signoff run signoff/score_cluster_compact.toml \
-	--only $(SIGNOFF_FUNCTION) --out $(CI_DIR)/signoff_cluster_compact
-ci_step_compact_cluster_flow = $(MAKE) compact-ci-cluster
-ci_step_compact_cluster_early = $(MAKE) compact-cluster-place && signoff run signoff/score_cluster_compact.toml \
-	--early build/score_cluster_compact/place.def --out $(CI_DIR)/early_cluster_compact
-ci_step_compact_floorplan = $(MAKE) compact-cluster-detail && python3 flow/check/floorplan_check.py --lef $(CHECK_LEFS) \
-	--cluster-def build/score_cluster_compact/detail.def --cluster-report build/score_cluster_compact/floorplan.rpt \
-	--cluster-settings flow/cluster/settings.tcl flow/cluster/compact.tcl $(COMPACT_TARGETS) \
-	&& $(MAKE) compact-floorplan-check-bad
+# Releases 1.2 (compact) and 1.3 (speed grade) no longer change in RTL,
+# bench or scripts of their own, so their flows, early sign-off and
+# floorplan checks run in make signoff alone, with their full sign-off.
 
-# The speed grade's cluster joins the release cluster's RTL to the ECO's
-# bench, as the compact cluster does, and its top's RTL and bench are the
-# ECO's, file for file, so the function steps above cover both levels.
-ci_step_speed_cluster_flow = $(MAKE) speed-ci-cluster
-ci_step_speed_cluster_early = $(MAKE) speed-cluster-place && signoff run signoff/score_cluster_speed.toml \
-	--early build/score_cluster_speed/place.def --out $(CI_DIR)/early_cluster_speed
-ci_step_speed_floorplan = $(MAKE) speed-cluster-detail && python3 flow/check/floorplan_check.py \
-	--lef $(CHECK_LEFS) $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
-	--cluster-def build/score_cluster_speed/detail.def --cluster-report build/score_cluster_speed/floorplan.rpt \
-	--cluster-settings flow/cluster/settings.tcl flow/cluster/speed.tcl
-
-# Release 1.4: the ECO's patched bench and its mutants, which no other step
-# runs, and the spare cluster through global placement, its early sign-off,
-# and its floorplan and spare check with the spare check's bad cases. The
-# spare base's top RTL and bench are the ECO's of release 1.1.
+# Release 1.4.1: the ECO's patched bench and its mutants, which no other
+# step runs. The spare base's flow, early sign-off and floorplan and spare
+# checks run in make signoff, with its full sign-off.
 ci_step_write_dropped_function = $(MAKE) write-dropped-sources && signoff run signoff/$(TOP)_$(WD).toml \
 	--only $(SIGNOFF_FUNCTION) --out $(CI_DIR)/signoff_write_dropped
-ci_step_spare_cluster_flow = $(MAKE) spare-ci-cluster
-ci_step_spare_cluster_early = $(MAKE) spare-cluster-place && signoff run signoff/score_cluster_spare.toml \
-	--early build/score_cluster_spare/place.def --out $(CI_DIR)/early_cluster_spare
-ci_step_spare_floorplan = $(MAKE) spare-cluster-detail && python3 flow/check/floorplan_check.py --lef $(CHECK_LEFS) \
-	--cluster-def build/score_cluster_spare/detail.def --cluster-report build/score_cluster_spare/floorplan.rpt \
-	--cluster-settings flow/cluster/settings.tcl flow/cluster/spare.tcl --cluster-spares build/score_cluster_spare/spares.txt \
-	&& $(MAKE) spare-scan-check-bad
 
 # Release 1.5: both levels' patched RTL with the bench of release 1.4.1, and
 # the cluster through global placement, its early sign-off and its floorplan
@@ -68,12 +40,29 @@ ci_step_power_floorplan = $(MAKE) power-cluster-detail && python3 flow/check/flo
 ci_step_power_gate = $(MAKE) power-gate-sim power-gate-sim-bad
 ci_step_clock_check_bad = $(MAKE) clock-check-bad
 
+# Release 1.6: both levels' patched RTL with their bench, the cluster through
+# global placement with its equivalence proof, early sign-off of the placed
+# cluster and the synthesized top, and the placed top's floorplan check with
+# a store turned the wrong way.
+ci_step_large_cluster_function = $(MAKE) large-sources && signoff run signoff/score_cluster_large.toml \
+	--only $(SIGNOFF_FUNCTION) --out $(CI_DIR)/signoff_cluster_large
+ci_step_large_top_function = $(MAKE) large-sources && signoff run signoff/tree_scorer_large.toml \
+	--only $(SIGNOFF_FUNCTION) --out $(CI_DIR)/signoff_top_large
+ci_step_large_cluster_flow = $(MAKE) large-ci-cluster
+ci_step_large_equivalence = $(MAKE) large-equiv-cluster
+ci_step_large_cluster_early = $(MAKE) large-cluster-place && signoff run signoff/score_cluster_large.toml \
+	--early build/score_cluster_large/place.def --out $(CI_DIR)/early_cluster_large
+ci_step_large_top_early = $(MAKE) large-top-synth && signoff run signoff/tree_scorer_large.toml \
+	--early build/tree_scorer_large/synth.v --out $(CI_DIR)/early_top_large
+ci_step_large_floorplan = $(MAKE) large-cluster-detail large-top-place && $(MAKE) large-floorplan-check \
+	&& $(MAKE) large-floorplan-check-turned-store
+
 CI_STEPS := model cluster_function top_function eco_function cluster_flow equivalence cluster_early top_early floorplan floorplan_bad \
-	compact_cluster_function compact_cluster_flow compact_cluster_early compact_floorplan \
-	speed_cluster_flow speed_cluster_early speed_floorplan \
-	write_dropped_function spare_cluster_flow spare_cluster_early spare_floorplan \
+	write_dropped_function \
 	power_cluster_function power_top_function power_cluster_flow power_cluster_early power_floorplan power_gate \
-	clock_check_bad
+	clock_check_bad \
+	large_cluster_function large_top_function large_cluster_flow large_equivalence large_cluster_early large_top_early \
+	large_floorplan
 
 .PHONY: ci
 ci:

@@ -32,21 +32,28 @@ signoff_step_power_cluster_layout = $(MAKE) power-cluster-gds power-cluster-abst
 signoff_step_power_cluster_signoff = signoff run signoff/score_cluster_power.toml
 signoff_step_power_top_layout = $(MAKE) power-top
 signoff_step_power_top_signoff = signoff run signoff/tree_scorer_power.toml
+signoff_step_large_cluster_layout = $(MAKE) large-cluster-gds large-cluster-abstract
+signoff_step_large_cluster_signoff = signoff run signoff/score_cluster_large.toml
+signoff_step_large_top_layout = $(MAKE) large-top
+signoff_step_large_top_signoff = signoff run signoff/tree_scorer_large.toml
 signoff_step_floorplan = $(MAKE) floorplan-check eco-floorplan-check compact-floorplan-check compact-floorplan-check-bad \
 	speed-floorplan-check spare-floorplan-check-spares spare-write-dropped-floorplan-check spare-scan-check-bad clock-pairs-check-bad \
-	power-floorplan-check clock-check-bad
-signoff_step_checks = $(MAKE) checks eco-checks compact-checks speed-checks spare-checks write-dropped-checks power-checks
+	power-floorplan-check clock-check-bad large-floorplan-check large-floorplan-check-turned-store
+signoff_step_checks = $(MAKE) checks eco-checks compact-checks speed-checks spare-checks write-dropped-checks power-checks \
+	large-checks
 signoff_step_scan = $(MAKE) scan-sim eco-scan-sim compact-scan-sim speed-scan-sim spare-scan-sim write-dropped-scan-sim spare-scan-sim-bad \
-	power-scan-sim
+	power-scan-sim large-scan-sim
 signoff_step_reset = $(MAKE) reset-sim eco-reset-sim compact-reset-sim speed-reset-sim spare-reset-sim write-dropped-reset-sim \
-	power-reset-sim power-reset-sim-bad power-gate-sim power-gate-sim-bad
+	power-reset-sim power-reset-sim-bad power-gate-sim power-gate-sim-bad large-reset-sim
+signoff_step_bench_runs = $(MAKE) bench-runs bench-runs-bad
 
 SIGNOFF_STEPS := cluster_layout cluster_signoff top_layout top_signoff eco_layout eco_signoff \
 	compact_cluster_layout compact_cluster_signoff compact_top_layout compact_top_signoff \
 	speed_cluster_layout speed_cluster_signoff speed_top_layout speed_top_signoff \
 	spare_cluster_layout spare_cluster_signoff spare_top_layout spare_top_signoff write_dropped_layout write_dropped_signoff \
 	power_cluster_layout power_cluster_signoff power_top_layout power_top_signoff \
-	floorplan checks scan reset
+	large_cluster_layout large_cluster_signoff large_top_layout large_top_signoff \
+	floorplan checks scan reset bench_runs
 
 .PHONY: signoff
 signoff:

@@ -1,9 +1,9 @@
 # Sign-off's bench takes twelve runs at most, so release 1.4.1's top and both
-# levels of release 1.5 list write_dropped in place of stalls with seed 2. That
+# levels of releases 1.5 and 1.6 list write_dropped in place of stalls with seed 2. That
 # run is made here on each configuration's own files, with the plusargs that
 # sign-off would give it, in the simulator.
 BENCH_RUNS_DIR := build/bench_runs
-BENCH_RUNS_DESIGNS := tree_scorer_write_dropped score_cluster_power tree_scorer_power
+BENCH_RUNS_DESIGNS := tree_scorer_write_dropped score_cluster_power tree_scorer_power score_cluster_large tree_scorer_large
 BENCH_RUNS_PLUSARGS := +test=stalls +seed=2
 BENCH_RUNS_TOP := tree_scorer_tb
 BENCH_RUNS_MODELS := $(addprefix rtl/models/,fakeram7_2048x39.sv fakeregfile_128x64.sv fakeregfile_64x64.sv \
@@ -41,7 +41,7 @@ bench_run = run=$(BENCH_RUNS_DIR)/$(1); mkdir -p $$run && rm -f $$run/files.f $$
 .PHONY: bench-runs bench-runs-bad
 
 # every design is run and reported before the target fails
-bench-runs: write-dropped-sources power-sources
+bench-runs: write-dropped-sources power-sources large-sources
 	@status=0; \
 	$(foreach design,$(BENCH_RUNS_DESIGNS),( $(call bench_run,$(design),$(design)) ) || status=1;) \
 	exit $$status

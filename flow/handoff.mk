@@ -1,8 +1,8 @@
 # views of release 1.1 for the chip: the cluster, and the top after the ECO;
 # and of the compact derivative (VARIANT=compact), the speed grade
 # (VARIANT=speed), release 1.4's spare base (VARIANT=spare) and its top
-# after the metal-only ECO, and release 1.5 (VARIANT=power), each in a folder
-# of its own
+# after the metal-only ECO, release 1.5 (VARIANT=power) and release 1.6
+# (VARIANT=large), each in a folder of its own
 # Release 1.4's top after its metal-only ECO takes HANDOFF_CHANGE=write_dropped
 # with VARIANT=spare, and a folder of its own.
 HANDOFF_DIR ?= build/handoff$(if $(VARIANT),/$(VARIANT))$(if $(HANDOFF_CHANGE),_$(HANDOFF_CHANGE))
@@ -61,3 +61,4 @@ handoff: cluster-gds cluster-abstract $(HANDOFF_TOP_LAYOUT)
 	$(if $(VARIANT),,$(SPARE_MAKE) handoff)
 	$(if $(VARIANT),,$(SPARE_MAKE) handoff HANDOFF_CHANGE=write_dropped)
 	$(if $(VARIANT),,$(POWER_MAKE) handoff)
+	$(if $(VARIANT),,$(LARGE_MAKE) handoff)
