@@ -24,6 +24,7 @@ include tools/tools.mk
 -include flow/power_checks.mk
 -include flow/large.mk
 -include flow/bench_runs.mk
+-include flow/store_bank_checks.mk
 include ci.mk
 include signoff.mk
 

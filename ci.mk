@@ -56,13 +56,14 @@ ci_step_large_top_early = $(MAKE) large-top-synth && signoff run signoff/tree_sc
 	--early build/tree_scorer_large/synth.v --out $(CI_DIR)/early_top_large
 ci_step_large_floorplan = $(MAKE) large-cluster-detail large-top-place && $(MAKE) large-floorplan-check \
 	&& $(MAKE) large-floorplan-check-turned-store
+ci_step_large_store_bank = $(MAKE) store-bank-sim store-bank-sim-bad
 
 CI_STEPS := model cluster_function top_function eco_function cluster_flow equivalence cluster_early top_early floorplan floorplan_bad \
 	write_dropped_function \
 	power_cluster_function power_top_function power_cluster_flow power_cluster_early power_floorplan power_gate \
 	clock_check_bad \
 	large_cluster_function large_top_function large_cluster_flow large_equivalence large_cluster_early large_top_early \
-	large_floorplan
+	large_floorplan large_store_bank
 
 .PHONY: ci
 ci:

@@ -44,7 +44,8 @@ signoff_step_checks = $(MAKE) checks eco-checks compact-checks speed-checks spar
 signoff_step_scan = $(MAKE) scan-sim eco-scan-sim compact-scan-sim speed-scan-sim spare-scan-sim write-dropped-scan-sim spare-scan-sim-bad \
 	power-scan-sim large-scan-sim
 signoff_step_reset = $(MAKE) reset-sim eco-reset-sim compact-reset-sim speed-reset-sim spare-reset-sim write-dropped-reset-sim \
-	power-reset-sim power-reset-sim-bad power-gate-sim power-gate-sim-bad large-reset-sim
+	power-reset-sim power-reset-sim-bad power-gate-sim power-gate-sim-bad large-reset-sim \
+	store-bank-sim store-bank-sim-bad
 signoff_step_bench_runs = $(MAKE) bench-runs bench-runs-bad
 
 SIGNOFF_STEPS := cluster_layout cluster_signoff top_layout top_signoff eco_layout eco_signoff \
