@@ -16,5 +16,3 @@ name = "score_cluster"
 lef = "build/score_cluster_large/views/score_cluster.lef"
 gds = "build/score_cluster_large/final.gds"
 lib = { slow = "build/score_cluster_large/views/score_cluster_SS.lib", typical = "build/score_cluster_large/views/score_cluster_TT.lib", fast = "build/score_cluster_large/views/score_cluster_FF.lib" }
-include = ["signoff/score_cluster_large.limits.toml", "signoff/score_cluster_common.toml", "signoff/score_cluster_large_shared.toml"]
-design = "designs/score_cluster_large.json"
