@@ -157,3 +157,10 @@ floorplan-check-bad:
 .PHONY: equiv-cluster
 equiv-cluster: cluster-place
 	$(call equiv_cluster_run,$(CLUSTER_DIR)/place.odb,$(CLUSTER_DIR)/stages,$(CLUSTER_RTL))
+
+# the trial global route's congested gcells over the placed macros
+top-congestion-map: top-clock
+	$(call top_layout,congestion) && $(call log_check,$(TOP_DIR)/congestion.log)
+	python3 flow/check/congestion_map.py --def $(TOP_DIR)/place.def --report $(TOP_DIR)/trial_congestion.rpt \
+		--lef $(PLATFORM_LEF)/$(TOP_MACROS).lef $(CLUSTER_LEF) --out runs/top_congestion$(VARIANT_SUFFIX).png
+	grep 'GRT-9038\|GRT-9011' $(TOP_DIR)/congestion.log
