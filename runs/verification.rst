@@ -614,3 +614,246 @@ draw with seed 2 (26 of 30), and that draw's four survivors have neither a
 test nor a reason yet. The ``stalls`` run with seed 2 of release 1.4.1's top
 and of release 1.5 is made in the simulator alone, with traffic of its own,
 and sign-off's gate simulation and mutants never run it on those designs.
+
+Large-model derivative (release 1.6)
+------------------------------------
+
+Release 1.6 stores models of up to 128 trees in two banks of the store and
+keeps the function of release 1.5 otherwise. Its testbench is release
+1.5's with ``eco/large_model/tb.patch`` applied after the earlier patches,
+and ``make large-sources`` writes the patched copy to ``build/large/src``.
+Both levels keep release 1.5's twelve runs, unchanged, in
+``designs/tree_scorer_large.json`` and ``designs/score_cluster_large.json``,
+so the new cases join existing runs.
+
+The patch changes the expected values below from 64 to 128 trees, each with
+the reason from the specification's section "Large-model derivative
+(release 1.6)" beside it in the bench. It removes no check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - expected value
+     - release 1.5
+     - release 1.6
+   * - tree limit (``MAX_TREES``) and the bench's store image
+     - 64 trees, 8,192 records
+     - 128 trees, 16,384 records
+   * - ``CONFIG``, read at the start of every run and by background reads
+     - bits 14:8 at 64, bits 31:15 at 0
+     - bits 15:8 at 128, bits 31:16 at 0
+   * - ``TREES``, bits that must read 0
+     - 31:7
+     - 31:8
+   * - the reference's overflow rule
+     - beats after the 2,048th dropped, 64 trees
+     - beats after the 4,096th dropped, 128 trees
+   * - overflow model in ``limits``
+     - 64 trees and 70 beats (2,118 beats)
+     - 128 trees and 70 beats (4,166 beats)
+   * - overflow model in ``write_dropped``
+     - 2,053 beats
+     - 4,101 beats
+
+One stimulus changes with them. Beats past the tree limit now carry random
+leaf records where they repeated the start of the model, because a beat
+that is stored instead of dropped would otherwise write what the word
+already holds.
+
+The new cases are in these runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - case
+     - run
+     - checked
+   * - models of 65, 128, 64, 7 and 127 trees in turn, each with a full and a
+       partial pass
+     - ``models``
+     - every score against the bench's walk. The models of 64 and 7 trees
+       follow one of 128, so a record read from bank 1 would change their
+       scores.
+   * - 4,096 beats
+     - ``limits``
+     - ``TREES`` 0x80, ``MODEL_FORMAT`` 0, scores
+   * - 4,097 beats
+     - ``limits``
+     - ``TREES`` 0x80, ``MODEL_FORMAT`` 1, and the 4,097th beat must not
+       reach tree 0
+   * - 2,049 beats, ending on the first beat of tree 64, whose root is a leaf
+     - ``limits``
+     - ``TREES`` 65, ``MODEL_FORMAT`` 1, scores
+   * - single errors in a data bit of tree 64 and a check bit of tree 127
+     - ``ecc``
+     - ``ECC_CORRECTED`` 4 after two passes, no mark
+   * - a double error in two leaf value bits of tree 64 of a 65-tree model,
+       then a clean model of 64 trees
+     - ``ecc``
+     - ``ECC_DETECTED`` 2 and every score marked, then 0 and no mark
+   * - reset case 5: a reset while a model of 65 to 128 trees loads, at a
+       random beat from 2,048 on, then a new model, a document and register
+       requests from cycle 1
+     - ``reset`` (seeds 1, 2)
+     - the checks of the other reset cases, ``TREES`` at 0 while the new
+       model loads, and the new model's scores
+
+The workload run and its goal of 56 cycles a tree are unchanged (50.32).
+The cycles below are those of the top's bench check, and the cluster's
+runs give the same figures. Release 1.5's come from its sign-off run
+(``build/signoff/tree_scorer_power``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - run
+     - release 1.5 cycles
+     - release 1.6 cycles
+     - release 1.6 scores
+   * - ``workload``
+     - 30,611
+     - 30,611
+     - 640
+   * - ``reset`` (seeds 1, 2)
+     - 38,173 and 32,969
+     - 78,512 and 67,787
+     - 926 and 737
+   * - ``ecc``
+     - 24,021
+     - 64,719
+     - 837
+   * - ``stalls`` (seed 1)
+     - 33,343
+     - 33,343
+     - 561
+   * - ``models``
+     - 18,385
+     - 81,689
+     - 703
+   * - ``extremes``
+     - 46,821
+     - 46,821
+     - 293
+   * - ``limits``
+     - 142,054
+     - 170,457
+     - 3,487
+   * - ``handover``
+     - 16,691
+     - 16,691
+     - 275
+   * - ``marks``
+     - 74,706
+     - 74,706
+     - 1,924
+   * - ``banks``
+     - 21,276
+     - 21,276
+     - 321
+   * - ``write_dropped`` (seed 1)
+     - 32,193
+     - 34,150
+     - 124
+
+The twelve runs take 10.0 s of simulation at the top and 8.3 s at the
+cluster, against 4.9 and 5.3 s in release 1.5 and the 40 s allowed. The
+limit of twelve still forces two choices. Each new case runs with one seed,
+except the reset case, which both ``reset`` seeds make. ``stalls`` with seed
+2 stays out of sign-off as in release 1.5, and ``make bench-runs`` makes it
+on both levels (665 scores in 33,208 cycles, passed). The random traffic of
+``stalls`` keeps to models of 4 to 16 trees, so only the traffic ahead of
+reset case 5 runs random jobs on models in bank 1.
+
+Sign-off's bench, mutant and coverage checks were run at both levels on the
+copy that ``make large-sources`` writes, with the default draw:
+
+.. code-block:: text
+
+   taskset -c 6,7 signoff run signoff/score_cluster_large.toml --only bench,mutants,coverage --out build/h_tb30/cluster_function
+   taskset -c 6,7 signoff run signoff/tree_scorer_large.toml --only bench,mutants,coverage --out build/h_tb30/top_function
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 20 24
+
+   * - level
+     - mutants, all
+     - mutants, control
+     - lines
+     - branches
+   * - cluster
+     - 28 of 30
+     - 20 of 20
+     - 100% (259 of 259)
+     - 98.98% (97 of 98)
+   * - top
+     - 29 of 30
+     - 18 of 20
+     - 100% (960 of 960)
+     - 99.52% (413 of 415)
+
+Both levels meet both bars with no exclusion. The branches not reached are
+release 1.5's: ``cluster_control.sv:118`` at both levels, and the
+saturation of a 16-bit counter (``register_port.sv:213``) at the top. The
+survivors are the earlier releases' own, in logic that the derivative does
+not change, and none of them changes a port in any cycle. Top 9 holds
+``SE`` at 1 on the write clock gate of lane 1's memory in cluster NW, as
+release 1.5's top mutant 10 does. Top 101 and 105 are the lost resets of
+``bc_owner_next_q`` and of cluster port 0's ``pass_done``, and cluster 4
+and 23 are lane 8's ``read_enable_gated`` stuck at 1 and the lost reset of
+``request_valid``, all with the reasons given above. No test at the ports
+can tell them from the RTL, so none was added. Two mutants of the top's draw fall
+in the units that the derivative changes (the format error of
+``model_slice``, and the write enable of bank 0's macro at record position
+1), and both are caught.
+
+Because the draw reaches little of the new logic, six faults of it were
+also tried by hand. A scratch copy of the derivative's RTL
+(``build/h_tb30/bad``) takes each fault under a plusarg, and all twelve runs
+were made on it in Verilator. Every fault fails at least one run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - fault
+     - runs that fail
+     - a failing line
+   * - bank 1 never written (its port enable without the load)
+     - ``reset`` (both), ``ecc``, ``models``, ``limits``
+     - ``models``, cycle 26882: tag 0x000000f8 scored 0xfffe7b80, expected
+       0xfffeaff5
+   * - read select stuck at bank 0
+     - ``reset`` (both), ``ecc``, ``models``, ``limits``
+     - ``models``, cycle 26120: tag 0x000000f8 scored 0xfffef854, expected
+       0xfffeaff5
+   * - read select stuck at bank 1
+     - all twelve
+     - ``limits``, cycle 889: tag 0x00000000 scored 0x00000000, expected
+       0x000042a0
+   * - beats after the 4,096th stored (drop bit ignored)
+     - ``limits``
+     - cycle 145799 in the 4,166-beat model, and again at cycle 165144 after
+       the 4,097-beat model
+   * - release 1.5's tree count rule (64 on overflow, index bits 10:5)
+     - ``reset`` (both), ``ecc``, ``models``, ``limits``, ``write_dropped``
+     - ``limits``, cycle 150982: TREES after 4096 beats is 0x00000040,
+       expected 0x00000080
+   * - the cluster's last tree index of 6 bits
+     - ``reset`` (both), ``ecc``, ``models``, ``limits``
+     - ``reset`` seed 1, cycle 33489: tag 0x0000008e scored 0x00040e16,
+       expected 0x0003d01a
+
+The drop fault's second line and the ``TREES`` line come from a copy of
+the bench that does not stop at 20 errors and prints the start of each
+model case. With the wrap-around data of release 1.5's bench, the drop
+fault would have passed, because beat 4,096 repeated beat 0.
+
+Gate simulation and the mutants of a second draw were not run for the
+derivative. A read select taken from the port stage instead of the array
+stage changes no port, because the bank bit of the read address holds
+still through each broadcast and until the next one starts. The bench cannot see it, nor which bank is
+clocked, and the store bank bench (``make store-bank-sim``) checks both.
