@@ -32,12 +32,13 @@ set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 # 1.5 they were not, and little of their skew is common. At the release's
 # leads the feed group stood 36 ps earlier at SS than there, 109 ps of skew
 # from the core. Its lead now places it between the core and the register
-# port's outputs, within the skew limit of both. The west inputs lead by
-# about what they reached in release 1.5, and the south port group, which
-# holds the score outputs, keeps its place.
+# port's outputs, within the skew limit of both. The port input groups stand
+# within sign-off's 50 ps of their mean: at leads of 45 and 95 ps the west
+# inputs came 20 ps later and the score stream's registers 39 ps earlier
+# than in release 1.5, 58.7 ps apart from the mean at SS.
 set feed_lead 46.0
-set port_in_lead 45.0
-set south_in_lead 95.0
+set port_in_lead 50.0
+set south_in_lead 70.0
 
 # Two pairs of store gates, four clock pins of 6 fF, on one net of the
 # register tree gave 80 ps of slew at SS against 60 ps, so each pair's gates
