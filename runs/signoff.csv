@@ -25,6 +25,19 @@ score_cluster_compact,setup_slack_ns,0.086258
 score_cluster_compact,synth_cells,10583
 score_cluster_compact,timed_endpoints,12276
 score_cluster_compact,wire_length_um,133755
+score_cluster_large,bench_tree_cycles,50.32
+score_cluster_large,cell_area_um2,1987.06
+score_cluster_large,core_area_um2,10064.2
+score_cluster_large,die_area_um2,10506.8
+score_cluster_large,excepted_endpoints,0
+score_cluster_large,exceptions,2
+score_cluster_large,hold_slack_ns,0.012397
+score_cluster_large,period_ns,1
+score_cluster_large,power_mw,50.0785
+score_cluster_large,setup_slack_ns,0.124696
+score_cluster_large,synth_cells,10713
+score_cluster_large,timed_endpoints,12344
+score_cluster_large,wire_length_um,148591
 score_cluster_power,bench_tree_cycles,50.32
 score_cluster_power,cell_area_um2,1980.17
 score_cluster_power,core_area_um2,10064.2
@@ -92,6 +105,20 @@ tree_scorer_compact,setup_slack_ns,0.014046
 tree_scorer_compact,synth_cells,16739
 tree_scorer_compact,timed_endpoints,24580
 tree_scorer_compact,wire_length_um,352555
+tree_scorer_large,bench_tree_cycles,50.32
+tree_scorer_large,cell_area_um2,4084.66
+tree_scorer_large,core_area_um2,83328.2
+tree_scorer_large,die_area_um2,110766
+tree_scorer_large,excepted_endpoints,48
+tree_scorer_large,exceptions,6
+tree_scorer_large,hold_slack_ns,0.015055
+tree_scorer_large,max_delays_ns,1
+tree_scorer_large,period_ns,1
+tree_scorer_large,power_mw,255.341
+tree_scorer_large,setup_slack_ns,0.029063
+tree_scorer_large,synth_cells,17023
+tree_scorer_large,timed_endpoints,25108
+tree_scorer_large,wire_length_um,405807
 tree_scorer_power,bench_tree_cycles,50.32
 tree_scorer_power,cell_area_um2,3908.14
 tree_scorer_power,core_area_um2,55566.3
