@@ -65,3 +65,23 @@ large-bumps:
 	$(LARGE_MAKE) top-final
 	{ echo "# written by make large-bumps (flow/top/bumps.py) from the routed large-model top"; echo "[power]"; \
 		python3 flow/top/bumps.py build/$(TOP)_large/final.def --block-lef build/$(CLUSTER)_large/views/$(CLUSTER).lef; } > $(LARGE_BUMPS)
+
+# The derivative's per-port flat timing with the unchanged cluster set, kept
+# beside release 1.0's table after the revision, and the worst port of each
+# group and context in both, after make large-checks.
+.PHONY: large-flat-record
+large-flat-record:
+	test -s build/checks_large/final/flat_ports.csv
+	cp build/checks_large/final/flat_ports.csv runs/large_flat_ports.csv
+	python3 flow/budget/compare.py --before runs/flat_timing_ports_after.csv --after runs/large_flat_ports.csv \
+		--labels 1.0 1.6
+
+# power by group, unit, memory pin and register bank from both levels'
+# sign-off runs, as release 1.5's tables
+.PHONY: large-power-tables
+large-power-tables:
+	@mkdir -p $(LARGE_DIR)
+	python3 flow/check/power_table.py --run build/signoff/$(CLUSTER)_large --level cluster \
+		--limits signoff/$(CLUSTER)_large.limits.toml > $(LARGE_DIR)/cluster_tables.rst
+	python3 flow/check/power_table.py --run build/signoff/$(TOP)_large --level top \
+		--limits signoff/$(TOP)_large.limits.toml --cluster build/signoff/$(CLUSTER)_large > $(LARGE_DIR)/top_tables.rst
