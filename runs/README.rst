@@ -595,6 +595,87 @@ standard-cell area of the level's own logic.
      - none
      -
      -
+   * - large, cluster, release 1.5's settings, kept
+     - large cluster
+     - sign-off passes
+     - +124.7
+     - 0
+     - +12.4 (FF)
+     - none
+     - 0
+     - 1,987.1
+   * - large, top 1, LVT clock cells, west groups on a trunk branch
+     - large top
+     - final timing, clock check skew 147.3 ps
+     - +20.7
+     - 0
+     - -17.1 (SS)
+     -
+     -
+     - 4,098.2
+   * - large, top 2, SLVT trunk, taps and trees
+     - large top
+     - final timing, clock check skew 111.9 ps, store gate slew 80.6 ps
+     - +37.6
+     - 0
+     - +41.7 (SS)
+     -
+     -
+     -
+   * - large, top 3, new leads, one store a leaf
+     - large top
+     - final timing, clock check skew 105.2 ps
+     - +9.0
+     - 0
+     -
+     -
+     -
+     -
+   * - large, top 4, feed and score stream leads
+     - large top
+     - final timing, store gate slew 80.1 ps
+     - +35.9
+     - 0
+     - +38.8 (SS)
+     -
+     -
+     -
+   * - large, top 5, two stores a feed net
+     - large top
+     - final timing, slew 69.5 ps, skew 102.1 ps
+     - +40.2
+     - 0
+     - +33.0 (SS)
+     -
+     -
+     -
+   * - large, top 6, a buffer per store pair
+     - large top
+     - final timing, skew 100.3 ps
+     - +37.3
+     - 0
+     - +34.7 (SS)
+     -
+     -
+     -
+   * - large, top 7, feed and west input leads
+     - large top
+     - sign-off, port skew 58.7 ps
+     - +36.2
+     - 0
+     - +31.7 (SS)
+     -
+     -
+     -
+   * - large, top 8, port group leads, kept
+     - large top
+     - sign-off passes
+     - +29.1
+     - 0
+     - +15.1 (FF)
+     - none
+     - 0
+     - 4,084.7
 
 Records:
 
@@ -603,6 +684,8 @@ Records:
 
    * - record
      - about
+   * - ``large.rst``, ``large_flat_ports.csv``, ``cluster_route_large.png``, ``top_route_large.png``, ``top_placed_large.png``, ``top_congestion_large.png``
+     - release 1.6, the large-model derivative: the floorplan's trial at placement and global route with its congestion map, the runs that set its clock, its sign-off, power by bank and drop, and the per-port flat timing with the unchanged cluster set
    * - ``power.rst``
      - release 1.5: the power breakdown before and after, the memory clock
        gates, the runs that chose the gates, trees and leads, and the
@@ -672,22 +755,10 @@ failed steps. A trial in a clean clone of commit ``ce10dc3`` took 1,105 s
    * - 1.1
      - ``eco_function``
      - the function checks of the ECO's patched top
-   * - 1.2
-     - ``compact_cluster_function``, ``compact_cluster_flow``,
-       ``compact_cluster_early``, ``compact_floorplan``
-     - the compact cluster's function checks, its flow through global
-       placement, its early sign-off checks, and its floorplan check with a
-       bad case (the release cluster, whose start is 53%)
-   * - 1.3
-     - ``speed_cluster_flow``, ``speed_cluster_early``, ``speed_floorplan``
-     - the same three steps for the speed grade's cluster
-   * - 1.4
-     - ``write_dropped_function``, ``spare_cluster_flow``,
-       ``spare_cluster_early``, ``spare_floorplan``
+   * - 1.4.1
+     - ``write_dropped_function``
      - the function checks of the ECO's patched top with its bench and
-       mutants, the spare cluster's flow through global placement, its early
-       sign-off checks, and its floorplan check with the spare lists and the
-       spare scan check's bad cases
+       mutants
    * - 1.5
      - ``power_cluster_function``, ``power_top_function``,
        ``power_cluster_flow``, ``power_cluster_early``, ``power_floorplan``,
@@ -696,24 +767,42 @@ failed steps. A trial in a clean clone of commit ``ce10dc3`` took 1,105 s
        testbench, the cluster's flow through global placement, its early
        sign-off checks and its floorplan check, the unit bench of the gated
        memory wrappers with its bad cases, and the clock check's bad cases
+   * - 1.6
+     - ``large_cluster_function``, ``large_top_function``,
+       ``large_cluster_flow``, ``large_equivalence``, ``large_cluster_early``,
+       ``large_top_early``, ``large_floorplan``, ``large_store_bank``
+     - the function checks of both levels' patched RTL with their testbench,
+       the cluster's flow through global placement with the equivalence
+       proof of its netlist, the early sign-off checks of the placed cluster
+       and the synthesized top, the placed top's floorplan check with a
+       store turned the wrong way, and the unit bench of the store's bank
+       gates with its bad cases
 
-The compact top's RTL and testbench are the ECO's, file for file, so its
-function checks rest on the ECO's step. The compact cluster joins the release
-cluster's RTL to the ECO's testbench and has a step of its own, which also
-covers the speed grade's cluster, the same RTL and testbench.
+Releases 1.2 (compact), 1.3 (speed grade) and the spare base of release 1.4
+no longer change in RTL, testbench or scripts of their own, so their
+clusters' flows through global placement, early sign-off and floorplan
+checks, and the compact cluster's function checks, moved from CI to
+``make signoff``, which lays out and signs off both of their levels whole
+and runs their floorplan, spare and scan checks with the bad cases. CI thus
+keeps the function checks of every released RTL that a later release builds
+on, and the flows of the release cluster and of releases 1.5 and 1.6.
 
 Whole sign-off
 --------------
 
 ``make signoff`` rebuilds both levels of release 1.0 to GDS, the ECO's top of
 release 1.1, both levels of the compact derivative, of the speed grade, of
-the spare base and of release 1.5, and release 1.4.1's ECO on the spare
-base. It runs the
-sign-off command on all twelve configurations, each cluster before its top
-because the top's levels check reads the cluster's run. Then it runs the
-project's own checks on the seven tops, the spare checks, and release 1.5's
-gate bench and reset checks with their bad cases. Each step's log is in
-``build/signoff_steps``, and the last line counts the steps as in CI.
+the spare base, of release 1.5 and of release 1.6, and release 1.4.1's ECO
+on the spare base. It runs the sign-off command on all fourteen
+configurations, each cluster before its top because the top's levels check
+reads the cluster's run. Then it runs the project's own checks on the eight
+tops (floorplan with the bad cases, flat timing and clock, scan shift, reset),
+the spare checks, release 1.5's gate bench, release 1.6's store bank bench
+with their bad cases, and the testbench's run that sign-off's twelve-run
+list leaves out (``stalls`` with seed 2) on release 1.4.1's top and both
+levels of releases 1.5 and 1.6 (``make bench-runs``, with its bad case).
+Each step's log is in ``build/signoff_steps``, and the last line counts the
+steps as in CI.
 
 Make targets
 ------------
@@ -751,6 +840,14 @@ Make targets
      - any target above for release 1.5, for example ``power-cluster-gds``, ``power-top``, ``power-checks``, ``power-floorplan-check``, ``power-scan-sim``, ``power-reset-sim``
    * - ``make power-gate-sim``, ``make power-gate-sim-bad``, ``make power-reset-sim-bad``
      - the unit bench of release 1.5's gated memory wrappers and its bad cases, and the reset simulation's bad case of an unreset gate enable
+   * - ``make large-TARGET``
+     - any target above for release 1.6, for example ``large-cluster-gds``, ``large-top``, ``large-checks``, ``large-floorplan-check``, ``large-scan-sim``, ``large-reset-sim``
+   * - ``make large-floorplan-check-turned-store``, ``make large-bumps``, ``make large-flat-record``, ``make large-power-tables``, ``make large-top-congestion-map``
+     - release 1.6's floorplan check on its placed top with one store turned from R0 to MY, which must fail; its bump feed points; its per-port flat timing record; its power tables from both levels' sign-off runs, in ``build/large``; and the congested gcells of a trial global route of its clock stage, ``runs/top_congestion_large.png``
+   * - ``make store-bank-sim``, ``make store-bank-sim-bad``
+     - the unit bench of release 1.6's store bank gates and its bad cases
+   * - ``make bench-runs``, ``make bench-runs-bad``
+     - the testbench's ``stalls`` run with seed 2, which the sign-off lists of release 1.4.1's top and of releases 1.5 and 1.6 leave out, on each of those designs, and its bad case
    * - ``make power-tables``, ``make power-estimate``
      - release 1.5's power by group, unit, memory pin and register bank from both levels' sign-off runs, and the layout tool's estimate of a stage database (``ESTIMATE_DB``) with a sign-off run's Liberty and activity (``ESTIMATE_RUN``), in ``build/power``
    * - ``make write-dropped``
@@ -766,7 +863,7 @@ Make targets
    * - ``make leakage``
      - leakage at SS of each level's own cells and memories
    * - ``make handoff``
-     - the views of release 1.1 for the chip in ``build/handoff``, the cluster and the top after the ECO, those of release 1.2 in ``build/handoff/compact``, those of release 1.3 in ``build/handoff/speed``, those of release 1.4 in ``build/handoff/spare`` (the spare base) and ``build/handoff/spare_write_dropped`` (its top after the ECO), and those of release 1.5 in ``build/handoff/power``: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner and SDC by mode
+     - the views of release 1.1 for the chip in ``build/handoff``, the cluster and the top after the ECO, those of release 1.2 in ``build/handoff/compact``, those of release 1.3 in ``build/handoff/speed``, those of release 1.4 in ``build/handoff/spare`` (the spare base) and ``build/handoff/spare_write_dropped`` (its top after the ECO), those of release 1.5 in ``build/handoff/power`` and those of release 1.6 in ``build/handoff/large``: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner and SDC by mode
    * - ``make rebudget``
      - the top-side shares of the cluster ports from the first flat timing's per-port table
    * - ``make size-units``
