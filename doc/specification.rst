@@ -2860,7 +2860,9 @@ drive in the release (170 um in the compact derivative). The rows below
 assume that it keeps one buffer. In the compact derivative's trial a second
 buffer on that run made every register about 15 ps later, which would come
 out of the register port's margin below, because the west groups follow the
-core.
+core. As built, the run takes its second buffer (the flow places one every
+150 um), which the west groups' branch, leaving the run ahead of it, does not
+see.
 
 A sink that takes its clock through the root is later by the trunk's
 26.5 to 37.1 ps. The clusters' registers and the spine group, the top-side
@@ -2907,11 +2909,11 @@ by the star's share.
      - as release 1.5
    * - register port, latest register clock (clocked apart)
      - 285, 270.3 ps
-     - 308 ps
+     - 285 ps
      - 296.8 to 307.4 ps
    * - register port, clock pin to output pin
      - 135, 109.9 ps
-     - 112 ps
+     - 135 ps
      - 109.9 ps
    * - any flop, gate or macro clock pin, every copy
      - 595, 354.6 ps
@@ -2926,14 +2928,18 @@ by the star's share.
      - 60 ps
      -
 
-Release 1.5's figures are those of its clock check (``make power-checks``). The
-register port's row still adds to its 420 ps due time. Its registers come to at
-most 270.3 + 37.1 = 307.4 ps, rounded up to 308 ps, which leaves 112 ps for the
-way out that took 109.9 ps. The margin at ``reg_ack`` is planned at 2.7 to 13.3
-ps, against 39.8 ps in release 1.5. Note that it rests on the core moving by
-the trunk's share alone. A core tree that grows with the wider spine takes the
-west groups later with it, and the clock check's register port row then fails.
-The other output groups are reported as in release 1.5:
+Release 1.5's figures are those of its clock check (``make power-checks``).
+The planned column keeps the west groups at their release steps to the core,
+so that the register port's registers come to at most 270.3 + 37.1 =
+307.4 ps, and a row of 308 + 112 ps would have left a margin at ``reg_ack``
+of only 2.7 to 13.3 ps. As built, the branch leaves the trunk where the
+south run passes the west column's inner edge (x = 97.2 um) and rises there
+to the band, about 220 um from the clock pin against about 430 um through the
+die centre in release 1.5. The west groups then reach their leads with pads
+to spare, the register port's registers stand no later than in release 1.5,
+and the bound keeps release 1.5's row of 285 + 135 ps. The measured figures
+are in runs/large.rst. The other output groups are reported as in release
+1.5:
 
 .. list-table::
    :header-rows: 1
