@@ -21,7 +21,9 @@ arrival, power and views are in `1.1 GHz speed grade`_. Release 1.4 is the
 same function laid out again with spare cells, and its top after a
 metal-only ECO adds two ``STATUS`` bits (`Spare base and ECO, release 1.4`_).
 Release 1.5 is the function of release 1.4.1 with each memory clock gated by
-access (`Power recovery (release 1.5)`_).
+access (`Power recovery (release 1.5)`_), and release 1.6 is release 1.5's
+function with a store for up to 128 trees in a wider block
+(`Large-model derivative (release 1.6)`_).
 
 Outline and pins
 ----------------
@@ -759,6 +761,121 @@ At SS the worst output from the edge is ``reg_ack``, with 39.8 ps to spare
 in sign-off. The memories are clocked in shift, with their enables held
 low, and the chains have release 1.4.1's lengths: the four top chains hold
 1,381 flops each and invert.
+
+Large-model derivative (release 1.6)
+------------------------------------
+
+Release 1.6 is release 1.5's function with a model store of twice the
+depth, for models of up to 128 trees, laid out again at both levels. Its
+protocols, port delays, corners, modes, reset and scan chains are those of
+release 1.5. What differs for the chip is below, and the interface manual
+gives the derivative's register and stream values. ``make handoff`` writes
+its views into ``build/handoff/large`` with the same names as release 1.1's.
+The figures are from its sign-off runs and its clock check (``make
+large-checks``, which reads sign-off's extraction) on the kept layout
+(runs/large.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.6
+   * - outline
+     - 419.472 x 264.060 um (110,765.8 um2); the clusters are release 1.5's,
+       93.744 x 112.080 um, and the east column stands 106 um further east
+   * - west pins, M4 and M6
+     - model stream y = 106.8 to 154.0 um, feature stream y = 112.7 to
+       150.3 um, register port y = 106.1 to 152.9 um, on the 24 um west
+       band between the SW and NW clusters as in release 1.5
+   * - south pins, M5 and M7
+     - score stream x = 140.8 to 176.0 um; scan x = 100.2 to 319.2 um, the
+       width of the spine
+   * - clock and reset pins
+     - ``core_clk`` at x = 5.96 um (M5), ``core_rst_n`` at x = 5.90 um
+       (M7), on the south edge at the south-west corner
+   * - memories
+     - 64: 16 ``fakeregfile_64x64`` and 40 ``fakeregfile_128x64`` in the
+       clusters, and 8 ``fakeram7_2048x39`` in the spine, in four pairs
+   * - ``CONFIG``
+     - the largest tree count, 128, in bits 15:8 (64 in bits 14:8 before);
+       ``TREES`` holds the count in bits 7:0
+   * - cluster abstract
+     - one more pin, ``ctl_trees[7]``, on the spine-facing edge. The
+       cluster's last tree index is the low seven bits of ``ctl_trees - 1``,
+       so bit 7 is not read inside the cluster.
+
+.. list-table:: Clock arrival from the ``core_clk`` pin, release 1.6 (clock check)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - cluster clock pins
+     - 226.1 to 266.0 ps
+     - 189.5 to 228.2 ps
+     - 171.4 to 209.3 ps
+   * - register port output registers, clocked apart
+     - 226.8 to 265.8 ps
+     - 178.7 to 209.1 ps
+     - 152.1 to 177.9 ps
+   * - other port registers
+     - 263.4 to 353.9 ps
+     - 214.6 to 285.8 ps
+     - 183.6 to 251.2 ps
+   * - register port, clock pin to output pin
+     - 112.4 ps
+     - 81.5 ps
+     - 65.4 ps
+   * - latest clock pin of the block
+     - 411.3 ps
+     - 343.4 ps
+     - 310.3 ps
+   * - flat skew, setup and hold
+     - 87.6 ps, 91.4 ps
+     - 83.3 ps, 82.8 ps
+     - 82.6 ps, 78.7 ps
+
+The register port's registers and the west port groups take their clock
+from a branch that leaves the trunk at the west column's inner edge, ahead
+of the spine's foot. At SS the worst output from the edge is ``reg_ack``,
+with 41.8 ps to spare in sign-off. The senders of the block's inputs must
+hold them for 360 ps after the edge at SS and 260 ps at FF, 30 ps longer
+at FF than for release 1.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 1.6
+   * - block at TT on the workload
+     - 237.7 mW
+     - 255.3 mW (goal 340.0 mW)
+   * - each cluster
+     - 50.0 mW
+     - 50.1 mW (goal 75.0 mW)
+   * - the eight store macros, bank 1 idle
+     - 23.1 mW for four
+     - 39.5 mW
+   * - static drop at the top, VDD and VSS
+     - 0.71%, 0.76%
+     - 0.75%, 0.66%
+   * - static drop in a cluster, VDD and VSS
+     - 0.42%, 0.52%
+     - 0.29%, 0.46%
+   * - SLVT share, cluster and top
+     - 10.5%, 4.5%
+     - 9.7%, 6.9%
+
+The store's figures count 4.0 mW a macro at any traffic on top of the
+kit's Liberty, and rest on the kit's typical views, so they are estimates.
+On the reference workload of 64 trees the four bank 1 macros are never
+clocked. A model of more than 64 trees clocks them on every broadcast of
+its trees 64 to 127. Each rail is fed at 16 um bump pads on release 1.5's
+43.2 um grid over the wider die, with the feed points in
+``signoff/tree_scorer_large_bumps.toml`` (``make large-bumps``), and the
+top and cluster grids are release 1.5's.
 
 Limitations
 -----------

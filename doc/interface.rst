@@ -810,11 +810,13 @@ reads 0x80 after a model of 128 trees.
 Port timing
 ~~~~~~~~~~~
 
-The outputs are due at their pins at the times of release 1.5. The
+The outputs are due at their pins at the times of release 1.5. Some
 registers behind the ports are clocked later than in release 1.5, so the
-input hold window grows. It is planned at about 380 ps at SS and 250 ps at
-FF, against 360 and 230 ps, and these figures are estimates until the
-layout's clock check gives them.
+input hold window grows at FF. The latest input register, the one that
+samples ``m_score_tready``, takes its clock 353.9 ps after the edge at SS
+and 251.2 ps at FF (clock check of the kept layout, runs/large.rst), so a
+sender must hold its inputs for 360 ps at SS, as in release 1.5, and for
+260 ps at FF, against 230 ps.
 
 Cluster ports
 ~~~~~~~~~~~~~
