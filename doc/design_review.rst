@@ -716,8 +716,8 @@ runs/speed.rst, which the release run repeats.
        release) stood in no document.
      - The release record gives the release 1.3 run, the open items name
        the speed grade's section, and the specification, runs/speed.rst and
-       the README give the hold figures, with the top's as a weakness.
-     - runs/release.rst and the README.
+       the release record give the hold figures, with the top's as a weakness.
+     - runs/release.rst.
 
 These were worked and found to hold: the port budgets of 409.05, 363.6,
 454.5 and 499.95 ps, the cluster's top-side shares of 454.5 to 536.3 ps in

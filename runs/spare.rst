@@ -111,7 +111,7 @@ for each column (``cluster_taps`` 2), a west and an east.
 Spare base against release 1.1
 ------------------------------
 
-Release 1.1's figures are those of runs/speed.rst and the README, from the
+Release 1.1's figures are those of runs/speed.rst and runs/release.rst, from the
 release run, and read the layout tool's extraction. The spare base's come
 from its sign-off runs (``signoff run signoff/score_cluster_spare.toml`` and
 ``signoff/tree_scorer_spare.toml``, ``build/signoff/*/report.json``), the
@@ -477,7 +477,7 @@ The kept change (``build/tree_scorer_write_dropped``):
    * - spares left at the top
      - 398 of 440 besides the 40 tie cells: 67 ``NAND2x1``, 73
        ``NOR2x1``, 70 ``INVx1``, 40 ``AOI22x1``, 39 ``OAI22x1``, 40
-       ``XNOR2x1``, 30 ``BUFx4f``, 39 ``SDFHx1`` (by group in the README)
+       ``XNOR2x1``, 30 ``BUFx4f``, 39 ``SDFHx1`` (by group in doc/integration.rst)
    * - new register and scan chain
      - ``spare_register_port_28_flop0``, ahead of
        ``u_model_store.code_q[1][36]`` on ``scan_in[19]``, 1,381 flops
