@@ -1,10 +1,11 @@
 # whole sign-off: both levels to GDS and the release 1.1 ECO on the top, the
 # compact derivative's two levels, the speed grade's, release 1.4's spare
-# base and its metal-only ECO, and release 1.5's two levels, the sign-off command
-# at each (a cluster before its top, since the top's levels check reads the
-# cluster's run), then the project's own checks on the release top, the top
-# after the ECO, the derivative, the speed grade, the spare base and the top
-# after its ECO and release 1.5; every step runs and the
+# base and its metal-only ECO, and the two levels of releases 1.5 and 1.6,
+# the sign-off command at each (a cluster before its top, since the top's
+# levels check reads the cluster's run), then the project's own checks on the
+# release top, the top after the ECO, the derivative, the speed grade, the
+# spare base and the top after its ECO and releases 1.5 and 1.6, and the
+# bench's run that sign-off's lists leave out; every step runs and the
 # last line counts them
 SIGNOFF_DIR := build/signoff_steps
 
