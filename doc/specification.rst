@@ -2575,9 +2575,10 @@ limits, power goals of 75.0 and 340.0 mW included, with a die-area goal of
 release outline (10,507 um2, a 53% start) and the release's one revised
 constraint set.
 
-No layout of the derivative has been made yet. Its figures below are
-planned from release 1.5's measured ones and marked as estimates, except
-where they name a run.
+The figures below were planned from release 1.5's measured ones before the
+first layout and are marked as planned, except where they name a run. The
+derivative's measured figures are in runs/large.rst, and the clock rows
+below give the bounds as built.
 
 Function
 ~~~~~~~~
@@ -2805,7 +2806,8 @@ between the 2.16 um halos, so that rows remain at the die centre for the
 clock root and the broadcast launch registers. A gap of two halos has no
 rows at all. The die is 6.5 + 93.744 + 218.96 + 93.744 + 6.5 = about
 419.4 um wide and 264.06 um high, about 110,750 um2 against the goal of
-112,000 um2 (estimate until the floorplan is made). The die centre stands at
+112,000 um2. The settings round the spine to 219.0 um, and the floorplan
+gives a die of 419.472 x 264.060 um, 110,765.8 um2. The die centre stands at
 about x = 209.7 um, 53 um east of release 1.5's 156.7 um. A spine of
 216 um, with a middle gap of two halos, would have moved it 51 um.
 
