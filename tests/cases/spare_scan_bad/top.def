@@ -5,6 +5,7 @@ DESIGN tree_scorer ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 329994 286200 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 FS DO 6071 BY 1 STEP 54 0 ;
+ROW ROW_526 asap7sc7p5t 163620 143100 N DO 55 BY 1 STEP 54 0 ;
 COMPONENTS 34 ;
     - u_cluster_sw score_cluster + FIXED ( 6480 5940 ) N ;
     - u_cluster_nw score_cluster + FIXED ( 6480 153090 ) N ;
