@@ -733,7 +733,8 @@ space, which stops at once, with the figure in its message, where the
 checkout or ``/tmp`` has less than 6 GB free (``CI_MIN_FREE_GB``), because a
 full disk stops the mutant runs' compiles without a message of their own.
 Every step runs and is reported, and the last line counts the passed and
-failed steps. A trial in a clean clone of commit ``ce10dc3`` took 1,105 s
+failed steps. A trial in a clean clone of commit ``54970ad``, release 1.6,
+passed 26 of 26 steps in 1,371 s, part of it beside a release run
 (runs/release.rst).
 
 .. list-table::
