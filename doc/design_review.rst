@@ -160,10 +160,11 @@ The directed cases for S1, S3, S4 and S5 are in the testbench's
        and a job's first document that arrive together in an idle block
        lead to the same state.
      - A document that starts a job is accepted only when a complete model
-       is loaded, no load is in progress, no model beat waits, and the pass
-       holding the previous job's last document has started. The sequencer
-       never offers ready to a model's first beat and to a possible job
-       start in the same cycle, and where both wait the model goes first.
+       is loaded, no load is in progress, the registered
+       ``s_model_tvalid`` is low, and the pass holding the previous job's
+       last document has started. The sequencer never offers ready to a
+       model's first beat and to a possible job start in the same cycle,
+       and where both begin to wait in the same cycle the model goes first.
      - ``+test=handover``: a job's first document after reset before any
        model beat, and in a load paused after beat 10 for 2, 5 and 8
        cycles. The document waits through the load, its first beat is

@@ -277,7 +277,9 @@ top logic (1,381, 1,381, 1,381 and 1,380 flops). The scan flops have an
 inverting output, so a chain inverts at every flop, and ``make scan-sim``
 gives the traced length and polarity of each. ``scan_en`` is held by case
 analysis in both modes and so is not timed, and the chip must treat it as a
-static test signal. The hand-off
+static test signal. After a shift, ``core_rst_n`` is asserted for its
+minimum length before the block is used, and ``scan_en`` may fall before or
+during that reset. The hand-off
 has Liberty views of ``func`` only.
 
 Views

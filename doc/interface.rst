@@ -116,7 +116,8 @@ Top-level ports
    * - ``reg_rdata``
      - out
      - 32
-     - read data, valid while ``reg_ack`` is high, 0 otherwise
+     - read data, valid while ``reg_ack`` is high for a read, 0 otherwise and in
+       the acknowledge of a write (outside reset)
    * - ``scan_en``
      - in
      - 1
@@ -255,12 +256,13 @@ score of the old model can be pending. A model that has started loading is
 no longer usable: ``STATUS.MODEL_VALID`` falls with the first beat and rises
 after the last. The beats after the first are accepted at up to one a cycle.
 
-Once a model beat is waiting (``s_model_tvalid`` high), the block accepts
-no further document that starts a job. Documents of a job that has already
-started are still accepted, so the model is loaded after that job's last
-score has left. Where the first beat of a model and the first beat of a
-document that starts a job wait together in an idle block, the model goes
-first.
+A model beat that begins to wait (``s_model_tvalid`` high) in a cycle
+blocks every document that starts a job from the second cycle after it.
+Documents of a job that has already started are still accepted, so the model
+is loaded after that job's last score has left. Where the first beats of a
+model and of a document that starts a job wait in an idle block, the one
+whose tvalid rose first goes first, and the model where both rose in the
+same cycle.
 
 Feature stream
 --------------
@@ -275,8 +277,9 @@ A job is the sequence of documents up to and including one that carries
 a job is scored with one model.
 
 * The first beat of a document that starts a job is accepted only when a
-  model is loaded (``STATUS.MODEL_VALID``), no model beat waits, and the
-  pass that holds the previous job's last document has started.
+  model is loaded (``STATUS.MODEL_VALID``), no model beat blocks it (see
+  above), and the pass that holds the previous job's last document has
+  started.
 * Other beats are accepted as buffer space allows.
 
 The sustained rate is one beat every two cycles, since each beat takes two
@@ -290,7 +293,8 @@ Each accepted document gives exactly one score beat, ``{tag, score}``.
 Scores leave in arrival order: each tag is one more than the tag before,
 modulo 2^32, so tag 0 follows tag 0xFFFFFFFF. ``m_score_tlast`` is set on
 the score of a job's last document. ``m_score_tuser[0]`` is set on every
-score of a pass with an error. Both are 0 while ``m_score_tvalid`` is low.
+score of a pass with an error. Outside reset, both are 0 while
+``m_score_tvalid`` is low.
 
 A stalled score stream never drops a score. It stops scoring once every
 cluster holds an unsent pass, and then stops feature loading when the
@@ -334,7 +338,8 @@ effect.
    * - 0x010
      - ``TREES``
      - RO
-     - bits 6:0 tree count of the loaded model, 0 after reset
+     - bits 6:0 tree count of the loaded model, 0 after reset and from a
+       model's first beat until its last
    * - 0x014
      - ``BASE_SCORE``
      - RW
@@ -371,6 +376,8 @@ effect.
      - ``STALL_COUNT``
      - RW
      - bits 31:0 cycles with ``m_score_tvalid`` high and ``m_score_tready`` low, saturating; 0 after reset
+
+Bits that the tables do not list read 0, and writes to them have no effect.
 
 ``STATUS`` fields:
 
@@ -419,11 +426,14 @@ effect.
      - RO
      - 1 while any of bits 8 to 12 is 1 (release 1.4 ECO)
 
-``IDLE`` rises at most 8 cycles after the last score leaves, when no beat
-has been accepted since. A write to ``BASE_SCORE`` or ``NEXT_TAG`` takes
-effect only where ``IDLE`` is 1 in the cycle that the write is done, and is
-otherwise dropped. Where a feature beat arrives while such a write is
-pending, the order is free: read the register back to see which won.
+``LOADING``, ``MODEL_VALID``, ``IDLE``, ``MODEL_FORMAT`` and ``FEAT_FORMAT``
+take their new values in the second cycle after the cycle in which the beat
+that changes them is transferred. ``IDLE`` rises at most 8 cycles after the
+last score leaves, when no beat has been accepted since. A write to
+``BASE_SCORE`` or ``NEXT_TAG`` takes effect only where ``IDLE`` is 1 in the
+cycle that the write is done, and is otherwise dropped. Where a feature beat
+arrives while such a write is pending, the order is free: read the register
+back to see which won.
 
 Bits 12 and 13 exist in release 1.4's ECO'd top and in releases 1.5 and
 1.6 only, and read 0 in every other release. ``WRITE_DROPPED`` is set by exactly the writes that
@@ -440,11 +450,12 @@ bits at 0 or both at 1. ``core_rst_n`` clears both bits. In scan shift the
 and ``core_rst_n`` clears it again after the shift.
 
 ``ECC_INJECT`` flips up to two bits of one record of the next model beat
-accepted after the write. Bits 5:0 give the first bit position (0 to 38,
+stored after the write. Bits 5:0 give the first bit position (0 to 38,
 where 0 to 31 are data and 32 to 38 the check bits), bit 6 enables it, bits
 13:8 give the second position, bit 14 enables it, and bits 17:16 choose the
 record ``b`` of the beat. The register clears itself when the beat is stored.
-Positions above 38 flip nothing.
+Positions above 38 flip nothing. Where both fields are enabled with the same
+position, that bit is flipped twice and keeps its value.
 
 ``SCORE_COUNT`` counts the cycles in which a score beat is transferred, with
 ``m_score_tvalid`` and ``m_score_tready`` both high. ``STALL_COUNT`` counts
@@ -464,23 +475,25 @@ from cycle ``c + 2`` on are added to the written value. An event in cycle
 in reset, because ``m_score_tvalid`` stays low until the reset has passed, so
 a read in the first cycle that the port accepts after a reset returns 0. The
 counters count only in functional operation. A scan shift loads their flops
-with chain data like every other register, so after a scan test both
-counters must be written, or the block reset, before they are read.
+with chain data like every other register, and the reset that follows a
+shift clears them (see `Reset`_).
 
 A flush (``CONTROL.FLUSH``) ends the current job at the last document whose
 beats have all been accepted, as if that document had carried
 ``s_feat_tuser[0]``. Where a document is partly received, the flush takes
 effect at its end. Where no document has been accepted since the last job
-ended, a flush has no effect. With the feature stream quiet, the flush
-takes effect in the cycle in which ``reg_ack`` answers its write. The score
-of the document at which it ends the job then carries ``m_score_tlast`` if
-that score is first presented on the score stream (``m_score_tvalid`` high
-with it) after that cycle. A score presented in that cycle or before keeps
-``m_score_tlast`` at 0, because a beat does not change while it waits, and
-the job then ends with no score carrying its ``m_score_tlast``. Release 1.0
-gave ``m_score_tlast`` only where the flush came before the score had left
-the pass's drain, so a score queued in the block at the flush left without
-it.
+ended, a flush has no effect. Where ``reg_req`` is high in cycle ``c``, the
+flush counts the feature beats transferred up to and including cycle
+``c + 2``, and the next beat is accepted in cycle ``c + 5`` at the earliest.
+With the feature stream quiet, the flush takes effect in the cycle in which
+``reg_ack`` answers its write. The score of the document at which it ends
+the job then carries ``m_score_tlast`` if that score is first presented on
+the score stream (``m_score_tvalid`` high with it) after that cycle. A score
+presented in that cycle or before keeps ``m_score_tlast`` at 0, because a
+beat does not change while it waits, and the job then ends with no score
+carrying its ``m_score_tlast``. Release 1.0 gave ``m_score_tlast`` only
+where the flush came before the score had left the pass's drain, so a score
+queued in the block at the flush left without it.
 
 Errors
 ------
@@ -491,7 +504,9 @@ double-bit error is counted in ``ECC_DETECTED``, sets
 ``STATUS.ECC_DOUBLE``, and marks every score of the pass that uses the tree.
 Tree 0 of the next pass is broadcast ahead of that pass, and its error
 belongs to that pass. A broadcast that is discarded by a new model marks no
-score. A record with a double-bit error is used as read.
+score. A model's first beat taken up to 6 cycles after the last beat of the
+model before cancels that model's tree-0 broadcast, and the errors of that
+tree are not counted. A record with a double-bit error is used as read.
 
 A walk ended by the step bound sets the cluster's error flag for the pass.
 Each cluster that reports the flag adds one to ``BOUND_COUNT``, and the flag sets
@@ -519,7 +534,7 @@ The order of requests that meet on one resource:
    * - requests
      - outcome
    * - model beat and a job's first document, idle block
-     - the model is loaded first
+     - the one that waited first; the model where both began in the same cycle
    * - model beat while a job is open
      - the job's documents go on; the model waits until the job's last score has left
    * - model beat during a tree broadcast
@@ -535,7 +550,7 @@ The order of requests that meet on one resource:
    * - write to ``SCORE_COUNT`` or ``STALL_COUNT`` and a counted event in the cycle after the write's ``reg_req``
      - the written value is loaded and the event is not counted
    * - ``ECC_INJECT`` write during a model load
-     - applies to the next beat accepted after the write
+     - applies to the next beat stored after the write
    * - reset during a transfer
      - the transfer is lost; every ready and acknowledge output falls with the reset
 
@@ -544,15 +559,19 @@ Reset
 
 ``core_rst_n`` must stay low for at least 8 cycles of ``core_clk``. Its
 assertion is seen at once: ``s_model_tready``, ``s_feat_tready``,
-``reg_ack`` and ``m_score_tvalid`` fall without waiting for a clock edge
-and stay low until the reset has passed through the synchronizer and the
-cluster copies. Counting the first rising edge of ``core_clk`` at which
-``core_rst_n`` is high as cycle 1, no beat is accepted and every register
-request is ignored, with no acknowledge, in cycles 1 to 8. From cycle 9 on,
-beats and requests are taken as in normal operation. A reset clears the model (``MODEL_VALID`` is 0), every
-held document and score, the counters and ``STATUS``, and sets
-``BASE_SCORE``, ``NEXT_TAG`` and ``ECC_INJECT`` to 0. Stored records are
-not cleared.
+``reg_ack`` and ``m_score_tvalid`` fall without waiting for a clock edge and
+stay low until the reset has passed through the synchronizer and the cluster
+copies. ``m_score_tlast`` and ``m_score_tuser`` are 0 from the second edge
+in reset, and ``reg_rdata`` from the first. Counting the first rising edge
+of ``core_clk`` at which ``core_rst_n`` is high as cycle 1, no beat is
+accepted and every register request is ignored, with no acknowledge, in
+cycles 1 to 8. From cycle 9 on, beats and requests are taken as in normal
+operation. A reset clears the model (``MODEL_VALID`` is 0), every held
+document and score, the counters and ``STATUS``, and sets ``BASE_SCORE``,
+``NEXT_TAG`` and ``ECC_INJECT`` to 0. Stored records are not cleared.
+
+After a shift, ``core_rst_n`` is asserted for its minimum length before the
+block is used, and ``scan_en`` may fall before or during that reset.
 
 Cluster ports
 -------------
@@ -761,8 +780,8 @@ an earlier model stay where the new one does not overwrite them, as they
 stay through a reset. Only trees 0 to ``TREES - 1`` are ever broadcast, so
 a model of at most 64 trees loaded after a model of 128 reads no record of
 the older model, although the second bank still holds its trees 64 to 127.
-``ECC_INJECT`` applies to the next beat accepted after the write, in
-whichever bank its tree is stored. A reset during a load leaves
+``ECC_INJECT`` applies to the next beat stored after the write, in
+whichever bank holds its tree. A reset during a load leaves
 ``MODEL_VALID`` and ``TREES`` at 0 until the next complete model, as in
 release 1.5.
 
@@ -785,8 +804,8 @@ Registers
    * - 0x010
      - ``TREES``
      - RO
-     - bits 7:0 tree count of the loaded model, 1 to 128, 0 after reset;
-       bits 31:8 read 0
+     - bits 7:0 tree count of the loaded model, 1 to 128, 0 after reset and
+       from a model's first beat until its last; bits 31:8 read 0
 
 At ``LANES`` = 10, ``CONFIG`` reads 0x0000804A in release 1.6 and
 0x0000404A in release 1.5, whose field is bits 14:8. Bit 15 of ``CONFIG``

@@ -179,7 +179,7 @@ Each accepted beat passes a queue of four, a load register, an encode stage
 and the store's port register, and its four records are written into the
 four store SRAMs at ``{t, k}`` in one cycle. Beats after the first are
 accepted at up to one a cycle. ``ECC_INJECT`` flips its chosen bits in the
-encoded record of the next beat accepted after the write, on its way to the
+encoded record of the next beat stored after the write, on its way to the
 port register.
 
 The first beat of a model is accepted only when all of these hold:
@@ -187,7 +187,7 @@ The first beat of a model is accepted only when all of these hold:
 * No job is open, that is, no document has started a job that neither its
   last document nor a flush has ended.
 * No document is held in the block, and the score collector has no pass.
-* No tree broadcast is in progress or scheduled.
+* No tree broadcast is in progress or scheduled for a pass.
 
 The first two conditions keep a model change between jobs, even where a job
 has filled whole passes and all their scores have left. The store is
@@ -199,7 +199,10 @@ On the first beat ``STATUS.MODEL_VALID`` falls and the sequencer forgets the
 tree 0 that it may have prefetched for a next pass. After ``s_model_tlast``
 the slice sets ``TREES``, ``MODEL_VALID`` rises, and the sequencer
 broadcasts tree 0 of the new model. No pass starts until that broadcast is
-complete. Malformed models are handled as the interface manual gives.
+complete. A model's first beat taken up to 6 cycles after the last beat of
+the model before cancels that model's tree-0 broadcast, and the errors of
+that tree are not counted. Malformed models are handled as the interface
+manual gives.
 
 Admission of first beats
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -208,10 +211,13 @@ The sequencer decides both the model's first beat and a document's first
 beat that may start a job. It never offers ready for both in one cycle, and
 each offer waits one cycle after the other, because a transfer at one edge
 is seen only at the next. A document that starts a job is offered ready
-only when a complete model is loaded, no model load is in progress, no
-model beat waits, and the pass that holds the previous job's last document
-has started. Where a model beat and such a document wait together in an
-idle block, the model is therefore taken first.
+only when a complete model is loaded, no model load is in progress, the
+registered ``s_model_tvalid`` is low, and the pass that holds the previous
+job's last document has started. A model beat that begins to wait
+(``s_model_tvalid`` high) in a cycle blocks every document that starts a
+job from the second cycle after it. Where the first beats of a model and of
+a document that starts a job wait in an idle block, the one whose tvalid
+rose first goes first, and the model where both rose in the same cycle.
 
 The feature slice treats a beat as a possible job start when it follows a
 job's end at a document boundary, and also when the beat before it may be a
@@ -235,8 +241,8 @@ that contains it has started and swapped its batches. A pass therefore
 holds documents of one job only, the job's last document is the last
 document of its pass, and an error mark never reaches scores of another job.
 A flush that comes after the pass holding the job's last document has
-started sets ``m_score_tlast`` on that pass's final score, if it has not yet
-left.
+started sets ``m_score_tlast`` on that pass's final score, if that score is
+first presented after the flush takes effect.
 
 Pass
 ~~~~
@@ -411,7 +417,7 @@ the next cluster returns. ``NEXT_TAG`` itself counts the documents that
 start, so that it reads as the tag of the next document.
 
 ``m_score_tlast`` marks the job's last document, and ``m_score_tuser[0]``
-marks every score of a pass with an error. Both are 0 while
+marks every score of a pass with an error. Outside reset, both are 0 while
 ``m_score_tvalid`` is low.
 
 A cluster whose scores have not drained cannot start the next pass. A
@@ -2747,7 +2753,7 @@ of that stage at SS (estimates):
      - about 600 ps
 
 The store's ECC, ``ECC_INJECT`` and the error counts are release 1.5's. An
-injection applies to the next beat accepted after the write, in the bank
+injection applies to the next beat stored after the write, in the bank
 that its tree selects. A reset during a load abandons it as in the release
 (``MODEL_VALID`` and ``TREES`` are 0), and both banks keep their records.
 
