@@ -1,4 +1,4 @@
-# release 1.6: the large-model derivative, release 1.5's function with a
+# release 1.6.1: the large-model derivative, release 1.5.1's function with a
 # store of eight macros in two banks for up to 128 trees, laid out again at
 # both levels (make large-TARGET makes TARGET with VARIANT=large)
 LARGE_MAKE = $(MAKE) --no-print-directory VARIANT=large
@@ -6,7 +6,7 @@ LARGE_MAKE = $(MAKE) --no-print-directory VARIANT=large
 large-%:
 	$(LARGE_MAKE) $*
 
-# a copy of release 1.5's sources with the derivative's patches after them
+# a copy of release 1.5.1's sources with the derivative's patches after them
 LARGE_DIR := build/large
 LARGE_SRC := $(LARGE_DIR)/src
 LARGE_PATCHES = $(POWER_PATCHES) eco/large_model/rtl.patch $(wildcard eco/large_model/tb.patch)

@@ -1,6 +1,7 @@
-# release 1.5: release 1.4.1's function laid out again at both levels for
-# lower power, with the memory clocks gated by access (make power-TARGET makes
-# TARGET with VARIANT=power)
+# release 1.5.1: release 1.4.1's function laid out again at both levels for
+# lower power, with the memory clocks gated by access and the top's job end,
+# tag count and status word mended (make power-TARGET makes TARGET with
+# VARIANT=power)
 POWER_MAKE = $(MAKE) --no-print-directory VARIANT=power
 
 power-%:
@@ -10,7 +11,7 @@ power-%:
 POWER_DIR := build/power
 POWER_SRC := $(POWER_DIR)/src
 POWER_PATCHES := eco/score_counters/rtl.patch eco/score_counters/tb.patch eco/write_dropped/rtl.patch \
-	eco/write_dropped/tb.patch eco/power/rtl.patch
+	eco/write_dropped/tb.patch eco/power/rtl.patch eco/top_fixes/rtl.patch $(wildcard eco/top_fixes/tb.patch)
 POWER_TOP_RTL = $(sort $(wildcard $(POWER_SRC)/rtl/top/*.sv)) $(POWER_SRC)/rtl/lib/store_memory.sv \
 	$(POWER_SRC)/rtl/lib/reset_sync.sv $(POWER_SRC)/rtl/lib/clock_gate.sv
 POWER_CLUSTER_RTL = $(sort $(wildcard $(POWER_SRC)/rtl/cluster/*.sv)) $(POWER_SRC)/rtl/lib/node_bank.sv \
