@@ -28,7 +28,7 @@ flat_env = MODE=$(1) CORNER=$(2) CLOCKS=$(CHECK_CLOCKS) CLUSTER_NETLIST=$(CHECK_
 
 FLAT_OUT := $(CHECK_DIR)/$(CHECK_SET)
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
-flat_side = $(if $(filter SS,$(1)),setup,hold)
+flat_sides = $(if $(filter SS,$(1)),setup hold,hold)
 
 .PHONY: checks checks-views flat-timing clock-check layout-check checks-placed-views flat-timing-placed \
 	checks-bad flat-timing-bad clock-check-bad layout-check-bad
@@ -44,9 +44,8 @@ flat-timing:
 		MODE=$(mode) CLUSTER_NETLIST=$(CHECK_CLUSTER_NETLIST) OUTPUT=$(FLAT_OUT)/cluster_$(mode).sdc) &&) true
 	@$(foreach session,$(FLAT_SESSIONS),$(call check_session,flow/check/flat_timing.tcl,$(FLAT_OUT)/flat_$(session).log, \
 		$(call flat_env,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session)))) \
-		PORT_REFERENCE=mean SIDE=$(call flat_side,$(word 2,$(subst _, ,$(session)))) OUTPUT=$(FLAT_OUT)/flat_$(session).txt) &&) true
-	python3 flow/check/flat_timing.py --setup $(FLAT_OUT)/flat_func_SS.txt $(FLAT_OUT)/flat_shift_SS.txt \
-		--hold $(FLAT_OUT)/flat_func_FF.txt $(FLAT_OUT)/flat_shift_FF.txt \
+		PORT_REFERENCE=mean SIDES="$(call flat_sides,$(word 2,$(subst _, ,$(session))))" OUTPUT=$(FLAT_OUT)/flat_$(session).txt) &&) true
+	python3 flow/check/flat_timing.py --sessions $(foreach session,$(FLAT_SESSIONS),$(FLAT_OUT)/flat_$(session).txt) \
 		--cluster-sdc func=$(FLAT_OUT)/cluster_func.sdc shift=$(FLAT_OUT)/cluster_shift.sdc \
 		--csv $(FLAT_CSV) > $(FLAT_OUT)/flat_timing.rpt; status=$$?; cat $(FLAT_OUT)/flat_timing.rpt; exit $$status
 
@@ -114,6 +113,9 @@ flat-timing-bad: checks-placed-views
 	@mkdir -p $(CHECK_DIR)
 	@$(call expect_failure,$(MAKE) --no-print-directory flat-timing CHECK_SET=placed FLAT_OUT=$(CHECK_DIR)/bad \
 		EXTRA_SDC=tests/cases/flat_timing_bad/no_room.sdc,$(CHECK_DIR)/flat_timing_bad.log,flat timing,^FAIL flat setup func SS)
+	@grep -q '^FAIL flat hold func SS' $(CHECK_DIR)/flat_timing_bad.log \
+		&& grep -q '^FAIL shift u_cluster_ne ports hold SS' $(CHECK_DIR)/flat_timing_bad.log \
+		|| { echo "flat timing did not fail its bad case by hold at SS"; exit 1; }
 
 # a tree past its limits, a group's output past its row, a row whose two
 # bounds overrun the due time, and a clock gate's pin past the slew limit

@@ -55,7 +55,7 @@ def read_budgets(path):
 
 
 def read_session(path):
-    session = {"means": {}, "ports": {}, "open": []}
+    session = {"means": {}, "ports": {}, "open": [], "sides": []}
     lines = Path(path).read_text().splitlines()
     index = 0
     while index < len(lines):
@@ -66,7 +66,9 @@ def read_session(path):
         if words[0] == "port" and words[-1] == "open":
             session["open"].append(f"{words[1]}/{words[2]}")
         elif words[0] == "port":
-            _, instance, port, direction = words
+            _, instance, port, direction, side = words
+            if side not in session["sides"]:
+                raise CheckError(f"{path}:{index}: side {side} is not among the session's sides")
             body = []
             while index < len(lines) and lines[index] != "end":
                 body.append(lines[index])
@@ -78,16 +80,20 @@ def read_session(path):
                 checks = json.loads("\n".join(body))["checks"]
             except (ValueError, KeyError) as error:
                 raise CheckError(f"{path}: cannot read the path of {instance}/{port}: {error}")
-            session["ports"][(instance, port)] = (direction, checks[0] if checks else None)
+            session["ports"][(side, instance, port)] = (direction, checks[0] if checks else None)
         elif words[0] == "mean_arrival":
             session["means"][words[1]] = float(words[2])
         elif words[0] in ("corner", "mode", "clocks"):
             session[words[0]] = words[1]
+        elif words[0] == "sides":
+            session["sides"] = [side for side in words[1:] if side in ("setup", "hold")]
+            if len(session["sides"]) != len(words) - 1 or not session["sides"]:
+                raise CheckError(f"{path}:{index}: cannot read '{lines[index - 1]}'")
         elif words[0] in ("setup_wns", "setup_tns", "hold_wns", "hold_tns"):
             session[words[0]] = float(words[1])
         else:
             raise CheckError(f"{path}:{index}: cannot read '{lines[index - 1]}'")
-    for key in ("corner", "mode", "setup_wns", "hold_wns"):
+    for key in ("corner", "mode", "sides", "setup_wns", "hold_wns"):
         if key not in session:
             raise CheckError(f"{path}: no {key} line")
     missing = [instance for instance in CONTEXTS if instance not in session["means"]]
@@ -125,8 +131,8 @@ def split(check, instance, port, direction, side, mean, period, budgets):
 
 def main():
     parser = argparse.ArgumentParser(description="flat timing of both levels, per cluster port and context")
-    parser.add_argument("--setup", nargs="+", required=True, help="slow-corner sessions, one a mode")
-    parser.add_argument("--hold", nargs="+", required=True, help="fast-corner sessions, one a mode")
+    parser.add_argument("--sessions", nargs="+", required=True,
+                        help="one a mode and corner: setup and hold at SS, hold at FF")
     parser.add_argument("--cluster-sdc", nargs="+", required=True, help="MODE=FILE from write_sdc")
     parser.add_argument("--csv", required=True)
     args = parser.parse_args()
@@ -142,81 +148,97 @@ def main():
         else:
             failed += 1
 
+    # table columns: setup at SS, hold at FF, hold at SS
+    columns = (("setup", "SS", "setup"), ("hold", "FF", "hold"), ("hold", "SS", "hold_ss"))
+
     try:
         budgets = {}
         for entry in args.cluster_sdc:
             mode, _, path = entry.partition("=")
             budgets[mode] = read_budgets(path)
-        sessions = {"setup": [read_session(path) for path in args.setup],
-                    "hold": [read_session(path) for path in args.hold]}
+        sessions = [read_session(path) for path in args.sessions]
+        timed = {(session["mode"], side, session["corner"]) for session in sessions for side in session["sides"]}
+        for mode in sorted(budgets):
+            for side, corner, _ in columns:
+                if (mode, side, corner) not in timed:
+                    raise CheckError(f"no session times {side} in mode {mode} at {corner}")
         rows = {}
-        for side, runs in sessions.items():
-            for session in runs:
-                mode, corner = session["mode"], session["corner"]
-                if mode not in budgets:
-                    raise CheckError(f"no cluster constraints for mode {mode}")
-                period, port_budgets = budgets[mode]
+        for session in sessions:
+            mode, corner = session["mode"], session["corner"]
+            if mode not in budgets:
+                raise CheckError(f"no cluster constraints for mode {mode}")
+            period, port_budgets = budgets[mode]
+            for side in session["sides"]:
+                column = next((name for column_side, column_corner, name in columns
+                               if column_side == side and column_corner == corner), None)
+                if column is None:
+                    raise CheckError(f"{side} at {corner} has no column in the table")
                 worst = session[f"{side}_wns"]
                 item(worst >= 0, f"flat {side} {mode} {corner}",
                      f"worst {worst:.1f} ps, total {session.get(f'{side}_tns', 0.0):.1f} ps, clocks {session.get('clocks')}")
+                ports = {key[1:]: value for key, value in session["ports"].items() if key[0] == side}
                 unreached = []
-                for (instance, port), (direction, check) in sorted(session["ports"].items()):
+                for (instance, port), (direction, check) in sorted(ports.items()):
                     row = rows.setdefault((mode, instance, port), {"direction": direction})
                     if check is None:
                         unreached.append(f"{instance}/{port}")
                         continue
                     mean = session["means"][instance]
-                    row[side] = split(check, instance, port, direction, side, mean, period, port_budgets)
-                    row[f"{side}_corner"] = corner
-                item(not unreached and session["ports"], f"flat {side} {mode} {corner} ports",
-                     f"{len(session['ports'])} port pins timed, {len(session['open'])} left open by one side"
+                    row[column] = split(check, instance, port, direction, side, mean, period, port_budgets)
+                item(not unreached and ports, f"flat {side} {mode} {corner} ports",
+                     f"{len(ports)} port pins timed, {len(session['open'])} left open by one side"
                      if not unreached else f"{len(unreached)} without a path, first {unreached[0]}")
-                if session["open"]:
-                    names = sorted({name.split("/", 1)[1] for name in session["open"]})
-                    print(f"note: open in every context: {' '.join(names)}")
+            if session["open"]:
+                names = sorted({name.split("/", 1)[1] for name in session["open"]})
+                print(f"note: open in every context: {' '.join(names)}")
 
         # per-port table
         csv_path = Path(args.csv)
         csv_path.parent.mkdir(parents=True, exist_ok=True)
         with csv_path.open("w", newline="") as handle:
-            handle.write(f"# written by flow/check/flat_timing.py from the sessions in {Path(args.setup[0]).parent}; "
-                         "slack in ps, setup at SS and hold at FF, split at the cluster pin against the cluster's "
-                         "own port delays\n")
+            handle.write(f"# written by flow/check/flat_timing.py from the sessions in {Path(args.sessions[0]).parent}; "
+                         "slack in ps, setup at SS, hold at FF and hold at SS (hold_ss), split at the cluster pin "
+                         "against the cluster's own port delays\n")
             writer = csv.writer(handle)
-            writer.writerow(["mode", "context", "port", "direction", "group",
-                             "setup_slack", "setup_top", "setup_cluster", "hold_slack", "hold_top", "hold_cluster"])
+            header = ["mode", "context", "port", "direction", "group"]
+            for _, _, name in columns:
+                header += [f"{name}_slack", f"{name}_top", f"{name}_cluster"]
+            writer.writerow(header)
             for (mode, instance, port), row in sorted(rows.items()):
                 values = []
-                for side in ("setup", "hold"):
-                    values += [f"{value:.1f}" for value in row[side]] if side in row else ["", "", ""]
+                for _, _, name in columns:
+                    values += [f"{value:.1f}" for value in row[name]] if name in row else ["", "", ""]
                 writer.writerow([mode, instance, port, row["direction"], group_of(port)] + values)
 
         # worst of each budget group over the four contexts, against the budget in force
         for mode in sorted({key[0] for key in rows}):
             period, port_budgets = budgets[mode]
             print(f"\n{mode}: worst slack per group over the four contexts (ps)")
-            print(f"{'group':18} {'setup top':>10} {'setup cl':>10} {'hold top':>10} {'hold cl':>10} {'budget':>7}")
+            print(f"{'group':18} {'setup top':>10} {'setup cl':>10} {'hold top':>10} {'hold cl':>10} "
+                  f"{'hold SS top':>12} {'hold SS cl':>11} {'budget':>7}")
             for name, _ in GROUPS:
                 members = [(key, row) for key, row in rows.items() if key[0] == mode and group_of(key[2]) == name]
                 if not members:
                     continue
                 figures = []
-                for side in ("setup", "hold"):
+                for _, _, column in columns:
                     for part in (1, 2):
-                        values = [row[side][part] for _, row in members if side in row]
+                        values = [row[column][part] for _, row in members if column in row]
                         figures.append(min(values) if values else float("nan"))
                 (_, instance, port), row = members[0]
                 direction = row["direction"]
                 budget = port_budgets.get((port, direction, "max"), float("nan"))
                 print(f"{name:18} {figures[0]:10.1f} {figures[1]:10.1f} {figures[2]:10.1f} {figures[3]:10.1f} "
-                      f"{budget:7.0f}")
+                      f"{figures[4]:12.1f} {figures[5]:11.1f} {budget:7.0f}")
             for context in CONTEXTS:
-                for side in ("setup", "hold"):
-                    values = [(row[side][0], key[2]) for key, row in rows.items()
-                              if key[0] == mode and key[1] == context and side in row]
-                    if values:
-                        slack, port = min(values)
-                        item(slack >= 0, f"{mode} {context} ports {side}", f"worst {slack:.1f} ps at {port}")
+                for side, corner, column in columns:
+                    values = [(row[column][0], key[2]) for key, row in rows.items()
+                              if key[0] == mode and key[1] == context and column in row]
+                    if not values:
+                        item(False, f"{mode} {context} ports {side} {corner}", "no port timed")
+                        continue
+                    slack, port = min(values)
+                    item(slack >= 0, f"{mode} {context} ports {side} {corner}", f"worst {slack:.1f} ps at {port}")
         print(f"\nper-port table written to {csv_path}")
     except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
         item(False, "flat timing", f"cannot run: {error}")

@@ -1,10 +1,11 @@
 source flow/check/flat_load.tcl
 
-set side $::env(SIDE)
+set sides $::env(SIDES)
 set output [open $::env(OUTPUT) w]
 puts $output "corner $corner"
 puts $output "mode $mode"
 puts $output "clocks $::env(CLOCKS)"
+puts $output "sides $sides"
 puts $output [format "setup_wns %.2f" [worst_slack -max]]
 puts $output [format "setup_tns %.2f" [total_negative_slack -max]]
 puts $output [format "hold_wns %.2f" [worst_slack -min]]
@@ -32,8 +33,7 @@ foreach instance $clusters {
     puts $output [format "mean_arrival %s %.2f %d" $instance [expr {$total / $count}] $count]
 }
 
-# worst path through every cluster port, one json block each
-set delay [expr {$side eq "setup" ? "max" : "min"}]
+# worst path through every cluster port for each side, one json block each
 foreach instance $clusters {
     foreach pin [get_pins $instance/*] {
         set port [string range [get_full_name $pin] [string length $instance/] end]
@@ -45,15 +45,20 @@ foreach instance $clusters {
             puts $output "port $instance $port $direction open"
             continue
         }
-        set text ""
-        with_output_to_variable text {
-            report_checks -through $pin -path_delay $delay -format json -digits 3
+        foreach side $sides {
+            set text ""
+            with_output_to_variable text {
+                report_checks -through $pin -path_delay [expr {$side eq "setup" ? "max" : "min"}] -format json -digits 3
+            }
+            puts $output "port $instance $port $direction $side"
+            puts $output [string trim $text]
+            puts $output "end"
         }
-        puts $output "port $instance $port $direction"
-        puts $output [string trim $text]
-        puts $output "end"
     }
 }
 
-report_checks -path_delay $delay -group_path_count 10 -format full_clock_expanded -digits 1 > $::env(OUTPUT).paths
+foreach side $sides {
+    report_checks -path_delay [expr {$side eq "setup" ? "max" : "min"}] -group_path_count 10 \
+        -format full_clock_expanded -digits 1 > $::env(OUTPUT).$side.paths
+}
 close $output
