@@ -11,6 +11,11 @@ set cluster_taps 2
 # hundreds of ps of slew, so each store gate takes the strongest size.
 set store_clock_gate ICGx8DC_ASAP7_75t_SL
 
+# A store pair whose gates joined a long net of the register tree (101 um
+# from a BUFx8 to five loads) saw 88 ps of clock slew at SS against 60 ps,
+# so each pair's gates share a buffer, as in release 1.6.
+set store_pair_buffer BUFx8_ASAP7_75t_SL
+
 # routed repair, against sign-off's extraction of the routed DEF
 set eco_setup_margin 20
 set eco_hold_margin 20
