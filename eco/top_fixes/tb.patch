@@ -350,3 +350,21 @@ diff -ruN a/tb/tree_scorer_tb.sv b/tb/tree_scorer_tb.sv
      if (write_dropped) clear_dropped();
  
      // ERROR from each of bits 8 to 11 alone. A double error in tree 3 is seen again only by a
+@@ -2818,6 +3128,17 @@
+     $display("write_dropped: %0d STATUS reads checked", status_reads);
+   endtask
+ 
++  // The memory wrappers' assertions have no reset term, so after a random start they are held
++  // off until the first reset has reached every flop. Checking resumes ahead of cycle 9 after the
++  // release, the first cycle in which the block takes beats and requests.
++  initial begin : assertions_after_reset
++    $assertoff;
++    @(posedge core_rst_n);
++    repeat (8) @(posedge core_clk);
++    @(negedge core_clk);
++    $asserton;
++  end
++
+   // run selection
+   initial begin : main
+     string test;
