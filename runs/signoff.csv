@@ -106,33 +106,33 @@ tree_scorer_compact,synth_cells,16739
 tree_scorer_compact,timed_endpoints,24580
 tree_scorer_compact,wire_length_um,352555
 tree_scorer_large,bench_tree_cycles,50.32
-tree_scorer_large,cell_area_um2,4084.66
+tree_scorer_large,cell_area_um2,4108.13
 tree_scorer_large,core_area_um2,83328.2
 tree_scorer_large,die_area_um2,110766
 tree_scorer_large,excepted_endpoints,48
 tree_scorer_large,exceptions,6
-tree_scorer_large,hold_slack_ns,0.015055
+tree_scorer_large,hold_slack_ns,0.018093
 tree_scorer_large,max_delays_ns,1
 tree_scorer_large,period_ns,1
-tree_scorer_large,power_mw,255.341
-tree_scorer_large,setup_slack_ns,0.029063
-tree_scorer_large,synth_cells,17023
-tree_scorer_large,timed_endpoints,25108
-tree_scorer_large,wire_length_um,405807
+tree_scorer_large,power_mw,255.636
+tree_scorer_large,setup_slack_ns,0.031224
+tree_scorer_large,synth_cells,17093
+tree_scorer_large,timed_endpoints,25112
+tree_scorer_large,wire_length_um,411198
 tree_scorer_power,bench_tree_cycles,50.32
-tree_scorer_power,cell_area_um2,3908.14
+tree_scorer_power,cell_area_um2,3883.34
 tree_scorer_power,core_area_um2,55566.3
 tree_scorer_power,die_area_um2,82774.9
 tree_scorer_power,excepted_endpoints,48
 tree_scorer_power,exceptions,6
-tree_scorer_power,hold_slack_ns,0.020459
+tree_scorer_power,hold_slack_ns,0.019768
 tree_scorer_power,max_delays_ns,1
 tree_scorer_power,period_ns,1
-tree_scorer_power,power_mw,237.745
-tree_scorer_power,setup_slack_ns,0.039765
-tree_scorer_power,synth_cells,16755
-tree_scorer_power,timed_endpoints,24592
-tree_scorer_power,wire_length_um,356376
+tree_scorer_power,power_mw,237.668
+tree_scorer_power,setup_slack_ns,0.033456
+tree_scorer_power,synth_cells,17075
+tree_scorer_power,timed_endpoints,24596
+tree_scorer_power,wire_length_um,347121
 tree_scorer_score_counters,bench_tree_cycles,50.32
 tree_scorer_score_counters,cell_area_um2,3812.2
 tree_scorer_score_counters,core_area_um2,55566.3
