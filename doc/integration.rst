@@ -879,6 +879,63 @@ its trees 64 to 127. Each rail is fed at 16 um bump pads on release 1.5's
 ``signoff/tree_scorer_large_bumps.toml`` (``make large-bumps``), and the
 top and cluster grids are release 1.5's.
 
+Top fixes (releases 1.5.1 and 1.6.1)
+------------------------------------
+
+Releases 1.5.1 and 1.6.1 mend three faults of the top's RTL in releases 1.5
+and 1.6 (the interface manual's opening section gives what the older
+releases do). Their ports, registers, pins, outlines, grids, bump pads,
+clusters and views are those of releases 1.5 and 1.6, and ``make handoff``
+writes them into ``build/handoff/power`` and ``build/handoff/large``. Each
+top is laid out again, so its clock arrivals move, and the top of release
+1.5.1 gives each store pair one clock buffer as release 1.6 does. The
+senders' hold windows stand: 360 ps after the edge at SS, and 230 ps at FF
+for release 1.5.1 and 260 ps for release 1.6.1.
+
+.. list-table:: Clock arrival from the ``core_clk`` pin (clock check), SS, TT and FF
+   :header-rows: 1
+
+   * - figure
+     - release 1.5.1
+     - release 1.6.1
+   * - cluster clock pins
+     - 207.6 to 224.4, 168.6 to 184.5, 146.1 to 161.1 ps
+     - 238.8 to 260.1, 202.4 to 222.4, 184.3 to 203.7 ps
+   * - register port output registers, clocked apart
+     - 235.7 to 277.9, 189.2 to 223.4, 163.1 to 192.8 ps
+     - 228.7 to 267.3, 180.2 to 210.0, 153.3 to 178.5 ps
+   * - other port registers
+     - 244.4 to 341.0, 195.2 to 262.0, 167.0 to 218.6 ps
+     - 269.0 to 350.0, 219.2 to 283.8, 188.9 to 250.7 ps
+   * - register port, clock pin to output pin
+     - 108.8, 78.2, 61.6 ps
+     - 112.3, 82.1, 65.0 ps
+   * - latest clock pin of the block
+     - 360.8, 292.4, 255.3 ps
+     - 405.6, 337.9, 304.9 ps
+   * - flat skew at SS, setup and hold
+     - 82.0 ps, 80.4 ps
+     - 92.0 ps, 87.2 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5.1
+     - release 1.6.1
+   * - block at TT on the workload
+     - 237.7 mW
+     - 255.6 mW
+   * - static drop at the top, VDD and VSS
+     - 0.71%, 0.88%
+     - 0.75%, 0.62%
+   * - SLVT share of the top
+     - 4.0%
+     - 6.2%
+   * - worst output from the edge at SS, sign-off
+     - ``reg_ack``, +33.5 ps
+     - ``reg_ack``, +40.4 ps
+
 Limitations
 -----------
 

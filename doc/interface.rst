@@ -11,7 +11,13 @@ design itself is described in the specification.
 Release 1.5 has the ports, registers and behaviour of release 1.4.1. Its
 memory clock gates are not seen at the ports. Release 1.6, the large-model
 derivative, takes models of up to 128 trees, and its own section at the end
-gives the values that differ.
+gives the values that differ. Releases 1.5.1 and 1.6.1 behave as this manual
+gives, and what it says of release 1.5 or 1.6 holds for them too. Releases
+1.0 to 1.6 also differ from it in three points. A flush whose close falls in the
+cycle in which a full pass starts loses the job end, and the block then
+takes no job and no model until a reset. A ``NEXT_TAG`` write taken in the
+cycle in which a document starts leaves ``NEXT_TAG`` one below the next
+tag. ``LOADING`` changes one cycle ahead of ``MODEL_VALID`` and ``IDLE``.
 
 Every port of ``tree_scorer`` is sampled and driven on the rising edge of
 ``core_clk``. The streams follow the AXI4-Stream handshake: a beat is
@@ -435,8 +441,8 @@ cycle that the write is done, and is otherwise dropped. Where a feature beat
 arrives while such a write is pending, the order is free: read the register
 back to see which won.
 
-Bits 12 and 13 exist in release 1.4's ECO'd top and in releases 1.5 and
-1.6 only, and read 0 in every other release. ``WRITE_DROPPED`` is set by exactly the writes that
+Bits 12 and 13 exist in release 1.4's ECO'd top and in releases 1.5 to
+1.6.1 only, and read 0 in every other release. ``WRITE_DROPPED`` is set by exactly the writes that
 the rule above drops, so that a write to ``BASE_SCORE`` or ``NEXT_TAG``
 either changes the register or sets the bit, never both and never neither.
 It is cleared by a write to ``STATUS`` with bit 12 at 1; a write with bit 12
@@ -833,9 +839,10 @@ The outputs are due at their pins at the times of release 1.5. Some
 registers behind the ports are clocked later than in release 1.5, so the
 input hold window grows at FF. The latest input register, the one that
 samples ``m_score_tready``, takes its clock 353.9 ps after the edge at SS
-and 251.2 ps at FF (clock check of the kept layout, runs/large.rst), so a
-sender must hold its inputs for 360 ps at SS, as in release 1.5, and for
-260 ps at FF, against 230 ps.
+and 251.2 ps at FF (clock check of the kept layout, runs/large.rst), and
+the latest port register of release 1.6.1 at 350.0 ps and 250.7 ps
+(runs/top_fixes.rst). A sender must therefore hold its inputs for 360 ps at
+SS, as in release 1.5, and for 260 ps at FF, against 230 ps.
 
 Cluster ports
 ~~~~~~~~~~~~~

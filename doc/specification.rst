@@ -3121,24 +3121,73 @@ measured delay per um (L1). The middle gap keeps its rows at the die centre
 The block holds 64 memories, and the floorplan script and check take the
 store count and the orientations from the derivative's settings (L4).
 
+Top fixes (releases 1.5.1 and 1.6.1)
+------------------------------------
+
+Release 1.5.1 holds the function of release 1.5 and release 1.6.1 that of
+release 1.6, each with the patch in ``eco/top_fixes/`` applied to the copy
+after ``eco/power/`` and ahead of ``eco/large_model/``. The patch changes
+three units of the top. Both tops are laid out afresh around the clusters
+of releases 1.5 and 1.6, which do not change, and are built as those
+releases were (``VARIANT=power`` and ``VARIANT=large``, ``make
+power-TARGET`` and ``make large-TARGET``), with the same configurations
+and limits. The ports and registers are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - change
+   * - ``feature_dispatch``
+     - A close of the job (a flush) in the cycle in which a pass starts is
+       given as a late job end. That pass takes every loaded document, so
+       it ends the job, and the feature slice's pending job end clears.
+   * - ``score_collector``
+     - The pass-start branch takes a late job end of the same cycle into
+       the pass's job-end flag, so the pass's final score carries
+       ``m_score_tlast``.
+   * - ``register_port``
+     - A document that starts in the cycle of a ``NEXT_TAG`` write taken
+       while idle has the written tag, so ``NEXT_TAG`` loads the written
+       value plus one. ``LOADING`` is registered once more, so that it
+       changes in the same cycle as ``MODEL_VALID`` and ``IDLE``.
+
+The cycle in which a pass starts is not seen at the ports, so a host cannot
+keep a flush away from it. ``NEXT_TAG`` counts from the written value
+through the same 16-bit halves as from its own. ``STATUS`` reads as one
+cycle's state, and its status bits follow their
+beats by the rule of the interface manual (Register port). Releases 1.0 to
+1.6 lack these three changes (runs/release.rst gives what they do instead).
+
+The testbench takes ``eco/top_fixes/tb.patch`` after the earlier patches. The
+``handover`` run sweeps a flush from 1 to 11 cycles after the last beat of
+a job that fills a pass, and from 8 to 16 cycles after the release of a
+held drain, so that the job's second pass starts behind the first one's
+drain, and each flush is followed by a one-document job and a model that
+must be taken. The ``write_dropped`` run sweeps a ``NEXT_TAG`` write from
+4 cycles before to 5 cycles after a job's first beat and reads the register
+back. The ``models`` run reads ``STATUS`` from 6 cycles before to 6 cycles
+after a model's first and last beats and checks each word.
+
+The top of release 1.5.1 gives each store pair one clock buffer, as release
+1.6 does, since in the first layout of the patched RTL one pair's gates
+shared a long net of the register tree and saw 88.1 ps of clock slew at SS.
+
 Open items
 ----------
 
-Release 1.6 is planned, and its layouts, sign-off runs and clock check have
-not been made, so its section gives planned figures. Releases 1.0 to 1.5
-have no open items. The release run of release 1.5 passes the whole sign-off on all
-twelve configurations (the cluster, the top of release 1.0, the top after
-release 1.1's ECO, the compact cluster and top, the speed grade's cluster
-and top, the spare cluster and top, the spare top after its ECO, and
-release 1.5's cluster and top), with every project check on the seven tops
-(runs/release.rst). Releases 1.0 to 1.3 read their
-own clock checks in the layout tool's extraction, in which they pass. In
-sign-off's extraction release 1.1 misses four rows of the project's clock
-budget, and the released layouts stay as recorded. The measured figures of
-this specification are those of release 1.0 outside the "Compact
-derivative", "1.1 GHz speed grade", "Spare cells and a metal-only ECO
-(release 1.4)" and "Power recovery (release 1.5)" sections, which give
-their own; release 1.1's ECO moves the
-clock figures by 2 ps at most, and its own figures are in
-runs/eco_score_counters.rst. The "Large-model derivative (release 1.6)"
-section quotes release 1.5's measured figures beside its planned ones.
+Releases 1.0 to 1.6.1 have no open items. The release runs
+(runs/release.rst) pass the whole sign-off on every configuration, with
+every project check on each top. Releases 1.0 to 1.3 read their own clock
+checks in the layout tool's extraction, in which they pass. In sign-off's
+extraction release 1.1 misses four rows of the project's clock budget, and
+the released layouts stay as recorded. The measured figures of this
+specification are those of release 1.0 outside the "Compact derivative",
+"1.1 GHz speed grade", "Spare cells and a metal-only ECO (release 1.4)",
+"Power recovery (release 1.5)" and "Large-model derivative (release 1.6)"
+sections, which give their own; release 1.1's ECO moves the clock figures
+by 2 ps at most, and its own figures are in runs/eco_score_counters.rst.
+The "Large-model derivative (release 1.6)" section gives its planned figures
+beside the measured ones, and the figures of releases 1.5.1 and 1.6.1 are in
+runs/top_fixes.rst.

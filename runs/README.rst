@@ -676,6 +676,33 @@ standard-cell area of the level's own logic.
      - none
      - 0
      - 4,084.7
+   * - top fixes, release 1.5.1 top 1, release 1.5's settings
+     - power top
+     - clock check, clock slew 88.1 ps at SS
+     - +25.2 (layout tool)
+     - 0
+     - +17.6 (FF)
+     - none
+     -
+     -
+   * - top fixes, release 1.5.1 top 2, a buffer per store pair, kept
+     - power top
+     - sign-off passes
+     - +33.5
+     - 0
+     - +19.8 (FF)
+     - none
+     - 0
+     - 3,883.3
+   * - top fixes, release 1.6.1 top 1, release 1.6's settings, kept
+     - large top
+     - sign-off passes once the testbench holds assertions off in the first reset
+     - +31.2
+     - 0
+     - +18.1 (FF)
+     - none
+     - 0
+     - 4,108.1
 
 Records:
 
@@ -684,7 +711,9 @@ Records:
 
    * - record
      - about
-   * - ``large.rst``, ``large_flat_ports.csv``, ``cluster_route_large.png``, ``top_route_large.png``, ``top_placed_large.png``, ``top_congestion_large.png``
+   * - ``top_fixes.rst``, ``top_route_power.png``, ``top_route_large.png``, ``large_flat_ports.csv``
+     - releases 1.5.1 and 1.6.1: the three faults of the top's RTL and their mend, the tests that find them, the layouts of both tops, their sign-off against releases 1.5 and 1.6, and the flat check's hold at SS
+   * - ``large.rst``, ``cluster_route_large.png``, ``top_placed_large.png``, ``top_congestion_large.png``
      - release 1.6, the large-model derivative: the floorplan's trial at placement and global route with its congestion map, the runs that set its clock, its sign-off, power by bank and drop, and the per-port flat timing with the unchanged cluster set
    * - ``power.rst``
      - release 1.5: the power breakdown before and after, the memory clock
@@ -760,15 +789,15 @@ passed 26 of 26 steps in 1,371 s, part of it beside a release run
      - ``write_dropped_function``
      - the function checks of the ECO's patched top with its bench and
        mutants
-   * - 1.5
+   * - 1.5.1
      - ``power_cluster_function``, ``power_top_function``,
        ``power_cluster_flow``, ``power_cluster_early``, ``power_floorplan``,
        ``power_gate``, ``clock_check_bad``
      - the function checks of both levels' patched RTL with release 1.4.1's
-       testbench, the cluster's flow through global placement, its early
+       testbench and the top fixes' tests, the cluster's flow through global placement, its early
        sign-off checks and its floorplan check, the unit bench of the gated
        memory wrappers with its bad cases, and the clock check's bad cases
-   * - 1.6
+   * - 1.6.1
      - ``large_cluster_function``, ``large_top_function``,
        ``large_cluster_flow``, ``large_equivalence``, ``large_cluster_early``,
        ``large_top_early``, ``large_floorplan``, ``large_store_bank``
@@ -786,22 +815,22 @@ checks, and the compact cluster's function checks, moved from CI to
 ``make signoff``, which lays out and signs off both of their levels whole
 and runs their floorplan, spare and scan checks with the bad cases. CI thus
 keeps the function checks of every released RTL that a later release builds
-on, and the flows of the release cluster and of releases 1.5 and 1.6.
+on, and the flows of the release cluster and of releases 1.5.1 and 1.6.1.
 
 Whole sign-off
 --------------
 
 ``make signoff`` rebuilds both levels of release 1.0 to GDS, the ECO's top of
 release 1.1, both levels of the compact derivative, of the speed grade, of
-the spare base, of release 1.5 and of release 1.6, and release 1.4.1's ECO
+the spare base, of release 1.5.1 and of release 1.6.1, and release 1.4.1's ECO
 on the spare base. It runs the sign-off command on all fourteen
 configurations, each cluster before its top because the top's levels check
 reads the cluster's run. Then it runs the project's own checks on the eight
 tops (floorplan with the bad cases, flat timing and clock, scan shift, reset),
-the spare checks, release 1.5's gate bench, release 1.6's store bank bench
+the spare checks, release 1.5.1's gate bench, release 1.6.1's store bank bench
 with their bad cases, and the testbench's run that sign-off's twelve-run
 list leaves out (``stalls`` with seed 2) on release 1.4.1's top and both
-levels of releases 1.5 and 1.6 (``make bench-runs``, with its bad case).
+levels of releases 1.5.1 and 1.6.1 (``make bench-runs``, with its bad case).
 Each step's log is in ``build/signoff_steps``, and the last line counts the
 steps as in CI.
 

@@ -222,8 +222,9 @@ Per-port flat timing
 --------------------
 
 The per-port table is ``runs/large_flat_ports.csv`` (``make large-checks``
-then ``make large-flat-record``). The worst port of each group in each
-context, against release 1.0 after the one revision:
+then ``make large-flat-record``), from release 1.6.1's top, which is laid
+out again around the same cluster (runs/top_fixes.rst). The worst port of
+each group in each context, against release 1.0 after the one revision:
 
 .. table written by flow/budget/compare.py from runs/flat_timing_ports_after.csv and runs/large_flat_ports.csv, mode func, in ps
 
@@ -233,193 +234,193 @@ context, against release 1.0 after the one revision:
    * - group
      - check
      - SW 1.0
-     - SW 1.6
+     - SW 1.6.1
      - NW 1.0
-     - NW 1.6
+     - NW 1.6.1
      - SE 1.0
-     - SE 1.6
+     - SE 1.6.1
      - NE 1.0
-     - NE 1.6
+     - NE 1.6.1
    * - broadcast
      - setup
      - 469.2
-     - 549.0
+     - 532.7
      - 463.8
-     - 517.0
+     - 481.3
      - 458.5
-     - 520.0
+     - 451.3
      - 541.8
-     - 522.2
+     - 426.8
    * - broadcast
      - hold
      - 72.7
-     - 24.8
+     - 34.5
      - 63.3
-     - 31.3
+     - 36.4
      - 50.4
-     - 49.6
+     - 44.6
      - 43.8
-     - 47.1
+     - 45.7
    * - feature write
      - setup
      - 491.3
-     - 540.8
+     - 532.7
      - 577.3
-     - 537.2
+     - 506.2
      - 438.6
-     - 522.1
+     - 496.9
      - 558.9
-     - 523.3
+     - 537.8
    * - feature write
      - hold
      - 73.3
      - 37.5
      - 60.9
-     - 35.7
+     - 37.2
      - 65.5
-     - 46.4
+     - 47.5
      - 36.4
-     - 42.5
+     - 35.2
    * - pass control in
      - setup
      - 509.0
-     - 569.7
+     - 519.4
      - 608.9
-     - 579.7
+     - 634.9
      - 438.7
-     - 469.7
+     - 395.7
      - 594.4
-     - 452.5
+     - 559.6
    * - pass control in
      - hold
      - 82.9
-     - 37.7
+     - 41.6
      - 61.1
-     - 33.1
+     - 38.4
      - 55.4
-     - 59.5
+     - 56.6
      - 37.8
-     - 49.4
+     - 38.6
    * - pass control out
      - setup
      - 525.5
-     - 441.1
+     - 463.3
      - 528.8
-     - 382.9
+     - 487.6
      - 466.8
-     - 412.3
+     - 420.9
      - 574.3
-     - 497.0
+     - 421.9
    * - pass control out
      - hold
      - 134.4
-     - 160.0
+     - 154.5
      - 72.6
-     - 171.4
+     - 72.2
      - 135.8
-     - 150.3
+     - 165.8
      - 75.8
-     - 136.5
+     - 107.9
    * - reset
      - setup
      - 551.1
-     - 578.4
+     - 581.7
      - 621.9
-     - 640.4
+     - 652.8
      - 521.1
-     - 631.8
+     - 629.8
      - 671.5
-     - 640.7
+     - 647.8
    * - reset
      - hold
      - 85.3
-     - 59.4
+     - 65.3
      - 63.6
-     - 38.2
+     - 40.8
      - 105.9
-     - 61.6
+     - 58.0
      - 43.6
-     - 56.7
+     - 49.2
    * - scan in
      - setup
      - 439.8
-     - 461.5
+     - 485.6
      - 377.6
-     - 414.6
+     - 423.8
      - 509.7
-     - 536.7
+     - 541.5
      - 442.9
-     - 435.8
+     - 423.3
    * - scan in
      - hold
      - 94.5
-     - 45.2
+     - 44.4
      - 83.0
-     - 55.5
+     - 50.7
      - 68.2
-     - 45.5
+     - 42.7
      - 61.0
-     - 74.1
+     - 59.4
    * - scan out
      - setup
      - 433.3
-     - 470.8
+     - 485.9
      - 264.9
-     - 281.3
+     - 315.9
      - 384.3
-     - 469.5
+     - 434.0
      - 298.2
-     - 364.6
+     - 364.2
    * - scan out
      - hold
      - 136.7
-     - 114.4
+     - 107.0
      - 202.4
-     - 204.5
+     - 189.1
      - 141.3
-     - 124.1
+     - 143.9
      - 186.0
-     - 161.3
+     - 169.1
    * - score drain in
      - setup
      - 541.5
-     - 594.5
+     - 562.8
      - 592.1
-     - 393.4
+     - 429.2
      - 524.9
-     - 425.0
+     - 495.7
      - 618.7
-     - 453.1
+     - 453.2
    * - score drain in
      - hold
      - 102.0
-     - 54.8
+     - 75.7
      - 75.3
-     - 153.9
+     - 139.1
      - 109.6
-     - 147.7
+     - 122.7
      - 67.6
-     - 153.1
+     - 143.6
    * - score drain out
      - setup
      - 580.8
-     - 454.9
+     - 484.3
      - 415.6
-     - 412.7
+     - 410.6
      - 495.4
-     - 479.0
+     - 488.5
      - 458.2
-     - 455.3
+     - 452.9
    * - score drain out
      - hold
      - 54.3
-     - 82.8
+     - 68.4
      - 58.4
-     - 78.4
+     - 66.5
      - 58.8
-     - 56.7
+     - 73.6
      - 52.2
-     - 67.4
+     - 56.5
 
 Sign-off
 --------

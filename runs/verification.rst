@@ -1062,3 +1062,68 @@ The following were not checked:
 * The netlists. The run is RTL only, and in RTL shift does not move the
   scan chain, so only the gates and the array enables are checked in shift.
 * Other draws. The bench runs one fixed draw of its random stimulus.
+
+Top fixes (releases 1.5.1 and 1.6.1)
+------------------------------------
+
+The testbench takes ``eco/top_fixes/tb.patch`` after the earlier patches in
+both releases, and ``eco/large_model/tb.patch`` applies after it with
+offsets alone. The new cases join three runs, since sign-off allows twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - run
+     - cases
+     - checked
+   * - ``handover``
+     - a flush with ``reg_req`` 1 to 11 cycles after the last beat of an
+       80-document job on a one-tree model; 8 to 16 cycles after the
+       release of 24 held scores of a 160-document job, so that its second
+       pass starts behind the first one's drain; and once 5 cycles before
+       the first pass's last score on the 64-tree reference workload
+     - the job's last score carries ``m_score_tlast``, then a one-document
+       job and a model are taken within 2,000 cycles (20,000 on the
+       workload)
+   * - ``write_dropped``
+     - a ``NEXT_TAG`` write of 0x0A001234 with ``reg_req`` from 4 cycles
+       before to 5 cycles after a job's first beat
+     - the document's tag, ``WRITE_DROPPED`` against the outcome, the
+       register read back, and the next document's tag
+   * - ``models``
+     - ``STATUS`` reads from 6 cycles before to 6 cycles after a model's
+       first beat and from 8 cycles before to 6 after its last
+     - every word is the one before or after the beat, and the exact word
+       where the manual fixes it
+
+The ``handover`` run grows from 15,701 to 110,569 cycles, most of it the
+flush sweep, and every run stays under 5 s in the simulator. On the
+mended RTL of both releases the twelve runs pass, and on the patched
+testbench with release 1.5's ``feature_dispatch``, ``score_collector`` and
+``register_port`` the three runs fail by their new checks (runs/top_fixes.rst
+gives the lines). The offsets of the sweeps that fail there are ``t + 6``,
+``r + 12``, ``s - 5`` and ``c + 1``.
+
+The testbench also holds the design's assertions off (``$assertoff``) from
+time 0 until the falling edge before cycle 9 after the first release of
+``core_rst_n``, the first cycle in which the block takes beats and requests.
+Sign-off's gate simulation of release 1.6.1's synthesized top failed all
+twelve runs from its third random start with
+
+::
+
+   [2000] %Error: node_bank.sv:54: Assertion failed in tree_scorer_tb.dut.u_u_cluster_sw.u_window.g_bank[0].u_bank.no_read_write_collision: 'assert' failed.
+
+at the second edge of the initial reset. The memory wrappers have no reset
+input, so their assertions see the random enables and addresses of a start
+until the reset has reached the registers that drive them. Release 1.5.1
+passed from the same starts, because its random values fell otherwise. With
+the change, all 48 runs of the synthesized netlist pass in sign-off's
+simulator. A node bank copy with a read and a write of one address forced
+at cycle 9 after the release, at 200 ns, and two cycles into a mid-run reset
+still fails. Resets in mid-run keep the assertions on.
+
+Sign-off's draw gives 29 of 30 and 18 of 20 mutants caught at the top of
+both releases, with release 1.5's and 1.6's survivors, and line coverage of
+100% at both levels.
