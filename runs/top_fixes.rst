@@ -6,7 +6,10 @@ top's RTL mended by ``eco/top_fixes/rtl.patch``, and with the tests that
 find them in ``eco/top_fixes/tb.patch``. The clusters do not change. Both
 tops are laid out afresh (``make power-top`` and ``make large-top``) and
 signed off again. The flat check now times hold at SS as well as at FF. All
-figures are at SS unless a corner is named.
+figures are at SS unless a corner is named. They come from the development
+builds of this record, whose final DEFs the release run of ``bd7075e``
+rebuilt byte for byte (runs/release.rst), and from that run's sign-off,
+which gave the same figures.
 
 Faults and mend
 ---------------
